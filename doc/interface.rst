@@ -1,0 +1,433 @@
+xpic_cru interface
+==================
+
+This is what you see at the ports and registers of ``xpic_cru``. Numbers,
+stages and the data path are described in the *xpic_cru specification*.
+
+Ports
+-----
+
+Every data input is captured by a register right at its pin, and every output
+is driven by a register. All ports assume a driver of ``sg13g2_buf_2`` and a
+load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - main clock, 7.5 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - main reset, active low
+   * - ``main_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - main symbol valid
+   * - ``main_i``, ``main_q``
+     - in
+     - 12 each
+     - ``clk``
+     - west
+     - main symbol, Q1.10
+   * - ``cross_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - cross symbol valid
+   * - ``cross_frame``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - frame marker of the cross symbol
+   * - ``cross_i``, ``cross_q``
+     - in
+     - 12 each
+     - ``clk``
+     - west
+     - cross symbol, Q1.10
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - output symbol valid
+   * - ``out_lock``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - lock flag of the output symbol
+   * - ``out_i``, ``out_q``
+     - out
+     - 12 each
+     - ``clk``
+     - east
+     - derotated soft symbol, Q1.10
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 20 ns
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register reset, active low
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1 each
+     - ``reg_clk``
+     - north
+     - request level and direction (1 writes)
+   * - ``reg_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - north
+     - register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - north
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - north
+     - acknowledge level
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - north
+     - read data, zero while ``reg_ack`` is low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - north
+     - scan shift enable, test mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - north
+     - scan chain outputs, low while ``test_mode`` is low
+   * - ``bist_en``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - BIST mode
+   * - ``bist_sel``
+     - in
+     - 3
+     - ``clk``
+     - north
+     - memory port under test
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - in
+     - 1 each
+     - ``clk``
+     - north
+     - memory, write and read enables
+   * - ``bist_addr``
+     - in
+     - 8
+     - ``clk``
+     - north
+     - BIST address
+   * - ``bist_din``
+     - in
+     - 32
+     - ``clk``
+     - north
+     - BIST write data
+   * - ``bist_dout``
+     - out
+     - 32
+     - ``clk``
+     - north
+     - BIST read data
+
+Stream pins follow the equalizer's bit order along the west edge, from north
+to south: ``main_valid``, ``main_i[11]`` to ``main_i[0]``, ``main_q[11]`` to
+``main_q[0]``, then ``cross_valid``, ``cross_frame``, ``cross_i[11]`` to
+``cross_i[0]`` and ``cross_q[11]`` to ``cross_q[0]``. ``clk`` and ``rst_n``
+stand at the centre of the south edge.
+
+Stream timing
+-------------
+
+A symbol is presented with its valid high for one ``clk`` cycle and captured
+at the rising edge. Main and cross symbols of the same slot are captured at
+the same edge. The result of the main symbol captured at edge n appears on the
+outputs after edge n+160, with ``out_valid`` high. ``out_i``, ``out_q`` and
+``out_lock`` are zero while ``out_valid`` is low. Nothing is captured while
+the main domain is in reset or BIST is active.
+
+Registers
+---------
+
+Addresses are word addresses on ``reg_addr``. An address that is not listed
+reads zero and ignores writes. Reserved bits read zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - [31:8] 0x584301, [7:0] ``TAPS``
+     - 0x584301 and ``TAPS``
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - [0] ``canc_en``, [1] ``adapt_en``
+     - 0
+   * - 0x02
+     - ``OFFSET``
+     - RW
+     - [7:0] alignment offset in symbols
+     - 3
+   * - 0x03
+     - ``STAGE_LOOP``
+     - RW, staged
+     - [2:0] ``qam`` (0 to 4), [12:8] ``kp``, [20:16] ``ki``, [27:24] ``mu``
+     - qam 0, kp 6, ki 14, mu 8
+   * - 0x04
+     - ``STAGE_WIN``
+     - RW, staged
+     - [8:0] window W
+     - 64
+   * - 0x05
+     - ``STAGE_LOCK``
+     - RW, staged
+     - [15:0] ``lock_on``, [31:16] ``lock_off``
+     - 0x0800, 0x1000
+   * - 0x06
+     - ``APPLY``
+     - RW
+     - [0] apply
+     - 0
+   * - 0x07
+     - ``STATUS``
+     - RO
+     - [0] lock state, [1] sum full, [2] held sum present, [3] BIST active
+     - 0
+   * - 0x08
+     - ``TABLE_ADDR``
+     - RW
+     - [7:0] table index
+     - 0
+   * - 0x09
+     - ``TABLE_DATA``
+     - RW
+     - [15:0] cos, [31:16] sin at ``TABLE_ADDR``
+     - memory
+   * - 0x0A
+     - ``FREQ``
+     - RW
+     - [23:0] loop frequency
+     - 0
+   * - 0x0B
+     - ``PHASE``
+     - RO
+     - [23:0] NCO phase
+     - 0
+   * - 0x0C
+     - ``LOCK_AVG``
+     - RO
+     - [15:0] lock average
+     - 32768
+   * - 0x10 + k
+     - ``TAP<k>``
+     - RW
+     - [15:0] real, [31:16] imaginary part of the applied coefficient
+       (k from 0 to ``TAPS`` - 1)
+     - 0
+
+Field rules:
+
+* A ``qam`` value above 4 is stored as 4.
+* A window value is stored with bit 0 cleared and clamped to 16 to 256.
+* Writing 1 to ``APPLY`` arms the staged set, and a write of 0 does nothing.
+  ``APPLY`` reads 1 from the arming write until the marked slot leaves the
+  outputs. The specification gives the marking rule.
+* Reading or writing ``TABLE_DATA`` accesses the table word at ``TABLE_ADDR``
+  and then increments ``TABLE_ADDR`` (modulo 256).
+* Writing ``TAP<k>`` sets both accumulators to the written value times 256.
+  Reading returns the applied value.
+* ``FREQ`` reads back zero-extended. Writing it sets the loop filter's
+  frequency register.
+* Reading a staged register returns the staged value, not the one in use.
+
+Register handshake
+------------------
+
+The port uses a four-phase level handshake on ``reg_clk``:
+
+#. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
+   valid, and hold them until ``reg_ack`` is high.
+#. The block raises ``reg_ack``. For a read, ``reg_rdata`` holds the data
+   while ``reg_ack`` is high; for a write it is zero.
+#. You drop ``reg_req``.
+#. The block drops ``reg_ack``. You may raise the next request once
+   ``reg_ack`` is low.
+
+Inside, the sequence is exact, so the access edge can be predicted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Domain
+     - What happens
+   * - 1
+     - ``reg_clk``
+     - at an edge where the interface is idle and ``reg_req`` is high, the
+       request is captured and the request level rises
+   * - 2
+     - ``clk``
+     - two synchronizer stages; the first captures at the first ``clk`` edge
+       after step 1 (edge E); the access takes place at edge A = E+2
+   * - 3
+     - ``clk``
+     - the acknowledge level rises at edge A+2, with the read data held
+   * - 4
+     - ``reg_clk``
+     - two synchronizer stages; the first captures at the first ``reg_clk``
+       edge after step 3 (edge F); at edge F+2 ``reg_ack`` rises,
+       ``reg_rdata`` takes the read data and the request level falls
+   * - 5
+     - ``clk``
+     - the falling request level crosses the same way; at the second edge
+       after the first capture the acknowledge level falls
+   * - 6
+     - ``reg_clk``
+     - two stages; at the second edge after the first capture, if
+       ``reg_req`` is low, ``reg_ack`` and ``reg_rdata`` fall and the
+       interface is idle
+
+At the access edge A, a write takes effect (the register holds its new value
+after A), and a read of any register but ``TABLE_DATA`` samples the value that
+the register holds before A. An access to ``TABLE_DATA`` takes the table
+memory at edge A+1, and the rotator keeps its coefficient for the slot whose
+z is registered at A+1. Table read data are ready at A+2.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table access against the NCO read
+     - The access takes the table memory for one edge. The slot rotated at
+       that edge keeps the previous slot's coefficient and quadrant, in the
+       rotator and in the error back-rotation.
+   * - Tap write against an LMS update at the same edge
+     - The write wins; the update is lost.
+   * - ``FREQ`` write against the loop filter at the same edge
+     - The write wins.
+   * - Register access against a main reset
+     - A request in flight is held and performed after the reset ends. An
+       access that was performed before the reset is not undone, but its
+       effect is reset with everything else, and its acknowledge is sent
+       again after the reset.
+   * - Register access against a register reset
+     - The handshake is dropped. An outstanding request may or may not be
+       performed. Nothing else in the main domain changes.
+   * - Staged writes against the frame marker
+     - Nothing changes until ``APPLY`` is written. The whole set then takes
+       effect on one marked slot.
+   * - Staged writes while a set travels
+     - The travelling set is a copy and is not affected.
+   * - ``APPLY`` while a set travels
+     - The new set waits for the first marker after the old set has left the
+       outputs.
+   * - ``OFFSET`` write against the alignment fill
+     - The write restarts the alignment at its access edge. Main symbols
+       captured before that edge have no valid cross symbol.
+   * - BIST against traffic
+     - Every slot in flight is cleared when BIST starts, and no symbol is
+       accepted until it ends.
+   * - ``TABLE_DATA`` access while BIST is active
+     - A write has no effect and a read returns zero. ``TABLE_ADDR`` still
+       increments.
+
+BIST
+----
+
+The BIST port is captured every ``clk`` cycle. ``bist_en`` passes three
+registers, q1 to q3. The macros' ``BIST_EN`` pins follow q2, and BIST is
+active at an edge when any of q1 to q3 is high before it. While BIST is
+active:
+
+* every valid in the pipeline is cleared at each edge, no input is captured,
+  and no functional memory access is made;
+* no loop, tap, lock, window or alignment state changes.
+
+A BIST access takes place at edge t when q1, q2 and q3 are all high before t
+and the captured ``bist_men`` is high. It goes to the memory port chosen by
+the captured ``bist_sel``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bist_sel``
+     - Port
+   * - 0, 1
+     - alignment buffer, port A, port B
+   * - 2
+     - NCO table
+   * - 3, 4
+     - phasor history, port A, port B
+   * - 5, 6
+     - symbol delay, port A, port B
+   * - 7
+     - none
+
+A write stores the captured ``bist_din`` at ``bist_addr`` with every bit
+enabled. A read's data reach that port's read register at edge t+1 and
+``bist_dout`` at edge t+2, four cycles after you present the request.
+``bist_dout`` holds its value between reads and resets to zero. Because the
+enables are gated by q1 to q3, no access of either kind reaches a macro in the
+cycle before or after its ``BIST_EN`` pin changes.
+
+The first edge at which BIST is no longer active restarts the alignment and
+the window. The table keeps the words that BIST did not write; load it again
+before you rely on the carrier loop.

@@ -1,0 +1,538 @@
+xpic_cru specification
+======================
+
+``xpic_cru`` is the cross-polar interference canceller and carrier recovery
+unit of a split-mount microwave backhaul modem, hardened as one macro in IHP
+SG13G2 at 133 MHz. The modem carries two copies, one per polarization. Each
+copy takes its own equalized stream (main) and its sibling's stream (cross),
+cancels the leakage of the cross stream into main, recovers the carrier with a
+decision-directed loop, removes the remaining phase noise with a feedforward
+estimator over a centred window, and hands soft symbols with a lock flag to the
+FEC decoder.
+
+This document is the user guide and the specification from which the reference
+model (``model/``), the RTL (``rtl/``) and the testbench (``tb/``) are written.
+Ports and registers are listed in the interface description
+(*xpic_cru interface*). Every number that verification needs is given here
+once.
+
+Overview
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Main clock ``clk``
+     - 7.5 ns (133 MHz), one slot per cycle
+   * - Register clock ``reg_clk``
+     - 20 ns, asynchronous to ``clk``
+   * - Resets
+     - ``rst_n`` (main domain), ``reg_rst_n`` (register domain), active low
+   * - Modes
+     - ``func``; ``shift`` (scan shift, both clocks at 40 ns)
+   * - Taps
+     - parameter ``TAPS``, 2 to 4 (default 3)
+   * - Input to output latency
+     - exactly 160 cycles at every window length
+   * - Phase loop latency
+     - 8 cycles (limit 13)
+   * - Tap update latency
+     - 12 cycles (limit 15)
+   * - Memories
+     - three ``RM_IHPSG13_2P_256x32_c2_bm_bist``, one
+       ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Memory
+   * - Register interface
+     - ``cru_regif``
+     - request/acknowledge on ``reg_clk``, crossing to ``clk`` and back
+     -
+   * - Register file
+     - ``cru_regs``
+     - settings, staging and apply, table and tap access, status
+     -
+   * - Alignment buffer
+     - ``cru_align``
+     - pairs each main symbol with its cross symbol
+     - 2P 256x32
+   * - Canceller
+     - ``cru_canceller``, ``cru_tap``
+     - ``TAPS`` complex taps on the aligned cross stream, LMS update
+     -
+   * - Carrier loop
+     - ``cru_carrier``
+     - rotator, slicer, phase detector, loop filter, NCO and table
+     - 1P 256x32
+   * - Phase estimator
+     - ``cru_phase_est``
+     - window sum, symbol delay, CORDIC derotation, second slicer, lock
+     - 2 x 2P 256x32
+   * - BIST collar
+     - ``cru_bist``
+     - registers the BIST port and drives every memory's BIST pins
+     -
+   * - Shared blocks
+     - ``cru_cmul``, ``cru_slicer``
+     - two-stage complex multiplier; square-QAM slicer
+     -
+   * - Wrappers
+     - ``cru_sram_2p``, ``cru_sram_1p``, ``cru_clock_gate``, ``cru_sync``,
+       ``cru_reset_sync``
+     - the only places where kit cells and macros are instantiated
+     -
+
+Number formats and rounding
+---------------------------
+
+Numbers are two's complement. A format Qm.f has a sign bit, m integer bits and
+f fraction bits. Streams are Q1.10 (12 bits, -2.0 to 2047/1024).
+
+Every requantization uses one rounding function. For an integer x and a shift
+s of at least 1,
+
+``RND(x, s) = floor((x + 2^(s-1) - (x < 0 ? 1 : 0)) / 2^s)``
+
+which rounds to nearest with ties away from zero. ``RND(x, 0) = x``. For
+example ``RND(-3, 1) = -2``, ``RND(-1, 1) = -1``, ``RND(1, 1) = 1`` and
+``RND(-5, 2) = -1``. ``SATn(x)`` clamps x to the n-bit signed range.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format
+     - Definition
+   * - input and output symbols, z, r, decisions, errors
+     - 12
+     - Q1.10
+     - as listed below
+   * - tap coefficient, applied value
+     - 16
+     - Q1.14
+     - ``SAT16(RND(acc, 8))``
+   * - tap accumulator
+     - 24
+     - Q1.22
+     - saturating
+   * - canceller product
+     - 14
+     - Q3.10
+     - ``SAT14(RND(P, 14))``
+   * - table entry (cos, sin)
+     - 16 each
+     - Q1.14
+     - word bits [15:0] cos, [31:16] sin
+   * - loop error ``e_p``
+     - 16
+     - Q3.12
+     - ``SAT16(RND(Im, 8))``
+   * - phasor
+     - 8 + 8
+     - Q3.4
+     - ``SAT8(RND(., 16))`` of each part
+   * - NCO phase, frequency
+     - 24
+     - full circle is 2^24; frequency signed
+     -
+   * - window sum
+     - 16 + 16
+     - Q11.4
+     - exact, never saturates
+   * - lock average
+     - 16
+     - unsigned
+     -
+
+Data path
+---------
+
+The pipeline advances one slot every ``clk`` cycle. A slot whose valid is low
+is a bubble. It keeps its place in the pipeline and changes no loop, tap or
+lock state, and its phasor is zero. Every latency is therefore in cycles and
+never depends on traffic.
+
+Slots are numbered by the ``clk`` edge that captures them into the input
+registers: slot n is captured at edge n, and a result for slot n that is
+"registered at n+k" is held in a register from edge n+k until edge n+k+1. The
+main and cross inputs are captured at the same edge. Output data are zero
+whenever their valid is low.
+
+Stage table
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Registered for slot n
+   * - n
+     - ports
+     - main and cross inputs (valid, frame, I, Q)
+   * - n+1
+     - alignment
+     - target sequence number T (see below); the cross symbol captured at n
+       is written to the alignment buffer
+   * - n+5
+     - alignment
+     - buffer read at address T[7:0]; the entry's validity is decided
+   * - n+6
+     - alignment, canceller
+     - main symbol after the main delay (D = 6); aligned cross from the read
+       register; settings token attached
+   * - n+7, n+8
+     - canceller
+     - tap products, first and second multiplier stage
+   * - n+9
+     - canceller
+     - z, the canceller output; NCO address for slot n latched by the table
+       memory
+   * - n+10
+     - carrier
+     - quadrant-swapped z (13 bits); table word in its read register
+   * - n+11, n+12
+     - carrier
+     - rotator, first and second multiplier stage; r at n+12
+   * - n+13
+     - carrier
+     - decision d, error e, quadrant-swapped error
+   * - n+14, n+15
+     - carrier
+     - phase product and error back-rotation; e_p, phasor p and e_c at n+15
+   * - n+16
+     - carrier, canceller
+     - loop filter registers; LMS product first stage
+   * - n+17
+     - carrier, canceller
+     - NCO phase update; LMS product second stage (the step)
+   * - n+18
+     - canceller
+     - tap accumulators
+   * - n+149
+     - estimator
+     - window sum S for slot n
+   * - n+150
+     - estimator
+     - CORDIC input (vector chosen, pre-rotation)
+   * - n+151 to n+156
+     - estimator
+     - CORDIC, two iterations per stage
+   * - n+157, n+158
+     - estimator
+     - gain removal, product and rounding; y at n+158
+   * - n+159
+     - estimator
+     - second slicer, error metric
+   * - n+160
+     - outputs
+     - ``out_valid``, ``out_i``, ``out_q``, ``out_lock``; lock average
+
+The phase loop runs from z at edge n+9 to the NCO address latched at edge n+17
+for the slot eight places later, 8 cycles. The tap update runs from the
+canceller input at edge n+6 to the accumulator at edge n+18, 12 cycles.
+
+Alignment buffer
+~~~~~~~~~~~~~~~~
+
+The cross stream is written into the buffer only on valid cross symbols, and
+each valid main symbol reads one entry. Pairing is counted in symbols, so a
+stream with bubbles aligns as well as a full-rate one.
+
+Each write gets a sequence number from a 9-bit count ``w`` that increments on
+every write and is cleared by reset. The cross symbol captured at edge t is
+written at edge t+1 to address ``w[7:0]``, as the word ``{7'b0, frame, Q, I}``
+(I in bits [11:0], Q in [23:12], frame in bit 24). Let ``w(t)`` be the count
+after edge t, so the cross symbol captured at edge t gets sequence number
+``w(t)``.
+
+The main symbol of slot n gets the target
+
+``T = (w(n) + 3 - O(n)) mod 512``
+
+where ``O(n)`` is the offset register after edge n. Its aligned cross symbol
+is valid when both hold:
+
+* the last alignment restart took place at an edge no later than n, and
+* ``1 <= (w(n+4) - T) mod 512 <= min(255, k)``, where k is the number of
+  writes at edges after the last restart, up to and including edge n+4.
+
+A restart takes place at the edge that writes the offset register, at the
+first edge after reset (the first edge that captures inputs), and at the first
+edge after BIST ends. A valid aligned cross symbol carries the word's I, Q and
+frame bit; otherwise the aligned cross is zero with the frame bit low. An
+invalid main symbol has no aligned cross.
+
+With offset 3 a main symbol pairs with the cross symbol captured at the same
+edge. Each step above 3 pairs it with a cross symbol one valid symbol earlier,
+and each step below 3 with one a valid symbol later. The block therefore
+accepts a cross stream from 3 slots late (offset 0) to 251 symbols early
+(offset 254). Offset 255 never gives a valid cross symbol. A cross symbol that
+has not been written by edge n+4 counts as missing, and so does every cross
+symbol while the sibling's stream is stopped.
+
+Canceller
+~~~~~~~~~
+
+The tap delay line holds ``TAPS`` complex entries. For slot n let x_0 be the
+aligned cross symbol if it is valid, else zero. The line shifts once for every
+valid main symbol, so x_k of a slot is x_0 of the k-th valid main symbol
+before it. Reset clears the line. Offset restarts and BIST leave it as it is.
+
+For a valid main slot the product of tap k is
+
+``prod_k = SAT14(RND(x_k * c_k, 14))`` for each part, with
+``Re = xr*cr - xi*ci`` and ``Im = xr*ci + xi*cr``,
+
+where c_k is the applied coefficient. The canceller output is
+
+``z = SAT12(m + sum(prod_k))`` for each part
+
+when the slot's canceller enable is set, and ``z = m`` otherwise, where m is
+the main symbol after the main delay. The canceller enable is the value of
+``CTRL.canc_en`` before edge n+7, carried with the slot.
+
+LMS update. The tap update of slot n happens at edge n+18 when the slot is
+valid, its aligned cross symbol is valid, its canceller enable is set and
+``CTRL.adapt_en`` is set before edge n+18. For each tap k,
+
+``g = e_c * conj(x_k)``: ``gr = ecr*xr + eci*xi``, ``gi = eci*xr - ecr*xi``
+
+``acc_k = SAT24(acc_k + RND(4 * g, mu))`` for each part
+
+where x_k is the entry that tap k held when slot n was filtered, e_c is the
+slot's back-rotated error and mu is the step-size shift (0 to 15). A register
+write to a tap at the same edge wins over the update.
+
+Carrier loop
+~~~~~~~~~~~~
+
+NCO. The phase register phi and the loop filter registers freq and prop are
+24 bits. At every edge e, with v, freq and prop as they stand before e for the
+slot at the loop filter,
+
+``phi_next = (phi + (v ? freq + prop : 0)) mod 2^24``
+
+is latched into phi, and the table memory latches the address
+
+``a = ((phi_next + 2^13) >> 14) mod 1024``.
+
+The slot whose z is registered at edge e (slot e-9) is rotated by this
+address: quadrant ``q = a[9:8]`` and table index ``i = a[7:0]``. The table
+holds {sin, cos} of the angle ``i * 2*pi / 1024``, as loaded by software; the
+testbench loads ``round(cos * 2^14)`` and ``round(sin * 2^14)``, rounding
+halves away from zero.
+
+Table access. A register access to the table takes the table memory at one
+edge (the edge after the access, see the interface description). The slot
+whose z is registered at that edge keeps the coefficient and the quadrant of
+the slot before it, in the rotator and in the error back-rotation.
+
+Rotator. The quadrant is applied to z first, giving 13 bits (Q2.10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - rotator input (I, Q)
+     - back-rotated error input (I, Q)
+   * - 0
+     - (zr, zi)
+     - (er, ei)
+   * - 1
+     - (zi, -zr)
+     - (-ei, er)
+   * - 2
+     - (-zr, -zi)
+     - (-er, -ei)
+   * - 3
+     - (-zi, zr)
+     - (ei, -er)
+
+With the quadrant-swapped input (ur, ui) and the table entry (c, s),
+
+``rr = SAT12(RND(ur*c + ui*s, 14))``, ``ri = SAT12(RND(ui*c - ur*s, 14))``.
+
+Slicer. For a QAM order code k (0 to 4 for 4, 16, 64, 256 and 1024 points),
+each part of x is decided as
+
+``d = clamp(floor(x / 2^s) * 2^s + 2^(s-1), -(2048 - 2^(s-1)), 2048 - 2^(s-1))``
+
+with ``s = 11 - k``, and the error is ``e = x - d``, which lies in
+[-2^(s-1), 2^(s-1) - 1]. The equalizer scales the constellation so that its
+points fall on this grid, so the outer points of 1024-QAM are at +-1984/1024.
+
+Phase detector and phasor. For a valid slot,
+
+``pr = rr*dr + ri*di``, ``pi = ri*dr - rr*di``
+
+``e_p = SAT16(RND(pi, 8))``, ``p = (SAT8(RND(pr, 16)), SAT8(RND(pi, 16)))``.
+
+The phasor of a bubble is zero.
+
+Loop filter. At edge n+16, for a valid slot n,
+
+``prop = RND(e_p * 2^8, kp)``, ``freq = SAT24(freq + RND(e_p * 2^8, ki))``
+
+and for a bubble ``prop = 0`` with freq unchanged. kp and ki are shifts from 0
+to 31. A write to the ``FREQ`` register sets freq at its access edge and wins
+over the loop.
+
+Error back-rotation. The slot's error e is quadrant-swapped as in the table
+above, with the slot's own quadrant, and multiplied by the slot's own table
+entry:
+
+``ecr = SAT12(RND(er'*c - ei'*s, 14))``, ``eci = SAT12(RND(er'*s + ei'*c, 14))``.
+
+Phase estimator
+~~~~~~~~~~~~~~~
+
+The estimator sums the phasors over a centred window of W slots (W even, 16
+to 256). The sum for slot n covers the phasors of slots ``n - W/2`` to
+``n + W/2 - 1``. It is a running sum, registered at edge n+149: at that edge
+the phasor of slot ``n + W/2 - 1`` enters (the entering delay is
+``Ke = 150 - W/2`` edges) and the phasor of slot ``n - W/2 - 1`` leaves.
+
+Two counters keep words that were not written since a restart out of the sum.
+The history restart takes place at the first edge after reset and the first
+edge after BIST ends (edge R). The window restart takes place at the same
+edges, and also at the edge that registers the sum of a slot that carries a
+new W. At every edge t:
+
+* the entering phasor (of slot ``t - Ke``) is added only when
+  ``t - Ke >= R``;
+* a counter c counts the phasors added since the window restart, up to W;
+  when c equals W before the edge, the leaving phasor is subtracted as the
+  entering one is added;
+* the sum is full when c equals W after the edge.
+
+A window restart clears the sum and the counter before that edge's entering
+phasor is added. If the sum was full before a window restart caused by a new
+W, it is kept as the held sum. Reset and BIST clear the held sum.
+
+The CORDIC input for slot n (at edge n+150) is the sum if it is full after
+edge n+149, else the held sum if there is one, else the vector (32767, 0),
+which rotates by less than 0.03 degrees. A slot whose sum is full or has a
+held sum is "available".
+
+Symbol delay. r of slot n is delayed to edge n+150. Its valid is cleared when
+slot n was captured before the last history restart (``n < R``).
+
+CORDIC. The vector V (17 bits) and the symbol U = 4 * r (18 bits) are
+processed together. If ``Vx < 0``, both are negated. Then for i = 0 to 11:
+
+* if ``Vy >= 0``: ``Vx += RND(Vy, i)``, ``Vy -= RND(Vx, i)``,
+  ``Ux += RND(Uy, i)``, ``Uy -= RND(Ux, i)``
+* else: ``Vx -= RND(Vy, i)``, ``Vy += RND(Vx, i)``,
+  ``Ux -= RND(Uy, i)``, ``Uy += RND(Ux, i)``
+
+where every right-hand side uses the values before the iteration. Each part
+of V and U fits 18 bits, so no saturation is needed. Iterations 2j and 2j+1
+are registered together at edge n+151+j.
+
+Gain removal. ``y = SAT12(RND(U * 19898, 17))`` for each part, where 19898 is
+``round(2^15 / K)`` and K = 1.6467602 is the gain of twelve iterations.
+
+Second slicer and lock. The second slicer decides y with the slot's QAM order,
+and the metric is ``m = |e2r| + |e2i|``. At edge n+160, for a valid slot,
+
+``avg = avg + RND(16*m - avg, 5)``
+
+and the lock state becomes ``avg_new < lock_on`` when unlocked, and
+``avg_new <= lock_off`` when locked. ``out_lock`` is the new lock state when
+the slot is valid and available, else zero. The average resets to 32768 and
+the lock state to unlocked. Bubbles change neither.
+
+Settings and the frame marker
+-----------------------------
+
+The QAM order, loop gains kp and ki, step size mu, window W and the two lock
+thresholds are staged. Software writes the staging registers, then writes 1
+to ``APPLY``. The armed set is attached to a slot at the canceller input (edge
+n+6) when that slot's aligned cross symbol is valid and carries the frame
+marker, or at the first slot after arming when ``CTRL.canc_en`` is low. The
+marked slot and every slot after it are processed with the new set at every
+stage: the first slicer and the back-rotated error, the loop filter, the LMS
+step, the window sum, the second slicer and the lock detector. Slots ahead of
+it keep the old set. ``APPLY`` reads 1 from the write until the marked slot
+leaves the output registers (edge n+160), and an armed set waits for a marker
+while an earlier set is still travelling. Staging registers may be rewritten
+while a set travels.
+
+The offset, the enables, the frequency preset, the taps and the table take
+effect at once.
+
+When a new W reaches the estimator, the window restarts. Entering phasors are
+added at once, because the history already holds them, and leaving phasors are
+subtracted after W slots. Until the new sum is full the CORDIC uses the held
+sum, so no output symbol is derotated from a partial window.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` enters at the centre of the south edge and drives one balanced tree,
+the memories' clock pins included. ``reg_clk`` drives the register interface
+alone. Integrated clock gates (``sg13g2_slgcp_1``, test enable on
+``scan_en``) cover the register file's write groups, each tap's accumulators
+(closed while adaptation is off), the canceller's product registers while it
+is disabled, and the table access registers.
+
+Main reset. ``rst_n`` is asserted asynchronously and released through a
+two-stage synchronizer, so the logic leaves reset at the second rising edge
+after ``rst_n`` rises: if ``rst_n`` rises between edges j-1 and j, edge j+2 is
+the first that captures inputs. Registers that drive a memory pin (the NCO and
+loop filter registers, the table access registers and every memory's address,
+enable and data registers) are reset synchronously from a second synchronizer,
+so an assertion of ``rst_n`` near a clock edge cannot disturb a memory access
+in progress. Hold ``rst_n`` low for at least four ``clk`` cycles.
+
+A main reset returns every register to its reset value and every pipeline
+stage to a bubble. The table contents are kept, so software does not reload
+the table. A register request in flight is held and performed after the reset
+ends. The stream inputs are ignored while the domain is in reset.
+
+Register reset. ``reg_rst_n`` resets the register interface alone. It drops
+the handshake and changes nothing in the main domain. A request that is
+outstanding when it is asserted may or may not be performed. The port accepts
+a request from the second ``reg_clk`` edge after ``reg_rst_n`` rises.
+
+In ``test_mode`` both reset synchronizers are bypassed, so the resets follow
+their pins.
+
+Register handshake. The register interface captures a request, holds its
+address and data in registers that are not reset, and raises a request level.
+Two synchronizer stages carry it to ``clk``, and the register file performs
+the access at the edge where the synchronized level is first seen high. It
+raises an acknowledge level two edges later. Two stages carry that back, and
+``reg_clk`` then registers the read data and drives ``reg_ack``. The exact
+sequence is in the interface description.
+
+BIST
+----
+
+While ``bist_en`` is high the BIST collar owns every memory port through the
+macros' own BIST pins, and every slot is a bubble: every valid in the pipeline
+is cleared and no loop, tap, lock or window state changes. When BIST ends,
+both fill counters restart, and the table must be loaded again. The exact
+cycle rules are in the interface description.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, stitched into eight chains by placement
+after global placement. Chains 0 to 6 are on ``clk`` and balanced, and chain 7
+holds the ``reg_clk`` domain. No chain ends on the first stage of a
+synchronizer. Scan outputs are held low while ``test_mode`` is low. The mode
+``shift`` holds ``scan_en`` and ``test_mode`` high, and ``func`` holds them
+and ``bist_en`` low.
