@@ -309,10 +309,12 @@ valid, its aligned cross symbol is valid, its canceller enable is set and
 
 ``g = e_c * conj(x_k)``: ``gr = ecr*xr + eci*xi``, ``gi = eci*xr - ecr*xi``
 
-``acc_k = SAT24(acc_k + RND(4 * g, mu))`` for each part
+``acc_k = SAT24(acc_k - RND(4 * g, mu))`` for each part
 
 where x_k is the entry that tap k held when slot n was filtered, e_c is the
-slot's back-rotated error and mu is the step-size shift (0 to 15). A register
+slot's back-rotated error and mu is the step-size shift (0 to 15). The step
+is subtracted because the slicer's error is the received value less the
+decision. A register
 write to a tap at the same edge wins over the update.
 
 Carrier loop

@@ -20,7 +20,9 @@ module cru_cmul #(
   output logic signed [OW-1:0] p_re,
   output logic signed [OW-1:0] p_im,
   output logic signed [OW2-1:0] q_re,
-  output logic signed [OW2-1:0] q_im
+  output logic signed [OW2-1:0] q_im,
+  output logic signed [OW-1:0] p_re_next,
+  output logic signed [OW-1:0] p_im_next
 );
 
   localparam int PW = AW + BW;
@@ -101,15 +103,21 @@ module cru_cmul #(
     ext_im = XW'(sum_im) <<< PRE;
   end
 
+  // Round and saturate the main format
+  always_comb begin
+    if (VAR_SHIFT) begin
+      p_re_next = saturate(round_shift(ext_re, int'(shift)));
+      p_im_next = saturate(round_shift(ext_im, int'(shift)));
+    end else begin
+      p_re_next = saturate(round_shift(ext_re, SHIFT));
+      p_im_next = saturate(round_shift(ext_im, SHIFT));
+    end
+  end
+
   // Stage 2: rounding and saturation
   always_ff @(posedge clk) begin
-    if (VAR_SHIFT) begin
-      p_re <= saturate(round_shift(ext_re, int'(shift)));
-      p_im <= saturate(round_shift(ext_im, int'(shift)));
-    end else begin
-      p_re <= saturate(round_shift(ext_re, SHIFT));
-      p_im <= saturate(round_shift(ext_im, SHIFT));
-    end
+    p_re <= p_re_next;
+    p_im <= p_im_next;
     q_re <= saturate2(round_shift(ext_re, SHIFT2));
     q_im <= saturate2(round_shift(ext_im, SHIFT2));
   end

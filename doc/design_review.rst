@@ -1,0 +1,168 @@
+xpic_cru design review
+======================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. Each finding below held for the plan, and
+the design was changed where the fix column says so. Runs named in the last
+column are testbench runs (``+test=NAME``); the others are flow scripts or
+sign-off checks.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With equal cables both copies see symbol n at the same edge, but the
+       cross path is three cycles longer than the main path, so each copy
+       needs its cross stream three cycles early at once.
+     - high
+     - A fixed main delay of six cycles ahead of the canceller. The block
+       accepts a cross stream from 3 slots late to 251 symbols early.
+     - run ``skew`` (offset 0 with the cross stream 3 late, offset 254)
+   * - DR-2
+     - At three symbols in four slots, a delay line that shifts every slot
+       holds different symbol spacings at different slots, so no fixed taps
+       cancel a two-tap leakage.
+     - high
+     - The tap delay line shifts on valid main symbols, and each slot's
+       entries travel with it to the update.
+     - run ``bubbles`` (V V V B, two-tap leakage)
+   * - DR-3
+     - After a restart the window sum adds history words written before it,
+       so the sum and ``out_lock`` rest on stale data, and on X in four-state
+       simulation.
+     - high
+     - A history restart counter; entering phasors are added only for slots
+       captured after the restart, leaving phasors only once they were added,
+       and ``out_lock`` stays low until a sum is available.
+     - run ``resets``; the four-state reset simulation
+   * - DR-4
+     - After reset, BIST or an offset change the alignment buffer returns
+       words not written since, with their valid and frame bits.
+     - high
+     - Write sequence numbers and a write count since the last restart decide
+       each aligned symbol's validity.
+     - runs ``offset_stop`` and ``resets``
+   * - DR-5
+     - On a 1,610 um core the NCO table centred on the north edge overlaps
+       the phasor history by 106 um.
+     - high
+     - The table stands 40 um west of the phasor history, and the north-west
+       edge is kept for the register, scan and BIST pins.
+     - floorplan check script in CI
+   * - DR-6
+     - A register access steals the table read in a slot that crosses a
+       quadrant; the rotator keeps the old word but applies the new
+       quadrant, a 90 degree error. The index also truncated the phase.
+     - medium
+     - The quadrant is held with the word on a stolen slot, in the rotator
+       and in the error back-rotation. The phase is rounded to the index.
+     - run ``registers`` (a stolen read across a quadrant change)
+   * - DR-7
+     - A frame marker between two register writes applies half of a staged
+       change.
+     - medium
+     - An apply bit, written last, arms the whole set.
+     - run ``staged``
+   * - DR-8
+     - The loops integrate BIST patterns as symbols and are left outside
+       their pull-in range.
+     - medium
+     - Every slot is a bubble during BIST; both fill counters restart after
+       it, and the table is reloaded.
+     - run ``bist``
+   * - DR-9
+     - Negating a saturated -2.0 input for the quadrant swap wraps to -2.0.
+     - medium
+     - The swapped rotator input is carried as 13 bits.
+     - run ``fullscale``
+   * - DR-10
+     - A BIST read with a 7:1 select and a long route inside the SRAM read
+       cycle has no slack at the slow corner.
+     - medium
+     - BIST read data come from the read register at each memory's pin edge
+       and are selected in the following cycle.
+     - per-stage timing report after routing
+   * - DR-11
+     - A stage that holds only a register, a select and the table address
+       cannot use 45% of the period.
+     - medium
+     - The NCO adder drives the table address directly.
+     - stage balance script on routed timing
+   * - DR-12
+     - The chip's own supply path drops voltage before the block's pins.
+     - medium
+     - No change. The 3% is the block's own figure, measured from its pins;
+       the integration notes state the feed points and that the chip budgets
+       its drop to the pins.
+     - sign-off IR drop with feed points every 100 um on each TopMetal1 strap
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With three symbols in four slots and the cross stream two symbols
+       early, a delay counted in slots pairs one main symbol in three with
+       the wrong cross symbol.
+     - high
+     - The buffer is written on valid cross symbols only, the offset is
+       counted in symbols, and each valid main symbol reads one entry.
+     - run ``bubbles``
+   * - SR-2
+     - An asynchronous reset assertion near a clock edge moves the table's
+       address and write controls inside the memory's setup and hold window,
+       so a table word can be corrupted although the plan keeps the table.
+     - high
+     - Every register that drives a memory pin, and the NCO registers in the
+       table address cone, are reset synchronously from a second
+       synchronizer, so their reset paths are timed like data.
+     - run ``resets`` (table kept across a reset); static timing of the
+       synchronous reset paths
+   * - SR-3
+     - When the cross stream stops, the delay line holds its last entries
+       and every main symbol gets the same stale product, and the taps train
+       on it.
+     - high
+     - A valid main symbol without a valid cross symbol shifts zero into the
+       delay line and does not update the taps.
+     - run ``offset_stop`` (cross stream stopped for 600 slots)
+   * - SR-4
+     - The integration rule delayed the later polarization, which makes the
+       earlier copy's cross stream later still.
+     - medium
+     - The integration notes tell the chip to delay the earlier
+       polarization's main input until its cross stream is at most 3 slots
+       late.
+     - integration notes
+   * - SR-5
+     - Switching every stage at once slices older symbols with the new QAM
+       order, and false errors reach the loop, the taps and the lock
+       average.
+     - medium
+     - The new set travels with the marked slot, and each stage switches
+       when that slot reaches it.
+     - runs ``qam_window`` and ``staged``
+   * - SR-6
+     - A change of window length clears the sum, and over a hundred symbols
+       leave derotated from an empty sum.
+     - medium
+     - On a change of W the entering phasors are added at once, and the
+       CORDIC uses the last full sum until the new one is full.
+     - run ``qam_window``

@@ -1,0 +1,312 @@
+// Cross-polar canceller
+
+module cru_canceller #(
+  parameter int TAPS = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  bist_active,
+  input  logic                  test_en,
+  input  logic                  m_vld0,
+  input  logic signed [11:0]    m_i0,
+  input  logic signed [11:0]    m_q0,
+  input  logic                  a_vld6,
+  input  logic                  a_frm6,
+  input  logic signed [11:0]    a_i6,
+  input  logic signed [11:0]    a_q6,
+  input  logic                  canc_en,
+  input  logic                  adapt_en,
+  input  logic                  mark_ok,
+  input  logic [3:0]            applied_mu,
+  input  logic [TAPS-1:0][11:0] ec_i15,
+  input  logic [TAPS-1:0][11:0] ec_q15,
+  input  logic                  tap_wr,
+  input  logic [1:0]            tap_idx,
+  input  logic [31:0]           tap_wdata,
+  output logic                  z_vld9,
+  output logic                  z_tok9,
+  output logic signed [11:0]    z_i9,
+  output logic signed [11:0]    z_q9,
+  output logic                  mark,
+  output logic [TAPS-1:0][31:0] tap_rdata
+);
+
+  localparam int SW = 17;
+
+  logic               main_vld [1:8];
+  logic signed [11:0] main_i [1:8];
+  logic signed [11:0] main_q [1:8];
+  logic signed [11:0] line_i [1:TAPS-1];
+  logic signed [11:0] line_q [1:TAPS-1];
+  logic signed [11:0] x_i [TAPS];
+  logic signed [11:0] x_q [TAPS];
+  logic signed [15:0] coef_re [TAPS];
+  logic signed [15:0] coef_im [TAPS];
+  logic signed [13:0] prod_re [TAPS];
+  logic signed [13:0] prod_im [TAPS];
+  logic               mark_ok6;
+  logic               enable7;
+  logic               enable8;
+  logic               token [7:15];
+  logic               prod_clk;
+  logic               live8;
+  logic signed [SW-1:0] sum_re;
+  logic signed [SW-1:0] sum_im;
+  logic signed [11:0] out_re;
+  logic signed [11:0] out_im;
+  logic signed [11:0] carry_i [7:15];
+  logic signed [11:0] carry_q [7:15];
+  logic               shifted [7:15];
+  logic               candidate [7:17];
+  logic signed [11:0] past_i [1:TAPS-1];
+  logic signed [11:0] past_q [1:TAPS-1];
+  logic signed [11:0] lms_x_i [TAPS];
+  logic signed [11:0] lms_x_q [TAPS];
+  logic               update;
+  logic               step_en;
+
+  function automatic logic signed [11:0] sat12(input logic signed [SW-1:0] x);
+    if (x > SW'(2047)) begin
+      return 12'sd2047;
+    end
+    if (x < -SW'(2048)) begin
+      return -12'sd2048;
+    end
+    return 12'(x);
+  endfunction
+
+  // Main delay
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= 8; s++) begin
+        main_vld[s] <= 1'b0;
+      end
+    end else begin
+      main_vld[1] <= m_vld0 & ~bist_active;
+      for (int s = 2; s <= 8; s++) begin
+        main_vld[s] <= main_vld[s-1] & ~bist_active;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    main_i[1] <= m_i0;
+    main_q[1] <= m_q0;
+    for (int s = 2; s <= 8; s++) begin
+      main_i[s] <= main_i[s-1];
+      main_q[s] <= main_q[s-1];
+    end
+  end
+
+  // Shift the tap delay line on valid main symbols
+  // A slot that is valid at the canceller input has joined the line, so a
+  // BIST start at the next edge does not hold the shift back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k < TAPS; k++) begin
+        line_i[k] <= '0;
+        line_q[k] <= '0;
+      end
+    end else if (main_vld[6]) begin
+      line_i[1] <= a_i6;
+      line_q[1] <= a_q6;
+      for (int k = 2; k < TAPS; k++) begin
+        line_i[k] <= line_i[k-1];
+        line_q[k] <= line_q[k-1];
+      end
+    end
+  end
+
+  always_comb begin
+    x_i[0] = a_i6;
+    x_q[0] = a_q6;
+    for (int k = 1; k < TAPS; k++) begin
+      x_i[k] = line_i[k];
+      x_q[k] = line_q[k];
+    end
+  end
+
+  // Mark the slot that takes the armed settings
+  // The set attaches with the arming state and CTRL as they stood before n+6,
+  // but the frame bit is only in a register from n+6, so the decision comes a
+  // cycle later (enable7 still holds that CTRL.canc_en). A mark of the slot
+  // before blocks this one, because the register file clears its arming state
+  // only at the edge that registers the mark.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_ok6 <= 1'b0;
+    end else begin
+      mark_ok6 <= mark_ok;
+    end
+  end
+
+  assign mark = mark_ok6 & ~token[7] & (enable7 ? a_frm6 : 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable7 <= 1'b0;
+      enable8 <= 1'b0;
+      for (int s = 7; s <= 15; s++) begin
+        token[s] <= 1'b0;
+      end
+    end else begin
+      enable7 <= canc_en;
+      enable8 <= enable7;
+      token[7] <= mark;
+      for (int s = 8; s <= 15; s++) begin
+        token[s] <= token[s-1];
+      end
+    end
+  end
+
+  // Products, clocked only for slots with the canceller enabled
+  // Gates stay open during reset, so that registers behind them see their
+  // asynchronous clear at a clock edge even when the reset never toggles.
+  cru_clock_gate u_prod_gate (
+    .clk     (clk),
+    .en      (canc_en | enable7 | ~rst_n),
+    .test_en (test_en),
+    .gclk    (prod_clk)
+  );
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_prod
+    cru_cmul #(
+      .AW    (12),
+      .BW    (16),
+      .SHIFT (14),
+      .OW    (14)
+    ) u_cmul (
+      .clk       (prod_clk),
+      .shift     (5'd0),
+      .a_re      (x_i[k]),
+      .a_im      (x_q[k]),
+      .b_re      (coef_re[k]),
+      .b_im      (coef_im[k]),
+      .p_re      (prod_re[k]),
+      .p_im      (prod_im[k]),
+      .q_re      (),
+      .q_im      (),
+      .p_re_next (),
+      .p_im_next ()
+    );
+  end
+
+  // Sum into the main symbol
+  always_comb begin
+    sum_re = SW'(main_i[8]);
+    sum_im = SW'(main_q[8]);
+    for (int k = 0; k < TAPS; k++) begin
+      sum_re = sum_re + SW'(prod_re[k]);
+      sum_im = sum_im + SW'(prod_im[k]);
+    end
+    out_re = enable8 ? sat12(sum_re) : main_i[8];
+    out_im = enable8 ? sat12(sum_im) : main_q[8];
+  end
+
+  assign live8 = main_vld[8] & ~bist_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_vld9 <= 1'b0;
+      z_i9 <= '0;
+      z_q9 <= '0;
+    end else begin
+      z_vld9 <= live8;
+      z_i9 <= live8 ? out_re : 12'sd0;
+      z_q9 <= live8 ? out_im : 12'sd0;
+    end
+  end
+
+  assign z_tok9 = token[9];
+
+  // Carry the slot to the update stage
+  always_ff @(posedge clk) begin
+    carry_i[7] <= a_i6;
+    carry_q[7] <= a_q6;
+    for (int s = 8; s <= 15; s++) begin
+      carry_i[s] <= carry_i[s-1];
+      carry_q[s] <= carry_q[s-1];
+    end
+  end
+
+  // Carry the shift pattern ungated by BIST, so that the second line stays equal to the first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 7; s <= 15; s++) begin
+        shifted[s] <= 1'b0;
+      end
+    end else begin
+      shifted[7] <= main_vld[6];
+      for (int s = 8; s <= 15; s++) begin
+        shifted[s] <= shifted[s-1];
+      end
+    end
+  end
+
+  // Carry the update condition
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 7; s <= 17; s++) begin
+        candidate[s] <= 1'b0;
+      end
+    end else begin
+      candidate[7] <= a_vld6 & canc_en & ~bist_active;
+      for (int s = 8; s <= 17; s++) begin
+        candidate[s] <= candidate[s-1] & ~bist_active;
+      end
+    end
+  end
+
+  // Second delay line, nine cycles behind the first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 1; k < TAPS; k++) begin
+        past_i[k] <= '0;
+        past_q[k] <= '0;
+      end
+    end else if (shifted[15]) begin
+      past_i[1] <= carry_i[15];
+      past_q[1] <= carry_q[15];
+      for (int k = 2; k < TAPS; k++) begin
+        past_i[k] <= past_i[k-1];
+        past_q[k] <= past_q[k-1];
+      end
+    end
+  end
+
+  always_comb begin
+    lms_x_i[0] = carry_i[15];
+    lms_x_q[0] = carry_q[15];
+    for (int k = 1; k < TAPS; k++) begin
+      lms_x_i[k] = past_i[k];
+      lms_x_q[k] = past_q[k];
+    end
+  end
+
+  // Taps
+  assign step_en = candidate[15] | candidate[16];
+  assign update = candidate[17] & adapt_en & ~bist_active;
+
+  for (genvar k = 0; k < TAPS; k++) begin : g_tap
+    cru_tap u_tap (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .test_en (test_en),
+      .mu_load (token[15]),
+      .mu_next (applied_mu),
+      .step_en (step_en),
+      .ec_i    (ec_i15[k]),
+      .ec_q    (ec_q15[k]),
+      .x_i     (lms_x_i[k]),
+      .x_q     (lms_x_q[k]),
+      .update  (update),
+      .write   (tap_wr && tap_idx == 2'(k)),
+      .wdata   (tap_wdata),
+      .coef_re (coef_re[k]),
+      .coef_im (coef_im[k])
+    );
+
+    assign tap_rdata[k] = {coef_im[k], coef_re[k]};
+  end
+
+endmodule

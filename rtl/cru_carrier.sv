@@ -1,0 +1,523 @@
+// Carrier recovery loop
+
+module cru_carrier #(
+  parameter int TAPS = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  srst_n,
+  input  logic                  bist_active,
+  input  logic                  test_en,
+
+  input  logic                  z_vld9,
+  input  logic                  z_tok9,
+  input  logic signed [11:0]    z_i9,
+  input  logic signed [11:0]    z_q9,
+
+  input  logic                  tbl_go,
+  input  logic                  tbl_wr,
+  input  logic [7:0]            tbl_addr,
+  input  logic [31:0]           tbl_wdata,
+  input  logic                  freq_wr,
+  input  logic [23:0]           freq_wdata,
+
+  input  logic [2:0]            applied_qam,
+  input  logic [4:0]            applied_kp,
+  input  logic [4:0]            applied_ki,
+
+  input  logic                  bist_en,
+  input  logic                  bist_men,
+  input  logic                  bist_wen,
+  input  logic                  bist_ren,
+  input  logic [7:0]            bist_addr,
+  input  logic [31:0]           bist_din,
+
+  output logic                  r_vld12,
+  output logic                  r_tok12,
+  output logic signed [11:0]    r_i12,
+  output logic signed [11:0]    r_q12,
+
+  output logic                  p_vld15,
+  output logic                  p_tok15,
+  output logic signed [7:0]     p_i15,
+  output logic signed [7:0]     p_q15,
+
+  output logic                  ec_vld15,
+  output logic [TAPS-1:0][11:0] ec_i15,
+  output logic [TAPS-1:0][11:0] ec_q15,
+
+  output logic [31:0]           tbl_rdata,
+  output logic [31:0]           table_rq,
+  output logic [23:0]           phase,
+  output logic [23:0]           freq
+);
+
+  localparam logic [23:0] HALF_STEP = 24'h002000;
+
+  logic signed [23:0] nco_phase;
+  logic signed [23:0] phase_next;
+  logic signed [23:0] step_freq;
+  logic signed [23:0] step_prop;
+  logic signed [23:0] loop_freq;
+  logic signed [23:0] loop_prop;
+  logic               loop_vld;
+
+  logic               mem_men;
+  logic               mem_wen;
+  logic               mem_ren;
+  logic [7:0]         mem_addr;
+  logic [31:0]        mem_dout;
+
+  logic               word_hold;
+  logic               read_load;
+  logic               read_zero;
+  logic               word_clk;
+  logic               read_clk;
+
+  (* keep *) logic signed [15:0] table_cos_c0;
+  (* keep *) logic signed [15:0] table_sin_c0;
+  (* keep *) logic signed [15:0] table_cos_c1;
+  (* keep *) logic signed [15:0] table_sin_c1;
+
+  logic [1:0]         quadrant9;
+  logic [1:0]         quadrant10;
+  logic [1:0]         quadrant11;
+  logic [1:0]         quadrant12;
+
+  logic signed [12:0] swap_i;
+  logic signed [12:0] swap_q;
+  logic signed [12:0] rot_i10;
+  logic signed [12:0] rot_q10;
+  logic               vld10;
+  logic               tok10;
+  logic               vld11;
+  logic               tok11;
+
+  logic signed [15:0] back_cos11;
+  logic signed [15:0] back_sin11;
+  logic signed [15:0] back_cos12;
+  logic signed [15:0] back_sin12;
+  logic signed [15:0] back_cos13;
+  logic signed [15:0] back_sin13;
+
+  logic [2:0]         qam_active;
+  logic [4:0]         kp_active;
+  logic [4:0]         ki_active;
+
+  logic signed [11:0] slice_d_i;
+  logic signed [11:0] slice_d_q;
+  logic signed [11:0] slice_e_i;
+  logic signed [11:0] slice_e_q;
+  logic signed [11:0] turn_i;
+  logic signed [11:0] turn_q;
+  logic signed [11:0] sym_i13;
+  logic signed [11:0] sym_q13;
+  logic signed [11:0] dec_i13;
+  logic signed [11:0] dec_q13;
+  logic signed [11:0] err_i13;
+  logic signed [11:0] err_q13;
+  logic               vld13;
+  logic               tok13;
+  logic               vld14;
+  logic               tok14;
+
+  logic signed [15:0] loop_error15;
+  logic signed [7:0]  phasor_i15;
+  logic signed [7:0]  phasor_q15;
+  logic signed [11:0] back_i;
+  logic signed [11:0] back_q;
+  (* keep *) logic signed [11:0] ec_i15_c0;
+  (* keep *) logic signed [11:0] ec_q15_c0;
+  (* keep *) logic signed [11:0] ec_i15_c1;
+  (* keep *) logic signed [11:0] ec_q15_c1;
+
+  logic signed [23:0] scaled_error;
+  logic signed [23:0] prop_shift;
+  logic signed [23:0] freq_shift;
+  logic signed [23:0] prop_next;
+  logic signed [24:0] freq_sum;
+  logic signed [23:0] freq_next;
+
+  // Find the rounding carry, ties away from zero
+  function automatic logic round_up(input logic signed [23:0] value, input logic [4:0] shift);
+    logic [31:0] extended;
+    logic [23:0] below;
+    logic        half;
+    if (shift == 5'd0) begin
+      return 1'b0;
+    end
+    extended = 32'(value);
+    half = extended[shift - 5'd1];
+    below = 24'((32'd1 << (shift - 5'd1)) - 32'd1);
+    return half & (~value[23] | (|(value & below)));
+  endfunction
+
+  // Add the loop filter output to the phase
+  // The phase is held half a table step ahead, so the adder output addresses
+  // the table directly with rounding and no further logic.
+  always_comb begin
+    step_freq = loop_vld ? loop_freq : 24'sd0;
+    step_prop = loop_vld ? loop_prop : 24'sd0;
+    phase_next = nco_phase + step_freq + step_prop;
+  end
+
+  // Reset the registers behind the table address synchronously, so a reset
+  // asserted near an edge cannot disturb a table access.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      nco_phase <= HALF_STEP;
+    end else if (!bist_active) begin
+      nco_phase <= phase_next;
+    end
+  end
+
+  assign phase = nco_phase - HALF_STEP;
+  assign freq = loop_freq;
+
+  // Share the table between the phase and the register port
+  assign mem_men = ~bist_active;
+  assign mem_wen = tbl_go & tbl_wr;
+  assign mem_ren = ~mem_wen;
+  assign mem_addr = tbl_go ? tbl_addr : phase_next[21:14];
+
+  cru_sram_1p u_mem (
+    .clk      (clk),
+    .men      (mem_men),
+    .wen      (mem_wen),
+    .ren      (mem_ren),
+    .addr     (mem_addr),
+    .din      (tbl_wdata),
+    .dout     (mem_dout),
+    .bist_en  (bist_en),
+    .bist_men (bist_men),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_din (bist_din)
+  );
+
+  // Keep the previous slot's quadrant when the register port takes the table
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quadrant9 <= 2'd0;
+    end else if (!tbl_go) begin
+      quadrant9 <= phase_next[23:22];
+    end
+  end
+
+  // Track table accesses for the read registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_hold <= 1'b0;
+      read_load <= 1'b0;
+      read_zero <= 1'b0;
+    end else begin
+      word_hold <= tbl_go;
+      read_load <= (tbl_go & ~tbl_wr & ~bist_active) | (bist_men & bist_ren);
+      if (tbl_go && !tbl_wr) begin
+        read_zero <= bist_active;
+      end
+    end
+  end
+
+  // Hold the table words through a stolen read with the clock, not a multiplexer,
+  // so nothing stands between the memory output and the registers.
+  // Gates stay open during reset, so that registers behind them see their
+  // asynchronous clear at a clock edge even when the reset never toggles.
+  cru_clock_gate u_word_gate (
+    .clk    (clk),
+    .en     (~word_hold | ~rst_n),
+    .test_en(test_en),
+    .gclk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    table_cos_c0 <= mem_dout[15:0];
+    table_sin_c0 <= mem_dout[31:16];
+    table_cos_c1 <= mem_dout[15:0];
+    table_sin_c1 <= mem_dout[31:16];
+  end
+
+  // Capture register port and BIST reads
+  cru_clock_gate u_read_gate (
+    .clk    (clk),
+    .en     (read_load | ~rst_n),
+    .test_en(test_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_rq <= 32'd0;
+    end else begin
+      table_rq <= mem_dout;
+    end
+  end
+
+  assign tbl_rdata = read_zero ? 32'd0 : table_rq;
+
+  // Apply the quadrant to the rotator input
+  always_comb begin
+    swap_i = quadrant9[0] ? 13'(z_q9) : 13'(z_i9);
+    swap_q = quadrant9[0] ? 13'(z_i9) : 13'(z_q9);
+    if (quadrant9[1]) begin
+      swap_i = -swap_i;
+    end
+    if (quadrant9[1] ^ quadrant9[0]) begin
+      swap_q = -swap_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rot_i10 <= swap_i;
+    rot_q10 <= swap_q;
+    quadrant10 <= quadrant9;
+    quadrant11 <= quadrant10;
+    quadrant12 <= quadrant11;
+  end
+
+  // Carry the back-rotation coefficient to the error
+  always_ff @(posedge clk) begin
+    back_cos11 <= table_cos_c1;
+    back_sin11 <= table_sin_c1;
+    back_cos12 <= back_cos11;
+    back_sin12 <= back_sin11;
+    back_cos13 <= back_cos12;
+    back_sin13 <= back_sin12;
+  end
+
+  // Advance valids and tokens
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vld10 <= 1'b0;
+      tok10 <= 1'b0;
+      vld11 <= 1'b0;
+      tok11 <= 1'b0;
+      r_vld12 <= 1'b0;
+      r_tok12 <= 1'b0;
+      vld13 <= 1'b0;
+      tok13 <= 1'b0;
+      vld14 <= 1'b0;
+      tok14 <= 1'b0;
+      p_vld15 <= 1'b0;
+      p_tok15 <= 1'b0;
+    end else begin
+      vld10 <= z_vld9 & ~bist_active;
+      tok10 <= z_tok9;
+      vld11 <= vld10 & ~bist_active;
+      tok11 <= tok10;
+      r_vld12 <= vld11 & ~bist_active;
+      r_tok12 <= tok11;
+      vld13 <= r_vld12 & ~bist_active;
+      tok13 <= r_tok12;
+      vld14 <= vld13 & ~bist_active;
+      tok14 <= tok13;
+      p_vld15 <= vld14 & ~bist_active;
+      p_tok15 <= tok14;
+    end
+  end
+
+  assign ec_vld15 = p_vld15;
+
+  // Load the settings in use as the marked slot reaches each stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      qam_active <= 3'd0;
+      kp_active <= 5'd6;
+      ki_active <= 5'd14;
+    end else begin
+      if (tok11) begin
+        qam_active <= applied_qam;
+      end
+      if (tok14) begin
+        kp_active <= applied_kp;
+        ki_active <= applied_ki;
+      end
+    end
+  end
+
+  // Leave the unused product formats of the multipliers open
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  // Rotate
+  cru_cmul #(
+    .AW   (13),
+    .BW   (16),
+    .CONJ (1'b1),
+    .SHIFT(14),
+    .OW   (12)
+  ) u_rotator (
+    .clk      (clk),
+    .shift    (5'd0),
+    .a_re     (rot_i10),
+    .a_im     (rot_q10),
+    .b_re     (table_cos_c0),
+    .b_im     (table_sin_c0),
+    .p_re     (r_i12),
+    .p_im     (r_q12),
+    .q_re     (),
+    .q_im     (),
+    .p_re_next(),
+    .p_im_next()
+  );
+
+  // Slice
+  cru_slicer u_slicer_i (
+    .qam(qam_active),
+    .x  (r_i12),
+    .d  (slice_d_i),
+    .e  (slice_e_i)
+  );
+
+  cru_slicer u_slicer_q (
+    .qam(qam_active),
+    .x  (r_q12),
+    .d  (slice_d_q),
+    .e  (slice_e_q)
+  );
+
+  // Turn the error back by the slot's quadrant
+  always_comb begin
+    turn_i = quadrant12[0] ? slice_e_q : slice_e_i;
+    turn_q = quadrant12[0] ? slice_e_i : slice_e_q;
+    if (quadrant12[1] ^ quadrant12[0]) begin
+      turn_i = -turn_i;
+    end
+    if (quadrant12[1]) begin
+      turn_q = -turn_q;
+    end
+  end
+
+  // Register the decision and the turned error
+  always_ff @(posedge clk) begin
+    sym_i13 <= r_i12;
+    sym_q13 <= r_q12;
+    dec_i13 <= slice_d_i;
+    dec_q13 <= slice_d_q;
+    err_i13 <= turn_i;
+    err_q13 <= turn_q;
+  end
+
+  // Form the phase error and the phasor
+  cru_cmul #(
+    .AW    (12),
+    .BW    (12),
+    .CONJ  (1'b1),
+    .SHIFT (8),
+    .OW    (16),
+    .SHIFT2(16),
+    .OW2   (8)
+  ) u_phase (
+    .clk      (clk),
+    .shift    (5'd0),
+    .a_re     (sym_i13),
+    .a_im     (sym_q13),
+    .b_re     (dec_i13),
+    .b_im     (dec_q13),
+    .p_re     (),
+    .p_im     (loop_error15),
+    .q_re     (phasor_i15),
+    .q_im     (phasor_q15),
+    .p_re_next(),
+    .p_im_next()
+  );
+
+  // Clear the phasor of a bubble, including slots that BIST or reset cleared late
+  assign p_i15 = p_vld15 ? phasor_i15 : 8'sd0;
+  assign p_q15 = p_vld15 ? phasor_q15 : 8'sd0;
+
+  // Rotate the error back
+  cru_cmul #(
+    .AW   (12),
+    .BW   (16),
+    .CONJ (1'b0),
+    .SHIFT(14),
+    .OW   (12)
+  ) u_back (
+    .clk      (clk),
+    .shift    (5'd0),
+    .a_re     (err_i13),
+    .a_im     (err_q13),
+    .b_re     (back_cos13),
+    .b_im     (back_sin13),
+    .p_re     (),
+    .p_im     (),
+    .q_re     (),
+    .q_im     (),
+    .p_re_next(back_i),
+    .p_im_next(back_q)
+  );
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Register one copy of the back-rotated error per tap
+  always_ff @(posedge clk) begin
+    ec_i15_c0 <= back_i;
+    ec_q15_c0 <= back_q;
+    ec_i15_c1 <= back_i;
+    ec_q15_c1 <= back_q;
+  end
+
+  assign ec_i15[0] = ec_i15_c0;
+  assign ec_q15[0] = ec_q15_c0;
+  assign ec_i15[1] = ec_i15_c1;
+  assign ec_q15[1] = ec_q15_c1;
+
+  if (TAPS > 2) begin : g_copy2
+    (* keep *) logic signed [11:0] ec_i15_c2;
+    (* keep *) logic signed [11:0] ec_q15_c2;
+
+    always_ff @(posedge clk) begin
+      ec_i15_c2 <= back_i;
+      ec_q15_c2 <= back_q;
+    end
+
+    assign ec_i15[2] = ec_i15_c2;
+    assign ec_q15[2] = ec_q15_c2;
+  end
+
+  if (TAPS > 3) begin : g_copy3
+    (* keep *) logic signed [11:0] ec_i15_c3;
+    (* keep *) logic signed [11:0] ec_q15_c3;
+
+    always_ff @(posedge clk) begin
+      ec_i15_c3 <= back_i;
+      ec_q15_c3 <= back_q;
+    end
+
+    assign ec_i15[3] = ec_i15_c3;
+    assign ec_q15[3] = ec_q15_c3;
+  end
+
+  // Filter the phase error
+  always_comb begin
+    scaled_error = {loop_error15, 8'd0};
+    prop_shift = scaled_error >>> kp_active;
+    freq_shift = scaled_error >>> ki_active;
+    prop_next = prop_shift + 24'(round_up(scaled_error, kp_active));
+    freq_sum = {loop_freq[23], loop_freq} + {freq_shift[23], freq_shift} + 25'(round_up(scaled_error, ki_active));
+    if (freq_sum[24] != freq_sum[23]) begin
+      freq_next = freq_sum[24] ? 24'sh800000 : 24'sh7fffff;
+    end else begin
+      freq_next = freq_sum[23:0];
+    end
+  end
+
+  // Let a FREQ write win over the loop
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      loop_vld <= 1'b0;
+      loop_prop <= 24'sd0;
+      loop_freq <= 24'sd0;
+    end else begin
+      loop_vld <= p_vld15 & ~bist_active;
+      loop_prop <= (p_vld15 && !bist_active) ? prop_next : 24'sd0;
+      if (freq_wr) begin
+        loop_freq <= freq_wdata;
+      end else if (p_vld15 && !bist_active) begin
+        loop_freq <= freq_next;
+      end
+    end
+  end
+
+endmodule
