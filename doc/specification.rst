@@ -262,11 +262,21 @@ The main symbol of slot n gets the target
 ``T = (w(n) + 3 - O(n)) mod 512``
 
 where ``O(n)`` is the offset register after edge n. Its aligned cross symbol
-is valid when both hold:
+is valid when all of these hold, with ``b = (w(n+4) - T) mod 512``:
 
-* the last alignment restart took place at an edge no later than n, and
-* ``1 <= (w(n+4) - T) mod 512 <= min(255, k)``, where k is the number of
-  writes at edges after the last restart, up to and including edge n+4.
+* the last alignment restart, as of edge n+5, took place at an edge no later
+  than n;
+* ``1 <= b <= min(255, k)``, where k is the number of writes at edges after
+  the last restart, up to and including edge n+4;
+* T differs from the target of the last main symbol whose cross symbol was
+  valid since the restart (a repeat);
+* b is at most the live count, which counts writes up to 256 and is 256
+  after a restart.
+
+A repeat happens only while the cross stream stops, because each valid main
+symbol then gets the same target. At the read edge of a repeating main symbol
+(n+5), the live count becomes the number of writes at edges n+1 to n+5, so no
+word written before the stop pairs with a main symbol after it.
 
 A restart takes place at the edge that writes the offset register, at the
 first edge after reset (the first edge that captures inputs), and at the first
@@ -278,9 +288,10 @@ With offset 3 a main symbol pairs with the cross symbol captured at the same
 edge. Each step above 3 pairs it with a cross symbol one valid symbol earlier,
 and each step below 3 with one a valid symbol later. The block therefore
 accepts a cross stream from 3 slots late (offset 0) to 251 symbols early
-(offset 254). Offset 255 never gives a valid cross symbol. A cross symbol that
-has not been written by edge n+4 counts as missing, and so does every cross
-symbol while the sibling's stream is stopped.
+(offset 254). A cross symbol that has not been written by edge n+4 counts as
+missing, and so does every cross symbol while the sibling's stream is stopped.
+The products of slot n take the applied coefficients as they stand before
+edge n+7, so an LMS update at edge n+7 reaches slot n+1 first.
 
 Canceller
 ~~~~~~~~~

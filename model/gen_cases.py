@@ -733,7 +733,9 @@ def check_registers(stim, driver, result):
 
 def check_skew(stim, driver, result):
     model = result[0]
-    for lo, hi in ((6700, 9300), (9600, stim.length - 40)):
+    # the cross stream runs 251 symbols ahead and stops that much earlier, so
+    # the last main symbols count as missing their cross symbol
+    for lo, hi in ((6700, 9300), (9600, stim.length - 40 - 251)):
         slots = [n for n in range(lo, hi) if stim.main[n]]
         valid = sum(model.align_trace.get(n, False) for n in slots)
         check(valid >= len(slots) - 10, "only %d of %d aligned in %d..%d" % (valid, len(slots), lo, hi))
@@ -747,6 +749,9 @@ def check_offset_stop(stim, driver, result):
     check(not any(trace.get(n) for n in range(edge - 5, edge + 197)), "cross valid during the fill")
     check(trace.get(edge + 197) and trace.get(edge - 6), "fill does not end at offset - 3")
     check(model.marks[1][0] > 10800, "armed set attached during the stop")
+    stale = sum(bool(trace.get(n)) for n in range(10208, 10807))
+    check(stale == 0, "%d main symbols paired while the cross stream stopped" % stale)
+    check(trace.get(10807) and trace.get(10200), "pairing does not resume around the stop: %r" % [(n, trace.get(n)) for n in list(range(10195, 10210)) + list(range(10798, 10815))])
     return "offset 200 written at %d, first aligned slot %d; set attached at slot %d" % (
         edge, edge + 197, model.marks[1][0])
 

@@ -188,6 +188,9 @@ class XpicModel:
         self._pending_cross = None
         self.w = 0
         self.align_k = 0
+        self.align_taken = None
+        self.align_live = 256
+        self._align_repeat = None
         self.align_last = 0
 
         # estimator
@@ -599,10 +602,16 @@ class XpicModel:
         if slot.valid:
             n = t - 5
             distance = (self.w - slot.target) & 511
+            repeat = slot.target == self.align_taken and not align_restart
+            if repeat:
+                # entries written since this main symbol was captured stay live
+                self._align_repeat = (distance - self.offset + 3) & 511
             valid = (not align_restart and self.align_last <= n
-                     and 1 <= distance <= min(255, self.align_k))
+                     and 1 <= distance <= min(255, self.align_k)
+                     and not repeat and distance <= self.align_live)
             slot.cross_valid = valid
             if valid:
+                self.align_taken = slot.target
                 word = self.align_mem[slot.target & 255]
                 slot.cross = (sext(word, 12), sext(word >> 12, 12))
                 slot.frame = bool(word >> 24 & 1)
@@ -613,12 +622,18 @@ class XpicModel:
         if align_restart:
             self.align_last = t
             self.align_k = 0
+            self.align_taken = None
+            self.align_live = 256
+        elif self._align_repeat is not None:
+            self.align_live = self._align_repeat
+        self._align_repeat = None
         if self._pending_cross is not None:
             ci, cq, cf = self._pending_cross
             self.align_mem[self.w & 255] = (cf << 24) | ((cq & 0xFFF) << 12) | (ci & 0xFFF)
             self.w = (self.w + 1) & 511
             if not align_restart:
                 self.align_k = min(self.align_k + 1, 511)
+                self.align_live = min(self.align_live + 1, 256)
         self._pending_cross = None
 
         # input capture, slot t

@@ -45,6 +45,11 @@ module cru_align (
   logic        read;
   logic [8:0]  distance;
   logic        in_window;
+  logic        repeated;
+  logic [8:0]  last_target;
+  logic        last_valid;
+  logic [8:0]  live;
+  logic        take;
   logic        found;
   logic        aligned;
   logic [31:0] a_dout;
@@ -116,13 +121,47 @@ module cru_align (
   assign distance = write_count - target4;
   assign in_window = (distance != 9'd0) && (distance <= {1'b0, fill});
 
+  // Refuse an entry that an earlier main symbol took. While the cross stream
+  // stops, every main symbol gets the same target, and only the first may use
+  // it. A repeat also retires every entry written before that main symbol was
+  // captured, so that main symbols after the stop never pair with words from
+  // before it.
+  assign repeated = last_valid & (last_target == target4);
+  assign take = read & in_window & ~repeated & (distance <= live) & ~restart;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       found <= 1'b0;
       aligned <= 1'b0;
     end else begin
-      found <= read & in_window & ~restart;
+      found <= take;
       aligned <= found & ~bist_active;
+    end
+  end
+
+  // Remember the last target taken since the restart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_target <= '0;
+    end else if (restart) begin
+      last_valid <= 1'b0;
+    end else if (take) begin
+      last_valid <= 1'b1;
+      last_target <= target4;
+    end
+  end
+
+  // Count the entries written since the repeating symbol's capture, up to 256
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= 9'd256;
+    end else if (restart) begin
+      live <= 9'd256;
+    end else if (read && repeated) begin
+      live <= distance - {1'b0, offset} + 9'd3 + {8'd0, write};
+    end else if (write && live != 9'd256) begin
+      live <= live + 9'd1;
     end
   end
 
