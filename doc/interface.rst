@@ -387,7 +387,12 @@ Where requests meet
        accepted until it ends.
    * - ``TABLE_DATA`` access while BIST is active
      - A write has no effect and a read returns zero. ``TABLE_ADDR`` still
-       increments.
+       increments. The access counts as during BIST when BIST is active at
+       the edge that would take the table (A+1).
+   * - ``TAP<k>``, ``FREQ`` or ``OFFSET`` write while BIST is active
+     - The write takes effect. LMS and loop updates stay stopped.
+   * - Write to a read-only register
+     - Ignored.
 
 BIST
 ----

@@ -437,7 +437,8 @@ W, it is kept as the held sum. Reset and BIST clear the held sum.
 The CORDIC input for slot n (at edge n+150) is the sum if it is full after
 edge n+149, else the held sum if there is one, else the vector (32767, 0),
 which rotates by less than 0.03 degrees. A slot whose sum is full or has a
-held sum is "available".
+held sum is "available". The held sum stays until reset or BIST; a window
+restart before the new sum is full keeps the older held sum.
 
 Symbol delay. r of slot n is delayed to edge n+150. Its valid is cleared when
 slot n was captured before the last history restart (``n < R``).
@@ -465,7 +466,8 @@ and the metric is ``m = |e2r| + |e2i|``. At edge n+160, for a valid slot,
 and the lock state becomes ``avg_new < lock_on`` when unlocked, and
 ``avg_new <= lock_off`` when locked. ``out_lock`` is the new lock state when
 the slot is valid and available, else zero. The average resets to 32768 and
-the lock state to unlocked. Bubbles change neither.
+the lock state to unlocked. Bubbles change neither, and every valid slot
+updates both, whether it is available or not.
 
 Settings and the frame marker
 -----------------------------
@@ -480,13 +482,18 @@ stage: the first slicer and the back-rotated error, the loop filter, the LMS
 step, the window sum, the second slicer and the lock detector. Slots ahead of
 it keep the old set. ``APPLY`` reads 1 from the write until the marked slot
 leaves the output registers (edge n+160), and an armed set waits for a marker
-while an earlier set is still travelling. Staging registers may be rewritten
-while a set travels.
+while an earlier set is still travelling, so the next set can attach from
+slot n+161 at the earliest. The travelling set is a copy of the staging
+registers as they stand when it attaches, so they may be rewritten while a
+set travels. With the canceller disabled, the set attaches to the slot at the
+canceller input one edge after the arming write, even to a bubble. A set that
+travels when BIST starts still reaches every stage.
 
 The offset, the enables, the frequency preset, the taps and the table take
 effect at once.
 
-When a new W reaches the estimator, the window restarts. Entering phasors are
+When a W that differs from the one in use reaches the estimator, the window
+restarts; the same W again changes nothing. Entering phasors are
 added at once, because the history already holds them, and leaving phasors are
 subtracted after W slots. Until the new sum is full the CORDIC uses the held
 sum, so no output symbol is derotated from a partial window.
@@ -499,7 +506,9 @@ the memories' clock pins included. ``reg_clk`` drives the register interface
 alone. Integrated clock gates (``sg13g2_slgcp_1``, test enable on
 ``scan_en``) cover the register file's write groups, each tap's accumulators
 (closed while adaptation is off), the canceller's product registers while it
-is disabled, and the table access registers.
+is disabled, the table access registers, and the estimator's CORDIC, gain and
+second slicer registers while no valid slot is in them. Every gate is open
+while its domain is in reset.
 
 Main reset. ``rst_n`` is asserted asynchronously and released through a
 two-stage synchronizer, so the logic leaves reset at the second rising edge
@@ -513,12 +522,14 @@ in progress. Hold ``rst_n`` low for at least four ``clk`` cycles.
 A main reset returns every register to its reset value and every pipeline
 stage to a bubble. The table contents are kept, so software does not reload
 the table. A register request in flight is held and performed after the reset
-ends. The stream inputs are ignored while the domain is in reset.
+ends, at edge j+4 at the earliest. The stream inputs are ignored while the
+domain is in reset.
 
 Register reset. ``reg_rst_n`` resets the register interface alone. It drops
 the handshake and changes nothing in the main domain. A request that is
-outstanding when it is asserted may or may not be performed. The port accepts
-a request from the second ``reg_clk`` edge after ``reg_rst_n`` rises.
+outstanding when it is asserted may or may not be performed. If
+``reg_rst_n`` rises between ``reg_clk`` edges k-1 and k, the port captures a
+request at edge k+2 at the earliest.
 
 In ``test_mode`` both reset synchronizers are bypassed, so the resets follow
 their pins.
