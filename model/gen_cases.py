@@ -12,6 +12,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import xpic_model as xm
+from xpic_model import TAPS
 from xpic_model import (REG_APPLY, REG_CTRL, REG_FREQ, REG_ID, REG_LOCK_AVG, REG_OFFSET,
                         REG_PHASE, REG_STAGE_LOCK, REG_STAGE_LOOP, REG_STAGE_WIN,
                         REG_STATUS, REG_TABLE_ADDR, REG_TABLE_DATA, REG_TAP, Settings,
@@ -409,7 +410,7 @@ def build_resets(feedback):
     ops += monitor_ops(9200, 10400, 400)
 
     # register reset with the port idle, then a read in the first accepted cycle
-    ops += [("wait", 10500), ("reset", 4), ("r", REG_ID, xm.ID_CODE << 8 | 3), ("r", REG_CTRL, 3),
+    ops += [("wait", 10500), ("reset", 4), ("r", REG_ID, xm.ID_CODE << 8 | TAPS), ("r", REG_CTRL, 3),
             ("r", REG_OFFSET, 7)]
     ops += monitor_ops(11000, 11800, 400)
 
@@ -460,7 +461,7 @@ def build_registers(feedback):
     ops = [("wait", 16)] + table_load_ops()
 
     # reset values and field rules
-    reset_values = {REG_ID: xm.ID_CODE << 8 | 3, REG_CTRL: 0, REG_OFFSET: 3,
+    reset_values = {REG_ID: xm.ID_CODE << 8 | TAPS, REG_CTRL: 0, REG_OFFSET: 3,
                     REG_STAGE_LOOP: stage_loop_word(BASE), REG_STAGE_WIN: 64,
                     REG_STAGE_LOCK: 0x0800 | 0x1000 << 16, REG_APPLY: 0, REG_STATUS: 0,
                     REG_TABLE_ADDR: 0, REG_FREQ: 0, REG_PHASE: 0, REG_LOCK_AVG: 32768}
@@ -472,10 +473,10 @@ def build_registers(feedback):
               (REG_STAGE_LOOP, 0x05030E02, 0x05030E02), (REG_STAGE_WIN, 0x1FF, 256), (REG_STAGE_WIN, 0x0F, 16),
               (REG_STAGE_WIN, 0x65, 100), (REG_STAGE_WIN, 0xFFFFFE02, 16), (REG_STAGE_LOCK, 0x12345678, 0x12345678),
               (REG_APPLY, 0, 0), (REG_TABLE_ADDR, 0x1FF, 0xFF), (REG_FREQ, 0xFFFFFFFF, 0xFFFFFF),
-              (REG_FREQ, 0x00800000, 0x800000), (REG_ID, 0, xm.ID_CODE << 8 | 3), (REG_STATUS, 0xF, None),
+              (REG_FREQ, 0x00800000, 0x800000), (REG_ID, 0, xm.ID_CODE << 8 | TAPS), (REG_STATUS, 0xF, None),
               (REG_PHASE, 0x123456, 0), (REG_LOCK_AVG, 5, 32768), (0x0D, 0xFFFFFFFF, 0), (0x13, 0xFFFFFFFF, 0),
               (0xFF, 0xFFFFFFFF, 0), (REG_TAP, 0x7FFF8000, 0x7FFF8000), (REG_TAP + 1, 0x00010001, 0x00010001),
-              (REG_TAP + 2, 0xFFFF1234, 0xFFFF1234)]
+              (REG_TAP + 2, 0xFFFF1234, 0xFFFF1234 if TAPS > 2 else 0)]
     for addr, data, expect in writes:
         ops += [("w", addr, data), ("r", addr, expect)]
     ops += [("r", REG_STAGE_LOOP, 0x05030E02), ("r", REG_APPLY, 0)]

@@ -8,6 +8,9 @@ RESET_SETTINGS = Settings(0, 6, 14, 8, 64, 0x0800, 0x1000)
 
 ID_CODE = 0x584301
 
+# taps of the built design, the RTL's default
+TAPS = 2
+
 REG_ID = 0x00
 REG_CTRL = 0x01
 REG_OFFSET = 0x02
@@ -134,7 +137,7 @@ class Slot:
 
 
 class XpicModel:
-    def __init__(self, taps=3, lms_sign=-1, trace=False):
+    def __init__(self, taps=TAPS, lms_sign=-1, trace=False):
         self.taps = taps
         self.lms_sign = lms_sign
         self.trace = trace

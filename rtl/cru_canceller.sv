@@ -1,7 +1,7 @@
 // Cross-polar canceller
 
 module cru_canceller #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

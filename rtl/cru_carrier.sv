@@ -1,7 +1,7 @@
 // Carrier recovery loop
 
 module cru_carrier #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,7 +1,7 @@
 // Register file
 
 module cru_regs #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

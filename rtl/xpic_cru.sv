@@ -1,7 +1,7 @@
 // XPIC and carrier recovery unit
 
 module xpic_cru #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   // The pin clears the reset synchronizer and also feeds the synchronous one
