@@ -1,0 +1,19 @@
+# xpic_cru global placement
+
+source flow/settings.tcl
+
+# Read the grid, the slow corner and the flow constraints
+read_db $::env(INPUT_DB)
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_sdc $::env(SDC_FILE)
+source $wire_rc
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -]
+
+# Spread the cells with timing weights
+global_placement -timing_driven -density $place_density
+
+# Save the global placement
+write_db $::env(OUTPUT_DB)
