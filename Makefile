@@ -1,13 +1,15 @@
 # xpic_cru build
 
 SHELL := /bin/bash
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # Leave TAPS empty to build the RTL's default
 TAPS ?=
 
-.PHONY: all early
+.PHONY: all early ci
 
 all: synth
 
@@ -18,3 +20,20 @@ include tools/synth.mk
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run signoff/xpic_cru.toml --early $(EARLY_INPUT)
+
+# Checks run on every landing, in order; the first failure stops the run
+CI_OUT ?= build/signoff/ci
+ci:
+	@echo "ci: bench and mutants"
+	signoff run signoff/xpic_cru.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function
+	@echo "ci: reference model self-test"
+	python3 model/test_model.py
+	@echo "ci: synthesis to placement"
+	$(MAKE) layout
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) check-floorplan
+	@echo "ci: placed netlist against the RTL"
+	$(MAKE) prove-placed
+	@echo "ci: constraints on the placed layout"
+	signoff run signoff/xpic_cru.toml --early build/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/early
+	@echo "ci: 6 passed, 0 failed"

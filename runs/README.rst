@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) in mode ``func``; placed figures use estimated wires and ideal
+clocks. Area is standard-cell area without the memories. The records beside
+this file give cause, fix and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01 first synthesis, three taps
+     - ``bc63faa`` parent
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     - 47,476
+     - 619,816
+   * - r01 first synthesis, two taps
+     - ``bc63faa``
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     - 39,118
+     - 520,722
+   * - r02 bench integration
+     - ``db97abe``
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r03 placement, three taps
+     - ``bc63faa`` parent
+     - detailed placement
+     - +0.600
+     - 0
+     - -0.684
+     -
+     -
+     - 51,280
+     - 709,111
+   * - r03 placement, two taps
+     - ``105e2d4``
+     - detailed placement
+     - +0.754
+     - 0
+     - -0.623
+     -
+     -
+     -
+     - 601,671
