@@ -59,3 +59,8 @@ eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	cd $(EQCHECK_DIR)/placed && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -n 20 eqcheck.out; echo "equivalence failed: $(EQCHECK_DIR)/placed"; exit 1; }
 	@grep "Verdict" $(EQCHECK_DIR)/placed/eqcheck.out
+
+# Tool-neutral names for the equivalence proofs
+.PHONY: prove prove-placed
+prove: eqcheck
+prove-placed: eqcheck-placed
