@@ -576,6 +576,27 @@ def bist_program():
         access(2, False, 16 + i)
     access(2, False, 100)
     e += 4
+
+    # one word per port at shared addresses, then read back from every memory,
+    # so that an access reaching a port it was not meant for shows
+    shared = [(0, 40), (1, 41), (2, 40), (2, 41), (3, 40), (4, 41), (5, 40), (6, 41)]
+    for k, (sel, addr) in enumerate(shared):
+        access(sel, True, addr, 0x3C000000 + 0x01010101 * (k + 1))
+    e += 2
+    for sel in (1, 2, 4, 6):
+        access(sel, False, 40)
+        access(sel, False, 41)
+    e += 4
+
+    # the same in the reverse order of ports, so that a port written last in
+    # the first round is overwritten by a stray access in this one
+    for k, (sel, addr) in enumerate(reversed(shared)):
+        access(sel, True, addr + 2, 0x69000000 + 0x01020304 * (k + 1))
+    e += 2
+    for sel in (1, 2, 4, 6):
+        access(sel, False, 42)
+        access(sel, False, 43)
+    e += 4
     access(4, False, 77)
     e += 5
     access(5, False, 1)
