@@ -15,6 +15,7 @@ all: synth
 
 include tools/synth.mk
 -include tools/layout.mk
+-include tools/checks.mk
 
 # Hold the constraints to the locked limits on the latest netlist or layout
 EARLY_INPUT ?= $(SYNTH_NETLIST)
