@@ -92,6 +92,57 @@ Units
      - the only places where kit cells and macros are instantiated
      -
 
+Size
+~~~~
+
+The block is built with two taps, the count that comes nearest the planned
+33,000 cells. The first synthesis at the slow corner (``make synth``) gave
+these counts; each further tap adds about 8,300 cells (three taps: 47,476).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um2, memories included)
+   * - ``u_canc`` (canceller, two taps)
+     - 16,577
+     - 1,269
+     - 207,586
+   * - ``u_carrier`` (carrier loop)
+     - 12,400
+     - 827
+     - 199,645
+   * - ``u_est`` (phase estimator)
+     - 8,194
+     - 1,027
+     - 314,070
+   * - ``u_regs`` (register file)
+     - 654
+     - 216
+     - 14,733
+   * - ``u_align`` (alignment buffer)
+     - 560
+     - 142
+     - 107,165
+   * - ``u_bist`` (BIST collar)
+     - 326
+     - 90
+     - 6,988
+   * - ``u_regif`` (register interface)
+     - 172
+     - 81
+     - 4,747
+   * - top (port registers, reset synchronizers)
+     - 235
+     - 58
+     - 4,077
+   * - Total
+     - 39,118
+     - 3,710
+     - 859,010
+
 Number formats and rounding
 ---------------------------
 
