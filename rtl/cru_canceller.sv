@@ -33,7 +33,9 @@ module cru_canceller #(
 
   localparam int SW = 17;
 
-  logic               main_vld [1:8];
+  logic [8:1]         main_vld;
+  (* keep *) logic main_vld6_c0;
+  (* keep *) logic main_vld6_c1;
   logic signed [11:0] main_i [1:8];
   logic signed [11:0] main_q [1:8];
   logic signed [11:0] line_i [1:TAPS-1];
@@ -47,7 +49,7 @@ module cru_canceller #(
   logic               mark_ok6;
   logic               enable7;
   logic               enable8;
-  logic               token [7:15];
+  logic [15:7]        token;
   logic               prod_clk;
   logic               live8;
   logic signed [SW-1:0] sum_re;
@@ -56,8 +58,10 @@ module cru_canceller #(
   logic signed [11:0] out_im;
   logic signed [11:0] carry_i [7:15];
   logic signed [11:0] carry_q [7:15];
-  logic               shifted [7:15];
-  logic               candidate [7:17];
+  logic [14:7]        shifted;
+  (* keep *) logic shifted15_c0;
+  (* keep *) logic shifted15_c1;
+  logic [17:7]        candidate;
   logic signed [11:0] past_i [1:TAPS-1];
   logic signed [11:0] past_q [1:TAPS-1];
   logic signed [11:0] lms_x_i [TAPS];
@@ -76,16 +80,21 @@ module cru_canceller #(
   endfunction
 
   // Main delay
+  // Two copies of the valid at n+6 shift the two parts of the tap delay line, for fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 1; s <= 8; s++) begin
         main_vld[s] <= 1'b0;
       end
+      main_vld6_c0 <= 1'b0;
+      main_vld6_c1 <= 1'b0;
     end else begin
       main_vld[1] <= m_vld0 & ~bist_active;
       for (int s = 2; s <= 8; s++) begin
         main_vld[s] <= main_vld[s-1] & ~bist_active;
       end
+      main_vld6_c0 <= main_vld[5] & ~bist_active;
+      main_vld6_c1 <= main_vld[5] & ~bist_active;
     end
   end
 
@@ -107,12 +116,18 @@ module cru_canceller #(
         line_i[k] <= '0;
         line_q[k] <= '0;
       end
-    end else if (main_vld[6]) begin
-      line_i[1] <= a_i6;
-      line_q[1] <= a_q6;
-      for (int k = 2; k < TAPS; k++) begin
-        line_i[k] <= line_i[k-1];
-        line_q[k] <= line_q[k-1];
+    end else begin
+      if (main_vld6_c0) begin
+        line_i[1] <= a_i6;
+        for (int k = 2; k < TAPS; k++) begin
+          line_i[k] <= line_i[k-1];
+        end
+      end
+      if (main_vld6_c1) begin
+        line_q[1] <= a_q6;
+        for (int k = 2; k < TAPS; k++) begin
+          line_q[k] <= line_q[k-1];
+        end
       end
     end
   end
@@ -232,14 +247,18 @@ module cru_canceller #(
   // Carry the shift pattern ungated by BIST, so that the second line stays equal to the first
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 7; s <= 15; s++) begin
+      for (int s = 7; s <= 14; s++) begin
         shifted[s] <= 1'b0;
       end
+      shifted15_c0 <= 1'b0;
+      shifted15_c1 <= 1'b0;
     end else begin
       shifted[7] <= main_vld[6];
-      for (int s = 8; s <= 15; s++) begin
+      for (int s = 8; s <= 14; s++) begin
         shifted[s] <= shifted[s-1];
       end
+      shifted15_c0 <= shifted[14];
+      shifted15_c1 <= shifted[14];
     end
   end
 
@@ -258,18 +277,25 @@ module cru_canceller #(
   end
 
   // Second delay line, nine cycles behind the first
+  // Each part shifts on its own copy of the shift pattern, for fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k < TAPS; k++) begin
         past_i[k] <= '0;
         past_q[k] <= '0;
       end
-    end else if (shifted[15]) begin
-      past_i[1] <= carry_i[15];
-      past_q[1] <= carry_q[15];
-      for (int k = 2; k < TAPS; k++) begin
-        past_i[k] <= past_i[k-1];
-        past_q[k] <= past_q[k-1];
+    end else begin
+      if (shifted15_c0) begin
+        past_i[1] <= carry_i[15];
+        for (int k = 2; k < TAPS; k++) begin
+          past_i[k] <= past_i[k-1];
+        end
+      end
+      if (shifted15_c1) begin
+        past_q[1] <= carry_q[15];
+        for (int k = 2; k < TAPS; k++) begin
+          past_q[k] <= past_q[k-1];
+        end
       end
     end
   end

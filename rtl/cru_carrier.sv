@@ -60,7 +60,10 @@ module cru_carrier #(
   logic signed [23:0] step_prop;
   logic signed [23:0] loop_freq;
   logic signed [23:0] loop_prop;
-  logic               loop_vld;
+  (* keep *) logic loop_vld_c0;
+  (* keep *) logic loop_vld_c1;
+  (* keep *) logic loop_vld_c2;
+  (* keep *) logic loop_vld_c3;
 
   logic               mem_men;
   logic               mem_wen;
@@ -79,7 +82,9 @@ module cru_carrier #(
   (* keep *) logic signed [15:0] table_cos_c1;
   (* keep *) logic signed [15:0] table_sin_c1;
 
-  logic [1:0]         quadrant9;
+  (* keep *) logic [1:0] quadrant9_c0;
+  (* keep *) logic [1:0] quadrant9_c1;
+  (* keep *) logic [1:0] quadrant9_c2;
   logic [1:0]         quadrant10;
   logic [1:0]         quadrant11;
   logic [1:0]         quadrant12;
@@ -154,10 +159,13 @@ module cru_carrier #(
 
   // Add the loop filter output to the phase
   // The phase is held half a table step ahead, so the adder output addresses
-  // the table directly with rounding and no further logic.
+  // the table directly with rounding and no further logic. Each copy of the
+  // loop valid gates one half of a term, for fanout.
   always_comb begin
-    step_freq = loop_vld ? loop_freq : 24'sd0;
-    step_prop = loop_vld ? loop_prop : 24'sd0;
+    step_freq[11:0] = loop_vld_c0 ? loop_freq[11:0] : 12'd0;
+    step_freq[23:12] = loop_vld_c1 ? loop_freq[23:12] : 12'd0;
+    step_prop[11:0] = loop_vld_c2 ? loop_prop[11:0] : 12'd0;
+    step_prop[23:12] = loop_vld_c3 ? loop_prop[23:12] : 12'd0;
     phase_next = nco_phase + step_freq + step_prop;
   end
 
@@ -197,11 +205,17 @@ module cru_carrier #(
   );
 
   // Keep the previous slot's quadrant when the register port takes the table
+  // Copies 0 and 1 swap the in-phase and quadrature parts and copy 2 carries
+  // the quadrant on to the error, for fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quadrant9 <= 2'd0;
+      quadrant9_c0 <= 2'd0;
+      quadrant9_c1 <= 2'd0;
+      quadrant9_c2 <= 2'd0;
     end else if (!tbl_go) begin
-      quadrant9 <= phase_next[23:22];
+      quadrant9_c0 <= phase_next[23:22];
+      quadrant9_c1 <= phase_next[23:22];
+      quadrant9_c2 <= phase_next[23:22];
     end
   end
 
@@ -258,12 +272,12 @@ module cru_carrier #(
 
   // Apply the quadrant to the rotator input
   always_comb begin
-    swap_i = quadrant9[0] ? 13'(z_q9) : 13'(z_i9);
-    swap_q = quadrant9[0] ? 13'(z_i9) : 13'(z_q9);
-    if (quadrant9[1]) begin
+    swap_i = quadrant9_c0[0] ? 13'(z_q9) : 13'(z_i9);
+    swap_q = quadrant9_c1[0] ? 13'(z_i9) : 13'(z_q9);
+    if (quadrant9_c0[1]) begin
       swap_i = -swap_i;
     end
-    if (quadrant9[1] ^ quadrant9[0]) begin
+    if (quadrant9_c1[1] ^ quadrant9_c1[0]) begin
       swap_q = -swap_q;
     end
   end
@@ -271,7 +285,7 @@ module cru_carrier #(
   always_ff @(posedge clk) begin
     rot_i10 <= swap_i;
     rot_q10 <= swap_q;
-    quadrant10 <= quadrant9;
+    quadrant10 <= quadrant9_c2;
     quadrant11 <= quadrant10;
     quadrant12 <= quadrant11;
   end
@@ -506,11 +520,17 @@ module cru_carrier #(
   // Let a FREQ write win over the loop
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      loop_vld <= 1'b0;
+      loop_vld_c0 <= 1'b0;
+      loop_vld_c1 <= 1'b0;
+      loop_vld_c2 <= 1'b0;
+      loop_vld_c3 <= 1'b0;
       loop_prop <= 24'sd0;
       loop_freq <= 24'sd0;
     end else begin
-      loop_vld <= p_vld15 & ~bist_active;
+      loop_vld_c0 <= p_vld15 & ~bist_active;
+      loop_vld_c1 <= p_vld15 & ~bist_active;
+      loop_vld_c2 <= p_vld15 & ~bist_active;
+      loop_vld_c3 <= p_vld15 & ~bist_active;
       loop_prop <= (p_vld15 && !bist_active) ? prop_next : 24'sd0;
       if (freq_wr) begin
         loop_freq <= freq_wdata;

@@ -107,6 +107,9 @@ module cru_phase_est (
   logic signed [7:0]  leave_i;
   logic signed [7:0]  leave_q;
   logic [8:0]         count;
+  (* keep *) logic sum_full_c0;
+  (* keep *) logic sum_full_c1;
+  (* keep *) logic sum_full_c2;
   logic signed [15:0] sum_i;
   logic signed [15:0] sum_q;
   logic signed [15:0] held_i;
@@ -363,7 +366,7 @@ module cru_phase_est (
     enter_q = enter_ok ? $signed(enter_pair[15:8]) : 8'sd0;
     leave_i = $signed(leave_pair[7:0]);
     leave_q = $signed(leave_pair[15:8]);
-    leave_valid = enter_ok && sum_full;
+    leave_valid = enter_ok && sum_full_c0;
   end
 
   // Update the window sum for the slot 149 edges back
@@ -372,23 +375,29 @@ module cru_phase_est (
       sum_i <= '0;
       sum_q <= '0;
       count <= '0;
-      sum_full <= 1'b0;
+      sum_full_c0 <= 1'b0;
+      sum_full_c1 <= 1'b0;
+      sum_full_c2 <= 1'b0;
       held_present <= 1'b0;
     end else if (hist_restart) begin
       sum_i <= '0;
       sum_q <= '0;
       count <= '0;
-      sum_full <= 1'b0;
+      sum_full_c0 <= 1'b0;
+      sum_full_c1 <= 1'b0;
+      sum_full_c2 <= 1'b0;
       held_present <= 1'b0;
     end else if (!bist_active) begin
       if (w_restart) begin
-        if (sum_full) begin
+        if (sum_full_c0) begin
           held_present <= 1'b1;
         end
         sum_i <= 16'(enter_i);
         sum_q <= 16'(enter_q);
         count <= {8'd0, enter_ok};
-        sum_full <= 1'b0;
+        sum_full_c0 <= 1'b0;
+        sum_full_c1 <= 1'b0;
+        sum_full_c2 <= 1'b0;
       end else if (leave_valid) begin
         sum_i <= sum_i + 16'(enter_i) - 16'(leave_i);
         sum_q <= sum_q + 16'(enter_q) - 16'(leave_q);
@@ -396,14 +405,18 @@ module cru_phase_est (
         sum_i <= sum_i + 16'(enter_i);
         sum_q <= sum_q + 16'(enter_q);
         count <= count + 9'd1;
-        sum_full <= (count + 9'd1) == w_act;
+        sum_full_c0 <= (count + 9'd1) == w_act;
+        sum_full_c1 <= (count + 9'd1) == w_act;
+        sum_full_c2 <= (count + 9'd1) == w_act;
       end
     end
   end
 
+  assign sum_full = sum_full_c0;
+
   // Keep a full sum when a new window length restarts the window
   always_ff @(posedge clk) begin
-    if (!hist_restart && !bist_active && w_restart && sum_full) begin
+    if (!hist_restart && !bist_active && w_restart && sum_full_c0) begin
       held_i <= sum_i;
       held_q <= sum_q;
     end
@@ -429,20 +442,25 @@ module cru_phase_est (
       stage_avail <= '0;
     end else begin
       stage_valid <= {stage_valid[8:0], entry_valid} & {10{!bist_active}};
-      stage_avail <= {stage_avail[8:0], sum_full || held_present};
+      stage_avail <= {stage_avail[8:0], sum_full_c0 || held_present};
     end
   end
 
   // Choose the vector and turn it into the right half plane
+  // Each part takes the sum on its own copy of the full flag, for fanout.
   always_comb begin
-    if (sum_full) begin
+    if (sum_full_c1) begin
       vec_i = sum_i;
-      vec_q = sum_q;
     end else if (held_present) begin
       vec_i = held_i;
-      vec_q = held_q;
     end else begin
       vec_i = IDLE_X;
+    end
+    if (sum_full_c2) begin
+      vec_q = sum_q;
+    end else if (held_present) begin
+      vec_q = held_q;
+    end else begin
       vec_q = 16'sd0;
     end
     flip = vec_i[15];
