@@ -1,5 +1,6 @@
-include = "signoff/xpic_cru.limits.toml"
+include = ["signoff/xpic_cru.limits.toml", "signoff/xpic_cru.power.toml"]
 design = "design.json"
+patience = 2
 
 [vars]
 layout = "build/final/xpic_cru"
@@ -66,3 +67,8 @@ from = ["reg_rst_n"]
 to = ["u_reg_rst_sync.stage1", "u_reg_rst_sync.stage2"]
 modes = ["func"]
 reason = "register-domain reset, asserted asynchronously and released through two stages"
+
+# The extra rules run on one core for a long time at this size; a release
+# leaves them out above 10,000 cells as well
+[decks]
+extra_rules = false
