@@ -175,5 +175,9 @@ if {$sdc_mode eq "flow"} {
   set_max_delay -ignore_clock_latency $crossing_bound -from $test_controls
   # Scan enable and test mode: no hold relation to either clock
   set_false_path -hold -from $test_controls
+  # Test mode gates the scan outputs, a path that shift mode times against its
+  # own budget. Under the static bound it would need -2.5 ns and send repair
+  # after it, so the flow leaves it to shift mode.
+  set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
 }
 
