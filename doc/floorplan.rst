@@ -49,8 +49,8 @@ laid from the die's corner at 0.48 um across and 0.42 um along the rows, line
 up with the cells' pins. That makes the two margins differ.
 
 Scan flip-flops replace the plain ones after the floorplan, and placement
-repair adds buffers, so the placed design (601,671 um2 of cells) sits
-near 58%. ``scripts/check_floorplan.py`` accepts 50% to 62%: the lower bound
+repair adds buffers, so the placed design (605,763 um2 of cells) sits
+near 58%, and the clock tree and repairs bring the final design to about 60%. ``scripts/check_floorplan.py`` accepts 50% to 62%: the lower bound
 catches a core that has grown away from its netlist, and the upper bound
 keeps about ten points in hand for the clock tree and for timing and hold
 repair below 70%.
@@ -103,7 +103,8 @@ Metal2 pin escapes room at the pin edge, and room at the other edges for the
 routes that must turn along the memory because nothing crosses it
 vertically. The 40 um channel between the NCO table and the phasor history
 ends at the die edge, so a placement blockage closes it to cells and leaves
-it to routing.
+it to routing. Its rows are removed as well, because no TopMetal1 strap
+crosses them and their rails would hang free.
 
 Pins
 ----
@@ -154,31 +155,46 @@ Power grid
      - Width
      - Pitch of each net
    * - Metal1
-     - rails along the rows
+     - rails along the rows, VSS on the core's lower edge
      - 0.44 um
      - 7.56 um
+   * - Metal5
+     - east-west straps over the whole core, each over a rail of its own
+       net; VSS and VDD alternate every 11.34 um (three rows)
+     - 1.2 um
+     - 22.68 um (six rows)
    * - TopMetal1
      - north-south straps, the block's VDD and VSS pins; VDD and VSS
        alternate every 50 um
      - 4.0 um
      - 100 um
-   * - Metal5
-     - east-west straps over each memory; VDD and VSS alternate every 10 um
-     - 2.0 um
-     - 20 um
 
-Each rail reaches every TopMetal1 strap of its net through a via stack at the
-crossing. Over the logic, Metal5 carries no supply: a Metal5 strap of one net
-would block the via stacks from the rails of the other net beneath it, and
-the routing needs Metal5 for long east-west nets. Over each memory the Metal5
-straps cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join the
-TopMetal1 straps that pass over it. ``VDD!`` covers the 47 um periphery band
-and ``VDDARRAY!`` the array above it, so a 20 um pitch crosses each band with
-at least two straps of VDD (counted on the placed design). Every supply pin is joined to VDD or VSS by
-``global_connect``, and ``check_power_grid`` must pass on both nets before the
-grid is saved. TopMetal2 carries nothing of the block. The static drop is
-judged by sign-off, with the block fed every 100 um along each TopMetal1
-strap.
+Every rail reaches each TopMetal1 strap of its net through a via stack at the
+crossing. A Metal5 strap of one net would block the stacks of the other net
+if it ran across their rails, so the straps are set out in rows from the
+core's lower edge: the first VSS strap covers the third rail (y = 18.90 um),
+the first VDD strap the sixth (y = 30.24 um), and each strap covers a rail of
+its own net. The stacks of the other net's rails then stand 3.78 um from a
+strap's centre line and pass it with room to spare. The straps run the whole
+width of the core, past the last TopMetal1 strap of their net. ``flow/pdn.tcl`` stops if
+a strap covers no rail of its net, which it does when the offset is moved by
+a row and a half.
+
+A rail under a strap is tied to it by single stacked vias every 15.36 um (32
+Metal2 tracks, on the tracks), not by one via array along the whole rail,
+which would close Metal2 to Metal4 across the strap. The straps are 1.2 um
+wide because the kit wants two cuts in any via on a wire of 1.4 um or more
+(``MINIMUMCUT 2 WIDTH 1.4``). At 2.0 um every single via on a strap broke
+that rule in the router's check.
+
+Over each memory the same straps cross its Metal4 ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins, and a macro grid adds the Metal4 to Metal5 vias. ``VDD!``
+covers the 47 um periphery band and ``VDDARRAY!`` the array above it, so a
+VDD pitch of 22.68 um crosses each band with at least two VDD straps. Every
+supply pin is joined to VDD or VSS by ``global_connect``, and
+``check_power_grid`` must pass on both nets before the grid is saved.
+TopMetal2 carries nothing of the block. The static drop is judged by
+sign-off, with the block fed every 100 um along each TopMetal1 strap.
 
 Scan
 ----
@@ -189,18 +205,123 @@ the scan flip-flop of the same drive from the kit (``sg13g2_dfrbpq_1`` by
 ``dfrbp`` pair likewise). Every scan enable is joined to ``scan_en``. Until
 the chains are stitched, each scan data input shares the net of its own data
 input, so the flip-flop captures the same value whatever ``scan_en`` does.
-The eight chains are stitched by location between global and detailed
-placement.
+
+The chains are stitched by location after global placement
+(``flow/scan_stitch.tcl``). The flip-flops are sorted by the clock that
+reaches them, as the timer finds it through the clock gates. The ``clk``
+flip-flops are cut into seven strips of equal count from west to east, one
+chain each. A chain runs south through the west half of its strip and back
+north through the east half, turning every four rows, so that both of its
+ends lie near the north edge. Chain 7 holds the ``reg_clk`` domain in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Scan ports
+   * - 0 to 6
+     - ``clk``
+     - an equal share, 520 or 521
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+   * - 7
+     - ``reg_clk``
+     - 81
+     - ``scan_in[7]``, ``scan_out[7]``
+
+No chain ends on the first stage of a synchronizer. These are the flops named
+``stage1`` inside the instances of ``cru_sync`` and ``cru_reset_sync``, whose
+names all end in ``_sync``, five in all. A chain that would end on one has its
+last two flip-flops swapped. Synthesis ties the scan outputs low and drops the
+gate with ``test_mode``, so the stitching puts an ``sg13g2_and2_1`` of the
+chain's last flip-flop and ``test_mode`` on each ``scan_out[i]``. The scan
+outputs therefore stay low while ``test_mode`` is low.
+
+The stitching writes ``build/place/xpic_cru_chains.txt`` for the scan shift
+simulation: one line for each flip-flop with its chain, its place from the
+scan input (0 first), its instance name as in the netlist, and its clock.
+Later repairs may put buffers, delay cells and pairs of inverters between two
+flip-flops of a chain, never logic.
 
 Placement
 ---------
 
-Global placement is timing-driven, at a target density of 0.55. The
-design is then repaired for slew, capacitance and fanout and placed in
-detail. The placed design is timed at the slow corner in mode ``func``, with
-wires estimated from the placement, and the report must find no unconstrained
-endpoint, no query of the constraints that matches nothing, no memory outside
-the core, off the grid or overlapping another, and no supply pin left open.
+Global placement is timing-driven, at a target density of 0.55. Detailed
+placement then puts a buffer on every port but the two clocks, because
+sign-off wants a buffer between each port and the logic, and repairs slew,
+capacitance and fanout. That repair also builds the buffer tree of
+``scan_en``, which reaches every flip-flop and clock gate: no net of the tree
+drives more than 8 pins. The placed design is timed at the slow corner for
+setup and the fast corner for hold in mode ``func``, with wires estimated
+from the placement, and the report must find no unconstrained endpoint, no
+query of the constraints that matches nothing, no memory outside the core,
+off the grid or overlapping another, and no supply pin left open.
+
+Clock trees
+-----------
+
+``clk`` is built from its port at the centre of the south edge, with the
+memories' clock pins as sinks of the same tree, and ``reg_clk`` from its port
+on the north edge. The kit's cells allow a fanout of 8, clock nets included,
+so each leaf buffer drives 8 sinks at most. The tree's skew is bounded at
+150 ps. After the tree the constraints are read again with
+``clock_tree_built`` set, because the port budgets count from the mean clock
+arrival, and setup and hold are repaired at the slow and fast corners
+together (``sg13g2_stdcell_slow_1p08V_125C`` and
+``sg13g2_stdcell_fast_1p32V_m40C``, with each memory's ``slow_1p08V_125C`` and
+``fast_1p32V_m55C`` views). Hold is repaired to 0.1 ns of slack, because the
+memories' input pins need that margin to hold once the wires are extracted.
+Detailed placement then legalizes the new cells.
+
+Routing
+-------
+
+Signals route on Metal2 to Metal5, with Metal1 only inside the cells' pins.
+Global routing cuts the capacity of Metal2 by 65%, of Metal3 by 50% and of
+Metal4 and Metal5 by 15%, so that Metal2 stays free for pin access. Timing is
+then repaired again on the global routes, hold to the same 0.1 ns, and
+antennas are repaired with diodes (``sg13g2_antennanp``) and jumpers, 10%
+below the kit's ratios. Before detailed routing every gap in the rows is
+filled with plain fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``), since
+the kit's decap cells break rule M1.b. The detailed router runs on 8 threads,
+cures the antennas that remain, and must end with no marker.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Database
+     - ``build/final/xpic_cru.odb``
+     - the router
+   * - Layout
+     - ``build/final/xpic_cru.def``
+     - the router
+   * - Netlist, without fill cells
+     - ``build/final/xpic_cru.v``
+     - the router
+   * - Abstract
+     - ``build/final/xpic_cru.lef``
+     - the router, with every used layer blocked over the die
+   * - Stream
+     - ``build/final/xpic_cru.gds``
+     - KLayout, from the DEF with the kit's cell and memory layouts
+       (``flow/gds.py``)
+   * - Picture
+     - ``build/final/xpic_cru.png``
+     - OpenROAD
+
+The stream takes the kit's layer map, so pins are drawn on datatype 2 and
+their names on datatype 25, which is what the kit's LVS deck reads. The
+memories' layouts contain empty frames of their bit-cell kit
+(``RM_IHPSG13_1P_BITKIT_16x2_*`` and ``RM_IHPSG13_2P_BITKIT_16x2_*``), which
+are allowed. Any other cell without a layout stops the stream.
 
 Running the flow
 ----------------
@@ -217,7 +338,8 @@ Running the flow
    * - ``make pdn``
      - ``build/floorplan/xpic_cru_pdn.odb``
    * - ``make global-place``
-     - ``build/place/xpic_cru_global.odb``
+     - ``build/place/xpic_cru_global.odb``, then the stitched
+       ``xpic_cru_stitched.odb`` and the chain list ``xpic_cru_chains.txt``
    * - ``make place``
      - ``build/place/xpic_cru_placed.odb``, ``.def``, ``.v`` and the report
        ``xpic_cru_placed.rpt``
@@ -226,36 +348,110 @@ Running the flow
    * - ``make check-floorplan``
      - the floorplan check on the placed DEF
    * - ``make layout``
-     - all of the above
+     - all of the above, as CI runs it
+   * - ``make cts``
+     - ``build/cts/xpic_cru_cts.odb`` and the report ``xpic_cru_cts.rpt``
+   * - ``make global-route``
+     - ``build/route/xpic_cru_grouted.odb`` and the report
+       ``xpic_cru_grouted.rpt``; ``xpic_cru_congestion.rpt`` where routes
+       overflow
+   * - ``make route``
+     - ``build/route/xpic_cru_routed.odb`` and the router's markers
+       ``xpic_cru_drc.rpt``
+   * - ``make final``
+     - all of the above, the hand-off views in ``build/final``, the report
+       ``xpic_cru.rpt`` and the floorplan check on the final DEF
 
 Each stage starts from the database that the previous one saved. A stage runs
-again only when the content of one of its inputs changes, so touching a file
-does nothing. ``scripts/check_floorplan.py`` holds the placed DEF to the
-settings: die and core, utilization, memory places, orientations and pin
-edges, channels of at least 40 um, keep-outs and blockages, pin sides, order
-and pitch, routing and supply layers against the limits, and scan flip-flops.
+again only when the content of one of its inputs, the tools' versions or the
+thread counts change, so touching a file does nothing. The router runs on 8
+threads and every other stage on 4.
+
+Each report times the design in mode ``func``, setup at the slow corner and
+hold at the fast one, and stops the flow on an unconstrained endpoint, a
+query of the constraints that matches nothing, a misplaced memory, an open
+supply pin, a broken grid, or a pin over its slew, capacitance or fanout
+limit. Once the tree is built it gives each clock's insertion delay at the
+register and memory clock pins, and their spread, at both corners. From
+global routing on it counts antenna violations, and on the final design the
+router's markers, both of which must be zero. The final report extracts the
+wires with the kit's extraction rules.
+
+``scripts/check_floorplan.py`` holds the placed or final DEF to the
+settings: die and core, utilization without fill cells, memory places,
+orientations and pin edges, channels of at least 40 um, keep-outs and
+blockages, pin sides, order and pitch, routing and supply layers against the
+limits, and scan flip-flops. It also traces each chain in the DEF from its
+scan output back through the gate with ``test_mode`` to its scan input, and
+holds it to the chain list: eight chains, each flip-flop on exactly one, every
+flip-flop of chains 0 to 6 clocked from ``clk`` and of chain 7 from
+``reg_clk`` (traced through the clock tree and the clock gates), the chains of
+one clock within one flip-flop of each other in length, and no chain ending
+on a synchronizer's first stage. It fails when the last flip-flop of chain 7
+is renamed to ``u_reg_rst_sync.stage1``, when a chain 0 flip-flop is moved to
+``reg_clk``, and when the list names the wrong clock.
 
 Results
 -------
 
-The figures below come from ``make layout`` on the first full synthesis
-netlist, with 4 threads. Timing is at the slow corner in mode ``func``, with
-ideal clocks and wires estimated from the placement.
+The figures below come from ``make final`` on the synthesis netlist of 38,995
+cells with 3,722 registers. Setup is at the slow corner and hold at the fast
+one, in mode ``func``. Wires are estimated from the placement up to the clock
+tree, from the global routes after global routing, and extracted with the
+kit's rules on the final design. Insertion delay is taken at the slow corner,
+over the register and memory clock pins of ``clk``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Placed design
-   * - Cells, with scan flip-flops and repair buffers
-     - 51,280 (709,111 um2)
+     - Placed
+     - Clock tree
+     - Global route
+     - Final
+   * - Cells, without fill
+     - 42,913
+     - 44,139
+     - 44,439
+     - 44,444
    * - Utilization
-     - 58.0%
-   * - Setup WNS and TNS
-     - 0.634 ns and 0 ns, on the CORDIC stage 3 to stage 4 path
+     - 58.3%
+     - 59.5%
+     - 59.6%
+     - 59.6%
+   * - Setup WNS (TNS 0)
+     - 0.451 ns
+     - 0.806 ns
+     - 0.743 ns
+     - 0.808 ns
    * - Hold WNS
-     - -0.685 ns, into the memories' data pins, before the clock tree and hold
-       repair
-   * - Run time, floorplan to report
-     - 14 s (floorplan, scan swap and grid 1 s, global placement 8 s,
-       detailed placement 4 s, report 1 s)
+     - -0.265 ns, ideal clocks
+     - 0.099 ns
+     - 0.100 ns
+     - 0.056 ns
+   * - ``clk`` insertion delay and spread
+     -
+     - 1.18 to 1.43 ns, 0.25 ns
+     - 1.13 to 1.42 ns, 0.29 ns
+     - 1.09 to 1.36 ns, 0.27 ns
+   * - Global route overflow
+     -
+     -
+     - 0
+     -
+   * - Router markers, antenna violations
+     -
+     -
+     -
+     - 0, 0
+   * - Run time
+     - 15 s
+     - 15 s
+     - 7 s
+     - 5 s route, 2 s views, 9 s stream
+
+The spread includes the 5% early and late derates. ``reg_clk`` reaches its 81
+flip-flops in 0.53 to 0.62 ns. Global routing repaired no setup path and
+added hold buffers, and antenna repair added 4 diodes; the detailed router
+added 77 jumpers and 2 more diodes. The placed run time covers floorplan,
+scan swap, grid, global placement, stitching, detailed placement and report.

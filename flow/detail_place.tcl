@@ -2,23 +2,36 @@
 
 source flow/settings.tcl
 
-# Read the global placement, the slow corner and the flow constraints
+# Read the stitched design, both corners and the flow constraints
+# The fast views of the memories allow less load on their outputs than the
+# slow ones, so repairs look at both.
 read_db $::env(INPUT_DB)
+define_corners slow fast
 foreach lib $slow_libs {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
 }
 read_sdc $::env(SDC_FILE)
 source $wire_rc
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 
-# Repair slew, capacitance and fanout
+# Buffer every port, then repair slew, capacitance and fanout
+# The repair also builds the buffer tree of scan_en, which reaches every flop.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
 # Legalize and improve
 detailed_placement
 improve_placement
+
+# Repair the nets that the improvement stretched, and legalize again
+estimate_parasitics -placement
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+detailed_placement
 check_placement -verbose
 
 # Join the supply pins of new cells

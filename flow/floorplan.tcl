@@ -76,7 +76,8 @@ cut_rows -halo_width_x $memory_keepout -halo_width_y $memory_keepout
 
 # Close the channel between two memories on one edge
 # The channel is a dead end at the die edge, and cells placed there would only
-# crowd the routes into its mouth.
+# crowd the routes into its mouth. Its rows go too, because no supply strap
+# crosses them.
 foreach {memory pattern orient across along} $memories {
   if {$across in {west east}} {
     continue
@@ -84,9 +85,18 @@ foreach {memory pattern orient across along} $memories {
   lassign $box($memory) x1 y1 x2 y2
   lassign $box($across) nx1 ny1 nx2 ny2
   if {$along eq "north"} {
-    create_blockage -region [list $x2 [expr {min($y1, $ny1)}] $nx1 $core_y2]
+    set channel [list $x2 [expr {min($y1, $ny1)}] $nx1 $core_y2]
   } else {
-    create_blockage -region [list $x2 $core_y1 $nx1 [expr {max($y2, $ny2)}]]
+    set channel [list $x2 $core_y1 $nx1 [expr {max($y2, $ny2)}]]
+  }
+  create_blockage -region $channel
+  lassign [lmap value $channel {expr {round($value * $dbu)}}] cx1 cy1 cx2 cy2
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] >= $cx1 && [$row_box xMax] <= $cx2 &&
+        [$row_box yMin] >= $cy1 && [$row_box yMax] <= $cy2} {
+      odb::dbRow_destroy $row
+    }
   }
 }
 

@@ -9,10 +9,13 @@ foreach lef $macro_lefs {
 }
 read_def $::env(INPUT_DEF)
 
-# Draw cells, memories, pins and the TopMetal1 straps
-# The rails and the memories' Metal5 straps would hide the cells at this size.
-save_image -width 900 \
-  -display_option {Layers/Metal1 false} \
-  -display_option {Layers/Metal5 false} \
+# Draw cells, memories, pins and the wires that show at this size
+# The rails and the Metal5 straps would hide the cells, and the routed Metal3
+# would hide the rest.
+set options {}
+foreach layer [dict get $picture_hidden_layers $::env(STAGE)] {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width [dict get $picture_width $::env(STAGE)] {*}$options \
   -display_option {Misc/Instances/Names false} \
   $::env(OUTPUT_PICTURE)

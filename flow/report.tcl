@@ -1,11 +1,20 @@
-# xpic_cru placed design report
+# xpic_cru stage report
 
 source flow/settings.tcl
 
-# Read the placed design and the slow corner
+# Read the design at the slow and fast corners
 read_db $::env(INPUT_DB)
+define_corners slow fast
 foreach lib $slow_libs {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set stage $::env(STAGE)
+set parasitics $::env(PARASITICS)
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
 }
 set faults {}
 
@@ -45,18 +54,49 @@ foreach getter $getters {
   rename sdc_$getter $getter
 }
 
-# Time the placed design with estimated wires
+# Time the design: setup at the slow corner, hold at the fast one
 source $wire_rc
 set_routing_layers -signal [join $signal_layers -]
-estimate_parasitics -placement
-puts "\n== Setup, worst paths"
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
-puts "\n== Hold, worst paths"
-report_checks -path_delay min -group_path_count 3 -digits 3
-puts "\n== Slack"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+switch $parasitics {
+  placement {estimate_parasitics -placement}
+  global_routing {estimate_parasitics -global_routing}
+  extracted {extract_parasitics -ext_model_file $extraction_rules -for_timing}
+}
+puts "\n== Setup at the slow corner, worst paths"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3
+puts "\n== Hold at the fast corner, worst paths"
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 3
+set setup_wns [worst_slack -max -scene slow]
+set setup_tns [total_negative_slack -max -scene slow]
+set hold_wns [worst_slack -min -scene fast]
+set hold_tns [total_negative_slack -min -scene fast]
+
+# Check slew, capacitance and fanout against Liberty and the constraints
+puts "\n== Slew, capacitance and fanout"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set limits_broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + \
+  [sta::max_fanout_violation_count]}]
+if {$limits_broken} {
+  lappend faults "$limits_broken pins over their slew, capacitance or fanout limit"
+}
+
+# Measure the trees at each corner: latency at the register pins and skew
+set tree_lines {}
+if {$::env(CLOCKS) eq "propagated"} {
+  foreach corner {slow fast} {
+    puts "\n== Clock latency and skew at the $corner corner"
+    foreach clock {clk reg_clk} {
+      with_output_to_variable latency {report_clock_latency -scenes $corner -clocks $clock -digits 3}
+      with_output_to_variable text {report_clock_skew -setup -scenes $corner -clocks $clock -digits 3}
+      puts $latency
+      puts $text
+      regexp {rise -> rise.*?([-\d.]+)\s+([-\d.]+) latency\s+([-\d.]+) skew} $latency -> early late spread
+      regexp {([-\d.]+) setup skew} $text -> skew
+      lappend tree_lines [format "clock %s at %s: insertion %s to %s ns, spread %s ns; setup skew with clock gates %s ns" \
+        $clock $corner $early $late $spread $skew]
+    }
+  }
+}
 
 # Check the constraints
 puts "\n== Constraint checks"
@@ -67,7 +107,7 @@ if {[string trim $text] ne ""} {
   lappend faults "[llength $endpoints] unconstrained endpoints, such as [join [lrange $endpoints 0 4] {, }]"
 }
 
-# Measure utilization: cells and macros over the core
+# Measure utilization: cells and macros over the core, fill cells aside
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -78,7 +118,9 @@ set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
+  if {[$master getName] in $fill_cells} {
+    continue
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
@@ -137,17 +179,39 @@ foreach net {VDD VSS} {
   }
 }
 
+# Count antenna violations and router markers on a routed design
+set routing_lines {}
+if {$parasitics ne "placement"} {
+  set antennas [check_antennas]
+  lappend routing_lines "antenna violations $antennas"
+  if {$antennas} {
+    lappend faults "$antennas antenna violations"
+  }
+}
+if {[info exists ::env(DRC_REPORT)]} {
+  set file [open $::env(DRC_REPORT)]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  lappend routing_lines "router markers $markers"
+  if {$markers} {
+    lappend faults "$markers router markers in $::env(DRC_REPORT)"
+  }
+}
+
 # Summarize
-puts "\n== Summary"
+puts "\n== Summary of $stage"
 puts [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2" \
   $cells $cell_area $macro_area $core_area]
 puts [format "utilization %.1f%%" $utilization]
-puts [format "setup wns %.3f ns, tns %.3f ns; hold wns %.3f ns" \
-  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+puts [format "setup at slow: wns %.3f ns, tns %.3f ns; hold at fast: wns %.3f ns, tns %.3f ns (%s wires)" \
+  $setup_wns $setup_tns $hold_wns $hold_tns $parasitics]
+foreach line [concat $tree_lines $routing_lines] {
+  puts $line
+}
 foreach fault $faults {
   puts "fault: $fault"
 }
 if {[llength $faults]} {
-  error "report: [llength $faults] faults in the placed design"
+  error "report: [llength $faults] faults in the $stage design"
 }
 puts "report: no faults"

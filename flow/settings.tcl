@@ -12,11 +12,14 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set memory_cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set macro_lefs {}
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach cell $memory_cells {
   lappend macro_lefs $kit/sg13g2_sram/lef/$cell.lef
   lappend slow_libs $kit/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib
+  lappend fast_libs $kit/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib
 }
 set wire_rc $platform/setRC.tcl
+set extraction_rules $platform/rcx_patterns.rules
 
 # Floorplan: core and die
 # 3:2 core sized for 53% utilization from the first synthesis. The width is a
@@ -77,12 +80,65 @@ set scan_twins {
 }
 set scan_enable_port scan_en
 
+# Scan stitching
+# Each entry: clock and its number of chains, which take the scan ports in
+# order. The wrappers cru_sync and cru_reset_sync name their first flop stage1,
+# and every instance of them ends in _sync.
+set scan_chains {clk 7 reg_clk 1}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_out_gate sg13g2_and2_1
+set test_mode_port test_mode
+set sync_first_stages {*_sync.stage1*}
+set scan_band_rows 4
+
 # Power grid
+# Rails alternate VSS and VDD from the core's lower edge, one row apart. Every
+# Metal5 strap lies over a rail of its own net, with a pair every six rows and
+# the nets three rows apart, so the via stacks from the other net's rails pass
+# between the straps. The straps stay under 1.4 um, the width from which the
+# kit wants two cuts in every via, so that single stacked vias tie them down.
 set rail_width 0.44
 set strap_top {TopMetal1 4.0 100.0 25.0}
-set memory_strap {Metal5 2.0 20.0 5.0}
+set strap_middle {Metal5 1.2 6 2}
+set rail_via_pitch 15.36
 set memory_grid_halo 2.0
 
 # Placement
+# Repairs keep a tenth of each slew and capacitance limit in hand for the
+# routed wires, which come out longer than the estimates near the memories.
 set place_density 0.55
+set repair_margin 10
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+# Clock tree
+# The kit's cells allow a fanout of 8, clock nets included, so the leaf
+# clusters hold 8 sinks at most. Hold into the memories needs margin.
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set hold_margin 0.1
+
+# Global route
+# Capacity is cut most on Metal2, which the cells' pins need, and least on the
+# upper layers. Antenna repair keeps a margin below the kit's ratios.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed route and fill
+# Plain fill cells only: the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Layout stream
+# The memory layouts carry empty frames of their bit-cell kit.
+set stream_tech $platform/sg13g2.lyt
+set stream_map $platform/sg13g2.map
+set stream_gds [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+foreach cell $memory_cells {
+  lappend stream_gds $kit/sg13g2_sram/gds/$cell.gds
+}
+set stream_empty {RM_IHPSG13_[12]P_BITKIT_16x2_[A-Za-z_]+}
+
+# Pictures
+set picture_hidden_layers {placement {Metal1 Metal5} final {Metal1 Metal3 Metal5}}
+set picture_width {placement 900 final 600}

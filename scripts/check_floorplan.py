@@ -2,6 +2,7 @@
 """Floorplan check of a placed xpic_cru."""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -57,13 +58,17 @@ def read_lef(path, macros, sites):
         name, body = match.group(1), match.group(2)
         size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
         pins = []
+        directions = {}
         for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
             if re.search(r"USE (POWER|GROUND)", pin.group(2)):
                 continue
+            direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+            directions[pin.group(1)] = direction.group(1) if direction else "INOUT"
             for rect in re.finditer(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", pin.group(2)):
                 x1, y1, x2, y2 = map(float, rect.groups())
                 pins.append(((x1 + x2) / 2, (y1 + y2) / 2))
-        macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "pins": pins}
+        macros[name] = {"size": (float(size.group(1)), float(size.group(2))), "pins": pins,
+                        "directions": directions}
 
 
 def statements(text, section):
@@ -111,7 +116,9 @@ def read_def(path):
                 px, py = int(place.group(1)), int(place.group(2))
                 centre = (px + (int(x1) + int(x2)) / 2) / scale, (py + (int(y1) + int(y2)) / 2) / scale
                 shapes.append((layer, centre))
-        pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes,
+                      "direction": direction.group(1) if direction else "INOUT"}
     design["pins"] = pins
 
     blockages = []
@@ -121,11 +128,115 @@ def read_def(path):
                 blockages.append([int(value) / scale for value in rect])
     design["blockages"] = blockages
 
+    connections = {}
+    for statement in statements(text, "NETS"):
+        name = unescape(statement.split()[1])
+        connections[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+    design["connections"] = connections
+
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
     design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", special.group(1))) if special else set()
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
     design["net_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", nets.group(1))) if nets else set()
     return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Netlist:
+    """Connections of the placed design, with each pin's direction from LEF."""
+
+    def __init__(self, design, masters):
+        self.masters = {unescape(c[0]): c[1] for c in design["components"]}
+        self.cell_pins = {name: masters[master]["directions"] for name, master in self.masters.items()
+                          if master in masters}
+        self.inputs = {unescape(name) for name, pin in design["pins"].items() if pin["direction"] == "INPUT"}
+        self.connections = design["connections"]
+        self.net_of = {}
+        for net, pins in self.connections.items():
+            for pin in pins:
+                self.net_of[pin] = net
+
+    def driver(self, net):
+        for inst, pin in self.connections.get(net, []):
+            if pin in self.inputs if inst == "PIN" else self.cell_pins.get(inst, {}).get(pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def pin_driver(self, inst, pin):
+        net = self.net_of.get((inst, pin))
+        return self.driver(net) if net else None
+
+    def through_buffers(self, inst, pin, buffers, inverters):
+        """Follow the driver of a pin back through buffers and pairs of inverters."""
+        inverted = False
+        for _ in range(200):
+            source = self.pin_driver(inst, pin)
+            if source is None or source[0] == "PIN":
+                break
+            master = self.masters[source[0]]
+            if re.fullmatch(inverters, master):
+                inverted = not inverted
+            elif not re.fullmatch(buffers, master):
+                break
+            inst, pin = source[0], "A"
+        return None if inverted else source
+
+
+def trace_clock(netlist, inst, clock_cells):
+    """Follow a register's clock pin back to a port through buffers, inverters and clock gates."""
+    pin = "CLK"
+    for _ in range(200):
+        source = netlist.pin_driver(inst, pin)
+        if source is None:
+            return None
+        if source[0] == "PIN":
+            return source[1]
+        inst = source[0]
+        if not re.fullmatch(clock_cells, netlist.masters[inst]):
+            return None
+        pin = "CLK" if "CLK" in netlist.cell_pins[inst] else "A"
+    return None
+
+
+def trace_chain(netlist, index, settings, scan_cells, buffers, inverters):
+    """Walk chain index from its scan output back to its scan input."""
+    scan_in = f"{one(settings, 'scan_in_port')}[{index}]"
+    scan_out = f"{one(settings, 'scan_out_port')}[{index}]"
+    test_mode = one(settings, "test_mode_port")
+    gate = netlist.through_buffers("PIN", scan_out, buffers, inverters)
+    family = one(settings, "scan_out_gate").rpartition("_")[0]
+    if gate is None or gate[0] == "PIN" or netlist.masters[gate[0]].rpartition("_")[0] != family:
+        return None, f"{scan_out} is not driven by a {family} gate"
+    sources = {pin: netlist.through_buffers(gate[0], pin, buffers, inverters) for pin in ("A", "B")}
+    gated = [pin for pin, source in sources.items() if source == ("PIN", test_mode)]
+    if len(gated) != 1:
+        return None, f"the gate on {scan_out} is not enabled by {test_mode}"
+    source = sources["B" if gated == ["A"] else "A"]
+    order = []
+    while source is not None and source[0] != "PIN":
+        inst, pin = source
+        if netlist.masters[inst] not in scan_cells or pin != "Q" or inst in order:
+            return None, f"{scan_out} traces back to {inst}/{pin} ({netlist.masters[inst]})"
+        order.append(inst)
+        source = netlist.through_buffers(inst, "SCD", buffers, inverters)
+    if source != ("PIN", scan_in):
+        return None, f"the chain into {scan_out} does not start at {scan_in}"
+    return order[::-1], ""
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as file:
+        header = file.readline().split()
+        if header != ["chain", "order", "instance", "clock"]:
+            raise ValueError(f"{path}: unexpected header {header}")
+        for line in file:
+            chain, order, instance, clock = line.split("\t")
+            chains.setdefault(int(chain), []).append((int(order), instance, clock.strip()))
+    return {chain: sorted(rows) for chain, rows in chains.items()}
 
 
 def overlap(a, b):
@@ -160,7 +271,9 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/xpic_cru.limits.toml")
+    parser.add_argument("--chains", help="scan chain list; default xpic_cru_chains.txt beside the DEF")
     args = parser.parse_args()
+    chains_file = args.chains or os.path.join(os.path.dirname(args.def_file), "xpic_cru_chains.txt")
 
     print(f"check_floorplan: reading {args.settings}, {args.limits} and {args.def_file}")
     settings = read_settings(args.settings)
@@ -194,11 +307,14 @@ def main():
     cell_area = 0.0
     macro_area = 0.0
     unplaced = []
+    fillers = set(settings["fill_cells"])
     for name, master, x, _, _ in design["components"]:
         if master not in masters:
             check.item(False, f"{name}: no LEF view of {master}")
             continue
         width, height = masters[master]["size"]
+        if master in fillers:
+            continue
         if master in settings["memory_cells"]:
             macro_area += width * height
         else:
@@ -211,7 +327,7 @@ def main():
     low, high = number(settings, "utilization_range", 0), number(settings, "utilization_range", 1)
     check.item(low <= utilization <= high,
                f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-               f"core {core_area:.0f} um2), allowed {low:.0f} to {high:.0f}%")
+               f"core {core_area:.0f} um2, fill cells aside), allowed {low:.0f} to {high:.0f}%")
 
     # Memories: place, orientation and pin edge
     print("memories")
@@ -353,6 +469,56 @@ def main():
     plain = [c[0] for c in design["components"] if c[1] in twins]
     scan = [c[0] for c in design["components"] if c[1] in twins.values()]
     check.item(not plain and scan, f"{len(scan)} scan flip-flops, {len(plain)} plain ones {plain[:5]}")
+
+    # Scan chains: traced in the design and held to the chain list
+    print(f"scan chains, against {chains_file}")
+    netlist = Netlist(design, masters)
+    scan_cells = set(twins.values())
+    buffers = r"sg13g2_(buf|dlygate4sd\d)_\d+"
+    inverters = r"sg13g2_inv_\d+"
+    clock_cells = r"sg13g2_(buf|inv)_\d+|sg13g2_s?lgcp_1"
+    domains = settings["scan_chains"]
+    wanted = [clock for clock, count in zip(domains[::2], domains[1::2]) for _ in range(int(count))]
+    try:
+        listed = read_chains(chains_file)
+    except (OSError, ValueError) as error:
+        check.item(False, f"chain list: {error}")
+        listed = {}
+    check.item(sorted(listed) == list(range(len(wanted))),
+               f"{len(listed)} chains listed, {len(wanted)} wanted ({', '.join(sorted(set(wanted)))})")
+    first_stage = re.compile("^" + re.escape(one(settings, "sync_first_stages")).replace(r"\*", ".*") + "$")
+    on_chain = {}
+    lengths = {}
+    for index, clock in enumerate(wanted):
+        order, fault = trace_chain(netlist, index, settings, scan_cells, buffers, inverters)
+        if order is None:
+            check.item(False, f"chain {index}: {fault}")
+            continue
+        rows = listed.get(index, [])
+        check.item([row[1] for row in rows] == order and [row[0] for row in rows] == list(range(len(rows))),
+                   f"chain {index}: {len(order)} flip-flops from scan_in[{index}] to scan_out[{index}], "
+                   f"as listed ({len(rows)})")
+        clocks = {}
+        for inst in order:
+            clocks.setdefault(trace_clock(netlist, inst, clock_cells), []).append(inst)
+            on_chain[inst] = on_chain.get(inst, 0) + 1
+        stray = [inst for port, insts in clocks.items() if port != clock for inst in insts]
+        named = {row[2] for row in rows}
+        check.item(not stray and named <= {clock},
+                   f"chain {index}: every flip-flop on {clock}, listed as {'/'.join(sorted(named)) or 'none'}"
+                   + (f", but {len(stray)} not, such as {stray[0]} on {trace_clock(netlist, stray[0], clock_cells)}"
+                      if stray else ""))
+        check.item(bool(order) and not first_stage.match(order[-1]),
+                   f"chain {index} ends on {order[-1] if order else 'nothing'}, not a synchronizer first stage")
+        lengths.setdefault(clock, []).append(len(order))
+    for clock, counts in lengths.items():
+        check.item(max(counts) - min(counts) <= 1,
+                   f"{len(counts)} chains on {clock} balanced: {min(counts)} to {max(counts)} flip-flops")
+    missing = [name for name in scan if unescape(name) not in on_chain]
+    repeated = [name for name, count in on_chain.items() if count > 1]
+    check.item(not missing and not repeated,
+               f"{len(on_chain)} of {len(scan)} scan flip-flops on a chain, {len(repeated)} twice"
+               + (f", missing {unescape(missing[0])}" if missing else ""))
 
     if check.failures:
         print(f"check_floorplan: {check.failures} failed")

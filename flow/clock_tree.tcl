@@ -1,0 +1,38 @@
+# xpic_cru clock tree
+
+source flow/settings.tcl
+
+# Read the placed design at the slow and fast corners
+read_db $::env(INPUT_DB)
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_sdc $::env(SDC_FILE)
+source $wire_rc
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -]
+
+# Build the trees of clk and reg_clk from their ports
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+report_cts
+
+# Time the built trees
+# The constraints count port budgets from the mean clock arrival, so they are
+# read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Save the clocked design
+write_db $::env(OUTPUT_DB)

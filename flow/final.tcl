@@ -1,0 +1,22 @@
+# xpic_cru final views
+
+source flow/settings.tcl
+
+# Read the routed design
+read_db $::env(INPUT_DB)
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+# Check the rows and the supply
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Write the database, the layout, the netlist without fill and the block's abstract
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog -remove_cells $fill_cells $::env(OUTPUT_NETLIST)
+write_abstract_lef -bloat_occupied_layers $::env(OUTPUT_LEF)
