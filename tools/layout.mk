@@ -1,8 +1,11 @@
-# Floorplan, power grid, scan and placement with laypnr; pictures with OpenROAD
+# Floorplan to routing with laypnr; pictures with OpenROAD; the stream with KLayout
 
 LAYOUT_THREADS := 4
+ROUTE_THREADS := 8
 PNR := laypnr -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+ROUTER := laypnr -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+STREAM := klayout -zz -r
 
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/xpic_cru.sdc
@@ -15,13 +18,34 @@ FLOORPLAN_DB := $(FLOORPLAN_DIR)/xpic_cru_floorplan.odb
 SCAN_DB := $(FLOORPLAN_DIR)/xpic_cru_scan.odb
 PDN_DB := $(FLOORPLAN_DIR)/xpic_cru_pdn.odb
 GLOBAL_DB := $(PLACE_DIR)/xpic_cru_global.odb
+STITCHED_DB := $(PLACE_DIR)/xpic_cru_stitched.odb
+CHAINS := $(PLACE_DIR)/xpic_cru_chains.txt
 PLACED_DB := $(PLACE_DIR)/xpic_cru_placed.odb
 PLACED_DEF := $(PLACE_DIR)/xpic_cru_placed.def
 PLACED_NETLIST := $(PLACE_DIR)/xpic_cru_placed.v
 PLACED_REPORT := $(PLACE_DIR)/xpic_cru_placed.rpt
 PLACED_PICTURE := $(PLACE_DIR)/xpic_cru_placed.png
 
+CTS_DIR ?= build/cts
+ROUTE_DIR ?= build/route
+FINAL_DIR ?= build/final
+CTS_DB := $(CTS_DIR)/xpic_cru_cts.odb
+CTS_REPORT := $(CTS_DIR)/xpic_cru_cts.rpt
+GROUTED_DB := $(ROUTE_DIR)/xpic_cru_grouted.odb
+GROUTED_REPORT := $(ROUTE_DIR)/xpic_cru_grouted.rpt
+CONGESTION := $(ROUTE_DIR)/xpic_cru_congestion.rpt
+ROUTED_DB := $(ROUTE_DIR)/xpic_cru_routed.odb
+ROUTER_MARKERS := $(ROUTE_DIR)/xpic_cru_drc.rpt
+FINAL_DB := $(FINAL_DIR)/xpic_cru.odb
+FINAL_DEF := $(FINAL_DIR)/xpic_cru.def
+FINAL_NETLIST := $(FINAL_DIR)/xpic_cru.v
+FINAL_LEF := $(FINAL_DIR)/xpic_cru.lef
+FINAL_GDS := $(FINAL_DIR)/xpic_cru.gds
+FINAL_REPORT := $(FINAL_DIR)/xpic_cru.rpt
+FINAL_PICTURE := $(FINAL_DIR)/xpic_cru.png
+
 .PHONY: floorplan scan-swap pdn global-place place place-picture check-floorplan layout layout-stamps
+.PHONY: cts global-route route final check-final
 
 floorplan: $(FLOORPLAN_DB)
 scan-swap: $(SCAN_DB)
@@ -30,6 +54,10 @@ global-place: $(GLOBAL_DB)
 place: $(PLACED_REPORT)
 place-picture: $(PLACED_PICTURE)
 layout: place place-picture check-floorplan
+cts: $(CTS_REPORT)
+global-route: $(GROUTED_REPORT)
+route: $(ROUTED_DB)
+final: $(CTS_REPORT) $(GROUTED_REPORT) $(FINAL_REPORT) $(FINAL_GDS) $(FINAL_PICTURE) check-final
 
 # Content stamps
 # A stage depends on the stamp of its inputs, which is rewritten only when the
@@ -38,15 +66,17 @@ layout: place place-picture check-floorplan
 layout-stamps:
 %.stamp: layout-stamps
 	@mkdir -p $(@D)
-	@{ laypnr -version; echo "threads $(LAYOUT_THREADS)"; sha256sum $(filter-out layout-stamps,$^); } | sha256sum > $@.new
+	@{ laypnr -version; klayout -v; echo "threads $(LAYOUT_THREADS) $(ROUTE_THREADS)"; sha256sum $(filter-out layout-stamps,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(basename $(@F)) changed"; fi
 
 # Run one stage, keep its log, and drop its outputs if it fails
-# $(1): stage, $(2): log, $(3): settings for the stage, $(4): script, $(5): outputs
+# $(1): stage, $(2): log, $(3): settings for the stage, $(4): script, $(5): outputs,
+# $(6): tool, laypnr with the layout thread count if empty
 define run_stage
 	@echo "layout: $(1)"
+	@mkdir -p $(dir $(2))
 	@start=$$(date +%s); \
-	$(3) $(PNR) $(4) > $(2) 2>&1 \
+	$(3) $(or $(6),$(PNR)) $(4) > $(2) 2>&1 \
 	  || { tail -n 30 $(2); rm -f $(5); echo "layout: $(1) failed, see $(2)"; exit 1; }; \
 	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 endef
@@ -73,24 +103,99 @@ $(GLOBAL_DB): $(PLACE_DIR)/global_place.stamp
 	  INPUT_DB=$(PDN_DB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC),flow/global_place.tcl,$@)
 
 # Scan chains are stitched by location between global and detailed placement.
-$(PLACE_DIR)/detail_place.stamp: flow/settings.tcl flow/detail_place.tcl $(FLOW_SDC) $(GLOBAL_DB)
+$(PLACE_DIR)/scan_stitch.stamp: flow/settings.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(GLOBAL_DB)
+$(STITCHED_DB) $(CHAINS) &: $(PLACE_DIR)/scan_stitch.stamp
+	$(call run_stage,scan stitching,$(PLACE_DIR)/scan_stitch.log,\
+	  INPUT_DB=$(GLOBAL_DB) OUTPUT_DB=$(STITCHED_DB) CHAINS_FILE=$(CHAINS) SDC_FILE=$(FLOW_SDC),\
+	  flow/scan_stitch.tcl,$(STITCHED_DB) $(CHAINS))
+	@grep "^scan:" $(PLACE_DIR)/scan_stitch.log
+
+$(PLACE_DIR)/detail_place.stamp: flow/settings.tcl flow/detail_place.tcl $(FLOW_SDC) $(STITCHED_DB)
 $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACE_DIR)/detail_place.stamp
 	$(call run_stage,detailed placement,$(PLACE_DIR)/detail_place.log,\
-	  INPUT_DB=$(GLOBAL_DB) OUTPUT_DB=$(PLACED_DB) OUTPUT_DEF=$(PLACED_DEF) OUTPUT_NETLIST=$(PLACED_NETLIST) SDC_FILE=$(FLOW_SDC),\
+	  INPUT_DB=$(STITCHED_DB) OUTPUT_DB=$(PLACED_DB) OUTPUT_DEF=$(PLACED_DEF) OUTPUT_NETLIST=$(PLACED_NETLIST) SDC_FILE=$(FLOW_SDC),\
 	  flow/detail_place.tcl,$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST))
 
-# Report timing in functional mode at the slow corner, and stop on faults
+# Report timing in functional mode at both corners, and stop on faults
 $(PLACE_DIR)/report.stamp: flow/settings.tcl flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(PLACED_DB)
 $(PLACED_REPORT): $(PLACE_DIR)/report.stamp
-	$(call run_stage,placed report,$(PLACE_DIR)/report.log,INPUT_DB=$(PLACED_DB) SDC_FILE=$(FUNC_SDC),flow/report.tcl,$@)
+	$(call run_stage,placed report,$(PLACE_DIR)/report.log,\
+	  INPUT_DB=$(PLACED_DB) SDC_FILE=$(FUNC_SDC) STAGE=placement PARASITICS=placement CLOCKS=ideal,flow/report.tcl,$@)
 	@cp $(PLACE_DIR)/report.log $@
 	@sed -n '/^== Summary/,$$p' $@
 
 $(PLACE_DIR)/picture.stamp: flow/settings.tcl flow/picture.tcl $(PLACED_DEF)
 $(PLACED_PICTURE): $(PLACE_DIR)/picture.stamp
 	@echo "layout: picture"
-	@INPUT_DEF=$(PLACED_DEF) OUTPUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	@INPUT_DEF=$(PLACED_DEF) OUTPUT_PICTURE=$@ STAGE=placement $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PLACE_DIR)/picture.log; rm -f $@; exit 1; }
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# Build the clock trees and repair timing at both corners
+$(CTS_DIR)/cts.stamp: flow/settings.tcl flow/clock_tree.tcl $(FLOW_SDC) $(PLACED_DB)
+$(CTS_DB): $(CTS_DIR)/cts.stamp
+	$(call run_stage,clock tree,$(CTS_DIR)/cts.log,\
+	  INPUT_DB=$(PLACED_DB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC),flow/clock_tree.tcl,$@)
+
+$(CTS_DIR)/report.stamp: flow/settings.tcl flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(CTS_DB)
+$(CTS_REPORT): $(CTS_DIR)/report.stamp
+	$(call run_stage,clock tree report,$(CTS_DIR)/report.log,\
+	  INPUT_DB=$(CTS_DB) SDC_FILE=$(FUNC_SDC) STAGE=clock-tree PARASITICS=placement CLOCKS=propagated,flow/report.tcl,$@)
+	@cp $(CTS_DIR)/report.log $@
+	@sed -n '/^== Summary/,$$p' $@
+
+# Route globally, repair timing and antennas
+$(ROUTE_DIR)/global_route.stamp: flow/settings.tcl flow/global_route.tcl $(FLOW_SDC) $(CTS_DB)
+$(GROUTED_DB): $(ROUTE_DIR)/global_route.stamp
+	$(call run_stage,global route,$(ROUTE_DIR)/global_route.log,\
+	  INPUT_DB=$(CTS_DB) OUTPUT_DB=$(GROUTED_DB) CONGESTION_REPORT=$(CONGESTION) SDC_FILE=$(FLOW_SDC),\
+	  flow/global_route.tcl,$(GROUTED_DB))
+	@grep -E -A9 "GRT-0096" $(ROUTE_DIR)/global_route.log | grep -E "^Total"
+	@grep -E "GRT-9011|GRT-0018|GRT-0015" $(ROUTE_DIR)/global_route.log
+
+$(ROUTE_DIR)/report.stamp: flow/settings.tcl flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(GROUTED_DB)
+$(GROUTED_REPORT): $(ROUTE_DIR)/report.stamp
+	$(call run_stage,global route report,$(ROUTE_DIR)/report.log,\
+	  INPUT_DB=$(GROUTED_DB) SDC_FILE=$(FUNC_SDC) STAGE=global-route PARASITICS=global_routing CLOCKS=propagated,\
+	  flow/report.tcl,$@)
+	@cp $(ROUTE_DIR)/report.log $@
+	@sed -n '/^== Summary/,$$p' $@
+
+# Fill the rows and route in detail
+$(ROUTE_DIR)/detail_route.stamp: flow/settings.tcl flow/detail_route.tcl $(FLOW_SDC) $(GROUTED_DB)
+$(ROUTED_DB) $(ROUTER_MARKERS) &: $(ROUTE_DIR)/detail_route.stamp
+	$(call run_stage,detailed route,$(ROUTE_DIR)/detail_route.log,\
+	  INPUT_DB=$(GROUTED_DB) OUTPUT_DB=$(ROUTED_DB) DRC_REPORT=$(ROUTER_MARKERS) SDC_FILE=$(FLOW_SDC),\
+	  flow/detail_route.tcl,$(ROUTED_DB) $(ROUTER_MARKERS),$(ROUTER))
+
+# Write the hand-off views
+$(FINAL_DIR)/final.stamp: flow/settings.tcl flow/final.tcl $(ROUTED_DB)
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_LEF) &: $(FINAL_DIR)/final.stamp
+	$(call run_stage,final views,$(FINAL_DIR)/final.log,\
+	  INPUT_DB=$(ROUTED_DB) OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) OUTPUT_LEF=$(FINAL_LEF),\
+	  flow/final.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_LEF))
+
+$(FINAL_DIR)/report.stamp: flow/settings.tcl flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB) $(ROUTER_MARKERS)
+$(FINAL_REPORT): $(FINAL_DIR)/report.stamp
+	$(call run_stage,final report,$(FINAL_DIR)/report.log,\
+	  INPUT_DB=$(FINAL_DB) SDC_FILE=$(FUNC_SDC) STAGE=final PARASITICS=extracted CLOCKS=propagated DRC_REPORT=$(ROUTER_MARKERS),\
+	  flow/report.tcl,$@)
+	@cp $(FINAL_DIR)/report.log $@
+	@sed -n '/^== Summary/,$$p' $@
+
+# Stream the layout with the kit's cell and memory layouts
+$(FINAL_DIR)/gds.stamp: flow/settings.tcl flow/gds.py $(FINAL_DEF)
+$(FINAL_GDS): $(FINAL_DIR)/gds.stamp
+	$(call run_stage,layout stream,$(FINAL_DIR)/gds.log,,flow/gds.py -rd def_file=$(FINAL_DEF) -rd out=$@,$@,$(STREAM))
+	@tail -n 1 $(FINAL_DIR)/gds.log
+
+$(FINAL_DIR)/picture.stamp: flow/settings.tcl flow/picture.tcl $(FINAL_DEF)
+$(FINAL_PICTURE): $(FINAL_DIR)/picture.stamp
+	@echo "layout: final picture"
+	@INPUT_DEF=$(FINAL_DEF) OUTPUT_PICTURE=$@ STAGE=final $(PICTURE) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/picture.log; rm -f $@; exit 1; }
+
+check-final: $(FINAL_DEF) $(CHAINS)
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --chains $(CHAINS)
