@@ -9,7 +9,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # Leave TAPS empty to build the RTL's default
 TAPS ?=
 
-.PHONY: all early ci
+.PHONY: all early ci signoff power-sources
 
 all: synth
 
@@ -38,3 +38,17 @@ ci:
 	@echo "ci: constraints on the placed layout"
 	signoff run signoff/xpic_cru.toml --early build/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/early
 	@echo "ci: 6 passed, 0 failed"
+
+# Feed points of the IR drop analysis, from the final layout's supply straps
+power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py $(FINAL_DEF) -o signoff/xpic_cru.power.toml
+
+# Rebuild the block to GDS, run the whole sign-off and the project's own checks
+# on the routed layout. Only SIGNOFF PASS is signed off; the checks run even if
+# the sign-off fails, and the target fails if either does.
+SIGNOFF_OUT ?= build/signoff/xpic_cru
+signoff: final power-sources
+	@status=0; \
+	signoff run signoff/xpic_cru.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
