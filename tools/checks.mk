@@ -60,8 +60,10 @@ check-stages:
 	  || { tail -n 20 $(CHECKS_DIR)/stages.log; echo "check-stages: FAIL the stage report did not run"; exit 1; }
 	python3 scripts/check_stages.py $(CHECKS_DIR)/stages.rpt
 
+# Fanout is judged after placement, whatever layout the other checks read
+FANOUT_DEF ?= build/place/xpic_cru_placed.def
 check-fanout:
-	python3 scripts/check_fanout.py $(CHECK_DEF) --report $(CHECKS_DIR)/fanout.rpt
+	python3 scripts/check_fanout.py $(FANOUT_DEF) --report $(CHECKS_DIR)/fanout.rpt
 
 # Report insertion delay and skew of each clock at both corners, for a layout with its tree
 report-clocks:
