@@ -25,8 +25,8 @@ early: $(EARLY_INPUT)
 # Checks run on every landing, in order; the first failure stops the run
 CI_OUT ?= build/signoff/ci
 ci:
-	@echo "ci: bench and mutants"
-	signoff run signoff/xpic_cru.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/function
+	@echo "ci: bench, mutants and coverage"
+	signoff run signoff/xpic_cru.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/function
 	@echo "ci: reference model self-test"
 	python3 model/test_model.py
 	@echo "ci: synthesis to placement"

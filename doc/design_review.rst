@@ -90,13 +90,15 @@ First review
      - medium
      - BIST read data come from the read register at each memory's pin edge
        and are selected in the following cycle.
-     - per-stage timing report after routing
+     - routed timing at the slow corner (sign-off slack); the read
+       registers to ``bist_dout`` are not reported as a stage of their own
    * - DR-11
      - A stage that holds only a register, a select and the table address
        cannot use 45% of the period.
      - medium
      - The NCO adder drives the table address directly.
-     - stage balance script on routed timing
+     - stage balance script on routed timing (``make check-stages``: the
+       NCO stage uses 91.3% of the period)
    * - DR-12
      - The chip's own supply path drops voltage before the block's pins.
      - medium

@@ -611,3 +611,11 @@ holds the ``reg_clk`` domain. No chain ends on the first stage of a
 synchronizer. Scan outputs are held low while ``test_mode`` is low. The mode
 ``shift`` holds ``scan_en`` and ``test_mode`` high, and ``func`` holds them
 and ``bist_en`` low.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f0f522e``, after the first full pass to a
+routed and signed-off layout. From then on an RTL change needs a reason from
+a report, a review finding or a failing test, and its commit message gives
+that reason.

@@ -69,3 +69,23 @@ this file give cause, fix and figures.
      -
      -
      - 601,671
+   * - r04 route to GDS
+     - ``c3b2b9c``
+     - GDS
+     - +0.672
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 44,252
+     - 623,295
+   * - r05 whole sign-off
+     - ``c3b2b9c``
+     - sign-off
+     - +0.767
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 44,252
+     - 623,295

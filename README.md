@@ -9,37 +9,63 @@ phase noise with a feedforward estimator over a centred window, and hands soft
 symbols with a lock flag to the FEC decoder, one symbol per cycle at a fixed
 latency of 160 cycles.
 
-![Placed design](doc/xpic_cru_placed.png)
+![Routed design](doc/xpic_cru_routed.png)
 
-The picture is the placed design of commit `40fd4d5` (`make layout`): the
-alignment buffer in the south-west corner, the symbol delay in the south-east,
-the phasor history in the north-east and the NCO table on the north edge, with
-the TopMetal1 supply straps running north to south.
+The picture is the routed design (`make final`): the alignment buffer in the
+south-west corner, the symbol delay in the south-east, the phasor history in
+the north-east and the NCO table on the north edge, with the TopMetal1 supply
+straps running north to south.
 
 ## Status
 
-The block is built at full size (two taps) and placed; it is not routed and
-not signed off yet. Figures below come from commit `40fd4d5`.
+The whole sign-off (`signoff run signoff/xpic_cru.toml`) passed every check on
+the layout rebuilt from commit `c3b2b9c`; its record run is committed in
+`runs/signoff.csv`. One target that the project measures itself is missed and
+stands in `signoff/pending`: register fanout on the latency-fixed paths. The
+RTL is frozen at commit `f0f522e`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Throughput | 1 symbol per cycle | 1.0000 | bench `workload` |
-| Input to output latency | exactly 160 cycles | 160 | bench `workload` |
-| Phase loop latency | at most 13 cycles | 8 (by design) | stage table; check script pending |
-| Tap update latency | at most 15 cycles | 12 (by design) | stage table; check script pending |
-| Cells | about 33,000 (limit 66,000) | 39,118 with two taps | `make synth` |
-| Core, 3:2, 53% at synthesis | 53% | 1,559.04 x 1,039.50 um, 53.0% | `make floorplan` |
-| Placed utilization | | 58.0% | `make layout` |
-| Setup at the slow corner, placed, func | WNS >= -0.375 ns | +0.754 ns, TNS 0 | `make layout` |
-| Hold at placement (before the tree) | | -0.623 ns | `make layout` |
-| Bench runs | all pass | 10 of 10 | `signoff --only design,bench` |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 99.2% lines, 96.6% branches | `signoff --only coverage` |
-| Equivalence, synthesized and placed netlists | proved | proved | `make prove prove-placed` |
-| Constraints on the placed layout | pass | PARTIAL (lock, sdc, constrained, exceptions pass) | `signoff --early` |
-| Routing, DRC, LVS, IR drop, full sign-off | SIGNOFF PASS | not run yet | |
+| Input to output latency | exactly 160 cycles | 160 at W 16, 64, 256 | bench `workload`, `make check-latency` |
+| Phase loop latency | at most 13 cycles | 8 | `make check-latency` |
+| Tap update latency | at most 15 cycles | 12 | `make check-latency` |
+| Cells | about 33,000 (limit 66,000) | 38,991 with two taps | sign-off `size` |
+| Core, 3:2 | 53% at synthesis | 1,559.04 x 1,039.50 um, die 1,579.20 x 1,062.18 um | `make floorplan` |
+| Utilization, routed | | 59.3% | sign-off `placement` |
+| Setup, slow corner | slack >= 0 | +0.767 ns (func), +1.314 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0 | +0.063 ns (func), +0.063 ns (shift) | sign-off `slack` |
+| Clock skew, insertion (clk) | | 0.100 ns, 1.29 ns at the slow corner | sign-off `clocks` |
+| Port registers off their mean | 3% of the period or 0.5 ns | 0.047 ns | sign-off `clocks` |
+| Stage balance in the loops | at least 45% of the period | least 46.7% (slicer, n+13) | `make check-stages` with the sign-off SPEF |
+| Register fanout, latency-fixed paths | at most 20 loads | **8 registers over; worst 60** | `make check-fanout` |
+| Static IR drop | 3% per rail | 0.08% (0.96 mV) | sign-off `ir` |
+| Power at the workload | | 57.7 mW | sign-off `power` |
+| Router markers, DRC, LVS | none | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
+| Bench runs | all pass | 10 of 10, on RTL and netlists | sign-off `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.2% lines, 96.7% branches | sign-off `coverage` |
+| Equivalence | proved | synthesized and final netlists proved | sign-off `equiv`, `rtl`; `make prove` |
+| Scan | eight chains | 7 x 520 or 521 on clk, 81 on reg_clk; all shift | `make check-scan` |
+| Four-state reset | no unknown control output | none | `make check-reset-x` |
 
-Open items are listed in `signoff/pending` once the full sign-off has run.
+## Open items
+
+* Register fanout: eight registers on the latency-fixed paths drive more than
+  20 loads after placement. Their loads sit inside the complex multipliers
+  (partial products and the LMS rounding shifter), which the register clones
+  of `f0f522e` do not reach. A trial with copies of every multiplier operand
+  still left six over.
+* Three mutants survive within the bars: `u_canc.enable7` never reset (a
+  clock-gate enable whose only effect is power), `u_est.count` never reset
+  (cleared again at the first edge after reset by the history restart), and
+  one CORDIC direction bit in stage 3 that changes the output for about 44 in
+  200,000 random vectors and for no vector the bench produces.
+* Hand-off timing views (Liberty) and a SPEF of the block's own are not built
+  by make yet; the sign-off run extracts its SPEF itself.
+* The block LEF blocks TopMetal1 over the whole die, the supply straps
+  included; how the chip's TopMetal2 grid joins them is not checked.
+* Hold slack at the fast corner is 63 ps, with no margin beyond that.
 
 ## Layout of the repository
 
@@ -48,13 +74,13 @@ Open items are listed in `signoff/pending` once the full sign-off has run.
 | `doc/` | specification, interface, integration notes, floorplan, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, its self-test and the case generator |
-| `tb/` | self-checking top-level testbench |
-| `tests/cases/` | generated vectors of the ten bench runs (by `model/gen_cases.py`) |
+| `tb/` | self-checking top-level testbench and the check benches |
+| `tests/cases/` | generated vectors of the ten bench runs (by `model/gen_cases.py`), and bad inputs of the checks |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
-| `flow/` | layout stages: floorplan, power grid, scan, placement, reports |
+| `flow/` | layout stages from floorplan to GDS, and the timing reports |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | table and records of the runs that decided something |
+| `signoff/` | sign-off configuration, the locked limits, the feed points and the open items |
+| `runs/` | table and records of the runs that decided something, and the sign-off record |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
 ## Building and testing
@@ -63,16 +89,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the bench and the mutants through the sign-off command, the reference
-model's self-test, synthesis to placement (`make layout`), the floorplan check,
-the equivalence proof of the placed netlist against the RTL, and the early
-constraint check on the placed layout. It takes about ten minutes on 15 cores.
+It runs the bench, the mutants and coverage through the sign-off command, the
+reference model's self-test, synthesis to placement (`make layout`), the
+floorplan and scan check, the equivalence proof of the placed netlist against
+the RTL, and the early constraint check on the placed layout. It took 231 s on
+this machine.
 
-`make synth`, `make layout` and `make prove` run the single steps; the cases
-are regenerated with `python3 model/gen_cases.py`.
+`make final` builds the routed database, DEF, GDS, LEF and netlist in
+`build/final` in about two minutes. `make signoff` rebuilds the block from a
+clean checkout to GDS, refreshes the feed points of the IR drop analysis, and
+runs the whole sign-off (about 15 minutes) and the project's own checks
+(`make checks`). The cases are regenerated with `python3 model/gen_cases.py`.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/xpic_cru.toml` is signed off. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
-`$FLOW_HOME`, OpenROAD, Verilator and Python 3.11, and the tools listed in
-`tools/README.rst`.
+`$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.11, and the tools
+listed in `tools/README.rst`.
