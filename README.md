@@ -55,7 +55,10 @@ RTL is frozen at commit `f0f522e`.
   20 loads after placement. Their loads sit inside the complex multipliers
   (partial products and the LMS rounding shifter), which the register clones
   of `f0f522e` do not reach. A trial with copies of every multiplier operand
-  still left six over.
+  still left six over, and the synthesis tool's own register copying refuses
+  all eight, because their readers sit behind the design's clock gates. The
+  check counts loads through buffers and delay cells but takes an inverter as
+  one load; counted through inverters as well, 250 registers exceed 20.
 * Three mutants survive within the bars: `u_canc.enable7` never reset (a
   clock-gate enable whose only effect is power), `u_est.count` never reset
   (cleared again at the first edge after reset by the history restart), and
