@@ -47,7 +47,7 @@ power-sources: $(FINAL_DEF)
 # on the routed layout. Only SIGNOFF PASS is signed off; the checks run even if
 # the sign-off fails, and the target fails if either does.
 SIGNOFF_OUT ?= build/signoff/xpic_cru
-signoff: final power-sources
+signoff: final power-sources views
 	@status=0; \
 	signoff run signoff/xpic_cru.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \

@@ -323,6 +323,68 @@ memories' layouts contain empty frames of their bit-cell kit
 (``RM_IHPSG13_1P_BITKIT_16x2_*`` and ``RM_IHPSG13_2P_BITKIT_16x2_*``), which
 are allowed. Any other cell without a layout stops the stream.
 
+Integration views
+-----------------
+
+``make views`` collects the views that chip integration needs in
+``build/views``, and ``make signoff`` builds them too. The timing views and
+the parasitics are made from the final database in mode ``func``, with the
+clocks propagated through the built trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Timing model, one for each corner
+     - ``xpic_cru_slow_1p08V_125C.lib``, ``xpic_cru_typ_1p20V_25C.lib``,
+       ``xpic_cru_fast_1p32V_m40C.lib``
+     - the router, ``flow/views.tcl``
+   * - Parasitics, one for each corner
+     - ``xpic_cru_slow_1p08V_125C.spef``, ``xpic_cru_typ_1p20V_25C.spef``,
+       ``xpic_cru_fast_1p32V_m40C.spef``
+     - the router's extraction with the platform's rules, ``flow/views.tcl``
+   * - Constraints, functional mode
+     - ``xpic_cru.sdc``
+     - the router, from ``constraints/func.sdc``
+   * - Pin order
+     - ``xpic_cru.pins``
+     - ``scripts/pin_order.py``, from the final DEF
+   * - Stream, abstract and netlist
+     - ``xpic_cru.gds``, ``xpic_cru.lef``, ``xpic_cru.v``
+     - copies of the files in ``build/final``
+
+Each timing model is written in a session that holds only its own corner's
+cell and memory libraries (the fast memories are characterized at -55 C). The
+constraints are read without ``set_driving_cell``, because a model can count
+the driver of the clock port into every arc, and your own cells drive the pins
+at the top. The model carries the insertion delay of each clock as
+clock tree path arcs, and every check and output delay counts from the clock
+pin of the block. An input's setup time can therefore be negative and its hold
+time positive. The model leaves out exceptions given with ``-to`` or
+``-through``. Here these are the bounds on the crossings inside the block,
+which no port arc passes.
+
+The platform's extraction rules hold one process corner, so the three SPEF
+files carry the same nominal values, as in the sign-off run. Each is written
+in its own corner's session, and two of them can differ in the last digit of
+a coupling capacitance.
+
+``xpic_cru.sdc`` is the functional constraint set written out flat, so that it
+needs neither the project's Tcl nor the sign-off helper that the constraints
+source, and it names the pins of the netlist in the folder. The port budgets
+count from the register nearest the mean clock arrival. The flat file fixes
+one register for all three corners, chosen with all three loaded, where the
+sign-off run chooses one for each corner. The scan shift constraints are not
+in the folder.
+
+``xpic_cru.pins`` lists every signal pin with its direction, edge, layer and
+the centre of its shape in um from the die's lower left corner, edge by edge
+in the order of the pin table above. The supply pins are the TopMetal1 straps
+of the abstract. The script stops without writing a file when the DEF has no
+signal pins, or when a pin touches no edge or two edges of the die.
+
 Running the flow
 ----------------
 
@@ -361,6 +423,8 @@ Running the flow
    * - ``make final``
      - all of the above, the hand-off views in ``build/final``, the report
        ``xpic_cru.rpt`` and the floorplan check on the final DEF
+   * - ``make views``
+     - the integration views in ``build/views``
 
 Each stage starts from the database that the previous one saved. A stage runs
 again only when the content of one of its inputs, the tools' versions or the
