@@ -1,4 +1,4 @@
-# Floorplan to routing with laypnr; pictures with OpenROAD; the stream with KLayout
+# Floorplan to routing and the timing views with laypnr; pictures with OpenROAD; the stream with KLayout
 
 LAYOUT_THREADS := 4
 ROUTE_THREADS := 8
@@ -44,8 +44,16 @@ FINAL_GDS := $(FINAL_DIR)/xpic_cru.gds
 FINAL_REPORT := $(FINAL_DIR)/xpic_cru.rpt
 FINAL_PICTURE := $(FINAL_DIR)/xpic_cru.png
 
+VIEWS_DIR ?= build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xpic_cru_$(corner).lib)
+VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
+VIEW_SDC := $(VIEWS_DIR)/xpic_cru.sdc
+VIEW_PINS := $(VIEWS_DIR)/xpic_cru.pins
+VIEW_COPIES := $(addprefix $(VIEWS_DIR)/,$(notdir $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST)))
+
 .PHONY: floorplan scan-swap pdn global-place place place-picture check-floorplan layout layout-stamps
-.PHONY: cts global-route route final check-final
+.PHONY: cts global-route route final check-final views
 
 floorplan: $(FLOORPLAN_DB)
 scan-swap: $(SCAN_DB)
@@ -58,6 +66,7 @@ cts: $(CTS_REPORT)
 global-route: $(GROUTED_REPORT)
 route: $(ROUTED_DB)
 final: $(CTS_REPORT) $(GROUTED_REPORT) $(FINAL_REPORT) $(FINAL_GDS) $(FINAL_PICTURE) check-final
+views: $(FINAL_REPORT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDC) $(VIEW_PINS) $(VIEW_COPIES)
 
 # Content stamps
 # A stage depends on the stamp of its inputs, which is rewritten only when the
@@ -199,3 +208,31 @@ $(FINAL_PICTURE): $(FINAL_DIR)/picture.stamp
 
 check-final: $(FINAL_DEF) $(CHAINS)
 	python3 scripts/check_floorplan.py $(FINAL_DEF) --chains $(CHAINS)
+
+# Write the parasitics and the timing model of each corner
+# Each corner is written in a session of its own, so that no model can take
+# its delays from another corner's libraries.
+$(VIEWS_DIR)/views.stamp: flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB)
+$(VIEWS_DIR)/xpic_cru_%.lib $(VIEWS_DIR)/xpic_cru_%.spef: $(VIEWS_DIR)/views.stamp
+	$(call run_stage,timing view $*,$(VIEWS_DIR)/views_$*.log,\
+	  INPUT_DB=$(FINAL_DB) CORNERS=$* SDC_FILE=$(FUNC_SDC) OUTPUT_SPEF=$(VIEWS_DIR)/xpic_cru_$*.spef OUTPUT_LIB=$(VIEWS_DIR)/xpic_cru_$*.lib,\
+	  flow/views.tcl,$(VIEWS_DIR)/xpic_cru_$*.lib $(VIEWS_DIR)/xpic_cru_$*.spef)
+
+# Flatten the functional constraints with every corner loaded
+$(VIEWS_DIR)/sdc.stamp: flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB) $(firstword $(VIEW_SPEFS))
+$(VIEW_SDC): $(VIEWS_DIR)/sdc.stamp
+	$(call run_stage,flat constraints,$(VIEWS_DIR)/sdc.log,\
+	  INPUT_DB=$(FINAL_DB) CORNERS="$(VIEW_CORNERS)" SPEF_FILE=$(firstword $(VIEW_SPEFS)) SDC_FILE=$(FUNC_SDC) OUTPUT_SDC=$@,\
+	  flow/views.tcl,$@)
+
+# Write the pin order from the final layout
+$(VIEWS_DIR)/pins.stamp: scripts/pin_order.py $(FINAL_DEF)
+$(VIEW_PINS): $(VIEWS_DIR)/pins.stamp
+	$(call run_stage,pin order,$(VIEWS_DIR)/pins.log,,scripts/pin_order.py $(FINAL_DEF) -o $@,$@,python3)
+	@tail -n 1 $(VIEWS_DIR)/pins.log
+
+# Copy the stream, abstract and netlist beside them
+$(VIEWS_DIR)/copies.stamp: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST)
+$(VIEW_COPIES) &: $(VIEWS_DIR)/copies.stamp
+	@echo "layout: copying $(notdir $(VIEW_COPIES)) to $(VIEWS_DIR)"
+	@cp $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(VIEWS_DIR)/
