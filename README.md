@@ -64,8 +64,8 @@ RTL is frozen at commit `f0f522e`.
   (cleared again at the first edge after reset by the history restart), and
   one CORDIC direction bit in stage 3 that changes the output for about 44 in
   200,000 random vectors and for no vector the bench produces.
-* Hand-off timing views (Liberty) and a SPEF of the block's own are not built
-  by make yet; the sign-off run extracts its SPEF itself.
+* The integration views (`make views`) hold the func constraints only; the
+  shift constraints are not among them.
 * The block LEF blocks TopMetal1 over the whole die, the supply straps
   included; how the chip's TopMetal2 grid joins them is not checked.
 * Hold slack at the fast corner is 63 ps, with no margin beyond that.
@@ -99,7 +99,9 @@ the RTL, and the early constraint check on the placed layout. It took 231 s on
 this machine.
 
 `make final` builds the routed database, DEF, GDS, LEF and netlist in
-`build/final` in about two minutes. `make signoff` rebuilds the block from a
+`build/final` in about two minutes, and `make views` the integration views in
+`build/views`: Liberty and SPEF for each corner, the flat func constraints, the
+pin order, and copies of the GDS, LEF and netlist. `make signoff` rebuilds the block from a
 clean checkout to GDS, refreshes the feed points of the IR drop analysis, and
 runs the whole sign-off (about 15 minutes) and the project's own checks
 (`make checks`). The cases are regenerated with `python3 model/gen_cases.py`.
