@@ -29,7 +29,10 @@ set site CoreSite
 set core_width 1559.04
 set core_height 1039.50
 set core_margin {10.08 11.34}
-set utilization_range {50.0 62.0}
+# The register copies added for fanout after the first synthesis (about
+# 48,000 um2) raised placed utilization from 58% to 62%, so the bound leaves
+# the clock tree and repair room up to 66%.
+set utilization_range {50.0 66.0}
 
 # Floorplan: routing
 set signal_layers {Metal2 Metal5}

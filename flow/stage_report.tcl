@@ -43,7 +43,8 @@ set stages {
     {u_carrier.u_mem.u_macro}
     {u_carrier.table_cos_c* u_carrier.table_sin_c*}
   both  n+11 {rotator, products}
-    {u_carrier.rot_i10* u_carrier.rot_q10* u_carrier.table_cos_c0* u_carrier.table_sin_c0*}
+    {u_carrier.rot_i10* u_carrier.rot_q10* u_carrier.table_cos_c0* u_carrier.table_sin_c0*
+     u_carrier.table_cos_c1* u_carrier.table_sin_c1*}
     {u_carrier.u_rotator.prod_*}
   both  n+12 {rotator, rounding}
     {u_carrier.u_rotator.prod_*}
@@ -79,7 +80,7 @@ set stages {
     {u_carrier.u_back.prod_*}
     {u_carrier.ec_i15_c* u_carrier.ec_q15_c*}
   tap   n+16 {LMS product, products}
-    {u_carrier.ec_i15_c* u_carrier.ec_q15_c* u_canc.carry_i?15?* u_canc.carry_q?15?* u_canc.past_*}
+    {u_carrier.ec_i15_c* u_carrier.ec_q15_c* u_canc.carry_i15_c* u_canc.carry_q15_c* u_canc.past_*}
     {u_canc.g_tap*.u_tap.u_step.prod_*}
   tap   n+17 {LMS product, step}
     {u_canc.g_tap*.u_tap.u_step.prod_* u_canc.g_tap*.u_tap.mu*}

@@ -18,8 +18,8 @@ module cru_canceller #(
   input  logic                  adapt_en,
   input  logic                  mark_ok,
   input  logic [3:0]            applied_mu,
-  input  logic [TAPS-1:0][11:0] ec_i15,
-  input  logic [TAPS-1:0][11:0] ec_q15,
+  input  logic [TAPS-1:0][1:0][11:0] ec_i15,
+  input  logic [TAPS-1:0][1:0][11:0] ec_q15,
   input  logic                  tap_wr,
   input  logic [1:0]            tap_idx,
   input  logic [31:0]           tap_wdata,
@@ -36,36 +36,60 @@ module cru_canceller #(
   logic [8:1]         main_vld;
   (* keep *) logic main_vld6_c0;
   (* keep *) logic main_vld6_c1;
+  (* keep *) logic main_vld6_c2;
+  (* keep *) logic main_vld6_c3;
+  (* keep *) logic main_vld6_c4;
+  (* keep *) logic main_vld6_c5;
+  (* keep *) logic main_vld6_c6;
+  (* keep *) logic main_vld6_c7;
   logic signed [11:0] main_i [1:8];
   logic signed [11:0] main_q [1:8];
-  logic signed [11:0] line_i [1:TAPS-1];
-  logic signed [11:0] line_q [1:TAPS-1];
-  logic signed [11:0] x_i [TAPS];
-  logic signed [11:0] x_q [TAPS];
-  logic signed [15:0] coef_re [TAPS];
-  logic signed [15:0] coef_im [TAPS];
+  (* keep *) logic signed [11:0] line_i_c0 [1:TAPS-1];
+  (* keep *) logic signed [11:0] line_q_c0 [1:TAPS-1];
+  (* keep *) logic signed [11:0] line_i_c1 [1:TAPS-1];
+  (* keep *) logic signed [11:0] line_q_c1 [1:TAPS-1];
+  (* keep *) logic signed [11:0] line_i_c2 [1:TAPS-1];
+  (* keep *) logic signed [11:0] line_q_c2 [1:TAPS-1];
+  (* keep *) logic signed [11:0] line_i_c3 [1:TAPS-1];
+  (* keep *) logic signed [11:0] line_q_c3 [1:TAPS-1];
+  logic [3:0][11:0]   x_i [TAPS];
+  logic [3:0][11:0]   x_q [TAPS];
+  logic [1:0][15:0]   coef_re [TAPS];
+  logic [1:0][15:0]   coef_im [TAPS];
   logic signed [13:0] prod_re [TAPS];
   logic signed [13:0] prod_im [TAPS];
   logic               mark_ok6;
   logic               enable7;
   logic               enable8;
-  logic [15:7]        token;
+  logic [14:7]        token;
+  (* keep *) logic token15_c0;
+  (* keep *) logic token15_c1;
+  (* keep *) logic token15_c2;
+  (* keep *) logic token15_c3;
   logic               prod_clk;
   logic               live8;
   logic signed [SW-1:0] sum_re;
   logic signed [SW-1:0] sum_im;
   logic signed [11:0] out_re;
   logic signed [11:0] out_im;
-  logic signed [11:0] carry_i [7:15];
-  logic signed [11:0] carry_q [7:15];
+  logic signed [11:0] carry_i [7:14];
+  logic signed [11:0] carry_q [7:14];
+  (* keep *) logic signed [11:0] carry_i15_c0;
+  (* keep *) logic signed [11:0] carry_q15_c0;
+  (* keep *) logic signed [11:0] carry_i15_c1;
+  (* keep *) logic signed [11:0] carry_q15_c1;
   logic [14:7]        shifted;
   (* keep *) logic shifted15_c0;
   (* keep *) logic shifted15_c1;
+  (* keep *) logic shifted15_c2;
+  (* keep *) logic shifted15_c3;
   logic [17:7]        candidate;
-  logic signed [11:0] past_i [1:TAPS-1];
-  logic signed [11:0] past_q [1:TAPS-1];
-  logic signed [11:0] lms_x_i [TAPS];
-  logic signed [11:0] lms_x_q [TAPS];
+  (* keep *) logic signed [11:0] past_i_c0 [1:TAPS-1];
+  (* keep *) logic signed [11:0] past_q_c0 [1:TAPS-1];
+  (* keep *) logic signed [11:0] past_i_c1 [1:TAPS-1];
+  (* keep *) logic signed [11:0] past_q_c1 [1:TAPS-1];
+  logic [1:0][11:0]   lms_x_i [TAPS];
+  logic [1:0][11:0]   lms_x_q [TAPS];
   logic               update;
   logic               step_en;
 
@@ -80,7 +104,7 @@ module cru_canceller #(
   endfunction
 
   // Main delay
-  // Two copies of the valid at n+6 shift the two parts of the tap delay line, for fanout.
+  // Each copy of the tap delay line shifts on its own copy of the valid at n+6, for fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 1; s <= 8; s++) begin
@@ -88,6 +112,12 @@ module cru_canceller #(
       end
       main_vld6_c0 <= 1'b0;
       main_vld6_c1 <= 1'b0;
+      main_vld6_c2 <= 1'b0;
+      main_vld6_c3 <= 1'b0;
+      main_vld6_c4 <= 1'b0;
+      main_vld6_c5 <= 1'b0;
+      main_vld6_c6 <= 1'b0;
+      main_vld6_c7 <= 1'b0;
     end else begin
       main_vld[1] <= m_vld0 & ~bist_active;
       for (int s = 2; s <= 8; s++) begin
@@ -95,6 +125,12 @@ module cru_canceller #(
       end
       main_vld6_c0 <= main_vld[5] & ~bist_active;
       main_vld6_c1 <= main_vld[5] & ~bist_active;
+      main_vld6_c2 <= main_vld[5] & ~bist_active;
+      main_vld6_c3 <= main_vld[5] & ~bist_active;
+      main_vld6_c4 <= main_vld[5] & ~bist_active;
+      main_vld6_c5 <= main_vld[5] & ~bist_active;
+      main_vld6_c6 <= main_vld[5] & ~bist_active;
+      main_vld6_c7 <= main_vld[5] & ~bist_active;
     end
   end
 
@@ -109,35 +145,78 @@ module cru_canceller #(
 
   // Shift the tap delay line on valid main symbols
   // A slot that is valid at the canceller input has joined the line, so a
-  // BIST start at the next edge does not hold the shift back.
+  // BIST start at the next edge does not hold the shift back. Each copy of
+  // the line feeds one half of one part of the tap products.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k < TAPS; k++) begin
-        line_i[k] <= '0;
-        line_q[k] <= '0;
+        line_i_c0[k] <= '0;
+        line_q_c0[k] <= '0;
+        line_i_c1[k] <= '0;
+        line_q_c1[k] <= '0;
+        line_i_c2[k] <= '0;
+        line_q_c2[k] <= '0;
+        line_i_c3[k] <= '0;
+        line_q_c3[k] <= '0;
       end
     end else begin
       if (main_vld6_c0) begin
-        line_i[1] <= a_i6;
+        line_i_c0[1] <= a_i6;
         for (int k = 2; k < TAPS; k++) begin
-          line_i[k] <= line_i[k-1];
+          line_i_c0[k] <= line_i_c0[k-1];
         end
       end
       if (main_vld6_c1) begin
-        line_q[1] <= a_q6;
+        line_q_c0[1] <= a_q6;
         for (int k = 2; k < TAPS; k++) begin
-          line_q[k] <= line_q[k-1];
+          line_q_c0[k] <= line_q_c0[k-1];
+        end
+      end
+      if (main_vld6_c2) begin
+        line_i_c1[1] <= a_i6;
+        for (int k = 2; k < TAPS; k++) begin
+          line_i_c1[k] <= line_i_c1[k-1];
+        end
+      end
+      if (main_vld6_c3) begin
+        line_q_c1[1] <= a_q6;
+        for (int k = 2; k < TAPS; k++) begin
+          line_q_c1[k] <= line_q_c1[k-1];
+        end
+      end
+      if (main_vld6_c4) begin
+        line_i_c2[1] <= a_i6;
+        for (int k = 2; k < TAPS; k++) begin
+          line_i_c2[k] <= line_i_c2[k-1];
+        end
+      end
+      if (main_vld6_c5) begin
+        line_q_c2[1] <= a_q6;
+        for (int k = 2; k < TAPS; k++) begin
+          line_q_c2[k] <= line_q_c2[k-1];
+        end
+      end
+      if (main_vld6_c6) begin
+        line_i_c3[1] <= a_i6;
+        for (int k = 2; k < TAPS; k++) begin
+          line_i_c3[k] <= line_i_c3[k-1];
+        end
+      end
+      if (main_vld6_c7) begin
+        line_q_c3[1] <= a_q6;
+        for (int k = 2; k < TAPS; k++) begin
+          line_q_c3[k] <= line_q_c3[k-1];
         end
       end
     end
   end
 
   always_comb begin
-    x_i[0] = a_i6;
-    x_q[0] = a_q6;
+    x_i[0] = {4{a_i6}};
+    x_q[0] = {4{a_q6}};
     for (int k = 1; k < TAPS; k++) begin
-      x_i[k] = line_i[k];
-      x_q[k] = line_q[k];
+      x_i[k] = {line_i_c3[k], line_i_c2[k], line_i_c1[k], line_i_c0[k]};
+      x_q[k] = {line_q_c3[k], line_q_c2[k], line_q_c1[k], line_q_c0[k]};
     end
   end
 
@@ -161,16 +240,24 @@ module cru_canceller #(
     if (!rst_n) begin
       enable7 <= 1'b0;
       enable8 <= 1'b0;
-      for (int s = 7; s <= 15; s++) begin
+      for (int s = 7; s <= 14; s++) begin
         token[s] <= 1'b0;
       end
+      token15_c0 <= 1'b0;
+      token15_c1 <= 1'b0;
+      token15_c2 <= 1'b0;
+      token15_c3 <= 1'b0;
     end else begin
       enable7 <= canc_en;
       enable8 <= enable7;
       token[7] <= mark;
-      for (int s = 8; s <= 15; s++) begin
+      for (int s = 8; s <= 14; s++) begin
         token[s] <= token[s-1];
       end
+      token15_c0 <= token[14];
+      token15_c1 <= token[14];
+      token15_c2 <= token[14];
+      token15_c3 <= token[14];
     end
   end
 
@@ -189,7 +276,9 @@ module cru_canceller #(
       .AW    (12),
       .BW    (16),
       .SHIFT (14),
-      .OW    (14)
+      .OW    (14),
+      .PARTS (2),
+      .HALVES(2)
     ) u_cmul (
       .clk       (prod_clk),
       .shift     (5'd0),
@@ -235,13 +324,18 @@ module cru_canceller #(
   assign z_tok9 = token[9];
 
   // Carry the slot to the update stage
+  // The last stage has a copy for each part of the LMS product of tap 0, for fanout.
   always_ff @(posedge clk) begin
     carry_i[7] <= a_i6;
     carry_q[7] <= a_q6;
-    for (int s = 8; s <= 15; s++) begin
+    for (int s = 8; s <= 14; s++) begin
       carry_i[s] <= carry_i[s-1];
       carry_q[s] <= carry_q[s-1];
     end
+    carry_i15_c0 <= carry_i[14];
+    carry_q15_c0 <= carry_q[14];
+    carry_i15_c1 <= carry_i[14];
+    carry_q15_c1 <= carry_q[14];
   end
 
   // Carry the shift pattern ungated by BIST, so that the second line stays equal to the first
@@ -252,6 +346,8 @@ module cru_canceller #(
       end
       shifted15_c0 <= 1'b0;
       shifted15_c1 <= 1'b0;
+      shifted15_c2 <= 1'b0;
+      shifted15_c3 <= 1'b0;
     end else begin
       shifted[7] <= main_vld[6];
       for (int s = 8; s <= 14; s++) begin
@@ -259,6 +355,8 @@ module cru_canceller #(
       end
       shifted15_c0 <= shifted[14];
       shifted15_c1 <= shifted[14];
+      shifted15_c2 <= shifted[14];
+      shifted15_c3 <= shifted[14];
     end
   end
 
@@ -277,35 +375,50 @@ module cru_canceller #(
   end
 
   // Second delay line, nine cycles behind the first
-  // Each part shifts on its own copy of the shift pattern, for fanout.
+  // Each copy of the line shifts on its own copy of the shift pattern and
+  // feeds one part of the LMS products, for fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 1; k < TAPS; k++) begin
-        past_i[k] <= '0;
-        past_q[k] <= '0;
+        past_i_c0[k] <= '0;
+        past_q_c0[k] <= '0;
+        past_i_c1[k] <= '0;
+        past_q_c1[k] <= '0;
       end
     end else begin
       if (shifted15_c0) begin
-        past_i[1] <= carry_i[15];
+        past_i_c0[1] <= carry_i15_c0;
         for (int k = 2; k < TAPS; k++) begin
-          past_i[k] <= past_i[k-1];
+          past_i_c0[k] <= past_i_c0[k-1];
         end
       end
       if (shifted15_c1) begin
-        past_q[1] <= carry_q[15];
+        past_q_c0[1] <= carry_q15_c0;
         for (int k = 2; k < TAPS; k++) begin
-          past_q[k] <= past_q[k-1];
+          past_q_c0[k] <= past_q_c0[k-1];
+        end
+      end
+      if (shifted15_c2) begin
+        past_i_c1[1] <= carry_i15_c1;
+        for (int k = 2; k < TAPS; k++) begin
+          past_i_c1[k] <= past_i_c1[k-1];
+        end
+      end
+      if (shifted15_c3) begin
+        past_q_c1[1] <= carry_q15_c1;
+        for (int k = 2; k < TAPS; k++) begin
+          past_q_c1[k] <= past_q_c1[k-1];
         end
       end
     end
   end
 
   always_comb begin
-    lms_x_i[0] = carry_i[15];
-    lms_x_q[0] = carry_q[15];
+    lms_x_i[0] = {carry_i15_c1, carry_i15_c0};
+    lms_x_q[0] = {carry_q15_c1, carry_q15_c0};
     for (int k = 1; k < TAPS; k++) begin
-      lms_x_i[k] = past_i[k];
-      lms_x_q[k] = past_q[k];
+      lms_x_i[k] = {past_i_c1[k], past_i_c0[k]};
+      lms_x_q[k] = {past_q_c1[k], past_q_c0[k]};
     end
   end
 
@@ -318,7 +431,7 @@ module cru_canceller #(
       .clk     (clk),
       .rst_n   (rst_n),
       .test_en (test_en),
-      .mu_load (token[15]),
+      .mu_load ({token15_c3, token15_c2, token15_c1, token15_c0}),
       .mu_next (applied_mu),
       .step_en (step_en),
       .ec_i    (ec_i15[k]),
@@ -332,7 +445,7 @@ module cru_canceller #(
       .coef_im (coef_im[k])
     );
 
-    assign tap_rdata[k] = {coef_im[k], coef_re[k]};
+    assign tap_rdata[k] = {coef_im[k][0], coef_re[k][0]};
   end
 
 endmodule

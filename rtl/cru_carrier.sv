@@ -43,8 +43,8 @@ module cru_carrier #(
   output logic signed [7:0]     p_q15,
 
   output logic                  ec_vld15,
-  output logic [TAPS-1:0][11:0] ec_i15,
-  output logic [TAPS-1:0][11:0] ec_q15,
+  output logic [TAPS-1:0][1:0][11:0] ec_i15,
+  output logic [TAPS-1:0][1:0][11:0] ec_q15,
 
   output logic [31:0]           tbl_rdata,
   output logic [31:0]           table_rq,
@@ -81,6 +81,8 @@ module cru_carrier #(
   (* keep *) logic signed [15:0] table_sin_c0;
   (* keep *) logic signed [15:0] table_cos_c1;
   (* keep *) logic signed [15:0] table_sin_c1;
+  (* keep *) logic signed [15:0] table_cos_c2;
+  (* keep *) logic signed [15:0] table_sin_c2;
 
   (* keep *) logic [1:0] quadrant9_c0;
   (* keep *) logic [1:0] quadrant9_c1;
@@ -91,8 +93,14 @@ module cru_carrier #(
 
   logic signed [12:0] swap_i;
   logic signed [12:0] swap_q;
-  logic signed [12:0] rot_i10;
-  logic signed [12:0] rot_q10;
+  (* keep *) logic signed [12:0] rot_i10_c0;
+  (* keep *) logic signed [12:0] rot_q10_c0;
+  (* keep *) logic signed [12:0] rot_i10_c1;
+  (* keep *) logic signed [12:0] rot_q10_c1;
+  (* keep *) logic signed [12:0] rot_i10_c2;
+  (* keep *) logic signed [12:0] rot_q10_c2;
+  (* keep *) logic signed [12:0] rot_i10_c3;
+  (* keep *) logic signed [12:0] rot_q10_c3;
   logic               vld10;
   logic               tok10;
   logic               vld11;
@@ -102,8 +110,10 @@ module cru_carrier #(
   logic signed [15:0] back_sin11;
   logic signed [15:0] back_cos12;
   logic signed [15:0] back_sin12;
-  logic signed [15:0] back_cos13;
-  logic signed [15:0] back_sin13;
+  (* keep *) logic signed [15:0] back_cos13_c0;
+  (* keep *) logic signed [15:0] back_sin13_c0;
+  (* keep *) logic signed [15:0] back_cos13_c1;
+  (* keep *) logic signed [15:0] back_sin13_c1;
 
   logic [2:0]         qam_active;
   logic [4:0]         kp_active;
@@ -115,12 +125,22 @@ module cru_carrier #(
   logic signed [11:0] slice_e_q;
   logic signed [11:0] turn_i;
   logic signed [11:0] turn_q;
-  logic signed [11:0] sym_i13;
-  logic signed [11:0] sym_q13;
-  logic signed [11:0] dec_i13;
-  logic signed [11:0] dec_q13;
-  logic signed [11:0] err_i13;
-  logic signed [11:0] err_q13;
+  (* keep *) logic signed [11:0] sym_i13_c0;
+  (* keep *) logic signed [11:0] sym_q13_c0;
+  (* keep *) logic signed [11:0] sym_i13_c1;
+  (* keep *) logic signed [11:0] sym_q13_c1;
+  (* keep *) logic signed [11:0] dec_i13_c0;
+  (* keep *) logic signed [11:0] dec_q13_c0;
+  (* keep *) logic signed [11:0] dec_i13_c1;
+  (* keep *) logic signed [11:0] dec_q13_c1;
+  (* keep *) logic signed [11:0] err_i13_c0;
+  (* keep *) logic signed [11:0] err_q13_c0;
+  (* keep *) logic signed [11:0] err_i13_c1;
+  (* keep *) logic signed [11:0] err_q13_c1;
+  (* keep *) logic signed [11:0] err_i13_c2;
+  (* keep *) logic signed [11:0] err_q13_c2;
+  (* keep *) logic signed [11:0] err_i13_c3;
+  (* keep *) logic signed [11:0] err_q13_c3;
   logic               vld13;
   logic               tok13;
   logic               vld14;
@@ -135,6 +155,10 @@ module cru_carrier #(
   (* keep *) logic signed [11:0] ec_q15_c0;
   (* keep *) logic signed [11:0] ec_i15_c1;
   (* keep *) logic signed [11:0] ec_q15_c1;
+  (* keep *) logic signed [11:0] ec_i15_c2;
+  (* keep *) logic signed [11:0] ec_q15_c2;
+  (* keep *) logic signed [11:0] ec_i15_c3;
+  (* keep *) logic signed [11:0] ec_q15_c3;
 
   logic signed [23:0] scaled_error;
   logic signed [23:0] prop_shift;
@@ -245,11 +269,14 @@ module cru_carrier #(
     .gclk   (word_clk)
   );
 
+  // Register copies 0 and 1 for the two parts of the rotator and copy 2 for the back-rotation
   always_ff @(posedge word_clk) begin
     table_cos_c0 <= mem_dout[15:0];
     table_sin_c0 <= mem_dout[31:16];
     table_cos_c1 <= mem_dout[15:0];
     table_sin_c1 <= mem_dout[31:16];
+    table_cos_c2 <= mem_dout[15:0];
+    table_sin_c2 <= mem_dout[31:16];
   end
 
   // Capture register port and BIST reads
@@ -282,9 +309,16 @@ module cru_carrier #(
     end
   end
 
+  // Register a copy of the rotator input for each half of each part of the rotator
   always_ff @(posedge clk) begin
-    rot_i10 <= swap_i;
-    rot_q10 <= swap_q;
+    rot_i10_c0 <= swap_i;
+    rot_q10_c0 <= swap_q;
+    rot_i10_c1 <= swap_i;
+    rot_q10_c1 <= swap_q;
+    rot_i10_c2 <= swap_i;
+    rot_q10_c2 <= swap_q;
+    rot_i10_c3 <= swap_i;
+    rot_q10_c3 <= swap_q;
     quadrant10 <= quadrant9_c2;
     quadrant11 <= quadrant10;
     quadrant12 <= quadrant11;
@@ -292,12 +326,14 @@ module cru_carrier #(
 
   // Carry the back-rotation coefficient to the error
   always_ff @(posedge clk) begin
-    back_cos11 <= table_cos_c1;
-    back_sin11 <= table_sin_c1;
+    back_cos11 <= table_cos_c2;
+    back_sin11 <= table_sin_c2;
     back_cos12 <= back_cos11;
     back_sin12 <= back_sin11;
-    back_cos13 <= back_cos12;
-    back_sin13 <= back_sin12;
+    back_cos13_c0 <= back_cos12;
+    back_sin13_c0 <= back_sin12;
+    back_cos13_c1 <= back_cos12;
+    back_sin13_c1 <= back_sin12;
   end
 
   // Advance valids and tokens
@@ -359,14 +395,16 @@ module cru_carrier #(
     .BW   (16),
     .CONJ (1'b1),
     .SHIFT(14),
-    .OW   (12)
+    .OW   (12),
+    .PARTS(2),
+    .HALVES(2)
   ) u_rotator (
     .clk      (clk),
     .shift    (5'd0),
-    .a_re     (rot_i10),
-    .a_im     (rot_q10),
-    .b_re     (table_cos_c0),
-    .b_im     (table_sin_c0),
+    .a_re     ({rot_i10_c3, rot_i10_c2, rot_i10_c1, rot_i10_c0}),
+    .a_im     ({rot_q10_c3, rot_q10_c2, rot_q10_c1, rot_q10_c0}),
+    .b_re     ({table_cos_c1, table_cos_c0}),
+    .b_im     ({table_sin_c1, table_sin_c0}),
     .p_re     (r_i12),
     .p_im     (r_q12),
     .q_re     (),
@@ -403,13 +441,26 @@ module cru_carrier #(
   end
 
   // Register the decision and the turned error
+  // Copy 0 of the symbol and decision feeds the real part of the phase
+  // product and copy 1 the imaginary part. The error has a copy for each half
+  // of each part of the back-rotation, for fanout.
   always_ff @(posedge clk) begin
-    sym_i13 <= r_i12;
-    sym_q13 <= r_q12;
-    dec_i13 <= slice_d_i;
-    dec_q13 <= slice_d_q;
-    err_i13 <= turn_i;
-    err_q13 <= turn_q;
+    sym_i13_c0 <= r_i12;
+    sym_q13_c0 <= r_q12;
+    sym_i13_c1 <= r_i12;
+    sym_q13_c1 <= r_q12;
+    dec_i13_c0 <= slice_d_i;
+    dec_q13_c0 <= slice_d_q;
+    dec_i13_c1 <= slice_d_i;
+    dec_q13_c1 <= slice_d_q;
+    err_i13_c0 <= turn_i;
+    err_q13_c0 <= turn_q;
+    err_i13_c1 <= turn_i;
+    err_q13_c1 <= turn_q;
+    err_i13_c2 <= turn_i;
+    err_q13_c2 <= turn_q;
+    err_i13_c3 <= turn_i;
+    err_q13_c3 <= turn_q;
   end
 
   // Form the phase error and the phasor
@@ -420,14 +471,15 @@ module cru_carrier #(
     .SHIFT (8),
     .OW    (16),
     .SHIFT2(16),
-    .OW2   (8)
+    .OW2   (8),
+    .PARTS (2)
   ) u_phase (
     .clk      (clk),
     .shift    (5'd0),
-    .a_re     (sym_i13),
-    .a_im     (sym_q13),
-    .b_re     (dec_i13),
-    .b_im     (dec_q13),
+    .a_re     ({sym_i13_c1, sym_i13_c0}),
+    .a_im     ({sym_q13_c1, sym_q13_c0}),
+    .b_re     ({dec_i13_c1, dec_i13_c0}),
+    .b_im     ({dec_q13_c1, dec_q13_c0}),
     .p_re     (),
     .p_im     (loop_error15),
     .q_re     (phasor_i15),
@@ -446,14 +498,16 @@ module cru_carrier #(
     .BW   (16),
     .CONJ (1'b0),
     .SHIFT(14),
-    .OW   (12)
+    .OW   (12),
+    .PARTS(2),
+    .HALVES(2)
   ) u_back (
     .clk      (clk),
     .shift    (5'd0),
-    .a_re     (err_i13),
-    .a_im     (err_q13),
-    .b_re     (back_cos13),
-    .b_im     (back_sin13),
+    .a_re     ({err_i13_c3, err_i13_c2, err_i13_c1, err_i13_c0}),
+    .a_im     ({err_q13_c3, err_q13_c2, err_q13_c1, err_q13_c0}),
+    .b_re     ({back_cos13_c1, back_cos13_c0}),
+    .b_im     ({back_sin13_c1, back_sin13_c0}),
     .p_re     (),
     .p_im     (),
     .q_re     (),
@@ -464,43 +518,55 @@ module cru_carrier #(
 
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Register one copy of the back-rotated error per tap
+  // Register a copy of the back-rotated error for each part of each tap's LMS product
   always_ff @(posedge clk) begin
     ec_i15_c0 <= back_i;
     ec_q15_c0 <= back_q;
     ec_i15_c1 <= back_i;
     ec_q15_c1 <= back_q;
+    ec_i15_c2 <= back_i;
+    ec_q15_c2 <= back_q;
+    ec_i15_c3 <= back_i;
+    ec_q15_c3 <= back_q;
   end
 
-  assign ec_i15[0] = ec_i15_c0;
-  assign ec_q15[0] = ec_q15_c0;
-  assign ec_i15[1] = ec_i15_c1;
-  assign ec_q15[1] = ec_q15_c1;
+  assign ec_i15[0] = {ec_i15_c1, ec_i15_c0};
+  assign ec_q15[0] = {ec_q15_c1, ec_q15_c0};
+  assign ec_i15[1] = {ec_i15_c3, ec_i15_c2};
+  assign ec_q15[1] = {ec_q15_c3, ec_q15_c2};
 
   if (TAPS > 2) begin : g_copy2
-    (* keep *) logic signed [11:0] ec_i15_c2;
-    (* keep *) logic signed [11:0] ec_q15_c2;
+    (* keep *) logic signed [11:0] ec_i15_c4;
+    (* keep *) logic signed [11:0] ec_q15_c4;
+    (* keep *) logic signed [11:0] ec_i15_c5;
+    (* keep *) logic signed [11:0] ec_q15_c5;
 
     always_ff @(posedge clk) begin
-      ec_i15_c2 <= back_i;
-      ec_q15_c2 <= back_q;
+      ec_i15_c4 <= back_i;
+      ec_q15_c4 <= back_q;
+      ec_i15_c5 <= back_i;
+      ec_q15_c5 <= back_q;
     end
 
-    assign ec_i15[2] = ec_i15_c2;
-    assign ec_q15[2] = ec_q15_c2;
+    assign ec_i15[2] = {ec_i15_c5, ec_i15_c4};
+    assign ec_q15[2] = {ec_q15_c5, ec_q15_c4};
   end
 
   if (TAPS > 3) begin : g_copy3
-    (* keep *) logic signed [11:0] ec_i15_c3;
-    (* keep *) logic signed [11:0] ec_q15_c3;
+    (* keep *) logic signed [11:0] ec_i15_c6;
+    (* keep *) logic signed [11:0] ec_q15_c6;
+    (* keep *) logic signed [11:0] ec_i15_c7;
+    (* keep *) logic signed [11:0] ec_q15_c7;
 
     always_ff @(posedge clk) begin
-      ec_i15_c3 <= back_i;
-      ec_q15_c3 <= back_q;
+      ec_i15_c6 <= back_i;
+      ec_q15_c6 <= back_q;
+      ec_i15_c7 <= back_i;
+      ec_q15_c7 <= back_q;
     end
 
-    assign ec_i15[3] = ec_i15_c3;
-    assign ec_q15[3] = ec_q15_c3;
+    assign ec_i15[3] = {ec_i15_c7, ec_i15_c6};
+    assign ec_q15[3] = {ec_q15_c7, ec_q15_c6};
   end
 
   // Filter the phase error

@@ -4,21 +4,32 @@ module cru_tap (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_en,
-  input  logic               mu_load,
+  input  logic [3:0]         mu_load,
   input  logic [3:0]         mu_next,
   input  logic               step_en,
-  input  logic signed [11:0] ec_i,
-  input  logic signed [11:0] ec_q,
-  input  logic signed [11:0] x_i,
-  input  logic signed [11:0] x_q,
+  input  logic [1:0][11:0]   ec_i,
+  input  logic [1:0][11:0]   ec_q,
+  input  logic [1:0][11:0]   x_i,
+  input  logic [1:0][11:0]   x_q,
   input  logic               update,
   input  logic               write,
   input  logic [31:0]        wdata,
-  output logic signed [15:0] coef_re,
-  output logic signed [15:0] coef_im
+  output logic [1:0][15:0]   coef_re,
+  output logic [1:0][15:0]   coef_im
 );
 
-  (* keep *) logic [3:0] mu;
+  (* keep *) logic [3:0] mu_c0;
+  (* keep *) logic [3:0] mu_c1;
+  (* keep *) logic [3:0] mu_c2;
+  (* keep *) logic [3:0] mu_c3;
+  (* keep *) logic [3:0] mu_c4;
+  (* keep *) logic [3:0] mu_c5;
+  (* keep *) logic [3:0] mu_c6;
+  (* keep *) logic [3:0] mu_c7;
+  (* keep *) logic signed [15:0] coef_re_c0;
+  (* keep *) logic signed [15:0] coef_im_c0;
+  (* keep *) logic signed [15:0] coef_re_c1;
+  (* keep *) logic signed [15:0] coef_im_c1;
   logic               step_clk;
   logic               acc_clk;
   logic signed [26:0] step_re;
@@ -51,12 +62,37 @@ module cru_tap (
     return 16'(rounded);
   endfunction
 
-  // Step size of the slots in the LMS product, one copy per tap for fanout
+  // Step size of the slots in the LMS product
+  // Each part of the step takes four copies, one for the rounding offset and
+  // one for each of three groups of result bits, and each pair of copies
+  // loads on its own copy of the slot token, for fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mu <= 4'd8;
-    end else if (mu_load) begin
-      mu <= mu_next;
+      mu_c0 <= 4'd8;
+      mu_c1 <= 4'd8;
+      mu_c2 <= 4'd8;
+      mu_c3 <= 4'd8;
+      mu_c4 <= 4'd8;
+      mu_c5 <= 4'd8;
+      mu_c6 <= 4'd8;
+      mu_c7 <= 4'd8;
+    end else begin
+      if (mu_load[0]) begin
+        mu_c0 <= mu_next;
+        mu_c1 <= mu_next;
+      end
+      if (mu_load[1]) begin
+        mu_c2 <= mu_next;
+        mu_c3 <= mu_next;
+      end
+      if (mu_load[2]) begin
+        mu_c4 <= mu_next;
+        mu_c5 <= mu_next;
+      end
+      if (mu_load[3]) begin
+        mu_c6 <= mu_next;
+        mu_c7 <= mu_next;
+      end
     end
   end
 
@@ -76,10 +112,13 @@ module cru_tap (
     .CONJ      (1'b1),
     .OW        (27),
     .VAR_SHIFT (1'b1),
-    .PRE       (2)
+    .PRE       (2),
+    .PARTS     (2),
+    .SHIFTS    (8)
   ) u_step (
     .clk       (step_clk),
-    .shift     ({1'b0, mu}),
+    .shift     ({1'b0, mu_c7, 1'b0, mu_c6, 1'b0, mu_c5, 1'b0, mu_c4,
+                 1'b0, mu_c3, 1'b0, mu_c2, 1'b0, mu_c1, 1'b0, mu_c0}),
     .a_re      (ec_i),
     .a_im      (ec_q),
     .b_re      (x_i),
@@ -114,18 +153,26 @@ module cru_tap (
     .gclk    (acc_clk)
   );
 
+  // Keep a copy of the coefficient for each part of the tap product, for fanout
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= '0;
       acc_im <= '0;
-      coef_re <= '0;
-      coef_im <= '0;
+      coef_re_c0 <= '0;
+      coef_im_c0 <= '0;
+      coef_re_c1 <= '0;
+      coef_im_c1 <= '0;
     end else begin
       acc_re <= next_acc_re;
       acc_im <= next_acc_im;
-      coef_re <= next_coef_re;
-      coef_im <= next_coef_im;
+      coef_re_c0 <= next_coef_re;
+      coef_im_c0 <= next_coef_im;
+      coef_re_c1 <= next_coef_re;
+      coef_im_c1 <= next_coef_im;
     end
   end
+
+  assign coef_re = {coef_re_c1, coef_re_c0};
+  assign coef_im = {coef_im_c1, coef_im_c0};
 
 endmodule
