@@ -97,8 +97,7 @@ First review
        cannot use 45% of the period.
      - medium
      - The NCO adder drives the table address directly.
-     - stage balance script on routed timing (``make check-stages``: the
-       NCO stage uses 91.3% of the period)
+     - stage balance script on routed timing (``make check-stages``)
    * - DR-12
      - The chip's own supply path drops voltage before the block's pins.
      - medium

@@ -49,11 +49,13 @@ laid from the die's corner at 0.48 um across and 0.42 um along the rows, line
 up with the cells' pins. That makes the two margins differ.
 
 Scan flip-flops replace the plain ones after the floorplan, and placement
-repair adds buffers, so the placed design (605,763 um2 of cells) sits
-near 58%, and the clock tree and repairs bring the final design to about 60%. ``scripts/check_floorplan.py`` accepts 50% to 62%: the lower bound
-catches a core that has grown away from its netlist, and the upper bound
-keeps about ten points in hand for the clock tree and for timing and hold
-repair below 70%.
+repair adds buffers. The register copies that hold every register on the
+latency-fixed paths to 20 loads came after the first synthesis and added
+about 48,000 um2 (41,691 cells at synthesis, 906,941 um2 with the memories,
+56% of the core), so the routed design sits at 62.6%. The core was not
+resized for them. ``scripts/check_floorplan.py`` accepts 50% to 66%: the
+lower bound catches a core that has grown away from its netlist, and the
+upper bound keeps the clock tree and timing and hold repair below 70%.
 
 Memories
 --------

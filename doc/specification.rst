@@ -97,7 +97,10 @@ Size
 
 The block is built with two taps, the count that comes nearest the planned
 33,000 cells. The first synthesis at the slow corner (``make synth``) gave
-these counts; each further tap adds about 8,300 cells (three taps: 47,476).
+the counts below; each further tap adds about 8,300 cells (three taps:
+47,476). The register copies that later held every register on the
+latency-fixed paths to 20 loads raised the total to 41,691 cells and 4,283
+registers (canceller 18,329, carrier loop 13,362, estimator 8,079).
 
 .. list-table::
    :header-rows: 1
@@ -618,4 +621,5 @@ RTL freeze
 The RTL is frozen at commit ``f0f522e``, after the first full pass to a
 routed and signed-off layout. From then on an RTL change needs a reason from
 a report, a review finding or a failing test, and its commit message gives
-that reason.
+that reason. One such change followed: register copies inside the complex
+multipliers and the canceller, for the fanout report.

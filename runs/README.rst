@@ -89,3 +89,13 @@ this file give cause, fix and figures.
      - 0
      - 44,252
      - 623,295
+   * - r06 fanout copies, whole sign-off
+     - ``1270288``
+     - sign-off
+     - +0.790
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 46,396
+     - 676,240

@@ -2,17 +2,17 @@ name,figure,value
 xpic_cru,bench_cycles,15800
 xpic_cru,bench_latency_cycles,160
 xpic_cru,bench_symbols_per_cycle,1
-xpic_cru,cell_area_um2,623295
+xpic_cru,cell_area_um2,676240
 xpic_cru,core_area_um2,1.62062e+06
 xpic_cru,die_area_um2,1.67739e+06
-xpic_cru,excepted_endpoints,3870
+xpic_cru,excepted_endpoints,4580
 xpic_cru,exceptions,19
-xpic_cru,hold_slack_ns,0.06286
+xpic_cru,hold_slack_ns,0.04267
 xpic_cru,max_delays_ns,7.5
 xpic_cru,multicycles,3
 xpic_cru,period_ns,7.5
-xpic_cru,power_mw,57.7363
-xpic_cru,setup_slack_ns,0.767149
-xpic_cru,synth_cells,38991
-xpic_cru,timed_endpoints,17738
-xpic_cru,wire_length_um,1.942e+06
+xpic_cru,power_mw,63.2253
+xpic_cru,setup_slack_ns,0.789568
+xpic_cru,synth_cells,41687
+xpic_cru,timed_endpoints,20412
+xpic_cru,wire_length_um,1.99263e+06

@@ -18,11 +18,12 @@ straps running north to south.
 
 ## Status
 
-The whole sign-off (`signoff run signoff/xpic_cru.toml`) passed every check on
-the layout rebuilt from commit `c3b2b9c`; its record run is committed in
-`runs/signoff.csv`. One target that the project measures itself is missed and
-stands in `signoff/pending`: register fanout on the latency-fixed paths. The
-RTL is frozen at commit `f0f522e`.
+The block is signed off. The whole sign-off (`signoff run
+signoff/xpic_cru.toml`) gave SIGNOFF PASS on the layout rebuilt by
+`make signoff` from commit `1270288`, and the project's own checks
+(`make checks`) passed on the same layout; the record run is committed in
+`runs/signoff.csv`. The RTL was frozen at `f0f522e`; one change followed, for
+the fanout report (`1270288`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -30,45 +31,44 @@ RTL is frozen at commit `f0f522e`.
 | Input to output latency | exactly 160 cycles | 160 at W 16, 64, 256 | bench `workload`, `make check-latency` |
 | Phase loop latency | at most 13 cycles | 8 | `make check-latency` |
 | Tap update latency | at most 15 cycles | 12 | `make check-latency` |
-| Cells | about 33,000 (limit 66,000) | 38,991 with two taps | sign-off `size` |
-| Core, 3:2 | 53% at synthesis | 1,559.04 x 1,039.50 um, die 1,579.20 x 1,062.18 um | `make floorplan` |
-| Utilization, routed | | 59.3% | sign-off `placement` |
-| Setup, slow corner | slack >= 0 | +0.767 ns (func), +1.314 ns (shift) | sign-off `slack` |
-| Hold, fast corner | slack >= 0 | +0.063 ns (func), +0.063 ns (shift) | sign-off `slack` |
-| Clock skew, insertion (clk) | | 0.100 ns, 1.29 ns at the slow corner | sign-off `clocks` |
-| Port registers off their mean | 3% of the period or 0.5 ns | 0.047 ns | sign-off `clocks` |
-| Stage balance in the loops | at least 45% of the period | least 46.7% (slicer, n+13) | `make check-stages` with the sign-off SPEF |
-| Register fanout, latency-fixed paths | at most 20 loads | **8 registers over; worst 60** | `make check-fanout` |
-| Static IR drop | 3% per rail | 0.08% (0.96 mV) | sign-off `ir` |
-| Power at the workload | | 57.7 mW | sign-off `power` |
+| Cells | about 33,000 (limit 66,000) | 41,687 with two taps | sign-off `size` |
+| Core, 3:2 | 53% at the first synthesis | 1,559.04 x 1,039.50 um, die 1,579.20 x 1,062.18 um | `make floorplan` |
+| Utilization, routed | | 62.6% | sign-off `placement` |
+| Setup, slow corner | slack >= 0 | +0.790 ns (func), +1.507 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0 | +0.043 ns (func and shift) | sign-off `slack` |
+| Clock skew, insertion (clk) | | 0.097 ns, 1.26 ns at the slow corner | sign-off `clocks` |
+| Port registers off their mean | 3% of the period or 0.5 ns | 0.041 ns | sign-off `clocks` |
+| Stage balance in the loops | at least 45% of the period | least 55.3% (slicer, n+13) | `make check-stages` |
+| Register fanout, latency-fixed paths | at most 20 loads | most 19 | `make check-fanout` |
+| Static IR drop | 3% per rail | 0.10% (1.17 mV) | sign-off `ir` |
+| Power at the workload | | 63.2 mW | sign-off `power` |
 | Router markers, DRC, LVS | none | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
 | Bench runs | all pass | 10 of 10, on RTL and netlists | sign-off `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.2% lines, 96.7% branches | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.3% lines, 96.9% branches | sign-off `coverage` |
 | Equivalence | proved | synthesized and final netlists proved | sign-off `equiv`, `rtl`; `make prove` |
-| Scan | eight chains | 7 x 520 or 521 on clk, 81 on reg_clk; all shift | `make check-scan` |
+| Scan | eight chains | 7 on clk, 1 of 81 on reg_clk; all shift | `make check-scan` |
 | Four-state reset | no unknown control output | none | `make check-reset-x` |
 
 ## Open items
 
-* Register fanout: eight registers on the latency-fixed paths drive more than
-  20 loads after placement. Their loads sit inside the complex multipliers
-  (partial products and the LMS rounding shifter), which the register clones
-  of `f0f522e` do not reach. A trial with copies of every multiplier operand
-  still left six over, and the synthesis tool's own register copying refuses
-  all eight, because their readers sit behind the design's clock gates. The
-  check counts loads through buffers and delay cells but takes an inverter as
-  one load; counted through inverters as well, 250 registers exceed 20.
-* Three mutants survive within the bars: `u_canc.enable7` never reset (a
-  clock-gate enable whose only effect is power), `u_est.count` never reset
-  (cleared again at the first edge after reset by the history restart), and
-  one CORDIC direction bit in stage 3 that changes the output for about 44 in
-  200,000 random vectors and for no vector the bench produces.
+* Three mutants survive within the bars, and a fourth is equivalent:
+  `u_canc.enable7` never reset (a clock-gate enable whose only effect is
+  power), `u_est.count` never reset (cleared again at the first edge after
+  reset by the history restart), one CORDIC direction bit in stage 3 that
+  changes the output for about 44 in 200,000 random vectors and for no vector
+  the bench produces, and `x < 0` against `x < 1` in the multiplier's rounding
+  (equal at x = 0, where the result is zero either way).
+* The fanout check counts loads through buffers and delay cells and takes an
+  inverter as one load. Counted through inverters as well, about 250
+  registers would exceed 20; that reading was not pursued.
+* Hold slack at the fast corner is 43 ps, with no margin beyond that.
+* Utilization is 62.6% routed, against the 53% at which the core was sized
+  from the first synthesis, because of the register copies for fanout.
 * The integration views (`make views`) hold the func constraints only; the
   shift constraints are not among them.
 * The block LEF blocks TopMetal1 over the whole die, the supply straps
   included; how the chip's TopMetal2 grid joins them is not checked.
-* Hold slack at the fast corner is 63 ps, with no margin beyond that.
 
 ## Layout of the repository
 
