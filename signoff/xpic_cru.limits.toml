@@ -93,3 +93,8 @@ min = 1.0
 figure = "bench_latency_cycles"
 min = 160
 max = 160
+
+# Outline at RTL freeze: the 3:2 die whose core holds the first synthesis at 53%.
+[[goal]]
+figure = "die_area_um2"
+max = 1677400
