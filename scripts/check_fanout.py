@@ -24,7 +24,11 @@ PATH_REGISTERS = ["m_vld_pin*", "m_i0*", "m_q0*", "x_vld_pin*", "x_frm0*", "x_i0
 CLONES = ["u_carrier.table_cos_c*", "u_carrier.table_sin_c*", "u_carrier.ec_i15_c*", "u_carrier.ec_q15_c*"]
 
 FLOP = re.compile(r"sg13g2_s?dfrbp")
-REPEATER = re.compile(r"sg13g2_(buf|dlygate)")
+# Single-input repeaters whose loads count as the register's own. Synthesis
+# moves inversions freely, so an inverter is followed like a buffer; the older
+# reading, which stops at an inverter, is kept as a second column.
+REPEATER = re.compile(r"sg13g2_(buf|dlygate|inv)_")
+BUFFER = re.compile(r"sg13g2_(buf|dlygate)_")
 
 
 def kit_lefs():
@@ -83,7 +87,7 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser(
         description="Count the loads of every register on the latency-fixed paths of a placed DEF, "
-                    "through repair buffers, and hold them to the limit.")
+                    "through buffers, delay cells and inverters, and hold them to the limit.")
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--report", help="write the table of every such register here")
     args = parser.parse_args()
@@ -103,7 +107,7 @@ def main():
         for inst, pin in connections:
             net_of[(inst, pin)] = net
 
-    def sinks(net):
+    def sinks(net, repeater=REPEATER):
         """Load pins on a net, following repeaters to the logic behind them."""
         loads = []
         direct = 0
@@ -123,11 +127,11 @@ def main():
             direct += 1
             if pin == "SCD" and FLOP.match(master):
                 continue
-            if REPEATER.match(master):
+            if repeater.match(master):
                 out = [pin_name for pin_name, kind in directions[master].items() if kind == "OUTPUT"]
                 behind = net_of.get((inst, out[0])) if out else None
                 if behind:
-                    loads.extend(sinks(behind)[0])
+                    loads.extend(sinks(behind, repeater)[0])
             else:
                 loads.append((inst, pin))
         return loads, direct
@@ -139,10 +143,11 @@ def main():
             continue
         net = net_of.get((inst, "Q"))
         if net is None:
-            rows.append((inst, 0, 0, "Q open"))
+            rows.append((inst, 0, 0, 0, "Q open"))
             continue
         loads, direct = sinks(net)
-        rows.append((inst, len(loads), direct, net))
+        buffered = sinks(net, BUFFER)[0]
+        rows.append((inst, len(loads), len(buffered), direct, net))
     if not rows:
         print(f"{TAG}: FAIL no register of the latency-fixed paths found in {def_path}", flush=True)
         sys.exit(1)
@@ -151,10 +156,11 @@ def main():
     failures = [row for row in rows if row[1] > LOAD_LIMIT]
     missing = [pattern for pattern in CLONES if not any(fnmatchcase(row[0], pattern) for row in rows)]
     lines = [f"Register loads on the latency-fixed paths of {def_path}",
-             f"Loads count input pins and ports, behind repair buffers too, but no scan data input; "
-             f"direct counts every pin on the Q net. Limit {LOAD_LIMIT}.",
-             "", f"{'Loads':>5} {'Direct':>6}  Register"]
-    lines += [f"{loads:>5} {direct:>6}  {inst}" for inst, loads, direct, _ in rows]
+             f"Loads count input pins and ports behind buffers, delay cells and inverters, but no scan data input; "
+             f"buffered counts only behind buffers and delay cells (the older reading); "
+             f"direct counts every pin on the Q net. Limit {LOAD_LIMIT} on loads.",
+             "", f"{'Loads':>5} {'Buffered':>8} {'Direct':>6}  Register"]
+    lines += [f"{loads:>5} {buffered:>8} {direct:>6}  {inst}" for inst, loads, buffered, direct, _ in rows]
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
         Path(args.report).write_text("\n".join(lines) + "\n")
@@ -162,13 +168,15 @@ def main():
 
     # Show the heaviest registers and the named clones
     print(f"{TAG}: {len(rows)} registers, heaviest first", flush=True)
-    for line in lines[3:19]:
+    for line in lines[4:20]:
         print(f"  {line}")
     for pattern in CLONES:
         group = [row for row in rows if fnmatchcase(row[0], pattern)]
         if group:
             print(f"  clones {pattern}: {len(group)} flip-flops, at most {max(row[1] for row in group)} loads")
-    reasons = [f"{inst} drives {loads} loads" for inst, loads, _, _ in failures[:10]]
+    print(f"{TAG}: {sum(row[2] > LOAD_LIMIT for row in rows)} registers exceed {LOAD_LIMIT} in the buffered reading, "
+          f"{sum(row[1] > LOAD_LIMIT for row in rows)} through inverters too", flush=True)
+    reasons = [f"{inst} drives {loads} loads" for inst, loads, _, _, _ in failures[:10]]
     if len(failures) > 10:
         reasons.append(f"{len(failures) - 10} more over the limit")
     reasons += [f"no register matches {pattern}" for pattern in missing]
