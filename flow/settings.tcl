@@ -30,9 +30,10 @@ set core_width 1559.04
 set core_height 1039.50
 set core_margin {10.08 11.34}
 # The register copies added for fanout after the first synthesis (about
-# 48,000 um2) raised placed utilization from 58% to 62%, so the bound leaves
-# the clock tree and repair room up to 66%.
-set utilization_range {50.0 66.0}
+# 108,000 um2 once loads are counted through inverters) raised placed
+# utilization from 58% to 66%. The outline is frozen, so the bound leaves the
+# clock tree and repair room up to 70%.
+set utilization_range {50.0 70.0}
 
 # Floorplan: routing
 set signal_layers {Metal2 Metal5}

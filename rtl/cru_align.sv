@@ -51,7 +51,7 @@ module cru_align (
   logic [8:0]  live;
   logic        take;
   logic        found;
-  logic        aligned;
+  (* keep *) logic [1:0] aligned_c;
   logic [31:0] a_dout;
   logic [31:0] b_dout;
 
@@ -132,10 +132,10 @@ module cru_align (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       found <= 1'b0;
-      aligned <= 1'b0;
+      aligned_c <= 2'b00;
     end else begin
       found <= take;
-      aligned <= found & ~bist_active;
+      aligned_c <= {2{found & ~bist_active}};
     end
   end
 
@@ -198,9 +198,10 @@ module cru_align (
   end
 
   // Zero the aligned cross when it is not valid
-  assign a_vld6 = aligned;
-  assign a_frm6 = aligned & align_b_rq[24];
-  assign a_i6 = align_b_rq[11:0] & {12{aligned}};
-  assign a_q6 = align_b_rq[23:12] & {12{aligned}};
+  // The valid is held twice, one copy for each part, for fanout.
+  assign a_vld6 = aligned_c[0];
+  assign a_frm6 = aligned_c[0] & align_b_rq[24];
+  assign a_i6 = align_b_rq[11:0] & {12{aligned_c[0]}};
+  assign a_q6 = align_b_rq[23:12] & {12{aligned_c[1]}};
 
 endmodule

@@ -18,8 +18,8 @@ module cru_canceller #(
   input  logic                  adapt_en,
   input  logic                  mark_ok,
   input  logic [3:0]            applied_mu,
-  input  logic [TAPS-1:0][1:0][11:0] ec_i15,
-  input  logic [TAPS-1:0][1:0][11:0] ec_q15,
+  input  logic [TAPS-1:0][3:0][11:0] ec_i15,
+  input  logic [TAPS-1:0][3:0][11:0] ec_q15,
   input  logic                  tap_wr,
   input  logic [1:0]            tap_idx,
   input  logic [31:0]           tap_wdata,
@@ -34,62 +34,45 @@ module cru_canceller #(
   localparam int SW = 17;
 
   logic [8:1]         main_vld;
-  (* keep *) logic main_vld6_c0;
-  (* keep *) logic main_vld6_c1;
-  (* keep *) logic main_vld6_c2;
-  (* keep *) logic main_vld6_c3;
-  (* keep *) logic main_vld6_c4;
-  (* keep *) logic main_vld6_c5;
-  (* keep *) logic main_vld6_c6;
-  (* keep *) logic main_vld6_c7;
+  (* keep *) logic [15:0] main_vld6_c;
   logic signed [11:0] main_i [1:8];
   logic signed [11:0] main_q [1:8];
-  (* keep *) logic signed [11:0] line_i_c0 [1:TAPS-1];
-  (* keep *) logic signed [11:0] line_q_c0 [1:TAPS-1];
-  (* keep *) logic signed [11:0] line_i_c1 [1:TAPS-1];
-  (* keep *) logic signed [11:0] line_q_c1 [1:TAPS-1];
-  (* keep *) logic signed [11:0] line_i_c2 [1:TAPS-1];
-  (* keep *) logic signed [11:0] line_q_c2 [1:TAPS-1];
-  (* keep *) logic signed [11:0] line_i_c3 [1:TAPS-1];
-  (* keep *) logic signed [11:0] line_q_c3 [1:TAPS-1];
-  logic [3:0][11:0]   x_i [TAPS];
-  logic [3:0][11:0]   x_q [TAPS];
+  (* keep *) logic signed [12:0] line_i_c [4][1:TAPS-1];
+  (* keep *) logic signed [12:0] line_q_c [4][1:TAPS-1];
+  logic signed [12:0] line_i_in [4][1:TAPS-1];
+  logic signed [12:0] line_q_in [4][1:TAPS-1];
+  logic [3:0][12:0]   x_i [TAPS];
+  logic [3:0][12:0]   x_q [TAPS];
   logic [1:0][15:0]   coef_re [TAPS];
   logic [1:0][15:0]   coef_im [TAPS];
   logic signed [13:0] prod_re [TAPS];
   logic signed [13:0] prod_im [TAPS];
   logic               mark_ok6;
   logic               enable7;
-  logic               enable8;
+  (* keep *) logic [3:0] enable8_c;
   logic [14:7]        token;
-  (* keep *) logic token15_c0;
-  (* keep *) logic token15_c1;
-  (* keep *) logic token15_c2;
-  (* keep *) logic token15_c3;
+  (* keep *) logic [7:0] token15_c;
   logic               prod_clk;
   logic               live8;
   logic signed [SW-1:0] sum_re;
   logic signed [SW-1:0] sum_im;
   logic signed [11:0] out_re;
   logic signed [11:0] out_im;
+  logic signed [11:0] sat_re;
+  logic signed [11:0] sat_im;
   logic signed [11:0] carry_i [7:14];
   logic signed [11:0] carry_q [7:14];
-  (* keep *) logic signed [11:0] carry_i15_c0;
-  (* keep *) logic signed [11:0] carry_q15_c0;
-  (* keep *) logic signed [11:0] carry_i15_c1;
-  (* keep *) logic signed [11:0] carry_q15_c1;
+  (* keep *) logic signed [12:0] carry_i15_c [4];
+  (* keep *) logic signed [12:0] carry_q15_c [4];
   logic [14:7]        shifted;
-  (* keep *) logic shifted15_c0;
-  (* keep *) logic shifted15_c1;
-  (* keep *) logic shifted15_c2;
-  (* keep *) logic shifted15_c3;
+  (* keep *) logic [15:0] shifted15_c;
   logic [17:7]        candidate;
-  (* keep *) logic signed [11:0] past_i_c0 [1:TAPS-1];
-  (* keep *) logic signed [11:0] past_q_c0 [1:TAPS-1];
-  (* keep *) logic signed [11:0] past_i_c1 [1:TAPS-1];
-  (* keep *) logic signed [11:0] past_q_c1 [1:TAPS-1];
-  logic [1:0][11:0]   lms_x_i [TAPS];
-  logic [1:0][11:0]   lms_x_q [TAPS];
+  (* keep *) logic signed [12:0] past_i_c [4][1:TAPS-1];
+  (* keep *) logic signed [12:0] past_q_c [4][1:TAPS-1];
+  logic signed [12:0] past_i_in [4][1:TAPS-1];
+  logic signed [12:0] past_q_in [4][1:TAPS-1];
+  logic [3:0][12:0]   lms_x_i [TAPS];
+  logic [3:0][12:0]   lms_x_q [TAPS];
   logic               update;
   logic               step_en;
 
@@ -110,27 +93,13 @@ module cru_canceller #(
       for (int s = 1; s <= 8; s++) begin
         main_vld[s] <= 1'b0;
       end
-      main_vld6_c0 <= 1'b0;
-      main_vld6_c1 <= 1'b0;
-      main_vld6_c2 <= 1'b0;
-      main_vld6_c3 <= 1'b0;
-      main_vld6_c4 <= 1'b0;
-      main_vld6_c5 <= 1'b0;
-      main_vld6_c6 <= 1'b0;
-      main_vld6_c7 <= 1'b0;
+      main_vld6_c <= '0;
     end else begin
       main_vld[1] <= m_vld0 & ~bist_active;
       for (int s = 2; s <= 8; s++) begin
         main_vld[s] <= main_vld[s-1] & ~bist_active;
       end
-      main_vld6_c0 <= main_vld[5] & ~bist_active;
-      main_vld6_c1 <= main_vld[5] & ~bist_active;
-      main_vld6_c2 <= main_vld[5] & ~bist_active;
-      main_vld6_c3 <= main_vld[5] & ~bist_active;
-      main_vld6_c4 <= main_vld[5] & ~bist_active;
-      main_vld6_c5 <= main_vld[5] & ~bist_active;
-      main_vld6_c6 <= main_vld[5] & ~bist_active;
-      main_vld6_c7 <= main_vld[5] & ~bist_active;
+      main_vld6_c <= {16{main_vld[5] & ~bist_active}};
     end
   end
 
@@ -146,77 +115,53 @@ module cru_canceller #(
   // Shift the tap delay line on valid main symbols
   // A slot that is valid at the canceller input has joined the line, so a
   // BIST start at the next edge does not hold the shift back. Each copy of
-  // the line feeds one half of one part of the tap products.
+  // the line feeds one half of one part of the tap products, holds its sign
+  // bit twice and shifts each half on its own copy of the valid, for fanout.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      line_i_in[c][1] = 13'(a_i6);
+      line_q_in[c][1] = 13'(a_q6);
+      for (int k = 2; k < TAPS; k++) begin
+        line_i_in[c][k] = line_i_c[c][k-1];
+        line_q_in[c][k] = line_q_c[c][k-1];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 1; k < TAPS; k++) begin
-        line_i_c0[k] <= '0;
-        line_q_c0[k] <= '0;
-        line_i_c1[k] <= '0;
-        line_q_c1[k] <= '0;
-        line_i_c2[k] <= '0;
-        line_q_c2[k] <= '0;
-        line_i_c3[k] <= '0;
-        line_q_c3[k] <= '0;
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 1; k < TAPS; k++) begin
+          line_i_c[c][k] <= '0;
+          line_q_c[c][k] <= '0;
+        end
       end
     end else begin
-      if (main_vld6_c0) begin
-        line_i_c0[1] <= a_i6;
-        for (int k = 2; k < TAPS; k++) begin
-          line_i_c0[k] <= line_i_c0[k-1];
-        end
-      end
-      if (main_vld6_c1) begin
-        line_q_c0[1] <= a_q6;
-        for (int k = 2; k < TAPS; k++) begin
-          line_q_c0[k] <= line_q_c0[k-1];
-        end
-      end
-      if (main_vld6_c2) begin
-        line_i_c1[1] <= a_i6;
-        for (int k = 2; k < TAPS; k++) begin
-          line_i_c1[k] <= line_i_c1[k-1];
-        end
-      end
-      if (main_vld6_c3) begin
-        line_q_c1[1] <= a_q6;
-        for (int k = 2; k < TAPS; k++) begin
-          line_q_c1[k] <= line_q_c1[k-1];
-        end
-      end
-      if (main_vld6_c4) begin
-        line_i_c2[1] <= a_i6;
-        for (int k = 2; k < TAPS; k++) begin
-          line_i_c2[k] <= line_i_c2[k-1];
-        end
-      end
-      if (main_vld6_c5) begin
-        line_q_c2[1] <= a_q6;
-        for (int k = 2; k < TAPS; k++) begin
-          line_q_c2[k] <= line_q_c2[k-1];
-        end
-      end
-      if (main_vld6_c6) begin
-        line_i_c3[1] <= a_i6;
-        for (int k = 2; k < TAPS; k++) begin
-          line_i_c3[k] <= line_i_c3[k-1];
-        end
-      end
-      if (main_vld6_c7) begin
-        line_q_c3[1] <= a_q6;
-        for (int k = 2; k < TAPS; k++) begin
-          line_q_c3[k] <= line_q_c3[k-1];
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 1; k < TAPS; k++) begin
+          if (main_vld6_c[4 * c]) begin
+            line_i_c[c][k][5:0] <= line_i_in[c][k][5:0];
+          end
+          if (main_vld6_c[4 * c + 1]) begin
+            line_i_c[c][k][12:6] <= line_i_in[c][k][12:6];
+          end
+          if (main_vld6_c[4 * c + 2]) begin
+            line_q_c[c][k][5:0] <= line_q_in[c][k][5:0];
+          end
+          if (main_vld6_c[4 * c + 3]) begin
+            line_q_c[c][k][12:6] <= line_q_in[c][k][12:6];
+          end
         end
       end
     end
   end
 
   always_comb begin
-    x_i[0] = {4{a_i6}};
-    x_q[0] = {4{a_q6}};
+    x_i[0] = {4{13'(a_i6)}};
+    x_q[0] = {4{13'(a_q6)}};
     for (int k = 1; k < TAPS; k++) begin
-      x_i[k] = {line_i_c3[k], line_i_c2[k], line_i_c1[k], line_i_c0[k]};
-      x_q[k] = {line_q_c3[k], line_q_c2[k], line_q_c1[k], line_q_c0[k]};
+      x_i[k] = {line_i_c[3][k], line_i_c[2][k], line_i_c[1][k], line_i_c[0][k]};
+      x_q[k] = {line_q_c[3][k], line_q_c[2][k], line_q_c[1][k], line_q_c[0][k]};
     end
   end
 
@@ -236,28 +181,23 @@ module cru_canceller #(
 
   assign mark = mark_ok6 & ~token[7] & (enable7 ? a_frm6 : 1'b1);
 
+  // Register the enable four times for the output select and the token eight times for the step sizes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable7 <= 1'b0;
-      enable8 <= 1'b0;
+      enable8_c <= '0;
       for (int s = 7; s <= 14; s++) begin
         token[s] <= 1'b0;
       end
-      token15_c0 <= 1'b0;
-      token15_c1 <= 1'b0;
-      token15_c2 <= 1'b0;
-      token15_c3 <= 1'b0;
+      token15_c <= '0;
     end else begin
       enable7 <= canc_en;
-      enable8 <= enable7;
+      enable8_c <= {4{enable7}};
       token[7] <= mark;
       for (int s = 8; s <= 14; s++) begin
         token[s] <= token[s-1];
       end
-      token15_c0 <= token[14];
-      token15_c1 <= token[14];
-      token15_c2 <= token[14];
-      token15_c3 <= token[14];
+      token15_c <= {8{token[14]}};
     end
   end
 
@@ -273,7 +213,7 @@ module cru_canceller #(
 
   for (genvar k = 0; k < TAPS; k++) begin : g_prod
     cru_cmul #(
-      .AW    (12),
+      .AW    (13),
       .BW    (16),
       .SHIFT (14),
       .OW    (14),
@@ -291,7 +231,9 @@ module cru_canceller #(
       .q_re      (),
       .q_im      (),
       .p_re_next (),
-      .p_im_next ()
+      .p_im_next (),
+      .p_re_sign (),
+      .p_im_sign ()
     );
   end
 
@@ -303,8 +245,12 @@ module cru_canceller #(
       sum_re = sum_re + SW'(prod_re[k]);
       sum_im = sum_im + SW'(prod_im[k]);
     end
-    out_re = enable8 ? sat12(sum_re) : main_i[8];
-    out_im = enable8 ? sat12(sum_im) : main_q[8];
+    sat_re = sat12(sum_re);
+    sat_im = sat12(sum_im);
+    for (int j = 0; j < 12; j++) begin
+      out_re[j] = enable8_c[j / 6] ? sat_re[j] : main_i[8][j];
+      out_im[j] = enable8_c[2 + j / 6] ? sat_im[j] : main_q[8][j];
+    end
   end
 
   assign live8 = main_vld[8] & ~bist_active;
@@ -324,7 +270,8 @@ module cru_canceller #(
   assign z_tok9 = token[9];
 
   // Carry the slot to the update stage
-  // The last stage has a copy for each part of the LMS product of tap 0, for fanout.
+  // The last stage has a copy for two quarter products of each part of the
+  // LMS product of tap 0, with the sign bit held twice, for fanout.
   always_ff @(posedge clk) begin
     carry_i[7] <= a_i6;
     carry_q[7] <= a_q6;
@@ -332,10 +279,10 @@ module cru_canceller #(
       carry_i[s] <= carry_i[s-1];
       carry_q[s] <= carry_q[s-1];
     end
-    carry_i15_c0 <= carry_i[14];
-    carry_q15_c0 <= carry_q[14];
-    carry_i15_c1 <= carry_i[14];
-    carry_q15_c1 <= carry_q[14];
+    for (int c = 0; c < 4; c++) begin
+      carry_i15_c[c] <= 13'(carry_i[14]);
+      carry_q15_c[c] <= 13'(carry_q[14]);
+    end
   end
 
   // Carry the shift pattern ungated by BIST, so that the second line stays equal to the first
@@ -344,19 +291,13 @@ module cru_canceller #(
       for (int s = 7; s <= 14; s++) begin
         shifted[s] <= 1'b0;
       end
-      shifted15_c0 <= 1'b0;
-      shifted15_c1 <= 1'b0;
-      shifted15_c2 <= 1'b0;
-      shifted15_c3 <= 1'b0;
+      shifted15_c <= '0;
     end else begin
       shifted[7] <= main_vld[6];
       for (int s = 8; s <= 14; s++) begin
         shifted[s] <= shifted[s-1];
       end
-      shifted15_c0 <= shifted[14];
-      shifted15_c1 <= shifted[14];
-      shifted15_c2 <= shifted[14];
-      shifted15_c3 <= shifted[14];
+      shifted15_c <= {16{shifted[14]}};
     end
   end
 
@@ -375,50 +316,55 @@ module cru_canceller #(
   end
 
   // Second delay line, nine cycles behind the first
-  // Each copy of the line shifts on its own copy of the shift pattern and
-  // feeds one part of the LMS products, for fanout.
+  // Each copy of the line feeds one quarter product of each part of the LMS products, holds its sign
+  // bit twice and shifts each half on its own copy of the shift pattern, for fanout.
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      past_i_in[c][1] = carry_i15_c[c];
+      past_q_in[c][1] = carry_q15_c[c];
+      for (int k = 2; k < TAPS; k++) begin
+        past_i_in[c][k] = past_i_c[c][k-1];
+        past_q_in[c][k] = past_q_c[c][k-1];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 1; k < TAPS; k++) begin
-        past_i_c0[k] <= '0;
-        past_q_c0[k] <= '0;
-        past_i_c1[k] <= '0;
-        past_q_c1[k] <= '0;
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 1; k < TAPS; k++) begin
+          past_i_c[c][k] <= '0;
+          past_q_c[c][k] <= '0;
+        end
       end
     end else begin
-      if (shifted15_c0) begin
-        past_i_c0[1] <= carry_i15_c0;
-        for (int k = 2; k < TAPS; k++) begin
-          past_i_c0[k] <= past_i_c0[k-1];
-        end
-      end
-      if (shifted15_c1) begin
-        past_q_c0[1] <= carry_q15_c0;
-        for (int k = 2; k < TAPS; k++) begin
-          past_q_c0[k] <= past_q_c0[k-1];
-        end
-      end
-      if (shifted15_c2) begin
-        past_i_c1[1] <= carry_i15_c1;
-        for (int k = 2; k < TAPS; k++) begin
-          past_i_c1[k] <= past_i_c1[k-1];
-        end
-      end
-      if (shifted15_c3) begin
-        past_q_c1[1] <= carry_q15_c1;
-        for (int k = 2; k < TAPS; k++) begin
-          past_q_c1[k] <= past_q_c1[k-1];
+      for (int c = 0; c < 4; c++) begin
+        for (int k = 1; k < TAPS; k++) begin
+          if (shifted15_c[4 * c]) begin
+            past_i_c[c][k][5:0] <= past_i_in[c][k][5:0];
+          end
+          if (shifted15_c[4 * c + 1]) begin
+            past_i_c[c][k][12:6] <= past_i_in[c][k][12:6];
+          end
+          if (shifted15_c[4 * c + 2]) begin
+            past_q_c[c][k][5:0] <= past_q_in[c][k][5:0];
+          end
+          if (shifted15_c[4 * c + 3]) begin
+            past_q_c[c][k][12:6] <= past_q_in[c][k][12:6];
+          end
         end
       end
     end
   end
 
   always_comb begin
-    lms_x_i[0] = {carry_i15_c1, carry_i15_c0};
-    lms_x_q[0] = {carry_q15_c1, carry_q15_c0};
-    for (int k = 1; k < TAPS; k++) begin
-      lms_x_i[k] = {past_i_c1[k], past_i_c0[k]};
-      lms_x_q[k] = {past_q_c1[k], past_q_c0[k]};
+    for (int c = 0; c < 4; c++) begin
+      lms_x_i[0][c] = carry_i15_c[c];
+      lms_x_q[0][c] = carry_q15_c[c];
+      for (int k = 1; k < TAPS; k++) begin
+        lms_x_i[k][c] = past_i_c[c][k];
+        lms_x_q[k][c] = past_q_c[c][k];
+      end
     end
   end
 
@@ -431,7 +377,7 @@ module cru_canceller #(
       .clk     (clk),
       .rst_n   (rst_n),
       .test_en (test_en),
-      .mu_load ({token15_c3, token15_c2, token15_c1, token15_c0}),
+      .mu_load (token15_c),
       .mu_next (applied_mu),
       .step_en (step_en),
       .ec_i    (ec_i15[k]),

@@ -43,8 +43,8 @@ module cru_carrier #(
   output logic signed [7:0]     p_q15,
 
   output logic                  ec_vld15,
-  output logic [TAPS-1:0][1:0][11:0] ec_i15,
-  output logic [TAPS-1:0][1:0][11:0] ec_q15,
+  output logic [TAPS-1:0][3:0][11:0] ec_i15,
+  output logic [TAPS-1:0][3:0][11:0] ec_q15,
 
   output logic [31:0]           tbl_rdata,
   output logic [31:0]           table_rq,
@@ -73,7 +73,7 @@ module cru_carrier #(
 
   logic               word_hold;
   logic               read_load;
-  logic               read_zero;
+  (* keep *) logic [1:0] read_zero_c;
   logic               word_clk;
   logic               read_clk;
 
@@ -84,13 +84,13 @@ module cru_carrier #(
   (* keep *) logic signed [15:0] table_cos_c2;
   (* keep *) logic signed [15:0] table_sin_c2;
 
-  (* keep *) logic [1:0] quadrant9_c0;
-  (* keep *) logic [1:0] quadrant9_c1;
-  (* keep *) logic [1:0] quadrant9_c2;
+  (* keep *) logic [1:0] quadrant9_c [5];
   logic [1:0]         quadrant10;
   logic [1:0]         quadrant11;
-  logic [1:0]         quadrant12;
+  (* keep *) logic [1:0] quadrant12_c [4];
 
+  logic signed [12:0] wide_i9;
+  logic signed [12:0] wide_q9;
   logic signed [12:0] swap_i;
   logic signed [12:0] swap_q;
   (* keep *) logic signed [12:0] rot_i10_c0;
@@ -110,14 +110,14 @@ module cru_carrier #(
   logic signed [15:0] back_sin11;
   logic signed [15:0] back_cos12;
   logic signed [15:0] back_sin12;
-  (* keep *) logic signed [15:0] back_cos13_c0;
-  (* keep *) logic signed [15:0] back_sin13_c0;
-  (* keep *) logic signed [15:0] back_cos13_c1;
-  (* keep *) logic signed [15:0] back_sin13_c1;
+  (* keep *) logic signed [16:0] back_cos13_c [2];
+  (* keep *) logic signed [16:0] back_sin13_c [2];
 
   logic [2:0]         qam_active;
-  logic [4:0]         kp_active;
-  logic [4:0]         ki_active;
+  (* keep *) logic [4:0] kp_active [5];
+  (* keep *) logic [4:0] ki_active [5];
+  logic [3:0][4:0]    kp_amounts;
+  logic [3:0][4:0]    ki_amounts;
 
   logic signed [11:0] slice_d_i;
   logic signed [11:0] slice_d_q;
@@ -125,14 +125,10 @@ module cru_carrier #(
   logic signed [11:0] slice_e_q;
   logic signed [11:0] turn_i;
   logic signed [11:0] turn_q;
-  (* keep *) logic signed [11:0] sym_i13_c0;
-  (* keep *) logic signed [11:0] sym_q13_c0;
-  (* keep *) logic signed [11:0] sym_i13_c1;
-  (* keep *) logic signed [11:0] sym_q13_c1;
-  (* keep *) logic signed [11:0] dec_i13_c0;
-  (* keep *) logic signed [11:0] dec_q13_c0;
-  (* keep *) logic signed [11:0] dec_i13_c1;
-  (* keep *) logic signed [11:0] dec_q13_c1;
+  (* keep *) logic signed [12:0] sym_i13_c [4];
+  (* keep *) logic signed [12:0] sym_q13_c [4];
+  (* keep *) logic signed [11:0] dec_i13_c [4];
+  (* keep *) logic signed [11:0] dec_q13_c [4];
   (* keep *) logic signed [11:0] err_i13_c0;
   (* keep *) logic signed [11:0] err_q13_c0;
   (* keep *) logic signed [11:0] err_i13_c1;
@@ -144,23 +140,20 @@ module cru_carrier #(
   logic               vld13;
   logic               tok13;
   logic               vld14;
-  logic               tok14;
+  (* keep *) logic [9:0] tok14_c;
 
   logic signed [15:0] loop_error15;
   logic signed [7:0]  phasor_i15;
   logic signed [7:0]  phasor_q15;
   logic signed [11:0] back_i;
   logic signed [11:0] back_q;
-  (* keep *) logic signed [11:0] ec_i15_c0;
-  (* keep *) logic signed [11:0] ec_q15_c0;
-  (* keep *) logic signed [11:0] ec_i15_c1;
-  (* keep *) logic signed [11:0] ec_q15_c1;
-  (* keep *) logic signed [11:0] ec_i15_c2;
-  (* keep *) logic signed [11:0] ec_q15_c2;
-  (* keep *) logic signed [11:0] ec_i15_c3;
-  (* keep *) logic signed [11:0] ec_q15_c3;
+  (* keep *) logic signed [11:0] ec_i15_c [4*TAPS];
+  (* keep *) logic signed [11:0] ec_q15_c [4*TAPS];
 
   logic signed [23:0] scaled_error;
+  logic signed [23:0] scaled_kp;
+  logic signed [23:0] scaled_ki;
+  logic [1:0]         error_sign;
   logic signed [23:0] prop_shift;
   logic signed [23:0] freq_shift;
   logic signed [23:0] prop_next;
@@ -179,6 +172,22 @@ module cru_carrier #(
     half = extended[shift - 5'd1];
     below = 24'((32'd1 << (shift - 5'd1)) - 32'd1);
     return half & (~value[23] | (|(value & below)));
+  endfunction
+
+  // Shift right arithmetically, one level for each bit of the shift
+  // Each quarter of the bits at every level takes the shift from its own copy,
+  // so that no copy selects more than a share of the bits.
+  function automatic logic signed [23:0] shift_right(input logic signed [23:0] value, input logic [3:0][4:0] amounts);
+    logic signed [23:0] level;
+    level = value;
+    for (int b = 4; b >= 0; b--) begin
+      for (int j = 0; j < 24; j++) begin
+        if (amounts[j / 6][b]) begin
+          level[j] = (j + (1 << b) < 24) ? level[j + (1 << b)] : level[23];
+        end
+      end
+    end
+    return level;
   endfunction
 
   // Add the loop filter output to the phase
@@ -229,17 +238,17 @@ module cru_carrier #(
   );
 
   // Keep the previous slot's quadrant when the register port takes the table
-  // Copies 0 and 1 swap the in-phase and quadrature parts and copy 2 carries
-  // the quadrant on to the error, for fanout.
+  // Copies 0 to 3 swap one half of the in-phase or quadrature part each and
+  // copy 4 carries the quadrant on to the error, for fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quadrant9_c0 <= 2'd0;
-      quadrant9_c1 <= 2'd0;
-      quadrant9_c2 <= 2'd0;
+      for (int c = 0; c < 5; c++) begin
+        quadrant9_c[c] <= 2'd0;
+      end
     end else if (!tbl_go) begin
-      quadrant9_c0 <= phase_next[23:22];
-      quadrant9_c1 <= phase_next[23:22];
-      quadrant9_c2 <= phase_next[23:22];
+      for (int c = 0; c < 5; c++) begin
+        quadrant9_c[c] <= phase_next[23:22];
+      end
     end
   end
 
@@ -248,12 +257,12 @@ module cru_carrier #(
     if (!rst_n) begin
       word_hold <= 1'b0;
       read_load <= 1'b0;
-      read_zero <= 1'b0;
+      read_zero_c <= 2'd0;
     end else begin
       word_hold <= tbl_go;
       read_load <= (tbl_go & ~tbl_wr & ~bist_active) | (bist_men & bist_ren);
       if (tbl_go && !tbl_wr) begin
-        read_zero <= bist_active;
+        read_zero_c <= {2{bist_active}};
       end
     end
   end
@@ -295,16 +304,21 @@ module cru_carrier #(
     end
   end
 
-  assign tbl_rdata = read_zero ? 32'd0 : table_rq;
+  assign tbl_rdata[15:0] = read_zero_c[0] ? 16'd0 : table_rq[15:0];
+  assign tbl_rdata[31:16] = read_zero_c[1] ? 16'd0 : table_rq[31:16];
 
   // Apply the quadrant to the rotator input
   always_comb begin
-    swap_i = quadrant9_c0[0] ? 13'(z_q9) : 13'(z_i9);
-    swap_q = quadrant9_c1[0] ? 13'(z_i9) : 13'(z_q9);
-    if (quadrant9_c0[1]) begin
+    wide_i9 = 13'(z_i9);
+    wide_q9 = 13'(z_q9);
+    for (int j = 0; j < 13; j++) begin
+      swap_i[j] = quadrant9_c[j / 7][0] ? wide_q9[j] : wide_i9[j];
+      swap_q[j] = quadrant9_c[2 + j / 7][0] ? wide_i9[j] : wide_q9[j];
+    end
+    if (quadrant9_c[0][1]) begin
       swap_i = -swap_i;
     end
-    if (quadrant9_c1[1] ^ quadrant9_c1[0]) begin
+    if (quadrant9_c[2][1] ^ quadrant9_c[2][0]) begin
       swap_q = -swap_q;
     end
   end
@@ -319,9 +333,11 @@ module cru_carrier #(
     rot_q10_c2 <= swap_q;
     rot_i10_c3 <= swap_i;
     rot_q10_c3 <= swap_q;
-    quadrant10 <= quadrant9_c2;
+    quadrant10 <= quadrant9_c[4];
     quadrant11 <= quadrant10;
-    quadrant12 <= quadrant11;
+    for (int c = 0; c < 4; c++) begin
+      quadrant12_c[c] <= quadrant11;
+    end
   end
 
   // Carry the back-rotation coefficient to the error
@@ -330,10 +346,10 @@ module cru_carrier #(
     back_sin11 <= table_sin_c2;
     back_cos12 <= back_cos11;
     back_sin12 <= back_sin11;
-    back_cos13_c0 <= back_cos12;
-    back_sin13_c0 <= back_sin12;
-    back_cos13_c1 <= back_cos12;
-    back_sin13_c1 <= back_sin12;
+    for (int c = 0; c < 2; c++) begin
+      back_cos13_c[c] <= 17'(back_cos12);
+      back_sin13_c[c] <= 17'(back_sin12);
+    end
   end
 
   // Advance valids and tokens
@@ -348,7 +364,7 @@ module cru_carrier #(
       vld13 <= 1'b0;
       tok13 <= 1'b0;
       vld14 <= 1'b0;
-      tok14 <= 1'b0;
+      tok14_c <= '0;
       p_vld15 <= 1'b0;
       p_tok15 <= 1'b0;
     end else begin
@@ -361,9 +377,9 @@ module cru_carrier #(
       vld13 <= r_vld12 & ~bist_active;
       tok13 <= r_tok12;
       vld14 <= vld13 & ~bist_active;
-      tok14 <= tok13;
+      tok14_c <= {10{tok13}};
       p_vld15 <= vld14 & ~bist_active;
-      p_tok15 <= tok14;
+      p_tok15 <= tok14_c[0];
     end
   end
 
@@ -373,15 +389,21 @@ module cru_carrier #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       qam_active <= 3'd0;
-      kp_active <= 5'd6;
-      ki_active <= 5'd14;
+      for (int c = 0; c < 5; c++) begin
+        kp_active[c] <= 5'd6;
+        ki_active[c] <= 5'd14;
+      end
     end else begin
       if (tok11) begin
         qam_active <= applied_qam;
       end
-      if (tok14) begin
-        kp_active <= applied_kp;
-        ki_active <= applied_ki;
+      for (int c = 0; c < 5; c++) begin
+        if (tok14_c[c]) begin
+          kp_active[c] <= applied_kp;
+        end
+        if (tok14_c[5 + c]) begin
+          ki_active[c] <= applied_ki;
+        end
       end
     end
   end
@@ -410,7 +432,9 @@ module cru_carrier #(
     .q_re     (),
     .q_im     (),
     .p_re_next(),
-    .p_im_next()
+    .p_im_next(),
+    .p_re_sign (),
+    .p_im_sign ()
   );
 
   // Slice
@@ -430,12 +454,14 @@ module cru_carrier #(
 
   // Turn the error back by the slot's quadrant
   always_comb begin
-    turn_i = quadrant12[0] ? slice_e_q : slice_e_i;
-    turn_q = quadrant12[0] ? slice_e_i : slice_e_q;
-    if (quadrant12[1] ^ quadrant12[0]) begin
+    for (int j = 0; j < 12; j++) begin
+      turn_i[j] = quadrant12_c[j / 6][0] ? slice_e_q[j] : slice_e_i[j];
+      turn_q[j] = quadrant12_c[2 + j / 6][0] ? slice_e_i[j] : slice_e_q[j];
+    end
+    if (quadrant12_c[0][1] ^ quadrant12_c[0][0]) begin
       turn_i = -turn_i;
     end
-    if (quadrant12[1]) begin
+    if (quadrant12_c[2][1]) begin
       turn_q = -turn_q;
     end
   end
@@ -445,14 +471,12 @@ module cru_carrier #(
   // product and copy 1 the imaginary part. The error has a copy for each half
   // of each part of the back-rotation, for fanout.
   always_ff @(posedge clk) begin
-    sym_i13_c0 <= r_i12;
-    sym_q13_c0 <= r_q12;
-    sym_i13_c1 <= r_i12;
-    sym_q13_c1 <= r_q12;
-    dec_i13_c0 <= slice_d_i;
-    dec_q13_c0 <= slice_d_q;
-    dec_i13_c1 <= slice_d_i;
-    dec_q13_c1 <= slice_d_q;
+    for (int c = 0; c < 4; c++) begin
+      sym_i13_c[c] <= 13'(r_i12);
+      sym_q13_c[c] <= 13'(r_q12);
+      dec_i13_c[c] <= slice_d_i;
+      dec_q13_c[c] <= slice_d_q;
+    end
     err_i13_c0 <= turn_i;
     err_q13_c0 <= turn_q;
     err_i13_c1 <= turn_i;
@@ -465,27 +489,31 @@ module cru_carrier #(
 
   // Form the phase error and the phasor
   cru_cmul #(
-    .AW    (12),
+    .AW    (13),
     .BW    (12),
     .CONJ  (1'b1),
     .SHIFT (8),
     .OW    (16),
     .SHIFT2(16),
     .OW2   (8),
-    .PARTS (2)
+    .PARTS (2),
+    .HALVES(2),
+    .QUARTERS(1'b1)
   ) u_phase (
     .clk      (clk),
     .shift    (5'd0),
-    .a_re     ({sym_i13_c1, sym_i13_c0}),
-    .a_im     ({sym_q13_c1, sym_q13_c0}),
-    .b_re     ({dec_i13_c1, dec_i13_c0}),
-    .b_im     ({dec_q13_c1, dec_q13_c0}),
+    .a_re     ({sym_i13_c[3], sym_i13_c[2], sym_i13_c[1], sym_i13_c[0]}),
+    .a_im     ({sym_q13_c[3], sym_q13_c[2], sym_q13_c[1], sym_q13_c[0]}),
+    .b_re     ({dec_i13_c[3], dec_i13_c[2], dec_i13_c[1], dec_i13_c[0]}),
+    .b_im     ({dec_q13_c[3], dec_q13_c[2], dec_q13_c[1], dec_q13_c[0]}),
     .p_re     (),
     .p_im     (loop_error15),
     .q_re     (phasor_i15),
     .q_im     (phasor_q15),
     .p_re_next(),
-    .p_im_next()
+    .p_im_next(),
+    .p_re_sign (),
+    .p_im_sign (error_sign)
   );
 
   // Clear the phasor of a bubble, including slots that BIST or reset cleared late
@@ -495,7 +523,7 @@ module cru_carrier #(
   // Rotate the error back
   cru_cmul #(
     .AW   (12),
-    .BW   (16),
+    .BW   (17),
     .CONJ (1'b0),
     .SHIFT(14),
     .OW   (12),
@@ -506,76 +534,50 @@ module cru_carrier #(
     .shift    (5'd0),
     .a_re     ({err_i13_c3, err_i13_c2, err_i13_c1, err_i13_c0}),
     .a_im     ({err_q13_c3, err_q13_c2, err_q13_c1, err_q13_c0}),
-    .b_re     ({back_cos13_c1, back_cos13_c0}),
-    .b_im     ({back_sin13_c1, back_sin13_c0}),
+    .b_re     ({back_cos13_c[1], back_cos13_c[0]}),
+    .b_im     ({back_sin13_c[1], back_sin13_c[0]}),
     .p_re     (),
     .p_im     (),
     .q_re     (),
     .q_im     (),
     .p_re_next(back_i),
-    .p_im_next(back_q)
+    .p_im_next(back_q),
+    .p_re_sign (),
+    .p_im_sign ()
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Register a copy of the back-rotated error for each part of each tap's LMS product
+  // Register a copy of the back-rotated error for each half of each part of each tap's LMS product
   always_ff @(posedge clk) begin
-    ec_i15_c0 <= back_i;
-    ec_q15_c0 <= back_q;
-    ec_i15_c1 <= back_i;
-    ec_q15_c1 <= back_q;
-    ec_i15_c2 <= back_i;
-    ec_q15_c2 <= back_q;
-    ec_i15_c3 <= back_i;
-    ec_q15_c3 <= back_q;
+    for (int c = 0; c < 4 * TAPS; c++) begin
+      ec_i15_c[c] <= back_i;
+      ec_q15_c[c] <= back_q;
+    end
   end
 
-  assign ec_i15[0] = {ec_i15_c1, ec_i15_c0};
-  assign ec_q15[0] = {ec_q15_c1, ec_q15_c0};
-  assign ec_i15[1] = {ec_i15_c3, ec_i15_c2};
-  assign ec_q15[1] = {ec_q15_c3, ec_q15_c2};
-
-  if (TAPS > 2) begin : g_copy2
-    (* keep *) logic signed [11:0] ec_i15_c4;
-    (* keep *) logic signed [11:0] ec_q15_c4;
-    (* keep *) logic signed [11:0] ec_i15_c5;
-    (* keep *) logic signed [11:0] ec_q15_c5;
-
-    always_ff @(posedge clk) begin
-      ec_i15_c4 <= back_i;
-      ec_q15_c4 <= back_q;
-      ec_i15_c5 <= back_i;
-      ec_q15_c5 <= back_q;
+  always_comb begin
+    for (int k = 0; k < TAPS; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        ec_i15[k][c] = ec_i15_c[4 * k + c];
+        ec_q15[k][c] = ec_q15_c[4 * k + c];
+      end
     end
-
-    assign ec_i15[2] = {ec_i15_c5, ec_i15_c4};
-    assign ec_q15[2] = {ec_q15_c5, ec_q15_c4};
-  end
-
-  if (TAPS > 3) begin : g_copy3
-    (* keep *) logic signed [11:0] ec_i15_c6;
-    (* keep *) logic signed [11:0] ec_q15_c6;
-    (* keep *) logic signed [11:0] ec_i15_c7;
-    (* keep *) logic signed [11:0] ec_q15_c7;
-
-    always_ff @(posedge clk) begin
-      ec_i15_c6 <= back_i;
-      ec_q15_c6 <= back_q;
-      ec_i15_c7 <= back_i;
-      ec_q15_c7 <= back_q;
-    end
-
-    assign ec_i15[3] = {ec_i15_c7, ec_i15_c6};
-    assign ec_q15[3] = {ec_q15_c7, ec_q15_c6};
   end
 
   // Filter the phase error
   always_comb begin
     scaled_error = {loop_error15, 8'd0};
-    prop_shift = scaled_error >>> kp_active;
-    freq_shift = scaled_error >>> ki_active;
-    prop_next = prop_shift + 24'(round_up(scaled_error, kp_active));
-    freq_sum = {loop_freq[23], loop_freq} + {freq_shift[23], freq_shift} + 25'(round_up(scaled_error, ki_active));
+    scaled_kp = {error_sign[0], loop_error15[14:0], 8'd0};
+    scaled_ki = {error_sign[1], loop_error15[14:0], 8'd0};
+    for (int c = 0; c < 4; c++) begin
+      kp_amounts[c] = kp_active[c];
+      ki_amounts[c] = ki_active[c];
+    end
+    prop_shift = shift_right(scaled_kp, kp_amounts);
+    freq_shift = shift_right(scaled_ki, ki_amounts);
+    prop_next = prop_shift + 24'(round_up(scaled_error, kp_active[4]));
+    freq_sum = {loop_freq[23], loop_freq} + {freq_shift[23], freq_shift} + 25'(round_up(scaled_error, ki_active[4]));
     if (freq_sum[24] != freq_sum[23]) begin
       freq_next = freq_sum[24] ? 24'sh800000 : 24'sh7fffff;
     end else begin

@@ -12,20 +12,24 @@ module cru_cmul #(
   parameter int OW2 = 12,
   parameter int PARTS = 1,
   parameter int HALVES = 1,
-  parameter int SHIFTS = 1
+  parameter bit QUARTERS = 1'b0,
+  parameter int SHIFTS = 1,
+  localparam int BCOPIES = QUARTERS ? 2 : 1
 ) (
   input  logic                              clk,
   input  logic [SHIFTS-1:0][4:0]            shift,
   input  logic [PARTS*HALVES-1:0][AW-1:0]   a_re,
   input  logic [PARTS*HALVES-1:0][AW-1:0]   a_im,
-  input  logic [PARTS-1:0][BW-1:0]          b_re,
-  input  logic [PARTS-1:0][BW-1:0]          b_im,
+  input  logic [PARTS*BCOPIES-1:0][BW-1:0]  b_re,
+  input  logic [PARTS*BCOPIES-1:0][BW-1:0]  b_im,
   output logic signed [OW-1:0] p_re,
   output logic signed [OW-1:0] p_im,
   output logic signed [OW2-1:0] q_re,
   output logic signed [OW2-1:0] q_im,
   output logic signed [OW-1:0] p_re_next,
-  output logic signed [OW-1:0] p_im_next
+  output logic signed [OW-1:0] p_im_next,
+  output logic [1:0]           p_re_sign,
+  output logic [1:0]           p_im_sign
 );
 
   localparam int PW = AW + BW;
@@ -33,6 +37,7 @@ module cru_cmul #(
   localparam int XW = SW + PRE;
   localparam int BL = BW / 2;
   localparam int BH = BW - BL;
+  localparam int AL = AW / 2;
   localparam int PART_SHIFTS = SHIFTS > 1 ? SHIFTS / 2 : 1;
   localparam int GROUPS = PART_SHIFTS > 1 ? PART_SHIFTS - 1 : 1;
 
@@ -46,8 +51,8 @@ module cru_cmul #(
   logic signed [XW-1:0] ext_im;
   logic signed [XW:0]   biased_re;
   logic signed [XW:0]   biased_im;
-  logic signed [OW-1:0] round_re [GROUPS];
-  logic signed [OW-1:0] round_im [GROUPS];
+  logic [GROUPS-1:0][4:0] amounts_re;
+  logic [GROUPS-1:0][4:0] amounts_im;
 
   // Round to nearest, ties away from zero, then saturate
   function automatic logic signed [XW-1:0] round_shift(input logic signed [XW-1:0] x, input int s);
@@ -98,31 +103,48 @@ module cru_cmul #(
   // each copy drives only the products named here. Part 0 forms the real
   // part (rr, ii), part 1 the imaginary part (ri, ir). With two halves, each
   // product is split at the middle bit of b, and each half takes its own
-  // copy of a.
+  // copy of a. In quarters a is split too, and each half of a takes its own
+  // copy of b, so that every copy feeds one quarter product per half.
   function automatic int a_copy(input int part, input int half);
     return (part % PARTS) * HALVES + (half % HALVES);
   endfunction
 
-  // Multiply one copy of a by one copy of b
+  function automatic int b_copy(input int part, input int half);
+    return (part % PARTS) * BCOPIES + (half % BCOPIES);
+  endfunction
+
+  // Multiply copies of a by copies of b
   function automatic logic signed [PW-1:0] product(input logic signed [AW-1:0] a_low,
                                                    input logic signed [AW-1:0] a_high,
-                                                   input logic signed [BW-1:0] b);
+                                                   input logic signed [BW-1:0] b_low,
+                                                   input logic signed [BW-1:0] b_high);
     logic signed [AW+BL:0] low;
     logic signed [AW+BH-1:0] high;
+    logic signed [AL+BL+1:0] low_low;
+    logic signed [AW-AL+BL:0] high_low;
+    logic signed [AL+BH:0] low_high;
+    logic signed [AW-AL+BH-1:0] high_high;
     if (HALVES == 1) begin
-      return PW'(a_low * b);
+      return PW'(a_low * b_low);
     end
-    low = a_low * $signed({1'b0, b[BL-1:0]});
-    high = a_high * $signed(b[BW-1:BL]);
-    return (PW'(high) <<< BL) + PW'(low);
+    if (!QUARTERS) begin
+      low = a_low * $signed({1'b0, b_low[BL-1:0]});
+      high = a_high * $signed(b_low[BW-1:BL]);
+      return (PW'(high) <<< BL) + PW'(low);
+    end
+    low_low = $signed({1'b0, a_low[AL-1:0]}) * $signed({1'b0, b_low[BL-1:0]});
+    high_low = $signed(a_low[AW-1:AL]) * $signed({1'b0, b_high[BL-1:0]});
+    low_high = $signed({1'b0, a_high[AL-1:0]}) * $signed(b_low[BW-1:BL]);
+    high_high = $signed(a_high[AW-1:AL]) * $signed(b_high[BW-1:BL]);
+    return PW'(low_low) + (PW'(high_low) <<< AL) + (PW'(low_high) <<< BL) + (PW'(high_high) <<< (AL + BL));
   endfunction
 
   // Stage 1: partial products
   always_ff @(posedge clk) begin
-    prod_rr <= product(a_re[a_copy(0, 0)], a_re[a_copy(0, 1)], b_re[0]);
-    prod_ii <= product(a_im[a_copy(0, 0)], a_im[a_copy(0, 1)], b_im[0]);
-    prod_ri <= product(a_re[a_copy(1, 0)], a_re[a_copy(1, 1)], b_im[PARTS-1]);
-    prod_ir <= product(a_im[a_copy(1, 0)], a_im[a_copy(1, 1)], b_re[PARTS-1]);
+    prod_rr <= product(a_re[a_copy(0, 0)], a_re[a_copy(0, 1)], b_re[b_copy(0, 0)], b_re[b_copy(0, 1)]);
+    prod_ii <= product(a_im[a_copy(0, 0)], a_im[a_copy(0, 1)], b_im[b_copy(0, 0)], b_im[b_copy(0, 1)]);
+    prod_ri <= product(a_re[a_copy(1, 0)], a_re[a_copy(1, 1)], b_im[b_copy(1, 0)], b_im[b_copy(1, 1)]);
+    prod_ir <= product(a_im[a_copy(1, 0)], a_im[a_copy(1, 1)], b_re[b_copy(1, 0)], b_re[b_copy(1, 1)]);
   end
 
   // Combine parts
@@ -139,7 +161,7 @@ module cru_cmul #(
   end
 
   // Copy of the shift for the rounding offset (group 0) or one group of
-  // result bits (from 1) of one part
+  // shifter bits (from 1) of one part
   function automatic int shift_copy(input int part, input int group);
     if (SHIFTS == 1) begin
       return 0;
@@ -155,31 +177,41 @@ module cru_cmul #(
     return $signed({x[XW-1], x}) + ($signed({{XW{1'b0}}, 1'b1}) <<< (s - 1)) - (x < 0 ? 1 : 0);
   endfunction
 
-  // Shift the offset value, or pass the value through at a shift of zero
+  // Shift the offset value right, one level for each bit of the shift
+  // Each group of bits at every level takes the shift from its own copy, so
+  // that no copy selects more than a share of the bits.
   function automatic logic signed [XW-1:0] shifted(input logic signed [XW-1:0] x,
-                                                   input logic signed [XW:0] sum, input int s);
-    if (s == 0) begin
+                                                   input logic signed [XW:0] sum,
+                                                   input logic [GROUPS-1:0][4:0] amounts,
+                                                   input logic zero);
+    logic signed [XW:0] level;
+    if (zero) begin
       return x;
     end
-    return XW'(sum >>> s);
+    level = sum;
+    for (int b = 4; b >= 0; b--) begin
+      for (int j = 0; j <= XW; j++) begin
+        if (amounts[j * GROUPS / (XW + 1)][b]) begin
+          level[j] = (j + (1 << b) <= XW) ? level[j + (1 << b)] : level[XW];
+        end
+      end
+    end
+    return XW'(level);
   endfunction
 
   // Round and saturate the main format
   // A variable shift takes its own copies of the shift in each part: one for
-  // the rounding offset and one for each group of result bits, whose shifter
-  // is built for those bits alone.
+  // the rounding offset and one for each group of shifter bits.
   always_comb begin
     biased_re = offset(ext_re, int'(shift[shift_copy(0, 0)]));
     biased_im = offset(ext_im, int'(shift[shift_copy(1, 0)]));
     for (int group = 0; group < GROUPS; group++) begin
-      round_re[group] = saturate(shifted(ext_re, biased_re, int'(shift[shift_copy(0, group + 1)])));
-      round_im[group] = saturate(shifted(ext_im, biased_im, int'(shift[shift_copy(1, group + 1)])));
+      amounts_re[group] = shift[shift_copy(0, group + 1)];
+      amounts_im[group] = shift[shift_copy(1, group + 1)];
     end
     if (VAR_SHIFT) begin
-      for (int j = 0; j < OW; j++) begin
-        p_re_next[j] = round_re[j * GROUPS / OW][j];
-        p_im_next[j] = round_im[j * GROUPS / OW][j];
-      end
+      p_re_next = saturate(shifted(ext_re, biased_re, amounts_re, shift[shift_copy(0, 0)] == 5'd0));
+      p_im_next = saturate(shifted(ext_im, biased_im, amounts_im, shift[shift_copy(1, 0)] == 5'd0));
     end else begin
       p_re_next = saturate(round_shift(ext_re, SHIFT));
       p_im_next = saturate(round_shift(ext_im, SHIFT));
@@ -192,6 +224,12 @@ module cru_cmul #(
     p_im <= p_im_next;
     q_re <= saturate2(round_shift(ext_re, SHIFT2));
     q_im <= saturate2(round_shift(ext_im, SHIFT2));
+  end
+
+  // Register two more copies of each sign of the main format, for fanout
+  always_ff @(posedge clk) begin
+    p_re_sign <= {2{p_re_next[OW-1]}};
+    p_im_sign <= {2{p_im_next[OW-1]}};
   end
 
 endmodule

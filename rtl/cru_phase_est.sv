@@ -125,6 +125,8 @@ module cru_phase_est (
   logic signed [11:0] sym_q;
   logic [15:0]        start_vx;
   logic signed [16:0] start_vy;
+  logic signed [16:0] start_vy_next;
+  (* keep *) logic [7:0] start_sign;
   logic signed [12:0] start_ui;
   logic signed [12:0] start_uq;
   logic [9:0]         stage_valid;
@@ -133,6 +135,7 @@ module cru_phase_est (
   logic signed [17:0] cordic_vy [7];
   logic signed [15:0] cordic_ux [7];
   logic signed [15:0] cordic_uy [7];
+  logic [7:0]         cordic_sign [7];
 
   logic signed [28:0] gain_i;
   logic signed [28:0] gain_q;
@@ -469,9 +472,15 @@ module cru_phase_est (
   end
 
   // Negate the vector and the symbol together, the symbol before its scaling by 4
+  // The sign of Vy is registered eight more times for the first stage's directions.
+  always_comb begin
+    start_vy_next = flip ? -17'(vec_q) : 17'(vec_q);
+  end
+
   always_ff @(posedge gclk) begin
     start_vx <= flip ? 16'(-17'(vec_i)) : 16'(vec_i);
-    start_vy <= flip ? -17'(vec_q) : 17'(vec_q);
+    start_vy <= start_vy_next;
+    start_sign <= {8{start_vy_next[16]}};
     start_ui <= flip ? -13'(sym_i) : 13'(sym_i);
     start_uq <= flip ? -13'(sym_q) : 13'(sym_q);
   end
@@ -480,21 +489,24 @@ module cru_phase_est (
   assign cordic_vy[0] = 18'(start_vy);
   assign cordic_ux[0] = 16'($signed({start_ui, 2'b00}));
   assign cordic_uy[0] = 16'($signed({start_uq, 2'b00}));
+  assign cordic_sign[0] = start_sign;
 
   // Derotate, two iterations per stage
   for (genvar stage = 0; stage < 6; stage++) begin : g_cordic
     cru_cordic_stage #(
       .FIRST (2 * stage)
     ) u_stage (
-      .clk    (gclk),
-      .vx_in  (cordic_vx[stage]),
-      .vy_in  (cordic_vy[stage]),
-      .ux_in  (cordic_ux[stage]),
-      .uy_in  (cordic_uy[stage]),
-      .vx_out (cordic_vx[stage + 1]),
-      .vy_out (cordic_vy[stage + 1]),
-      .ux_out (cordic_ux[stage + 1]),
-      .uy_out (cordic_uy[stage + 1])
+      .clk      (gclk),
+      .vx_in    (cordic_vx[stage]),
+      .vy_in    (cordic_vy[stage]),
+      .sign_in  (cordic_sign[stage]),
+      .ux_in    (cordic_ux[stage]),
+      .uy_in    (cordic_uy[stage]),
+      .vx_out   (cordic_vx[stage + 1]),
+      .vy_out   (cordic_vy[stage + 1]),
+      .ux_out   (cordic_ux[stage + 1]),
+      .uy_out   (cordic_uy[stage + 1]),
+      .sign_out (cordic_sign[stage + 1])
     );
   end
 

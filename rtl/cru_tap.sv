@@ -4,13 +4,13 @@ module cru_tap (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_en,
-  input  logic [3:0]         mu_load,
+  input  logic [7:0]         mu_load,
   input  logic [3:0]         mu_next,
   input  logic               step_en,
-  input  logic [1:0][11:0]   ec_i,
-  input  logic [1:0][11:0]   ec_q,
-  input  logic [1:0][11:0]   x_i,
-  input  logic [1:0][11:0]   x_q,
+  input  logic [3:0][11:0]   ec_i,
+  input  logic [3:0][11:0]   ec_q,
+  input  logic [3:0][12:0]   x_i,
+  input  logic [3:0][12:0]   x_q,
   input  logic               update,
   input  logic               write,
   input  logic [31:0]        wdata,
@@ -18,18 +18,12 @@ module cru_tap (
   output logic [1:0][15:0]   coef_im
 );
 
-  (* keep *) logic [3:0] mu_c0;
-  (* keep *) logic [3:0] mu_c1;
-  (* keep *) logic [3:0] mu_c2;
-  (* keep *) logic [3:0] mu_c3;
-  (* keep *) logic [3:0] mu_c4;
-  (* keep *) logic [3:0] mu_c5;
-  (* keep *) logic [3:0] mu_c6;
-  (* keep *) logic [3:0] mu_c7;
+  (* keep *) logic [9:0][3:0] mu_c;
   (* keep *) logic signed [15:0] coef_re_c0;
   (* keep *) logic signed [15:0] coef_im_c0;
   (* keep *) logic signed [15:0] coef_re_c1;
   (* keep *) logic signed [15:0] coef_im_c1;
+  logic [9:0][4:0]    mu_shift;
   logic               step_clk;
   logic               acc_clk;
   logic signed [26:0] step_re;
@@ -63,36 +57,24 @@ module cru_tap (
   endfunction
 
   // Step size of the slots in the LMS product
-  // Each part of the step takes four copies, one for the rounding offset and
-  // one for each of three groups of result bits, and each pair of copies
-  // loads on its own copy of the slot token, for fanout.
+  // Each part of the step takes five copies, one for the rounding offset and
+  // one for each quarter of the shifter bits, and the copies load on eight
+  // copies of the slot token, for fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mu_c0 <= 4'd8;
-      mu_c1 <= 4'd8;
-      mu_c2 <= 4'd8;
-      mu_c3 <= 4'd8;
-      mu_c4 <= 4'd8;
-      mu_c5 <= 4'd8;
-      mu_c6 <= 4'd8;
-      mu_c7 <= 4'd8;
+      mu_c <= {10{4'd8}};
     end else begin
-      if (mu_load[0]) begin
-        mu_c0 <= mu_next;
-        mu_c1 <= mu_next;
+      for (int c = 0; c < 10; c++) begin
+        if (mu_load[c * 8 / 10]) begin
+          mu_c[c] <= mu_next;
+        end
       end
-      if (mu_load[1]) begin
-        mu_c2 <= mu_next;
-        mu_c3 <= mu_next;
-      end
-      if (mu_load[2]) begin
-        mu_c4 <= mu_next;
-        mu_c5 <= mu_next;
-      end
-      if (mu_load[3]) begin
-        mu_c6 <= mu_next;
-        mu_c7 <= mu_next;
-      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 10; c++) begin
+      mu_shift[c] = {1'b0, mu_c[c]};
     end
   end
 
@@ -106,19 +88,22 @@ module cru_tap (
     .gclk    (step_clk)
   );
 
+  // The product is built in quarters from four copies of each operand, and
+  // the slots come with their sign bit registered twice, for fanout.
   cru_cmul #(
     .AW        (12),
-    .BW        (12),
+    .BW        (13),
     .CONJ      (1'b1),
     .OW        (27),
     .VAR_SHIFT (1'b1),
     .PRE       (2),
     .PARTS     (2),
-    .SHIFTS    (8)
+    .HALVES    (2),
+    .QUARTERS  (1'b1),
+    .SHIFTS    (10)
   ) u_step (
     .clk       (step_clk),
-    .shift     ({1'b0, mu_c7, 1'b0, mu_c6, 1'b0, mu_c5, 1'b0, mu_c4,
-                 1'b0, mu_c3, 1'b0, mu_c2, 1'b0, mu_c1, 1'b0, mu_c0}),
+    .shift     (mu_shift),
     .a_re      (ec_i),
     .a_im      (ec_q),
     .b_re      (x_i),
@@ -128,7 +113,9 @@ module cru_tap (
     .q_re      (),
     .q_im      (),
     .p_re_next (),
-    .p_im_next ()
+    .p_im_next (),
+    .p_re_sign (),
+    .p_im_sign ()
   );
 
   // Step against the error, or load a register write, which wins

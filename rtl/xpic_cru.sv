@@ -135,8 +135,8 @@ module xpic_cru #(
   logic        p_tok15;
   logic signed [7:0] p_i15;
   logic signed [7:0] p_q15;
-  logic [TAPS-1:0][1:0][11:0] ec_i15;
-  logic [TAPS-1:0][1:0][11:0] ec_q15;
+  logic [TAPS-1:0][3:0][11:0] ec_i15;
+  logic [TAPS-1:0][3:0][11:0] ec_q15;
 
   // BIST
   logic        bist_active;

@@ -19,7 +19,7 @@ WINDOWS = (16, 64, 256)
 # Probes, as paths below the design's top
 TABLE_MEMORY = "u_carrier.u_mem.u_macro"
 PROBES = {
-    "CANCELLER_INPUT": ["u_align.aligned", "u_align.align_b_rq", "u_canc.main_vld[6]", "u_canc.main_i[6]",
+    "CANCELLER_INPUT": ["u_align.aligned_c", "u_align.align_b_rq", "u_canc.main_vld[6]", "u_canc.main_i[6]",
                         "u_canc.main_q[6]"],
     "Z": ["u_canc.z_vld9", "u_canc.z_i9", "u_canc.z_q9"],
 }
