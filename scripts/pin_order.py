@@ -47,7 +47,7 @@ def parse_pin(statement):
     tokens = statement.split()
     if len(tokens) < 2 or tokens[0] != "-":
         raise DefError(f"unreadable pin statement: {statement[:60]}")
-    pin = {"name": tokens[1], "shapes": [], "special": False, "use": "SIGNAL"}
+    pin = {"name": tokens[1], "shapes": [], "ports": [], "special": False, "use": "SIGNAL"}
     index = 2
     while index < len(tokens):
         if tokens[index] != "+":
@@ -60,7 +60,7 @@ def parse_pin(statement):
         elif keyword == "SPECIAL":
             pin["special"] = True
         elif keyword == "PORT":
-            pass
+            pin["ports"].append({"shapes": []})
         elif keyword == "LAYER":
             layer = tokens[index]
             index += 1
@@ -70,7 +70,10 @@ def parse_pin(statement):
             match = re.fullmatch(rf"\( ({NUMBER}) ({NUMBER}) \) \( ({NUMBER}) ({NUMBER}) \)", corners)
             if not match:
                 raise DefError(f"pin {pin['name']}: unreadable shape on {layer}")
-            pin["shapes"].append((layer, [float(value) for value in match.groups()]))
+            shape = (layer, [float(value) for value in match.groups()])
+            pin["shapes"].append(shape)
+            if pin["ports"]:
+                pin["ports"][-1]["shapes"].append(shape)
             index += 8
         elif keyword in ("FIXED", "PLACED", "COVER"):
             point = " ".join(tokens[index:index + 4])
@@ -78,10 +81,22 @@ def parse_pin(statement):
             if not match or tokens[index + 4] not in ORIENTATIONS:
                 raise DefError(f"pin {pin['name']}: unreadable placement")
             pin["place"] = (float(match.group(1)), float(match.group(2)), tokens[index + 4])
+            if pin["ports"]:
+                pin["ports"][-1]["place"] = pin["place"]
             index += 5
         else:
             raise DefError(f"pin {pin['name']}: keyword {keyword} is not read here")
     return pin
+
+
+def place_shape(shape, place):
+    """Give a pin shape's layer and its box in the die, in DEF units."""
+    layer, (x1, y1, x2, y2) = shape
+    x, y, orientation = place
+    turn = ORIENTATIONS[orientation]
+    corners = [turn(x1, y1), turn(x2, y2)]
+    return layer, (x + min(point[0] for point in corners), y + min(point[1] for point in corners),
+                   x + max(point[0] for point in corners), y + max(point[1] for point in corners))
 
 
 def locate(pin, units, die):
@@ -91,14 +106,7 @@ def locate(pin, units, die):
         raise DefError(f"pin {pin['name']} has {len(pin['shapes'])} shapes, the pin order takes one")
     if "direction" not in pin:
         raise DefError(f"pin {pin['name']} has no direction")
-    layer, (x1, y1, x2, y2) = pin["shapes"][0]
-    x, y, orientation = pin["place"]
-    turn = ORIENTATIONS[orientation]
-    corners = [turn(x1, y1), turn(x2, y2)]
-    left = x + min(point[0] for point in corners)
-    right = x + max(point[0] for point in corners)
-    bottom = y + min(point[1] for point in corners)
-    top = y + max(point[1] for point in corners)
+    layer, (left, bottom, right, top) = place_shape(pin["shapes"][0], pin["place"])
     touching = [edge for edge, on_edge in (
         ("west", left <= die[0]), ("east", right >= die[2]),
         ("south", bottom <= die[1]), ("north", top >= die[3])) if on_edge]

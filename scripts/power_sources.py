@@ -17,11 +17,12 @@ def read_straps(def_path, layer):
     straps = {}
     for block in re.split(r"\n\s*-\s+", section.group(0))[1:]:
         net = block.split()[0]
-        pattern = rf"{layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)"
-        for x0, y0, x1, y1 in re.findall(pattern, block):
+        pattern = rf"{layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)"
+        for width, x0, y0, x1, y1 in re.findall(pattern, block):
             if x0 != x1:
                 raise SystemExit(f"power_sources: FAIL {net} strap on {layer} is not north-south")
-            straps.setdefault(net, []).append((int(x0) / units, int(y0) / units, int(y1) / units))
+            straps.setdefault(net, []).append((int(x0) / units, int(y0) / units, int(y1) / units,
+                                               int(width) / units))
     return straps
 
 
@@ -47,7 +48,7 @@ def main():
 
         # Place a feed point every pitch along each strap, half a pitch in
         points = []
-        for x, y0, y1 in sorted(straps[net]):
+        for x, y0, y1, _ in sorted(straps[net]):
             y = min(y0, y1) + PITCH_UM / 2
             while y <= max(y0, y1):
                 points.append(f'["{args.layer}", {x:.3f}, {y:.3f}]')
