@@ -3,12 +3,11 @@
 
 import argparse
 import re
-import sys
-import traceback
 from pathlib import Path
 
 from pin_order import DefError, parse_pin, place_shape, read_def
 from power_sources import read_straps
+from simulation import finish, guard
 
 TAG = "check-abstract"
 
@@ -224,7 +223,7 @@ def main():
 
     if args.command == "drop-strap":
         drop_strap(args.lef, args.net, args.output)
-        return 0
+        return
 
     print(f"{TAG}: reading {args.listing} against {args.def_file}", flush=True)
     try:
@@ -232,28 +231,20 @@ def main():
         layout = read_layout(args.def_file, listing["units"], args.supply_layer)
         log_lines = Path(args.log).read_text().splitlines()
     except (DefError, OSError, ValueError, KeyError, IndexError) as error:
-        print(f"{TAG}: FAIL {error}")
-        return 1
+        finish(TAG, False, str(error))
     failures, counts, layer_lines = judge(listing, layout, log_lines, args.signal_layers.split(","),
                                           args.supply_layer)
     for line in layer_lines:
         print(f"  {line}")
     signals = sum(1 for pin in listing["pins"].values() if pin["use"] == "SIGNAL")
     print(f"  {signals} signal pins, {', '.join(counts)} in the abstract")
+    for failure in failures:
+        print(f"  fault: {failure}")
     if failures:
-        for failure in failures:
-            print(f"  fault: {failure}")
-        print(f"{TAG}: FAIL {len(failures)} faults in the abstract", flush=True)
-        return 1
-    print(f"{TAG}: PASS every pin and strap of the layout is in the abstract, and every layer up to "
-          f"{args.supply_layer} is closed outside them", flush=True)
-    return 0
+        finish(TAG, False, f"{len(failures)} faults in the abstract")
+    finish(TAG, True, f"every pin and strap of the layout is in the abstract, and every layer up to "
+                      f"{args.supply_layer} is closed outside them")
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception:
-        traceback.print_exc()
-        print(f"{TAG}: FAIL the check script crashed", flush=True)
-        sys.exit(1)
+    guard(TAG, main)

@@ -3,9 +3,9 @@
 
 import argparse
 import re
-import sys
-import traceback
 from pathlib import Path
+
+from simulation import finish, guard
 
 TAG = "check-view-sdc"
 
@@ -118,33 +118,25 @@ def main():
 
     if args.command == "break":
         write_bad_copy(args.sdc, args.fault, args.output)
-        return 0
+        return
 
     print(f"{TAG}: reading {args.sdc} and {args.log}", flush=True)
     try:
         text_faults, commands = judge_text(Path(args.sdc).read_text().splitlines())
         log_faults, summary = judge_log(Path(args.log).read_text().splitlines(), Path(args.sdc).name)
     except OSError as error:
-        print(f"{TAG}: FAIL {error}")
-        return 1
+        finish(TAG, False, str(error))
     faults = text_faults + log_faults
     if summary:
         print(f"  {summary}")
+    for fault in faults[:20]:
+        print(f"  fault: {fault}")
+    if len(faults) > 20:
+        print(f"  and {len(faults) - 20} more faults")
     if faults:
-        for fault in faults[:20]:
-            print(f"  fault: {fault}")
-        if len(faults) > 20:
-            print(f"  and {len(faults) - 20} more faults")
-        print(f"{TAG}: FAIL {len(faults)} faults in {args.sdc}", flush=True)
-        return 1
-    print(f"{TAG}: PASS {args.sdc}: {commands} constraint commands, read without a message", flush=True)
-    return 0
+        finish(TAG, False, f"{len(faults)} faults in {args.sdc}")
+    finish(TAG, True, f"{args.sdc}: {commands} constraint commands, read without a message")
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception:
-        traceback.print_exc()
-        print(f"{TAG}: FAIL the check script crashed", flush=True)
-        sys.exit(1)
+    guard(TAG, main)
