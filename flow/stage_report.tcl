@@ -2,14 +2,18 @@
 
 source flow/settings.tcl
 
-# Read the layout and the slow corner
+# Read the layout at the slow and fast corners
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs {
   read_lef $lef
 }
-foreach lib $slow_libs {
-  read_liberty $lib
+set corners {slow fast}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 read_def $::env(INPUT_DEF)
 
@@ -22,14 +26,25 @@ if {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "propagated"} {
 read_sdc $::env(SDC_FILE)
 
 # Take extracted parasitics when given, else estimate from the placement
+# SPEF_FILE holds one file for both corners, or pairs of corner and file.
+set parasitics {}
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
-  read_spef $::env(SPEF_FILE)
-  set parasitics "extracted, [file tail $::env(SPEF_FILE)]"
+  set spef_files $::env(SPEF_FILE)
+  if {[llength $spef_files] == 1} {
+    set spef_files [concat {*}[lmap corner $corners {list $corner $spef_files}]]
+  }
+  foreach corner $corners {
+    set file [dict get $spef_files $corner]
+    read_spef -corner $corner $file
+    dict set parasitics $corner "extracted, [file tail $file]"
+  }
 } else {
   source $wire_rc
   set_routing_layers -signal [join $signal_layers -]
   estimate_parasitics -placement
-  set parasitics "estimated from the placement"
+  foreach corner $corners {
+    dict set parasitics $corner "estimated from the placement"
+  }
 }
 
 # Stages of the two loops, by the edge that captures them
@@ -43,8 +58,7 @@ set stages {
     {u_carrier.u_mem.u_macro}
     {u_carrier.table_cos_c* u_carrier.table_sin_c*}
   both  n+11 {rotator, products}
-    {u_carrier.rot_i10* u_carrier.rot_q10* u_carrier.table_cos_c0* u_carrier.table_sin_c0*
-     u_carrier.table_cos_c1* u_carrier.table_sin_c1*}
+    {u_carrier.rot_i10* u_carrier.rot_q10* u_carrier.table_cos_c* u_carrier.table_sin_c*}
     {u_carrier.u_rotator.prod_*}
   both  n+12 {rotator, rounding}
     {u_carrier.u_rotator.prod_*}
@@ -71,7 +85,7 @@ set stages {
     {u_canc.g_prod*.u_cmul.prod_*}
     {u_canc.g_prod*.u_cmul.p_*}
   tap   n+9  {canceller sum}
-    {u_canc.g_prod*.u_cmul.p_* u_canc.main_i?8?* u_canc.main_q?8?* u_canc.main_vld?8?* u_canc.enable8*}
+    {u_canc.g_prod*.u_cmul.p_* u_canc.main_* u_canc.enable8*}
     {u_canc.z_i9* u_canc.z_q9*}
   tap   n+14 {back-rotation, products}
     {u_carrier.err_* u_carrier.back_cos13* u_carrier.back_sin13*}
@@ -90,14 +104,66 @@ set stages {
     {u_canc.g_tap*.u_tap.acc_* u_canc.g_tap*.u_tap.coef_*}
 }
 
-# Find the capture pins of one stage
+# Sections of the input-to-output path, by the edges that capture them
+# Each entry: section, first and last capture edge, launching instances, capturing instances.
+# A pattern that names no instance names ports. The symbol branch leaves the
+# carrier at n+12, before the phasor branch at n+15, so two sections share
+# edges there.
+set sections {
+  {input capture} n n
+    {main_* cross_*}
+    {m_vld_pin* m_i0* m_q0* x_vld_pin* x_frm0* x_i0* x_q0*}
+  {alignment and main delay} n+1 n+6
+    {m_vld_pin* m_i0* m_q0* x_vld_pin* x_frm0* x_i0* x_q0* in_blocked* u_align.* u_canc.main_*}
+    {u_align.write_count* u_align.fill* u_align.target* u_align.pending* u_align.found* u_align.aligned*
+     u_align.last_* u_align.live* u_align.align_b_rq*
+     u_align.u_mem.u_macro/?_ADDR* u_align.u_mem.u_macro/?_DIN* u_align.u_mem.u_macro/?_MEN
+     u_canc.main_i?1?* u_canc.main_i?2?* u_canc.main_i?3?* u_canc.main_i?4?* u_canc.main_i?5?* u_canc.main_i?6?*
+     u_canc.main_q?1?* u_canc.main_q?2?* u_canc.main_q?3?* u_canc.main_q?4?* u_canc.main_q?5?* u_canc.main_q?6?*
+     u_canc.main_vld?1?* u_canc.main_vld?2?* u_canc.main_vld?3?* u_canc.main_vld?4?* u_canc.main_vld?5?*
+     u_canc.main_vld?6?* u_canc.main_vld6* u_canc.mark_ok6*}
+  {canceller} n+7 n+9
+    {u_align.* u_canc.*}
+    {u_canc.line_* u_canc.g_prod* u_canc.enable*
+     u_canc.main_i?7?* u_canc.main_q?7?* u_canc.main_vld?7?* u_canc.main_i?8?* u_canc.main_q?8?* u_canc.main_vld?8?*
+     u_canc.z_*}
+  {carrier loop} n+10 n+15
+    {u_canc.z_* u_carrier.*}
+    {u_carrier.rot_* u_carrier.table_cos* u_carrier.table_sin* u_carrier.quadrant1* u_carrier.vld1* u_carrier.tok1*
+     u_carrier.u_rotator.* u_carrier.r_* u_carrier.sym_* u_carrier.dec_* u_carrier.u_phase.* u_carrier.p_*}
+  {symbol delay and window} n+13 n+149
+    {u_carrier.u_rotator.* u_carrier.r_* u_carrier.u_phase.* u_carrier.p_* u_est.*}
+    {u_est.sym_word* u_est.sym_a_addr* u_est.sym_b_addr* u_est.sym_b_rq* u_est.hist_lo* u_est.hist_hi*
+     u_est.hist_a_addr* u_est.hist_a_men* u_est.hist_b_addr* u_est.hist_b_rq* u_est.access_on*
+     u_est.enter_* u_est.leave_* u_est.sum_* u_est.count* u_est.held_*
+     u_est.u_sym.u_macro/?_ADDR* u_est.u_sym.u_macro/?_DIN* u_est.u_sym.u_macro/?_MEN
+     u_est.u_hist.u_macro/?_ADDR* u_est.u_hist.u_macro/?_DIN* u_est.u_hist.u_macro/?_MEN}
+  {derotation} n+150 n+158
+    {u_est.*}
+    {u_est.start_* u_est.g_cordic* u_est.gain_* u_est.y_* u_est.stage_*}
+  {second slicer} n+159 n+159
+    {u_est.*}
+    {u_est.soft_* u_est.metric*}
+  {output} n+160 n+160
+    {u_est.*}
+    {u_est.out_* u_est.lock_avg* u_est.lock_state* out_*}
+}
+
+# Find the capture pins of one group
+# A pattern with a pin name ends on those input pins, else on the flip-flops'
+# D pins, or on output ports where it names no instance.
 proc capture_pins {patterns} {
   set pins {}
   foreach pattern $patterns {
     if {[string match */* $pattern]} {
-      set found [get_pins -quiet $pattern]
+      set found [get_pins -quiet $pattern -filter "direction == input"]
     } else {
-      set found [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "name == D"]
+      set cells [get_cells -quiet $pattern]
+      if {[llength $cells]} {
+        set found [get_pins -quiet -of_objects $cells -filter "name == D"]
+      } else {
+        set found [get_ports -quiet $pattern -filter "direction == output"]
+      }
     }
     if {[llength $found] == 0} {
       return [list {} $pattern]
@@ -107,82 +173,189 @@ proc capture_pins {patterns} {
   return [list $pins {}]
 }
 
-# Find the launching instances of one stage
-proc launch_cells {patterns} {
-  set cells {}
+# Find the launching instances of one group, or input ports where a pattern names no instance
+proc launch_points {patterns} {
+  set points {}
   foreach pattern $patterns {
     set found [get_cells -quiet $pattern]
     if {[llength $found] == 0} {
+      set found [get_ports -quiet $pattern -filter "direction == input"]
+    }
+    if {[llength $found] == 0} {
       return [list {} $pattern]
     }
-    lappend cells {*}$found
+    lappend points {*}$found
   }
-  return [list $cells {}]
+  return [list $points {}]
 }
 
-# Measure each stage's worst arrival against the period
-set period [get_property [get_clocks clk] period]
-set rows {}
-foreach {loops edge name launch capture} $stages {
-  lassign [launch_cells $launch] from missing_from
-  lassign [capture_pins $capture] to missing_to
-  if {$missing_from ne "" || $missing_to ne ""} {
-    lappend rows [list $loops $edge $name missing "[string trim "$missing_from $missing_to"] matches nothing"]
-    continue
-  }
-  set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+# Measure one group at one corner: delay and share of the worst setup path, and both slacks
+# The launch clock's arrival is read from the line above the startpoint, or
+# above the input external delay at a port. An output's external delay is
+# added to the delay, so that a port stage counts its budget.
+proc measure {from to corner period} {
+  set paths [find_timing_paths -from $from -to $to -path_delay max -scenes $corner -sort_by_slack \
+    -group_path_count 1]
   if {[llength $paths] == 0} {
-    lappend rows [list $loops $edge $name missing "no timed path"]
-    continue
+    return [list missing "no timed path at the $corner corner"]
   }
   set path [lindex $paths 0]
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
-  set arrival [get_property $path arrival]
-
-  # Take the launch clock's arrival from the line above the startpoint
   with_output_to_variable text {
-    report_checks -path_delay max -from $start -to $end -format full_clock -digits 4
+    report_checks -path_delay max -from $start -to $end -scenes $corner -format full_clock -digits 4
   }
   set lines [split $text \n]
-  set index [lsearch -glob $lines "*[string map {\\ \\\\ * \\* ? \\? \[ \\\[ \] \\\]} [get_full_name $start]] (*"]
-  if {$index < 1} {
-    lappend rows [list $loops $edge $name missing "launch clock of [get_full_name $start] not found"]
-    continue
+  set index [lsearch -start [lsearch -glob $lines "*Description*"] -glob $lines \
+    "*[string map {\\ \\\\ * \\* ? \\? \[ \\\[ \] \\\]} [get_full_name $start]] (*"]
+  if {[string match "*input external delay*" [lindex $lines [expr {$index - 1}]]]} {
+    incr index -1
   }
-  set launch_latency [lindex [lindex $lines [expr {$index - 1}]] 1]
-  set delay [expr {$arrival - $launch_latency}]
-  lappend rows [list $loops $edge $name measured $arrival $launch_latency $delay \
-    [expr {100.0 * $delay / $period}] [get_property $path slack] \
-    [get_full_name $start] [get_full_name $end]]
+  if {$index < 1} {
+    return [list missing "launch clock of [get_full_name $start] not found"]
+  }
+  set delay [expr {[get_property $path arrival] - [lindex [lindex $lines [expr {$index - 1}]] 1]}]
+  set output_delay [lsearch -inline -glob $lines "*output external delay*"]
+  if {$output_delay ne ""} {
+    set delay [expr {$delay - [lindex $output_delay 0]}]
+  }
+  set holds [find_timing_paths -from $from -to $to -path_delay min -scenes $corner -sort_by_slack \
+    -group_path_count 1]
+  if {[llength $holds] == 0} {
+    return [list missing "no timed hold path at the $corner corner"]
+  }
+  return [list measured $delay [expr {100.0 * $delay / $period}] [get_property $path slack] \
+    [get_property [lindex $holds 0] slack] "[get_full_name $start] -> [get_full_name $end]"]
 }
 
-# Write the table
-set report [open $::env(OUTPUT_REPORT) w]
-set lines {}
-lappend lines "xpic_cru loop stages, slow corner (1.08 V, 125 C), mode func"
-lappend lines "layout $::env(INPUT_DEF)"
-lappend lines "parasitics $parasitics, clocks $clocks"
-lappend lines [format "period %.3f ns" $period]
-lappend lines ""
-lappend lines "Delay is the worst data arrival at the capture pins less the launch clock's arrival."
-lappend lines "Share is that delay over the period."
-lappend lines ""
-lappend lines [format "%-5s %-5s %-26s %8s %8s %8s %6s %8s  %s" \
-  Loop Edge Stage Arrival Latency Delay Share Slack "Worst path"]
-foreach row $rows {
-  lassign $row loops edge name kind
-  if {$kind eq "missing"} {
-    lappend lines [format "%-5s %-5s %-26s %8s %8s %8s %6s %8s  %s" \
-      $loops $edge $name - - - - - "missing: [lindex $row 4]"]
-  } else {
-    lassign [lrange $row 4 end] arrival latency delay share slack start end
-    lappend lines [format "%-5s %-5s %-26s %8.3f %8.3f %8.3f %5.1f%% %8.3f  %s -> %s" \
-      $loops $edge $name $arrival $latency $delay $share $slack $start $end]
+# Measure every group at both corners
+proc measure_groups {launch capture period} {
+  lassign [launch_points $launch] from missing_from
+  lassign [capture_pins $capture] to missing_to
+  if {$missing_from ne "" || $missing_to ne ""} {
+    return [list missing "[string trim "$missing_from $missing_to"] matches nothing"]
+  }
+  set figures {}
+  set worst {}
+  foreach corner $::corners {
+    set result [measure $from $to $corner $period]
+    if {[lindex $result 0] eq "missing"} {
+      return $result
+    }
+    lappend figures {*}[lrange $result 1 4]
+    if {$worst eq ""} {
+      set worst [lindex $result 5]
+    }
+  }
+  return [list measured $figures $worst]
+}
+
+set period [get_property [get_clocks clk] period]
+set stage_rows {}
+foreach {loops edge name launch capture} $stages {
+  lappend stage_rows [list $loops $edge $name {*}[measure_groups $launch $capture $period]]
+}
+set section_rows {}
+foreach {name first last launch capture} $sections {
+  lappend section_rows [list $name $first $last {*}[measure_groups $launch $capture $period]]
+}
+
+# Count each latency over the capture edges of its stages
+# A loop runs from the register that launches its first stage, one edge
+# before that stage's capture, to its last capture. The input capture is the
+# reference edge of the input-to-output path.
+proc edge_number {edge} {
+  if {$edge eq "n"} {
+    return 0
+  }
+  return [string range $edge 2 end]
+}
+proc loop_latency {stages loop} {
+  set edges {}
+  foreach {loops edge name launch capture} $stages {
+    if {$loops eq $loop || $loops eq "both"} {
+      lappend edges [edge_number $edge]
+    }
+  }
+  set edges [lsort -integer -unique $edges]
+  set first [expr {[lindex $edges 0] - 1}]
+  set last [lindex $edges end]
+  set gaps [expr {$last - $first - [llength $edges]}]
+  return [list [expr {$last - $first}] n+$first n+$last $gaps]
+}
+set latency_lines {}
+foreach {loop label} {phase {phase loop} tap {tap update}} {
+  lassign [loop_latency $stages $loop] cycles from to gaps
+  lappend latency_lines [format "  %-16s %3d cycles, from the register at %s to the capture at %s, %d edges without a stage" \
+    $label $cycles $from $to $gaps]
+}
+set covered {}
+foreach {name first last launch capture} $sections {
+  for {set edge [edge_number $first]} {$edge <= [edge_number $last]} {incr edge} {
+    lappend covered $edge
   }
 }
+set covered [lsort -integer -unique $covered]
+set last [lindex $covered end]
+lappend latency_lines [format "  %-16s %3d cycles, from the input capture at n to the output at n+%d, %d edges without a section" \
+  {input to output} $last $last [expr {$last + 1 - [llength $covered]}]]
+
+# Write the tables
+set report [open $::env(OUTPUT_REPORT) w]
+set lines {}
+lappend lines "xpic_cru stage timing, mode func"
+lappend lines "layout $::env(INPUT_DEF)"
+lappend lines "corner slow (1.08 V, 125 C), parasitics [dict get $parasitics slow], clocks $clocks"
+lappend lines "corner fast (1.32 V, -40 C), parasitics [dict get $parasitics fast], clocks $clocks"
+lappend lines [format "period %.3f ns" $period]
 lappend lines ""
-lappend lines "stages [llength $rows]"
+lappend lines "Delay is the worst setup path's data arrival at the capture pins less the launch clock's arrival,"
+lappend lines "with the external delay added at a port. Share is that delay over the period. Setup and hold are"
+lappend lines "the worst slacks from the launch group to the capture group. Times are in ns."
+lappend lines ""
+lappend lines "Latency, counted over the capture edges of the stages and sections below"
+lappend lines {*}$latency_lines
+lappend lines ""
+set columns [format "%8s %6s %7s %7s %8s %6s %7s %7s" Delay Share Setup Hold Delay Share Setup Hold]
+set corner_heads [format "%-29s %-s" "" "---------- slow ----------  ---------- fast ----------"]
+proc figure_columns {row} {
+  if {[lindex $row 3] ne "measured"} {
+    return [format "%8s %6s %7s %7s %8s %6s %7s %7s  missing: %s" - - - - - - - - [lindex $row 4]]
+  }
+  lassign [lindex $row 4] slow_delay slow_share slow_setup slow_hold fast_delay fast_share fast_setup fast_hold
+  return [format "%8.3f %5.1f%% %7.3f %7.3f %8.3f %5.1f%% %7.3f %7.3f  %s" $slow_delay $slow_share $slow_setup \
+    $slow_hold $fast_delay $fast_share $fast_setup $fast_hold [lindex $row 5]]
+}
+lappend lines "Loop stages"
+lappend lines "      $corner_heads"
+lappend lines [format "%-5s %-5s %-26s %s  %s" Loop Edge Stage $columns "Worst setup path at slow"]
+foreach row $stage_rows {
+  lassign $row loops edge name
+  lappend lines [format "%-5s %-5s %-26s %s" $loops $edge $name [figure_columns $row]]
+}
+lappend lines "stages [llength $stage_rows]"
+lappend lines ""
+lappend lines "Input-to-output sections"
+lappend lines "      $corner_heads"
+lappend lines [format "%-11s %-26s %s  %s" Edges Section $columns "Worst setup path at slow"]
+foreach row $section_rows {
+  lassign $row name first last
+  set edges [expr {$first eq $last ? $first : "$first-$last"}]
+  lappend lines [format "%-11s %-26s %s" $edges $name [figure_columns $row]]
+}
+lappend lines "sections [llength $section_rows]"
+lappend lines ""
+lappend lines "Groups"
+foreach {loops edge name launch capture} $stages {
+  lappend lines "  $loops $edge $name"
+  lappend lines "    launch  [join $launch]"
+  lappend lines "    capture [join $capture]"
+}
+foreach {name first last launch capture} $sections {
+  lappend lines "  $first $name"
+  lappend lines "    launch  [join $launch]"
+  lappend lines "    capture [join $capture]"
+}
 foreach line $lines {
   puts $report $line
   puts $line
