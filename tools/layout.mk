@@ -39,6 +39,7 @@ ROUTER_MARKERS := $(ROUTE_DIR)/xpic_cru_drc.rpt
 FINAL_DB := $(FINAL_DIR)/xpic_cru.odb
 FINAL_DEF := $(FINAL_DIR)/xpic_cru.def
 FINAL_NETLIST := $(FINAL_DIR)/xpic_cru.v
+FINAL_WRITTEN_LEF := $(FINAL_DIR)/xpic_cru_written.lef
 FINAL_LEF := $(FINAL_DIR)/xpic_cru.lef
 FINAL_GDS := $(FINAL_DIR)/xpic_cru.gds
 FINAL_REPORT := $(FINAL_DIR)/xpic_cru.rpt
@@ -48,8 +49,10 @@ VIEWS_DIR ?= build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/xpic_cru_$(corner).lib)
 VIEW_SPEFS := $(VIEW_LIBS:.lib=.spef)
-VIEW_SDC := $(VIEWS_DIR)/xpic_cru.sdc
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/xpic_cru_$(mode).sdc)
 VIEW_PINS := $(VIEWS_DIR)/xpic_cru.pins
+VIEW_STAGES := $(VIEWS_DIR)/xpic_cru_stages.rpt
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/,$(notdir $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST)))
 
 .PHONY: floorplan scan-swap pdn global-place place place-picture check-floorplan layout layout-stamps
@@ -65,8 +68,8 @@ layout: place place-picture check-floorplan
 cts: $(CTS_REPORT)
 global-route: $(GROUTED_REPORT)
 route: $(ROUTED_DB)
-final: $(CTS_REPORT) $(GROUTED_REPORT) $(FINAL_REPORT) $(FINAL_GDS) $(FINAL_PICTURE) check-final
-views: $(FINAL_REPORT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDC) $(VIEW_PINS) $(VIEW_COPIES)
+final: $(CTS_REPORT) $(GROUTED_REPORT) $(FINAL_REPORT) $(FINAL_LEF) $(FINAL_GDS) $(FINAL_PICTURE) check-final
+views: $(FINAL_REPORT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_PINS) $(VIEW_STAGES) $(VIEW_COPIES)
 
 # Content stamps
 # A stage depends on the stamp of its inputs, which is rewritten only when the
@@ -181,10 +184,18 @@ $(ROUTED_DB) $(ROUTER_MARKERS) &: $(ROUTE_DIR)/detail_route.stamp
 
 # Write the hand-off views
 $(FINAL_DIR)/final.stamp: flow/settings.tcl flow/final.tcl $(ROUTED_DB)
-$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_LEF) &: $(FINAL_DIR)/final.stamp
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_WRITTEN_LEF) &: $(FINAL_DIR)/final.stamp
 	$(call run_stage,final views,$(FINAL_DIR)/final.log,\
-	  INPUT_DB=$(ROUTED_DB) OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) OUTPUT_LEF=$(FINAL_LEF),\
-	  flow/final.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_LEF))
+	  INPUT_DB=$(ROUTED_DB) OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
+	  OUTPUT_WRITTEN_LEF=$(FINAL_WRITTEN_LEF),\
+	  flow/final.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_WRITTEN_LEF))
+
+# Give the abstract a port for each supply strap and open TopMetal1 over them
+$(FINAL_DIR)/abstract.stamp: scripts/abstract_lef.py scripts/power_sources.py $(FINAL_WRITTEN_LEF) $(FINAL_DEF)
+$(FINAL_LEF): $(FINAL_DIR)/abstract.stamp
+	$(call run_stage,abstract,$(FINAL_DIR)/abstract.log,,\
+	  scripts/abstract_lef.py $(FINAL_WRITTEN_LEF) $(FINAL_DEF) -o $@,$@,python3)
+	@tail -n 1 $(FINAL_DIR)/abstract.log
 
 $(FINAL_DIR)/report.stamp: flow/settings.tcl flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB) $(ROUTER_MARKERS)
 $(FINAL_REPORT): $(FINAL_DIR)/report.stamp
@@ -218,12 +229,24 @@ $(VIEWS_DIR)/xpic_cru_%.lib $(VIEWS_DIR)/xpic_cru_%.spef: $(VIEWS_DIR)/views.sta
 	  INPUT_DB=$(FINAL_DB) CORNERS=$* SDC_FILE=$(FUNC_SDC) OUTPUT_SPEF=$(VIEWS_DIR)/xpic_cru_$*.spef OUTPUT_LIB=$(VIEWS_DIR)/xpic_cru_$*.lib,\
 	  flow/views.tcl,$(VIEWS_DIR)/xpic_cru_$*.lib $(VIEWS_DIR)/xpic_cru_$*.spef)
 
-# Flatten the functional constraints with every corner loaded
-$(VIEWS_DIR)/sdc.stamp: flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB) $(firstword $(VIEW_SPEFS))
-$(VIEW_SDC): $(VIEWS_DIR)/sdc.stamp
-	$(call run_stage,flat constraints,$(VIEWS_DIR)/sdc.log,\
-	  INPUT_DB=$(FINAL_DB) CORNERS="$(VIEW_CORNERS)" SPEF_FILE=$(firstword $(VIEW_SPEFS)) SDC_FILE=$(FUNC_SDC) OUTPUT_SDC=$@,\
-	  flow/views.tcl,$@)
+# Flatten the constraints of each mode with every corner loaded
+$(VIEWS_DIR)/sdc_func.stamp: flow/settings.tcl flow/views.tcl constraints/func.sdc $(FLOW_SDC) $(FINAL_DB) \
+  $(firstword $(VIEW_SPEFS))
+$(VIEWS_DIR)/sdc_shift.stamp: flow/settings.tcl flow/views.tcl constraints/shift.sdc $(FLOW_SDC) $(FINAL_DB) \
+  $(firstword $(VIEW_SPEFS))
+$(VIEWS_DIR)/xpic_cru_%.sdc: $(VIEWS_DIR)/sdc_%.stamp
+	$(call run_stage,flat constraints $*,$(VIEWS_DIR)/sdc_$*.log,\
+	  INPUT_DB=$(FINAL_DB) CORNERS="$(VIEW_CORNERS)" SPEF_FILE=$(firstword $(VIEW_SPEFS)) SDC_FILE=constraints/$*.sdc \
+	  OUTPUT_SDC=$@,flow/views.tcl,$@)
+
+# Time the loop stages and the input-to-output sections at the slow and fast corners
+$(VIEWS_DIR)/stages.stamp: flow/settings.tcl flow/stage_report.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DEF) $(VIEW_SPEFS)
+$(VIEW_STAGES): $(VIEWS_DIR)/stages.stamp
+	$(call run_stage,stage report,$(VIEWS_DIR)/stages.log,\
+	  INPUT_DEF=$(FINAL_DEF) CLOCKS=propagated SDC_FILE=$(FUNC_SDC) OUTPUT_REPORT=$@ \
+	  SPEF_FILE="slow $(VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef fast $(VIEWS_DIR)/xpic_cru_fast_1p32V_m40C.spef",\
+	  flow/stage_report.tcl,$@)
+	@sed -n '/^Latency/,/^$$/p' $@
 
 # Write the pin order from the final layout
 $(VIEWS_DIR)/pins.stamp: scripts/pin_order.py $(FINAL_DEF)
