@@ -20,15 +20,27 @@ CHECK_SDC ?= constraints/func.sdc
 
 .PHONY: checks check-reset-x check-latency check-latency-netlist check-scan check-scan-test \
   check-stages check-fanout report-clocks
+.PHONY: check-views check-abstract check-abstract-bad check-view-sdc check-view-sdc-bad check-view-stages \
+  check-stages-bad
+
+# Run each target of a list and fail at the end if one failed
+# $(1): tag, $(2): targets
+run_checks = failed=""; \
+  for target in $(2); do \
+    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+  done; \
+  if [ -n "$$failed" ]; then echo "$(1): FAIL$$failed"; exit 1; fi; \
+  echo "$(1): PASS"
+
+# Run a check on a bad input, which passes only if the check fails on the expected fault
+# $(1): tag, $(2): command, $(3): log, $(4): expected fault, an extended regular expression
+expect_failure = mkdir -p $(dir $(3)); ( $(2) ) > $(3) 2>&1; status=$$?; sed 's/^/  /' $(3); \
+  if [ $$status -eq 0 ]; then echo "$(1): FAIL the check passed a bad input"; exit 1; fi; \
+  grep -Eq '$(4)' $(3) || { echo "$(1): FAIL the check failed, but not on '$(4)'"; exit 1; }
 
 # Run every check and fail if one fails
 checks:
-	@failed=""; \
-	for target in check-reset-x check-latency check-scan check-stages check-fanout; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
-	echo "checks: PASS"
+	@$(call run_checks,checks,check-reset-x check-latency check-scan check-stages check-fanout check-views)
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' --work $(CHECKS_DIR)/reset_x
@@ -78,3 +90,78 @@ report-clocks:
 	    || { tail -n 20 $(CHECKS_DIR)/clocks_$$corner.log; echo "report-clocks: FAIL at the $$corner corner"; exit 1; }; \
 	  sed -n '/^Clock /,/^$$/p' $(CHECKS_DIR)/clocks_$$corner.rpt; \
 	done
+
+# Hand-off views under check
+VIEW_LEF ?= $(VIEWS_DIR)/xpic_cru.lef
+VIEW_NETLIST ?= $(VIEWS_DIR)/xpic_cru.v
+VIEW_STAGE_REPORT ?= $(VIEWS_DIR)/xpic_cru_stages.rpt
+VIEW_LAYOUT ?= $(FINAL_DEF)
+
+# Check the views, and see each of their checks fail on a bad input
+check-views:
+	@$(call run_checks,check-views,check-abstract check-abstract-bad check-view-sdc check-view-sdc-bad \
+	  check-view-stages check-stages-bad)
+
+# Read an abstract back in a fresh session and hold it to the final layout
+# $(1): LEF, $(2): work folder
+read_abstract = mkdir -p $(2) && INPUT_LEF=$(1) OUTPUT_LISTING=$(2)/listing.txt $(CHECK_PNR) flow/abstract_check.tcl \
+  > $(2)/read.log 2>&1 || { tail -n 5 $(2)/read.log; echo "check-abstract: FAIL $(1) was not read"; exit 1; }; \
+  python3 scripts/check_abstract.py check $(VIEW_LAYOUT) $(2)/listing.txt --log $(2)/read.log
+
+check-abstract:
+	@echo "check-abstract: reading $(VIEW_LEF) back against $(VIEW_LAYOUT)"
+	@$(call read_abstract,$(VIEW_LEF),$(CHECKS_DIR)/abstract)
+
+# The written abstract is the layout tool's own, which covers the straps
+check-abstract-bad:
+	@mkdir -p $(CHECKS_DIR)/abstract_dropped
+	@echo "check-abstract-bad: an abstract with one VDD strap left out must fail"
+	@python3 scripts/check_abstract.py drop-strap $(VIEW_LEF) VDD -o $(CHECKS_DIR)/abstract_dropped/xpic_cru.lef
+	@$(call expect_failure,check-abstract-bad,\
+	  $(call read_abstract,$(CHECKS_DIR)/abstract_dropped/xpic_cru.lef,$(CHECKS_DIR)/abstract_dropped),\
+	  $(CHECKS_DIR)/abstract_dropped/check.log,VDD: [0-9]+ straps in the abstract)
+	@echo "check-abstract-bad: the written abstract, obstructed over the straps, must fail"
+	@$(call expect_failure,check-abstract-bad,\
+	  $(call read_abstract,$(FINAL_WRITTEN_LEF),$(CHECKS_DIR)/abstract_written),\
+	  $(CHECKS_DIR)/abstract_written/check.log,TopMetal1: [0-9]+ obstructions cover pin shapes)
+	@echo "check-abstract-bad: PASS both bad abstracts failed"
+
+# Read one flat SDC back with the views' netlist and judge it
+# The fast corner is read, because a driver named in the slow library stops that session.
+# $(1): SDC, $(2): work folder
+read_view_sdc = mkdir -p $(2) && CORNER=fast INPUT_NETLIST=$(VIEW_NETLIST) SDC_FILE=$(1) $(CHECK_PNR) flow/sdc_check.tcl \
+  > $(2)/read.log 2>&1; python3 scripts/check_view_sdc.py check $(1) --log $(2)/read.log
+
+check-view-sdc:
+	@failed=""; \
+	for mode in $(VIEW_MODES); do \
+	  echo "check-view-sdc: reading the $$mode constraints back with $(VIEW_NETLIST)"; \
+	  $(call read_view_sdc,$(VIEWS_DIR)/xpic_cru_$$mode.sdc,$(CHECKS_DIR)/view_sdc_$$mode) || failed="$$failed $$mode"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-view-sdc: FAIL$$failed"; exit 1; fi
+
+# The project's own func constraints are a bad input too: they hold project Tcl and the sign-off helper
+check-view-sdc-bad:
+	@mkdir -p $(CHECKS_DIR)/view_sdc_bad
+	@echo "check-view-sdc-bad: the project's func constraints must fail as a flat file"
+	@$(call expect_failure,check-view-sdc-bad,$(call read_view_sdc,constraints/func.sdc,$(CHECKS_DIR)/view_sdc_project),\
+	  $(CHECKS_DIR)/view_sdc_project/check.log,is no constraint command)
+	@for fault in slow-driver missing-pin; do \
+	  echo "check-view-sdc-bad: the func constraints with $$fault must fail"; \
+	  python3 scripts/check_view_sdc.py break $(VIEWS_DIR)/xpic_cru_func.sdc $$fault \
+	    -o $(CHECKS_DIR)/view_sdc_bad/xpic_cru_$$fault.sdc || exit 1; \
+	  $(call expect_failure,check-view-sdc-bad,\
+	    $(call read_view_sdc,$(CHECKS_DIR)/view_sdc_bad/xpic_cru_$$fault.sdc,$(CHECKS_DIR)/view_sdc_$$fault),\
+	    $(CHECKS_DIR)/view_sdc_$$fault/check.log,no library is named|not found); \
+	done
+	@echo "check-view-sdc-bad: PASS the three bad constraint files failed"
+
+# Judge the views' stage report: every group timed, the loop stages long enough
+check-view-stages:
+	python3 scripts/check_stages.py $(VIEW_STAGE_REPORT)
+
+check-stages-bad:
+	@echo "check-stages-bad: a report with a short stage and a stage not found must fail"
+	@$(call expect_failure,check-stages-bad,python3 scripts/check_stages.py tests/cases/checks/stages/short_stage.rpt,\
+	  $(CHECKS_DIR)/stages_bad.log,38.0% of the period.*matches nothing)
+	@echo "check-stages-bad: PASS"
