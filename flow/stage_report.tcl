@@ -306,7 +306,7 @@ set lines {}
 lappend lines "xpic_cru stage timing, mode func"
 lappend lines "layout $::env(INPUT_DEF)"
 lappend lines "corner slow (1.08 V, 125 C), parasitics [dict get $parasitics slow], clocks $clocks"
-lappend lines "corner fast (1.32 V, -40 C), parasitics [dict get $parasitics fast], clocks $clocks"
+lappend lines "corner fast (1.32 V, -40 C, memories -55 C), parasitics [dict get $parasitics fast], clocks $clocks"
 lappend lines [format "period %.3f ns" $period]
 lappend lines ""
 lappend lines "Delay is the worst setup path's data arrival at the capture pins less the launch clock's arrival,"
