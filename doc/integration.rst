@@ -3,12 +3,278 @@ xpic_cru integration notes
 
 The modem places two copies of ``xpic_cru``, one for each polarization (V and
 H). Each copy takes its own equalized stream on ``main_*`` and its sibling's
-stream on ``cross_*``. This note lists what the chip must provide around the
-macro. Ports, registers and the handshake are given in the *xpic_cru
-interface*, and behaviour in the *xpic_cru specification*.
+stream on ``cross_*``, and hands soft symbols with a lock flag to the FEC
+decoder on ``out_*``. The macro is 1,579.20 x 1,062.18 um, with signals on
+Metal1 to Metal5 and its supply pins on TopMetal1. TopMetal2 is yours. This
+guide lists what the chip must provide around the macro. Ports, registers and
+the handshake are given in the *xpic_cru interface*, and behaviour in the
+*xpic_cru specification*.
 
-Cross-stream skew
------------------
+The figures below come from the layout of commit ``1270288``, which passed the
+whole sign-off. Each table names the run that made its figures, so that they
+can be renewed from a later run.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the routed
+database of ``make final``, and ``make signoff`` builds them as well. The
+corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Use
+   * - ``xpic_cru.gds``
+     - the layout, with the kit's cell and memory layouts merged
+     - the chip's stream
+   * - ``xpic_cru.lef``
+     - the abstract: outline, signal pins on Metal2 and Metal3 at the die's
+       edges, ``VDD`` and ``VSS`` as TopMetal1 pins with one shape for each
+       strap and openings over them in the TopMetal1 obstruction, and
+       Metal1 to Metal5 obstructed outside the signal pins
+     - placement, the chip's power grid and routing
+   * - ``xpic_cru.v``
+     - the final netlist, without fill cells
+     - the chip's netlist, flat timing and equivalence
+   * - ``xpic_cru_<corner>.lib``
+     - a timing model of the block as one cell, one for each corner
+     - the chip's timing with the block as a cell
+   * - ``xpic_cru_<corner>.spef``
+     - the block's parasitics, one file for each corner
+     - flat timing with the netlist
+   * - ``xpic_cru_func.sdc``, ``xpic_cru_shift.sdc``
+     - the constraints of each mode, written flat with the netlist's names
+       and without the project's Tcl
+     - flat timing of the block inside the chip
+   * - ``xpic_cru.pins``
+     - every signal pin with its direction, edge, layer and centre
+     - the pin order of the neighbours and of the chip's routing
+   * - ``xpic_cru_stages.rpt``
+     - setup and hold slack and the share of the period of each stage of
+       the phase loop and the tap update, and of each section of the input
+       to output path, at the slow and fast corners
+     - the record that the latency-fixed paths were closed in the block
+
+The ``Makefile`` takes the view targets from ``tools/layout.mk``.
+``flow/final.tcl`` writes the database, the DEF, the netlist and the abstract
+from the routed design, and ``flow/gds.py`` streams the DEF with the kit's
+layouts. ``flow/views.tcl`` extracts the parasitics and writes each timing
+model in a session of its own with only that corner's cell and memory
+libraries loaded. It reads the functional constraints without their
+``set_driving_cell`` lines, so that your own cells drive the pins. The same
+script writes each mode's constraints flat with every corner loaded, and
+takes the library name off the drivers. ``scripts/pin_order.py`` writes the
+pin order from the final DEF. The *xpic_cru floorplan*, section Integration
+views, gives the details.
+
+Each model carries the insertion delay of each clock as clock tree path arcs,
+and every setup, hold and output arc counts from the block's clock pin. An
+input's setup time can therefore be negative and its hold time positive. Note
+what the models leave out:
+
+* Wires. The SPEF files and the models rest on the layout tool's extraction
+  with the platform's rules, one nominal set for every corner. Sign-off
+  extracts again with the kit's resistances and scales the capacitance by
+  1.12 and 0.88. Written from the sign-off's parasitics, the models moved as
+  the table below shows. Until the views are written from those parasitics,
+  keep that margin at the block's pins or time the block flat.
+* Crosstalk. No crosstalk analysis was run on the block or its models. The
+  SPEF carries coupling capacitance, which the block's timing counted as
+  grounded.
+* Derates. The setup and hold arcs carry the block's 5% early and late
+  derates, while the clock-to-output arcs and the clock tree paths carry
+  none. A cell-delay derate at the chip then covers the arcs that lack it.
+  Do not derate the model's checks again.
+* Exceptions. The models leave out exceptions given with ``-to`` or
+  ``-through``. These are the bounds on the crossings inside the block,
+  which no port arc passes.
+* Modes and power. The models are of mode ``func`` only, and carry no power.
+  Time scan shift at the chip with the netlist, the SPEF and
+  ``xpic_cru_shift.sdc``.
+* Memory corner. The kit characterizes the fast memories at -55 C, so the
+  fast model joins -40 C cells with -55 C memories.
+
+.. list-table:: Timing models written from the sign-off's parasitics, against the delivered ones (run record r11, on the views of commit ``1270288``)
+   :header-rows: 1
+
+   * - Arcs
+     - Slow, max RC
+     - Fast, min RC
+   * - ``clk`` clock tree path, min and max
+     - +75 ps, +69 ps
+     - +20 ps, +39 ps
+   * - Clock to output, 91 arcs
+     - +10 to +221 ps
+     - -9 to +19 ps
+   * - Setup, 149 arcs
+     - -76 to +93 ps
+     - -52 to -3 ps
+   * - Hold, 147 arcs
+     - -72 to +85 ps
+     - +4 to +56 ps
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Sinks
+   * - ``clk``
+     - south edge, x = 789.60 um, beside ``rst_n``
+     - 7.5 ns (133 MHz), 40 ns in scan shift
+     - 4,202 flip-flops and the 14 clock pins of the memories
+   * - ``reg_clk``
+     - north edge, x = 20.16 um
+     - 20 ns (50 MHz), 40 ns in scan shift
+     - 81 flip-flops of the register interface
+
+The two clocks are asynchronous to each other in functional mode. The block
+was closed with 0.2 ns of setup and 50 ps of hold uncertainty on each clock,
+and with an ``sg13g2_buf_2`` driving and 10 fF loading every port.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, not from the clock pin. An input budget is the time after that
+edge by which your data must reach the pin. An output budget is the time that
+your logic needs after the pin before its own edge. Every minimum is zero.
+
+.. list-table:: Port budgets of the constraints
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``main_*``
+     - ``clk``
+     - 3.0 ns
+     -
+   * - ``cross_*``
+     - ``clk``
+     - 4.1 ns
+     -
+   * - ``out_*``
+     - ``clk``
+     -
+     - 3.4 ns
+   * - ``bist_*``
+     - ``clk``
+     - 3.0 ns
+     - 3.4 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - 10 ns
+     - 10 ns
+   * - ``scan_*``, and every port in scan shift
+     - its chain's clock
+     - 10 ns
+     - 10 ns
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Balance your tree with the insertion delay that the timing models give,
+because your timer reads those. Your tree must reach the block's ``clk`` pin
+earlier than the sinks that exchange data with it (the equalizer, the FEC
+decoder and the sibling copy) by that delay, so that both sides see the same
+edge. Both copies are the same macro, so their ``clk`` pins must be balanced
+to each other as well, because each one's cross stream comes from the other
+across the die. The insertion delay grows by a factor of 2.2 from the fast to
+the slow corner, so a tree of other cells or longer wires at the chip will
+show skew at one corner or the other.
+
+.. list-table:: Clock tree path arcs of the timing models, rise, at an input transition of 0.097 ns (views of commit ``1270288``)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` min
+     - ``clk`` max
+     - ``reg_clk`` min
+     - ``reg_clk`` max
+   * - slow_1p08V_125C
+     - 1.123 ns
+     - 1.268 ns
+     - 0.506 ns
+     - 0.536 ns
+   * - typ_1p20V_25C
+     - 0.731 ns
+     - 0.827 ns
+     - 0.335 ns
+     - 0.356 ns
+   * - fast_1p32V_m40C
+     - 0.503 ns
+     - 0.572 ns
+     - 0.229 ns
+     - 0.249 ns
+
+The arrivals at the sinks were measured on the same layout with
+``make report-clocks``. These include the ``sg13g2_buf_2`` driver of the
+clock port and the 5% late derate, and use the sign-off's max-RC parasitics
+at the slow corner and its min-RC parasitics at the fast one. Skew is the
+spread from the earliest to the latest sink, and the last column is the
+largest distance of a port register from their mean.
+
+.. list-table:: Clock arrivals at the sinks (``make report-clocks``, run record r11, on the layout of commit ``1270288``)
+   :header-rows: 1
+
+   * - Clock, corner
+     - Flip-flops, earliest to latest
+     - Skew
+     - Memories
+     - Port registers, mean
+     - Port registers off their mean
+   * - ``clk``, slow
+     - 1.287 to 1.400 ns
+     - 0.113 ns
+     - 1.278 to 1.324 ns
+     - 1.329 ns
+     - 0.045 ns
+   * - ``clk``, fast
+     - 0.552 to 0.621 ns
+     - 0.069 ns
+     - 0.547 to 0.570 ns
+     - 0.572 ns
+     - 0.023 ns
+   * - ``reg_clk``, slow
+     - 0.633 to 0.644 ns
+     - 0.011 ns
+     -
+     - 0.639 ns
+     - 0.006 ns
+   * - ``reg_clk``, fast
+     - 0.264 to 0.270 ns
+     - 0.006 ns
+     -
+     - 0.268 ns
+     - 0.004 ns
+
+.. list-table:: Clock figures of the sign-off of commit ``1270288`` (check ``clocks``)
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at the port registers, slow / typical / fast
+     - Port registers off their mean, slow / typical / fast
+   * - ``clk``
+     - 1.260 / 0.799 / 0.542 ns
+     - 0.041 / 0.029 / 0.022 ns (limit 0.5 ns)
+   * - ``reg_clk``
+     - 0.597 / 0.376 / 0.249 ns
+     - 0.007 / 0.003 / 0.004 ns (limit 0.6 ns)
+
+The same sign-off gave 0.097 ns of ``clk`` skew at the slow corner and 69.6 ps
+of clock slew at the typical corner. Its means lie close to those of
+``make report-clocks`` with the derates taken out of the constraints (1.266 ns
+for ``clk`` at the slow corner, run record r11).
+
+Streams and the cross-stream skew
+---------------------------------
 
 Each copy pairs a main symbol with a cross symbol by the ``OFFSET`` register,
 counted in valid symbols. The main stream passes a fixed delay of six cycles
@@ -29,44 +295,250 @@ makes the earlier copy's cross stream later still.
 Both copies must see the same valid pattern on main and cross, shifted by
 whole symbols. Bubbles inside a symbol stream are allowed, and a stopped
 cross stream only removes cancellation (missing cross symbols contribute
-zero and do not train the taps).
+zero and do not train the taps). The stream pins follow the equalizer's bit
+order along the west edge, as the *xpic_cru interface*, section Ports, lists
+them.
 
-Frame marker and settings
--------------------------
+Reset and start-up
+------------------
+
+Each domain has its own reset, asserted asynchronously and released inside
+the macro through a two-stage synchronizer. A reset of one domain leaves the
+other running, and no port accepts a transfer while the logic behind it is in
+reset. The exact edges are in the *xpic_cru specification*, section Clocks,
+resets and crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - What you must do
+     - After release
+   * - ``rst_n``
+     - ``clk`` (data path, loops, register file)
+     - hold it low for at least four ``clk`` cycles with ``clk`` running,
+       because the registers on the memory pins are reset synchronously
+     - the block captures inputs from the third ``clk`` edge after the
+       release, and performs a register request held during the reset from
+       the fifth
+   * - ``reg_rst_n``
+     - ``reg_clk`` (register interface)
+     - release it with ``reg_clk`` running, because the release passes a
+       synchronizer
+     - the port captures a request from the third ``reg_clk`` edge after the
+       release
+
+Bring up each copy in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Reason
+   * - 1
+     - Run both clocks, hold ``scan_en``, ``test_mode`` and ``bist_en`` low,
+       and assert both resets.
+     - Every register takes its reset value.
+   * - 2
+     - Release both resets.
+     - The register port opens, and the streams are captured.
+   * - 3
+     - Write 0 to ``TABLE_ADDR``, then write the 256 words of the NCO table
+       to ``TABLE_DATA``, which steps the address.
+     - The table memory holds no defined contents after power-up.
+   * - 4
+     - Write ``OFFSET`` for the measured cross-stream skew, and ``FREQ`` and
+       ``TAP<k>`` if you preset them.
+     - These take effect at once.
+   * - 5
+     - Write ``STAGE_LOOP``, ``STAGE_WIN`` and ``STAGE_LOCK``, then 1 to
+       ``APPLY``, and poll ``APPLY`` until it reads 0.
+     - While the canceller is disabled the set applies at once, without a
+       frame marker.
+   * - 6
+     - Set ``canc_en`` and ``adapt_en`` in ``CTRL``.
+     - The canceller starts and its taps adapt.
+   * - 7
+     - Wait for ``STATUS`` bit 0 or ``out_lock``.
+     - The outputs are meaningful once the loops have locked.
+
+A table word holds cos in bits [15:0] and sin in bits [31:16], each in Q1.14,
+for the angle i x 2 pi / 1024 of index i. The *xpic_cru interface*, section
+Register handshake, gives the exact sequence of each access. Each access
+crosses the two synchronizers in each direction twice, so plan on about ten
+``reg_clk`` cycles for each, and about 50 us for the table.
+
+A main reset alone returns every setting and tap to its reset value and keeps
+the table, so repeat steps 4 to 7 after it. BIST leaves the settings but not
+the table, so repeat step 3 after it.
+
+Changing settings in service
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Software stages a change of modulation or window in both copies, then writes
 ``APPLY`` in both. Each copy applies its set on the first aligned cross symbol
 that carries ``cross_frame``, so both polarizations change on the same frame.
 Poll ``APPLY`` until it reads zero before you stage the next change.
 
-Clocks and resets
------------------
-
-``clk`` (133 MHz) enters at the centre of the south edge, beside ``rst_n``.
-``reg_clk`` (50 MHz) is asynchronous to it. Each domain has its own reset,
-asserted asynchronously and released inside the macro through a two-stage
-synchronizer. Hold ``rst_n`` low for at least four ``clk`` cycles. A reset of
-one domain leaves the other running.
-
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), which run
-north to south. TopMetal2 belongs to the chip. The block's static IR drop
-limit of 3% is measured from its pins, with the block fed only where the
-chip's TopMetal2 straps are assumed to cross them: every 100 um along each
-TopMetal1 strap. The chip's own drop down to those pins is the chip's budget,
-and it adds to the block's.
+The block's supply pins are its TopMetal1 straps, which run north to south
+over the whole core. ``flow/pdn.tcl`` builds them with the Metal1 rails and
+the east-west Metal5 straps below, as the *xpic_cru floorplan*, section Power
+grid, describes.
+
+.. list-table:: TopMetal1 supply straps (final DEF of commit ``1270288``)
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centre lines
+     - Width
+     - Pitch
+   * - ``VDD``
+     - 15
+     - x = 85.08 to 1,485.08 um
+     - 4.0 um
+     - 100 um
+   * - ``VSS``
+     - 16
+     - x = 35.08 to 1,535.08 um
+     - 4.0 um
+     - 100 um
+
+``VDD`` and ``VSS`` alternate every 50 um, and each strap runs from
+y = 11.12 um to about y = 1,051 um. Your TopMetal2 straps run east to west
+over the block and must join each TopMetal1 strap of their net by a via at
+least every 100 um along it. The block's static drop was analysed with the
+block fed only at those assumed crossings, at y = 61.12 um + k x 100 um (k
+from 0 to 9) on every strap, 150 points on ``VDD`` and 160 on ``VSS``.
+``scripts/power_sources.py`` places them from the final DEF into the
+sign-off's power settings (``make power-sources``). If your grid lands on the
+straps less often, the figures below no longer hold.
+
+The specification's limit of 3% static drop on each rail is the block's own,
+measured from its pins. Your drop down to the TopMetal1 straps is the chip's
+budget, and it adds to the block's.
+
+.. list-table:: Supply figures (sign-off of commit ``1270288``, workload run at the typical corner)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Static drop on ``VDD``
+     - 0.097% (1.16 mV), estimate
+     - 3%
+   * - Static drop on ``VSS``
+     - 0.056% (0.67 mV), estimate
+     - 3%
+   * - Power at the workload
+     - 63.2 mW, of which 19.9 mW in the memories, estimate
+     -
+   * - Mean supply current at 1.2 V
+     - about 53 mA
+     -
+
+Each copy draws this much. The drop and the power are estimates, as the last
+section explains. Dynamic drop and current density were not analysed.
 
 Test
 ----
 
-Scan uses eight chains: chains 0 to 6 on ``clk`` and chain 7 on ``reg_clk``.
-Drive ``test_mode`` and ``scan_en`` high to shift, at 25 MHz on both clocks.
-In ``test_mode`` the reset synchronizers are bypassed, so the resets follow
-their pins. The scan outputs are held low while ``test_mode`` is low.
+Scan
+~~~~
 
-The SRAM BIST port gives direct access to each memory port through the macros'
-own BIST pins. A read returns data on ``bist_dout`` four cycles after the
-request is presented. Every slot is a bubble while ``bist_en`` is high, and
-the NCO table must be loaded again afterwards.
+Every flip-flop is a scan flip-flop, stitched by placement into eight chains.
+No chain crosses clocks, and each chain runs from ``scan_in[i]`` to
+``scan_out[i]``.
+
+.. list-table:: Scan chains (chain list of commit ``1270288``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0, 1, 2, 4, 5
+     - ``clk``
+     - 600
+   * - 3, 6
+     - ``clk``
+     - 601
+   * - 7
+     - ``reg_clk``
+     - 81
+
+To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
+``reg_rst_n`` high and ``bist_en`` low, and run both clocks at 25 MHz (40 ns,
+the period of mode ``shift``). In ``test_mode`` the reset synchronizers are
+bypassed, so the resets follow their pins, and a low reset would clear the
+chains. A full load takes 601 cycles, about 24 us. The scan outputs are held
+low while ``test_mode`` is low. The clock gates open while ``scan_en`` is
+high. Shift was signed off at every corner with the 10 ns scan budgets, and a
+shift simulation of the netlist passes through every chain
+(``make check-scan``). Capture with ``scan_en`` low and ``test_mode`` high is
+not a mode of the constraints and was not timed. No test patterns were
+generated, and the memories are not in the chains, so your test program must
+treat them as black boxes.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST port gives your memory test controller direct access to every port
+of the four memories through the macros' own BIST pins, at the ``clk`` rate.
+Raise ``bist_en`` and wait three cycles before the first request, choose the
+memory port with ``bist_sel`` (0 to 6) and present ``bist_men`` with
+``bist_wen`` or ``bist_ren``, ``bist_addr`` and ``bist_din``. A read returns
+its data on ``bist_dout`` four cycles after you present it, so the controller
+must be pipelined. The collar keeps every access away from the cycles around
+a change of the macros' BIST enables. While BIST is active the data path
+takes no symbols and no loop, tap or window state changes. After it, the
+alignment and the window restart by themselves, and the NCO table must be
+loaded again. The cycle rules and the port numbers are in the *xpic_cru
+interface*, section BIST.
+
+Memory models and estimates
+---------------------------
+
+The four memories are the kit's ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (three)
+and ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (one). The kit supplies for both
+their abstract, layout, netlist, behavioural model, and Liberty at
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C``. Sign-off reads
+each memory's Liberty at every corner, so no figure rests on a typical-only
+view, and no memory instance needed the larger derate that such a view takes.
+The figures below, from the sign-off of commit ``1270288``, rest on the
+memories' abstracts or on their single-valued power data, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What it rests on
+   * - Power (63.2 mW, memories 19.9 mW)
+     - the memories' typical Liberty, which gives one energy value for each
+       access and one leakage value, with activity from a run without cell
+       delays
+   * - Static drop (0.097% and 0.056%)
+     - that power, with each memory's current entering at its Metal4 supply
+       pins. The grid inside a memory is not in its abstract, so its own drop
+       is not included.
+   * - DRC and LVS (clean)
+     - the memories as black boxes. Their pins and the spacing and shorts to
+       their metal were checked, not their inside.
+   * - Function of the netlist (every bench run passes)
+     - the kit's behavioural model of each memory
+   * - Fast-corner timing (hold slack +0.043 ns)
+     - the memories' views at -55 C beside the cells' at -40 C
+
+Not checked
+-----------
+
+* No chip-level timing was run with the timing models, or with the netlist
+  and the SPEF.
+* The TopMetal2 vias onto the block's straps were not drawn or checked at a
+  chip.
+* The block holds no metal fill, and the density rules were not checked. The
+  kit's extra DRC rules were not run, as at a release above 10,000 cells.
