@@ -44,9 +44,9 @@ Some lines of the report::
             note: not a full proof: 699 of 12299 compare points rest on 20000 random cycles
 
 The ``rtl`` comparison rests on random cycles for the multipliers' partial
-products, which synthesis restructures; eqcheck proves the synthesized
-netlist equal to the RTL, and ``equiv`` proves the final netlist equal to the
-synthesized one. The decks ran without the extra rules, as a release does
+products, which synthesis restructures; the equivalence checker proves the
+synthesized netlist equal to the RTL, and ``equiv`` proves the final netlist
+equal to the synthesized one. The decks ran without the extra rules, as a release does
 above 10,000 cells.
 
 The project's own checks on the same layout (``make checks`` with the final
