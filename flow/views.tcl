@@ -16,16 +16,8 @@ foreach corner $corners {
   }
 }
 
-# Extract the routed wires with the platform's rules, or read an earlier extraction
-# The rules hold one process corner, so every corner gets the same nominal values.
-if {[info exists ::env(OUTPUT_SPEF)]} {
-  source $wire_rc
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $::env(OUTPUT_SPEF)
-  read_spef $::env(OUTPUT_SPEF)
-} else {
-  read_spef $::env(SPEF_FILE)
-}
+# Read the sign-off extraction of the corner
+read_spef $::env(SPEF_FILE)
 
 # Time the built clock trees
 set ::clock_tree_built 1
