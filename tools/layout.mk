@@ -220,14 +220,28 @@ $(FINAL_PICTURE): $(FINAL_DIR)/picture.stamp
 check-final: $(FINAL_DEF) $(CHAINS)
 	python3 scripts/check_floorplan.py $(FINAL_DEF) --chains $(CHAINS)
 
-# Write the parasitics and the timing model of each corner
+# Extract the final layout with the sign-off's rules, one SPEF for each corner
+# The views carry the parasitics that sign-off times, with its resistance and
+# its capacitance scaled for each corner, not the nominal rules of the flow.
+VIEW_EXTRACTION := $(VIEWS_DIR)/extraction
+$(VIEWS_DIR)/extraction.stamp: signoff/xpic_cru.toml signoff/xpic_cru.limits.toml $(FINAL_DB) $(FINAL_DEF)
+$(foreach corner,$(VIEW_CORNERS),$(VIEW_EXTRACTION)/parasitics/$(corner).spef) &: $(VIEWS_DIR)/extraction.stamp
+	@echo "layout: sign-off extraction of $(FINAL_DEF)"
+	@signoff run signoff/xpic_cru.toml --only parasitics -j $(LAYOUT_THREADS) --out $(VIEW_EXTRACTION) \
+	  > $(VIEWS_DIR)/extraction.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/extraction.log; exit 1; }
+	@grep -E "parasitics" $(VIEWS_DIR)/extraction.log
+
+$(VIEWS_DIR)/xpic_cru_%.spef: $(VIEW_EXTRACTION)/parasitics/%.spef
+	@cp $< $@
+
+# Write the timing model of each corner
 # Each corner is written in a session of its own, so that no model can take
 # its delays from another corner's libraries.
 $(VIEWS_DIR)/views.stamp: flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB)
-$(VIEWS_DIR)/xpic_cru_%.lib $(VIEWS_DIR)/xpic_cru_%.spef: $(VIEWS_DIR)/views.stamp
+$(VIEWS_DIR)/xpic_cru_%.lib: $(VIEWS_DIR)/views.stamp $(VIEWS_DIR)/xpic_cru_%.spef
 	$(call run_stage,timing view $*,$(VIEWS_DIR)/views_$*.log,\
-	  INPUT_DB=$(FINAL_DB) CORNERS=$* SDC_FILE=$(FUNC_SDC) OUTPUT_SPEF=$(VIEWS_DIR)/xpic_cru_$*.spef OUTPUT_LIB=$(VIEWS_DIR)/xpic_cru_$*.lib,\
-	  flow/views.tcl,$(VIEWS_DIR)/xpic_cru_$*.lib $(VIEWS_DIR)/xpic_cru_$*.spef)
+	  INPUT_DB=$(FINAL_DB) CORNERS=$* SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(VIEWS_DIR)/xpic_cru_$*.spef OUTPUT_LIB=$@,\
+	  flow/views.tcl,$@)
 
 # Flatten the constraints of each mode with every corner loaded
 $(VIEWS_DIR)/sdc_func.stamp: flow/settings.tcl flow/views.tcl constraints/func.sdc $(FLOW_SDC) $(FINAL_DB) \
