@@ -43,7 +43,8 @@
       "+test=offset_stop",
       "+test=bist",
       "+test=fullscale",
-      "+test=staged"
+      "+test=staged",
+      "+test=cordic"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import functools
 import math
 import os
 import random
@@ -685,6 +686,107 @@ def build_staged(feedback):
     return stim, ops
 
 
+# window sums that meet the late direction decisions of the CORDIC
+CORDIC_WINDOW = 256
+CORDIC_TARGETS = 4
+CORDIC_START = 600
+CORDIC_LOOP_OFF = Settings(0, 31, 31, 8, CORDIC_WINDOW, 0x0800, 0x1000)
+CORDIC_SYMBOLS = [(2016, 2016), (2016, -2016), (-2016, 2016), (-2016, -2016), (2047, 0), (0, 2047), (-2048, 0),
+                  (0, -2048)]
+
+
+def phasor(r, qam=0):
+    rr, ri = r
+    dr, di = xm.decide(rr, qam), xm.decide(ri, qam)
+    return (xm.sat(xm.rnd(rr * dr + ri * di, 16), 8), xm.sat(xm.rnd(ri * dr - rr * di, 16), 8))
+
+
+# CORDIC of the model, with the Vx update of one iteration always subtracting
+def cordic_forced(vx, vy, ux, uy, forced):
+    if vx < 0:
+        vx, vy, ux, uy = -vx, -vy, -ux, -uy
+    for i in range(12):
+        if vy >= 0:
+            vx_next = vx - xm.rnd(vy, i) if i == forced else vx + xm.rnd(vy, i)
+            vx, vy = vx_next, vy - xm.rnd(vx, i)
+            ux, uy = ux + xm.rnd(uy, i), uy - xm.rnd(ux, i)
+        else:
+            vx, vy = vx - xm.rnd(vy, i), vy + xm.rnd(vx, i)
+            ux, uy = ux - xm.rnd(uy, i), uy + xm.rnd(ux, i)
+    return ux, uy
+
+
+def derotated(cordic, vector, r):
+    ux, uy = cordic(vector[0], vector[1], 4 * r[0], 4 * r[1])
+    return xm.sat(xm.rnd(ux * 19898, 17), 12), xm.sat(xm.rnd(uy * 19898, 17), 12)
+
+
+# Split a phasor sum over QPSK symbols, each (32 (I - Q), 32 (I + Q)) with |Q| <= I and I + |Q| <= 63
+def split_sum(total, count):
+    magnitude = abs(total[1])
+    sign = 1 if total[1] >= 0 else -1
+    symbols = []
+    for k in range(count):
+        i = total[0] // count + (1 if k < total[0] % count else 0)
+        q = sign * (magnitude // count + (1 if k < magnitude % count else 0))
+        if abs(q) > i or i + abs(q) > 63:
+            return None
+        symbols.append((32 * (i - q), 32 * (i + q)))
+    return symbols
+
+
+# Find window sums and centre symbols whose output depends on the Vx update of iteration 7
+@functools.lru_cache(maxsize=None)
+def cordic_targets(count, seed=7):
+    rng = random.Random(seed)
+    width = CORDIC_WINDOW
+    top = 63 * (width - 1)
+    found = []
+    while len(found) < count:
+        total = rng.randint(6000, top - 200)
+        vector = (total, rng.randint(-min(total, top - total), min(total, top - total)))
+        for r in CORDIC_SYMBOLS:
+            reference = derotated(xm.cordic, vector, r)
+            check(reference == derotated(lambda *v: cordic_forced(*v, None), vector, r), "CORDIC copy differs")
+            if reference == derotated(lambda *v: cordic_forced(*v, 7), vector, r):
+                continue
+            centre = phasor(r)
+            rest = split_sum((vector[0] - centre[0], vector[1] - centre[1]), width - 1)
+            if rest is None:
+                continue
+            check(tuple(map(sum, zip(centre, *map(phasor, rest)))) == vector, "split of %r" % (vector,))
+            found.append((vector, r, rest))
+            break
+    return found
+
+
+# The loop gains of 2^-31 hold the NCO at phase 0 with the canceller off, so r equals the main
+# input and only table word 0 is read. Each target window is full of designed symbols, the rest is zero.
+def build_cordic(feedback):
+    width = CORDIC_WINDOW
+    targets = cordic_targets(CORDIC_TARGETS)
+    spacing = width + 16
+    length = CORDIC_START + spacing * len(targets) + 200
+    stim = Stimulus(length)
+    stim.reset(0, 8)
+    ops = [("wait", 16), ("w", REG_TABLE_DATA, table_word(0))] + settings_ops(CORDIC_LOOP_OFF)
+    ops += [("r", REG_CTRL, 0), ("mark", "ready")]
+    for n in range(CORDIC_START, CORDIC_START + spacing * len(targets) + 16):
+        stim.main[n] = (1, 0, 0)
+    stim.cordic = []
+    for j, (vector, r, rest) in enumerate(targets):
+        centre = CORDIC_START + width // 2 + 8 + spacing * j
+        others = [n for n in range(centre - width // 2, centre + width // 2) if n != centre]
+        for n, symbol in zip(others, rest):
+            stim.main[n] = (1, symbol[0], symbol[1])
+        stim.main[centre] = (1, r[0], r[1])
+        stim.cordic.append((centre, vector, r))
+
+    # read back that the loop stayed at phase 0
+    ops += [("wait", length - 100), ("r", REG_PHASE, 0), ("r", REG_FREQ, 0)]
+    return stim, ops
+
+
 def check(condition, text):
     if not condition:
         raise RuntimeError(text)
@@ -815,6 +917,36 @@ def check_staged(stim, driver, result):
     return "%d markers between staged writes; sets at slots %d and %d" % (len(between), first[0], second[0])
 
 
+# Run the case again with another CORDIC in the model, and record what the CORDIC is given
+def rerun_with_cordic(stim, ops, cordic):
+    model = XpicModel()
+    given = {}
+
+    def recorded(vx, vy, ux, uy):
+        given[model.t - 1 - 150] = ((vx, vy), (ux // 4, uy // 4))
+        return cordic(vx, vy, ux, uy)
+    original = xm.cordic
+    xm.cordic = recorded
+    try:
+        result = simulate(stim, Driver(ops, seed_of("cordic")), model)
+    finally:
+        xm.cordic = original
+    return result[2], given
+
+
+def check_cordic(stim, driver, result):
+    clk_out = result[2]
+    same, given = rerun_with_cordic(stim, driver.ops, xm.cordic)
+    check(same == clk_out, "the model is not repeatable")
+    forced, _ = rerun_with_cordic(stim, driver.ops, lambda *v: cordic_forced(*v, 7))
+    for centre, vector, r in stim.cordic:
+        check(given.get(centre) == (vector, r), "slot %d gets %r, not %r" % (centre, given.get(centre), (vector, r)))
+        check(clk_out[centre + 160] != forced[centre + 160], "slot %d leaves alike with the forced update" % centre)
+    differ = [e for e in range(len(clk_out)) if clk_out[e][:4] != forced[e][:4]]
+    return "window sums %s; %d outputs differ with the Vx update of iteration 7 forced to subtract" % (
+        ", ".join("%d%+dj at slot %d" % (v[0], v[1], c) for c, v, _ in stim.cordic), len(differ))
+
+
 CASES = [
     ("workload", build_workload, check_workload, "sustained traffic, every unit active; throughput and latency figures"),
     ("qam_window", build_qam_window, check_qam_window, "QAM orders 4 to 1024 and windows 16, 100, 256 switched at frame markers"),
@@ -826,6 +958,7 @@ CASES = [
     ("bist", build_bist, check_bist, "BIST entry in traffic, every memory port, exit and table reload (DR-8)"),
     ("fullscale", build_fullscale, check_fullscale, "full-scale inputs in every quadrant, saturating taps (DR-9)"),
     ("staged", build_staged, check_staged, "staged change over several writes, APPLY while a set travels (DR-7)"),
+    ("cordic", build_cordic, check_cordic, "window sums at the edge of the CORDIC's late direction decisions"),
 ]
 
 
