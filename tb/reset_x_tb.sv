@@ -90,6 +90,7 @@ module reset_x_tb;
   int valid_outputs = 0;
   int acks = 0;
   int slot_count = 0;
+  int uncleared = 0;
 
   // Start clk with a rising edge at half a period and reg_clk at 5 ns
   always #(CLK_HALF) clk = ~clk;
@@ -156,6 +157,19 @@ module reset_x_tb;
       cross_frame = 1'b0;
     end
   end
+
+  // Probe two registers that a clock edge clears anyway, so the ports never show a lost reset.
+  // These names are the RTL's own; the bench runs only on RTL.
+  task automatic check_cleared(input string when);
+    if (dut.u_canc.enable7 !== 1'b0) begin
+      uncleared++;
+      $display("reset: u_canc.enable7 is %b %s at %0t ps", dut.u_canc.enable7, when, $time);
+    end
+    if (dut.u_est.count !== '0) begin
+      uncleared++;
+      $display("reset: u_est.count is %0d %s at %0t ps", dut.u_est.count, when, $time);
+    end
+  endtask
 
   task automatic quiet_inputs();
     main_valid = 1'b0;
@@ -274,12 +288,23 @@ module reset_x_tb;
     read_status("window 64");
 
     // Reset the main domain alone in mid-traffic
+    $display("reset: before the main reset, u_canc.enable7 %b, u_est.count %0d",
+             dut.u_canc.enable7, dut.u_est.count);
     @(negedge clk);
     rst_n = 1'b0;
+
+    // Check the asynchronous clear before the next clk edge
+    #1.0;
+    check_cleared("1 ns after the main reset is asserted");
     run_slots(6);
     @(negedge clk);
     rst_n = 1'b1;
     $display("reset: main domain reset alone, released at %0t ps", $time);
+
+    // Check again in the first cycle after the synchronizer releases the reset
+    run_slots(3);
+    #1.0;
+    check_cleared("in the first cycle after the main reset");
     reg_put(REG_CTRL, 32'd3);
     run_slots(400);
     read_status("after main reset");
@@ -311,8 +336,11 @@ module reset_x_tb;
     end else if (unknowns > 0) begin
       $display("RESET-X FAIL: %0d unknown output samples after reset", unknowns);
       $error("unknown outputs after reset");
+    end else if (uncleared > 0) begin
+      $display("RESET-X FAIL: %0d probed registers not cleared by the main reset", uncleared);
+      $error("registers not cleared by reset");
     end else begin
-      $display("RESET-X PASS: no control output unknown after reset, no data unknown while valid");
+      $display("RESET-X PASS: no control output unknown after reset, no data unknown while valid, probed registers cleared");
     end
     $finish;
   end
