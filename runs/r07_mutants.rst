@@ -60,7 +60,12 @@ than a clock period would leave ``enable7`` high into the first edge after
 it. By reasoning, that still shows nowhere: ``enable8`` pulses for one cycle
 while ``main_vld[8]`` is low, so the canceller output stays zero, and the
 products are clocked twice with ``canc_en`` high before ``enable8`` uses them.
-That case was not simulated.
+A one-off simulation, which is not kept in the repository, ran the RTL beside
+a copy with both patches below applied, in test mode with random traffic and
+the canceller on. It gave 40 main resets of 1.0 to 1.4 ns between two clk
+edges, and of 9 ns across one, each followed by CTRL rewritten. Both
+registers differed between the copies after every reset, and every output
+port was equal in all 24,940 cycles (10,758 valid outputs).
 
 A bench that probes the registers cannot run in the sign-off. Its bench rules
 exclude references inside ``dut``, and its mutant and gate-level runs build
@@ -194,7 +199,7 @@ Open
 * ``check-reset-x`` runs in ``make checks`` and ``make signoff``, not in CI.
 * The two patches edit ``cru_canceller.sv`` and ``cru_phase_est.sv`` and must
   be refreshed if those lines move.
-* The test-mode reset pulse shorter than a clock period was argued, not
-  simulated.
+* The test-mode reset shorter than a clock period rests on the argument and
+  the one-off simulation above, which is not repeatable from the repository.
 * The sign-off's ``gatesim`` did not run on the new case; the netlist run
   above was built by hand from the snapshot of ``1270288``.
