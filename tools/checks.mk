@@ -19,12 +19,12 @@ CHECK_CLOCKS ?= $(if $(CHECK_SPEF),propagated,ideal)
 CHECK_SDC ?= constraints/func.sdc
 
 .PHONY: checks check-reset-x check-latency check-latency-netlist check-scan check-scan-test \
-  check-stages check-fanout report-clocks
+  check-stages check-fanout report-clocks check-scan-inputs report-exceptions
 
 # Run every check and fail if one fails
 checks:
 	@failed=""; \
-	for target in check-reset-x check-latency check-scan check-stages check-fanout; do \
+	for target in check-reset-x check-latency check-scan check-scan-inputs check-stages check-fanout; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
@@ -77,4 +77,38 @@ report-clocks:
 	    > $(CHECKS_DIR)/clocks_$$corner.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_DIR)/clocks_$$corner.log; echo "report-clocks: FAIL at the $$corner corner"; exit 1; }; \
 	  sed -n '/^Clock /,/^$$/p' $(CHECKS_DIR)/clocks_$$corner.rpt; \
+	done
+
+# Prove the functional scan inputs on the netlist, then see the proof fail on each bad case
+CELL_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach memory,2P 1P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(memory)_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+SCAN_INPUT_CASES := tests/cases/checks/scan_inputs
+check-scan-inputs:
+	python3 scripts/check_scan_inputs.py $(CHECK_NETLIST) --liberty $(CELL_LIBS)
+	@for bad in "scan_in_functional.v scan_in[0] scan_in[1]" "scan_enable_gated.v scan_in[0]"; do \
+	  set -- $$bad; file=$$1; shift; \
+	  echo "check-scan-inputs: bad case $$file, which must fail"; \
+	  if python3 scripts/check_scan_inputs.py $(SCAN_INPUT_CASES)/$$file --liberty $(CELL_LIBS) --ports "$$@"; then \
+	    echo "check-scan-inputs: FAIL the bad case $$file passed"; exit 1; \
+	  fi; \
+	done
+	@echo "check-scan-inputs: PASS the netlist passed and both bad cases failed"
+
+# Count the endpoints and registers that each exception reaches, per mode, on a routed layout
+EXCEPTION_DB ?= build/final/xpic_cru.odb
+EXCEPTION_PARASITICS ?= build/signoff/xpic_cru/parasitics
+EXCEPTION_MODES := func:constraints/func.sdc shift:constraints/shift.sdc flow:constraints/xpic_cru.sdc
+report-exceptions:
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(EXCEPTION_DB) || { echo "report-exceptions: FAIL $(EXCEPTION_DB) is missing"; exit 1; }
+	@for entry in $(EXCEPTION_MODES); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  rm -f $(CHECKS_DIR)/exceptions_$$mode.rpt; \
+	  echo "report-exceptions: mode $$mode on $(EXCEPTION_DB)"; \
+	  INPUT_DB=$(EXCEPTION_DB) MODE=$$mode SDC_FILE=$$sdc \
+	    SLOW_SPEF=$(EXCEPTION_PARASITICS)/slow_1p08V_125C.spef FAST_SPEF=$(EXCEPTION_PARASITICS)/fast_1p32V_m40C.spef \
+	    OUTPUT_REPORT=$(CHECKS_DIR)/exceptions_$$mode.rpt $(CHECK_PNR) flow/exception_report.tcl \
+	    > $(CHECKS_DIR)/exceptions_$$mode.log 2>&1 \
+	    || { tail -n 20 $(CHECKS_DIR)/exceptions_$$mode.log; echo "report-exceptions: FAIL mode $$mode"; exit 1; }; \
+	  grep "^exceptions:" $(CHECKS_DIR)/exceptions_$$mode.log | tail -n 1; \
 	done
