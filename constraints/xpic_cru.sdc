@@ -48,9 +48,9 @@ set_max_fanout 8 [current_design]
 
 # Budgets by mode and interface
 set budget [dict get {
-  flow  {main 3.0 cross 4.1 out 3.4 reg 10.0 bist_in 3.0 bist_out 3.4 test_in 3.0 test_out 3.4 reg_test 10.0}
-  func  {main 3.0 cross 4.1 out 3.4 reg 10.0 bist_in 3.0 bist_out 3.4 test_in 10.0 test_out 10.0 reg_test 10.0}
-  shift {main 10.0 cross 10.0 out 10.0 reg 10.0 bist_in 10.0 bist_out 10.0 test_in 10.0 test_out 10.0 reg_test 10.0}
+  flow  {main 3.0 cross 4.1 out 3.4 reg 10.0 bist_in 3.0 bist_out 3.4 test_in 3.0 test_out 3.4 reg_test 10.0 reset 0.0}
+  func  {main 3.0 cross 4.1 out 3.4 reg 10.0 bist_in 3.0 bist_out 3.4 test_in 10.0 test_out 10.0 reg_test 10.0 reset 0.0}
+  shift {main 10.0 cross 10.0 out 10.0 reg 10.0 bist_in 10.0 bist_out 10.0 test_in 10.0 test_out 10.0 reg_test 10.0 reset 10.0}
 } $sdc_mode]
 
 # Count budgets from the mean clock arrival at the registers
@@ -119,55 +119,80 @@ if {$sdc_mode eq "flow"} {
 # two cycles. The paths exist only once the chains are stitched.
 set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
 if {$sdc_mode eq "func" && [llength $scan_loads]} {
-  # Scan input to the first flop of a chain, never selected in functional mode
+  # Scan input to the first flop of a chain, never selected in functional mode.
+  # make check-scan-inputs proves it on the netlist: scan_in[0] to scan_in[6]
+  # reach only scan data pins of flops whose scan enable is the scan_en port.
   set_multicycle_path 2 -setup -from $clk_scan_in
   # Keep the hold check of the scan inputs at the launch edge
   set_multicycle_path 1 -hold -from $clk_scan_in
 }
 
 # Crossings and asynchronous inputs
-# clk and reg_clk are asynchronous. Every path between them, and from either
-# reset pin, is bounded to one functional clk period without clock latency.
-# Hold between unrelated edges means nothing, so it is cut on the same paths.
+# clk and reg_clk are asynchronous. Every crossing path between them, and every
+# path from a reset pin to a synchronizer or an asynchronous reset, is bounded
+# to one functional clk period without clock latency. Hold between unrelated
+# edges means nothing, so it is cut on the same paths.
 set crossing_bound 7.5
 
 # Request level into the clk synchronizer
 set request_sync [get_pins -hierarchical *u_req_sync.stage1*/D]
+# Request level: bound the crossing into clk
 set_max_delay -ignore_clock_latency $crossing_bound -to $request_sync
 # Request level: no hold relation to clk
 set_false_path -hold -to $request_sync
 
 # Acknowledge level into the reg_clk synchronizer
 set acknowledge_sync [get_pins -hierarchical *u_ack_sync.stage1*/D]
+# Acknowledge level: bound the crossing into reg_clk
 set_max_delay -ignore_clock_latency $crossing_bound -to $acknowledge_sync
 # Acknowledge level: no hold relation to reg_clk
 set_false_path -hold -to $acknowledge_sync
 
 # Held request words, read in clk two edges after the synchronized request
+# Every clk register that the words feed reads them only while the request is
+# pending, so each one is a capture of the crossing and -to stays the clock.
 set held_request [get_cells -hierarchical {*hold_write* *hold_addr* *hold_wdata*}]
+# Held request words: bound the crossing into clk
 set_max_delay -ignore_clock_latency $crossing_bound -from $held_request -to [get_clocks clk]
 # Held request words: no hold relation to clk
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # Held read data, taken into reg_rdata two edges after the synchronized acknowledge
+set read_hold [get_cells -hierarchical *rd_hold*]
 set read_capture [get_cells -hierarchical *reg_rdata*]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to $read_capture
+# Held read data: bound the crossing into reg_clk
+set_max_delay -ignore_clock_latency $crossing_bound -from $read_hold -to $read_capture
 # Held read data: no hold relation to reg_clk
-set_false_path -hold -from [get_clocks clk] -to $read_capture
+set_false_path -hold -from $read_hold -to $read_capture
 
-# Main reset pin, asserted asynchronously and released through synchronizers
-# Its zero input delay only gives the pin a clock, so that the synchronizer
-# inputs count as constrained. The bound decides its timing.
-set_input_delay {*}$clk_edge 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n]
-# Main reset pin: no hold or removal relation to clk
-set_false_path -hold -from [get_ports rst_n]
+# Reset pins
+# Both are asserted asynchronously and released through synchronizers. In
+# test mode they also reach the flip-flops' reset pins directly, and the
+# synchronous resets and clock gate enables behind them. Only the synchronizer
+# inputs and the asynchronous reset pins are bounded, and the other paths keep
+# setup and hold against the pin's own clock. Outside shift mode the zero input
+# delay only gives the pin that clock. A bound from a port counts the port's
+# input delay, so it is raised by the same budget, and the reset still has one
+# functional period from the pin.
+set reset_pins [get_pins -hierarchical */RESET_B]
+set reset_bound [expr {$crossing_bound + [dict get $budget reset]}]
 
-# Register reset pin, asserted asynchronously and released through a synchronizer
-set_input_delay {*}$reg_clk_edge 0.0 [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports reg_rst_n]
-# Register reset pin: no hold or removal relation to reg_clk
-set_false_path -hold -from [get_ports reg_rst_n]
+# Main reset pin
+set main_reset_ends [concat $reset_pins [get_pins -hierarchical *u_srst_sync.stage1*/D]]
+set_input_delay {*}$clk_edge -max [dict get $budget reset] [get_ports rst_n]
+set_input_delay {*}$clk_edge -min 0.0 [get_ports rst_n]
+# Main reset pin: bound it into its synchronizers and asynchronous resets
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n] -to $main_reset_ends
+# Main reset pin: no hold or removal relation to clk on the same paths
+set_false_path -hold -from [get_ports rst_n] -to $main_reset_ends
+
+# Register reset pin
+set_input_delay {*}$reg_clk_edge -max [dict get $budget reset] [get_ports reg_rst_n]
+set_input_delay {*}$reg_clk_edge -min 0.0 [get_ports reg_rst_n]
+# Register reset pin: bound it into its synchronizer and asynchronous resets
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports reg_rst_n] -to $reset_pins
+# Register reset pin: no hold or removal relation to reg_clk on the same paths
+set_false_path -hold -from [get_ports reg_rst_n] -to $reset_pins
 
 if {$sdc_mode eq "flow"} {
   # The tester sets scan enable and test mode between shift and capture, never
