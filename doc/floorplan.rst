@@ -277,6 +277,255 @@ together (``sg13g2_stdcell_slow_1p08V_125C`` and
 memories' input pins need that margin to hold once the wires are extracted.
 Detailed placement then legalizes the new cells.
 
+Constraints
+-----------
+
+The constraints are in ``constraints/``, arranged by clock and interface.
+``xpic_cru.sdc`` read alone is the flow's set: the functional clocks, with
+``scan_en`` and ``test_mode`` left free so that placement and the clock tree
+also repair the shift paths. ``func.sdc`` and ``shift.sdc`` name their mode
+and source it, and sign-off times both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - ``clk``, ``reg_clk``
+     - Held by case analysis
+   * - flow
+     - ``xpic_cru.sdc``
+     - 7.5 ns, 20 ns
+     - nothing
+   * - func
+     - ``func.sdc``
+     - 7.5 ns, 20 ns
+     - ``scan_en``, ``test_mode`` and ``bist_en`` low
+   * - shift
+     - ``shift.sdc``
+     - 40 ns, 40 ns
+     - ``scan_en`` and ``test_mode`` high
+
+Every port budget counts from the mean clock arrival at the registers of its
+clock. The sign-off helper ``at_mean_arrival`` gives each input and output
+delay a ``-reference_pin``, the clock pin of the register whose arrival lies
+nearest that mean, once the tree is built. Before the tree it gives the clock
+alone, and the budgets count from the ideal edge. Sign-off times one corner in
+each session and so picks a register for each corner. On the routed layout of
+``1270288`` it picked the registers below in both modes (run r08, the same as
+in the whole run r06). The mean arrival is the figure of the clocks check in
+run r06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference pin
+     - Mean arrival
+   * - ``clk``
+     - slow
+     - ``u_est.metric[3]$_DFF_P_/CLK``
+     - 1.260 ns
+   * - ``clk``
+     - typical
+     - ``u_carrier.u_back.prod_ri[22]$_DFF_P_/CLK``
+     - 0.799 ns
+   * - ``clk``
+     - fast
+     - ``u_canc.g_tap[1].u_tap.coef_im_c0[13]$_DFF_PN0_/CLK``
+     - 0.542 ns
+   * - ``reg_clk``
+     - slow
+     - ``u_regif.hold_wdata[19]$_DFF_P_/CLK``
+     - 0.597 ns
+   * - ``reg_clk``
+     - typical
+     - ``u_regif.reg_rdata[16]$_DFFE_PN0P_/CLK``
+     - 0.376 ns
+   * - ``reg_clk``
+     - fast
+     - ``u_regif.state[1]$_DFFE_PN0P_/CLK``
+     - 0.249 ns
+
+A session that holds the slow and fast corners together, such as the layout
+tool's exception report, picks one register for both:
+``u_carrier.rot_q10_c0[9]$_DFF_P_/CLK`` for ``clk`` and
+``u_regif.hold_wdata[19]$_DFF_P_/CLK`` for ``reg_clk``.
+
+Exceptions
+~~~~~~~~~~
+
+Each exception has its reason in the comment right above it. The table gives
+its reach on the routed layout, from ``make report-exceptions`` (run r08). The
+endpoints are the distinct pins at which a late or early path that the
+exception names ends, counted with the false and multicycle paths held back.
+For a case analysis they are the timing endpoints in the fanout of the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - Exception
+     - Endpoints
+     - Registers reached
+     - Reason
+   * - func
+     - ``scan_en`` held at 0
+     - 4,300
+     - the scan enable of every flip-flop and the test enable of every clock
+       gate
+     - scan shift is off
+   * - func
+     - ``test_mode`` held at 0
+     - 1,352
+     - the registers behind the reset bypasses, and the scan output gates
+     - the reset synchronizers and scan outputs follow functional mode
+   * - func
+     - ``bist_en`` held at 0
+     - 1
+     - ``u_bist.q1``
+     - BIST is off, so every memory port belongs to the data path
+   * - shift
+     - ``scan_en`` held at 1
+     - 4,300
+     - as for func
+     - every flip-flop takes its scan input
+   * - shift
+     - ``test_mode`` held at 1
+     - 1,352
+     - as for func
+     - the resets follow their pins and the scan outputs are open
+   * - func
+     - multicycle 2 for setup from ``scan_in[0]`` to ``scan_in[6]``
+     - 7
+     - the first flip-flop of each ``clk`` chain: ``u_canc.main_i``,
+       ``u_bist.mem_din``, ``u_regs.tbl_wdata`` (two),
+       ``u_est.hist_a_rq`` (two), ``u_est.hist_b_rq``
+     - the scan input is never selected while ``scan_en`` is low; proved by
+       ``make check-scan-inputs``
+   * - func
+     - multicycle 1 for hold, same paths
+     - 7
+     - as above
+     - keeps the hold check at the launch edge
+   * - all
+     - bound into ``u_regif.u_req_sync.stage1``
+     - 1
+     - the request synchronizer
+     - request level crossing into ``clk``
+   * - all
+     - hold cut, same paths
+     - 1
+     - the request synchronizer
+     - no hold relation to ``clk``
+   * - all
+     - bound into ``u_regif.u_ack_sync.stage1``
+     - 1
+     - the acknowledge synchronizer
+     - acknowledge level crossing into ``reg_clk``
+   * - all
+     - hold cut, same paths
+     - 1
+     - the acknowledge synchronizer
+     - no hold relation to ``reg_clk``
+   * - all
+     - bound from the held request words (``hold_write``, ``hold_addr``,
+       ``hold_wdata``) to ``clk``
+     - 429
+     - tap accumulators and coefficients (224), settings in ``u_regs``
+       (78), ``u_regs.rd_hold`` and ``tbl_wdata`` (64), the alignment
+       restart in ``u_align`` (31), ``u_carrier.loop_freq`` (24), clock gate
+       enables (8)
+     - words held stable while the request is pending, read two edges after
+       the synchronized request
+   * - all
+     - hold cut, same paths
+     - 429
+     - as above
+     - no hold relation to ``clk``
+   * - all
+     - bound from ``u_regs.rd_hold`` to ``u_regif.reg_rdata``
+     - 32
+     - ``u_regif.reg_rdata``
+     - read data held stable, taken two edges after the synchronized
+       acknowledge
+   * - all
+     - hold cut, same paths
+     - 32
+     - ``u_regif.reg_rdata``
+     - no hold relation to ``reg_clk``
+   * - all
+     - bound from ``rst_n`` to the reset pins and ``u_srst_sync.stage1``
+     - func 3, shift and flow 1,035
+     - ``u_rst_sync.stage1``, ``stage2``, ``u_srst_sync.stage1``; in test
+       mode also the reset pin of every flip-flop on ``rst_n``
+     - asserted asynchronously, released through synchronizers
+   * - all
+     - hold cut, same paths
+     - func 3, shift and flow 1,035
+     - as above
+     - no hold or removal relation to ``clk``
+   * - all
+     - bound from ``reg_rst_n`` to the reset pins
+     - func 2, shift and flow 40
+     - ``u_reg_rst_sync.stage1``, ``stage2``; in test mode also the reset
+       pins of the ``reg_clk`` registers in ``u_regif``
+     - asserted asynchronously, released through a synchronizer
+   * - all
+     - hold cut, same paths
+     - func 2, shift and flow 40
+     - as above
+     - no hold or removal relation to ``reg_clk``
+   * - flow
+     - bound from ``scan_en`` and ``test_mode``
+     - 5,652
+     - every register and clock gate that the two ports feed
+     - the tester sets them between shift and capture, never at functional
+       speed
+   * - flow
+     - hold cut, same paths
+     - 5,652
+     - as above
+     - no hold relation to either clock
+   * - flow
+     - false path from ``test_mode`` to ``scan_out``
+     - 8
+     - the scan output ports
+     - timed by shift mode against its own budget
+
+The bounds are 7.5 ns (one ``clk`` period) without clock latency. A bound
+from a port counts the port's input delay, so the reset bounds are 17.5 ns in
+shift mode, where the reset pins have the 10 ns test budget, and the reset
+still has 7.5 ns from the pin.
+
+The reset bounds and hold cuts name their endpoints: the reset synchronizers
+and every ``RESET_B`` pin. In test mode the reset pins also reach, through the
+synchronizers' bypasses, the synchronous resets that otherwise follow
+``u_srst_sync`` and the enables of the clock gates (273 endpoints from ``rst_n`` and one from
+``reg_rst_n``). These keep setup and hold against their clock and the pin's
+budget. The read data bound starts at ``u_regs.rd_hold`` rather than at every
+``clk`` register. In the flow mode the clock also launched ``scan_en`` and
+``test_mode``, so the old form reached 96 pins of ``u_regif.reg_rdata``
+instead of 32. The held request words reach 429 endpoints, each a ``clk``
+register or clock gate that the words feed through logic alone, so every path
+that the exception names is a crossing path. Sign-off's crossing search lists
+the same 429 endpoints under the qualified scheme, so no narrower form covers
+the crossing.
+
+The multicycle path on the scan inputs rests on
+``scripts/check_scan_inputs.py``. It follows each of ``scan_in[0]`` to
+``scan_in[6]`` in the netlist through buffers and inverters and fails on any
+load but the scan data pin (``SCD``) of a scan flip-flop. From each such
+flip-flop it follows the scan enable (``SCE``) back to the ``scan_en`` port
+through buffers and an even number of inverters, and it checks in Liberty that
+the flip-flop's next state is its D input while ``SCE`` is low. Func mode
+holds ``scan_en`` low by case analysis, so the chip must hold it low outside
+scan test. ``make check-scan-inputs`` runs the proof on ``CHECK_NETLIST`` and
+then on the two bad cases in ``tests/cases/checks/scan_inputs``, a scan input
+that also feeds a NAND gate and a scan enable that comes through an OR gate,
+each of which must fail.
+
 Routing
 -------
 
@@ -366,7 +615,7 @@ clock tree path arcs, and every check and output delay counts from the clock
 pin of the block. An input's setup time can therefore be negative and its hold
 time positive. The model leaves out exceptions given with ``-to`` or
 ``-through``. Here these are the bounds on the crossings inside the block,
-which no port arc passes.
+which no port arc passes, and the bounds from the reset pins.
 
 The platform's extraction rules hold one process corner, so the three SPEF
 files carry the same nominal values, as in the sign-off run. Each is written
