@@ -120,10 +120,18 @@ same three checks. Every other slack item
 of the timing run equals r06, but for the pulse width at the slow corner, now
 at the NCO table's BIST clock pin (3.353 ns against 3.357 ns).
 
-Not run or not checked: synthesis and the layout were not rebuilt with these
-constraints, so the flow mode was only read on the placed snapshot (no query
-matched nothing, no endpoint was unconstrained, and the slacks equalled those
-with the old file). The timing views were not rebuilt; their model now leaves
+Synthesis (``make synth SYNTH_DIR=build/synth``) read the new flow
+constraints without a warning and gave 41,972 cells (910,165 um2, the
+estimate met with 0.22 ns to spare), against 41,691 cells (906,941 um2,
+0.16 ns) from the old constraints on the same RTL (``build/before_build``).
+The netlist therefore changes, and the cause of the difference was not traced.
+
+Not run or not checked: the layout was not rebuilt with these constraints, so
+the flow mode was only read on the placed snapshot by the layout tool (no
+query matched nothing, no endpoint was unconstrained, and the slacks equalled
+those with the old file), and on the routed snapshot by the exception report
+(setup +0.765 ns at the slow corner and hold +0.028 ns at the fast one, the
+same as with the old file). The timing views were not rebuilt; their model now leaves
 out the reset bounds as well, since these name their endpoints. The
 sign-off's ``record`` check will see the excepted endpoints 12% lower and the
 sum of bounds at 25 ns until ``runs/signoff.csv`` is renewed by the next
