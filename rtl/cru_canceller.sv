@@ -43,15 +43,15 @@ module cru_canceller #(
   logic signed [12:0] line_q_in [4][1:TAPS-1];
   logic [3:0][12:0]   x_i [TAPS];
   logic [3:0][12:0]   x_q [TAPS];
-  logic [1:0][15:0]   coef_re [TAPS];
-  logic [1:0][15:0]   coef_im [TAPS];
+  logic [3:0][15:0]   coef_re [TAPS];
+  logic [3:0][15:0]   coef_im [TAPS];
   logic signed [13:0] prod_re [TAPS];
   logic signed [13:0] prod_im [TAPS];
   logic               mark_ok6;
   logic               enable7;
   (* keep *) logic [3:0] enable8_c;
   logic [14:7]        token;
-  (* keep *) logic [7:0] token15_c;
+  (* keep *) logic [9:0] token15_c;
   logic               prod_clk;
   logic               live8;
   logic signed [SW-1:0] sum_re;
@@ -181,7 +181,7 @@ module cru_canceller #(
 
   assign mark = mark_ok6 & ~token[7] & (enable7 ? a_frm6 : 1'b1);
 
-  // Register the enable four times for the output select and the token eight times for the step sizes
+  // Register the enable four times for the output select and the token ten times for the step sizes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable7 <= 1'b0;
@@ -197,7 +197,7 @@ module cru_canceller #(
       for (int s = 8; s <= 14; s++) begin
         token[s] <= token[s-1];
       end
-      token15_c <= {8{token[14]}};
+      token15_c <= {10{token[14]}};
     end
   end
 
@@ -218,7 +218,8 @@ module cru_canceller #(
       .SHIFT (14),
       .OW    (14),
       .PARTS (2),
-      .HALVES(2)
+      .HALVES(2),
+      .QUARTERS(1'b1)
     ) u_cmul (
       .clk       (prod_clk),
       .shift     (5'd0),

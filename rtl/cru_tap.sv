@@ -4,7 +4,7 @@ module cru_tap (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_en,
-  input  logic [7:0]         mu_load,
+  input  logic [9:0]         mu_load,
   input  logic [3:0]         mu_next,
   input  logic               step_en,
   input  logic [3:0][11:0]   ec_i,
@@ -14,15 +14,13 @@ module cru_tap (
   input  logic               update,
   input  logic               write,
   input  logic [31:0]        wdata,
-  output logic [1:0][15:0]   coef_re,
-  output logic [1:0][15:0]   coef_im
+  output logic [3:0][15:0]   coef_re,
+  output logic [3:0][15:0]   coef_im
 );
 
   (* keep *) logic [9:0][3:0] mu_c;
-  (* keep *) logic signed [15:0] coef_re_c0;
-  (* keep *) logic signed [15:0] coef_im_c0;
-  (* keep *) logic signed [15:0] coef_re_c1;
-  (* keep *) logic signed [15:0] coef_im_c1;
+  (* keep *) logic signed [15:0] coef_re_c [4];
+  (* keep *) logic signed [15:0] coef_im_c [4];
   logic [9:0][4:0]    mu_shift;
   logic               step_clk;
   logic               acc_clk;
@@ -58,14 +56,14 @@ module cru_tap (
 
   // Step size of the slots in the LMS product
   // Each part of the step takes five copies, one for the rounding offset and
-  // one for each quarter of the shifter bits, and the copies load on eight
-  // copies of the slot token, for fanout.
+  // one for each quarter of the shifter bits, and each copy loads on its own
+  // copy of the slot token, for fanout.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mu_c <= {10{4'd8}};
     end else begin
       for (int c = 0; c < 10; c++) begin
-        if (mu_load[c * 8 / 10]) begin
+        if (mu_load[c]) begin
           mu_c[c] <= mu_next;
         end
       end
@@ -140,26 +138,30 @@ module cru_tap (
     .gclk    (acc_clk)
   );
 
-  // Keep a copy of the coefficient for each part of the tap product, for fanout
+  // Keep a copy of the coefficient for each half of each part of the tap product, for fanout
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= '0;
       acc_im <= '0;
-      coef_re_c0 <= '0;
-      coef_im_c0 <= '0;
-      coef_re_c1 <= '0;
-      coef_im_c1 <= '0;
+      for (int c = 0; c < 4; c++) begin
+        coef_re_c[c] <= '0;
+        coef_im_c[c] <= '0;
+      end
     end else begin
       acc_re <= next_acc_re;
       acc_im <= next_acc_im;
-      coef_re_c0 <= next_coef_re;
-      coef_im_c0 <= next_coef_im;
-      coef_re_c1 <= next_coef_re;
-      coef_im_c1 <= next_coef_im;
+      for (int c = 0; c < 4; c++) begin
+        coef_re_c[c] <= next_coef_re;
+        coef_im_c[c] <= next_coef_im;
+      end
     end
   end
 
-  assign coef_re = {coef_re_c1, coef_re_c0};
-  assign coef_im = {coef_im_c1, coef_im_c0};
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      coef_re[c] = coef_re_c[c];
+      coef_im[c] = coef_im_c[c];
+    end
+  end
 
 endmodule
