@@ -99,8 +99,9 @@ The block is built with two taps, the count that comes nearest the planned
 33,000 cells. The first synthesis at the slow corner (``make synth``) gave
 the counts below; each further tap adds about 8,300 cells (three taps:
 47,476). The register copies that later held every register on the
-latency-fixed paths to 20 loads raised the total to 41,691 cells and 4,283
-registers (canceller 18,329, carrier loop 13,362, estimator 8,079).
+latency-fixed paths to 20 loads, counted through buffers and inverters,
+raised the total to 46,814 cells and 4,913 registers (canceller 21,620,
+carrier loop 14,994, estimator 8,227; ``make synth`` at commit ``3f1fd3c``).
 
 .. list-table::
    :header-rows: 1
@@ -621,5 +622,9 @@ RTL freeze
 The RTL is frozen at commit ``f0f522e``, after the first full pass to a
 routed and signed-off layout. From then on an RTL change needs a reason from
 a report, a review finding or a failing test, and its commit message gives
-that reason. One such change followed: register copies inside the complex
-multipliers and the canceller, for the fanout report.
+that reason. Such changes followed for the fanout report: register copies
+inside the complex multipliers and the canceller (commit ``1270288``), and,
+once the report counted loads through inverters, sign copies in the CORDIC,
+shifters with a copy of the shift for each quarter of the bits, quarter
+products in the LMS, phase and canceller multipliers, and a copy of each
+select and enable for each half word (commits ``ec8ebd1`` and ``3f1fd3c``).

@@ -41,10 +41,10 @@ The sign-off now reports mutant 29 as ``caught,test=cordic``. Built by hand
 against the sign-off's mutated netlist, the run fails with the mutant on
 (``MISMATCH clk line 823 at 6180000 ps: out_i expected 000004b7 got
 000004b8``) and passes with none. The run passed on the RTL in the sign-off,
-and on the final netlist of ``1270288`` (``flat.sv`` of the snapshot's
-gate-level folder, built by hand with the sign-off's Verilator command) from
+and on the final netlist of ``1270288`` (``flat.sv`` of the gate-level folder of the
+sign-off of ``1270288``, built by hand with its Verilator command) from
 three random starts and from all ones. The sign-off's own ``gatesim`` was not
-run, because this worktree has no netlist.
+run, because this run had no netlist of its own.
 
 Resets of ``u_canc.enable7`` and ``u_est.count``
 ------------------------------------------------
@@ -202,4 +202,4 @@ Open
 * The test-mode reset shorter than a clock period rests on the argument and
   the one-off simulation above, which is not repeatable from the repository.
 * The sign-off's ``gatesim`` did not run on the new case; the netlist run
-  above was built by hand from the snapshot of ``1270288``.
+  above was built by hand from the sign-off of ``1270288``.

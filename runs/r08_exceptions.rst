@@ -15,7 +15,7 @@ flow mode that clock also launched ``scan_en`` and ``test_mode``.
 routed database with the sign-off's parasitics, holds the false and multicycle
 paths back, and writes for each exception its endpoints, the registers they
 belong to and the slack of its paths without it. It was run on the routed
-snapshot of ``1270288`` with the constraints before (``11e8e67``) and after
+layout of ``1270288`` with the constraints before (``11e8e67``) and after
 this change:
 
 .. code-block:: text
@@ -127,9 +127,9 @@ estimate met with 0.22 ns to spare), against 41,691 cells (906,941 um2,
 The netlist therefore changes, and the cause of the difference was not traced.
 
 Not run or not checked: the layout was not rebuilt with these constraints, so
-the flow mode was only read on the placed snapshot by the layout tool (no
+the flow mode was only read on the placed layout of ``1270288`` by the layout tool (no
 query matched nothing, no endpoint was unconstrained, and the slacks equalled
-those with the old file), and on the routed snapshot by the exception report
+those with the old file), and on the routed layout by the exception report
 (setup +0.765 ns at the slow corner and hold +0.028 ns at the fast one, the
 same as with the old file). The timing views were not rebuilt; their model now leaves
 out the reset bounds as well, since these name their endpoints. The
