@@ -46,9 +46,13 @@ power-sources: $(FINAL_DEF)
 # Rebuild the block to GDS, run the whole sign-off and the project's own checks
 # on the routed layout. Only SIGNOFF PASS is signed off; the checks run even if
 # the sign-off fails, and the target fails if either does.
+# SIGNOFF_FLAGS takes --record after a change that moves the recorded
+# figures, or --release for the release bars.
 SIGNOFF_OUT ?= build/signoff/xpic_cru
+SIGNOFF_FLAGS ?=
 signoff: final power-sources views
 	@status=0; \
-	signoff run signoff/xpic_cru.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	signoff run signoff/xpic_cru.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) \
+	  CHECK_SPEF=$(VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef || status=1; \
 	exit $$status
