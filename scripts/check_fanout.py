@@ -5,10 +5,11 @@ import argparse
 import os
 import re
 import sys
-import traceback
 from collections import defaultdict
 from fnmatch import fnmatchcase
 from pathlib import Path
+
+from simulation import guard
 
 TAG = "check-fanout"
 
@@ -188,9 +189,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except Exception:
-        traceback.print_exc()
-        print(f"{TAG}: FAIL the check script crashed", flush=True)
-        sys.exit(1)
+    guard(TAG, main)

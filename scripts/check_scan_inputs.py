@@ -5,9 +5,10 @@ import argparse
 import itertools
 import re
 import sys
-import traceback
 from collections import defaultdict
 from pathlib import Path
+
+from simulation import guard
 
 TAG = "check-scan-inputs"
 
@@ -278,9 +279,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except Exception:
-        traceback.print_exc()
-        print(f"{TAG}: FAIL the check script crashed", flush=True)
-        sys.exit(1)
+    guard(TAG, main)

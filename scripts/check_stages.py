@@ -4,8 +4,9 @@
 import argparse
 import re
 import sys
-import traceback
 from pathlib import Path
+
+from simulation import guard
 
 TAG = "check-stages"
 
@@ -127,9 +128,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        main()
-    except Exception:
-        traceback.print_exc()
-        print(f"{TAG}: FAIL the check script crashed", flush=True)
-        sys.exit(1)
+    guard(TAG, main)
