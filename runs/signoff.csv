@@ -2,17 +2,17 @@ name,figure,value
 xpic_cru,bench_cycles,15800
 xpic_cru,bench_latency_cycles,160
 xpic_cru,bench_symbols_per_cycle,1
-xpic_cru,cell_area_um2,676240
+xpic_cru,cell_area_um2,765800
 xpic_cru,core_area_um2,1.62062e+06
 xpic_cru,die_area_um2,1.67739e+06
-xpic_cru,excepted_endpoints,4580
+xpic_cru,excepted_endpoints,5122
 xpic_cru,exceptions,19
-xpic_cru,hold_slack_ns,0.04267
-xpic_cru,max_delays_ns,7.5
+xpic_cru,hold_slack_ns,0.055408
+xpic_cru,max_delays_ns,25
 xpic_cru,multicycles,3
 xpic_cru,period_ns,7.5
-xpic_cru,power_mw,63.2253
-xpic_cru,setup_slack_ns,0.789568
-xpic_cru,synth_cells,41687
-xpic_cru,timed_endpoints,20412
-xpic_cru,wire_length_um,1.99263e+06
+xpic_cru,power_mw,69.1275
+xpic_cru,setup_slack_ns,0.820993
+xpic_cru,synth_cells,46810
+xpic_cru,timed_endpoints,23465
+xpic_cru,wire_length_um,2.06804e+06
