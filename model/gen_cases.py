@@ -548,7 +548,12 @@ def build_offset_stop(feedback):
 
 
 # BIST entry in traffic, every memory port, exit and table reload
-BIST_WINDOW = (8600, 9000)
+# bist_en is high on the lines of the window, so BIST is active at edges
+# BIST_WINDOW[0] + 1 to BIST_WINDOW[1] + 2. The end is placed so that a
+# register access can be made at the last active edge.
+BIST_WINDOW = (8600, 8998)
+BIST_FIRST = BIST_WINDOW[0] + 1
+BIST_LAST = BIST_WINDOW[1] + 2
 
 
 def bist_program():
@@ -628,10 +633,23 @@ def build_bist(feedback):
     for e in range(BIST_WINDOW[1], BIST_WINDOW[1] + 6):
         stim.bist[e] = (0, 2, 1, 1, 0, 7, 0x0BAD0BAD)
     ops += monitor_ops(7000, 8500, 500)
+
+    # read a table word before BIST, then one whose access edge comes just
+    # before BIST while the table is taken at the first active edge
+    ops += [("wait", 8400), ("w", REG_TABLE_ADDR, 30), ("r", REG_TABLE_DATA, table_word(30)),
+            ("aim", BIST_FIRST - 1, ("r", REG_TABLE_DATA, 0)), ("r", REG_TABLE_ADDR, 32)]
+
+    # table reads and writes during BIST, the first of them a read
     ops += [("wait", BIST_WINDOW[0] + 40), ("r", REG_STATUS), ("w", REG_TABLE_ADDR, 20),
-            ("w", REG_TABLE_DATA, 0x12345678), ("r", REG_TABLE_DATA, 0), ("r", REG_TABLE_ADDR, 22),
-            ("r", REG_STATUS)]
-    ops += [("wait", BIST_WINDOW[1] + 10), ("r", REG_STATUS)] + table_load_ops()
+            ("r", REG_TABLE_DATA, 0), ("w", REG_TABLE_DATA, 0x12345678), ("r", REG_TABLE_DATA, 0),
+            ("w", REG_TABLE_DATA, 0x0BADF00D), ("r", REG_TABLE_ADDR, 24), ("r", REG_STATUS)]
+
+    # read whose access edge is the last active one, so the table is taken after BIST
+    ops += [("aim", BIST_LAST, ("r", REG_TABLE_DATA, table_word(24)))]
+
+    # read back after BIST, before the reload, the words written during it
+    ops += [("wait", BIST_WINDOW[1] + 10), ("r", REG_STATUS), ("w", REG_TABLE_ADDR, 20)]
+    ops += [("r", REG_TABLE_DATA, table_word(i)) for i in range(20, 25)] + table_load_ops()
     ops += [("r", REG_STATUS), ("mark", "reloaded")] + monitor_ops(resume + 200, length - 200, 500)
     return stim, ops
 
@@ -887,7 +905,11 @@ def check_bist(stim, driver, result):
     masked = sum(1 for o in clk_out if not o[5])
     status = [r for r, e in reads(driver, REG_STATUS) if BIST_WINDOW[0] < e < BIST_WINDOW[1]]
     check(status and all(r & 8 for r in status), "BIST not seen in STATUS")
-    return "%d accesses on all seven ports, %d cycles of bist_dout masked" % (len(model.bist_log), masked)
+    edges = access_edges(model, 0, REG_TABLE_DATA)
+    check(BIST_FIRST - 1 in edges and BIST_LAST in edges, "table reads at the BIST edges missing")
+    during = [e for e in edges if BIST_FIRST <= e + 1 <= BIST_LAST]
+    return "%d accesses on all seven ports, %d cycles of bist_dout masked; %d table reads taken during BIST (edges %s)" % (
+        len(model.bist_log), masked, len(during), ", ".join(str(e + 1) for e in during))
 
 
 def check_fullscale(stim, driver, result):
@@ -955,7 +977,7 @@ CASES = [
     ("registers", build_registers, check_registers, "register fields, tap and table access, stolen read at a quadrant change (DR-6)"),
     ("skew", build_skew, check_skew, "cross stream 3 slots late at offset 0, then 251 early at offset 254 (DR-1)"),
     ("offset_stop", build_offset_stop, check_offset_stop, "offset changes in traffic (DR-4) and the cross stream stopping"),
-    ("bist", build_bist, check_bist, "BIST entry in traffic, every memory port, exit and table reload (DR-8)"),
+    ("bist", build_bist, check_bist, "BIST entry in traffic, every memory port, table access around and during BIST, exit and reload (DR-8)"),
     ("fullscale", build_fullscale, check_fullscale, "full-scale inputs in every quadrant, saturating taps (DR-9)"),
     ("staged", build_staged, check_staged, "staged change over several writes, APPLY while a set travels (DR-7)"),
     ("cordic", build_cordic, check_cordic, "window sums at the edge of the CORDIC's late direction decisions"),
