@@ -5,14 +5,7 @@ source flow/settings.tcl
 # Read the stitched design, both corners and the flow constraints
 # The fast views of the memories allow less load on their outputs than the
 # slow ones, so repairs look at both.
-read_db $::env(INPUT_DB)
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_corners $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 source $wire_rc
 set_dont_use $dont_use

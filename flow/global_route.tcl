@@ -3,14 +3,7 @@
 source flow/settings.tcl
 
 # Read the clocked design at the slow and fast corners
-read_db $::env(INPUT_DB)
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_corners $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $wire_rc

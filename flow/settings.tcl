@@ -146,3 +146,15 @@ set stream_empty {RM_IHPSG13_[12]P_BITKIT_16x2_[A-Za-z_]+}
 # Pictures
 set picture_hidden_layers {placement {Metal1 Metal5} final {Metal1 Metal3 Metal5}}
 set picture_width {placement 900 final 600}
+
+# Read a database with the slow and fast libraries as two corners
+proc read_corners {database} {
+  read_db $database
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
