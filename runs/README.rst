@@ -99,3 +99,73 @@ this file give cause, fix and figures.
      - 0
      - 46,396
      - 676,240
+   * - r07 mutant survivors
+     - ``d8bb81b``
+     - RTL simulation, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r08 exceptions narrowed, sign-off timing checks
+     - ``0d1ef43``
+     - sign-off timing checks
+     - +0.790
+     - 0
+     - +0.043
+     -
+     -
+     - 46,396
+     - 676,240
+   * - r09 fanout through inverters
+     - ``3f1fd3c``
+     - GDS
+     - +0.777
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 52,290
+     - 765,800
+   * - r10 hand-off views
+     - ``1270288`` layout
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r11 integration figures
+     - ``1270288``
+     - sign-off of r06, nothing rebuilt
+     - +0.790
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 46,396
+     - 676,240
+   * - r12 table read-zero mutant
+     - ``e1935b2``
+     - RTL simulation, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r13 whole sign-off with the copies
+     - ``3f642e1``
+     - sign-off
+     - +0.821
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 52,290
+     - 765,800
