@@ -10,7 +10,7 @@ guide lists what the chip must provide around the macro. Ports, registers and
 the handshake are given in the *xpic_cru interface*, and behaviour in the
 *xpic_cru specification*.
 
-The figures below come from the layout of commit ``1270288``, which passed the
+The figures below come from the layout of commit ``3f642e1``, which passed the
 whole sign-off. Each table names the run that made its figures, so that they
 can be renewed from a later run.
 
@@ -32,8 +32,8 @@ corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
      - the chip's stream
    * - ``xpic_cru.lef``
      - the abstract: outline, signal pins on Metal2 and Metal3 at the die's
-       edges, ``VDD`` and ``VSS`` as TopMetal1 pins with one shape for each
-       strap and openings over them in the TopMetal1 obstruction, and
+       edges, ``VDD`` and ``VSS`` as TopMetal1 pins with one port for each
+       strap and openings over the straps in the TopMetal1 obstruction, and
        Metal1 to Metal5 obstructed outside the signal pins
      - placement, the chip's power grid and routing
    * - ``xpic_cru.v``
@@ -43,7 +43,8 @@ corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
      - a timing model of the block as one cell, one for each corner
      - the chip's timing with the block as a cell
    * - ``xpic_cru_<corner>.spef``
-     - the block's parasitics, one file for each corner
+     - the block's parasitics as sign-off extracted them, one file for each
+       corner
      - flat timing with the netlist
    * - ``xpic_cru_func.sdc``, ``xpic_cru_shift.sdc``
      - the constraints of each mode, written flat with the netlist's names
@@ -61,26 +62,27 @@ corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 The ``Makefile`` takes the view targets from ``tools/layout.mk``.
 ``flow/final.tcl`` writes the database, the DEF, the netlist and the abstract
 from the routed design, and ``flow/gds.py`` streams the DEF with the kit's
-layouts. ``flow/views.tcl`` extracts the parasitics and writes each timing
-model in a session of its own with only that corner's cell and memory
-libraries loaded. It reads the functional constraints without their
-``set_driving_cell`` lines, so that your own cells drive the pins. The same
-script writes each mode's constraints flat with every corner loaded, and
-takes the library name off the drivers. ``scripts/pin_order.py`` writes the
-pin order from the final DEF. The *xpic_cru floorplan*, section Integration
-views, gives the details.
+layouts. ``make views`` runs the sign-off's parasitics step on the final
+layout and copies its SPEF of each corner. ``flow/views.tcl`` reads that
+corner's SPEF and writes its timing model in a session of its own, with only
+that corner's cell and memory libraries loaded. It reads the functional
+constraints without their ``set_driving_cell`` lines, so that your own cells
+drive the pins. The same script writes each mode's constraints flat with
+every corner loaded, and takes the library name off the drivers.
+``scripts/pin_order.py`` writes the pin order from the final DEF. The
+*xpic_cru floorplan*, section Integration views, gives the details.
 
 Each model carries the insertion delay of each clock as clock tree path arcs,
 and every setup, hold and output arc counts from the block's clock pin. An
 input's setup time can therefore be negative and its hold time positive. Note
 what the models leave out:
 
-* Wires. The SPEF files and the models rest on the layout tool's extraction
-  with the platform's rules, one nominal set for every corner. Sign-off
-  extracts again with the kit's resistances and scales the capacitance by
-  1.12 and 0.88. Written from the sign-off's parasitics, the models moved as
-  the table below shows. Until the views are written from those parasitics,
-  keep that margin at the block's pins or time the block flat.
+* Wires. The SPEF files and the models carry the parasitics that the block
+  was signed off with, and no other RC corner. The kit's extraction rules
+  hold one nominal corner, so the slow and fast files scale its capacitance
+  by 1.12 and 0.88 and keep the nominal resistance. If your chip is timed at
+  other RC corners, keep a margin at the block's pins or time the block
+  flat.
 * Crosstalk. No crosstalk analysis was run on the block or its models. The
   SPEF carries coupling capacitance, which the block's timing counted as
   grounded.
@@ -97,25 +99,6 @@ what the models leave out:
 * Memory corner. The kit characterizes the fast memories at -55 C, so the
   fast model joins -40 C cells with -55 C memories.
 
-.. list-table:: Timing models written from the sign-off's parasitics, against the delivered ones (run record r11, on the views of commit ``1270288``)
-   :header-rows: 1
-
-   * - Arcs
-     - Slow, max RC
-     - Fast, min RC
-   * - ``clk`` clock tree path, min and max
-     - +75 ps, +69 ps
-     - +20 ps, +39 ps
-   * - Clock to output, 91 arcs
-     - +10 to +221 ps
-     - -9 to +19 ps
-   * - Setup, 149 arcs
-     - -76 to +93 ps
-     - -52 to -3 ps
-   * - Hold, 147 arcs
-     - -72 to +85 ps
-     - +4 to +56 ps
-
 Clocks
 ------
 
@@ -129,7 +112,7 @@ Clocks
    * - ``clk``
      - south edge, x = 789.60 um, beside ``rst_n``
      - 7.5 ns (133 MHz), 40 ns in scan shift
-     - 4,202 flip-flops and the 14 clock pins of the memories
+     - 4,832 flip-flops and the 14 clock pins of the memories
    * - ``reg_clk``
      - north edge, x = 20.16 um
      - 20 ns (50 MHz), 40 ns in scan shift
@@ -177,6 +160,44 @@ your logic needs after the pin before its own edge. Every minimum is zero.
      - 10 ns
      - 10 ns
 
+Sign-off times each corner in a session of its own and refers the budgets to
+the port register whose clock arrival lies nearest the mean. The flat
+constraints in the views are written with every corner loaded, so they name
+one register for all corners: ``u_est.sum_i[10]$_DFFE_PN0P_/CLK`` for ``clk``
+and ``u_regif.hold_wdata[17]$_DFF_P_/CLK`` for ``reg_clk``.
+
+.. list-table:: Reference registers and mean arrivals at the port registers (sign-off of commit ``3f642e1``, both modes)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference pin
+     - Mean arrival
+   * - ``clk``
+     - slow
+     - ``u_canc.carry_q[11][3]$_DFF_P_/CLK``
+     - 1.425 ns
+   * - ``clk``
+     - typical
+     - ``u_canc.past_i_c[1][1][6]$_DFF_PN0_/CLK``
+     - 0.896 ns
+   * - ``clk``
+     - fast
+     - ``u_canc.g_prod[1].u_cmul.prod_ri[24]$_DFF_P_/CLK``
+     - 0.597 ns
+   * - ``reg_clk``
+     - slow
+     - ``u_regif.hold_wdata[27]$_DFF_P_/CLK``
+     - 0.632 ns
+   * - ``reg_clk``
+     - typical
+     - ``u_regif.hold_addr[4]$_DFF_P_/CLK``
+     - 0.391 ns
+   * - ``reg_clk``
+     - fast
+     - ``u_regif.reg_rdata[6]$_DFFE_PN0P_/CLK``
+     - 0.249 ns
+
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -186,11 +207,11 @@ earlier than the sinks that exchange data with it (the equalizer, the FEC
 decoder and the sibling copy) by that delay, so that both sides see the same
 edge. Both copies are the same macro, so their ``clk`` pins must be balanced
 to each other as well, because each one's cross stream comes from the other
-across the die. The insertion delay grows by a factor of 2.2 from the fast to
+across the die. The insertion delay grows by a factor of 2.3 from the fast to
 the slow corner, so a tree of other cells or longer wires at the chip will
 show skew at one corner or the other.
 
-.. list-table:: Clock tree path arcs of the timing models, rise, at an input transition of 0.097 ns (views of commit ``1270288``)
+.. list-table:: Clock tree path arcs of the timing models, rise, at an input transition of 0.097 ns (views of commit ``3f642e1``)
    :header-rows: 1
 
    * - Corner
@@ -199,29 +220,29 @@ show skew at one corner or the other.
      - ``reg_clk`` min
      - ``reg_clk`` max
    * - slow_1p08V_125C
-     - 1.123 ns
-     - 1.268 ns
-     - 0.506 ns
-     - 0.536 ns
+     - 1.331 ns
+     - 1.482 ns
+     - 0.519 ns
+     - 0.547 ns
    * - typ_1p20V_25C
-     - 0.731 ns
-     - 0.827 ns
-     - 0.335 ns
-     - 0.356 ns
+     - 0.848 ns
+     - 0.953 ns
+     - 0.338 ns
+     - 0.357 ns
    * - fast_1p32V_m40C
-     - 0.503 ns
-     - 0.572 ns
-     - 0.229 ns
-     - 0.249 ns
+     - 0.574 ns
+     - 0.651 ns
+     - 0.225 ns
+     - 0.244 ns
 
 The arrivals at the sinks were measured on the same layout with
 ``make report-clocks``. These include the ``sg13g2_buf_2`` driver of the
-clock port and the 5% late derate, and use the sign-off's max-RC parasitics
-at the slow corner and its min-RC parasitics at the fast one. Skew is the
+clock port and the 5% late derate. The slow figures use the sign-off's
+max-RC parasitics and the fast figures its min-RC parasitics. Skew is the
 spread from the earliest to the latest sink, and the last column is the
 largest distance of a port register from their mean.
 
-.. list-table:: Clock arrivals at the sinks (``make report-clocks``, run record r11, on the layout of commit ``1270288``)
+.. list-table:: Clock arrivals at the sinks (``make report-clocks`` on the layout of commit ``3f642e1``, run record r13)
    :header-rows: 1
 
    * - Clock, corner
@@ -231,47 +252,57 @@ largest distance of a port register from their mean.
      - Port registers, mean
      - Port registers off their mean
    * - ``clk``, slow
-     - 1.287 to 1.400 ns
-     - 0.113 ns
-     - 1.278 to 1.324 ns
-     - 1.329 ns
-     - 0.045 ns
+     - 1.446 to 1.568 ns
+     - 0.122 ns
+     - 1.436 to 1.480 ns
+     - 1.514 ns
+     - 0.063 ns
    * - ``clk``, fast
-     - 0.552 to 0.621 ns
-     - 0.069 ns
-     - 0.547 to 0.570 ns
-     - 0.572 ns
-     - 0.023 ns
+     - 0.610 to 0.668 ns
+     - 0.057 ns
+     - 0.604 to 0.631 ns
+     - 0.645 ns
+     - 0.028 ns
    * - ``reg_clk``, slow
-     - 0.633 to 0.644 ns
+     - 0.670 to 0.681 ns
      - 0.011 ns
      -
-     - 0.639 ns
-     - 0.006 ns
+     - 0.675 ns
+     - 0.005 ns
    * - ``reg_clk``, fast
-     - 0.264 to 0.270 ns
-     - 0.006 ns
+     - 0.263 to 0.273 ns
+     - 0.011 ns
      -
      - 0.268 ns
-     - 0.004 ns
+     - 0.006 ns
 
-.. list-table:: Clock figures of the sign-off of commit ``1270288`` (check ``clocks``)
+Sign-off judges how far the port registers lie from their mean. Its means
+are given with the reference registers above.
+
+.. list-table:: Port registers off their mean (sign-off of commit ``3f642e1``, check ``clocks``, mode ``func``)
    :header-rows: 1
 
    * - Clock
-     - Mean arrival at the port registers, slow / typical / fast
-     - Port registers off their mean, slow / typical / fast
+     - Slow
+     - Typical
+     - Fast
+     - Limit
    * - ``clk``
-     - 1.260 / 0.799 / 0.542 ns
-     - 0.041 / 0.029 / 0.022 ns (limit 0.5 ns)
+     - 0.056 ns
+     - 0.035 ns
+     - 0.027 ns
+     - 0.5 ns
    * - ``reg_clk``
-     - 0.597 / 0.376 / 0.249 ns
-     - 0.007 / 0.003 / 0.004 ns (limit 0.6 ns)
+     - 0.005 ns
+     - 0.003 ns
+     - 0.005 ns
+     - 0.6 ns
 
-The same sign-off gave 0.097 ns of ``clk`` skew at the slow corner and 69.6 ps
-of clock slew at the typical corner. Its means lie close to those of
-``make report-clocks`` with the derates taken out of the constraints (1.266 ns
-for ``clk`` at the slow corner, run record r11).
+The same sign-off gave 0.114 ns of ``clk`` skew at the slow corner and 57.9 ps
+of clock slew at the typical corner. With the derates taken out of the
+constraints, ``make report-clocks`` puts the mean at the ``clk`` port
+registers at 1.442 ns at the slow corner, against the sign-off's 1.425 ns
+(run record r13).
 
 Streams and the cross-stream skew
 ---------------------------------
@@ -390,7 +421,7 @@ over the whole core. ``flow/pdn.tcl`` builds them with the Metal1 rails and
 the east-west Metal5 straps below, as the *xpic_cru floorplan*, section Power
 grid, describes.
 
-.. list-table:: TopMetal1 supply straps (final DEF of commit ``1270288``)
+.. list-table:: TopMetal1 supply straps (abstract of commit ``3f642e1``)
    :header-rows: 1
 
    * - Net
@@ -423,23 +454,23 @@ The specification's limit of 3% static drop on each rail is the block's own,
 measured from its pins. Your drop down to the TopMetal1 straps is the chip's
 budget, and it adds to the block's.
 
-.. list-table:: Supply figures (sign-off of commit ``1270288``, workload run at the typical corner)
+.. list-table:: Supply figures (sign-off of commit ``3f642e1``, workload run at the typical corner)
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - Static drop on ``VDD``
-     - 0.097% (1.16 mV), estimate
+     - 0.068% (0.82 mV), estimate
      - 3%
    * - Static drop on ``VSS``
-     - 0.056% (0.67 mV), estimate
+     - 0.066% (0.79 mV), estimate
      - 3%
    * - Power at the workload
-     - 63.2 mW, of which 19.9 mW in the memories, estimate
+     - 69.1 mW, of which 19.9 mW in the memories, estimate
      -
    * - Mean supply current at 1.2 V
-     - about 53 mA
+     - about 58 mA
      -
 
 Each copy draws this much. The drop and the power are estimates, as the last
@@ -455,7 +486,7 @@ Every flip-flop is a scan flip-flop, stitched by placement into eight chains.
 No chain crosses clocks, and each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
-.. list-table:: Scan chains (chain list of commit ``1270288``)
+.. list-table:: Scan chains (chain list of commit ``3f642e1``)
    :header-rows: 1
 
    * - Chains
@@ -463,10 +494,10 @@ No chain crosses clocks, and each chain runs from ``scan_in[i]`` to
      - Flip-flops each
    * - 0, 1, 2, 4, 5
      - ``clk``
-     - 600
+     - 690
    * - 3, 6
      - ``clk``
-     - 601
+     - 691
    * - 7
      - ``reg_clk``
      - 81
@@ -475,7 +506,7 @@ To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
 ``reg_rst_n`` high and ``bist_en`` low, and run both clocks at 25 MHz (40 ns,
 the period of mode ``shift``). In ``test_mode`` the reset synchronizers are
 bypassed, so the resets follow their pins, and a low reset would clear the
-chains. A full load takes 601 cycles, about 24 us. The scan outputs are held
+chains. A full load takes 691 cycles, about 28 us. The scan outputs are held
 low while ``test_mode`` is low. The clock gates open while ``scan_en`` is
 high. Shift was signed off at every corner with the 10 ns scan budgets, and a
 shift simulation of the netlist passes through every chain
@@ -509,7 +540,7 @@ their abstract, layout, netlist, behavioural model, and Liberty at
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m55C``. Sign-off reads
 each memory's Liberty at every corner, so no figure rests on a typical-only
 view, and no memory instance needed the larger derate that such a view takes.
-The figures below, from the sign-off of commit ``1270288``, rest on the
+The figures below, from the sign-off of commit ``3f642e1``, rest on the
 memories' abstracts or on their single-valued power data, and are estimates.
 
 .. list-table::
@@ -517,11 +548,11 @@ memories' abstracts or on their single-valued power data, and are estimates.
 
    * - Figure
      - What it rests on
-   * - Power (63.2 mW, memories 19.9 mW)
+   * - Power (69.1 mW, memories 19.9 mW)
      - the memories' typical Liberty, which gives one energy value for each
        access and one leakage value, with activity from a run without cell
        delays
-   * - Static drop (0.097% and 0.056%)
+   * - Static drop (0.068% and 0.066%)
      - that power, with each memory's current entering at its Metal4 supply
        pins. The grid inside a memory is not in its abstract, so its own drop
        is not included.
@@ -530,7 +561,7 @@ memories' abstracts or on their single-valued power data, and are estimates.
        their metal were checked, not their inside.
    * - Function of the netlist (every bench run passes)
      - the kit's behavioural model of each memory
-   * - Fast-corner timing (hold slack +0.043 ns)
+   * - Fast-corner timing (hold slack +0.055 ns)
      - the memories' views at -55 C beside the cells' at -40 C
 
 Not checked

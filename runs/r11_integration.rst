@@ -125,3 +125,11 @@ and the insertion delays were not compared with a tree at the chip. The
 views were not rebuilt from this branch. The abstract with supply-strap
 openings, the shift-mode flat constraints and the stage report, which
 ``make views`` will deliver, were not read in this run.
+
+Later views
+-----------
+
+From commit ``3f642e1`` on, ``make views`` copies the sign-off's own SPEF of
+each corner and writes the models from it. The model comparison above
+describes only the views of ``1270288``. Run record r13 gives the figures of
+the later layout.
