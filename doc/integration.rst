@@ -301,7 +301,7 @@ are given with the reference registers above.
 The same sign-off gave 0.114 ns of ``clk`` skew at the slow corner and 57.9 ps
 of clock slew at the typical corner. With the derates taken out of the
 constraints, ``make report-clocks`` puts the mean at the ``clk`` port
-registers at 1.442 ns at the slow corner, against the sign-off's 1.425 ns
+registers at 1.442 ns at the slow corner, 17 ps above the sign-off's mean
 (run record r13).
 
 Streams and the cross-stream skew
