@@ -242,7 +242,7 @@ max-RC parasitics and the fast figures its min-RC parasitics. Skew is the
 spread from the earliest to the latest sink, and the last column is the
 largest distance of a port register from their mean.
 
-.. list-table:: Clock arrivals at the sinks (``make report-clocks`` on the layout of commit ``3f642e1``, run record r13)
+.. list-table:: Clock arrivals at the sinks (``make report-clocks`` on the layout of commit ``3f642e1``, run record r14)
    :header-rows: 1
 
    * - Clock, corner
@@ -302,7 +302,7 @@ The same sign-off gave 0.114 ns of ``clk`` skew at the slow corner and 57.9 ps
 of clock slew at the typical corner. With the derates taken out of the
 constraints, ``make report-clocks`` puts the mean at the ``clk`` port
 registers at 1.442 ns at the slow corner, 17 ps above the sign-off's mean
-(run record r13).
+(run record r14).
 
 Streams and the cross-stream skew
 ---------------------------------

@@ -169,3 +169,13 @@ this file give cause, fix and figures.
      - 0
      - 52,290
      - 765,800
+   * - r14 integration figures
+     - ``3f642e1``
+     - sign-off of r13, nothing rebuilt
+     - +0.821
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 52,290
+     - 765,800

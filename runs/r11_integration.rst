@@ -131,5 +131,5 @@ Later views
 
 From commit ``3f642e1`` on, ``make views`` copies the sign-off's own SPEF of
 each corner and writes the models from it. The model comparison above
-describes only the views of ``1270288``. Run record r13 gives the figures of
+describes only the views of ``1270288``. Run record r14 gives the figures of
 the later layout.

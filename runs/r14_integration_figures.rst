@@ -1,4 +1,4 @@
-r13 Integration figures of the release candidate
+r14 Integration figures of the release candidate
 ================================================
 
 The integration notes still gave the figures of the layout of commit

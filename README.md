@@ -18,12 +18,12 @@ straps running north to south.
 
 ## Status
 
-The block is signed off. The whole sign-off (`signoff run
-signoff/xpic_cru.toml`) gave SIGNOFF PASS on the layout rebuilt by
-`make signoff` from commit `1270288`, and the project's own checks
-(`make checks`) passed on the same layout; the record run is committed in
-`runs/signoff.csv`. The RTL was frozen at `f0f522e`; one change followed, for
-the fanout report (`1270288`).
+The block is signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
+`3f642e1` gave SIGNOFF PASS (29 checks) from `signoff run
+signoff/xpic_cru.toml`, and the project's own checks (`make checks`) passed
+on the same layout (run record r13). The figures below come from that run.
+The release run of version 1.0, from a clean clone, is recorded under
+[Release 1.0](#release-10).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -31,44 +31,56 @@ the fanout report (`1270288`).
 | Input to output latency | exactly 160 cycles | 160 at W 16, 64, 256 | bench `workload`, `make check-latency` |
 | Phase loop latency | at most 13 cycles | 8 | `make check-latency` |
 | Tap update latency | at most 15 cycles | 12 | `make check-latency` |
-| Cells | about 33,000 (limit 66,000) | 41,687 with two taps | sign-off `size` |
-| Core, 3:2 | 53% at the first synthesis | 1,559.04 x 1,039.50 um, die 1,579.20 x 1,062.18 um | `make floorplan` |
-| Utilization, routed | | 62.6% | sign-off `placement` |
-| Setup, slow corner | slack >= 0 | +0.790 ns (func), +1.507 ns (shift) | sign-off `slack` |
-| Hold, fast corner | slack >= 0 | +0.043 ns (func and shift) | sign-off `slack` |
-| Clock skew, insertion (clk) | | 0.097 ns, 1.26 ns at the slow corner | sign-off `clocks` |
-| Port registers off their mean | 3% of the period or 0.5 ns | 0.041 ns | sign-off `clocks` |
-| Stage balance in the loops | at least 45% of the period | least 55.3% (slicer, n+13) | `make check-stages` |
-| Register fanout, latency-fixed paths | at most 20 loads | most 19 | `make check-fanout` |
-| Static IR drop | 3% per rail | 0.10% (1.17 mV) | sign-off `ir` |
-| Power at the workload | | 63.2 mW | sign-off `power` |
+| Cells | about 33,000 (limit 66,000) | 46,810 at synthesis with two taps | sign-off `size` |
+| Die area | at most 1,677,400 um2 | 1,677,395 um2 (1,579.20 x 1,062.18 um) | sign-off `goals` |
+| Core, 3:2 | 53% at the first synthesis | 1,559.04 x 1,039.50 um | `make floorplan` |
+| Utilization, routed | | 68.1% | sign-off `placement` |
+| Setup, slow corner | slack >= 0 | +0.821 ns (func), +1.455 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0 | +0.055 ns (func and shift) | sign-off `slack` |
+| Clock skew, insertion (clk) | | 0.114 ns, 1.42 ns at the slow corner | sign-off `clocks` |
+| Port registers off their mean | 3% of the period or 0.5 ns | 0.060 ns | sign-off `clocks` |
+| Stage balance in the loops | at least 45% of the period | least 47.7% (slicer and error, n+13), sign-off extraction | `make check-stages` |
+| Register fanout, latency-fixed paths | at most 20 loads | most 19, counted through inverters | `make check-fanout` |
+| Static IR drop | 3% per rail | 0.07% (0.82 mV) | sign-off `ir` |
+| Power at the workload | | 69.1 mW (estimate, see below) | sign-off `power` |
 | Router markers, DRC, LVS | none | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
-| Bench runs | all pass | 10 of 10, on RTL and netlists | sign-off `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | sign-off `mutants` |
+| Bench runs | all pass | 11 of 11, on RTL and netlists | sign-off `bench`, `gatesim` |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (28 of 30 with run r12) | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.3% lines, 96.9% branches | sign-off `coverage` |
-| Equivalence | proved | synthesized and final netlists proved | sign-off `equiv`, `rtl`; `make prove` |
-| Scan | eight chains | 7 on clk, 1 of 81 on reg_clk; all shift | `make check-scan` |
+| Equivalence | proved | synthesized, placed and final netlists | sign-off `equiv`, `rtl`; `make prove-placed` |
+| Scan | eight chains | 7 of 690 or 691 on clk, 1 of 81 on reg_clk; all shift | `make check-scan` |
 | Four-state reset | no unknown control output | none | `make check-reset-x` |
+
+Power and IR drop rest on the memories' single-valued power data and their
+abstracts, so they are estimates.
 
 ## Open items
 
-* Three mutants survive within the bars, and a fourth is equivalent:
-  `u_canc.enable7` never reset (a clock-gate enable whose only effect is
-  power), `u_est.count` never reset (cleared again at the first edge after
-  reset by the history restart), one CORDIC direction bit in stage 3 that
-  changes the output for about 44 in 200,000 random vectors and for no vector
-  the bench produces, and `x < 0` against `x < 1` in the multiplier's rounding
-  (equal at x = 0, where the result is zero either way).
-* The fanout check counts loads through buffers and delay cells and takes an
-  inverter as one load. Counted through inverters as well, about 250
-  registers would exceed 20; that reading was not pursued.
-* Hold slack at the fast corner is 43 ps, with no margin beyond that.
-* Utilization is 62.6% routed, against the 53% at which the core was sized
-  from the first synthesis, because of the register copies for fanout.
-* The integration views (`make views`) hold the func constraints only; the
-  shift constraints are not among them.
-* The block LEF blocks TopMetal1 over the whole die, the supply straps
-  included; how the chip's TopMetal2 grid joins them is not checked.
+* Three mutants survive within the bars. `x < 0` against `x < 1` in the
+  multiplier's rounding is equivalent while the shift copies are equal (run
+  r07 checks every sum and shift). `u_canc.enable7` and `u_est.count` never
+  reset are cleared at the first clock edge inside the reset and show at no
+  port; the four-state reset bench (`make check-reset-x`) catches both, but
+  it runs in `make checks`, not in CI.
+* The table read-zero flag of the carrier can be held at zero with no effect
+  at the ports, because the register file also zeroes table reads during BIST
+  (run r12). The logic is redundant, not wrong.
+* Hold slack at the fast corner is 55 ps, with no margin beyond that.
+* Utilization is 68.1% routed, against the 53% at which the core was sized
+  from the first synthesis, because of the register copies for fanout. The
+  outline is frozen by the die-area goal.
+* Every register copy is written in the RTL; none was made from placed
+  timing. The count at synthesis and after placement agreed.
+* The Liberty views are written with the func constraints only, and leave out
+  the exceptions given with `-to` (the reset bounds). Scan capture with
+  `test_mode` high and `scan_en` low is not a timed mode, and no test patterns
+  were generated.
+* The abstract opens TopMetal1 over the supply straps, but no chip route or
+  DRC shows the chip's TopMetal2 vias landing on them.
+* The stage report of the views counts the loop latencies over its own stage
+  list; only `make check-latency` measures them in simulation. The BIST read
+  paths are not in the stage report.
+* The testbenches repeat the design's port list in four files.
 
 ## Layout of the repository
 
@@ -76,13 +88,13 @@ the fanout report (`1270288`).
 | --- | --- |
 | `doc/` | specification, interface, integration notes, floorplan, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `model/` | bit-exact reference model, its self-test and the case generator |
+| `model/` | bit-exact reference model, its self-test, the case generator and the rounding check |
 | `tb/` | self-checking top-level testbench and the check benches |
-| `tests/cases/` | generated vectors of the ten bench runs (by `model/gen_cases.py`), and bad inputs of the checks |
+| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), and bad inputs of the checks |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
-| `flow/` | layout stages from floorplan to GDS, and the timing reports |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits, the feed points and the open items |
+| `flow/` | layout stages from floorplan to GDS, the views and the timing reports |
+| `scripts/` | the project's own checks, the abstract and the pin order |
+| `signoff/` | sign-off configuration, the locked limits and the feed points |
 | `runs/` | table and records of the runs that decided something, and the sign-off record |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -95,19 +107,32 @@ The test command, which CI runs through `.ci/run`, is
 It runs the bench, the mutants and coverage through the sign-off command, the
 reference model's self-test, synthesis to placement (`make layout`), the
 floorplan and scan check, the equivalence proof of the placed netlist against
-the RTL, and the early constraint check on the placed layout. It took 231 s on
-this machine.
+the RTL, and the early constraint check on the placed layout.
 
-`make final` builds the routed database, DEF, GDS, LEF and netlist in
-`build/final` in about two minutes, and `make views` the integration views in
-`build/views`: Liberty and SPEF for each corner, the flat func constraints, the
-pin order, and copies of the GDS, LEF and netlist. `make signoff` rebuilds the block from a
-clean checkout to GDS, refreshes the feed points of the IR drop analysis, and
-runs the whole sign-off (about 15 minutes) and the project's own checks
-(`make checks`). The cases are regenerated with `python3 model/gen_cases.py`.
+`make final` builds the routed database, DEF, GDS, abstract and netlist in
+`build/final` in about two minutes. `make views` writes the hand-off views
+into `build/views`: Liberty and the sign-off's SPEF for each corner, flat
+constraints for the func and shift modes, the pin order, the stage report,
+and copies of the GDS, abstract and netlist (`doc/integration.rst` describes
+each). `make signoff` rebuilds the block from a clean checkout to GDS,
+refreshes the feed points of the IR drop analysis, builds the views, and runs
+the whole sign-off and the project's own checks (`make checks`) in about 20
+minutes. The cases are regenerated with `python3 model/gen_cases.py`.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/xpic_cru.toml` is signed off. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
 `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.11, and the tools
 listed in `tools/README.rst`.
+
+## Release 1.0
+
+Version 1.0 delivers the hardened `xpic_cru` with two taps: the GDS, the
+abstract with supply pins, the netlist, Liberty and SPEF at the slow, typical
+and fast corners, flat func and shift constraints, the pin order and the stage
+report, all built by `make views`, with the integration notes in
+`doc/integration.rst`. The release run is recorded in run record r15.
+
+To rebuild it, clone the repository at tag `v1.0`, make `build` a link to an
+empty folder, and run `make signoff`; `signoff run signoff/xpic_cru.toml
+--release` then holds the same build to the release bars.
