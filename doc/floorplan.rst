@@ -314,10 +314,9 @@ clock. The sign-off helper ``at_mean_arrival`` gives each input and output
 delay a ``-reference_pin``, the clock pin of the register whose arrival lies
 nearest that mean, once the tree is built. Before the tree it gives the clock
 alone, and the budgets count from the ideal edge. Sign-off times one corner in
-each session and so picks a register for each corner. On the routed layout of
-``1270288`` it picked the registers below in both modes (run r08, the same as
-in the whole run r06). The mean arrival is the figure of the clocks check in
-run r06.
+each session and so picks a register for each corner. In the whole sign-off
+of commit ``3f642e1`` (run r13) it picked the registers below, the same in
+both modes, and the mean arrival is the figure of its clocks check.
 
 .. list-table::
    :header-rows: 1
@@ -328,39 +327,40 @@ run r06.
      - Mean arrival
    * - ``clk``
      - slow
-     - ``u_est.metric[3]$_DFF_P_/CLK``
-     - 1.260 ns
+     - ``u_canc.carry_q[11][3]$_DFF_P_/CLK``
+     - 1.425 ns
    * - ``clk``
      - typical
-     - ``u_carrier.u_back.prod_ri[22]$_DFF_P_/CLK``
-     - 0.799 ns
+     - ``u_canc.past_i_c[1][1][6]$_DFF_PN0_/CLK``
+     - 0.896 ns
    * - ``clk``
      - fast
-     - ``u_canc.g_tap[1].u_tap.coef_im_c0[13]$_DFF_PN0_/CLK``
-     - 0.542 ns
-   * - ``reg_clk``
-     - slow
-     - ``u_regif.hold_wdata[19]$_DFF_P_/CLK``
+     - ``u_canc.g_prod[1].u_cmul.prod_ri[24]$_DFF_P_/CLK``
      - 0.597 ns
    * - ``reg_clk``
+     - slow
+     - ``u_regif.hold_wdata[27]$_DFF_P_/CLK``
+     - 0.632 ns
+   * - ``reg_clk``
      - typical
-     - ``u_regif.reg_rdata[16]$_DFFE_PN0P_/CLK``
-     - 0.376 ns
+     - ``u_regif.hold_addr[4]$_DFF_P_/CLK``
+     - 0.391 ns
    * - ``reg_clk``
      - fast
-     - ``u_regif.state[1]$_DFFE_PN0P_/CLK``
+     - ``u_regif.reg_rdata[6]$_DFFE_PN0P_/CLK``
      - 0.249 ns
 
-A session that holds the slow and fast corners together, such as the layout
-tool's exception report, picks one register for both:
-``u_carrier.rot_q10_c0[9]$_DFF_P_/CLK`` for ``clk`` and
-``u_regif.hold_wdata[19]$_DFF_P_/CLK`` for ``reg_clk``.
+A session that holds several corners together picks one register for all of
+them. The flat constraints of the views, written so, name
+``u_est.sum_i[10]$_DFFE_PN0P_/CLK`` for ``clk`` and
+``u_regif.hold_wdata[17]$_DFF_P_/CLK`` for ``reg_clk`` (run r14).
 
 Exceptions
 ~~~~~~~~~~
 
 Each exception has its reason in the comment right above it. The table gives
-its reach on the routed layout, from ``make report-exceptions`` (run r08). The
+its reach on the routed layout of commit ``3f642e1``, from ``make
+report-exceptions`` with the sign-off's parasitics of run r13. The
 endpoints are the distinct pins at which a late or early path that the
 exception names ends, counted with the false and multicycle paths held back.
 For a case analysis they are the timing endpoints in the fanout of the port.
@@ -375,13 +375,13 @@ For a case analysis they are the timing endpoints in the fanout of the port.
      - Reason
    * - func
      - ``scan_en`` held at 0
-     - 4,300
+     - 4,930
      - the scan enable of every flip-flop and the test enable of every clock
        gate
      - scan shift is off
    * - func
      - ``test_mode`` held at 0
-     - 1,352
+     - 1,644
      - the registers behind the reset bypasses, and the scan output gates
      - the reset synchronizers and scan outputs follow functional mode
    * - func
@@ -391,20 +391,20 @@ For a case analysis they are the timing endpoints in the fanout of the port.
      - BIST is off, so every memory port belongs to the data path
    * - shift
      - ``scan_en`` held at 1
-     - 4,300
+     - 4,930
      - as for func
      - every flip-flop takes its scan input
    * - shift
      - ``test_mode`` held at 1
-     - 1,352
+     - 1,644
      - as for func
      - the resets follow their pins and the scan outputs are open
    * - func
      - multicycle 2 for setup from ``scan_in[0]`` to ``scan_in[6]``
      - 7
-     - the first flip-flop of each ``clk`` chain: ``u_canc.main_i``,
-       ``u_bist.mem_din``, ``u_regs.tbl_wdata`` (two),
-       ``u_est.hist_a_rq`` (two), ``u_est.hist_b_rq``
+     - the first flip-flop of each ``clk`` chain: ``u_est.hist_a_rq``
+       (two), ``u_regs.tbl_wdata`` (two), ``u_est.hist_b_addr``,
+       ``u_canc.line_i_c``, ``u_canc.g_prod[1].u_cmul.prod_ri``
      - the scan input is never selected while ``scan_en`` is low; proved by
        ``make check-scan-inputs``
    * - func
@@ -435,8 +435,8 @@ For a case analysis they are the timing endpoints in the fanout of the port.
    * - all
      - bound from the held request words (``hold_write``, ``hold_addr``,
        ``hold_wdata``) to ``clk``
-     - 429
-     - tap accumulators and coefficients (224), settings in ``u_regs``
+     - 557
+     - tap accumulators and coefficient copies (352), settings in ``u_regs``
        (78), ``u_regs.rd_hold`` and ``tbl_wdata`` (64), the alignment
        restart in ``u_align`` (31), ``u_carrier.loop_freq`` (24), clock gate
        enables (8)
@@ -444,7 +444,7 @@ For a case analysis they are the timing endpoints in the fanout of the port.
        the synchronized request
    * - all
      - hold cut, same paths
-     - 429
+     - 557
      - as above
      - no hold relation to ``clk``
    * - all
@@ -460,13 +460,13 @@ For a case analysis they are the timing endpoints in the fanout of the port.
      - no hold relation to ``reg_clk``
    * - all
      - bound from ``rst_n`` to the reset pins and ``u_srst_sync.stage1``
-     - func 3, shift and flow 1,035
+     - func 3, shift and flow 1,327
      - ``u_rst_sync.stage1``, ``stage2``, ``u_srst_sync.stage1``; in test
        mode also the reset pin of every flip-flop on ``rst_n``
      - asserted asynchronously, released through synchronizers
    * - all
      - hold cut, same paths
-     - func 3, shift and flow 1,035
+     - func 3, shift and flow 1,327
      - as above
      - no hold or removal relation to ``clk``
    * - all
@@ -482,13 +482,13 @@ For a case analysis they are the timing endpoints in the fanout of the port.
      - no hold or removal relation to ``reg_clk``
    * - flow
      - bound from ``scan_en`` and ``test_mode``
-     - 5,652
+     - 6,574
      - every register and clock gate that the two ports feed
      - the tester sets them between shift and capture, never at functional
        speed
    * - flow
      - hold cut, same paths
-     - 5,652
+     - 6,574
      - as above
      - no hold relation to either clock
    * - flow
@@ -505,16 +505,18 @@ still has 7.5 ns from the pin.
 The reset bounds and hold cuts name their endpoints: the reset synchronizers
 and every ``RESET_B`` pin. In test mode the reset pins also reach, through the
 synchronizers' bypasses, the synchronous resets that otherwise follow
-``u_srst_sync`` and the enables of the clock gates (273 endpoints from ``rst_n`` and one from
-``reg_rst_n``). These keep setup and hold against their clock and the pin's
+``u_srst_sync`` and the enables of the clock gates (273 endpoints from
+``rst_n`` and one from ``reg_rst_n`` on the layout of commit ``1270288``, run
+r08). These keep setup and hold against their clock and the pin's
 budget. The read data bound starts at ``u_regs.rd_hold`` rather than at every
 ``clk`` register. In the flow mode the clock also launched ``scan_en`` and
 ``test_mode``, so the old form reached 96 pins of ``u_regif.reg_rdata``
-instead of 32. The held request words reach 429 endpoints, each a ``clk``
-register or clock gate that the words feed through logic alone, so every path
-that the exception names is a crossing path. Sign-off's crossing search lists
-the same 429 endpoints under the qualified scheme, so no narrower form covers
-the crossing.
+instead of 32. The held request words reach 557 endpoints (429 before the
+coefficient copies of commit ``3f1fd3c``), each a ``clk`` register or clock
+gate that the words feed through logic alone, so every path that the
+exception names is a crossing path. On the layout of commit ``1270288``
+sign-off's crossing search listed the same 429 endpoints under the qualified
+scheme (run r08), so no narrower form covers the crossing.
 
 The multicycle path on the scan inputs rests on
 ``scripts/check_scan_inputs.py``. It follows each of ``scan_in[0]`` to
