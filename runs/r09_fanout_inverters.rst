@@ -149,3 +149,97 @@ Not done: no copy was made from placed timing; every copy is in the RTL.
 The count at synthesis and after placement agreed to within one load on
 every register looked at, so the copies were judged on the synthesized
 netlist between runs and on the placed layout at the end.
+
+The 75 registers
+----------------
+
+Each register over 20 loads on the placed layout of commit ``1270288``, by
+group, with its load count and the repeater on its output that carries most
+of them (the loads behind that cell, through any further repeaters). A
+sign bit or a select reaches its cells through one inverter far more often
+than through a buffer::
+
+    CORDIC direction
+       140  u_est.start_vy[16]                            sg13g2_inv_2      66
+        86  u_est.g_cordic[0].u_stage.vy_out[17]          sg13g2_inv_4      54
+        80  u_est.g_cordic[1].u_stage.vy_out[17]          sg13g2_inv_4      80
+        64  u_est.g_cordic[2].u_stage.vy_out[17]          sg13g2_inv_4      64
+        41  u_est.g_cordic[3].u_stage.vy_out[17]          sg13g2_buf_2      12
+        24  u_est.g_cordic[4].u_stage.vy_out[17]          sg13g2_inv_4      14
+
+    delay-line entries
+        28  u_canc.carry_i15_c0[11]                       sg13g2_inv_1      28
+        28  u_canc.carry_i15_c1[11]                       sg13g2_inv_1      27
+        28  u_canc.carry_q15_c0[11]                       sg13g2_inv_1      21
+        28  u_canc.carry_q15_c1[11]                       sg13g2_inv_1      28
+        28  u_canc.past_i_c0[1][11]                       sg13g2_inv_1      28
+        28  u_canc.past_i_c1[1][11]                       sg13g2_inv_1      20
+        28  u_canc.past_q_c0[1][11]                       sg13g2_inv_1      20
+        28  u_canc.past_q_c1[1][11]                       sg13g2_inv_1      28
+        21  u_canc.line_i_c0[1][11]                       sg13g2_buf_1      20
+        21  u_canc.line_q_c0[1][11]                       sg13g2_buf_1      16
+
+    phasor, symbol and coefficients
+        27  u_carrier.back_cos13_c0[15]                   sg13g2_inv_1      21
+        27  u_carrier.back_sin13_c1[15]                   sg13g2_buf_1      23
+        27  u_carrier.sym_i13_c0[11]                      sg13g2_inv_1      21
+        27  u_carrier.sym_i13_c1[11]                      sg13g2_buf_1      23
+        27  u_carrier.sym_q13_c0[11]                      sg13g2_inv_1      27
+        27  u_carrier.sym_q13_c1[11]                      sg13g2_buf_1      24
+        26  u_carrier.back_cos13_c1[15]                   sg13g2_buf_1      23
+        26  u_carrier.back_sin13_c0[15]                   sg13g2_inv_1      26
+
+    selects and enables
+        46  u_carrier.quadrant12[0]                       sg13g2_buf_1      46
+        33  u_carrier.read_zero                           sg13g2_inv_1      14
+        28  u_canc.enable8                                sg13g2_inv_1      17
+        26  u_align.aligned                               sg13g2_inv_4      18
+        26  u_carrier.quadrant9_c1[0]                     sg13g2_inv_1      19
+        25  u_carrier.quadrant9_c0[0]                     sg13g2_inv_1      18
+        24  u_canc.main_vld6_c0                           sg13g2_buf_1      21
+        24  u_canc.main_vld6_c1                           sg13g2_inv_1      18
+        24  u_canc.main_vld6_c2                           sg13g2_inv_1      12
+        24  u_canc.main_vld6_c3                           sg13g2_inv_1      12
+        24  u_canc.main_vld6_c4                           sg13g2_buf_1      22
+        24  u_canc.main_vld6_c5                           sg13g2_inv_1      12
+        24  u_canc.main_vld6_c6                           sg13g2_inv_1      12
+        24  u_canc.main_vld6_c7                           sg13g2_inv_1      13
+        24  u_canc.shifted15_c0                           sg13g2_inv_1      17
+        24  u_canc.shifted15_c1                           sg13g2_buf_1      24
+        24  u_canc.shifted15_c2                           sg13g2_inv_1      12
+        24  u_canc.shifted15_c3                           sg13g2_buf_1      15
+        21  u_carrier.tok14                               sg13g2_inv_1      10
+
+    step size and loop gains
+        40  u_carrier.ki_active[2]                        sg13g2_inv_1      14
+        39  u_carrier.kp_active[1]                        sg13g2_inv_2      26
+        38  u_carrier.kp_active[2]                        sg13g2_inv_1      17
+        37  u_carrier.kp_active[0]                        sg13g2_inv_2      19
+        34  u_carrier.ki_active[1]                        sg13g2_inv_1      28
+        32  u_carrier.ki_active[0]                        sg13g2_buf_2      26
+        31  u_canc.g_tap[0].u_tap.mu_c5[3]                sg13g2_inv_1      31
+        30  u_canc.g_tap[1].u_tap.mu_c5[3]                sg13g2_inv_1      30
+        29  u_canc.g_tap[0].u_tap.mu_c2[3]                sg13g2_inv_1      29
+        29  u_canc.g_tap[0].u_tap.mu_c6[3]                sg13g2_inv_1      25
+        29  u_canc.g_tap[1].u_tap.mu_c1[3]                sg13g2_buf_1      21
+        28  u_canc.g_tap[1].u_tap.mu_c6[3]                sg13g2_inv_1      28
+        27  u_canc.g_tap[0].u_tap.mu_c1[3]                sg13g2_inv_1      27
+        27  u_canc.g_tap[1].u_tap.mu_c2[3]                sg13g2_buf_1      20
+        26  u_canc.g_tap[0].u_tap.mu_c2[2]                sg13g2_buf_1      26
+        26  u_canc.g_tap[0].u_tap.mu_c6[2]                sg13g2_buf_1      19
+        26  u_canc.g_tap[1].u_tap.mu_c2[2]                sg13g2_buf_1      19
+        26  u_canc.g_tap[1].u_tap.mu_c6[2]                sg13g2_buf_1      19
+        25  u_canc.g_tap[0].u_tap.mu_c5[2]                sg13g2_inv_1      13
+        25  u_canc.g_tap[1].u_tap.mu_c5[2]                sg13g2_buf_1      12
+        25  u_carrier.kp_active[4]                        sg13g2_buf_1      20
+        24  u_canc.g_tap[1].u_tap.mu_c1[2]                sg13g2_inv_1      12
+        22  u_canc.g_tap[0].u_tap.mu_c1[1]                sg13g2_inv_1      11
+        22  u_canc.g_tap[0].u_tap.mu_c1[2]                sg13g2_inv_1      11
+        22  u_canc.g_tap[0].u_tap.mu_c2[1]                sg13g2_inv_1      12
+        22  u_canc.g_tap[0].u_tap.mu_c5[1]                sg13g2_inv_1      14
+        22  u_canc.g_tap[0].u_tap.mu_c6[1]                sg13g2_inv_1      16
+        22  u_canc.g_tap[1].u_tap.mu_c1[1]                sg13g2_inv_1      18
+        22  u_canc.g_tap[1].u_tap.mu_c2[1]                sg13g2_inv_1      11
+        22  u_canc.g_tap[1].u_tap.mu_c5[1]                sg13g2_inv_1      10
+        22  u_canc.g_tap[1].u_tap.mu_c6[1]                sg13g2_inv_1      11
+        22  u_carrier.ki_active[4]                        sg13g2_inv_1      11
