@@ -155,9 +155,9 @@ The 75 registers
 
 Each register over 20 loads on the placed layout of commit ``1270288``, by
 group, with its load count and the repeater on its output that carries most
-of them (the loads behind that cell, through any further repeaters). A
-sign bit or a select reaches its cells through one inverter far more often
-than through a buffer::
+of them (the loads behind that cell, through any further repeaters). An
+inverter carries the most loads for 54 of the 75 registers, a buffer with
+inverters behind it for the other 21::
 
     CORDIC direction
        140  u_est.start_vy[16]                            sg13g2_inv_2      66
