@@ -21,8 +21,11 @@ straps running north to south.
 The block is signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
 `3f642e1` gave SIGNOFF PASS (29 checks) from `signoff run
 signoff/xpic_cru.toml`, and the project's own checks (`make checks`) passed
-on the same layout (run record r13). The figures below come from that run.
-The release run of version 1.0, from a clean clone, is recorded under
+on the same layout (run record r13). `make signoff` from a clean clone at
+commit `4f2e48f` rebuilt the same layout, gave SIGNOFF PASS with the record
+check too (30 checks), and `make checks` passed. The figures below come from
+these runs; the mutant count is that of the clean clone, which has the test
+of run r12. The release run of version 1.0 is described under
 [Release 1.0](#release-10).
 
 | Target | Specification | Measured | Run |
@@ -45,7 +48,7 @@ The release run of version 1.0, from a clean clone, is recorded under
 | Power at the workload | | 69.1 mW (estimate, see below) | sign-off `power` |
 | Router markers, DRC, LVS | none | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
 | Bench runs | all pass | 11 of 11, on RTL and netlists | sign-off `bench`, `gatesim` |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 (28 of 30 with run r12) | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.3% lines, 96.9% branches | sign-off `coverage` |
 | Equivalence | proved | synthesized, placed and final netlists | sign-off `equiv`, `rtl`; `make prove-placed` |
 | Scan | eight chains | 7 of 690 or 691 on clk, 1 of 81 on reg_clk; all shift | `make check-scan` |
