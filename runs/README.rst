@@ -179,3 +179,13 @@ this file give cause, fix and figures.
      - 0
      - 52,290
      - 765,800
+   * - r15 release 1.0, clean clone, whole sign-off and release bars
+     - ``2720484``
+     - sign-off, release
+     - +0.821
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 52,290
+     - 765,800

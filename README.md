@@ -23,10 +23,12 @@ The block is signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
 signoff/xpic_cru.toml`, and the project's own checks (`make checks`) passed
 on the same layout (run record r13). `make signoff` from a clean clone at
 commit `4f2e48f` rebuilt the same layout, gave SIGNOFF PASS with the record
-check too (30 checks), and `make checks` passed. The figures below come from
-these runs; the mutant count is that of the clean clone, which has the test
-of run r12. The release run of version 1.0 is described under
-[Release 1.0](#release-10).
+check too (30 checks), and `make checks` passed. The release run of version
+1.0, from a clean clone of commit `2720484`, gave the same: SIGNOFF PASS (30
+checks) from `make signoff`, `make checks` passing, and SIGNOFF PASS from
+`signoff run signoff/xpic_cru.toml --release` on the same build (run record
+r15). The figures below come from these runs, which agree to the last digit;
+the mutant count is that of the clean clones, which have the test of run r12.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -134,7 +136,14 @@ Version 1.0 delivers the hardened `xpic_cru` with two taps: the GDS, the
 abstract with supply pins, the netlist, Liberty and SPEF at the slow, typical
 and fast corners, flat func and shift constraints, the pin order and the stage
 report, all built by `make views`, with the integration notes in
-`doc/integration.rst`. The release run is recorded in run record r15.
+`doc/integration.rst`. Everything in the table above is signed off: the whole
+sign-off and its release bars passed on the layout that `make signoff`
+rebuilt from a clean clone of commit `2720484`, and the project's own checks
+passed on it (run record r15). The tag `v1.0` adds only that record, its row
+in the table of runs and this account to the commit. What stays open is listed under
+[Open items](#open-items): three mutant survivors that no port shows, 55 ps
+of hold slack, 68.1% utilization in the frozen outline, func-only Liberty
+views, and no chip-level check of the supply openings.
 
 To rebuild it, clone the repository at tag `v1.0`, make `build` a link to an
 empty folder, and run `make signoff`; `signoff run signoff/xpic_cru.toml
