@@ -210,8 +210,9 @@ reads zero and ignores writes. Reserved bits read zero.
    * - 0x00
      - ``ID``
      - RO
-     - [31:8] 0x584301, [7:0] ``TAPS``
-     - 0x584301 and ``TAPS``
+     - [31:8] 0x584301 (revision 1.0) or 0x584302 (revision 1.1),
+       [7:0] ``TAPS``
+     - the code and ``TAPS``
    * - 0x01
      - ``CTRL``
      - RW
@@ -244,8 +245,9 @@ reads zero and ignores writes. Reserved bits read zero.
      - 0
    * - 0x07
      - ``STATUS``
-     - RO
-     - [0] lock state, [1] sum full, [2] held sum present, [3] BIST active
+     - RO; bit 4 RW1C from revision 1.1
+     - [0] lock state, [1] sum full, [2] held sum present, [3] BIST active,
+       [4] ``lock_lost`` (revision 1.1)
      - 0
    * - 0x08
      - ``TABLE_ADDR``
@@ -293,6 +295,33 @@ Field rules:
 * ``FREQ`` reads back zero-extended. Writing it sets the loop filter's
   frequency register.
 * Reading a staged register returns the staged value, not the one in use.
+
+Lock-loss flag
+--------------
+
+Revision 1.1 adds the sticky flag ``STATUS[4]`` (``lock_lost``), so that a
+lock that falls and recovers between two polls is still seen. Bits 0 to 3 of
+``STATUS`` are unchanged and stay read-only, and a write to ``STATUS`` changes
+nothing but bit 4.
+
+* The flag is set at the edge where the lock state falls from locked to
+  unlocked. That is edge n+160 of a valid slot, whatever the cause, a newly
+  applied ``lock_off`` included.
+* A write to ``STATUS`` with bit 4 of the data at 1 clears it at the access
+  edge. A write with bit 4 at 0 leaves it as it is. If the lock state falls at
+  the access edge of a clearing write, the flag stays set.
+* Reads do not clear it. A read samples it as it stands before the access
+  edge, as for every other register.
+* The main reset clears it, and ``reg_rst_n`` does not.
+* The lock state cannot fall while BIST is active, so the flag is not set
+  then, but a clearing write during BIST takes effect as other writes do.
+
+To count fades, poll ``STATUS``. When bit 4 reads 1, count one loss and write
+0x10 to ``STATUS``. The flag counts at most one loss for each poll, so
+losses between two polls, or between the read and the clearing write, are
+counted as one. A loss at the edge of the clearing write or after it leaves
+the flag set for the next poll. Read ``ID[15:8]`` first: 0x01 is revision 1.0, which has no flag, and
+0x02 is revision 1.1.
 
 Register handshake
 ------------------
@@ -393,6 +422,12 @@ Where requests meet
      - The write takes effect. LMS and loop updates stay stopped.
    * - Write to a read-only register
      - Ignored.
+   * - ``lock_lost`` clearing write against a lock fall at the same edge
+     - The flag stays set (revision 1.1).
+   * - ``lock_lost`` clearing write while BIST is active
+     - The flag is cleared at the access edge (revision 1.1).
+   * - ``lock_lost`` clearing write against a register reset
+     - As for any write, the clear may or may not be performed (revision 1.1).
 
 BIST
 ----

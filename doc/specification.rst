@@ -616,6 +616,33 @@ synchronizer. Scan outputs are held low while ``test_mode`` is low. The mode
 ``shift`` holds ``scan_en`` and ``test_mode`` high, and ``func`` holds them
 and ``bist_en`` low.
 
+Revision 1.1
+------------
+
+Revision 1.1 adds the sticky lock-loss flag ``STATUS[4]`` (``lock_lost``) and
+reads 0x02 in ``ID[15:8]``. The interface description gives the register
+rules. The flag is a ``clk`` register, reset by ``rst_n`` alone. It is set at
+the edge where the lock state of the lock detector falls, with priority over a
+clearing write at the same edge, so a loss is never dropped. The clearing
+write comes from the held request words like every other register write, and
+the flag reaches the read data through the read hold register in one ``clk``
+cycle.
+
+Revision 1.1 is made as an ECO on the signed-off layout of revision 1.0,
+whose abstract, pins and timing views are already in the chip floorplan. The
+1.0 RTL stays as it is, and the change is the patch in ``eco/``. Only the
+fan-in cones of the flag and of the read hold bits of ``STATUS[4]`` and of the
+``ID`` byte are replaced. The flag is a scan flip-flop appended to one of the
+690-flop ``clk`` chains (one scan connection is rewired), and it is clocked
+from a leaf buffer of the ``clk`` tree that had room for one more sink.
+
+Spare cells. The ECO also places spare cells for later fixes in metal only:
+groups of inverters, NAND2, NOR2, AND2, OR2, MUX2 and scan flip-flops on a
+grid of about 150 um over the core, with their inputs tied. Every spare is
+named with the prefix ``spare_``. Spare flip-flops are on no scan chain and
+no clock tree, and they are the only flip-flops allowed to be so. The
+integration notes list the groups and their positions.
+
 RTL freeze
 ----------
 
