@@ -56,3 +56,22 @@ signoff: final power-sources views
 	$(MAKE) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) \
 	  CHECK_SPEF=$(VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef || status=1; \
 	exit $$status
+
+# Revision 1.1 is a patch on a copy of the RTL, model and bench
+# The copy is rewritten file by file only where its content changes, so that
+# the stages behind it rerun only then.
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+.PHONY: eco-src
+eco-src:
+	@rm -rf $(ECO_DIR)/src.new
+	@mkdir -p $(ECO_DIR)/src.new
+	@cp -r rtl model tb design.json $(ECO_DIR)/src.new/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -s -p1 -d $(ECO_DIR)/src.new < $$patch || exit 1; \
+	done
+	@mkdir -p $(ECO_SRC)
+	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	@rm -rf $(ECO_DIR)/src.new
