@@ -224,10 +224,11 @@ check-final: $(FINAL_DEF) $(CHAINS)
 # The views carry the parasitics that sign-off times, with its resistance and
 # its capacitance scaled for each corner, not the nominal rules of the flow.
 VIEW_EXTRACTION := $(VIEWS_DIR)/extraction
-$(VIEWS_DIR)/extraction.stamp: signoff/xpic_cru.toml signoff/xpic_cru.limits.toml $(FINAL_DB) $(FINAL_DEF)
+SIGNOFF_CONFIG ?= signoff/xpic_cru.toml
+$(VIEWS_DIR)/extraction.stamp: $(SIGNOFF_CONFIG) signoff/xpic_cru.limits.toml $(FINAL_DB) $(FINAL_DEF)
 $(foreach corner,$(VIEW_CORNERS),$(VIEW_EXTRACTION)/parasitics/$(corner).spef) &: $(VIEWS_DIR)/extraction.stamp
 	@echo "layout: sign-off extraction of $(FINAL_DEF)"
-	@signoff run signoff/xpic_cru.toml --only parasitics -j $(LAYOUT_THREADS) --out $(VIEW_EXTRACTION) \
+	@signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(LAYOUT_THREADS) --out $(VIEW_EXTRACTION) \
 	  > $(VIEWS_DIR)/extraction.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/extraction.log; exit 1; }
 	@grep -E "parasitics" $(VIEWS_DIR)/extraction.log
 

@@ -1,0 +1,58 @@
+# Revision 1.1 ECO on the routed 1.0 layout with gatesyn and laypnr
+
+ECO_REGISTERS := u_regs.lock_lost u_regs.rd_hold[4] u_regs.rd_hold[8] u_regs.rd_hold[9]
+ECO_NEAR := u_regs.lock_lost=u_est.lock_state
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/xpic_cru.v
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_PATCH := $(ECO_PATCH_DIR)/xpic_cru_patch.txt
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_ROUTED_DB := $(ECO_ROUTE_DIR)/xpic_cru_routed.odb
+ECO_MARKERS := $(ECO_ROUTE_DIR)/xpic_cru_drc.rpt
+ECO_CHAINS := $(ECO_ROUTE_DIR)/xpic_cru_chains.txt
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_CONFIG := signoff/xpic_cru_eco.toml
+
+# The later stages of the 1.0 flow, run on the ECO's folders
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_ROUTED_DB) -o $(ECO_MARKERS) -o $(ECO_CHAINS) \
+  ROUTE_DIR=$(ECO_ROUTE_DIR) FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) CHAINS=$(ECO_CHAINS) \
+  SIGNOFF_CONFIG=$(ECO_CONFIG)
+
+.PHONY: eco eco-synth eco-views
+
+# Synthesize the patched RTL with the 1.0 synthesis script
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_SYNTH_NETLIST): eco-src
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=eco/design.json
+endif
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Find the changed cones against the routed 1.0 netlist
+$(ECO_PATCH_DIR)/patch.stamp: scripts/eco_patch.py $(FINAL_NETLIST) $(FINAL_DEF) $(ECO_SYNTH_NETLIST)
+$(ECO_PATCH): $(ECO_PATCH_DIR)/patch.stamp
+	$(call run_stage,eco patch,$(ECO_PATCH_DIR)/patch.log,,\
+	  scripts/eco_patch.py --base $(FINAL_NETLIST) --base-def $(FINAL_DEF) --new $(ECO_SYNTH_NETLIST) \
+	  --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --near $(ECO_NEAR) \
+	  --fixed scan_en=0 --fixed test_mode=0 \
+	  -o $@,$@,python3)
+	@grep "^eco patch" $(ECO_PATCH_DIR)/patch.log
+
+# Replace the cones, add the flag and the spares, and route the changes
+$(ECO_ROUTE_DIR)/eco.stamp: flow/settings.tcl flow/eco_settings.tcl flow/eco.tcl $(FLOW_SDC) $(FINAL_DB) $(CHAINS) \
+  $(ECO_PATCH)
+$(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS) &: $(ECO_ROUTE_DIR)/eco.stamp
+	$(call run_stage,eco,$(ECO_ROUTE_DIR)/eco.log,\
+	  INPUT_DB=$(FINAL_DB) PATCH_FILE=$(ECO_PATCH) CHAINS_IN=$(CHAINS) CHAINS_OUT=$(ECO_CHAINS) \
+	  OUTPUT_DB=$(ECO_ROUTED_DB) DRC_REPORT=$(ECO_MARKERS) CONGESTION_REPORT=$(ECO_ROUTE_DIR)/congestion.rpt \
+	  SDC_FILE=$(FLOW_SDC),flow/eco.tcl,$(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS),$(ROUTER))
+	@grep "^eco:" $(ECO_ROUTE_DIR)/eco.log | grep -v "spare group"
+
+# Write the database, layout, netlist, abstract and report of the ECO
+eco: $(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS)
+	@$(ECO_MAKE) $(ECO_FINAL_DIR)/xpic_cru.def $(ECO_FINAL_DIR)/xpic_cru.lef $(ECO_FINAL_DIR)/xpic_cru.gds \
+	  $(ECO_FINAL_DIR)/xpic_cru.rpt $(ECO_FINAL_DIR)/xpic_cru.png check-final
+
+eco-views: eco
+	@$(ECO_MAKE) views
