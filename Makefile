@@ -75,3 +75,4 @@ eco-src:
 	@mkdir -p $(ECO_SRC)
 	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
 	@rm -rf $(ECO_DIR)/src.new
+-include tools/eco.mk
