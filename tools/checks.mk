@@ -17,6 +17,7 @@ CHECK_CHAINS ?= build/place/xpic_cru_chains.txt
 CHECK_SPEF ?=
 CHECK_CLOCKS ?= $(if $(CHECK_SPEF),propagated,ideal)
 CHECK_SDC ?= constraints/func.sdc
+CHECK_DESIGN ?= design.json
 
 .PHONY: checks check-reset-x check-latency check-latency-netlist check-scan check-scan-test \
   check-stages check-fanout report-clocks check-scan-inputs report-exceptions
@@ -44,14 +45,14 @@ checks:
 	  check-views)
 
 check-reset-x:
-	python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' --work $(CHECKS_DIR)/reset_x
+	python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/reset_x
 
 check-latency:
-	python3 scripts/check_latency.py --simulate '$(SIMULATE)' --work $(CHECKS_DIR)/latency
+	python3 scripts/check_latency.py --simulate '$(SIMULATE)' --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/latency
 
 check-latency-netlist:
-	python3 scripts/check_latency.py --simulate '$(SIMULATE_NETLIST)' --netlist $(CHECK_NETLIST) \
-	  --work $(CHECKS_DIR)/latency_netlist
+	python3 scripts/check_latency.py --simulate '$(SIMULATE_NETLIST)' --design $(CHECK_DESIGN) \
+	  --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/latency_netlist
 
 check-scan:
 	python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --netlist $(CHECK_NETLIST) \

@@ -19,7 +19,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_ROUTED_DB) -o $(ECO_MARKERS) -o
   ROUTE_DIR=$(ECO_ROUTE_DIR) FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) CHAINS=$(ECO_CHAINS) \
   SIGNOFF_CONFIG=$(ECO_CONFIG)
 
-.PHONY: eco eco-synth eco-views
+.PHONY: eco eco-synth eco-views eco-baseline eco-checks
 
 # Synthesize the patched RTL with the 1.0 synthesis script
 ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
@@ -52,7 +52,19 @@ $(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS) &: $(ECO_ROUTE_DIR)/eco.stamp
 # Write the database, layout, netlist, abstract and report of the ECO
 eco: $(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS)
 	@$(ECO_MAKE) $(ECO_FINAL_DIR)/xpic_cru.def $(ECO_FINAL_DIR)/xpic_cru.lef $(ECO_FINAL_DIR)/xpic_cru.gds \
-	  $(ECO_FINAL_DIR)/xpic_cru.rpt $(ECO_FINAL_DIR)/xpic_cru.png check-final
+	  $(ECO_FINAL_DIR)/xpic_cru.rpt $(ECO_FINAL_DIR)/xpic_cru.png
 
 eco-views: eco
 	@$(ECO_MAKE) views
+
+# The 1.0 abstract and pin order that the chip holds, which the ECO must keep
+eco-baseline: $(FINAL_LEF) $(VIEW_PINS)
+	cp $(FINAL_LEF) $(VIEW_PINS) eco/baseline/
+
+# The project's own checks on the ECO's RTL, netlist, layout and views
+eco-checks:
+	@$(MAKE) --no-print-directory CHECKS_DIR=$(ECO_DIR)/checks CHECK_DESIGN=eco/design.json \
+	  CHECK_DEF=$(ECO_FINAL_DIR)/xpic_cru.def CHECK_NETLIST=$(ECO_FINAL_DIR)/xpic_cru.v CHECK_CHAINS=$(ECO_CHAINS) \
+	  CHECK_SPEF=$(ECO_VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef FANOUT_DEF=$(ECO_FINAL_DIR)/xpic_cru.def \
+	  VIEWS_DIR=$(ECO_VIEWS_DIR) FINAL_DIR=$(ECO_FINAL_DIR) checks check-latency-netlist
+	@$(ECO_MAKE) check-final
