@@ -147,7 +147,7 @@ def main():
     straps = read_straps(args.def_file, args.supply_layer)
 
     # Give each supply pin one port for each strap of its net
-    lines = macro["head"][:1] + [f"# Supply pins and obstructions by scripts/abstract_lef.py from {args.def_file}"]
+    lines = macro["head"][:1] + ["# Supply pins and obstructions by scripts/abstract_lef.py from the final DEF"]
     lines += macro["head"][1:]
     holes = {}
     supplies = 0

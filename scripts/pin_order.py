@@ -152,7 +152,7 @@ def main():
 
     # Write the table
     with open(args.output, "w") as file:
-        file.write(f"# xpic_cru pin order, written by scripts/pin_order.py from {args.def_file}\n")
+        file.write("# xpic_cru pin order, written by scripts/pin_order.py from the final DEF\n")
         file.write(f"# {'pin':<16} {'direction':<9} {'edge':<5} {'layer':<6} {'x_um':>10} {'y_um':>10}\n")
         for pin in rows:
             file.write(f"{pin['name']:<18} {pin['direction']:<9} {pin['edge']:<5} {pin['layer']:<6} "
