@@ -1,0 +1,64 @@
+# xpic_cru sign-off settings of every revision
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by placement after global placement"
+
+# Crossings between reg_clk and clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regif.req_lvl", "u_regs.ack_lvl"]
+reason = "request and acknowledge levels of the four-phase handshake, two stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regif.hold_addr", "u_regif.hold_wdata", "u_regif.hold_write"]
+reason = "held address, data and direction, stable from before the request level rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rd_hold"]
+to = ["u_regif.reg_rdata"]
+reason = "read data held from two edges before the acknowledge level rises until the request level falls"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
+modes = ["func"]
+reason = "main reset, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_srst_sync.stage1"]
+modes = ["func"]
+reason = "main reset synchronized in both directions for the registers on memory pins"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.stage1", "u_reg_rst_sync.stage2"]
+modes = ["func"]
+reason = "register-domain reset, asserted asynchronously and released through two stages"
+
+# The extra rules run on one core for a long time at this size; a release
+# leaves them out above 10,000 cells as well
+[decks]
+extra_rules = false
