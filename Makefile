@@ -44,17 +44,21 @@ power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) -o signoff/xpic_cru.power.toml
 
 # Rebuild the block to GDS, run the whole sign-off and the project's own checks
-# on the routed layout. Only SIGNOFF PASS is signed off; the checks run even if
-# the sign-off fails, and the target fails if either does.
+# on the routed layout, then the same for the revision 1.1 ECO on that layout.
+# Only SIGNOFF PASS is signed off; every step runs even if one before it
+# fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
 # figures, or --release for the release bars.
 SIGNOFF_OUT ?= build/signoff/xpic_cru
+ECO_SIGNOFF_OUT ?= build/signoff/xpic_cru-eco
 SIGNOFF_FLAGS ?=
-signoff: final power-sources views
+signoff: final power-sources views eco-views
 	@status=0; \
 	signoff run signoff/xpic_cru.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) \
 	  CHECK_SPEF=$(VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef || status=1; \
+	signoff run signoff/xpic_cru_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # Revision 1.1 is a patch on a copy of the RTL, model and bench

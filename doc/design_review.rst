@@ -167,3 +167,59 @@ Second review
      - On a change of W the entering phasors are added at once, and the
        CORDIC uses the last full sum until the new one is full.
      - run ``qam_window``
+
+Revision 1.1 review
+-------------------
+
+The plan of revision 1.1, the lock-loss flag made as an ECO on the 1.0
+layout, was reviewed in the same way, against the rules for an ECO as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - The testbench compares ``reg_rdata`` with committed vectors, so on the
+       patched copy the first ``ID`` read returns 0x58430202 where the 1.0
+       vectors hold 0x58430102, and every ``STATUS`` read after a lock fall
+       differs in bit 4.
+     - high
+     - The patched model writes every case of the ECO into a set of its own
+       (``tests/cases/eco``), which the patched bench reads. The 1.0 set
+       stays as it is.
+     - the ECO configuration's ``bench`` and ``gatesim`` checks on the
+       ECO set, and the 1.0 configuration's on the 1.0 set
+   * - ER-2
+     - Sign-off counts every flip-flop as a clock-tree sink, so each spare
+       flip-flop is an added sink, and the chain check fails on a scan
+       flip-flop that is on no chain.
+     - high
+     - Every spare carries the prefix ``spare_``, which the frozen exceptions
+       name with their reason. The specification and the chain check allow
+       spare flip-flops off the chains by that prefix, and only those.
+     - the ECO's ``frozen`` check, and the chain check failing on an
+       unstitched flip-flop outside the prefix
+   * - ER-3
+     - Stitching the flag into a chain rewires an existing scan connection,
+       the 1.0 chain list no longer matches, and a full leaf of the clock
+       tree (eight sinks) breaks the fanout limit if the flag is hung on it.
+     - medium
+     - The flag is appended to a 690-flop chain by rewiring the input of
+       that chain's scan output gate, which the configuration names. The ECO
+       writes its own chain list, and the flag takes a leaf that had room.
+     - ``make check-scan`` on the ECO netlist, and the ECO's ``frozen`` and
+       ``electrical`` checks
+   * - ER-4
+     - If the flag is held during BIST like the lock state, a clearing write
+       during BIST is acknowledged but lost, and the next poll counts the
+       same loss again.
+     - medium
+     - Only the setting stops during BIST, because the lock state cannot
+       fall then. A clearing write takes effect as other writes do.
+     - run ``lock_lost``, the case that clears the flag during BIST and
+       reads it after BIST ends
