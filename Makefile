@@ -75,3 +75,9 @@ eco-src:
 	@mkdir -p $(ECO_SRC)
 	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
 	@rm -rf $(ECO_DIR)/src.new
+
+# Regenerate the test cases of revision 1.1 with the patched model and generator
+ECO_CASES ?= tests/cases/eco
+.PHONY: eco-cases
+eco-cases: eco-src
+	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)

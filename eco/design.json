@@ -66,7 +66,8 @@
       "+test=bist",
       "+test=fullscale",
       "+test=staged",
-      "+test=cordic"
+      "+test=cordic",
+      "+test=lock_lost"
     ]
   },
   "spec": "doc/specification.rst",
