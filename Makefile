@@ -29,6 +29,10 @@ ci:
 	signoff run signoff/xpic_cru.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/function
 	@echo "ci: reference model self-test"
 	python3 model/test_model.py
+	@echo "ci: revision 1.1 model self-test and bench"
+	$(MAKE) eco-src
+	python3 $(ECO_SRC)/model/test_model.py
+	signoff run signoff/xpic_cru_eco.toml --only lock,design,bench -j 6 --out $(CI_OUT)/eco_function
 	@echo "ci: synthesis to placement"
 	$(MAKE) layout
 	@echo "ci: floorplan and scan targets"
@@ -37,7 +41,7 @@ ci:
 	$(MAKE) prove-placed
 	@echo "ci: constraints on the placed layout"
 	signoff run signoff/xpic_cru.toml --early build/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/early
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # Feed points of the IR drop analysis, from the final layout's supply straps
 power-sources: $(FINAL_DEF)

@@ -95,7 +95,7 @@ abstracts, so they are estimates.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, its self-test, the case generator and the rounding check |
 | `tb/` | self-checking top-level testbench and the check benches |
-| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), and bad inputs of the checks |
+| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), and bad inputs of the checks |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to GDS, the views and the timing reports |
 | `scripts/` | the project's own checks, the abstract and the pin order |
@@ -110,7 +110,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the bench, the mutants and coverage through the sign-off command, the
-reference model's self-test, synthesis to placement (`make layout`), the
+reference model's self-test, the self-test and the bench of revision 1.1 on
+the patched copy (`make eco-src`), synthesis to placement (`make layout`), the
 floorplan and scan check, the equivalence proof of the placed netlist against
 the RTL, and the early constraint check on the placed layout.
 
@@ -122,7 +123,8 @@ and copies of the GDS, abstract and netlist (`doc/integration.rst` describes
 each). `make signoff` rebuilds the block from a clean checkout to GDS,
 refreshes the feed points of the IR drop analysis, builds the views, and runs
 the whole sign-off and the project's own checks (`make checks`) in about 20
-minutes. The cases are regenerated with `python3 model/gen_cases.py`.
+minutes. The cases are regenerated with `python3 model/gen_cases.py`, and
+those of revision 1.1 with `make eco-cases`.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/xpic_cru.toml` is signed off. It also
