@@ -189,3 +189,13 @@ this file give cause, fix and figures.
      - 0
      - 52,290
      - 765,800
+   * - r16 revision 1.1 function, patched copy
+     - ``8a271ee``
+     - RTL simulation, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
