@@ -201,6 +201,11 @@ def trace_clock(netlist, inst, clock_cells):
     return None
 
 
+def tied(netlist, inst, pin):
+    source = netlist.pin_driver(inst, pin)
+    return source is not None and source[0] != "PIN" and re.fullmatch(r"sg13g2_tie(lo|hi)", netlist.masters[source[0]])
+
+
 def trace_chain(netlist, index, settings, scan_cells, buffers, inverters):
     """Walk chain index from its scan output back to its scan input."""
     scan_in = f"{one(settings, 'scan_in_port')}[{index}]"
@@ -272,11 +277,14 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--limits", default="signoff/xpic_cru.limits.toml")
     parser.add_argument("--chains", help="scan chain list; default xpic_cru_chains.txt beside the DEF")
+    parser.add_argument("--eco-settings", default="flow/eco_settings.tcl",
+                        help="ECO settings, which give the name prefix of the spare cells")
     args = parser.parse_args()
     chains_file = args.chains or os.path.join(os.path.dirname(args.def_file), "xpic_cru_chains.txt")
 
-    print(f"check_floorplan: reading {args.settings}, {args.limits} and {args.def_file}")
+    print(f"check_floorplan: reading {args.settings}, {args.eco_settings}, {args.limits} and {args.def_file}")
     settings = read_settings(args.settings)
+    spare_prefix = one(read_settings(args.eco_settings), "spare_prefix")
     limits = tomllib.load(open(args.limits, "rb"))
     masters = {}
     sites = {}
@@ -514,11 +522,21 @@ def main():
     for clock, counts in lengths.items():
         check.item(max(counts) - min(counts) <= 1,
                    f"{len(counts)} chains on {clock} balanced: {min(counts)} to {max(counts)} flip-flops")
-    missing = [name for name in scan if unescape(name) not in on_chain]
+    # Spare flip-flops alone may stay off the chains, and only with a tied clock
+    spares = [unescape(name) for name in scan if unescape(name).startswith(spare_prefix)]
+    stitched = [unescape(name) for name in scan if not unescape(name).startswith(spare_prefix)]
+    missing = [name for name in stitched if name not in on_chain]
     repeated = [name for name, count in on_chain.items() if count > 1]
     check.item(not missing and not repeated,
-               f"{len(on_chain)} of {len(scan)} scan flip-flops on a chain, {len(repeated)} twice"
-               + (f", missing {unescape(missing[0])}" if missing else ""))
+               f"{len(stitched) - len(missing)} of {len(stitched)} scan flip-flops on a chain, {len(repeated)} twice"
+               + (f", missing {missing[0]}" if missing else ""))
+    chained = [name for name in spares if name in on_chain]
+    clocked = [name for name in spares if not tied(netlist, name, "CLK")]
+    check.item(not chained and not clocked,
+               f"{len(spares)} spare flip-flops ({spare_prefix}*) off the chains, clock pins tied"
+               + (f", but {chained[0]} is on a chain" if chained else "")
+               + (f", but {clocked[0]} is clocked from net {netlist.net_of.get((clocked[0], 'CLK'))}"
+                  if clocked else ""))
 
     if check.failures:
         print(f"check_floorplan: {check.failures} failed")

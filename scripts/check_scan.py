@@ -7,12 +7,14 @@ from collections import defaultdict
 from pathlib import Path
 
 import simulation
+from check_floorplan import one, read_settings
 from simulation import CheckError, ROOT, say
 
 TAG = "check-scan"
 CHAINS = 8
 REGISTER_CHAIN = 7
 SCAN_FLOPS = re.compile(r"sg13g2_sdfrbp")
+TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
@@ -40,7 +42,33 @@ def read_chains(path):
     mixed = [chain for chain, names in clocks.items() if len(names) > 1]
     if mixed:
         raise CheckError(f"chains {mixed} cross clocks")
+    gaps = [chain for chain, places in members.items() if sorted(places) != list(range(len(places)))]
+    if gaps:
+        raise CheckError(f"{path}: the places of chains {gaps} do not run from 0 without a gap")
     return [len(members[chain]) for chain in range(CHAINS)], members
+
+
+def hold_to_netlist(text, members, spare_prefix):
+    """Match the list with the netlist's scan flip-flops; spares must be off the list with a tied clock."""
+    ties = {pins[TIES[master]] for _, master, _, pins in instances(text) if master in TIES}
+    flops = {unescape(name): pins for _, master, name, pins in instances(text) if SCAN_FLOPS.match(master)}
+    spares = {name for name in flops if name.startswith(spare_prefix)}
+    listed = {name: chain for chain, places in members.items() for name in places.values()}
+    unknown = [name for name in listed if name not in flops]
+    if unknown:
+        raise CheckError(f"{len(unknown)} listed flip-flops are not scan flip-flops of the netlist, such as {unknown[0]}")
+    chained = [name for name in spares if name in listed]
+    if chained:
+        raise CheckError(f"spare flip-flop {chained[0]} is listed on chain {listed[chained[0]]}")
+    clocked = [name for name in spares if flops[name].get("CLK") not in ties | {"1'b0", "1'b1"}]
+    if clocked:
+        raise CheckError(f"spare flip-flop {clocked[0]} is clocked from {flops[clocked[0]].get('CLK')}, not a tie")
+    missing = sorted(name for name in flops if name not in spares and name not in listed)
+    if missing:
+        raise CheckError(f"{len(missing)} scan flip-flops outside '{spare_prefix}' are on no chain, "
+                         f"such as {missing[0]}")
+    say(TAG, f"{len(listed)} listed flip-flops found in the netlist; {len(spares)} spare flip-flops "
+             f"({spare_prefix}*) off the chains with their clock pins tied")
 
 
 def unescape(name):
@@ -134,6 +162,8 @@ def main():
                         help="stitch chains by domain and name in a copy of an unstitched netlist, to try the bench")
     parser.add_argument("--break", dest="broken", type=int, metavar="CHAIN",
                         help="tie the middle of this chain low in the copy, as a bad input that must fail")
+    parser.add_argument("--eco-settings", default=str(ROOT / "flow" / "eco_settings.tcl"),
+                        help="ECO settings, which give the name prefix of the spare cells")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "scan"), help="work folder")
     parser.add_argument("--simulate", help="simulator command with {files} and {top}; default $SIMULATE")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds")
@@ -147,6 +177,7 @@ def main():
         text = netlist.read_text()
         flop_count = sum(1 for _, master, _, _ in instances(text) if SCAN_FLOPS.match(master))
         say(TAG, f"netlist {netlist}, {flop_count} scan flip-flops")
+        spare_prefix = one(read_settings(simulation.need_file(args.eco_settings, "ECO settings")), "spare_prefix")
 
         # Take the chains from the layout, or stitch a test copy
         if args.stitch_test:
@@ -161,8 +192,7 @@ def main():
                                  "(--stitch-test tries the bench on a test stitch)")
         lengths, members = read_chains(chains_path)
         say(TAG, "chain lengths " + ", ".join(f"{chain}: {length}" for chain, length in enumerate(lengths)))
-        if sum(lengths) != flop_count:
-            raise CheckError(f"the chains hold {sum(lengths)} flip-flops, the netlist has {flop_count}")
+        hold_to_netlist(text, members, spare_prefix)
         if args.broken is not None:
             if not 0 <= args.broken < CHAINS:
                 raise CheckError(f"--break takes a chain from 0 to {CHAINS - 1}")
