@@ -18,7 +18,7 @@ CHECK_SPEF ?=
 CHECK_CLOCKS ?= $(if $(CHECK_SPEF),propagated,ideal)
 CHECK_SDC ?= constraints/func.sdc
 
-.PHONY: checks check-reset-x check-latency check-latency-netlist check-scan check-scan-test \
+.PHONY: checks check-reset-x check-latency check-latency-netlist check-scan check-scan-test check-chains-bad \
   check-stages check-fanout report-clocks check-scan-inputs report-exceptions
 .PHONY: check-views check-abstract check-abstract-bad check-view-sdc check-view-sdc-bad check-view-stages \
   check-stages-bad
@@ -40,8 +40,8 @@ expect_failure = mkdir -p $(dir $(3)); ( $(2) ) > $(3) 2>&1; status=$$?; sed 's/
 
 # Run every check and fail if one fails
 checks:
-	@$(call run_checks,checks,check-reset-x check-latency check-scan check-scan-inputs check-stages check-fanout \
-	  check-views)
+	@$(call run_checks,checks,check-reset-x check-latency check-scan check-chains-bad check-scan-inputs check-stages \
+	  check-fanout check-views)
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' --work $(CHECKS_DIR)/reset_x
@@ -56,6 +56,33 @@ check-latency-netlist:
 check-scan:
 	python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --netlist $(CHECK_NETLIST) \
 	  --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan
+
+# See the chain checks fail on a flip-flop off the chains
+# The layout gains a twin of the first flip-flop of chain 0 on its clock net:
+# outside the spare prefix it is unstitched, and with the prefix it is a spare
+# on the clock tree. The shift check gets the list without its last line.
+CHAINS_BAD_DIR = $(CHECKS_DIR)/chains_bad
+check-chains-bad:
+	@mkdir -p $(CHAINS_BAD_DIR)
+	@like=$$(awk -F'\t' 'NR == 2 {print $$3}' $(CHECK_CHAINS)); \
+	for name in u_regs.unstitched spare_unstitched; do \
+	  python3 scripts/unstitched_flop.py $(CHECK_DEF) $$name --like "$$like" -o $(CHAINS_BAD_DIR)/$$name.def || exit 1; \
+	done
+	@echo "check-chains-bad: u_regs.unstitched, off the chains, must fail the chain check"
+	@$(call expect_failure,check-chains-bad,\
+	  python3 scripts/check_floorplan.py $(CHAINS_BAD_DIR)/u_regs.unstitched.def --chains $(CHECK_CHAINS),\
+	  $(CHAINS_BAD_DIR)/unstitched.log,scan flip-flops on a chain.* missing u_regs.unstitched$$)
+	@echo "check-chains-bad: spare_unstitched, on the clock tree, must fail the chain check"
+	@$(call expect_failure,check-chains-bad,\
+	  python3 scripts/check_floorplan.py $(CHAINS_BAD_DIR)/spare_unstitched.def --chains $(CHECK_CHAINS),\
+	  $(CHAINS_BAD_DIR)/spare.log,spare flip-flops.* spare_unstitched is clocked from net)
+	@head -n -1 $(CHECK_CHAINS) > $(CHAINS_BAD_DIR)/chains_short.txt
+	@echo "check-chains-bad: $(CHECK_CHAINS) without $$(tail -n 1 $(CHECK_CHAINS) | cut -f 3) must fail the shift check"
+	@$(call expect_failure,check-chains-bad,\
+	  python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --netlist $(CHECK_NETLIST) \
+	    --chains $(CHAINS_BAD_DIR)/chains_short.txt --work $(CHAINS_BAD_DIR)/scan,\
+	  $(CHAINS_BAD_DIR)/scan.log,1 scan flip-flops outside .* are on no chain)
+	@echo "check-chains-bad: PASS the three bad inputs failed"
 
 # Try the shift bench on chains stitched by the script itself
 check-scan-test:
