@@ -707,9 +707,13 @@ holds it to the chain list: eight chains, each flip-flop on exactly one, every
 flip-flop of chains 0 to 6 clocked from ``clk`` and of chain 7 from
 ``reg_clk`` (traced through the clock tree and the clock gates), the chains of
 one clock within one flip-flop of each other in length, and no chain ending
-on a synchronizer's first stage. It fails when the last flip-flop of chain 7
-is renamed to ``u_reg_rst_sync.stage1``, when a chain 0 flip-flop is moved to
-``reg_clk``, and when the list names the wrong clock.
+on a synchronizer's first stage. Spare flip-flops, named with the prefix that
+the ECO settings give (``spare_``), are the only ones allowed off the chains,
+and each must be on none and have its clock pin on a tie cell. It fails when
+the last flip-flop of chain 7 is renamed to ``u_reg_rst_sync.stage1``, when a
+chain 0 flip-flop is moved to ``reg_clk``, and when the list names the wrong
+clock. ``make check-chains-bad`` sees it fail on an added flip-flop off the
+chains, once outside the prefix and once as a spare on the clock tree.
 
 Results
 -------
