@@ -21,7 +21,7 @@ CHECK_SDC ?= constraints/func.sdc
 .PHONY: checks check-reset-x check-latency check-latency-netlist check-scan check-scan-test check-chains-bad \
   check-stages check-fanout report-clocks check-scan-inputs report-exceptions
 .PHONY: check-views check-abstract check-abstract-bad check-view-sdc check-view-sdc-bad check-view-stages \
-  check-stages-bad
+  check-stages-bad check-chain-view check-chain-view-bad
 
 # Run each target of a list and fail at the end if one failed
 # $(1): tag, $(2): targets
@@ -124,11 +124,12 @@ VIEW_LEF ?= $(VIEWS_DIR)/xpic_cru.lef
 VIEW_NETLIST ?= $(VIEWS_DIR)/xpic_cru.v
 VIEW_STAGE_REPORT ?= $(VIEWS_DIR)/xpic_cru_stages.rpt
 VIEW_LAYOUT ?= $(FINAL_DEF)
+VIEW_CHAIN_LIST ?= $(CHAINS)
 
 # Check the views, and see each of their checks fail on a bad input
 check-views:
 	@$(call run_checks,check-views,check-abstract check-abstract-bad check-view-sdc check-view-sdc-bad \
-	  check-view-stages check-stages-bad)
+	  check-view-stages check-stages-bad check-chain-view check-chain-view-bad)
 
 # Read an abstract back in a fresh session and hold it to the final layout
 # $(1): LEF, $(2): work folder
@@ -193,6 +194,24 @@ check-stages-bad:
 	@$(call expect_failure,check-stages-bad,python3 scripts/check_stages.py tests/cases/checks/stages/short_stage.rpt,\
 	  $(CHECKS_DIR)/stages_bad.log,38.0% of the period.*matches nothing)
 	@echo "check-stages-bad: PASS"
+
+# Hold the chain view to the flow's chain list
+check-chain-view:
+	python3 scripts/check_chain_view.py check $(VIEW_CHAINS) --chains $(VIEW_CHAIN_LIST)
+
+check-chain-view-bad:
+	@mkdir -p $(CHECKS_DIR)/chain_view_bad
+	@echo "check-chain-view-bad: the chain view with two flip-flops swapped must fail"
+	@python3 scripts/check_chain_view.py break $(VIEW_CHAINS) swap -o $(CHECKS_DIR)/chain_view_bad/swap.txt
+	@$(call expect_failure,check-chain-view-bad,\
+	  python3 scripts/check_chain_view.py check $(CHECKS_DIR)/chain_view_bad/swap.txt --chains $(VIEW_CHAIN_LIST),\
+	  $(CHECKS_DIR)/chain_view_bad/swap.log,FAIL +chain 0: flip-flops in the order of the list, but position)
+	@echo "check-chain-view-bad: the chain view with chain 0 cut short must fail"
+	@python3 scripts/check_chain_view.py break $(VIEW_CHAINS) cut -o $(CHECKS_DIR)/chain_view_bad/cut.txt
+	@$(call expect_failure,check-chain-view-bad,\
+	  python3 scripts/check_chain_view.py check $(CHECKS_DIR)/chain_view_bad/cut.txt --chains $(VIEW_CHAIN_LIST),\
+	  $(CHECKS_DIR)/chain_view_bad/cut.log,FAIL +chain 0: length [0-9]+ with)
+	@echo "check-chain-view-bad: PASS both bad views failed"
 
 # Prove the functional scan inputs on the netlist, then see the proof fail on each bad case
 CELL_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \

@@ -53,6 +53,7 @@ VIEW_MODES := func shift
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/xpic_cru_$(mode).sdc)
 VIEW_PINS := $(VIEWS_DIR)/xpic_cru.pins
 VIEW_STAGES := $(VIEWS_DIR)/xpic_cru_stages.rpt
+VIEW_CHAINS := $(VIEWS_DIR)/xpic_cru_chains.txt
 VIEW_COPIES := $(addprefix $(VIEWS_DIR)/,$(notdir $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST)))
 
 .PHONY: floorplan scan-swap pdn global-place place place-picture check-floorplan layout layout-stamps
@@ -69,7 +70,8 @@ cts: $(CTS_REPORT)
 global-route: $(GROUTED_REPORT)
 route: $(ROUTED_DB)
 final: $(CTS_REPORT) $(GROUTED_REPORT) $(FINAL_REPORT) $(FINAL_LEF) $(FINAL_GDS) $(FINAL_PICTURE) check-final
-views: $(FINAL_REPORT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_PINS) $(VIEW_STAGES) $(VIEW_COPIES)
+views: $(FINAL_REPORT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_PINS) $(VIEW_STAGES) $(VIEW_CHAINS) \
+  $(VIEW_COPIES)
 
 # Content stamps
 # A stage depends on the stamp of its inputs, which is rewritten only when the
@@ -268,6 +270,12 @@ $(VIEWS_DIR)/pins.stamp: scripts/pin_order.py $(FINAL_DEF)
 $(VIEW_PINS): $(VIEWS_DIR)/pins.stamp
 	$(call run_stage,pin order,$(VIEWS_DIR)/pins.log,,scripts/pin_order.py $(FINAL_DEF) -o $@,$@,python3)
 	@tail -n 1 $(VIEWS_DIR)/pins.log
+
+# Trace the scan chains in the final database
+$(VIEWS_DIR)/chains.stamp: flow/settings.tcl flow/chain_view.tcl $(FINAL_DB)
+$(VIEW_CHAINS): $(VIEWS_DIR)/chains.stamp
+	$(call run_stage,chain view,$(VIEWS_DIR)/chains.log,INPUT_DB=$(FINAL_DB) OUTPUT_CHAINS=$@,flow/chain_view.tcl,$@)
+	@grep "^chains:" $(VIEWS_DIR)/chains.log
 
 # Copy the stream, abstract and netlist beside them
 $(VIEWS_DIR)/copies.stamp: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST)
