@@ -11,8 +11,10 @@ the handshake are given in the *xpic_cru interface*, and behaviour in the
 *xpic_cru specification*.
 
 The figures below come from the layout of commit ``3f642e1``, which passed the
-whole sign-off. Each table names the run that made its figures, so that they
-can be renewed from a later run.
+whole sign-off. Those of revision 1.1, the ECO that adds the lock-loss flag,
+come from the ECO layout that ``make eco`` writes into ``build/eco/final``.
+Each table names the run that made its figures, so that they can be renewed
+from a later run.
 
 Views
 -----
@@ -58,6 +60,10 @@ corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
        the phase loop and the tap update, and of each section of the input
        to output path, at the slow and fast corners
      - the record that the latency-fixed paths were closed in the block
+   * - ``xpic_cru_chains.txt``
+     - every scan chain as traced in the final database, with its scan
+       ports, clock, length and flip-flops in shift order
+     - the chip's scan test program
 
 The ``Makefile`` takes the view targets from ``tools/layout.mk``.
 ``flow/final.tcl`` writes the database, the DEF, the netlist and the abstract
@@ -69,8 +75,10 @@ that corner's cell and memory libraries loaded. It reads the functional
 constraints without their ``set_driving_cell`` lines, so that your own cells
 drive the pins. The same script writes each mode's constraints flat with
 every corner loaded, and takes the library name off the drivers.
-``scripts/pin_order.py`` writes the pin order from the final DEF. The
-*xpic_cru floorplan*, section Integration views, gives the details.
+``scripts/pin_order.py`` writes the pin order from the final DEF, and
+``flow/chain_view.tcl`` traces the scan chains in the final database, as the
+section Scan below describes. The *xpic_cru floorplan*, section Integration
+views, gives the details.
 
 Each model carries the insertion delay of each clock as clock tree path arcs,
 and every setup, hold and output arc counts from the block's clock pin. An
@@ -484,23 +492,54 @@ Scan
 
 Every flip-flop is a scan flip-flop, stitched by placement into eight chains.
 No chain crosses clocks, and each chain runs from ``scan_in[i]`` to
-``scan_out[i]``.
+``scan_out[i]``. Revision 1.1 appends its flag flip-flop
+``u_regs.lock_lost$_DFFE_PN0P_`` to the end of chain 2, so that it drives
+``scan_out[2]`` through the gate with ``test_mode``, and leaves every other
+chain as it was. Its spare flip-flops are on no chain (see Spare cells below).
 
-.. list-table:: Scan chains (chain list of commit ``3f642e1``)
+.. list-table:: Scan chain lengths (1.0: chain list of commit ``3f642e1``; 1.1: ``make eco`` at commit ``52057f7``)
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
-     - Flip-flops each
-   * - 0, 1, 2, 4, 5
+     - 1.0
+     - 1.1
+   * - 0
      - ``clk``
      - 690
-   * - 3, 6
+     - 690
+   * - 1
      - ``clk``
+     - 690
+     - 690
+   * - 2
+     - ``clk``
+     - 690
+     - 691
+   * - 3
+     - ``clk``
+     - 691
+     - 691
+   * - 4
+     - ``clk``
+     - 690
+     - 690
+   * - 5
+     - ``clk``
+     - 690
+     - 690
+   * - 6
+     - ``clk``
+     - 691
      - 691
    * - 7
      - ``reg_clk``
      - 81
+     - 81
+   * - All
+     -
+     - 4,913
+     - 4,914
 
 To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
 ``reg_rst_n`` high and ``bist_en`` low, and run both clocks at 25 MHz (40 ns,
@@ -513,7 +552,43 @@ shift simulation of the netlist passes through every chain
 (``make check-scan``). Capture with ``scan_en`` low and ``test_mode`` high is
 not a mode of the constraints and was not timed. No test patterns were
 generated, and the memories are not in the chains, so your test program must
-treat them as black boxes.
+treat them as black boxes. A full load of revision 1.1 also takes 691
+cycles. Its shift simulation passed through every chain of the ECO netlist
+with the ECO's chain list, the lengths in the table above (``make
+check-scan`` at commit ``52057f7``).
+
+Chain view
+~~~~~~~~~~
+
+``xpic_cru_chains.txt`` in the views gives every chain as it stands in the
+final database. ``flow/chain_view.tcl`` traces each chain backwards from the
+gate on ``scan_out[i]``, from each flip-flop's scan data input to the ``Q`` of
+the one before it, through buffers, delay cells and pairs of inverters, until
+it reaches ``scan_in[i]``. It stops without writing the file when a chain
+ends anywhere else, meets a flip-flop twice or passes an odd number of
+inverters, so no chain inverts the data it shifts. ``make check-chain-view``
+holds the view to the chain list that the stitching wrote, and fails on any
+difference of port, clock, length or order.
+
+Lines that begin with ``#`` are comments. Each chain begins with a line of
+this form, followed by exactly ``length`` lines of a position and an instance
+name, the name of ``xpic_cru.v`` without its escape::
+
+   chain 2 in scan_in[2] out scan_out[2] clock clk length 691
+   0 u_regs.tbl_wdata[3]$_SDFF_PP0_
+   ...
+   690 u_regs.lock_lost$_DFFE_PN0P_
+
+Position 0 takes its scan data from the scan input, and the last position
+drives the scan output. At each shift edge every flip-flop takes the value of
+the position before it. To load a chain, present the value for the last
+position first. After ``length`` shift edges every flip-flop holds its value.
+To unload, read the last position on the scan output at once, and position
+``p`` after ``length - 1 - p`` shift edges. ``make views`` writes the view of
+1.0 into ``build/views``, and ``make eco-views`` writes that of 1.1 into
+``build/eco/views`` from the ECO's own database. The view of 1.1 matched the
+ECO's chain list, ``build/eco/route/xpic_cru_chains.txt``, at commit
+``52057f7``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -530,6 +605,123 @@ takes no symbols and no loop, tap or window state changes. After it, the
 alignment and the window restart by themselves, and the NCO table must be
 loaded again. The cycle rules and the port numbers are in the *xpic_cru
 interface*, section BIST.
+
+Spare cells
+-----------
+
+Revision 1.1 holds 54 groups of spare cells for later fixes in metal only.
+Each group stands on a point of a 150 um grid over the core wherever that
+point is at least 20 um clear of the memories. Every spare is named
+``spare_<column>_<row>_<role>``, with the grid's columns counted from the west
+and its rows from the south. Each group holds the eleven cells below, with
+every input tied and every output open.
+
+.. list-table:: Cells of each spare group
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Inputs
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_2``
+     - ``A`` on ``tie_low0``
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - ``A`` and ``B`` on ``tie_high``
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - ``A`` and ``B`` on ``tie_low0``
+   * - ``and2``
+     - ``sg13g2_and2_1``
+     - ``A`` and ``B`` on ``tie_high``
+   * - ``or2``
+     - ``sg13g2_or2_1``
+     - ``A`` and ``B`` on ``tie_low0``
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - ``A0``, ``A1`` and ``S`` on ``tie_low1``
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - ``D``, ``SCD``, ``SCE`` and ``CLK`` on ``tie_low1``, ``RESET_B`` on
+       ``tie_high``
+   * - ``tie_low0``, ``tie_low1``
+     - ``sg13g2_tielo``
+     -
+   * - ``tie_high``
+     - ``sg13g2_tiehi``
+     -
+
+The table below gives the grid point of each group, from the die's lower left
+corner, as the ECO's log states it (``build/eco/route/eco.log``, ``make eco``
+at commit ``52057f7``). The cells were legalized around that point, and the
+spread is the largest distance in x or in y of a cell's lower left corner
+from it in the final DEF of the same run. Take each cell's exact place from
+that DEF.
+
+=============  =======  ======  ===========
+Group          x (um)   y (um)  Spread (um)
+=============  =======  ======  ===========
+``spare_0_1``  85.1     236.3   9.5
+``spare_0_2``  85.1     386.3   16.9
+``spare_0_3``  85.1     536.3   22.2
+``spare_0_4``  85.1     686.3   10.2
+``spare_0_5``  85.1     836.3   30.9
+``spare_0_6``  85.1     986.3   21.5
+``spare_1_1``  235.1    236.3   7.8
+``spare_1_2``  235.1    386.3   9.0
+``spare_1_3``  235.1    536.3   17.4
+``spare_1_4``  235.1    686.3   21.0
+``spare_1_5``  235.1    836.3   10.4
+``spare_1_6``  235.1    986.3   10.2
+``spare_2_1``  385.1    236.3   19.5
+``spare_2_2``  385.1    386.3   8.5
+``spare_2_3``  385.1    536.3   8.0
+``spare_2_4``  385.1    686.3   6.6
+``spare_2_5``  385.1    836.3   13.1
+``spare_2_6``  385.1    986.3   15.4
+``spare_3_1``  535.1    236.3   10.2
+``spare_3_2``  535.1    386.3   10.6
+``spare_3_3``  535.1    536.3   8.0
+``spare_3_4``  535.1    686.3   10.0
+``spare_3_5``  535.1    836.3   9.7
+``spare_4_1``  685.1    236.3   28.0
+``spare_4_2``  685.1    386.3   4.7
+``spare_4_3``  685.1    536.3   7.8
+``spare_4_4``  685.1    686.3   15.2
+``spare_4_5``  685.1    836.3   10.4
+``spare_5_0``  835.1    86.3    19.5
+``spare_5_1``  835.1    236.3   9.5
+``spare_5_2``  835.1    386.3   8.5
+``spare_5_3``  835.1    536.3   13.8
+``spare_5_4``  835.1    686.3   38.5
+``spare_5_5``  835.1    836.3   16.0
+``spare_6_1``  985.1    236.3   7.3
+``spare_6_2``  985.1    386.3   15.9
+``spare_6_3``  985.1    536.3   24.6
+``spare_6_4``  985.1    686.3   17.4
+``spare_6_5``  985.1    836.3   10.4
+``spare_7_1``  1,135.1  236.3   9.4
+``spare_7_2``  1,135.1  386.3   9.0
+``spare_7_3``  1,135.1  536.3   7.3
+``spare_7_4``  1,135.1  686.3   13.5
+``spare_7_5``  1,135.1  836.3   12.3
+``spare_8_1``  1,285.1  236.3   20.7
+``spare_8_2``  1,285.1  386.3   12.1
+``spare_8_3``  1,285.1  536.3   7.1
+``spare_8_4``  1,285.1  686.3   12.1
+``spare_8_5``  1,285.1  836.3   8.5
+``spare_9_1``  1,435.1  236.3   9.0
+``spare_9_2``  1,435.1  386.3   7.3
+``spare_9_3``  1,435.1  536.3   9.0
+``spare_9_4``  1,435.1  686.3   9.7
+``spare_9_5``  1,435.1  836.3   8.5
+=============  =======  ======  ===========
+
+To use a spare, take the input off its tie net and route your nets to it. A
+spare flip-flop that you put to use must take its clock from a leaf of the
+``clk`` tree with room for one more sink (the kit allows eight) and join a
+chain. The chain checks allow only spare flip-flops with their clock pin tied
+to stay off the chains.
 
 Memory models and estimates
 ---------------------------
