@@ -607,6 +607,9 @@ clocks propagated through the built trees.
    * - Pin order
      - ``xpic_cru.pins``
      - ``scripts/pin_order.py``, from the final DEF
+   * - Scan chains
+     - ``xpic_cru_chains.txt``
+     - the router, ``flow/chain_view.tcl``, from the final database
    * - Stream, abstract and netlist
      - ``xpic_cru.gds``, ``xpic_cru.lef``, ``xpic_cru.v``
      - copies of the files in ``build/final``
@@ -640,6 +643,13 @@ the centre of its shape in um from the die's lower left corner, edge by edge
 in the order of the pin table above. The supply pins are the TopMetal1 straps
 of the abstract. The script stops without writing a file when the DEF has no
 signal pins, or when a pin touches no edge or two edges of the die.
+
+``xpic_cru_chains.txt`` gives each chain with its scan ports, clock and
+length, and then its flip-flops in shift order from the scan input. The
+chains are traced in the database from each scan output gate back to the
+scan input, not copied from the stitching's list, and ``make
+check-chain-view`` holds the two to each other. The *xpic_cru integration
+notes*, section Chain view, give the format.
 
 Running the flow
 ----------------

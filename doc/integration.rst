@@ -77,8 +77,8 @@ drive the pins. The same script writes each mode's constraints flat with
 every corner loaded, and takes the library name off the drivers.
 ``scripts/pin_order.py`` writes the pin order from the final DEF, and
 ``flow/chain_view.tcl`` traces the scan chains in the final database, as the
-section Scan below describes. The *xpic_cru floorplan*, section Integration
-views, gives the details.
+section Chain view below describes. The *xpic_cru floorplan*, section
+Integration views, gives the details.
 
 Each model carries the insertion delay of each clock as clock tree path arcs,
 and every setup, hold and output arc counts from the block's clock pin. An
