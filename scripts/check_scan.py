@@ -119,7 +119,7 @@ def stitch_for_test(netlist_text):
     listing = []
     for chain, members in enumerate(chains):
         previous = f"scan_in[{chain}]"
-        for position, (name, pins, match) in enumerate(members, 1):
+        for position, (name, pins, match) in enumerate(members):
             edits[match.start()] = (match, connect(match.group(0), "SCD", previous))
             previous = pins["Q"]
             listing.append(f"{chain}\t{position}\t{unescape(name)}\t{domain_of[name]}")
