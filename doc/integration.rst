@@ -497,7 +497,7 @@ No chain crosses clocks, and each chain runs from ``scan_in[i]`` to
 ``scan_out[2]`` through the gate with ``test_mode``, and leaves every other
 chain as it was. Its spare flip-flops are on no chain (see Spare cells below).
 
-.. list-table:: Scan chain lengths (1.0: chain list of commit ``3f642e1``; 1.1: ``make eco`` at commit ``52057f7``)
+.. list-table:: Scan chain lengths (1.0: chain list of commit ``3f642e1``; 1.1: ``make eco`` at commit ``2baf73a``)
    :header-rows: 1
 
    * - Chain
@@ -555,7 +555,7 @@ generated, and the memories are not in the chains, so your test program must
 treat them as black boxes. A full load of revision 1.1 also takes 691
 cycles. Its shift simulation passed through every chain of the ECO netlist
 with the ECO's chain list, the lengths in the table above (``make
-check-scan`` at commit ``52057f7``).
+check-scan`` at commit ``2baf73a``).
 
 Chain view
 ~~~~~~~~~~
@@ -588,7 +588,7 @@ To unload, read the last position on the scan output at once, and position
 1.0 into ``build/views``, and ``make eco-views`` writes that of 1.1 into
 ``build/eco/views`` from the ECO's own database. The view of 1.1 matched the
 ECO's chain list, ``build/eco/route/xpic_cru_chains.txt``, at commit
-``52057f7``.
+``2baf73a``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -653,7 +653,7 @@ every input tied and every output open.
 
 The table below gives the grid point of each group, from the die's lower left
 corner, as the ECO's log states it (``build/eco/route/eco.log``, ``make eco``
-at commit ``52057f7``). The cells were legalized around that point, and the
+at commit ``2baf73a``). The cells were legalized around that point, and the
 spread is the largest distance in x or in y of a cell's lower left corner
 from it in the final DEF of the same run. Take each cell's exact place from
 that DEF.
