@@ -607,6 +607,9 @@ clocks propagated through the built trees.
    * - Pin order
      - ``xpic_cru.pins``
      - ``scripts/pin_order.py``, from the final DEF
+   * - Scan chains
+     - ``xpic_cru_chains.txt``
+     - the router, ``flow/chain_view.tcl``, from the final database
    * - Stream, abstract and netlist
      - ``xpic_cru.gds``, ``xpic_cru.lef``, ``xpic_cru.v``
      - copies of the files in ``build/final``
@@ -640,6 +643,13 @@ the centre of its shape in um from the die's lower left corner, edge by edge
 in the order of the pin table above. The supply pins are the TopMetal1 straps
 of the abstract. The script stops without writing a file when the DEF has no
 signal pins, or when a pin touches no edge or two edges of the die.
+
+``xpic_cru_chains.txt`` gives each chain with its scan ports, clock and
+length, and then its flip-flops in shift order from the scan input. The
+chains are traced in the database from each scan output gate back to the
+scan input, not copied from the stitching's list, and ``make
+check-chain-view`` holds the two to each other. The *xpic_cru integration
+notes*, section Chain view, give the format.
 
 Running the flow
 ----------------
@@ -707,9 +717,13 @@ holds it to the chain list: eight chains, each flip-flop on exactly one, every
 flip-flop of chains 0 to 6 clocked from ``clk`` and of chain 7 from
 ``reg_clk`` (traced through the clock tree and the clock gates), the chains of
 one clock within one flip-flop of each other in length, and no chain ending
-on a synchronizer's first stage. It fails when the last flip-flop of chain 7
-is renamed to ``u_reg_rst_sync.stage1``, when a chain 0 flip-flop is moved to
-``reg_clk``, and when the list names the wrong clock.
+on a synchronizer's first stage. Spare flip-flops, named with the prefix that
+the ECO settings give (``spare_``), are the only ones allowed off the chains,
+and each must be on none and have its clock pin on a tie cell. It fails when
+the last flip-flop of chain 7 is renamed to ``u_reg_rst_sync.stage1``, when a
+chain 0 flip-flop is moved to ``reg_clk``, and when the list names the wrong
+clock. ``make check-chains-bad`` sees it fail on an added flip-flop off the
+chains, once outside the prefix and once as a spare on the clock tree.
 
 Results
 -------

@@ -19,10 +19,10 @@ CHECK_CLOCKS ?= $(if $(CHECK_SPEF),propagated,ideal)
 CHECK_SDC ?= constraints/func.sdc
 CHECK_DESIGN ?= design.json
 
-.PHONY: checks check-reset-x check-latency check-latency-netlist check-scan check-scan-test \
+.PHONY: checks check-reset-x check-latency check-latency-netlist check-scan check-scan-test check-chains-bad \
   check-stages check-fanout report-clocks check-scan-inputs report-exceptions
 .PHONY: check-views check-abstract check-abstract-bad check-view-sdc check-view-sdc-bad check-view-stages \
-  check-stages-bad
+  check-stages-bad check-chain-view check-chain-view-bad
 
 # Run each target of a list and fail at the end if one failed
 # $(1): tag, $(2): targets
@@ -41,8 +41,8 @@ expect_failure = mkdir -p $(dir $(3)); ( $(2) ) > $(3) 2>&1; status=$$?; sed 's/
 
 # Run every check and fail if one fails
 checks:
-	@$(call run_checks,checks,check-reset-x check-latency check-scan check-scan-inputs check-stages check-fanout \
-	  check-views)
+	@$(call run_checks,checks,check-reset-x check-latency check-scan check-chains-bad check-scan-inputs check-stages \
+	  check-fanout check-views)
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/reset_x
@@ -57,6 +57,33 @@ check-latency-netlist:
 check-scan:
 	python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --netlist $(CHECK_NETLIST) \
 	  --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan
+
+# See the chain checks fail on a flip-flop off the chains
+# The layout gains a twin of the first flip-flop of chain 0 on its clock net:
+# outside the spare prefix it is unstitched, and with the prefix it is a spare
+# on the clock tree. The shift check gets the list without its last line.
+CHAINS_BAD_DIR = $(CHECKS_DIR)/chains_bad
+check-chains-bad:
+	@mkdir -p $(CHAINS_BAD_DIR)
+	@like=$$(awk -F'\t' 'NR == 2 {print $$3}' $(CHECK_CHAINS)); \
+	for name in u_regs.unstitched spare_unstitched; do \
+	  python3 scripts/unstitched_flop.py $(CHECK_DEF) $$name --like "$$like" -o $(CHAINS_BAD_DIR)/$$name.def || exit 1; \
+	done
+	@echo "check-chains-bad: u_regs.unstitched, off the chains, must fail the chain check"
+	@$(call expect_failure,check-chains-bad,\
+	  python3 scripts/check_floorplan.py $(CHAINS_BAD_DIR)/u_regs.unstitched.def --chains $(CHECK_CHAINS),\
+	  $(CHAINS_BAD_DIR)/unstitched.log,scan flip-flops on a chain.* missing u_regs.unstitched$$)
+	@echo "check-chains-bad: spare_unstitched, on the clock tree, must fail the chain check"
+	@$(call expect_failure,check-chains-bad,\
+	  python3 scripts/check_floorplan.py $(CHAINS_BAD_DIR)/spare_unstitched.def --chains $(CHECK_CHAINS),\
+	  $(CHAINS_BAD_DIR)/spare.log,spare flip-flops.* spare_unstitched is clocked from net)
+	@head -n -1 $(CHECK_CHAINS) > $(CHAINS_BAD_DIR)/chains_short.txt
+	@echo "check-chains-bad: $(CHECK_CHAINS) without $$(tail -n 1 $(CHECK_CHAINS) | cut -f 3) must fail the shift check"
+	@$(call expect_failure,check-chains-bad,\
+	  python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --netlist $(CHECK_NETLIST) \
+	    --chains $(CHAINS_BAD_DIR)/chains_short.txt --work $(CHAINS_BAD_DIR)/scan,\
+	  $(CHAINS_BAD_DIR)/scan.log,1 scan flip-flops outside .* are on no chain)
+	@echo "check-chains-bad: PASS the three bad inputs failed"
 
 # Try the shift bench on chains stitched by the script itself
 check-scan-test:
@@ -98,11 +125,12 @@ VIEW_LEF ?= $(VIEWS_DIR)/xpic_cru.lef
 VIEW_NETLIST ?= $(VIEWS_DIR)/xpic_cru.v
 VIEW_STAGE_REPORT ?= $(VIEWS_DIR)/xpic_cru_stages.rpt
 VIEW_LAYOUT ?= $(FINAL_DEF)
+VIEW_CHAIN_LIST ?= $(CHAINS)
 
 # Check the views, and see each of their checks fail on a bad input
 check-views:
 	@$(call run_checks,check-views,check-abstract check-abstract-bad check-view-sdc check-view-sdc-bad \
-	  check-view-stages check-stages-bad)
+	  check-view-stages check-stages-bad check-chain-view check-chain-view-bad)
 
 # Read an abstract back in a fresh session and hold it to the final layout
 # $(1): LEF, $(2): work folder
@@ -167,6 +195,24 @@ check-stages-bad:
 	@$(call expect_failure,check-stages-bad,python3 scripts/check_stages.py tests/cases/checks/stages/short_stage.rpt,\
 	  $(CHECKS_DIR)/stages_bad.log,38.0% of the period.*matches nothing)
 	@echo "check-stages-bad: PASS"
+
+# Hold the chain view to the flow's chain list
+check-chain-view:
+	python3 scripts/check_chain_view.py check $(VIEW_CHAINS) --chains $(VIEW_CHAIN_LIST)
+
+check-chain-view-bad:
+	@mkdir -p $(CHECKS_DIR)/chain_view_bad
+	@echo "check-chain-view-bad: the chain view with two flip-flops swapped must fail"
+	@python3 scripts/check_chain_view.py break $(VIEW_CHAINS) swap -o $(CHECKS_DIR)/chain_view_bad/swap.txt
+	@$(call expect_failure,check-chain-view-bad,\
+	  python3 scripts/check_chain_view.py check $(CHECKS_DIR)/chain_view_bad/swap.txt --chains $(VIEW_CHAIN_LIST),\
+	  $(CHECKS_DIR)/chain_view_bad/swap.log,FAIL +chain 0: flip-flops in the order of the list, but position)
+	@echo "check-chain-view-bad: the chain view with chain 0 cut short must fail"
+	@python3 scripts/check_chain_view.py break $(VIEW_CHAINS) cut -o $(CHECKS_DIR)/chain_view_bad/cut.txt
+	@$(call expect_failure,check-chain-view-bad,\
+	  python3 scripts/check_chain_view.py check $(CHECKS_DIR)/chain_view_bad/cut.txt --chains $(VIEW_CHAIN_LIST),\
+	  $(CHECKS_DIR)/chain_view_bad/cut.log,FAIL +chain 0: length [0-9]+ with)
+	@echo "check-chain-view-bad: PASS both bad views failed"
 
 # Prove the functional scan inputs on the netlist, then see the proof fail on each bad case
 CELL_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
