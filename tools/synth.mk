@@ -19,7 +19,9 @@ REF_OPTIONS = --top xpic_cru $(if $(TAPS),-G TAPS=$(TAPS)) \
 synth: $(SYNTH_NETLIST)
 
 # Synthesize at the slow corner
-$(SYNTH_NETLIST): tools/synth.tcl constraints/xpic_cru.sdc $(DESIGN_JSON) $(RTL_FILES)
+# The stamp of the inputs' contents decides, as for the layout stages.
+$(SYNTH_DIR)/synth.stamp: tools/synth.tcl constraints/xpic_cru.sdc $(DESIGN_JSON) $(RTL_FILES)
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: xpic_cru into $(SYNTH_DIR)"
 	@rm -rf $(SYNTH_DIR)/stages
