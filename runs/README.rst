@@ -189,3 +189,23 @@ this file give cause, fix and figures.
      - 0
      - 52,290
      - 765,800
+   * - r16 read registers, rebuild of 1.0
+     - ``c97755e``
+     - sign-off
+     - +0.821
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 52,290
+     - 765,800
+   * - r16 read registers fixed beside their pins, trial
+     - ``c97755e`` and a trial placement
+     - detailed route, the flow's extraction
+     - +0.600
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 52,759
+     - 768,003
