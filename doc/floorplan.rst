@@ -264,6 +264,100 @@ from the placement, and the report must find no unconstrained endpoint, no
 query of the constraints that matches nothing, no memory outside the core,
 off the grid or overlapping another, and no supply pin left open.
 
+Read registers
+~~~~~~~~~~~~~~
+
+Each memory output is registered in the cycle of its read, and the plan puts
+these read registers along the memory's pin edge. The flow does not hold
+them there. Nothing in the floorplan or the placement scripts names them, so
+global placement decides where they stand, and a read register has one short
+wire from its pin and one net to its loads, which makes its wire length the
+same anywhere on the way between them. The table below gives their places in
+the rebuild of commit ``c97755e`` (``build/final/xpic_cru.def``, run r16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory port
+     - Read registers
+     - Within 50 um of the pin edge
+     - Median distance (um)
+     - Least setup slack (ns)
+   * - Alignment buffer A
+     - 32
+     - 28
+     - 16
+     - +0.913
+   * - Alignment buffer B
+     - 32
+     - 7
+     - 232
+     - +0.821
+   * - NCO table (``table_rq`` and three copies)
+     - 128
+     - 18
+     - 186
+     - +0.823
+   * - Phasor history A
+     - 32
+     - 28
+     - 20
+     - +0.913
+   * - Phasor history B
+     - 32
+     - 13
+     - 80
+     - +0.856
+   * - Symbol delay A
+     - 32
+     - 19
+     - 24
+     - +0.869
+   * - Symbol delay B
+     - 32
+     - 31
+     - 16
+     - +1.034
+
+The registers that moved are those whose words are used far away in the next
+cycle. ``align_b_rq`` feeds the products of the canceller's first tap, about
+730 um from the pins. The table copies feed the rotator, which the placer put
+with the rest of the carrier loop under the phasor history, about 650 um from
+the table's pins, and not under the table. The band along each pin edge is
+filled to the placer's density like the rest of the core, so no room waits
+there for the registers either. Where a register stands more than about
+200 um from its pin, the repair puts a buffer after the memory output,
+because the memory allows 64 fF on it. The later repairs size these buffers
+down while the path meets (``rebuffer1286`` ends as ``sg13g2_buf_1``). In
+the sign-off of the rebuild the registers within 50 um of their pins have
++1.333 ns or more, while the 125 worst setup endpoints of mode ``func`` are
+read registers, down to +1.091 ns where the first other endpoint stands.
+
+Fixing the registers beside their pins is not enough on its own. In the trial
+of run r16 the read paths gained 0.46 ns, but the long wire moved into the
+next stage, which lost 0.19 to 0.23 ns, and the block's worst routed path
+fell from +0.777 to +0.600 ns with the flow's extraction. For the next layout
+you should therefore do the following:
+
+- Place the rotator and the products of the canceller's first tap beside the
+  pin edges of the table and the alignment buffer, with regions filled from
+  the fan-in cones of their product registers. Synthesis names their
+  combinational cells after the parent module, so a region by name finds
+  only the registers. A fence of the whole carrier loop made timing worse.
+- Then fix each read register beside its own pin before global placement,
+  from a query of the read data nets, in the first rows past the keep-out,
+  and leave room at the east end of the table.
+- Fix the ports whose words have room in the next cycle without waiting for
+  the regions. These are the A ports of the two-port memories, ``table_rq``,
+  the third table copy, ``hist_b_rq`` and ``sym_b_rq``.
+- Keep the buffers on read data nets at drive 4 or more where a register
+  still stands far from its pin.
+- Judge the read stage together with the stage after it, on routed timing.
+
+The placement of 1.0 is frozen, so this stays open on the current layout.
+Its worst setup path is ``B_DOUT[8]`` to ``u_align.align_b_rq[8]`` through
+``rebuffer1286``, at +0.821 ns in the sign-off of the rebuild (run r16).
+
 Clock trees
 -----------
 
