@@ -71,3 +71,69 @@ the most at 89.4%.
 
 Not run: the kit's extra DRC rules (left out by a release above 10,000
 cells), metal fill and density, and any chip-level check of the views.
+
+Worst paths
+-----------
+
+The paths below come from a rebuild of the flow of commit ``c97755e`` on
+2026-12-20, from a clean state. ``make signoff`` gave SIGNOFF PASS with its
+record check within 2% of ``runs/signoff.csv``, and ``make checks`` passed.
+The other figures in this record are those of the original release run. The
+lines are taken from the sign-off's reports in
+``build/signoff/xpic_cru/timing``.
+
+Setup in mode ``func`` at the slow corner (``func/slow_1p08V_125C/setup.rpt``)::
+
+    Startpoint: u_align.u_mem.u_macro (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_align.align_b_rq[8]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                       0.1098    0.0006    1.4657 ^ u_align.u_mem.u_macro/B_CLK (RM_IHPSG13_2P_256x32_c2_bm_bist)
+        1   17.8006    0.0845    5.6057    7.0715 ^ u_align.u_mem.u_macro/B_DOUT[8] (RM_IHPSG13_2P_256x32_c2_bm_bist)
+        1   66.1001    0.4232    0.3992    7.4707 ^ rebuffer1286/X (sg13g2_buf_1)
+                       0.4239    0.0146    7.4853 ^ u_align.align_b_rq[8]$_DFF_P_/D (sg13g2_sdfrbpq_2)
+                                           8.3063   data required time
+                                           0.8210   slack (MET)
+
+The read register stands 251 um from the alignment buffer's pin edge, on the
+way to the canceller products that it feeds, so the 5.61 ns read is followed
+by a drive-1 repair buffer and a long wire (run r16).
+
+Setup and recovery in mode ``shift`` at the slow corner
+(``shift/slow_1p08V_125C/setup.rpt``)::
+
+    Startpoint: rst_n (input port clocked by clk)
+    Endpoint: u_canc.g_tap[0].u_tap.mu_c[9]$_DFF_PN0_ (rising edge-triggered flip-flop clocked by clk)
+    Path Group: path delay
+                                10.0000   11.4959 ^ input external delay
+        3   15.2373    0.0744    0.2142   12.4712 ^ _1207_/X (sg13g2_mux2_2)
+        7   45.5396    0.2951    0.3570   15.7375 ^ rebuffer3690/X (sg13g2_buf_1)
+                       0.2952    0.0045   15.7420 ^ u_canc.g_tap[0].u_tap.mu_c[9]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)
+                                17.5000   17.5000   max_delay
+                                -0.3031   17.1969   library recovery time
+                                           1.4549   slack (MET)
+
+In test mode the reset takes its pin's 10 ns budget, counted from the mean
+clock arrival, and then 4.2 ns through the synchronizer's bypass multiplexer
+and 17 buffers to the step-size registers of the canceller's first tap,
+which leaves 1.45 ns of the 17.5 ns bound. The worst check on a data pin in
+this mode is +2.030 ns, from ``u_regif.hold_addr[3]`` to
+``u_canc.g_tap[1].u_tap.coef_im_c[1][15]`` under the bound of the held
+request words.
+
+Hold in mode ``func`` at the fast corner (``func/fast_1p32V_m40C/hold.rpt``),
+the same path in mode ``shift``::
+
+    Startpoint: u_bist.mem_din[12]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_align.u_mem.u_macro (rising edge-triggered flip-flop clocked by clk)
+                       0.0356    0.0014    0.5898 ^ u_bist.mem_din[12]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+        2   12.8531    0.0459    0.1431    0.7329 ^ u_bist.mem_din[12]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+        2   31.3413    0.0519    0.1215    1.0343 ^ rebuffer1037/X (sg13g2_buf_2)
+                       0.0701    0.0043    1.0387 ^ u_align.u_mem.u_macro/B_BIST_DIN[12] (RM_IHPSG13_2P_256x32_c2_bm_bist)
+                       0.0442    0.0005    0.6081 ^ u_align.u_mem.u_macro/B_BIST_CLK (RM_IHPSG13_2P_256x32_c2_bm_bist)
+                                 0.3490    0.9832   library hold time
+                                           0.0554   slack (MET)
+
+The memory wants 0.349 ns of hold on its BIST data inputs at the fast corner,
+more than the BIST register's clock-to-output, so the path rests on the
+0.31 ns of the two inverters and the buffer that carry the word to the
+memories. The flow repairs hold to 0.1 ns of slack on its estimated wires,
+and the sign-off extraction leaves this path at 0.055 ns.
