@@ -88,8 +88,11 @@ First review
      - A BIST read with a 7:1 select and a long route inside the SRAM read
        cycle has no slack at the slow corner.
      - medium
-     - BIST read data come from the read register at each memory's pin edge
-       and are selected in the following cycle.
+     - BIST read data come from the read register of each memory port and
+       are selected in the following cycle. The plan put those registers at
+       the pin edge, but on the 1.0 layout the registers of alignment port
+       B and of the table stand a median 232 um and 186 um from it (run r17,
+       and the floorplan document, Read registers).
      - routed timing at the slow corner (sign-off slack); the read
        registers to ``bist_dout`` are not reported as a stage of their own
    * - DR-11
