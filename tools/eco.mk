@@ -40,6 +40,9 @@ $(ECO_PATCH): $(ECO_PATCH_DIR)/patch.stamp
 	@grep "^eco patch" $(ECO_PATCH_DIR)/patch.log
 
 # Replace the cones, add the flag and the spares, and route the changes
+# The later stages run again in a make of their own on the ECO's folders, which
+# must not see this rule.
+ifneq ($(ROUTE_DIR),$(ECO_ROUTE_DIR))
 $(ECO_ROUTE_DIR)/eco.stamp: flow/settings.tcl flow/eco_settings.tcl flow/eco.tcl $(FLOW_SDC) $(FINAL_DB) $(CHAINS) \
   $(ECO_PATCH)
 $(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS) &: $(ECO_ROUTE_DIR)/eco.stamp
@@ -48,11 +51,17 @@ $(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS) &: $(ECO_ROUTE_DIR)/eco.stamp
 	  OUTPUT_DB=$(ECO_ROUTED_DB) DRC_REPORT=$(ECO_MARKERS) CONGESTION_REPORT=$(ECO_ROUTE_DIR)/congestion.rpt \
 	  SDC_FILE=$(FLOW_SDC),flow/eco.tcl,$(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS),$(ROUTER))
 	@grep "^eco:" $(ECO_ROUTE_DIR)/eco.log | grep -v "spare group"
+endif
 
 # Write the database, layout, netlist, abstract and report of the ECO
 eco: $(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS)
 	@$(ECO_MAKE) $(ECO_FINAL_DIR)/xpic_cru.def $(ECO_FINAL_DIR)/xpic_cru.lef $(ECO_FINAL_DIR)/xpic_cru.gds \
 	  $(ECO_FINAL_DIR)/xpic_cru.rpt $(ECO_FINAL_DIR)/xpic_cru.png
+	@python3 scripts/eco_picture.py $(ECO_FINAL_DIR)/xpic_cru.def --mark u_regs.lock_lost \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(foreach memory,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
+	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(memory).lef) \
+	  -o $(ECO_FINAL_DIR)/xpic_cru_eco.png
 
 eco-views: eco
 	@$(ECO_MAKE) views
