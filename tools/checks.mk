@@ -176,15 +176,15 @@ check-view-sdc-bad:
 	@echo "check-view-sdc-bad: the project's func constraints must fail as a flat file"
 	@$(call expect_failure,check-view-sdc-bad,$(call read_view_sdc,constraints/func.sdc,$(CHECKS_DIR)/view_sdc_project),\
 	  $(CHECKS_DIR)/view_sdc_project/check.log,is no constraint command)
-	@for fault in slow-driver missing-pin; do \
+	@for fault in slow-driver missing-pin disabled-leaf; do \
 	  echo "check-view-sdc-bad: the func constraints with $$fault must fail"; \
 	  python3 scripts/check_view_sdc.py break $(VIEWS_DIR)/xpic_cru_func.sdc $$fault \
 	    -o $(CHECKS_DIR)/view_sdc_bad/xpic_cru_$$fault.sdc || exit 1; \
 	  $(call expect_failure,check-view-sdc-bad,\
 	    $(call read_view_sdc,$(CHECKS_DIR)/view_sdc_bad/xpic_cru_$$fault.sdc,$(CHECKS_DIR)/view_sdc_$$fault),\
-	    $(CHECKS_DIR)/view_sdc_$$fault/check.log,no library is named|not found); \
+	    $(CHECKS_DIR)/view_sdc_$$fault/check.log,no library is named|not found|unclocked register); \
 	done
-	@echo "check-view-sdc-bad: PASS the three bad constraint files failed"
+	@echo "check-view-sdc-bad: PASS the four bad constraint files failed"
 
 # Judge the views' stage report: every group timed, the loop stages long enough
 check-view-stages:

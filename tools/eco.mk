@@ -29,8 +29,13 @@ endif
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 # Find the changed cones against the routed 1.0 netlist
+# The ECO and its frozen exceptions hold for one base layout only, so the
+# rebuilt 1.0 DEF and netlist must match the sums of the release's.
 $(ECO_PATCH_DIR)/patch.stamp: scripts/eco_patch.py $(FINAL_NETLIST) $(FINAL_DEF) $(ECO_SYNTH_NETLIST)
 $(ECO_PATCH): $(ECO_PATCH_DIR)/patch.stamp
+	@cd $(FINAL_DIR) && sha256sum --check --quiet $(CURDIR)/eco/baseline/xpic_cru.sha256 \
+	  || { echo "eco: the rebuilt 1.0 layout in $(FINAL_DIR) differs from the release's"; exit 1; }
+	@echo "eco: the rebuilt 1.0 DEF and netlist match the release's"
 	$(call run_stage,eco patch,$(ECO_PATCH_DIR)/patch.log,,\
 	  scripts/eco_patch.py --base $(FINAL_NETLIST) --base-def $(FINAL_DEF) --new $(ECO_SYNTH_NETLIST) \
 	  --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -67,13 +72,14 @@ eco-views: eco
 	@$(ECO_MAKE) views
 
 # The 1.0 abstract and pin order that the chip holds, which the ECO must keep
-eco-baseline: $(FINAL_LEF) $(VIEW_PINS)
+eco-baseline: $(FINAL_LEF) $(VIEW_PINS) $(FINAL_DEF) $(FINAL_NETLIST)
 	cp $(FINAL_LEF) $(VIEW_PINS) eco/baseline/
+	cd $(FINAL_DIR) && sha256sum $(notdir $(FINAL_DEF) $(FINAL_NETLIST)) > $(CURDIR)/eco/baseline/xpic_cru.sha256
 
 # The project's own checks on the ECO's RTL, netlist, layout and views
 eco-checks:
 	@$(MAKE) --no-print-directory CHECKS_DIR=$(ECO_DIR)/checks CHECK_DESIGN=eco/design.json \
 	  CHECK_DEF=$(ECO_FINAL_DIR)/xpic_cru.def CHECK_NETLIST=$(ECO_FINAL_DIR)/xpic_cru.v CHECK_CHAINS=$(ECO_CHAINS) \
 	  CHECK_SPEF=$(ECO_VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef FANOUT_DEF=$(ECO_FINAL_DIR)/xpic_cru.def \
-	  VIEWS_DIR=$(ECO_VIEWS_DIR) FINAL_DIR=$(ECO_FINAL_DIR) checks check-latency-netlist
+	  VIEWS_DIR=$(ECO_VIEWS_DIR) FINAL_DIR=$(ECO_FINAL_DIR) CHAINS=$(ECO_CHAINS) checks check-latency-netlist
 	@$(ECO_MAKE) check-final
