@@ -81,7 +81,9 @@ def read_def(path):
         if not statement.startswith("-"):
             continue
         name = unescape(statement[1:].split()[0])
-        nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+        # Connections come before the first option, and routed points after it
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
     return components, nets
 
 

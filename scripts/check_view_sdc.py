@@ -5,6 +5,7 @@ import argparse
 import re
 from pathlib import Path
 
+from check_floorplan import one, read_settings
 from simulation import finish, guard
 
 TAG = "check-view-sdc"
@@ -25,7 +26,9 @@ EXPECTED_MESSAGES = {"LPN-0068"}
 BAD_COPIES = {
     "slow-driver": "a driver named in the slow corner's library",
     "missing-pin": "a reference pin that the netlist does not hold",
+    "disabled-leaf": "a leaf buffer of the clock tree disabled, so that its flip-flops are unclocked",
 }
+LEAF_BUFFER = "clkbuf_leaf_5_clk"
 
 
 def statements(lines):
@@ -66,7 +69,7 @@ def judge_text(lines):
     return faults, commands
 
 
-def judge_log(lines, name):
+def judge_log(lines, name, spare_prefix):
     faults = []
     summary = None
     for line in lines:
@@ -77,6 +80,7 @@ def judge_log(lines, name):
             faults.append(f"reading: {line.strip()}")
         elif line.startswith(f"sdc: {name} read"):
             summary = line
+    checks = []
     in_checks = False
     for line in lines:
         if line.startswith("== Constraint checks"):
@@ -84,7 +88,22 @@ def judge_log(lines, name):
         elif line.startswith("sdc: "):
             in_checks = False
         elif in_checks and line.strip():
-            faults.append(f"check_setup: {line.strip()}")
+            checks.append(line.strip())
+
+    # Spare flip-flops have their clocks tied, so their clock pins alone may
+    # be reported as unclocked
+    index = 0
+    while index < len(checks):
+        unclocked = re.match(r"Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.", checks[index])
+        if unclocked:
+            count = int(unclocked.group(1))
+            pins = checks[index + 1:index + 1 + count]
+            if len(pins) == count and all(pin.startswith(spare_prefix) and pin.endswith("/CLK") for pin in pins):
+                print(f"  {count} unclocked clock pins, all of spare flip-flops ({spare_prefix}*)", flush=True)
+                index += 1 + count
+                continue
+        faults.append(f"check_setup: {checks[index]}")
+        index += 1
     if summary is None:
         faults.append("the read-back session did not finish")
     return faults, summary
@@ -95,6 +114,8 @@ def write_bad_copy(path, fault, output):
     if fault == "slow-driver":
         bad, count = re.subn(r"^set_driving_cell ", "set_driving_cell -library sg13g2_stdcell_slow_1p08V_125C ",
                              text, count=1, flags=re.M)
+    elif fault == "disabled-leaf":
+        bad, count = text + f"set_disable_timing [get_cells {{{LEAF_BUFFER}}}]\n", 1
     else:
         bad, count = re.subn(r"-reference_pin \[get_pins \{([^}/]+)/", r"-reference_pin [get_pins {\1_missing/",
                              text, count=1)
@@ -110,6 +131,8 @@ def main():
     check = commands.add_parser("check", help="judge the file and its read-back log")
     check.add_argument("sdc")
     check.add_argument("--log", required=True, help="log of flow/sdc_check.tcl on this file")
+    check.add_argument("--eco-settings", default="flow/eco_settings.tcl",
+                       help="ECO settings, which give the name prefix of the spare cells")
     broken = commands.add_parser("break", help="write a bad copy of a good file")
     broken.add_argument("sdc")
     broken.add_argument("fault", choices=sorted(BAD_COPIES))
@@ -123,7 +146,8 @@ def main():
     print(f"{TAG}: reading {args.sdc} and {args.log}", flush=True)
     try:
         text_faults, commands = judge_text(Path(args.sdc).read_text().splitlines())
-        log_faults, summary = judge_log(Path(args.log).read_text().splitlines(), Path(args.sdc).name)
+        spare_prefix = one(read_settings(args.eco_settings), "spare_prefix")
+        log_faults, summary = judge_log(Path(args.log).read_text().splitlines(), Path(args.sdc).name, spare_prefix)
     except OSError as error:
         finish(TAG, False, str(error))
     faults = text_faults + log_faults
