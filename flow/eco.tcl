@@ -215,8 +215,27 @@ foreach net [$block getNets] {
 if {$best_leaf eq ""} {
   error "eco: no leaf of $eco_clock has room for one more sink"
 }
-lassign $target place_x place_y
-puts "eco: [$best_leaf getName] has $best_sinks sinks; its buffer stands [expr {$best_gap / $dbu}] um from the new register"
+# Place the register part of the way from its cone toward the leaf's sinks
+# The leaf with room may stand far off. Splitting the distance keeps the
+# clock wire short enough that the leaf's insertion delay and slew hold, and
+# the data wires short enough that the cone keeps its slack.
+set sink_x {}
+set sink_y {}
+foreach iterm [$best_leaf getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lassign [centre [$iterm getInst]] x y
+    lappend sink_x $x
+    lappend sink_y $y
+  }
+}
+set leaf_x [expr {[::tcl::mathop::+ {*}$sink_x] / [llength $sink_x]}]
+set leaf_y [expr {[::tcl::mathop::+ {*}$sink_y] / [llength $sink_y]}]
+lassign $target cone_x cone_y
+set place_x [expr {round($cone_x + $eco_leaf_share * ($leaf_x - $cone_x))}]
+set place_y [expr {round($cone_y + $eco_leaf_share * ($leaf_y - $cone_y))}]
+puts [format "eco: %s has %d sinks, %.0f um from the cone; the new register goes %.0f um from its sinks" \
+  [$best_leaf getName] $best_sinks [expr {double([distance [list $leaf_x $leaf_y] $target]) / $dbu}] \
+  [expr {double([distance [list $leaf_x $leaf_y] [list $place_x $place_y]]) / $dbu}]]
 
 # Make the register and join its pins
 dict for {name connections} $new_registers {

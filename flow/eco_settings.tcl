@@ -6,6 +6,12 @@
 set eco_clock clk
 set eco_leaf_pattern {^clknet_leaf_[0-9]+_clk$}
 
+# Share of the way from the cone to the leaf's sinks at which the register
+# is placed. At 0 the 510 um clock wire to the flag raised the clock skew
+# from 0.114 to 0.161 ns in sign-off; at 1 the data wires cost 0.11 ns of
+# setup slack in the flow's report; at 0.5 neither moved in that report.
+set eco_leaf_share 0.5
+
 # Spare cells
 # One group on every point of the grid that is clear of the memories. Inputs
 # are tied with at most eight loads on a tie cell, the kit's fanout limit.
