@@ -24,12 +24,12 @@ xpic_cru-eco,core_area_um2,1.62062e+06
 xpic_cru-eco,die_area_um2,1.67739e+06
 xpic_cru-eco,excepted_endpoints,5128
 xpic_cru-eco,exceptions,19
-xpic_cru-eco,hold_slack_ns,0.05593
+xpic_cru-eco,hold_slack_ns,0.05585
 xpic_cru-eco,max_delays_ns,25
 xpic_cru-eco,multicycles,3
 xpic_cru-eco,period_ns,7.5
-xpic_cru-eco,power_mw,69.1528
-xpic_cru-eco,setup_slack_ns,0.823174
+xpic_cru-eco,power_mw,69.1471
+xpic_cru-eco,setup_slack_ns,0.823269
 xpic_cru-eco,synth_cells,47021
 xpic_cru-eco,timed_endpoints,23471
-xpic_cru-eco,wire_length_um,2.07727e+06
+xpic_cru-eco,wire_length_um,2.07749e+06
