@@ -219,3 +219,23 @@ this file give cause, fix and figures.
      - 0
      - 52,759
      - 768,003
+   * - r18 revision 1.1 ECO, flag beside its cone
+     - ``c26c503`` and later
+     - sign-off
+     - +0.823
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 52,890
+     - 774,050
+   * - r18 revision 1.1 ECO, flag halfway to its leaf
+     - ``0c0b24e``
+     - sign-off
+     - +0.823
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 52,890
+     - 774,050
