@@ -220,7 +220,7 @@ this file give cause, fix and figures.
      - 52,759
      - 768,003
    * - r18 revision 1.1 ECO, flag beside its cone
-     - ``c26c503`` and later
+     - ``cb5e433``
      - sign-off
      - +0.823
      - 0

@@ -16,6 +16,9 @@ south-west corner, the symbol delay in the south-east, the phasor history in
 the north-east and the NCO table on the north edge, with the TopMetal1 supply
 straps running north to south.
 
+Revision 1.1 adds a sticky lock-loss flag, `STATUS[4]`, as an ECO on the
+signed-off 1.0 layout (see [Revision 1.1](#revision-11)).
+
 ## Status
 
 The block is signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
@@ -59,6 +62,49 @@ the mutant count is that of the clean clones, which have the test of run r12.
 Power and IR drop rest on the memories' single-valued power data and their
 abstracts, so they are estimates.
 
+## Revision 1.1
+
+Revision 1.1 adds the sticky flag `STATUS[4]` (`lock_lost`), which is set
+when the lock falls and cleared by software, and reads 0x02 in `ID[15:8]`
+(the interface description, Lock-loss flag). The chip holds the 1.0 abstract,
+pins and timing views, so the change is an ECO on the routed 1.0 database.
+The 1.0 RTL and scripts are unchanged, and `make final` still builds 1.0. The
+RTL, model and bench changes are patches in `eco/`, which `make eco-src`
+applies to a copy. `make eco` rebuilds 1.0, checks it against the sums of
+the layout the ECO was made on, synthesizes the patched copy with the 1.0
+script, replaces the fan-in cones of the four changed registers (25 gates
+out, 30 in), adds the flag as a scan flip-flop at the end of chain 2 on a
+clock leaf that had room, places 54 groups of spare cells, and routes the
+touched nets again. `signoff/xpic_cru_eco.toml` signs it off with the same
+limits, a frozen table and its own goals.
+
+![ECO layout](doc/xpic_cru_eco.png)
+
+The picture marks the spare groups in yellow and the patch and the flag in
+red (`make eco`).
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Frozen | ports, pins, pin order, outline, placement, clock tree of 1.0 | unchanged, with the 25 removed gates, the flag and the spare flip-flops named | sign-off `frozen` |
+| Cells moved | 0 | 0 | sign-off `goals` |
+| Cells added | at most 800 | 625 (patch 31, spares 594) | sign-off `goals` |
+| Cells removed, resized, nets rerouted | recorded | 25, 0, 446 | sign-off `goals` |
+| Abstract and pin order | equal to 1.0 | equal | sign-off `rebuilt` |
+| Setup, slow corner | slack >= 0 | +0.823 ns (func), +1.453 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0 | +0.056 ns (func and shift) | sign-off `slack` |
+| Clock skew (clk) | | 0.117 ns | sign-off `clocks` |
+| Bench runs | all pass | 12 of 12, on RTL and netlists, on the ECO's vectors | sign-off `bench`, `gatesim` |
+| Faults of the flag | each caught | 5 of 5 | sign-off `faults` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.3% lines, 97.0% branches | sign-off `coverage` |
+| Equivalence | proved | ECO netlist against the patched synthesis and RTL | sign-off `equiv`, `rtl` |
+| Latencies, stage balance, fanout | as 1.0 | 8, 12, 160; least 47.7%; most 19 | `make eco-checks` |
+| Scan | eight chains | chain 2 grows to 691; all shift; 54 spare flip-flops off the chains | `make eco-checks` |
+
+The figures come from `signoff run signoff/xpic_cru_eco.toml --record` and
+`make eco-checks` at commit `0c0b24e` (run record r18), and the faults from
+`--only faults` at commit `cc59a98`.
+
 ## Open items
 
 * Three mutants survive within the bars. `x < 0` against `x < 1` in the
@@ -86,6 +132,18 @@ abstracts, so they are estimates.
   list; only `make check-latency` measures them in simulation. The BIST read
   paths are not in the stage report.
 * The testbenches repeat the design's port list in four files.
+* The read registers of alignment port B and of the NCO table stand a median
+  232 um and 186 um from their memories' pins, behind repair buffers, and
+  bound setup (+0.821 ns in 1.0, +0.823 ns in 1.1). Pinning them beside the
+  pins alone moved the long wire into the next stage (run r17); the fix for
+  the next layout is in the floorplan document, Read registers. Placement
+  is frozen for revision 1.1.
+* In revision 1.1 the flag's clock leaf stands 506 um from its cone, the
+  nearest leaf with room whose sinks are all flip-flops. The flag sits
+  halfway, so its clock wire runs 253 um and the worst clock slew rose from
+  58 to 82 ps (run r18).
+* The drawn mutants miss the lines that revision 1.1 adds; five planted
+  faults of the flag stand for them.
 
 ## Layout of the repository
 
@@ -122,12 +180,14 @@ constraints for the func and shift modes, the pin order, the stage report,
 and copies of the GDS, abstract and netlist (`doc/integration.rst` describes
 each). `make signoff` rebuilds the block from a clean checkout to GDS,
 refreshes the feed points of the IR drop analysis, builds the views, and runs
-the whole sign-off and the project's own checks (`make checks`) in about 20
-minutes. The cases are regenerated with `python3 model/gen_cases.py`, and
+the whole sign-off and the project's own checks (`make checks`), then builds
+the revision 1.1 ECO on that layout with its views (`make eco-views`, in
+`build/eco`) and runs its sign-off and checks (`make eco-checks`). The cases are regenerated with `python3 model/gen_cases.py`, and
 those of revision 1.1 with `make eco-cases`.
 
 The project needs the installed `signoff` command, which is its sign-off: only
-SIGNOFF PASS from `signoff run signoff/xpic_cru.toml` is signed off. It also
+SIGNOFF PASS from `signoff run signoff/xpic_cru.toml`, and for revision 1.1
+from `signoff run signoff/xpic_cru_eco.toml`, is signed off. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
 `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.11, and the tools
 listed in `tools/README.rst`.
