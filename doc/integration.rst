@@ -80,6 +80,26 @@ every corner loaded, and takes the library name off the drivers.
 section Chain view below describes. The *xpic_cru floorplan*, section
 Integration views, gives the details.
 
+Revision 1.1
+~~~~~~~~~~~~
+
+``make eco-views`` writes the same set of views for revision 1.1 into
+``build/eco/views``, from the ECO's own database. The abstract and the pin
+order equal those of 1.0 byte for byte, which the ECO's sign-off checks, so
+the chip's floorplan and pin order stand. Replace the netlist, the GDS, the
+Liberty and SPEF files, the flat constraints, the stage report and the chain
+view with those of 1.1. The flag and its cone are inside the block and no
+port path goes through them, but the models are written anew from the ECO's
+extraction, so compare your chip's timing with them rather than assume the
+1.0 figures. What else changes for the chip:
+
+* Chain 2 holds 691 flip-flops instead of 690, with the flag last (Chain
+  view below). A scan program written for 1.0 must shift one more bit on it.
+* ``ID[15:8]`` reads 0x02, and ``STATUS[4]`` is the lock-loss flag (the
+  interface description, Lock-loss flag).
+* 54 groups of spare cells stand over the core (Spare cells below). Their
+  inputs are tied and their outputs open, so they draw leakage alone.
+
 Each model carries the insertion delay of each clock as clock tree path arcs,
 and every setup, hold and output arc counts from the block's clock pin. An
 input's setup time can therefore be negative and its hold time positive. Note
