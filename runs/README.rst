@@ -239,3 +239,13 @@ this file give cause, fix and figures.
      - 0
      - 52,890
      - 774,050
+   * - r19 release 1.1, clean clone, both sign-offs and release bars
+     - ``44848d8``
+     - sign-off, 1.0 and the ECO
+     - +0.823
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 52,890
+     - 774,050

@@ -21,17 +21,18 @@ signed-off 1.0 layout (see [Revision 1.1](#revision-11)).
 
 ## Status
 
-The block is signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
-`3f642e1` gave SIGNOFF PASS (29 checks) from `signoff run
-signoff/xpic_cru.toml`, and the project's own checks (`make checks`) passed
-on the same layout (run record r13). `make signoff` from a clean clone at
-commit `4f2e48f` rebuilt the same layout, gave SIGNOFF PASS with the record
-check too (30 checks), and `make checks` passed. The release run of version
-1.0, from a clean clone of commit `2720484`, gave the same: SIGNOFF PASS (30
+Version 1.0 is signed off, and so is revision 1.1. `make signoff
+SIGNOFF_FLAGS=--record` at commit `3f642e1` gave SIGNOFF PASS (29 checks)
+from `signoff run signoff/xpic_cru.toml`, and the project's own checks
+(`make checks`) passed on the same layout (run record r13). The release run
+of version 1.0, from a clean clone of commit `2720484`, gave SIGNOFF PASS (30
 checks) from `make signoff`, `make checks` passing, and SIGNOFF PASS from
 `signoff run signoff/xpic_cru.toml --release` on the same build (run record
 r15). The figures below come from these runs, which agree to the last digit;
 the mutant count is that of the clean clones, which have the test of run r12.
+The release run of version 1.1, from a clean clone of commit `44848d8`,
+rebuilt 1.0 with every figure below unchanged, and signed off the ECO as
+well (run record r19, and [Revision 1.1](#revision-11)).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -210,3 +211,24 @@ views, and no chip-level check of the supply openings.
 To rebuild it, clone the repository at tag `v1.0`, make `build` a link to an
 empty folder, and run `make signoff`; `signoff run signoff/xpic_cru.toml
 --release` then holds the same build to the release bars.
+
+## Release 1.1
+
+Version 1.1 delivers revision 1.1 as an ECO on the 1.0 layout: the GDS,
+netlist, Liberty and SPEF at the three corners, flat constraints, the stage
+report and the chain view of the ECO, built by `make eco-views` into
+`build/eco/views`, with the 1.0 abstract and pin order unchanged. Everything
+in the table of [Revision 1.1](#revision-11) is signed off: `make signoff`
+from a clean clone of commit `44848d8` rebuilt 1.0 and the ECO and gave
+SIGNOFF PASS for both configurations, with the project's own checks passing
+on both layouts, and the release bars passed on the same build for both
+(run record r19). Both final DEFs equal those of run r18 byte for byte. The
+tag `v1.1` adds only that record, its row in the table of runs and this
+account. What stays open is listed under [Open items](#open-items): the read
+registers away from their memories' pins, the flag's 253 um clock wire, the
+planted faults in place of drawn mutants on the flag's lines, and the items
+of 1.0.
+
+To rebuild it, clone the repository at tag `v1.1`, make `build` a link to an
+empty folder, and run `make signoff`; `signoff run signoff/xpic_cru_eco.toml
+--release` then holds the ECO to the release bars.
