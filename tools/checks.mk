@@ -19,7 +19,7 @@ CHECK_CLOCKS ?= $(if $(CHECK_SPEF),propagated,ideal)
 CHECK_SDC ?= constraints/func.sdc
 CHECK_DESIGN ?= design.json
 
-.PHONY: checks check-reset-x check-latency check-latency-netlist check-scan check-scan-test check-chains-bad \
+.PHONY: checks check-reset-x check-reset-x-bad check-latency check-latency-netlist check-scan check-scan-test check-chains-bad \
   check-stages check-fanout report-clocks check-scan-inputs report-exceptions
 .PHONY: check-views check-abstract check-abstract-bad check-view-sdc check-view-sdc-bad check-view-stages \
   check-stages-bad check-chain-view check-chain-view-bad
@@ -41,11 +41,23 @@ expect_failure = mkdir -p $(dir $(3)); ( $(2) ) > $(3) 2>&1; status=$$?; sed 's/
 
 # Run every check and fail if one fails
 checks:
-	@$(call run_checks,checks,check-reset-x check-latency check-scan check-chains-bad check-scan-inputs check-stages \
+	@$(call run_checks,checks,check-reset-x check-reset-x-bad check-latency check-scan check-chains-bad check-scan-inputs check-stages \
 	  check-fanout check-views)
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/reset_x
+
+# The reset bench on copies of the RTL with a reset taken out
+# $(1): bad copy, $(2): expected fault
+reset_x_bad = $(call expect_failure,check-reset-x-bad,python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' \
+  --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/reset_x_$(1) --patch tests/cases/checks/reset_x/$(1).patch,\
+  $(CHECKS_DIR)/reset_x_$(1)/check.log,$(2))
+
+check-reset-x-bad:
+	@$(call reset_x_bad,tap_without_reset,unknown output samples after reset)
+	@$(call reset_x_bad,enable7_without_reset,probed registers not cleared)
+	@$(call reset_x_bad,count_without_reset,probed registers not cleared)
+	@echo "check-reset-x-bad: PASS the three bad copies failed"
 
 check-latency:
 	python3 scripts/check_latency.py --simulate '$(SIMULATE)' --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/latency
