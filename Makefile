@@ -33,6 +33,9 @@ ci:
 	$(MAKE) eco-src
 	python3 $(ECO_SRC)/model/test_model.py
 	signoff run signoff/xpic_cru_eco.toml --only lock,design,bench -j 6 --out $(CI_OUT)/eco_function
+	@echo "ci: four-state reset bench and its bad copies, 1.0 and revision 1.1"
+	$(MAKE) check-reset-x check-reset-x-bad
+	$(MAKE) check-reset-x check-reset-x-bad CHECK_DESIGN=eco/design.json CHECKS_DIR=$(ECO_DIR)/checks
 	@echo "ci: synthesis to placement"
 	$(MAKE) layout
 	@echo "ci: floorplan and scan targets"
@@ -41,7 +44,7 @@ ci:
 	$(MAKE) prove-placed
 	@echo "ci: constraints on the placed layout"
 	signoff run signoff/xpic_cru.toml --early build/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # Feed points of the IR drop analysis, from the final layout's supply straps
 power-sources: $(FINAL_DEF)

@@ -62,16 +62,20 @@ def copy_and_patch(files, work, patches, tag):
     if source_dir.exists():
         shutil.rmtree(source_dir)
     copies = []
+    patch_dir = source_dir
     for path in files:
         relative = path.relative_to(ROOT)
         target = source_dir / relative
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy2(path, target)
         copies.append(target)
+        # Patches name rtl/FILE, so they apply where the copy's rtl folder stands
+        if relative.parent.name == "rtl":
+            patch_dir = source_dir / relative.parent.parent
     for patch in patches:
         patch = need_file(patch, "patch").resolve()
         say(tag, f"applying {patch.relative_to(ROOT) if ROOT in patch.parents else patch}")
-        result = subprocess.run(["patch", "-p1", "--forward", "-d", str(source_dir), "-i", str(patch)],
+        result = subprocess.run(["patch", "-p1", "--forward", "-d", str(patch_dir), "-i", str(patch)],
                                 capture_output=True, text=True)
         if result.returncode != 0:
             raise CheckError(f"patch {patch.name} does not apply: {result.stdout.strip()} {result.stderr.strip()}")

@@ -112,8 +112,9 @@ The figures come from `signoff run signoff/xpic_cru_eco.toml --record` and
   multiplier's rounding is equivalent while the shift copies are equal (run
   r07 checks every sum and shift). `u_canc.enable7` and `u_est.count` never
   reset are cleared at the first clock edge inside the reset and show at no
-  port; the four-state reset bench (`make check-reset-x`) catches both, but
-  it runs in `make checks`, not in CI.
+  port; the four-state reset bench (`make check-reset-x`) catches both, and
+  CI runs it with its bad copies (`make check-reset-x-bad`) on 1.0 and on
+  revision 1.1, though the sign-off's mutant check still lists them.
 * The table read-zero flag of the carrier can be held at zero with no effect
   at the ports, because the register file also zeroes table reads during BIST
   (run r12). The logic is redundant, not wrong.
@@ -170,7 +171,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the bench, the mutants and coverage through the sign-off command, the
 reference model's self-test, the self-test and the bench of revision 1.1 on
-the patched copy (`make eco-src`), synthesis to placement (`make layout`), the
+the patched copy (`make eco-src`), the four-state reset bench and its bad
+copies on both, synthesis to placement (`make layout`), the
 floorplan and scan check, the equivalence proof of the placed netlist against
 the RTL, and the early constraint check on the placed layout.
 
