@@ -172,7 +172,7 @@ check-abstract-bad:
 # The fast corner is read, because a driver named in the slow library stops that session.
 # $(1): SDC, $(2): work folder
 read_view_sdc = mkdir -p $(2) && CORNER=fast INPUT_NETLIST=$(VIEW_NETLIST) SDC_FILE=$(1) $(CHECK_PNR) flow/sdc_check.tcl \
-  > $(2)/read.log 2>&1; python3 scripts/check_view_sdc.py check $(1) --log $(2)/read.log
+  > $(2)/read.log 2>&1; python3 scripts/check_view_sdc.py check $(1) --log $(2)/read.log --expect LPN-0068
 
 check-view-sdc:
 	@failed=""; \
