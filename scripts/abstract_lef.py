@@ -147,8 +147,9 @@ def main():
     straps = read_straps(args.def_file, args.supply_layer)
 
     # Give each supply pin one port for each strap of its net
-    lines = macro["head"][:1] + ["# Supply pins and obstructions by scripts/abstract_lef.py from the final DEF"]
-    lines += macro["head"][1:]
+    # The layout tool's own header line is left out, so the view names no tool
+    lines = ["# xpic_cru abstract, with supply pins and obstructions by scripts/abstract_lef.py from the final DEF"]
+    lines += [line for line in macro["head"] if not line.startswith("# generated-by")]
     holes = {}
     supplies = 0
     for block in macro["pins"]:

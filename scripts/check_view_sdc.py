@@ -19,9 +19,6 @@ SDC_COMMANDS = {
     "set_false_path", "set_multicycle_path", "set_disable_timing", "set_units",
 }
 
-# The read-back session links the netlist from Liberty alone, which the
-# layout tool always notes; no other message is allowed.
-EXPECTED_MESSAGES = {"LPN-0068"}
 
 BAD_COPIES = {
     "slow-driver": "a driver named in the slow corner's library",
@@ -69,12 +66,12 @@ def judge_text(lines):
     return faults, commands
 
 
-def judge_log(lines, name, spare_prefix):
+def judge_log(lines, name, spare_prefix, expected):
     faults = []
     summary = None
     for line in lines:
         message = re.search(r"\[(WARNING|ERROR) (\w+-\d+)\]", line)
-        if message and message.group(2) not in EXPECTED_MESSAGES:
+        if message and message.group(2) not in expected:
             faults.append(f"reading: {line.strip()}")
         elif line.startswith("Error"):
             faults.append(f"reading: {line.strip()}")
@@ -131,6 +128,8 @@ def main():
     check = commands.add_parser("check", help="judge the file and its read-back log")
     check.add_argument("sdc")
     check.add_argument("--log", required=True, help="log of flow/sdc_check.tcl on this file")
+    check.add_argument("--expect", action="append", default=[],
+                       help="a message of the read-back session that is allowed; no other is")
     check.add_argument("--eco-settings", default="flow/eco_settings.tcl",
                        help="ECO settings, which give the name prefix of the spare cells")
     broken = commands.add_parser("break", help="write a bad copy of a good file")
@@ -147,7 +146,8 @@ def main():
     try:
         text_faults, commands = judge_text(Path(args.sdc).read_text().splitlines())
         spare_prefix = one(read_settings(args.eco_settings), "spare_prefix")
-        log_faults, summary = judge_log(Path(args.log).read_text().splitlines(), Path(args.sdc).name, spare_prefix)
+        log_faults, summary = judge_log(Path(args.log).read_text().splitlines(), Path(args.sdc).name, spare_prefix,
+                                        set(args.expect))
     except OSError as error:
         finish(TAG, False, str(error))
     faults = text_faults + log_faults
