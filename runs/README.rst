@@ -240,7 +240,7 @@ this file give cause, fix and figures.
      - 52,890
      - 774,050
    * - r19 release 1.1, clean clone, both sign-offs and release bars
-     - ``44848d8``
+     - ``44848d8``, repeated at ``4e4f719``
      - sign-off, 1.0 and the ECO
      - +0.823
      - 0

@@ -2,18 +2,18 @@ r19 Release 1.1
 ================
 
 Release 1.1 is the revision 1.1 ECO of run r18, built and signed off from a
-clean clone. The repository was cloned at commit ``44848d8`` into a new
+clean clone. The repository was cloned at commit ``4e4f719`` into a new
 folder, with ``build`` a link to an empty folder under ``/var/cache`` and an
 empty ``HOME``, and ``make signoff`` ran there. It rebuilt 1.0 from
 synthesis to GDS and its views, ran the 1.0 sign-off and ``make checks``,
 built the ECO on that layout with its views, and ran the ECO's sign-off and
-``make eco-checks``, in 47 minutes. Every step passed::
+``make eco-checks``, in 52 minutes beside a CI run. Every step passed::
 
     SIGNOFF PASS xpic_cru: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     checks: PASS
-    PASS  frozen       7 of 7 items passed, 338 s
+    PASS  frozen       7 of 7 items passed, 384 s
     PASS  goals        6 of 6 items passed, 0 s
-    PASS  faults       5 of 5 items passed, 56 s
+    PASS  faults       5 of 5 items passed, 50 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS xpic_cru-eco: 32 passed; not applicable: lock, levels
     checks: PASS
@@ -21,34 +21,42 @@ built the ECO on that layout with its views, and ran the ECO's sign-off and
 The lock check has nothing to compare in a clone outside the project's
 folder, and passes in the project's own checkout (runs r18 and this day's
 1.0 rebuild). The rebuilt 1.0 DEF and netlist matched the sums in
-``eco/baseline``, and both final DEFs equal those of run r18 byte for byte.
-Every figure of both sign-offs equals that of run r18 and of this day's 1.0
-rebuild, except the bench's simulation time.
+``eco/baseline``, both final DEFs equal those of run r18 byte for byte, and
+the ECO's abstract equals the committed baseline. Every figure of both
+sign-offs equals that of run r18 and of this day's 1.0 rebuild, except the
+bench's simulation time.
+
+A first release run, from a clean clone of commit ``44848d8``, passed every
+step and both release bars in the same way. It was repeated because the
+committed 1.0 abstract in ``eco/baseline`` still carried the layout tool's
+own header line; ``scripts/abstract_lef.py`` now leaves it out, and the
+repeat also carries the reset bench in CI.
 
 The release bars
 ----------------
 
 ``signoff run signoff/xpic_cru.toml --release`` and ``signoff run
 signoff/xpic_cru_eco.toml --release`` ran side by side on the same build,
-with six jobs each, in 22 minutes::
+with six jobs each, in 25 and 31 minutes::
 
-    PASS  rtl          7 of 7 items passed, 1315 s
+    PASS  rtl          7 of 7 items passed, 1477 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS xpic_cru: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-    PASS  rtl          7 of 7 items passed, 1268 s
-    PASS  faults       5 of 5 items passed, 56 s
+    PASS  rtl          7 of 7 items passed, 1782 s
+    PASS  faults       5 of 5 items passed, 82 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS xpic_cru-eco: 32 passed; not applicable: lock, levels
 
 CI
 --
 
-``.ci/run`` (``make ci``) on another clean clone of ``44848d8``, with an
-empty ``HOME``, passed in 349 seconds: the 1.0 bench, mutants and coverage,
+``.ci/run`` (``make ci``) on another clean clone of ``4e4f719``, with an
+empty ``HOME``, passed in 319 seconds: the 1.0 bench, mutants and coverage,
 the model's self-test, the revision 1.1 model's self-test and bench on the
-patched copy, synthesis to placement, the floorplan and scan check, the
-proof of the placed netlist and the early constraint check.
+patched copy, the four-state reset bench and its bad copies on both,
+synthesis to placement, the floorplan and scan check, the proof of the
+placed netlist and the early constraint check.
 
 Worst paths of revision 1.1
 ---------------------------

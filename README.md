@@ -30,7 +30,7 @@ checks) from `make signoff`, `make checks` passing, and SIGNOFF PASS from
 `signoff run signoff/xpic_cru.toml --release` on the same build (run record
 r15). The figures below come from these runs, which agree to the last digit;
 the mutant count is that of the clean clones, which have the test of run r12.
-The release run of version 1.1, from a clean clone of commit `44848d8`,
+The release run of version 1.1, from a clean clone of commit `4e4f719`,
 rebuilt 1.0 with every figure below unchanged, and signed off the ECO as
 well (run record r19, and [Revision 1.1](#revision-11)).
 
@@ -221,7 +221,7 @@ netlist, Liberty and SPEF at the three corners, flat constraints, the stage
 report and the chain view of the ECO, built by `make eco-views` into
 `build/eco/views`, with the 1.0 abstract and pin order unchanged. Everything
 in the table of [Revision 1.1](#revision-11) is signed off: `make signoff`
-from a clean clone of commit `44848d8` rebuilt 1.0 and the ECO and gave
+from a clean clone of commit `4e4f719` rebuilt 1.0 and the ECO and gave
 SIGNOFF PASS for both configurations, with the project's own checks passing
 on both layouts, and the release bars passed on the same build for both
 (run record r19). Both final DEFs equal those of run r18 byte for byte. The
