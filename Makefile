@@ -68,29 +68,42 @@ signoff: final power-sources views eco-views
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-# Revision 1.1 is a patch on a copy of the RTL, model and bench
+# Revisions 1.1 and 1.2 are patches on a copy of the RTL, model and bench
 # The copy is rewritten file by file only where its content changes, so that
-# the stages behind it rerun only then.
+# the stages behind it rerun only then. Revision 1.2 applies its own patches
+# after those of 1.1.
+define patched_copy
+	@rm -rf $(1).new
+	@mkdir -p $(1).new
+	@cp -r rtl model tb design.json $(1).new/
+	@for patch in $(2); do \
+	  echo "eco: applying $$patch"; \
+	  patch -s -p1 -d $(1).new < $$patch || exit 1; \
+	done
+	@mkdir -p $(1)
+	@rsync -rc --delete $(1).new/ $(1)/
+	@rm -rf $(1).new
+endef
+
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-.PHONY: eco-src
+METAL_DIR ?= build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
+.PHONY: eco-src metal-src
 eco-src:
-	@rm -rf $(ECO_DIR)/src.new
-	@mkdir -p $(ECO_DIR)/src.new
-	@cp -r rtl model tb design.json $(ECO_DIR)/src.new/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -s -p1 -d $(ECO_DIR)/src.new < $$patch || exit 1; \
-	done
-	@mkdir -p $(ECO_SRC)
-	@rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
-	@rm -rf $(ECO_DIR)/src.new
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
+metal-src:
+	$(call patched_copy,$(METAL_SRC),$(METAL_PATCHES))
 
-# Regenerate the test cases of revision 1.1 with the patched model and generator
+# Regenerate the test cases of each revision with its patched model and generator
 ECO_CASES ?= tests/cases/eco
-.PHONY: eco-cases
+METAL_CASES ?= tests/cases/metal
+.PHONY: eco-cases metal-cases
 eco-cases: eco-src
 	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)
+metal-cases: metal-src
+	python3 $(METAL_SRC)/model/gen_cases.py --out $(METAL_CASES)
 
 -include tools/eco.mk

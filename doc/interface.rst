@@ -210,8 +210,8 @@ reads zero and ignores writes. Reserved bits read zero.
    * - 0x00
      - ``ID``
      - RO
-     - [31:8] 0x584301 (revision 1.0) or 0x584302 (revision 1.1),
-       [7:0] ``TAPS``
+     - [31:8] 0x584301 (revision 1.0), 0x584302 (revision 1.1) or
+       0x584303 (revision 1.2), [7:0] ``TAPS``
      - the code and ``TAPS``
    * - 0x01
      - ``CTRL``
@@ -247,7 +247,8 @@ reads zero and ignores writes. Reserved bits read zero.
      - ``STATUS``
      - RO; bit 4 RW1C from revision 1.1
      - [0] lock state, [1] sum full, [2] held sum present, [3] BIST active,
-       [4] ``lock_lost`` (revision 1.1)
+       [4] ``lock_lost`` (revision 1.1, masked at a new set from revision
+       1.2)
      - 0
    * - 0x08
      - ``TABLE_ADDR``
@@ -320,8 +321,35 @@ To count fades, poll ``STATUS``. When bit 4 reads 1, count one loss and write
 0x10 to ``STATUS``. The flag counts at most one loss for each poll, so
 losses between two polls, or between the read and the clearing write, are
 counted as one. A loss at the edge of the clearing write or after it leaves
-the flag set for the next poll. Read ``ID[15:8]`` first: 0x01 is revision 1.0, which has no flag, and
-0x02 is revision 1.1.
+the flag set for the next poll. Read ``ID[15:8]`` first: 0x01 is revision 1.0, which has no flag,
+0x02 is revision 1.1 and 0x03 is revision 1.2.
+
+Revision 1.2 leaves out of the flag the fall that a retune of the thresholds
+causes, so that software need not clear a flag that no fade set:
+
+* A fall at the first valid slot that the lock detector processes with a
+  newly applied set does not set the flag. That slot is the marked slot of
+  the set if it is valid, or else the first valid slot after it. Any applied
+  set counts, whatever it changes.
+* Every other fall sets the flag as in revision 1.1, a later fall under the
+  new thresholds included.
+* The lock state, ``STATUS[0]`` and ``out_lock`` fall at that slot as before.
+  Only the flag is masked.
+* The lock detector processes no slot while BIST is active, so a set that
+  arrives during BIST masks the first valid slot after BIST ends.
+* If a second set is applied before any valid slot reaches the lock detector
+  with the first, only the first valid slot processed with the second set is
+  masked.
+* The main reset cancels a pending mask. ``reg_rst_n`` does not.
+
+When locked, a slot keeps the lock while its new average is at most
+``lock_off``. A newly applied ``lock_off`` therefore drops the lock at the
+masked slot only when it lies below that slot's new average. One slot moves
+the average by at most 1/32 of it, plus one for rounding, so to retune with
+the fall masked you apply a ``lock_off`` below ``LOCK_AVG - LOCK_AVG/32 - 1``,
+with a margin for the fades that come before the set reaches the lock
+detector. A ``lock_off`` closer to the average may drop the lock one or more
+slots later, and that fall sets the flag.
 
 Register handshake
 ------------------
@@ -428,6 +456,13 @@ Where requests meet
      - The flag is cleared at the access edge (revision 1.1).
    * - ``lock_lost`` clearing write against a register reset
      - As for any write, the clear may or may not be performed (revision 1.1).
+   * - ``lock_lost`` clearing write at the edge of a masked fall
+     - The flag is cleared (revision 1.2).
+   * - Lock fall at the first valid slot of a newly applied set
+     - The lock falls and the flag is not set (revision 1.2).
+   * - Two sets applied with no valid slot between them at the lock detector
+     - One fall is masked, at the first valid slot of the second set
+       (revision 1.2).
 
 BIST
 ----

@@ -643,6 +643,41 @@ named with the prefix ``spare_``. Spare flip-flops are on no scan chain and
 no clock tree, and they are the only flip-flops allowed to be so. The
 integration notes list the groups and their positions.
 
+Revision 1.2
+------------
+
+Revision 1.2 masks the flag at a newly applied set and reads 0x03 in
+``ID[15:8]``. A fall of the lock state at the first valid slot that the lock
+detector processes with a newly applied set does not set ``STATUS[4]``, so a
+retune of ``lock_off`` that drops the lock leaves the flag as it was. The
+interface description gives the rule as software sees it, and how to choose
+``lock_off`` so that the fall is masked.
+
+The rule needs one bit of state, the mark (``lock_mark`` in the estimator).
+The thresholds load at a fixed token age, one edge before the marked slot
+reaches the lock detector, but that slot may be a bubble: with the canceller
+disabled a set attaches even to one. The mark is therefore set at the edge
+where the thresholds load, and cleared at the next edge at which a valid slot
+reaches the lock detector outside BIST. A fall at an edge where the mark is
+set does not set the flag. If the thresholds load at an edge where a valid
+slot clears the mark, the set wins, since that slot was processed with the
+old set. The main reset clears the mark.
+
+The mark is a ``clk`` register on a leaf of the ungated tree. A leaf behind
+the estimator's clock gate would miss the load on an idle stream, since the
+gate opens only for the estimator's own stages, and would miss the clear on
+an isolated valid slot.
+
+Revision 1.2 is made as a second ECO, on the routed database of revision 1.1,
+in metal and vias only. Every cell of 1.1 stays where it is, with its size,
+and the mark and its logic are built from the spare cells that 1.1 placed.
+The change is the second patch in ``eco/metal``, applied after that of 1.1.
+The mark is a spare scan flip-flop appended to the shortest ``clk`` chain,
+and it takes its clock from a leaf of the ``clk`` tree with room for one
+more sink, chosen with the spare so that the clock wire stays under 250 um.
+The new wiring lies in Metal1 to Metal4 and their vias, so the masks of
+Metal5, TopVia1 and TopMetal1 and every base layer stay those of 1.1.
+
 RTL freeze
 ----------
 
