@@ -33,6 +33,10 @@ ci:
 	$(MAKE) eco-src
 	python3 $(ECO_SRC)/model/test_model.py
 	signoff run signoff/xpic_cru_eco.toml --only lock,design,bench -j 6 --out $(CI_OUT)/eco_function
+	@echo "ci: revision 1.2 model self-test and bench"
+	$(MAKE) metal-src
+	python3 $(METAL_SRC)/model/test_model.py
+	signoff run signoff/xpic_cru_metal.toml --only lock,design,bench -j 6 --out $(CI_OUT)/metal_function
 	@echo "ci: four-state reset bench and its bad copies, 1.0 and revision 1.1"
 	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-reset-x check-reset-x-bad CHECK_DESIGN=eco/design.json CHECKS_DIR=$(ECO_DIR)/checks
@@ -44,28 +48,32 @@ ci:
 	$(MAKE) prove-placed
 	@echo "ci: constraints on the placed layout"
 	signoff run signoff/xpic_cru.toml --early build/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/early
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 
 # Feed points of the IR drop analysis, from the final layout's supply straps
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) -o signoff/xpic_cru.power.toml
 
 # Rebuild the block to GDS, run the whole sign-off and the project's own checks
-# on the routed layout, then the same for the revision 1.1 ECO on that layout.
+# on the routed layout, then the same for the revision 1.1 ECO on that layout
+# and for the revision 1.2 metal-only ECO on the 1.1 layout.
 # Only SIGNOFF PASS is signed off; every step runs even if one before it
 # fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
 # figures, or --release for the release bars.
 SIGNOFF_OUT ?= build/signoff/xpic_cru
 ECO_SIGNOFF_OUT ?= build/signoff/xpic_cru-eco
+METAL_SIGNOFF_OUT ?= build/signoff/xpic_cru-metal
 SIGNOFF_FLAGS ?=
-signoff: final power-sources views eco-views
+signoff: final power-sources views eco-views metal-views
 	@status=0; \
 	signoff run signoff/xpic_cru.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) \
 	  CHECK_SPEF=$(VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef || status=1; \
 	signoff run signoff/xpic_cru_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	signoff run signoff/xpic_cru_metal.toml -j 8 $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
+	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
 # Revisions 1.1 and 1.2 are patches on a copy of the RTL, model and bench
@@ -107,3 +115,4 @@ metal-cases: metal-src
 	python3 $(METAL_SRC)/model/gen_cases.py --out $(METAL_CASES)
 
 -include tools/eco.mk
+-include tools/metal.mk
