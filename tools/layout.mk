@@ -12,7 +12,6 @@ FLOW_SDC ?= constraints/xpic_cru.sdc
 FUNC_SDC ?= constraints/func.sdc
 FLOORPLAN_DIR ?= build/floorplan
 PLACE_DIR ?= build/place
-export FLOW_HOME ?= /opt/orfs/flow
 
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/xpic_cru_floorplan.odb
 SCAN_DB := $(FLOORPLAN_DIR)/xpic_cru_scan.odb

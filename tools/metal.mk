@@ -22,7 +22,7 @@ METAL_MAKE = $(MAKE) --no-print-directory -o $(METAL_ROUTED_DB) -o $(METAL_MARKE
   ROUTE_DIR=$(METAL_ROUTE_DIR) FINAL_DIR=$(METAL_FINAL_DIR) VIEWS_DIR=$(METAL_VIEWS_DIR) CHAINS=$(METAL_CHAINS) \
   SIGNOFF_CONFIG=$(METAL_CONFIG)
 
-.PHONY: metal metal-synth metal-views metal-baseline metal-checks
+.PHONY: metal metal-synth metal-views metal-baseline metal-checks check-masks check-masks-bad
 
 # Synthesize the patched RTL with the 1.0 synthesis script
 ifneq ($(SYNTH_DIR),$(METAL_SYNTH_DIR))
@@ -97,3 +97,23 @@ metal-checks:
 	  CHECK_SPEF=$(METAL_VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef FANOUT_DEF=$(METAL_FINAL_DIR)/xpic_cru.def \
 	  VIEWS_DIR=$(METAL_VIEWS_DIR) FINAL_DIR=$(METAL_FINAL_DIR) CHAINS=$(METAL_CHAINS) checks check-latency-netlist
 	@$(METAL_MAKE) check-final
+	@$(MAKE) --no-print-directory check-masks check-masks-bad
+
+# Compare the 1.1 and 1.2 streams mask by mask
+# Only the masks of Metal1 to Metal4 and their vias may differ. The same
+# comparison of 1.0 with 1.1, whose ECO added cells and moved Metal5 wires,
+# must fail.
+METAL_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+check-masks:
+	@mkdir -p $(METAL_DIR)/checks
+	python3 scripts/gds_layers.py $(ECO_FINAL_DIR)/xpic_cru.gds $(METAL_FINAL_DIR)/xpic_cru.gds --allow $(METAL_MASKS) \
+	  | tee $(METAL_DIR)/checks/masks.txt; test $${PIPESTATUS[0]} -eq 0
+
+check-masks-bad:
+	@mkdir -p $(METAL_DIR)/checks
+	@if python3 scripts/gds_layers.py $(FINAL_DIR)/xpic_cru.gds $(ECO_FINAL_DIR)/xpic_cru.gds --allow $(METAL_MASKS) \
+	  > $(METAL_DIR)/checks/masks_bad.txt; then \
+	  echo "check-masks-bad: FAIL the comparison of 1.0 with 1.1 passed"; exit 1; \
+	else \
+	  grep "FAIL" $(METAL_DIR)/checks/masks_bad.txt; echo "check-masks-bad: PASS the comparison of 1.0 with 1.1 failed"; \
+	fi
