@@ -1,8 +1,16 @@
 # xpic_cru build
 
 SHELL := /bin/bash
-PDK_ROOT ?= /opt/pdk
-export PDK_ROOT
+
+# The kit and the flow scripts are found through the environment
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT is not set; set it to the folder that holds the ihp-sg13g2 kit)
+endif
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set; set it to the flow scripts' folder that holds platforms/ihp-sg13g2)
+endif
+export PDK_ROOT FLOW_HOME
+
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 

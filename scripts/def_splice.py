@@ -37,11 +37,23 @@ def split_entry(entry):
     return head.rstrip(), routing.strip().rstrip(";").rstrip()
 
 
+# Sum the length of the wire segments of a routing text, in DEF units
+def wire_length(routing):
+    total = 0
+    for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)\s*\(\s*(\S+)\s+(\S+)\s*(?:\S+\s*)?\)", routing):
+        x0, y0, x1, y1 = match.groups()
+        x1 = x0 if x1 == "*" else x1
+        y1 = y0 if y1 == "*" else y1
+        total += abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="routed DEF to splice into")
     parser.add_argument("routed", help="DEF of the session that routed the changed nets")
     parser.add_argument("--taps", required=True, help="nets that got a branch, one a line, name first")
+    parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -73,13 +85,17 @@ def main():
                 old_head = f"{old_head} {joined}"
             base[name] = f"{old_head}\n      + ROUTED {old_routing}\n      NEW {routing} ;"
             extended += 1
+            print(f"splice: {name} gets a branch of {wire_length(routing) / arguments.dbu:.1f} um to "
+                  f"{' '.join(pins)}")
         elif name in base:
             base[name] = entry
             replaced += 1
+            print(f"splice: {name} routed again, {wire_length(split_entry(entry)[1]) / arguments.dbu:.1f} um")
         else:
             base[name] = entry
             order.append(name)
             added += 1
+            print(f"splice: {name} added, {wire_length(split_entry(entry)[1]) / arguments.dbu:.1f} um")
 
     with open(arguments.output, "w") as file:
         file.write(before)
