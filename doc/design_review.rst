@@ -226,3 +226,82 @@ layout, was reviewed in the same way, against the rules for an ECO as well.
        fall then. A clearing write takes effect as other writes do.
      - run ``lock_lost``, the case that clears the flag during BIST and
        reads it after BIST ends
+
+Revision 1.2 review
+-------------------
+
+The plan of revision 1.2, the flag masked at a new set and made in metal only
+from the 1.1 spares, was reviewed in the same way, against the specification,
+the lock detector's RTL, the 1.1 patch and configuration and the spare cells.
+The review also noted, without counting it as a finding, that a new
+``lock_off`` drops the lock at once only when it lies below the slot's new
+average. The interface description states that condition and how far to
+lower ``lock_off``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MR-1
+     - The 1.1 run ``lock_lost`` aims its falls by applying a low
+       ``lock_off`` and puts a clearing write and a read at that edge. In 1.2
+       such a fall is masked, so the run's case of a fall at the edge of a
+       clearing write disappears, its ``ID`` read expects the 1.1 code, and
+       the 1.1 faults of the clearing rule catch nothing.
+     - high
+     - ``lock_lost`` is revised for 1.2 to aim its clearing write and read at
+       a fade's fall, timed by a first pass of the model. The aimed threshold
+       fall stays as a case of the mask with the flag left clear, ``ID``
+       expects 0x03, and the 1.1 faults are edited to the 1.2 code.
+     - the 1.2 configuration's ``bench`` on ``tests/cases/metal``, every 1.1
+       run included, and its ``faults``
+   * - MR-2
+     - With the canceller disabled on an idle stream, a set attaches to a
+       bubble. A mark behind the estimator's clock gate, which opens only for
+       the estimator's own stages, never sets, and a mark that does set is
+       not cleared by an isolated valid slot.
+     - high
+     - The mark runs on the ungated ``clk``. The patch script takes only a
+       leaf that reaches the clock port through buffers and inverters.
+     - run ``lock_mask`` (apply on an idle stream, then an isolated valid
+       slot), the planted fault ``mark_gated_clock``, and ``equiv`` (clock
+       source and edge)
+   * - MR-3
+     - Rerouting on the routed database moves neighbours and clock trunks,
+       so Metal5 wires change. A branch that joins a net on its Metal5 run
+       through a new Via4 puts lower metal on a gate with only Metal5 to its
+       driver, which no jumper can mend with Metal5 held and diodes barred.
+     - high
+     - The new connections are routed in a session of their own from the
+       DEF, with every other net held as special wiring and Metal4 as the top
+       layer, and spliced into the 1.1 wiring. Each branch starts from a wire
+       below Metal5 that reaches its driver through lower metal. A net that
+       loses a load is routed again only if it lies below Metal5.
+     - ``frozen`` with ``layers`` (right after routing and in sign-off),
+       ``antenna``, and ``make check-masks``
+   * - MR-4
+     - In 1.1 the nearest leaf with room stood 506 um from the lock logic. A
+       clock wire that long raised skew and clock slew, and a spare cannot
+       move; a repair by a spare inverter pair adds cells to the clock tree.
+     - medium
+     - The leaf and the spare are chosen together: an ungated leaf at the
+       tree's usual depth with room for a sink, and the spare nearest its
+       driver, within 250 um. The data wires run long instead.
+     - the 1.2 configuration's ``clocks``, ``electrical``, ``slack`` and
+       ``frozen``, and the clock branch length in the integration notes
+   * - MR-5
+     - The change taps the threshold load, the lock-stage valid, the reset,
+       the scan enable and an address decode, and a shared select or a tie
+       may already carry eight loads, the kit's fanout limit, while buffering
+       is barred in metal only.
+     - medium
+     - The patch script takes each tap from a net below eight loads, among
+       every net of the same function, buffer copies included, and stops if
+       none has room.
+     - the 1.2 configuration's ``electrical``, and ``make check-fanout`` on
+       the 1.2 layout

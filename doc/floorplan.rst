@@ -676,61 +676,37 @@ are allowed. Any other cell without a layout stops the stream.
 Integration views
 -----------------
 
-``make views`` collects the views that chip integration needs in
-``build/views``, and ``make signoff`` builds them too. The timing views and
-the parasitics are made from the final database in mode ``func``, with the
-clocks propagated through the built trees.
+``make views`` writes the views that chip integration needs into
+``build/views``, and ``make signoff`` builds them too. The integration notes
+list the files and their use; this section gives how the timing files are
+made. Everything is made from the final database, with the clocks propagated
+through the built trees.
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Made by
-   * - Timing model, one for each corner
-     - ``xpic_cru_slow_1p08V_125C.lib``, ``xpic_cru_typ_1p20V_25C.lib``,
-       ``xpic_cru_fast_1p32V_m40C.lib``
-     - the router, ``flow/views.tcl``
-   * - Parasitics, one for each corner
-     - ``xpic_cru_slow_1p08V_125C.spef``, ``xpic_cru_typ_1p20V_25C.spef``,
-       ``xpic_cru_fast_1p32V_m40C.spef``
-     - the router's extraction with the platform's rules, ``flow/views.tcl``
-   * - Constraints, functional mode
-     - ``xpic_cru.sdc``
-     - the router, from ``constraints/func.sdc``
-   * - Pin order
-     - ``xpic_cru.pins``
-     - ``scripts/pin_order.py``, from the final DEF
-   * - Scan chains
-     - ``xpic_cru_chains.txt``
-     - the router, ``flow/chain_view.tcl``, from the final database
-   * - Stream, abstract and netlist
-     - ``xpic_cru.gds``, ``xpic_cru.lef``, ``xpic_cru.v``
-     - copies of the files in ``build/final``
+The parasitics come from the sign-off's own extraction of the final layout
+(its parasitics step, run by ``make views``), one SPEF for each corner, with
+the resistance and capacitance that sign-off times at that corner. The
+timing models are written by ``flow/views.tcl`` from those files.
 
 Each timing model is written in a session that holds only its own corner's
-cell and memory libraries (the fast memories are characterized at -55 C). The
-constraints are read without ``set_driving_cell``, because a model can count
-the driver of the clock port into every arc, and your own cells drive the pins
-at the top. The model carries the insertion delay of each clock as
-clock tree path arcs, and every check and output delay counts from the clock
-pin of the block. An input's setup time can therefore be negative and its hold
-time positive. The model leaves out exceptions given with ``-to`` or
-``-through``. Here these are the bounds on the crossings inside the block,
-which no port arc passes, and the bounds from the reset pins.
+cell and memory libraries (the fast memories are characterized at -55 C) and
+its own corner's SPEF. The functional constraints are read without
+``set_driving_cell``, because a model can count the driver of the clock port
+into every arc, and your own cells drive the pins at the top. The model
+carries the insertion delay of each clock as clock tree path arcs, and every
+check and output delay counts from the clock pin of the block. An input's
+setup time can therefore be negative and its hold time positive. The model
+leaves out exceptions given with ``-to`` or ``-through``. Here these are the
+bounds on the crossings inside the block, which no port arc passes, and the
+bounds from the reset pins.
 
-The platform's extraction rules hold one process corner, so the three SPEF
-files carry the same nominal values, as in the sign-off run. Each is written
-in its own corner's session, and two of them can differ in the last digit of
-a coupling capacitance.
-
-``xpic_cru.sdc`` is the functional constraint set written out flat, so that it
-needs neither the project's Tcl nor the sign-off helper that the constraints
-source, and it names the pins of the netlist in the folder. The port budgets
-count from the register nearest the mean clock arrival. The flat file fixes
-one register for all three corners, chosen with all three loaded, where the
-sign-off run chooses one for each corner. The scan shift constraints are not
-in the folder.
+``xpic_cru_func.sdc`` and ``xpic_cru_shift.sdc`` are the constraint sets of
+the two modes (``constraints/func.sdc`` and ``constraints/shift.sdc``)
+written out flat, so that they need neither the project's Tcl nor the
+sign-off helper that the constraints source, and they name the pins of the
+netlist in the folder. The port budgets count from the register nearest the
+mean clock arrival. A flat file fixes one register for all three corners,
+chosen with all three loaded, where the sign-off run chooses one for each
+corner.
 
 ``xpic_cru.pins`` lists every signal pin with its direction, edge, layer and
 the centre of its shape in um from the die's lower left corner, edge by edge

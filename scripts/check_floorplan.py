@@ -523,6 +523,7 @@ def main():
         check.item(max(counts) - min(counts) <= 1,
                    f"{len(counts)} chains on {clock} balanced: {min(counts)} to {max(counts)} flip-flops")
     # Spare flip-flops alone may stay off the chains, and only with a tied clock
+    # A spare that an ECO takes into use is clocked and appended to a chain.
     spares = [unescape(name) for name in scan if unescape(name).startswith(spare_prefix)]
     stitched = [unescape(name) for name in scan if not unescape(name).startswith(spare_prefix)]
     missing = [name for name in stitched if name not in on_chain]
@@ -530,11 +531,14 @@ def main():
     check.item(not missing and not repeated,
                f"{len(stitched) - len(missing)} of {len(stitched)} scan flip-flops on a chain, {len(repeated)} twice"
                + (f", missing {missing[0]}" if missing else ""))
-    chained = [name for name in spares if name in on_chain]
-    clocked = [name for name in spares if not tied(netlist, name, "CLK")]
+    tied_clock = {name: tied(netlist, name, "CLK") for name in spares}
+    used = [name for name in spares if name in on_chain and not tied_clock[name]]
+    chained = [name for name in spares if name in on_chain and tied_clock[name]]
+    clocked = [name for name in spares if name not in on_chain and not tied_clock[name]]
     check.item(not chained and not clocked,
-               f"{len(spares)} spare flip-flops ({spare_prefix}*) off the chains, clock pins tied"
-               + (f", but {chained[0]} is on a chain" if chained else "")
+               f"{len(spares) - len(used)} spare flip-flops ({spare_prefix}*) off the chains, clock pins tied, "
+               f"{len(used)} in use on a chain and clocked"
+               + (f", but {chained[0]} is on a chain with its clock tied" if chained else "")
                + (f", but {clocked[0]} is clocked from net {netlist.net_of.get((clocked[0], 'CLK'))}"
                   if clocked else ""))
 

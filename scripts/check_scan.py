@@ -49,7 +49,7 @@ def read_chains(path):
 
 
 def hold_to_netlist(text, members, spare_prefix):
-    """Match the list with the netlist's scan flip-flops; spares must be off the list with a tied clock."""
+    """Match the list with the netlist's scan flip-flops; a spare is off the list with a tied clock, or on it and clocked."""
     ties = {pins[TIES[master]] for _, master, _, pins in instances(text) if master in TIES}
     flops = {unescape(name): pins for _, master, name, pins in instances(text) if SCAN_FLOPS.match(master)}
     spares = {name for name in flops if name.startswith(spare_prefix)}
@@ -57,18 +57,20 @@ def hold_to_netlist(text, members, spare_prefix):
     unknown = [name for name in listed if name not in flops]
     if unknown:
         raise CheckError(f"{len(unknown)} listed flip-flops are not scan flip-flops of the netlist, such as {unknown[0]}")
-    chained = [name for name in spares if name in listed]
+    clock_tied = {name: flops[name].get("CLK") in ties | {"1'b0", "1'b1"} for name in spares}
+    chained = [name for name in spares if name in listed and clock_tied[name]]
     if chained:
-        raise CheckError(f"spare flip-flop {chained[0]} is listed on chain {listed[chained[0]]}")
-    clocked = [name for name in spares if flops[name].get("CLK") not in ties | {"1'b0", "1'b1"}]
+        raise CheckError(f"spare flip-flop {chained[0]} is listed on chain {listed[chained[0]]} with its clock tied")
+    clocked = [name for name in spares if name not in listed and not clock_tied[name]]
     if clocked:
         raise CheckError(f"spare flip-flop {clocked[0]} is clocked from {flops[clocked[0]].get('CLK')}, not a tie")
     missing = sorted(name for name in flops if name not in spares and name not in listed)
     if missing:
         raise CheckError(f"{len(missing)} scan flip-flops outside '{spare_prefix}' are on no chain, "
                          f"such as {missing[0]}")
-    say(TAG, f"{len(listed)} listed flip-flops found in the netlist; {len(spares)} spare flip-flops "
-             f"({spare_prefix}*) off the chains with their clock pins tied")
+    used = [name for name in spares if name in listed]
+    say(TAG, f"{len(listed)} listed flip-flops found in the netlist; {len(spares) - len(used)} spare flip-flops "
+             f"({spare_prefix}*) off the chains with their clock pins tied, {len(used)} in use on a chain")
 
 
 def unescape(name):
