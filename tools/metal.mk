@@ -22,7 +22,7 @@ METAL_MAKE = $(MAKE) --no-print-directory -o $(METAL_ROUTED_DB) -o $(METAL_MARKE
   ROUTE_DIR=$(METAL_ROUTE_DIR) FINAL_DIR=$(METAL_FINAL_DIR) VIEWS_DIR=$(METAL_VIEWS_DIR) CHAINS=$(METAL_CHAINS) \
   SIGNOFF_CONFIG=$(METAL_CONFIG)
 
-.PHONY: metal metal-synth metal-views metal-baseline metal-checks check-masks check-masks-bad
+.PHONY: metal metal-synth metal-views metal-baseline metal-checks check-masks check-masks-bad check-spare-bad
 
 # Synthesize the patched RTL with the 1.0 synthesis script
 ifneq ($(SYNTH_DIR),$(METAL_SYNTH_DIR))
@@ -97,7 +97,7 @@ metal-checks:
 	  CHECK_SPEF=$(METAL_VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef FANOUT_DEF=$(METAL_FINAL_DIR)/xpic_cru.def \
 	  VIEWS_DIR=$(METAL_VIEWS_DIR) FINAL_DIR=$(METAL_FINAL_DIR) CHAINS=$(METAL_CHAINS) checks check-latency-netlist
 	@$(METAL_MAKE) check-final
-	@$(MAKE) --no-print-directory check-masks check-masks-bad
+	@$(MAKE) --no-print-directory check-masks check-masks-bad check-spare-bad
 
 # Compare the 1.1 and 1.2 streams mask by mask
 # Only the masks of Metal1 to Metal4 and their vias may differ. The same
@@ -117,3 +117,15 @@ check-masks-bad:
 	else \
 	  grep "FAIL" $(METAL_DIR)/checks/masks_bad.txt; echo "check-masks-bad: PASS the comparison of 1.0 with 1.1 failed"; \
 	fi
+
+# See the chain check fail on the used spare flip-flop with its clock tied back
+SPARE_BAD_DIR = $(METAL_DIR)/checks/spare_bad
+check-spare-bad:
+	@mkdir -p $(SPARE_BAD_DIR)
+	@spare=$$(awk -F'\t' '$$3 ~ /^spare_/ {print $$3}' $(METAL_CHAINS)); \
+	tie=$$(echo $$spare | sed 's/_flop$$/_low1/'); \
+	python3 scripts/tie_clock.py $(METAL_FINAL_DIR)/xpic_cru.def $$spare $$tie -o $(SPARE_BAD_DIR)/tied.def
+	@$(call expect_failure,check-spare-bad,\
+	  python3 scripts/check_floorplan.py $(SPARE_BAD_DIR)/tied.def --chains $(METAL_CHAINS),\
+	  $(SPARE_BAD_DIR)/check.log,spare flip-flops.* is on a chain with its clock tied)
+	@echo "check-spare-bad: PASS the used spare with a tied clock failed the chain check"
