@@ -542,7 +542,7 @@ index 2261efa..f735120 100644
  
  def main():
 diff --git a/model/xpic_model.py b/model/xpic_model.py
-index a175fa6..d7c1473 100644
+index a175fa6..9c00d05 100644
 --- a/model/xpic_model.py
 +++ b/model/xpic_model.py
 @@ -6,7 +6,7 @@ from collections import namedtuple
@@ -629,9 +629,14 @@ index a175fa6..d7c1473 100644
  
          valid, lock, out_i, out_q = self.out
          return (valid, lock, out_i, out_q, self.bist_dout, self.bist_dout_known)
-@@ -615,6 +635,7 @@ class XpicModel:
+@@ -613,8 +633,11 @@ class XpicModel:
+         if self.armed and not travelling and (not self.ctrl & 1 or marker):
+             self.current = self.staged
              self.armed = False
-             self.travel_end = t - 6 + PIPE_DEPTH
+-            self.travel_end = t - 6 + PIPE_DEPTH
++            # The set travels until its marked slot leaves the output
++            # registers, one edge after the slot enters them.
++            self.travel_end = t - 6 + PIPE_DEPTH + 1
              self.marks.append((t - 6, t, self.current))
 +            self.mark_load = t - 6 + THRESHOLD_LOAD
          slot.settings = self.current
