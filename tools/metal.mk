@@ -59,7 +59,8 @@ $(METAL_ROUTED_DB) $(METAL_ROUTED_DEF) $(METAL_MARKERS) &: $(METAL_ROUTE_DIR)/ro
 	  flow/metal_route.tcl,$(METAL_ROUTE_DIR)/branches.def,$(ROUTER))
 	@grep "^metal:" $(METAL_ROUTE_DIR)/route.log
 	python3 scripts/def_splice.py $(ECO_FINAL_DEF) $(METAL_ROUTE_DIR)/branches.def --taps $(METAL_ROUTE_DIR)/taps.txt \
-	  -o $(METAL_ROUTED_DEF)
+	  -o $(METAL_ROUTED_DEF) > $(METAL_ROUTE_DIR)/splice.log || { cat $(METAL_ROUTE_DIR)/splice.log; exit 1; }
+	@cat $(METAL_ROUTE_DIR)/splice.log
 	$(call run_stage,metal check,$(METAL_ROUTE_DIR)/check.log,\
 	  INPUT_DEF=$(METAL_ROUTED_DEF) DRC_REPORT=$(METAL_MARKERS) OUTPUT_DB=$(METAL_ROUTED_DB),\
 	  flow/metal_check.tcl,$(METAL_ROUTED_DB) $(METAL_MARKERS),$(ROUTER))
