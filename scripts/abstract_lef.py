@@ -152,7 +152,10 @@ def main():
     lines += [line for line in macro["head"] if not line.startswith("# generated-by")]
     holes = {}
     supplies = 0
-    for block in macro["pins"]:
+    # Signal pins come first and supply pins last, whatever order the database
+    # keeps them in, so that a layout read back from its DEF gives the same view.
+    supply_last = sorted(macro["pins"], key=lambda block: block["use"] in ("POWER", "GROUND"))
+    for block in supply_last:
         if block["use"] not in ("POWER", "GROUND"):
             lines += block["lines"]
             for layer, box in block["shapes"]:
