@@ -137,7 +137,7 @@ $(PLACED_REPORT): $(PLACE_DIR)/report.stamp
 	@cp $(PLACE_DIR)/report.log $@
 	@sed -n '/^== Summary/,$$p' $@
 
-$(PLACE_DIR)/picture.stamp: flow/settings.tcl flow/picture.tcl $(PLACED_DEF)
+$(PLACE_DIR)/picture.stamp: flow/settings.tcl flow/read_layout.tcl flow/picture.tcl $(PLACED_DEF)
 $(PLACED_PICTURE): $(PLACE_DIR)/picture.stamp
 	@echo "layout: picture"
 	@INPUT_DEF=$(PLACED_DEF) OUTPUT_PICTURE=$@ STAGE=placement $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
@@ -212,7 +212,7 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.stamp
 	$(call run_stage,layout stream,$(FINAL_DIR)/gds.log,,flow/gds.py -rd def_file=$(FINAL_DEF) -rd out=$@,$@,$(STREAM))
 	@tail -n 1 $(FINAL_DIR)/gds.log
 
-$(FINAL_DIR)/picture.stamp: flow/settings.tcl flow/picture.tcl $(FINAL_DEF)
+$(FINAL_DIR)/picture.stamp: flow/settings.tcl flow/read_layout.tcl flow/picture.tcl $(FINAL_DEF)
 $(FINAL_PICTURE): $(FINAL_DIR)/picture.stamp
 	@echo "layout: final picture"
 	@INPUT_DEF=$(FINAL_DEF) OUTPUT_PICTURE=$@ STAGE=final $(PICTURE) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \

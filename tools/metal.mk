@@ -50,7 +50,7 @@ $(METAL_PATCH) $(METAL_CHAINS) &: $(METAL_PATCH_DIR)/patch.stamp
 
 # Route the new connections below Metal5 in a session of their own, splice
 # them into the 1.1 layout, check it, and hold the frozen layers at once
-$(METAL_ROUTE_DIR)/route.stamp: flow/settings.tcl flow/metal_route.tcl flow/metal_check.tcl scripts/def_splice.py \
+$(METAL_ROUTE_DIR)/route.stamp: flow/settings.tcl flow/read_layout.tcl flow/metal_route.tcl flow/metal_check.tcl scripts/def_splice.py \
   $(ECO_FINAL_DEF) $(METAL_PATCH)
 $(METAL_ROUTED_DB) $(METAL_ROUTED_DEF) $(METAL_MARKERS) &: $(METAL_ROUTE_DIR)/route.stamp
 	$(call run_stage,metal route,$(METAL_ROUTE_DIR)/route.log,\
