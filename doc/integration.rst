@@ -100,6 +100,25 @@ extraction, so compare your chip's timing with them rather than assume the
 * 54 groups of spare cells stand over the core (Spare cells below). Their
   inputs are tied and their outputs open, so they draw leakage alone.
 
+Revision 1.2
+~~~~~~~~~~~~
+
+``make metal-views`` writes the views of revision 1.2 into
+``build/metal/views``, from its own database. Revision 1.2 changes only the
+masks of Metal1 to Metal4 and their vias (Spare cells below lists every mask
+that changed), so the abstract and the pin order again equal those of 1.0
+byte for byte, and every cell of 1.1 stands where it stood. Replace the
+netlist, the GDS, the Liberty and SPEF files, the flat constraints, the stage
+report and the chain view with those of 1.2. What else changes for the chip:
+
+* Chain 0 holds 691 flip-flops instead of 690, with the spare flip-flop
+  ``spare_3_1_flop`` last (Scan below). A scan program written for 1.1 must
+  shift one more bit on it.
+* ``ID[15:8]`` reads 0x03, and a fall of the lock at the first valid slot of
+  a newly applied set leaves ``STATUS[4]`` clear (the interface description,
+  Lock-loss flag).
+* Five spare cells are in use and 589 remain (Spare cells below).
+
 Each model carries the insertion delay of each clock as clock tree path arcs,
 and every setup, hold and output arc counts from the block's clock pin. An
 input's setup time can therefore be negative and its hold time positive. Note
@@ -516,50 +535,64 @@ No chain crosses clocks, and each chain runs from ``scan_in[i]`` to
 ``u_regs.lock_lost$_DFFE_PN0P_`` to the end of chain 2, so that it drives
 ``scan_out[2]`` through the gate with ``test_mode``, and leaves every other
 chain as it was. Its spare flip-flops are on no chain (see Spare cells below).
+Revision 1.2 takes the spare flip-flop ``spare_3_1_flop`` as its mark
+``u_est.lock_mark`` and appends it to the end of chain 0, one of the shortest
+``clk`` chains, the nearest at a connection below Metal5. The other 53 spare
+flip-flops stay off the chains.
 
-.. list-table:: Scan chain lengths (1.0: chain list of commit ``3f642e1``; 1.1: ``make eco`` at commit ``2baf73a``)
+.. list-table:: Scan chain lengths (1.0: chain list of commit ``3f642e1``; 1.1: ``make eco`` at commit ``2baf73a``; 1.2: ``make metal``, run r20)
    :header-rows: 1
 
    * - Chain
      - Clock
      - 1.0
      - 1.1
+     - 1.2
    * - 0
      - ``clk``
      - 690
      - 690
+     - 691
    * - 1
      - ``clk``
+     - 690
      - 690
      - 690
    * - 2
      - ``clk``
      - 690
      - 691
+     - 691
    * - 3
      - ``clk``
+     - 691
      - 691
      - 691
    * - 4
      - ``clk``
      - 690
      - 690
+     - 690
    * - 5
      - ``clk``
+     - 690
      - 690
      - 690
    * - 6
      - ``clk``
      - 691
      - 691
+     - 691
    * - 7
      - ``reg_clk``
+     - 81
      - 81
      - 81
    * - All
      -
      - 4,913
      - 4,914
+     - 4,915
 
 To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and
 ``reg_rst_n`` high and ``bist_en`` low, and run both clocks at 25 MHz (40 ns,
@@ -576,6 +609,10 @@ treat them as black boxes. A full load of revision 1.1 also takes 691
 cycles. Its shift simulation passed through every chain of the ECO netlist
 with the ECO's chain list, the lengths in the table above (``make
 check-scan`` at commit ``2baf73a``).
+A full load of revision 1.2 also takes 691 cycles, and its shift simulation
+passed through every chain of the 1.2 netlist with the chain list that the
+patch script writes (``build/metal/patch/xpic_cru_chains.txt``; ``make
+metal-checks``, run r20).
 
 Chain view
 ~~~~~~~~~~
@@ -608,7 +645,10 @@ To unload, read the last position on the scan output at once, and position
 1.0 into ``build/views``, and ``make eco-views`` writes that of 1.1 into
 ``build/eco/views`` from the ECO's own database. The view of 1.1 matched the
 ECO's chain list, ``build/eco/route/xpic_cru_chains.txt``, at commit
-``2baf73a``.
+``2baf73a``. ``make metal-views`` writes that of 1.2
+into ``build/metal/views``, and it matched the 1.2 chain list with
+``spare_3_1_flop`` at position 690 of chain 0 (``make metal-checks``, run
+r20).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -740,8 +780,89 @@ Group          x (um)   y (um)  Spread (um)
 To use a spare, take the input off its tie net and route your nets to it. A
 spare flip-flop that you put to use must take its clock from a leaf of the
 ``clk`` tree with room for one more sink (the kit allows eight) and join a
-chain. The chain checks allow only spare flip-flops with their clock pin tied
-to stay off the chains.
+chain. The chain checks allow a spare flip-flop off the chains only with its
+clock pin tied, and on a chain only with its clock pin on the tree.
+
+Spares used by revision 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.2 uses five spares, which keep their names and places. The nets
+are named in the 1.2 netlist.
+
+.. list-table:: Spares in use (``make metal``, run r20)
+   :header-rows: 1
+
+   * - Spare
+     - Becomes
+     - Inputs
+   * - ``spare_3_1_flop``
+     - the mark ``u_est.lock_mark``
+     - ``D`` from ``spare_3_1_or2``, ``CLK`` on ``clknet_leaf_79_clk``,
+       ``RESET_B`` on ``net6162`` (main reset), ``SCE`` on ``net6696``
+       (``scan_en``), ``SCD`` from the last flip-flop of chain 0; its ``Q``
+       drives ``scan_out_gate_0/A``, ``spare_3_1_and2`` and
+       ``spare_4_4_mux2``
+   * - ``spare_3_1_and2``
+     - mark held while no valid slot reaches the lock detector
+     - the mark and ``net4384``
+   * - ``spare_3_1_or2``
+     - the mark's next state: set when the thresholds load, else held
+     - ``net2028`` (thresholds load) and ``spare_3_1_and2``
+   * - ``spare_4_4_mux2``
+     - the 1.1 fall strobe, masked by the mark
+     - ``S`` the mark, ``A0`` ``net2099``, ``A1`` its tie low; drives input
+       ``B`` of ``eco_2``, the strobe's gate in the flag's cone
+   * - ``spare_3_5_mux2``
+     - read data bit 8, now also high at address 0x00 (``ID``)
+     - ``S`` ``u_regs._0144_``, ``A0`` ``eco_16_y``, ``A1`` its tie low;
+       drives input ``A`` of ``eco_15``
+
+No gate lost all its loads, so none had its inputs tied. Left for later
+fixes are 589 spares: 53 flip-flops, 108 inverters, 54 each of NAND2 and
+NOR2, 53 each of AND2 and OR2, and 52 MUX2, with the 162 tie cells. The
+groups ``spare_3_1``, ``spare_3_5`` and ``spare_4_4`` have lost the cells
+above.
+
+The mark takes its clock from ``clknet_leaf_79_clk``, a leaf of the ungated
+``clk`` tree at the tree's usual depth (eight buffers from the port), which
+had seven sinks. The spare stands 11 um from the leaf's buffer, and its clock
+branch is 12.4 um of Metal2 and Metal3, starting from a Metal3 wire of the
+leaf 2.9 um from the spare. The data wires run long instead: the threshold
+load and the lock-stage valid reach the spare group from the lock detector
+over 540 and 558 um of new wire.
+
+Revision 1.2 changes the masks below, compared shape by shape between the
+1.1 and 1.2 streams (``make check-masks``, run r20). Every other drawing layer,
+Via4, Metal5, TopVia1 and TopMetal1 included, is the same, and so is every
+placed cell.
+
+.. list-table:: Masks changed from 1.1 to 1.2 (``make check-masks``, run r20)
+   :header-rows: 1
+
+   * - Mask
+     - Polygons that differ
+     - Area that differs
+   * - Metal1
+     - 17
+     - 0.90 um2
+   * - Via1
+     - 24
+     - 0.52 um2
+   * - Metal2
+     - 79
+     - 61.52 um2
+   * - Via2
+     - 88
+     - 3.04 um2
+   * - Metal3
+     - 54
+     - 312.67 um2
+   * - Via3
+     - 36
+     - 1.30 um2
+   * - Metal4
+     - 18
+     - 522.48 um2
 
 Memory models and estimates
 ---------------------------

@@ -536,9 +536,9 @@ marked slot and every slot after it are processed with the new set at every
 stage: the first slicer and the back-rotated error, the loop filter, the LMS
 step, the window sum, the second slicer and the lock detector. Slots ahead of
 it keep the old set. ``APPLY`` reads 1 from the write until the marked slot
-leaves the output registers (edge n+160), and an armed set waits for a marker
-while an earlier set is still travelling, so the next set can attach from
-slot n+161 at the earliest. The travelling set is a copy of the staging
+leaves the output registers, which it enters at edge n+160 and leaves at edge
+n+161, and an armed set waits for a marker while an earlier set is still
+travelling, so the next set can attach from slot n+156 at the earliest. The travelling set is a copy of the staging
 registers as they stand when it attaches, so they may be rewritten while a
 set travels. With the canceller disabled, the set attaches to the slot at the
 canceller input one edge after the arming write, even to a bubble. A set that

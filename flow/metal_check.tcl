@@ -1,14 +1,10 @@
 # xpic_cru revision 1.2 layout check and database
 
 source flow/settings.tcl
+source flow/read_layout.tcl
 
 # Read the spliced layout
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-read_def $::env(INPUT_DEF)
+read_layout $::env(INPUT_DEF)
 
 # Check the rows, the antennas and the rules on the whole layout
 check_placement -verbose

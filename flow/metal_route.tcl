@@ -1,14 +1,10 @@
 # xpic_cru revision 1.2 metal-only routing
 
 source flow/settings.tcl
+source flow/read_layout.tcl
 
 # Read the routed 1.1 layout from its DEF
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-read_def $::env(INPUT_DEF)
+read_layout $::env(INPUT_DEF)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 

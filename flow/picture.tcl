@@ -1,13 +1,9 @@
 # xpic_cru layout picture
 
 source flow/settings.tcl
+source flow/read_layout.tcl
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-read_def $::env(INPUT_DEF)
+read_layout $::env(INPUT_DEF)
 
 # Draw cells, memories, pins and the wires that show at this size
 # The rails and the Metal5 straps would hide the cells, and the routed Metal3

@@ -12,9 +12,13 @@ WORDS = 128
 CONSTANT_SIGNATURES = ("zero", "one")
 
 
-def fail(message):
-    print(f"eco patch: {message}", file=sys.stderr)
+def stop(tag, message):
+    print(f"{tag}: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+def fail(message):
+    stop("eco patch", message)
 
 
 # Read the cells' pins and functions
@@ -273,30 +277,64 @@ def signature_key(values):
     return values.tobytes()
 
 
+# Yield the lines inside one section of a DEF
+def section_lines(path, section):
+    inside = False
+    for line in open(path):
+        if line.startswith(f"END {section}"):
+            return
+        if inside:
+            yield line
+        elif line.startswith(section):
+            inside = True
+
+
 # Read the placed locations of the base layout
 def read_locations(path):
     locations = {}
-    in_components = False
-    for line in open(path):
-        if line.startswith("COMPONENTS"):
-            in_components = True
-            continue
-        if line.startswith("END COMPONENTS"):
-            break
-        if in_components:
-            match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
-            if match:
-                name = match.group(1).replace("\\", "")
-                locations[name] = (int(match.group(2)), int(match.group(3)))
+    for line in section_lines(path, "COMPONENTS"):
+        match = re.match(r"\s*-\s+(\S+)\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        if match:
+            name = match.group(1).replace("\\", "")
+            locations[name] = (int(match.group(2)), int(match.group(3)))
     return locations
 
 
-def main():
-    parser = argparse.ArgumentParser()
+# Find the registers that the new netlist adds and those whose next state differs
+# Both must be exactly the ones named, and every base register must remain.
+def compare_registers(base, new, base_signatures, new_signatures, base_registers, new_registers, wanted, tag):
+    missing = sorted(set(base_registers) - set(new_registers))
+    if missing:
+        stop(tag, f"{len(missing)} base registers are not in the new netlist, such as {missing[:5]}")
+    differing = []
+    added = []
+    for register, new_instance in sorted(new_registers.items()):
+        if register not in base_registers:
+            added.append(register)
+            continue
+        base_d = base.instances[base_registers[register]][1]["D"]
+        new_d = new.instances[new_instance][1]["D"]
+        if not np.array_equal(base_signatures.value(base_d), new_signatures.value(new_d)):
+            differing.append(register)
+    print(f"{tag}: registers added: {' '.join(added) or 'none'}")
+    print(f"{tag}: registers whose next state differs: {' '.join(differing) or 'none'}")
+    found = set(added) | set(differing)
+    if found != wanted:
+        stop(tag, f"the changed registers {sorted(found)} are not the ones named {sorted(wanted)}")
+    return added, differing
+
+
+# Name the layout and the netlists that every patch script reads
+def add_inputs(parser):
     parser.add_argument("--base", required=True, help="netlist of the routed base layout")
     parser.add_argument("--base-def", required=True, help="DEF of the routed base layout")
     parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--lib", action="append", required=True)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    add_inputs(parser)
     parser.add_argument("--register", action="append", required=True,
                         help="register whose fan-in cone is replaced, as named in the RTL")
     parser.add_argument("--fixed", action="append", default=[], help="PORT=VALUE held in functional mode")
@@ -337,27 +375,9 @@ def main():
     base_registers = registers(base)
     new_registers = registers(new)
     print(f"eco patch: {len(base_registers)} registers in the base, {len(new_registers)} in the new netlist")
-    missing = sorted(set(base_registers) - set(new_registers))
-    if missing:
-        fail(f"{len(missing)} base registers are not in the new netlist, such as {missing[:5]}")
-
-    # Find every register whose next state differs
-    differing = []
-    added = []
-    for register, new_instance in sorted(new_registers.items()):
-        new_d = new.instances[new_instance][1]["D"]
-        if register not in base_registers:
-            added.append(register)
-            continue
-        base_d = base.instances[base_registers[register]][1]["D"]
-        if not np.array_equal(base_signatures.value(base_d), new_signatures.value(new_d)):
-            differing.append(register)
-    print(f"eco patch: registers added: {' '.join(added) or 'none'}")
-    print(f"eco patch: registers whose next state differs: {' '.join(differing) or 'none'}")
     wanted = set(arguments.register)
-    found = set(added) | set(differing)
-    if found != wanted:
-        fail(f"the changed registers {sorted(found)} are not the ones named {sorted(wanted)}")
+    added, differing = compare_registers(base, new, base_signatures, new_signatures, base_registers, new_registers,
+                                         wanted, "eco patch")
 
     # Find the old cones that feed only the changed registers
     changed_pins = set()

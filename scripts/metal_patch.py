@@ -4,12 +4,11 @@
 import argparse
 import itertools
 import re
-import sys
 
 import numpy as np
 
-from eco_patch import (CONSTANT_SIGNATURES, Netlist, Signatures, compile_function, read_liberty, read_locations,
-                       register_name, signature_key)
+from eco_patch import (CONSTANT_SIGNATURES, Netlist, Signatures, add_inputs, compare_registers, compile_function,
+                       read_liberty, read_locations, register_name, section_lines, signature_key, stop)
 
 SPARE_ROLE = re.compile(r"(spare_\d+_\d+)_(inv0|inv1|nand2|nor2|and2|or2|mux2|flop)$")
 SPARE_TIE = re.compile(r"(spare_\d+_\d+)_tie_(low0|low1|high)$")
@@ -31,24 +30,15 @@ INVERTER = ("inv", {"A": "a"}, lambda a, b: ~a)
 
 
 def fail(message):
-    print(f"metal patch: {message}", file=sys.stderr)
-    sys.exit(1)
+    stop("metal patch", message)
 
 
 # Read the routed layout's placement and which nets reach Metal5 or above
 def read_def(path):
     locations = read_locations(path)
     upper = set()
-    in_nets = False
     name = None
-    for line in open(path):
-        if line.startswith("NETS"):
-            in_nets = True
-            continue
-        if line.startswith("END NETS"):
-            break
-        if not in_nets:
-            continue
+    for line in section_lines(path, "NETS"):
         match = re.match(r"\s*-\s+(\S+)", line)
         if match:
             name = match.group(1).replace("\\", "")
@@ -565,10 +555,7 @@ class Patch:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="netlist of the routed base layout")
-    parser.add_argument("--base-def", required=True, help="DEF of the routed base layout")
-    parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
-    parser.add_argument("--lib", action="append", required=True)
+    add_inputs(parser)
     parser.add_argument("--chains", required=True, help="scan chain list of the base layout")
     parser.add_argument("--chains-out", required=True, help="scan chain list with the added register")
     parser.add_argument("--register", action="append", required=True,
@@ -586,26 +573,8 @@ def main():
     patch = Patch(arguments)
     base_registers = patch.registers(patch.base)
     new_registers = patch.registers(patch.new)
-    missing = sorted(set(base_registers) - set(new_registers))
-    if missing:
-        fail(f"{len(missing)} base registers are not in the new netlist, such as {missing[:5]}")
-
-    # Find every register whose next state differs
-    differing = []
-    added = []
-    for register, new_instance in sorted(new_registers.items()):
-        if register not in base_registers:
-            added.append(register)
-            continue
-        base_d = patch.base.instances[base_registers[register]][1]["D"]
-        new_d = patch.new.instances[new_instance][1]["D"]
-        if not np.array_equal(patch.base_signatures.value(base_d), patch.new_signatures.value(new_d)):
-            differing.append(register)
-    print(f"metal patch: registers added: {' '.join(added) or 'none'}")
-    print(f"metal patch: registers whose next state differs: {' '.join(differing) or 'none'}")
-    if set(added) | set(differing) != set(arguments.register):
-        fail(f"the changed registers {sorted(set(added) | set(differing))} are not the ones named "
-             f"{sorted(arguments.register)}")
+    added, differing = compare_registers(patch.base, patch.new, patch.base_signatures, patch.new_signatures,
+                                         base_registers, new_registers, set(arguments.register), "metal patch")
     if len(added) > 1:
         fail(f"{len(added)} registers are added; this script makes one from a spare flip-flop")
 
