@@ -67,8 +67,7 @@
       "+test=fullscale",
       "+test=staged",
       "+test=cordic",
-      "+test=lock_lost",
-      "+test=lock_mask"
+      "+test=lock_lost"
     ]
   },
   "spec": "doc/specification.rst",

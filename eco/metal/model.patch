@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 472fc6c..45fb20c 100644
+index 472fc6c..f6cbeac 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -9,6 +9,7 @@ import os
@@ -29,7 +29,19 @@ index 472fc6c..45fb20c 100644
  LOCK_RESET = (9800, 9805)
  
  # bist_en is high on the lines of a window, so BIST is active at edges
-@@ -870,12 +871,28 @@ def fade(stim, start, stop, gain=0.5):
+@@ -841,6 +842,11 @@ LOCK_RESET = (9800, 9805)
+ LOCK_BIST = (11600, 12000)
+ LOCK_BIST_FALL = (12667, 12967)
+ 
++# The bench takes twelve runs at most, so the cases of the mask follow those
++# of the flag in the same run, from a main reset at edge 13400.
++MASK_START = 13400
++MASK_LENGTH = 9400
++
+ 
+ def bist_active_edges(window):
+     return window[0] + 1, window[1] + 2
+@@ -870,12 +876,28 @@ def fade(stim, start, stop, gain=0.5):
  
  
  # apply the low thresholds with an access aimed at the edge of the fall, then restore them
@@ -61,14 +73,21 @@ index 472fc6c..45fb20c 100644
  
  
  def lock_bist(stim, window):
-@@ -890,19 +907,26 @@ def build_lock_lost(feedback):
-     place(stim, channel, full_pattern(TRAFFIC, length - 40), early=2)
+@@ -884,25 +906,30 @@ def lock_bist(stim, window):
+ 
+ 
+ def build_lock_lost(feedback):
+-    length = 13400
+-    stim, ops = prologue(length, offset=3 + 2, ctrl=0)
++    stim, ops = prologue(MASK_START + MASK_LENGTH, offset=3 + 2, ctrl=0)
+     channel = Channel(21, qam=0, phase=0.1, phase_noise=0.0002, noise=0.006)
+-    place(stim, channel, full_pattern(TRAFFIC, length - 40), early=2)
++    place(stim, channel, full_pattern(TRAFFIC, MASK_START - 40), early=2)
      for start, stop in LOCK_FADES:
          fade(stim, start, stop)
 -    ops += [("wait", 7000), ("r", REG_ID, ID_1_1 << 8 | TAPS), READ_ONES]
 +    read_fall = fade_fall(feedback, LOCK_FADES[0])
 +    clear_fall = fade_fall(feedback, LOCK_FADES[1])
-+    stim.aims = (read_fall, clear_fall)
 +    ops += [("wait", 7000), ("r", REG_ID, xm.ID_CODE << 8 | TAPS), READ_ONES]
  
 -    # take the lock down by a fade, then read and write without clearing
@@ -91,12 +110,22 @@ index 472fc6c..45fb20c 100644
      # reset the main domain in traffic with the flag set, and read right after
      stim.reset(*LOCK_RESET)
      ops += [("wait", 9700), READ_ONES, ("wait", LOCK_RESET[1] + 2), READ_ONES, ("w", REG_OFFSET, 3 + 2),
-@@ -929,6 +953,128 @@ def build_lock_lost(feedback):
-     return stim, ops
- 
- 
+@@ -925,8 +952,136 @@ def build_lock_lost(feedback):
+     # start BIST at the edge where the lock would fall
+     lock_bist(stim, LOCK_BIST_FALL)
+     ops += [("wait", LOCK_BIST_FALL[0] + 40), READ_ONES, ("wait", bist_active_edges(LOCK_BIST_FALL)[1] + 4),
+-            READ_ONES, ("wait", length - 200), READ_ONES]
+-    return stim, ops
++            READ_ONES, ("wait", MASK_START - 200), READ_ONES]
++
++    # reset the main domain, then the cases of the mask
++    mask_ops, near = mask_cases(stim, feedback, MASK_START)
++    stim.aims = (read_fall, clear_fall) + near
++    return stim, ops + mask_ops
++
++
 +# lock-loss mask of revision 1.2. The loop gains of 2^-31 hold the NCO at phase
-+# 0, as in the cordic run, so only table word 0 is loaded and the run stays short.
++# 0, as in the cordic run, so the mask's cases use only table word 0.
 +MASK_BASE = Settings(0, 31, 31, 8, 64, 0x0800, 0x1000)
 +MASK_LOW = MASK_BASE._replace(lock_on=0x0020, lock_off=0x0040)
 +MASK_STEP = MASK_BASE._replace(lock_on=0x0100, lock_off=0x01C0)
@@ -138,49 +167,51 @@ index 472fc6c..45fb20c 100644
 +    return slots
 +
 +
-+def build_lock_mask(feedback):
-+    length = 9400
-+    stim = Stimulus(length)
-+    stim.reset(0, 8)
-+    ops = [("wait", 16), ("w", REG_TABLE_DATA, table_word(0))] + settings_ops(MASK_BASE)
-+    ops += [("w", REG_OFFSET, 3 + 2), ("w", REG_CTRL, 1), ("mark", "ready")]
++# The mask's cases run from a main reset at edge start to the end of the run.
++# The reset restores the registers, and the table keeps its words. Start at a
++# multiple of eight edges (three reg_clk periods), so that both clocks stand
++# as they do at edge 0 and every aimed access finds the same edge.
++def mask_cases(stim, feedback, start):
++    check(start % 8 == 0, "the mask's cases start at edge %d, not a multiple of 8" % start)
++    stim.reset(start, start + 8)
++    ops = [("wait", start + 16), ("w", REG_TABLE_DATA, table_word(0))] + settings_ops(MASK_BASE)
++    ops += [("w", REG_OFFSET, 3 + 2), ("w", REG_CTRL, 1)]
 +    channel = Channel(22, qam=0, noise=0.006, frame_period=64)
-+    place(stim, channel, full_pattern(400, 5100), early=2)
-+    ops += [("wait", 600), ("r", REG_ID, xm.ID_CODE << 8 | TAPS), READ_ONES]
++    place(stim, channel, full_pattern(start + 400, start + 5100), early=2)
++    ops += [("wait", start + 600), ("r", REG_ID, xm.ID_CODE << 8 | TAPS), READ_ONES]
 +
 +    # canceller on: the set attaches at a frame marker, and its fall leaves the flag clear
-+    ops += [("wait", 900)] + settings_ops(MASK_LOW) + [READ_ONES] + settings_ops(MASK_BASE)
++    ops += [("wait", start + 900)] + settings_ops(MASK_LOW) + [READ_ONES] + settings_ops(MASK_BASE)
 +
 +    # a fade sets the flag, and a clearing write at the edge of a masked fall clears it
-+    fade(stim, 1700, 1800)
-+    ops += [("wait", 1950), READ_ONES, ("w", REG_CTRL, 0)]
-+    ops += set_fall_ops(2000, ("w", REG_STATUS, xm.LOCK_LOST), MASK_LOW, MASK_BASE) + [READ_ONES]
++    fade(stim, start + 1700, start + 1800)
++    ops += [("wait", start + 1950), READ_ONES, ("w", REG_CTRL, 0)]
++    ops += set_fall_ops(start + 2000, ("w", REG_STATUS, xm.LOCK_LOST), MASK_LOW, MASK_BASE) + [READ_ONES]
 +
 +    # canceller off: the set attaches to the first of three bubbles, and the mark waits for the valid slot after them
-+    bubble_apply = aim_edge(2950)
++    bubble_apply = aim_edge(start + 2950)
 +    for n in range(bubble_apply - 5, bubble_apply - 2):
 +        stim.main[n] = None
-+    ops += [("wait", 2800)] + settings_ops(MASK_LOW, apply=False) + apply_at(bubble_apply)
++    ops += [("wait", start + 2800)] + settings_ops(MASK_LOW, apply=False) + apply_at(bubble_apply)
 +    ops += [("wait", bubble_apply + SET_FALL + 10), READ_ONES] + settings_ops(MASK_BASE)
 +
 +    # a zero symbol right after the marked slot drops the lock, and that fall sets the flag
-+    step_apply = aim_edge(3600)
++    step_apply = aim_edge(start + 3600)
 +    stim.main[step_apply - 4] = (1, 0, 0)
-+    ops += [("wait", 3450)] + settings_ops(MASK_STEP, apply=False) + apply_at(step_apply)
++    ops += [("wait", start + 3450)] + settings_ops(MASK_STEP, apply=False) + apply_at(step_apply)
 +    ops += [("wait", step_apply + SET_FALL + 10), READ_ONES, ("w", REG_STATUS, xm.LOCK_LOST)] + settings_ops(MASK_BASE)
 +
 +    # a lock_off just below the average keeps the lock at the marked slot, and a later fall sets the flag
-+    near_apply, near_off = near_lock_off(feedback, 4250, 4400)
-+    stim.aims = (near_apply, near_off)
-+    fade(stim, 4500, 4600)
++    near_apply, near_off = near_lock_off(feedback, start + 4250, start + 4400)
++    fade(stim, start + 4500, start + 4600)
 +    near = MASK_BASE._replace(lock_on=near_off // 2, lock_off=near_off)
-+    ops += [("wait", 4100)] + settings_ops(near, apply=False) + apply_at(near_apply)
-+    ops += [("wait", 4780), READ_ONES, ("w", REG_STATUS, xm.LOCK_LOST)] + settings_ops(MASK_BASE)
++    ops += [("wait", start + 4100)] + settings_ops(near, apply=False) + apply_at(near_apply)
++    ops += [("wait", start + 4780), READ_ONES, ("w", REG_STATUS, xm.LOCK_LOST)] + settings_ops(MASK_BASE)
 +
 +    # on an idle stream with the canceller off the mark sets, and a lone valid slot clears it
-+    idle_apply = aim_edge(5450)
++    idle_apply = aim_edge(start + 5450)
 +    lone = lone_slots(stim, channel, idle_apply + 40)
-+    ops += [("wait", 5300), ("w", REG_STATUS, xm.LOCK_LOST)] + settings_ops(MASK_TOGGLE, apply=False)
++    ops += [("wait", start + 5300), ("w", REG_STATUS, xm.LOCK_LOST)] + settings_ops(MASK_TOGGLE, apply=False)
 +    ops += apply_at(idle_apply)
 +    ops += [("wait", lone[1] + xm.PIPE_DEPTH + 5), READ_ONES, ("wait", lone[2] + xm.PIPE_DEPTH + 5), READ_ONES]
 +
@@ -211,16 +242,14 @@ index 472fc6c..45fb20c 100644
 +    stim.reset(reset, reset + 6)
 +    ops += [("wait", reset_apply - 200)] + settings_ops(MASK_LOW, apply=False) + apply_at(reset_apply)
 +    ops += [("wait", reset + 10)] + settings_ops(MASK_BASE) + [("w", REG_OFFSET, 3 + 2)]
-+    place(stim, channel, full_pattern(reset + 300, length - 40), early=2)
++    place(stim, channel, full_pattern(reset + 300, stim.length - 40), early=2)
 +    fade(stim, reset + 700, reset + 800)
 +    ops += [("wait", reset + 1000), READ_ONES]
-+    return stim, ops
-+
-+
++    return ops, (near_apply, near_off)
+ 
+ 
  def check(condition, text):
-     if not condition:
-         raise RuntimeError(text)
-@@ -1093,16 +1239,38 @@ def check_cordic(stim, driver, result):
+@@ -1093,16 +1248,55 @@ def check_cordic(stim, driver, result):
          ", ".join("%d%+dj at slot %d" % (v[0], v[1], c) for c, v, _ in stim.cordic), len(differ))
  
  
@@ -245,35 +274,52 @@ index 472fc6c..45fb20c 100644
 +    return bool(data & xm.LOCK_LOST)
 +
 +
-+def print_cases(cases):
-+    for name, count in cases:
-+        print("  case %-56s %d" % (name, count), flush=True)
-+    missing = [name for name, count in cases if not count]
-+    check(not missing, "cases that did not happen: %s" % ", ".join(missing))
++# print each group of cases, and stop if any case did not happen
++def print_cases(groups):
++    missing = []
++    for title, cases in groups:
++        print("  %s" % title, flush=True)
++        for name, count in cases:
++            print("    case %-56s %d" % (name, count), flush=True)
++        missing += ["%s: %s" % (title, name) for name, count in cases if not count]
++    check(not missing, "cases that did not happen: %s" % "; ".join(missing))
 +
 +
-+def id_reads(driver):
-+    return sum(1 for op, rdata, _ in driver.results if op[1] == REG_ID and rdata == xm.ID_CODE << 8 | TAPS)
++def id_reads(driver, first, last):
++    return sum(1 for op, rdata, edge in driver.results
++               if op[1] == REG_ID and rdata == xm.ID_CODE << 8 | TAPS and first <= edge < last)
 +
 +
 +def check_lock_lost(stim, driver, result):
++    flag_cases, flag_detail = check_flag(stim, driver, result, MASK_START)
++    mask_cases, mask_detail = check_mask(stim, driver, result, MASK_START)
++    print_cases([("flag, edges 0 to %d" % (MASK_START - 1), flag_cases),
++                 ("mask, edges %d to %d" % (MASK_START, stim.length - 1), mask_cases)])
++    return "flag: %s\n  mask: %s" % (flag_detail, mask_detail)
++
++
++# cases of the flag, from the edges before the mask's reset at edge end
++def check_flag(stim, driver, result, end):
 +    model = result[0]
 +    flag = model.flag_trace
-+    falls = dict(model.falls)
++    falls = dict((t, avg) for t, avg in model.falls if t < end)
 +    accesses, status, writes = status_accesses(model, driver)
++    accesses = [a for a in accesses if a[0] < end]
++    status = [read for read in status if read[0] < end]
++    writes = [write for write in writes if write[0] < end]
      for window in (LOCK_BIST, LOCK_BIST_FALL):
          first, last = bist_active_edges(window)
          check(not [t for t in falls if first <= t <= last], "lock fall during BIST")
-@@ -1116,6 +1284,8 @@ def check_lock_lost(stim, driver, result):
+@@ -1116,6 +1310,8 @@ def check_lock_lost(stim, driver, result):
          previous = settings
      by_set = [t for t, avg in falls.items() if t in lowered and avg <= lowered[t]]
      by_detector = [t for t in falls if t not in by_set]
-+    check(sorted(by_set) == sorted(model.masked_falls), "masked falls at %r, falls by a set at %r" % (
-+        model.masked_falls, by_set))
++    masked = [t for t in model.masked_falls if t < end]
++    check(sorted(by_set) == sorted(masked), "masked falls at %r, falls by a set at %r" % (masked, by_set))
  
      # find the fall that the second BIST window keeps out
      bare, ops = build_lock_lost(None)
-@@ -1125,9 +1295,6 @@ def check_lock_lost(stim, driver, result):
+@@ -1125,9 +1321,6 @@ def check_lock_lost(stim, driver, result):
      blocked = bist_active_edges(LOCK_BIST_FALL)[0]
      check(blocked in dict(unblocked.falls) and not flag[blocked - 1], "no fall at the first edge of BIST")
  
@@ -283,7 +329,20 @@ index 472fc6c..45fb20c 100644
      def first_read_after(edge):
          t, _, value = next(read for read in status if read[0] > edge)
          quiet = not [fall for fall in falls if edge < fall <= t]
-@@ -1150,14 +1317,21 @@ def check_lock_lost(stim, driver, result):
+@@ -1136,10 +1329,10 @@ def check_lock_lost(stim, driver, result):
+     kept = [t1 for (t0, data, v0), (t1, _, v1) in zip(status, status[1:])
+             if clearing(data) and v0 & v1 & xm.LOCK_LOST and not [t for t, _ in writes if t0 < t < t1]]
+     others = [a[0] for a in model.accesses
+-              if a[1] and a[2] != REG_STATUS and clearing(a[3]) and flag[a[0] - 1] and flag[a[0]]]
++              if a[0] < end and a[1] and a[2] != REG_STATUS and clearing(a[3]) and flag[a[0] - 1] and flag[a[0]]]
+     performed = []
+     dropped = []
+-    for op, edge in driver.cuts:
++    for op, edge in [cut for cut in driver.cuts if cut[1] < end]:
+         taken = [t for t, data in writes if edge <= t <= edge + 20 and data == op[2]]
+         if clearing(op[2]) and flag[edge]:
+             (performed if taken else dropped).append(edge)
+@@ -1150,14 +1343,21 @@ def check_lock_lost(stim, driver, result):
      during_blocked = first_read_after(blocked)
      cases = [
          ("fall by the detector", len(by_detector)),
@@ -309,19 +368,19 @@ index 472fc6c..45fb20c 100644
          ("read with bit 4 on the data bus that does not clear", len(kept)),
          ("main reset with the flag set, read after it", int(flag[LOCK_RESET[0] - 1] and after_reset is not None
                                                              and not after_reset & xm.LOCK_LOST)),
-@@ -1167,16 +1341,103 @@ def check_lock_lost(stim, driver, result):
+@@ -1167,16 +1367,105 @@ def check_lock_lost(stim, driver, result):
                                                                            and not after_bist & (xm.LOCK_LOST | 8))),
          ("fall kept out at the first edge of BIST", int(during_blocked is not None and during_blocked & 8
                                                          and not during_blocked & xm.LOCK_LOST)),
 -        ("ID read of revision 1.1", sum(1 for op, rdata, _ in driver.results if op[1] == REG_ID and rdata == ID_1_1 << 8 | TAPS)),
-+        ("ID read of revision 1.2", id_reads(driver)),
++        ("ID read of revision 1.2", id_reads(driver, 0, end)),
      ]
 -    for name, count in cases:
 -        print("  case %-52s %d" % (name, count), flush=True)
 -    missing = [name for name, count in cases if not count]
 -    check(not missing, "cases that did not happen: %s" % ", ".join(missing))
-+    print_cases(cases)
-     return "%d falls at edges %s; %d register accesses to STATUS" % (
+-    return "%d falls at edges %s; %d register accesses to STATUS" % (
++    return cases, "%d falls at edges %s; %d register accesses to STATUS" % (
          len(falls), ", ".join(str(t) for t in sorted(falls)), len(accesses))
  
  
@@ -334,23 +393,26 @@ index 472fc6c..45fb20c 100644
 +Applied = namedtuple("Applied", "index slot settings load first second later ctrl")
 +
 +
-+def check_lock_mask(stim, driver, result):
++# cases of the mask, from its main reset at edge start to the end of the run
++def check_mask(stim, driver, result, start):
 +    model, rows, clk_out, reg_in, reg_out = result
 +    flag = model.flag_trace
 +    lock = [entry[0] for entry in model.detector_trace]
 +    avg = [entry[1] for entry in model.detector_trace]
 +    mark = [entry[2] for entry in model.detector_trace]
-+    falls = [t for t, _ in model.falls]
-+    masked = set(model.masked_falls)
-+    processed = [t for t in range(len(clk_out)) if clk_out[t][0]]
-+    resets = [e for e in range(1, stim.length) if not stim.rst_n[e] and stim.rst_n[e - 1]]
-+    bist = bist_active_set(stim)
++    falls = [t for t, _ in model.falls if t >= start]
++    masked = set(t for t in model.masked_falls if t >= start)
++    processed = [t for t in range(start, len(clk_out)) if clk_out[t][0]]
++    resets = [e for e in range(start + 1, stim.length) if not stim.rst_n[e] and stim.rst_n[e - 1]]
++    bist = set(e for e in bist_active_set(stim) if e >= start)
 +    accesses, status, writes = status_accesses(model, driver)
-+    ctrl_writes = [(a[0], a[3] & 3) for a in model.accesses if a[1] and a[2] == REG_CTRL]
++    accesses = [a for a in accesses if a[0] >= start]
++    writes = [write for write in writes if write[0] >= start]
++    ctrl_writes = [(a[0], a[3] & 3) for a in model.accesses if a[0] >= start and a[1] and a[2] == REG_CTRL]
 +
-+    # CTRL as it stands before an edge; the main reset clears it
++    # CTRL as it stands before an edge; the main reset at start clears it, as do later ones
 +    def ctrl_at(edge):
-+        value, since = 0, 0
++        value, since = 0, start
 +        for t, data in ctrl_writes:
 +            if t < edge:
 +                value, since = data, t
@@ -371,7 +433,7 @@ index 472fc6c..45fb20c 100644
 +    loads = [slot + xm.THRESHOLD_LOAD for slot, _, _ in model.marks] + [stim.length]
 +    for k, (slot, attach, settings) in enumerate(model.marks):
 +        following = [p for p in processed if p > loads[k]][:2]
-+        if len(following) < 2 or [r for r in resets if attach < r <= following[0]]:
++        if slot < start or len(following) < 2 or [r for r in resets if attach < r <= following[0]]:
 +            continue
 +        later = [t for t in falls if following[0] < t <= loads[k + 1] and not [r for r in resets if following[0] < r <= t]]
 +        sets.append(Applied(k, slot, settings, loads[k], following[0], following[1], later, ctrl_at(attach)))
@@ -408,27 +470,26 @@ index 472fc6c..45fb20c 100644
 +        ("clearing write at the edge of a masked fall", sum(1 for t, data in writes
 +                                                             if clearing(data) and t in masked and flag[t - 1]
 +                                                             and not flag[t])),
-+        ("ID read of revision 1.2", id_reads(driver)),
++        ("ID read of revision 1.2", id_reads(driver, start, stim.length)),
 +    ]
-+    print_cases(cases)
-+    return "%d falls, %d masked at edges %s; %d sets; %d register accesses to STATUS" % (
-+        len(falls), len(masked), ", ".join(str(t) for t in sorted(masked)), len(model.marks), len(accesses))
++    applied = [mark for mark in model.marks if mark[0] >= start]
++    return cases, "%d falls, %d masked at edges %s; %d sets; %d register accesses to STATUS" % (
++        len(falls), len(masked), ", ".join(str(t) for t in sorted(masked)), len(applied), len(accesses))
 +
 +
  CASES = [
      ("workload", build_workload, check_workload, "sustained traffic, every unit active; throughput and latency figures"),
      ("qam_window", build_qam_window, check_qam_window, "QAM orders 4 to 1024 and windows 16, 100, 256 switched at frame markers"),
-@@ -1189,7 +1450,8 @@ CASES = [
+@@ -1189,7 +1478,7 @@ CASES = [
      ("fullscale", build_fullscale, check_fullscale, "full-scale inputs in every quadrant, saturating taps (DR-9)"),
      ("staged", build_staged, check_staged, "staged change over several writes, APPLY while a set travels (DR-7)"),
      ("cordic", build_cordic, check_cordic, "window sums at the edge of the CORDIC's late direction decisions"),
 -    ("lock_lost", build_lock_lost, check_lock_lost, "lock-loss flag: falls, clearing writes, both resets and BIST (ER-4)"),
-+    ("lock_lost", build_lock_lost, check_lock_lost, "lock-loss flag: falls, clearing writes, both resets and BIST (ER-4), masked falls of a set (MR-1)"),
-+    ("lock_mask", build_lock_mask, check_lock_mask, "lock-loss flag masked at the first valid slot of a new set (MR-2)"),
++    ("lock_lost", build_lock_lost, check_lock_lost, "lock-loss flag: falls, clearing writes, both resets and BIST (ER-4), masked falls of a set (MR-1); from edge %d, the mask at the first valid slot of a new set (MR-2)" % MASK_START),
  ]
  
  
-@@ -1199,6 +1461,8 @@ class Feedback:
+@@ -1199,6 +1488,8 @@ class Feedback:
          self.nco = model.nco_trace
          self.main_valid = [bool(m and m[0]) for m in stim.main]
          self.driver_marks = dict(driver.marks)
@@ -437,7 +498,7 @@ index 472fc6c..45fb20c 100644
  
  
  def seed_of(name):
-@@ -1217,7 +1481,8 @@ def generate(name, build):
+@@ -1217,7 +1508,8 @@ def generate(name, build):
          if driver.pos < len(driver.ops) or driver.state != "idle":
              raise RuntimeError("%s: register script stopped at %r" % (name, driver.ops[min(driver.pos, len(driver.ops) - 1)]))
          new = Feedback(model, stim, driver)
@@ -447,7 +508,7 @@ index 472fc6c..45fb20c 100644
              return stim, driver, result
          previous = stim
          feedback = new
-@@ -1234,8 +1499,8 @@ def write_case(folder, name, summary, stim, driver, result):
+@@ -1234,8 +1526,8 @@ def write_case(folder, name, summary, stim, driver, result):
      if n_clk > CLK_LINES_MAX or n_reg > REG_LINES_MAX:
          raise RuntimeError("%s: too many lines" % name)
      os.makedirs(folder, exist_ok=True)
