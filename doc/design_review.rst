@@ -268,9 +268,9 @@ lower ``lock_off``.
      - high
      - The mark runs on the ungated ``clk``. The patch script takes only a
        leaf that reaches the clock port through buffers and inverters.
-     - run ``lock_mask`` (apply on an idle stream, then an isolated valid
-       slot), the planted fault ``mark_gated_clock``, and ``equiv`` (clock
-       source and edge)
+     - run ``lock_lost``, its mask part from edge 13400 (apply on an idle
+       stream, then an isolated valid slot), the planted fault
+       ``mark_gated_clock``, and ``equiv`` (clock source and edge)
    * - MR-3
      - Rerouting on the routed database moves neighbours and clock trunks,
        so Metal5 wires change. A branch that joins a net on its Metal5 run
