@@ -11,6 +11,7 @@ METAL_ROUTED_DB := $(METAL_ROUTE_DIR)/xpic_cru_routed.odb
 METAL_ROUTED_DEF := $(METAL_ROUTE_DIR)/xpic_cru.def
 METAL_MARKERS := $(METAL_ROUTE_DIR)/xpic_cru_drc.rpt
 METAL_CHAINS := $(METAL_PATCH_DIR)/xpic_cru_chains.txt
+METAL_LEAVES := $(METAL_PATCH_DIR)/clock_leaves.tsv
 METAL_FINAL_DIR := $(METAL_DIR)/final
 METAL_VIEWS_DIR := $(METAL_DIR)/views
 METAL_CONFIG := signoff/xpic_cru_metal.toml
@@ -31,12 +32,28 @@ $(METAL_SYNTH_NETLIST): metal-src
 endif
 metal-synth: $(METAL_SYNTH_NETLIST)
 
+# The 1.1 layout is made by make eco, in a make of its own
+ifneq ($(FINAL_DIR),$(ECO_FINAL_DIR))
+$(ECO_FINAL_NETLIST) $(ECO_FINAL_DEF) $(ECO_FINAL_DIR)/xpic_cru.odb: eco ;
+endif
+
 ifneq ($(ROUTE_DIR),$(METAL_ROUTE_DIR))
+# Time the clock arrival at each leaf of the 1.1 tree, for the choice of the
+# mark's leaf
+$(METAL_PATCH_DIR)/leaves.stamp: flow/settings.tcl flow/clock_leaves.tcl $(FUNC_SDC) $(FLOW_SDC) \
+  $(ECO_FINAL_DIR)/xpic_cru.odb
+$(METAL_LEAVES): $(METAL_PATCH_DIR)/leaves.stamp
+	$(call run_stage,clock leaves,$(METAL_PATCH_DIR)/leaves.log,\
+	  INPUT_DB=$(ECO_FINAL_DIR)/xpic_cru.odb SDC_FILE=$(FUNC_SDC) OUTPUT_TABLE=$@ LEAF_PATTERN='^clknet_leaf_[0-9]+_clk$$',\
+	  flow/clock_leaves.tcl,$@)
+	@tail -n 1 $(METAL_PATCH_DIR)/leaves.log
+
+ifneq ($(CHAINS),$(METAL_CHAINS))
 # Map the changed cones onto spare cells of the routed 1.1 layout
 # The patch and the frozen exceptions hold for one base layout only, so the
 # rebuilt 1.1 DEF and netlist must match the sums of the 1.1 release.
 $(METAL_PATCH_DIR)/patch.stamp: scripts/metal_patch.py scripts/eco_patch.py $(ECO_FINAL_NETLIST) $(ECO_FINAL_DEF) \
-  $(ECO_CHAINS) $(METAL_SYNTH_NETLIST) | eco
+  $(ECO_CHAINS) $(METAL_SYNTH_NETLIST) $(METAL_LEAVES)
 $(METAL_PATCH) $(METAL_CHAINS) &: $(METAL_PATCH_DIR)/patch.stamp
 	@cd $(ECO_FINAL_DIR) && sha256sum --check --quiet $(CURDIR)/eco/metal/baseline/xpic_cru.sha256 \
 	  || { echo "metal: the rebuilt 1.1 layout in $(ECO_FINAL_DIR) differs from the release's"; exit 1; }
@@ -44,13 +61,16 @@ $(METAL_PATCH) $(METAL_CHAINS) &: $(METAL_PATCH_DIR)/patch.stamp
 	$(call run_stage,metal patch,$(METAL_PATCH_DIR)/patch.log,,\
 	  scripts/metal_patch.py --base $(ECO_FINAL_NETLIST) --base-def $(ECO_FINAL_DEF) --new $(METAL_SYNTH_NETLIST) \
 	  --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib --chains $(ECO_CHAINS) \
+	  --leaf-arrivals $(METAL_LEAVES) \
 	  --chains-out $(METAL_CHAINS) $(foreach register,$(METAL_REGISTERS),--register '$(register)') \
 	  --near $(METAL_NEAR) --fixed scan_en=0 --fixed test_mode=0 -o $(METAL_PATCH),$(METAL_PATCH) $(METAL_CHAINS),python3)
 	@grep "^metal patch" $(METAL_PATCH_DIR)/patch.log
+endif
 
 # Route the new connections below Metal5 in a session of their own, splice
 # them into the 1.1 layout, check it, and hold the frozen layers at once
 $(METAL_ROUTE_DIR)/route.stamp: flow/settings.tcl flow/read_layout.tcl flow/metal_route.tcl flow/metal_check.tcl scripts/def_splice.py \
+  $(METAL_CONFIG) signoff/xpic_cru.limits.toml signoff/xpic_cru.common.toml \
   $(ECO_FINAL_DEF) $(METAL_PATCH)
 $(METAL_ROUTED_DB) $(METAL_ROUTED_DEF) $(METAL_MARKERS) &: $(METAL_ROUTE_DIR)/route.stamp
 	$(call run_stage,metal route,$(METAL_ROUTE_DIR)/route.log,\
