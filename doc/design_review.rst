@@ -290,8 +290,10 @@ lower ``lock_off``.
        move; a repair by a spare inverter pair adds cells to the clock tree.
      - medium
      - The leaf and the spare are chosen together: an ungated leaf at the
-       tree's usual depth with room for a sink, and the spare nearest its
-       driver, within 250 um. The data wires run long instead.
+       tree's usual depth with room for a sink, whose clock arrival lies
+       within 20 ps of the lock detector's register beside the logic, and
+       the spare nearest its driver, within 250 um. The data wires run long
+       instead.
      - the 1.2 configuration's ``clocks``, ``electrical``, ``slack`` and
        ``frozen``, and the clock branch length in the integration notes
    * - MR-5

@@ -111,8 +111,8 @@ byte for byte, and every cell of 1.1 stands where it stood. Replace the
 netlist, the GDS, the Liberty and SPEF files, the flat constraints, the stage
 report and the chain view with those of 1.2. What else changes for the chip:
 
-* Chain 0 holds 691 flip-flops instead of 690, with the spare flip-flop
-  ``spare_3_1_flop`` last (Scan below). A scan program written for 1.1 must
+* Chain 1 holds 691 flip-flops instead of 690, with the spare flip-flop
+  ``spare_1_3_flop`` last (Scan below). A scan program written for 1.1 must
   shift one more bit on it.
 * ``ID[15:8]`` reads 0x03, and a fall of the lock at the first valid slot of
   a newly applied set leaves ``STATUS[4]`` clear (the interface description,
@@ -535,10 +535,12 @@ No chain crosses clocks, and each chain runs from ``scan_in[i]`` to
 ``u_regs.lock_lost$_DFFE_PN0P_`` to the end of chain 2, so that it drives
 ``scan_out[2]`` through the gate with ``test_mode``, and leaves every other
 chain as it was. Its spare flip-flops are on no chain (see Spare cells below).
-Revision 1.2 takes the spare flip-flop ``spare_3_1_flop`` as its mark
-``u_est.lock_mark`` and appends it to the end of chain 0, one of the shortest
-``clk`` chains, the nearest at a connection below Metal5. The other 53 spare
-flip-flops stay off the chains.
+Revision 1.2 takes the spare flip-flop ``spare_1_3_flop`` as its mark
+``u_est.lock_mark`` and appends it to the end of chain 1, one of the shortest
+``clk`` chains, so that it drives ``scan_out[1]``. Of those chains, chain 1
+ends on the net with the fewest other loads that lies below Metal5 (the
+``Q`` of ``u_bist.mem_din[1]$_DFF_P_``, which feeds one memory pin). The
+other 53 spare flip-flops stay off the chains.
 
 .. list-table:: Scan chain lengths (1.0: chain list of commit ``3f642e1``; 1.1: ``make eco`` at commit ``2baf73a``; 1.2: ``make metal``, run r20)
    :header-rows: 1
@@ -552,12 +554,12 @@ flip-flops stay off the chains.
      - ``clk``
      - 690
      - 690
-     - 691
+     - 690
    * - 1
      - ``clk``
      - 690
      - 690
-     - 690
+     - 691
    * - 2
      - ``clk``
      - 690
@@ -647,7 +649,7 @@ To unload, read the last position on the scan output at once, and position
 ECO's chain list, ``build/eco/route/xpic_cru_chains.txt``, at commit
 ``2baf73a``. ``make metal-views`` writes that of 1.2
 into ``build/metal/views``, and it matched the 1.2 chain list with
-``spare_3_1_flop`` at position 690 of chain 0 (``make metal-checks``, run
+``spare_1_3_flop`` at position 690 of chain 1 (``make metal-checks``, run
 r20).
 
 Memory BIST
@@ -795,19 +797,19 @@ are named in the 1.2 netlist.
    * - Spare
      - Becomes
      - Inputs
-   * - ``spare_3_1_flop``
+   * - ``spare_1_3_flop``
      - the mark ``u_est.lock_mark``
-     - ``D`` from ``spare_3_1_or2``, ``CLK`` on ``clknet_leaf_79_clk``,
-       ``RESET_B`` on ``net6162`` (main reset), ``SCE`` on ``net6696``
-       (``scan_en``), ``SCD`` from the last flip-flop of chain 0; its ``Q``
-       drives ``scan_out_gate_0/A``, ``spare_3_1_and2`` and
-       ``spare_4_4_mux2``
-   * - ``spare_3_1_and2``
-     - mark held while no valid slot reaches the lock detector
+     - ``D`` from ``spare_1_3_or2``, ``CLK`` on ``clknet_leaf_130_clk``,
+       ``RESET_B`` on ``net3564`` (main reset), ``SCE`` on ``net4796``
+       (``scan_en``), ``SCD`` from ``u_bist.mem_din[1]$_DFF_P_``, the last
+       flip-flop of chain 1; its ``Q`` drives ``scan_out_gate_1/A``,
+       ``spare_1_3_and2`` and ``spare_4_4_mux2``
+   * - ``spare_1_3_and2``
+     - the mark held while no valid slot reaches the lock detector
      - the mark and ``net4384``
-   * - ``spare_3_1_or2``
+   * - ``spare_1_3_or2``
      - the mark's next state: set when the thresholds load, else held
-     - ``net2028`` (thresholds load) and ``spare_3_1_and2``
+     - ``net2028`` (thresholds load) and ``spare_1_3_and2``
    * - ``spare_4_4_mux2``
      - the 1.1 fall strobe, masked by the mark
      - ``S`` the mark, ``A0`` ``net2099``, ``A1`` its tie low; drives input
@@ -820,16 +822,19 @@ are named in the 1.2 netlist.
 No gate lost all its loads, so none had its inputs tied. Left for later
 fixes are 589 spares: 53 flip-flops, 108 inverters, 54 each of NAND2 and
 NOR2, 53 each of AND2 and OR2, and 52 MUX2, with the 162 tie cells. The
-groups ``spare_3_1``, ``spare_3_5`` and ``spare_4_4`` have lost the cells
+groups ``spare_1_3``, ``spare_3_5`` and ``spare_4_4`` have lost the cells
 above.
 
-The mark takes its clock from ``clknet_leaf_79_clk``, a leaf of the ungated
-``clk`` tree at the tree's usual depth (eight buffers from the port), which
-had seven sinks. The spare stands 11 um from the leaf's buffer, and its clock
-branch is 12.4 um of Metal2 and Metal3, starting from a Metal3 wire of the
-leaf 2.9 um from the spare. The data wires run long instead: the threshold
-load and the lock-stage valid reach the spare group from the lock detector
-over 540 and 558 um of new wire.
+The mark takes its clock from ``clknet_leaf_130_clk``, a leaf of the
+ungated ``clk`` tree at the tree's usual depth (eight buffers from the
+port), which had seven sinks. Its mean arrival at the slow corner, 1.412 ns,
+lies 11 ps from that of ``u_est.lock_state``, the lock detector's register
+beside the mark's logic, and inside the spread of the tree's other leaves.
+The spare stands 90 um from the leaf's buffer. Its clock branch is 101.5 um
+of Metal2, Metal3 and Metal4, starting from a Metal3 wire of the leaf beside
+the buffer. The data wires run long instead: the threshold load and the
+lock-stage valid reach the spare group from the lock detector over 551 and
+567 um of new wire, and the mark's own net is 1,045 um.
 
 Revision 1.2 changes the masks below, compared shape by shape between the
 1.1 and 1.2 streams (``make check-masks``, run r20). Every other drawing layer,
@@ -843,26 +848,26 @@ placed cell.
      - Polygons that differ
      - Area that differs
    * - Metal1
-     - 17
-     - 0.90 um2
+     - 20
+     - 1.23 um2
    * - Via1
-     - 24
-     - 0.52 um2
+     - 27
+     - 0.74 um2
    * - Metal2
-     - 79
-     - 61.52 um2
+     - 76
+     - 44.18 um2
    * - Via2
-     - 88
-     - 3.04 um2
+     - 77
+     - 2.73 um2
    * - Metal3
-     - 54
-     - 312.67 um2
+     - 61
+     - 406.15 um2
    * - Via3
-     - 36
-     - 1.30 um2
+     - 53
+     - 1.91 um2
    * - Metal4
-     - 18
-     - 522.48 um2
+     - 26
+     - 310.46 um2
 
 Memory models and estimates
 ---------------------------

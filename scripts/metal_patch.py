@@ -325,7 +325,19 @@ class Patch:
             depth += 1
 
     # Choose the clock leaf and the spare flip-flop together
-    def choose_flop(self, clock, near):
+    # The leaf reaches the clock port through buffers alone, at the tree's
+    # usual depth, has room for a sink, and its arrival lies near that of the
+    # register beside the logic, so that the new sink neither skews the paths
+    # it joins nor widens the spread of the tree. Of such leaves the one whose
+    # nearest spare lies closest to the logic is taken; the clock wire stays
+    # short and the data wires run long instead.
+    def choose_flop(self, clock, near_register):
+        arrivals = {}
+        with open(self.arguments.leaf_arrivals) as file:
+            next(file)
+            for line in file:
+                leaf, _, slow, _ = line.rstrip("\n").split("\t")
+                arrivals[leaf] = float(slow)
         leaves = {}
         for name, (cell, pins) in self.base.instances.items():
             net = pins.get("CLK")
@@ -341,34 +353,40 @@ class Patch:
             if self.load_count(net) < self.arguments.max_fanout:
                 usable.append((net, depth))
         usual = max(depths, key=depths.get)
+        near_leaf = self.base.instances[near_register][1]["CLK"]
+        if near_leaf not in arrivals:
+            fail(f"no arrival is given for {near_leaf}, the leaf of {near_register}")
+        target = arrivals[near_leaf]
+        timed = [net for net, depth in usable if depth == usual and net in arrivals
+                 and abs(arrivals[net] - target) <= self.arguments.arrival_tolerance]
         print(f"metal patch: {sum(depths.values())} leaves of {clock} reach it through buffers alone, "
-              f"most at depth {usual}; {len(usable)} have room")
+              f"most at depth {usual}; {len(usable)} have room, {len(timed)} of them at that depth with an "
+              f"arrival within {self.arguments.arrival_tolerance * 1000:.0f} ps of {near_register}'s "
+              f"{target:.3f} ns")
+        near = self.where(near_register)
         best = None
-        for net, depth in usable:
-            if depth != usual:
+        for net in timed:
+            free = [spare for spare in self.spares["flop"] if spare not in self.used_spares]
+            spare = min(free, key=lambda name: (self.gap(self.where(name), self.net_place(net)), name))
+            wire = self.gap(self.where(spare), self.net_place(net))
+            if wire > self.arguments.clock_wire * self.arguments.dbu:
                 continue
-            for spare in self.spares["flop"]:
-                if spare in self.used_spares:
-                    continue
-                wire = self.gap(self.where(spare), self.net_place(net))
-                score = (wire, self.gap(self.where(spare), near), spare)
-                if best is None or score < best[0]:
-                    best = (score, net, spare)
+            score = (self.gap(self.where(spare), near), wire, net)
+            if best is None or score < best[0]:
+                best = (score, net, spare)
         if best is None:
-            fail(f"no leaf of {clock} at depth {usual} has room")
-        (wire, data, _), leaf, spare = best
+            fail(f"no such leaf has a spare flip-flop within {self.arguments.clock_wire:.0f} um of its driver")
+        (data, wire, _), leaf, spare = best
         scale = self.arguments.dbu
-        print(f"metal patch: {spare} on {leaf}: {wire / scale:.0f} um from the leaf's driver, "
-              f"{data / scale:.0f} um from the logic it serves")
-        if wire > self.arguments.clock_wire * scale:
-            fail(f"the nearest spare flip-flop to a leaf with room is {wire / scale:.0f} um away, over "
-                 f"{self.arguments.clock_wire:.0f} um")
+        print(f"metal patch: {spare} on {leaf} (arrival {arrivals[leaf]:.3f} ns): {wire / scale:.0f} um from the "
+              f"leaf's driver, {data / scale:.0f} um from {near_register}")
         self.used_spares.add(spare)
         return spare, leaf
 
-    # Append the flip-flop to the nearest shortest chain of its clock
-    # The rewired connection is the last one on the chain's way out whose net
-    # lies below Metal5, so that no upper wiring is rerouted.
+    # Append the flip-flop to one of the shortest chains of its clock
+    # The rewired net is routed again whole with a branch to the spare, so it
+    # must lie below Metal5, and every other load on it sees the longer wire.
+    # The net with the fewest other loads is taken, then the shortest detour.
     def append_to_chain(self, spare, q_net, clock):
         chains = {}
         with open(self.arguments.chains) as file:
@@ -390,7 +408,9 @@ class Patch:
             for net, load, pin in path:
                 if net in self.upper:
                     continue
-                score = (self.gap(self.where(spare), self.where(load)), chain)
+                others = len([sink for sink, _ in self.sinks.get(net, []) if sink != load])
+                wire = self.gap(self.where(spare), self.net_place(net)) + self.gap(self.where(spare), self.where(load))
+                score = (others, wire, chain)
                 if best is None or score < best[0]:
                     best = (score, chain, load, pin, net, length)
         if best is None:
@@ -565,6 +585,9 @@ def main():
     parser.add_argument("--address", default=r"u_regif\.hold_addr\[(\d)\]")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--clock-wire", type=float, default=250.0, help="longest clock wire to a spare, um")
+    parser.add_argument("--leaf-arrivals", required=True, help="mean clock arrival at each leaf's sinks")
+    parser.add_argument("--arrival-tolerance", type=float, default=0.02,
+                        help="largest difference, ns, of a leaf's arrival from that of the --near register")
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("-o", "--output", required=True)
@@ -584,7 +607,7 @@ def main():
     for register in added:
         if register not in near:
             fail(f"added register {register} needs --near with a base register")
-        spare, leaf = patch.choose_flop(arguments.clock, patch.where(base_registers[near[register]]))
+        spare, leaf = patch.choose_flop(arguments.clock, base_registers[near[register]])
         new_instance = new_registers[register]
         q_net = register
         patch.new_nets.append(q_net)

@@ -21,14 +21,14 @@ gds = "$layout.gds"
 start = "build/eco/final/xpic_cru.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal5", "TopVia1", "TopMetal1"]
-# spare_3_1_flop becomes the mark u_est.lock_mark. It keeps its name and
-# place, and is the one new sink of the clk tree, on clknet_leaf_79_clk,
+# spare_1_3_flop becomes the mark u_est.lock_mark. It keeps its name and
+# place, and is the one new sink of the clk tree, on clknet_leaf_130_clk,
 # which had seven sinks. The one rewired scan connection is the input A of
-# scan_out_gate_0, which took the scan path from
-# u_canc.line_i_c[2][1][12]$_DFF_P_ and now takes the mark's Q, appended to
-# chain 0. make metal-checks covers the chains.
-except = ["spare_3_1_flop"]
-reason = "revision 1.2: spare_3_1_flop becomes u_est.lock_mark, a new sink of the clk tree on clknet_leaf_79_clk, which had seven sinks; scan_out_gate_0/A rewired to its Q, appended to chain 0"
+# scan_out_gate_1, which took the scan path from u_bist.mem_din[1]$_DFF_P_
+# and now takes the mark's Q, appended to chain 1. make metal-checks covers
+# the chains.
+except = ["spare_1_3_flop"]
+reason = "revision 1.2: spare_1_3_flop becomes u_est.lock_mark, a new sink of the clk tree on clknet_leaf_130_clk, which had seven sinks; scan_out_gate_1/A rewired to its Q, appended to chain 1"
 
 # ECO budget: no cell is added, removed, moved or resized
 [[goal]]

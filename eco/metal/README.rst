@@ -74,11 +74,20 @@ A gate left without loads gets its inputs tied low.
 
 The mark is a spare scan flip-flop. Its clock leaf is chosen among the
 ``clk`` leaves that reach the port through buffers and inverters alone (no
-clock gate), at the tree's usual depth, with room for one more sink, and the
-spare nearest to the leaf's driver is taken (at most 250 um). Its reset and
-scan enable come from the nearest buffers with room, and it is appended to the
-nearest of the shortest ``clk`` chains at a connection whose net lies below
-Metal5.
+clock gate), at the tree's usual depth, with room for one more sink, and
+whose mean clock arrival at the slow corner lies within 20 ps of that of
+``u_est.lock_state``, the lock detector's register beside the mark's logic
+(``flow/clock_leaves.tcl`` times every leaf of the 1.1 layout with
+extracted wires). For each such leaf the spare nearest to its driver is
+taken (at most 250 um), and of these pairs the one whose spare lies nearest
+the lock detector. The first choice, the nearest spare to any leaf with room,
+took a leaf among the latest of the tree and widened the sign-off's clock
+skew by 0.6 ps. The mark's reset and scan enable come from the nearest
+buffers with room. It is appended to one of the shortest ``clk`` chains at a
+connection whose net lies below Metal5, and of those at the net with the
+fewest other loads, because that net is routed again with a long branch to
+the spare. The first choice, the nearest chain end, loaded a canceller net
+and cost the block's worst setup path 9 ps.
 
 How the change is routed
 ------------------------
