@@ -97,6 +97,7 @@ metal: $(METAL_ROUTED_DB) $(METAL_MARKERS) $(METAL_CHAINS)
 	@$(METAL_MAKE) $(METAL_FINAL_DIR)/xpic_cru.def $(METAL_FINAL_DIR)/xpic_cru.lef $(METAL_FINAL_DIR)/xpic_cru.gds \
 	  $(METAL_FINAL_DIR)/xpic_cru.rpt $(METAL_FINAL_DIR)/xpic_cru.png
 	@python3 scripts/eco_picture.py $(METAL_FINAL_DIR)/xpic_cru.def --patch-prefix metal_ \
+	  --wires $(METAL_ROUTE_DIR)/branches.def \
 	  $(foreach spare,$(shell sed -n 's/^# \(spare_[0-9_a-z]*\):.*/\1/p' $(METAL_PATCH)),--mark $(spare)) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(foreach memory,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\
