@@ -33,3 +33,20 @@ xpic_cru-eco,setup_slack_ns,0.823269
 xpic_cru-eco,synth_cells,47021
 xpic_cru-eco,timed_endpoints,23471
 xpic_cru-eco,wire_length_um,2.07749e+06
+xpic_cru-metal,bench_cycles,15800
+xpic_cru-metal,bench_latency_cycles,160
+xpic_cru-metal,bench_symbols_per_cycle,1
+xpic_cru-metal,cell_area_um2,774050
+xpic_cru-metal,core_area_um2,1.62062e+06
+xpic_cru-metal,die_area_um2,1.67739e+06
+xpic_cru-metal,excepted_endpoints,5130
+xpic_cru-metal,exceptions,19
+xpic_cru-metal,hold_slack_ns,0.05601
+xpic_cru-metal,max_delays_ns,25
+xpic_cru-metal,multicycles,3
+xpic_cru-metal,period_ns,7.5
+xpic_cru-metal,power_mw,69.1592
+xpic_cru-metal,setup_slack_ns,0.823269
+xpic_cru-metal,synth_cells,46981
+xpic_cru-metal,timed_endpoints,23477
+xpic_cru-metal,wire_length_um,2.08067e+06

@@ -51,6 +51,18 @@ def read_def(path):
     return units, die, components
 
 
+# Read the wire segments of every routed net of a DEF
+def read_segments(path):
+    segments = []
+    for match in re.finditer(r"(?:ROUTED|NEW) \S+ \( (-?\d+) (-?\d+) \S* ?\) \( (\S+) (\S+) \S* ?\)",
+                             open(path).read()):
+        x0, y0, x1, y1 = match.groups()
+        x1 = x0 if x1 == "*" else x1
+        y1 = y0 if y1 == "*" else y1
+        segments.append((int(x0), int(y0), int(x1), int(y1)))
+    return segments
+
+
 def write_png(path, image):
     height, width, _ = image.shape
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
@@ -73,6 +85,7 @@ def main():
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--patch-prefix", default="eco_")
     parser.add_argument("--mark", action="append", default=[], help="further instances drawn as patch cells")
+    parser.add_argument("--wires", action="append", default=[], help="DEF whose routed wires are drawn as patch")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
@@ -103,13 +116,20 @@ def main():
         x0, y0, x1, y1 = box(x, y, master, orient)
         colour = MEMORY if master.startswith("RM_") else CELL
         image[max(y0, 0):y1, max(x0, 0):x1] = colour
-        if name.startswith(arguments.spare_prefix):
-            marks.append(((x0 + x1) // 2, (y0 + y1) // 2, SPARE))
-            counts["spare"] += 1
-        elif name.startswith(arguments.patch_prefix) or any(name.startswith(mark) for mark in arguments.mark):
+        if name.startswith(arguments.patch_prefix) or any(name.startswith(mark) for mark in arguments.mark):
             marks.append(((x0 + x1) // 2, (y0 + y1) // 2, PATCH))
             counts["patch"] += 1
-    for centre_x, centre_y, colour in marks:
+        elif name.startswith(arguments.spare_prefix):
+            marks.append(((x0 + x1) // 2, (y0 + y1) // 2, SPARE))
+            counts["spare"] += 1
+
+    # Draw the new wires, then the marks, the patch over the spares
+    for path in arguments.wires:
+        for x0, y0, x1, y1 in read_segments(path):
+            left, right = sorted((int((x0 - die[0]) * scale), int((x1 - die[0]) * scale)))
+            low, high = sorted((height - 1 - int((y0 - die[1]) * scale), height - 1 - int((y1 - die[1]) * scale)))
+            image[max(low, 0):high + 1, max(left, 0):right + 1] = PATCH
+    for centre_x, centre_y, colour in sorted(marks, key=lambda mark: mark[2] == PATCH):
         image[max(centre_y - 2, 0):centre_y + 3, max(centre_x - 2, 0):centre_x + 3] = colour
     write_png(arguments.output, image)
     print(f"eco picture: {counts['spare']} spare and {counts['patch']} patch cells marked in {arguments.output}")
