@@ -249,3 +249,23 @@ this file give cause, fix and figures.
      - 0
      - 52,890
      - 774,050
+   * - r20 revision 1.2, leaf 79 and chain 0
+     - ``c43e3e2``
+     - sign-off, logic, timing, layout and decks
+     - +0.814
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 52,890
+     - 774,050
+   * - r20 revision 1.2 in metal only, leaf 130 and chain 1
+     - ``d2d1b27``
+     - sign-off
+     - +0.823
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 52,890
+     - 774,050

@@ -17,7 +17,10 @@ the north-east and the NCO table on the north edge, with the TopMetal1 supply
 straps running north to south.
 
 Revision 1.1 adds a sticky lock-loss flag, `STATUS[4]`, as an ECO on the
-signed-off 1.0 layout (see [Revision 1.1](#revision-11)).
+signed-off 1.0 layout (see [Revision 1.1](#revision-11)). Revision 1.2 leaves
+out of that flag the fall that a newly applied set causes, and is made on the
+1.1 layout in metal only, from its spare cells (see
+[Revision 1.2](#revision-12)).
 
 ## Status
 
@@ -106,6 +109,52 @@ The figures come from `signoff run signoff/xpic_cru_eco.toml --record` and
 `make eco-checks` at commit `0c0b24e` (run record r18), and the faults from
 `--only faults` at commit `cc59a98`.
 
+## Revision 1.2
+
+Revision 1.2 masks the flag at a newly applied set: a fall of the lock at the
+first valid slot that the lock detector processes with a new set leaves
+`STATUS[4]` clear, so software can retune `lock_off` without clearing a flag
+that no fade set, and `ID[15:8]` reads 0x03 (the interface description,
+Lock-loss flag). It needs one bit of state, the mark, which is set when the
+thresholds load and cleared by the next valid slot at the lock detector. The
+change is made on the routed 1.1 database in metal and vias only: no cell is
+added, removed, moved or resized. The RTL, model and bench changes are
+patches in `eco/metal`, applied after those of 1.1 by `make metal-src`.
+`make metal` rebuilds 1.1, checks it against the sums of the 1.1 release,
+synthesizes the patched copy with the 1.0 script, maps the change onto five
+spare cells (the mark is a spare scan flip-flop on an ungated clock leaf with
+room, appended to chain 1), routes the new connections below Metal5 with
+every other net held, and splices them into the 1.1 wiring
+(`eco/metal/README.rst`). `signoff/xpic_cru_metal.toml` signs it off with the
+same limits, a frozen table that holds the base layers, Metal5, TopVia1 and
+TopMetal1, and goals of no cell changed.
+
+![Metal-only ECO](doc/xpic_cru_metal.png)
+
+The picture marks the spare groups in yellow and the five used spares and the
+new wires in red (`make metal`).
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Frozen | base layers, ports, pins, pin order, outline and clock tree of 1.1; Metal5, TopVia1 and TopMetal1 | unchanged, with the mark's spare flip-flop named as a new clock sink | sign-off `frozen` |
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | sign-off `goals` |
+| Spares used, nets rerouted | recorded | 5 of 594, 19 | `make metal`, sign-off `goals` |
+| Masks changed | Metal1 to Metal4 and their vias only | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | `make check-masks` |
+| Abstract and pin order | equal to 1.0 | equal | sign-off `rebuilt` |
+| Mark's clock | ungated leaf with room, wire at most 250 um, skew and slew no worse than 1.1 (0.117 ns, 82 ps) | `clknet_leaf_130_clk`, 101.5 um branch; skew 0.117 ns, slew 81.5 ps (0.04 ps and 0.01 ps above 1.1's) | `make metal`, sign-off `clocks` |
+| Setup, slow corner | slack >= 0 | +0.823 ns (func), +1.307 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0 | +0.056 ns (func and shift) | sign-off `slack` |
+| Bench runs | all pass | 12 of 12, on RTL and netlists, on the 1.2 vectors | sign-off `bench`, `gatesim` |
+| Faults of the flag and the mark | each caught | 10 of 10 | sign-off `faults` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.3% lines, 97.0% branches | sign-off `coverage` |
+| Equivalence | proved | 1.2 netlist against the 1.2 synthesis and RTL | sign-off `equiv`, `rtl` |
+| Latencies, stage balance, fanout | as 1.0 | 8, 12, 160; least 47.7%; most 19 | `make metal-checks` |
+| Scan | eight chains | chain 1 grows to 691; all shift; 53 spare flip-flops off the chains | `make metal-checks` |
+
+The figures come from `signoff run signoff/xpic_cru_metal.toml --record`
+and `make metal-checks` at commit `d2d1b27` (run record r20).
+
 ## Open items
 
 * Three mutants survive within the bars. `x < 0` against `x < 1` in the
@@ -144,8 +193,24 @@ The figures come from `signoff run signoff/xpic_cru_eco.toml --record` and
   nearest leaf with room whose sinks are all flip-flops. The flag sits
   halfway, so its clock wire runs 253 um and the worst clock slew rose from
   58 to 82 ps (run r18).
-* The drawn mutants miss the lines that revision 1.1 adds; five planted
-  faults of the flag stand for them.
+* The drawn mutants miss the lines that revisions 1.1 and 1.2 add; ten
+  planted faults of the flag and the mark stand for them in 1.2.
+* In revision 1.2 the mark's data wires run long: the threshold load and the
+  lock-stage valid reach its spare group over 551 and 567 um, and the mark's
+  own net is 1,045 um, since every chain end lies by the scan outputs on the
+  north edge. The bounded crossing from the register interface to read bit 8
+  passes the new MUX2 and lost 0.67 ns (+1.307 ns, the worst path of mode
+  shift; run r20).
+* The patch script takes every tap from a net below the fanout limit and
+  stops if none has room. The plan's remedies for that case, moving a load
+  behind a spare inverter pair or tapping the driver of the buffer tree, are
+  not written; revision 1.2 did not need them.
+* The mark's clear at a main reset is not visible at the pins, because the
+  valid slot that relocks the detector also clears it; the bench only shows
+  that the flag still works after such a reset.
+* The 1.0 and 1.1 models end a set's travel at edge n+160, where the RTL and
+  the interface description end it at n+161; none of their runs reaches the
+  difference. The 1.2 model and the specification follow the RTL.
 
 ## Layout of the repository
 
@@ -155,7 +220,8 @@ The figures come from `signoff run signoff/xpic_cru_eco.toml --record` and
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, its self-test, the case generator and the rounding check |
 | `tb/` | self-checking top-level testbench and the check benches |
-| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), and bad inputs of the checks |
+| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`) and of revision 1.2 in `tests/cases/metal` (by `make metal-cases`), and bad inputs of the checks |
+| `eco/` | the patches, design files and baselines of revision 1.1, and of revision 1.2 in `eco/metal` |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to GDS, the views and the timing reports |
 | `scripts/` | the project's own checks, the abstract and the pin order |
@@ -170,9 +236,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the bench, the mutants and coverage through the sign-off command, the
-reference model's self-test, the self-test and the bench of revision 1.1 on
-the patched copy (`make eco-src`), the four-state reset bench and its bad
-copies on both, synthesis to placement (`make layout`), the
+reference model's self-test, the self-tests and the benches of revisions 1.1
+and 1.2 on their patched copies (`make eco-src`, `make metal-src`), the
+four-state reset bench and its bad copies on 1.0 and 1.1, synthesis to placement (`make layout`), the
 floorplan and scan check, the equivalence proof of the placed netlist against
 the RTL, and the early constraint check on the placed layout.
 
@@ -185,12 +251,17 @@ each). `make signoff` rebuilds the block from a clean checkout to GDS,
 refreshes the feed points of the IR drop analysis, builds the views, and runs
 the whole sign-off and the project's own checks (`make checks`), then builds
 the revision 1.1 ECO on that layout with its views (`make eco-views`, in
-`build/eco`) and runs its sign-off and checks (`make eco-checks`). The cases are regenerated with `python3 model/gen_cases.py`, and
-those of revision 1.1 with `make eco-cases`.
+`build/eco`) and runs its sign-off and checks (`make eco-checks`), and then
+the same for revision 1.2 on the 1.1 layout (`make metal-views`, in
+`build/metal`; `make metal-checks`). The cases are regenerated with `python3
+model/gen_cases.py`, and those of revisions 1.1 and 1.2 with `make
+eco-cases` and `make metal-cases`. The build stops at once if `PDK_ROOT` or
+`FLOW_HOME` is unset.
 
 The project needs the installed `signoff` command, which is its sign-off: only
-SIGNOFF PASS from `signoff run signoff/xpic_cru.toml`, and for revision 1.1
-from `signoff run signoff/xpic_cru_eco.toml`, is signed off. It also
+SIGNOFF PASS from `signoff run signoff/xpic_cru.toml`, and for revisions 1.1
+and 1.2 from `signoff run signoff/xpic_cru_eco.toml` and `signoff run
+signoff/xpic_cru_metal.toml`, is signed off. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
 `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.11, and the tools
 listed in `tools/README.rst`.
@@ -204,15 +275,18 @@ report, all built by `make views`, with the integration notes in
 `doc/integration.rst`. Everything in the table above is signed off: the whole
 sign-off and its release bars passed on the layout that `make signoff`
 rebuilt from a clean clone of commit `2720484`, and the project's own checks
-passed on it (run record r15). The tag `v1.0` adds only that record, its row
-in the table of runs and this account to the commit. What stays open is listed under
+passed on it (run record r15). Commit `c97755e` (tagged `v1.0` where tags
+reach you) adds only that record, its row in the table of runs and this
+account to commit `2720484`. What stays open is listed under
 [Open items](#open-items): three mutant survivors that no port shows, 55 ps
 of hold slack, 68.1% utilization in the frozen outline, func-only Liberty
 views, and no chip-level check of the supply openings.
 
-To rebuild it, clone the repository at tag `v1.0`, make `build` a link to an
-empty folder, and run `make signoff`; `signoff run signoff/xpic_cru.toml
---release` then holds the same build to the release bars.
+To rebuild it, clone the repository and check out commit `c97755e`, make
+`build` a link to an empty folder, and run `make signoff`; `signoff run
+signoff/xpic_cru.toml --release` then holds the same build to the release
+bars. That commit's Makefile still falls back to fixed install folders for
+the kit and the flow when `PDK_ROOT` or `FLOW_HOME` is unset.
 
 ## Release 1.1
 
@@ -224,13 +298,16 @@ in the table of [Revision 1.1](#revision-11) is signed off: `make signoff`
 from a clean clone of commit `4e4f719` rebuilt 1.0 and the ECO and gave
 SIGNOFF PASS for both configurations, with the project's own checks passing
 on both layouts, and the release bars passed on the same build for both
-(run record r19). Both final DEFs equal those of run r18 byte for byte. The
-tag `v1.1` adds only that record, its row in the table of runs and this
-account. What stays open is listed under [Open items](#open-items): the read
+(run record r19). Both final DEFs equal those of run r18 byte for byte.
+Commit `d3269b9` (tagged `v1.1` where tags reach you) adds only that record,
+its row in the table of runs and this account to commit `4e4f719`. What stays open is listed under [Open items](#open-items): the read
 registers away from their memories' pins, the flag's 253 um clock wire, the
 planted faults in place of drawn mutants on the flag's lines, and the items
 of 1.0.
 
-To rebuild it, clone the repository at tag `v1.1`, make `build` a link to an
-empty folder, and run `make signoff`; `signoff run signoff/xpic_cru_eco.toml
---release` then holds the ECO to the release bars.
+To rebuild it, clone the repository and check out commit `d3269b9`, make
+`build` a link to an empty folder, and run `make signoff`; `signoff run
+signoff/xpic_cru_eco.toml --release` then holds the ECO to the release bars.
+The 1.1 layout that revision 1.2 is made on is this release's: `make metal`
+holds its rebuilt DEF and netlist to the sums in
+`eco/metal/baseline/xpic_cru.sha256`.
