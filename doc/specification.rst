@@ -672,9 +672,10 @@ Revision 1.2 is made as a second ECO, on the routed database of revision 1.1,
 in metal and vias only. Every cell of 1.1 stays where it is, with its size,
 and the mark and its logic are built from the spare cells that 1.1 placed.
 The change is the second patch in ``eco/metal``, applied after that of 1.1.
-The mark is a spare scan flip-flop appended to the shortest ``clk`` chain,
-and it takes its clock from a leaf of the ``clk`` tree with room for one
-more sink, chosen with the spare so that the clock wire stays under 250 um.
+The mark is a spare scan flip-flop appended to one of the shortest ``clk``
+chains. It takes its clock from a leaf of the ungated ``clk`` tree with room
+for one more sink and a clock arrival near that of the lock detector's
+registers, chosen with the spare so that the clock wire stays under 250 um.
 The new wiring lies in Metal1 to Metal4 and their vias, so the masks of
 Metal5, TopVia1 and TopMetal1 and every base layer stay those of 1.1.
 
