@@ -269,3 +269,13 @@ this file give cause, fix and figures.
      - 0
      - 52,890
      - 774,050
+   * - r21 release 1.2, clean clone, three sign-offs and the 1.2 release bars
+     - ``413fdcd``
+     - sign-off, 1.0, 1.1 and 1.2
+     - +0.823
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 52,890
+     - 774,050

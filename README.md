@@ -24,7 +24,7 @@ out of that flag the fall that a newly applied set causes, and is made on the
 
 ## Status
 
-Version 1.0 is signed off, and so is revision 1.1. `make signoff
+Version 1.0 is signed off, and so are revisions 1.1 and 1.2. `make signoff
 SIGNOFF_FLAGS=--record` at commit `3f642e1` gave SIGNOFF PASS (29 checks)
 from `signoff run signoff/xpic_cru.toml`, and the project's own checks
 (`make checks`) passed on the same layout (run record r13). The release run
@@ -35,7 +35,12 @@ r15). The figures below come from these runs, which agree to the last digit;
 the mutant count is that of the clean clones, which have the test of run r12.
 The release run of version 1.1, from a clean clone of commit `4e4f719`,
 rebuilt 1.0 with every figure below unchanged, and signed off the ECO as
-well (run record r19, and [Revision 1.1](#revision-11)).
+well (run record r19, and [Revision 1.1](#revision-11)). The release run
+of version 1.2, from a clean clone of commit
+`413fdcd`, rebuilt 1.0 and 1.1 with every recorded figure unchanged, gave
+SIGNOFF PASS for all three configurations with the project's checks passing
+on each layout, and passed the release bars of 1.2 (run record r21, and
+[Release 1.2](#release-12)).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -153,7 +158,9 @@ new wires in red (`make metal`).
 | Scan | eight chains | chain 1 grows to 691; all shift; 53 spare flip-flops off the chains | `make metal-checks` |
 
 The figures come from `signoff run signoff/xpic_cru_metal.toml --record`
-and `make metal-checks` at commit `d2d1b27` (run record r20).
+and `make metal-checks` at commit `d2d1b27` (run record r20), and the
+release run from a clean clone of commit `413fdcd` gave every one of them
+again (run record r21).
 
 ## Open items
 
@@ -311,3 +318,35 @@ signoff/xpic_cru_eco.toml --release` then holds the ECO to the release bars.
 The 1.1 layout that revision 1.2 is made on is this release's: `make metal`
 holds its rebuilt DEF and netlist to the sums in
 `eco/metal/baseline/xpic_cru.sha256`.
+
+## Release 1.2
+
+Version 1.2 delivers revision 1.2, made on the 1.1 layout in metal and vias
+only: the GDS, netlist, Liberty and SPEF at the three corners, flat
+constraints, the stage report and the chain view, built by `make
+metal-views` into `build/metal/views`, with the 1.0 abstract and pin order
+unchanged and the 1.1 cell placements, base layers, Metal5, TopVia1 and
+TopMetal1 untouched. Everything in the table of
+[Revision 1.2](#revision-12) is signed off: `make signoff` from a clean
+clone of commit `413fdcd` rebuilt 1.0 and 1.1 to their committed sums and
+gave SIGNOFF PASS for `xpic_cru`, `xpic_cru-eco` and `xpic_cru-metal` (30, 33
+and 33 checks, the lock check passing in each), with `make checks`, `make
+eco-checks` and `make metal-checks` passing, in 85 minutes; `signoff run
+signoff/xpic_cru_metal.toml --release` on the same build gave SIGNOFF PASS
+(run record r21, which also tables the three versions side by side and
+gives the worst path of each mode with its cause). Commit `413fdcd` built it;
+the commit that adds run record r21, its row in the table of runs and this
+account changes no file that the build reads. What stays open is listed
+under [Open items](#open-items): the mark's long data wires and the 0.67 ns
+that the read-bit-8 crossing lost in mode shift, the remedies for a full
+net that are not written, the mark's reset clear not visible at the pins,
+the planted faults in place of drawn mutants on the lines of 1.1 and 1.2,
+and the items of 1.0 and 1.1.
+
+To rebuild it, clone the repository and check out commit `413fdcd` or any
+later commit that leaves the build's files alone, make `build` a link to an
+empty folder, set `PDK_ROOT` and `FLOW_HOME`, and run `make signoff`;
+`signoff run signoff/xpic_cru_metal.toml --release` then holds the 1.2
+layout to the release bars. The final 1.2 DEF then has the SHA-256 sum
+`5dc0374aecb3a37700bcd5248f7e502632de38211f008f3da0105c764b6856bc` (run
+record r21).
