@@ -215,5 +215,11 @@ repair meet with 56 ps to spare.
 CI
 --
 
-``.ci/run`` (``make ci``) on a clean clone of the record commit, with an
-empty ``HOME``, is listed in the table of runs with its time.
+``.ci/run`` (``make ci``) on a clean clone of commit ``a553038``, which adds
+this record to ``413fdcd``, with an empty ``HOME`` and a bare ``PATH``,
+passed in 393 seconds (``ci: 9 passed, 0 failed``): the 1.0 bench, mutants
+and coverage, the model's self-test, the self-tests and benches of revisions
+1.1 and 1.2 on their patched copies with the 1.2 configuration's lock,
+design and bench checks, the four-state reset bench and its bad copies,
+synthesis to placement, the floorplan and scan check, the proof of the
+placed netlist and the early constraint check.
