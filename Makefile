@@ -17,6 +17,13 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 # Leave TAPS empty to build the RTL's default
 TAPS ?=
 
+# The functional period of clk in ns, for the constraints of synthesis and
+# layout; empty gives the block's own 7.5 ns. The speed grade sets it.
+CLK_PERIOD ?=
+ifneq ($(CLK_PERIOD),)
+export CLK_PERIOD
+endif
+
 .PHONY: all early ci signoff power-sources
 
 all: synth
@@ -107,11 +114,17 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 METAL_DIR ?= build/metal
 METAL_SRC := $(METAL_DIR)/src
 METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
-.PHONY: eco-src metal-src
+# The 150 MHz grade is revision 1.2 with patches of its own applied last
+GRADE_DIR ?= build/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(METAL_PATCHES) $(sort $(wildcard grade/*.patch))
+.PHONY: eco-src metal-src grade-src
 eco-src:
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 metal-src:
 	$(call patched_copy,$(METAL_SRC),$(METAL_PATCHES))
+grade-src:
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
 
 # Regenerate the test cases of each revision with its patched model and generator
 ECO_CASES ?= tests/cases/eco
@@ -124,3 +137,4 @@ metal-cases: metal-src
 
 -include tools/eco.mk
 -include tools/metal.mk
+-include tools/grade.mk

@@ -8,7 +8,16 @@ if {![info exists sdc_mode]} {
 }
 
 # Clocks
-set clk_period [dict get {flow 7.5 func 7.5 shift 40.0} $sdc_mode]
+# The functional period of clk is the speed grade's: 7.5 ns for the block
+# and its revisions, or the period that the environment variable CLK_PERIOD
+# gives (6.667 ns for the 150 MHz grade, set by its make targets and by its
+# sign-off modes).
+if {[info exists ::env(CLK_PERIOD)] && $::env(CLK_PERIOD) ne ""} {
+  set clk_func_period $::env(CLK_PERIOD)
+} else {
+  set clk_func_period 7.5
+}
+set clk_period [dict get [list flow $clk_func_period func $clk_func_period shift 40.0] $sdc_mode]
 set reg_clk_period [dict get {flow 20.0 func 20.0 shift 40.0} $sdc_mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
@@ -130,9 +139,10 @@ if {$sdc_mode eq "func" && [llength $scan_loads]} {
 # Crossings and asynchronous inputs
 # clk and reg_clk are asynchronous. Every crossing path between them, and every
 # path from a reset pin to a synchronizer or an asynchronous reset, is bounded
-# to one functional clk period without clock latency. Hold between unrelated
-# edges means nothing, so it is cut on the same paths.
-set crossing_bound 7.5
+# to one functional clk period without clock latency, in every mode, so the
+# bound follows the grade's period. Hold between unrelated edges means
+# nothing, so it is cut on the same paths.
+set crossing_bound $clk_func_period
 
 # Request level into the clk synchronizer
 set request_sync [get_pins -hierarchical *u_req_sync.stage1*/D]

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/eco_settings.tcl
+source flow/spares.tcl
 
 # Read the routed 1.0 layout at the slow and fast corners
 read_corners $::env(INPUT_DB)
@@ -335,54 +336,7 @@ dict for {chain members} $chains {
 close $file
 
 # Place the spare groups on a grid over the core, clear of the memories
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set clearance [expr {round($spare_macro_clearance * $dbu)}]
-    lappend macros [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
-      [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
-  }
-}
-set pitch [expr {round($spare_pitch * $dbu)}]
-set groups 0
-set spares 0
-for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    set clear 1
-    foreach box $macros {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set clear 0
-      }
-    }
-    if {!$clear} {
-      continue
-    }
-    set column [expr {($x - [$core xMin]) / $pitch}]
-    set row [expr {($y - [$core yMin]) / $pitch}]
-    set group "${spare_prefix}${column}_${row}"
-    set tie_nets [dict create]
-    foreach {tie master pin} $spare_ties {
-      set inst [make_inst $master "${group}_tie_$tie" $x $y]
-      set net [odb::dbNet_create $block "${group}_$tie"]
-      join_pin $inst $pin $net
-      dict set tie_nets $tie $net
-      incr spares
-    }
-    foreach {role master inputs} $spare_group {
-      set inst [make_inst $master "${group}_$role" $x $y]
-      foreach {pin tie} $inputs {
-        join_pin $inst $pin [dict get $tie_nets $tie]
-      }
-      incr spares
-    }
-    puts [format "eco: spare group %s at %.1f %.1f um" $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr groups
-  }
-}
-puts "eco: $groups spare groups, $spares cells with their ties"
+place_spare_groups eco
 
 # Legalize the new cells with every base cell locked
 # The base cells stay locked through antenna repair and fill, and get their

@@ -115,6 +115,9 @@ set place_density 0.55
 set repair_margin 10
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
+# Spare groups placed before detailed placement, off by default
+set place_spares 0
+
 # Clock tree
 # The kit's cells allow a fanout of 8, clock nets included, so the leaf
 # clusters hold 8 sinks at most. Hold into the memories needs margin.
@@ -156,5 +159,12 @@ proc read_corners {database} {
   }
   foreach lib $::fast_libs {
     read_liberty -corner fast $lib
+  }
+}
+
+# Read a variant's own settings last, so that they replace the block's
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  foreach settings_file $::env(LAYOUT_SETTINGS) {
+    source $settings_file
   }
 }

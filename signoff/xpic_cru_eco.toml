@@ -2,6 +2,7 @@ include = [
   "signoff/xpic_cru.limits.toml",
   "signoff/xpic_cru.power.toml",
   "signoff/xpic_cru.common.toml",
+  "signoff/xpic_cru.modes.toml",
 ]
 name = "xpic_cru-eco"
 design = "eco/design.json"

@@ -1,0 +1,91 @@
+include = [
+  "signoff/xpic_cru_150.limits.toml",
+  "signoff/xpic_cru.power.toml",
+  "signoff/xpic_cru.common.toml",
+]
+name = "xpic_cru_150"
+design = "grade/design.json"
+patience = 2
+
+[vars]
+layout = "build/grade/final/xpic_cru"
+
+[files]
+synth = "build/grade/synth/xpic_cru.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# The constraints of 1.0 with clk at the grade's period
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "6.667" }
+
+# Drop-in for 1.0: the abstract's geometry without antenna lines, and the pin
+# order. The antenna figures follow the grade's own routing; its full
+# abstract is the baseline of its later changes (grade/baseline/xpic_cru.lef).
+[[rebuilt]]
+committed = "grade/baseline/xpic_cru_geometry.lef"
+built = "build/grade/views/xpic_cru_geometry.lef"
+
+[[rebuilt]]
+committed = "eco/baseline/xpic_cru.pins"
+built = "build/grade/views/xpic_cru.pins"
+
+# Faults of the flag and of the mark, planted in the grade's copy as in 1.2
+# The drawn mutants miss the lines that the 1.1 and 1.2 patches add, so
+# these stand for them. Each must make the bench fail at 6.667 ns.
+[[fault]]
+name = "clear_wins"
+build = "sed -i -e 's/end else if (lock_fall) begin/end else if (lock_fall \\&\\& !clear_lost) begin/' build/grade/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "any_write_clears"
+build = "sed -i -e 's/ \\& hold_wdata\\[4\\];/;/' build/grade/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "clear_lost_in_bist"
+build = "sed -i -e 's/assign clear_lost = write/assign clear_lost = write \\& ~bist_active/' build/grade/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "old_id"
+build = "sed -i -e \"s/24'h584303/24'h584302/\" build/grade/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "reads_clear"
+build = "sed -i -e 's/assign clear_lost = write \\& (hold_addr == ADDR_STATUS) \\& hold_wdata\\[4\\];/assign clear_lost = access \\& (hold_addr == ADDR_STATUS) \\& (hold_wdata[4] | ~hold_write);/' build/grade/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "mask_token_slot_only"
+build = "sed -i -e 's/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else begin/' build/grade/src/rtl/cru_phase_est.sv"
+fails = "bench"
+
+[[fault]]
+name = "mark_never_cleared"
+build = "sed -i -e \"s/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else if (1'b0) begin/\" build/grade/src/rtl/cru_phase_est.sv"
+fails = "bench"
+
+[[fault]]
+name = "mark_cleared_by_bubble"
+build = "sed -i -e 's/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else if (!bist_active) begin/' build/grade/src/rtl/cru_phase_est.sv"
+fails = "bench"
+
+[[fault]]
+name = "mark_clear_wins"
+build = "sed -i -e 's/end else if (tok_run \\&\\& tok_age == LOCK_LOAD) begin/end else if (tok_run \\&\\& tok_age == LOCK_LOAD \\&\\& !(stage_valid[9] \\&\\& !bist_active)) begin/' build/grade/src/rtl/cru_phase_est.sv"
+fails = "bench"
+
+[[fault]]
+name = "mark_gated_clock"
+build = "sed -i -e '/slot was processed with the old set/{n;s/posedge clk or/posedge gclk or/;}' build/grade/src/rtl/cru_phase_est.sv"
+fails = "bench"
