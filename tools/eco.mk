@@ -48,7 +48,7 @@ $(ECO_PATCH): $(ECO_PATCH_DIR)/patch.stamp
 # The later stages run again in a make of their own on the ECO's folders, which
 # must not see this rule.
 ifneq ($(ROUTE_DIR),$(ECO_ROUTE_DIR))
-$(ECO_ROUTE_DIR)/eco.stamp: flow/settings.tcl flow/eco_settings.tcl flow/eco.tcl $(FLOW_SDC) $(FINAL_DB) $(CHAINS) \
+$(ECO_ROUTE_DIR)/eco.stamp: flow/settings.tcl flow/eco_settings.tcl flow/spares.tcl flow/eco.tcl $(FLOW_SDC) $(FINAL_DB) $(CHAINS) \
   $(ECO_PATCH)
 $(ECO_ROUTED_DB) $(ECO_MARKERS) $(ECO_CHAINS) &: $(ECO_ROUTE_DIR)/eco.stamp
 	$(call run_stage,eco,$(ECO_ROUTE_DIR)/eco.log,\

@@ -8,6 +8,13 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads
 STREAM := klayout -zz -r
 
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+# Settings of the layout scripts: the block's, and the files of a variant's
+# own read after them (LAYOUT_SETTINGS, empty for the block and its revisions)
+LAYOUT_SETTINGS ?=
+SETTINGS := flow/settings.tcl $(LAYOUT_SETTINGS)
+ifneq ($(LAYOUT_SETTINGS),)
+export LAYOUT_SETTINGS
+endif
 FLOW_SDC ?= constraints/xpic_cru.sdc
 FUNC_SDC ?= constraints/func.sdc
 FLOORPLAN_DIR ?= build/floorplan
@@ -79,7 +86,8 @@ views: $(FINAL_REPORT) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_PINS) $(VI
 layout-stamps:
 %.stamp: layout-stamps
 	@mkdir -p $(@D)
-	@{ laypnr -version; klayout -v; echo "threads $(LAYOUT_THREADS) $(ROUTE_THREADS)"; sha256sum $(filter-out layout-stamps,$^); } | sha256sum > $@.new
+	@{ laypnr -version; klayout -v; echo "threads $(LAYOUT_THREADS) $(ROUTE_THREADS)"; \
+	  $(if $(CLK_PERIOD),echo "clk period $(CLK_PERIOD)";) sha256sum $(filter-out layout-stamps,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(basename $(@F)) changed"; fi
 
 # Run one stage, keep its log, and drop its outputs if it fails
@@ -94,50 +102,50 @@ define run_stage
 	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-$(FLOORPLAN_DIR)/floorplan.stamp: flow/settings.tcl flow/floorplan.tcl $(LAYOUT_NETLIST)
+$(FLOORPLAN_DIR)/floorplan.stamp: $(SETTINGS) flow/floorplan.tcl $(LAYOUT_NETLIST)
 $(FLOORPLAN_DB) $(FLOORPLAN_DIR)/xpic_cru_floorplan.def &: $(FLOORPLAN_DIR)/floorplan.stamp
 	$(call run_stage,floorplan,$(FLOORPLAN_DIR)/floorplan.log,\
 	  NETLIST=$(LAYOUT_NETLIST) OUTPUT_DB=$(FLOORPLAN_DB) OUTPUT_DEF=$(FLOORPLAN_DIR)/xpic_cru_floorplan.def,\
 	  flow/floorplan.tcl,$(FLOORPLAN_DB) $(FLOORPLAN_DIR)/xpic_cru_floorplan.def)
 
-$(FLOORPLAN_DIR)/scan_swap.stamp: flow/settings.tcl flow/scan_swap.tcl $(FLOORPLAN_DB)
+$(FLOORPLAN_DIR)/scan_swap.stamp: $(SETTINGS) flow/scan_swap.tcl $(FLOORPLAN_DB)
 $(SCAN_DB): $(FLOORPLAN_DIR)/scan_swap.stamp
 	$(call run_stage,scan swap,$(FLOORPLAN_DIR)/scan_swap.log,\
 	  INPUT_DB=$(FLOORPLAN_DB) OUTPUT_DB=$@,flow/scan_swap.tcl,$@)
 
-$(FLOORPLAN_DIR)/pdn.stamp: flow/settings.tcl flow/pdn.tcl $(SCAN_DB)
+$(FLOORPLAN_DIR)/pdn.stamp: $(SETTINGS) flow/pdn.tcl $(SCAN_DB)
 $(PDN_DB): $(FLOORPLAN_DIR)/pdn.stamp
 	$(call run_stage,power grid,$(FLOORPLAN_DIR)/pdn.log,\
 	  INPUT_DB=$(SCAN_DB) OUTPUT_DB=$@,flow/pdn.tcl,$@)
 
-$(PLACE_DIR)/global_place.stamp: flow/settings.tcl flow/global_place.tcl $(FLOW_SDC) $(PDN_DB)
+$(PLACE_DIR)/global_place.stamp: $(SETTINGS) flow/global_place.tcl $(FLOW_SDC) $(PDN_DB)
 $(GLOBAL_DB): $(PLACE_DIR)/global_place.stamp
 	$(call run_stage,global placement,$(PLACE_DIR)/global_place.log,\
 	  INPUT_DB=$(PDN_DB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC),flow/global_place.tcl,$@)
 
 # Scan chains are stitched by location between global and detailed placement.
-$(PLACE_DIR)/scan_stitch.stamp: flow/settings.tcl flow/scan_stitch.tcl $(FLOW_SDC) $(GLOBAL_DB)
+$(PLACE_DIR)/scan_stitch.stamp: $(SETTINGS) flow/scan_stitch.tcl $(FLOW_SDC) $(GLOBAL_DB)
 $(STITCHED_DB) $(CHAINS) &: $(PLACE_DIR)/scan_stitch.stamp
 	$(call run_stage,scan stitching,$(PLACE_DIR)/scan_stitch.log,\
 	  INPUT_DB=$(GLOBAL_DB) OUTPUT_DB=$(STITCHED_DB) CHAINS_FILE=$(CHAINS) SDC_FILE=$(FLOW_SDC),\
 	  flow/scan_stitch.tcl,$(STITCHED_DB) $(CHAINS))
 	@grep "^scan:" $(PLACE_DIR)/scan_stitch.log
 
-$(PLACE_DIR)/detail_place.stamp: flow/settings.tcl flow/detail_place.tcl $(FLOW_SDC) $(STITCHED_DB)
+$(PLACE_DIR)/detail_place.stamp: $(SETTINGS) flow/detail_place.tcl $(FLOW_SDC) $(STITCHED_DB)
 $(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACE_DIR)/detail_place.stamp
 	$(call run_stage,detailed placement,$(PLACE_DIR)/detail_place.log,\
 	  INPUT_DB=$(STITCHED_DB) OUTPUT_DB=$(PLACED_DB) OUTPUT_DEF=$(PLACED_DEF) OUTPUT_NETLIST=$(PLACED_NETLIST) SDC_FILE=$(FLOW_SDC),\
 	  flow/detail_place.tcl,$(PLACED_DB) $(PLACED_DEF) $(PLACED_NETLIST))
 
 # Report timing in functional mode at both corners, and stop on faults
-$(PLACE_DIR)/report.stamp: flow/settings.tcl flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(PLACED_DB)
+$(PLACE_DIR)/report.stamp: $(SETTINGS) flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(PLACED_DB)
 $(PLACED_REPORT): $(PLACE_DIR)/report.stamp
 	$(call run_stage,placed report,$(PLACE_DIR)/report.log,\
 	  INPUT_DB=$(PLACED_DB) SDC_FILE=$(FUNC_SDC) STAGE=placement PARASITICS=placement CLOCKS=ideal,flow/report.tcl,$@)
 	@cp $(PLACE_DIR)/report.log $@
 	@sed -n '/^== Summary/,$$p' $@
 
-$(PLACE_DIR)/picture.stamp: flow/settings.tcl flow/read_layout.tcl flow/picture.tcl $(PLACED_DEF)
+$(PLACE_DIR)/picture.stamp: $(SETTINGS) flow/read_layout.tcl flow/picture.tcl $(PLACED_DEF)
 $(PLACED_PICTURE): $(PLACE_DIR)/picture.stamp
 	@echo "layout: picture"
 	@INPUT_DEF=$(PLACED_DEF) OUTPUT_PICTURE=$@ STAGE=placement $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
@@ -147,12 +155,12 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
 # Build the clock trees and repair timing at both corners
-$(CTS_DIR)/cts.stamp: flow/settings.tcl flow/clock_tree.tcl $(FLOW_SDC) $(PLACED_DB)
+$(CTS_DIR)/cts.stamp: $(SETTINGS) flow/clock_tree.tcl $(FLOW_SDC) $(PLACED_DB)
 $(CTS_DB): $(CTS_DIR)/cts.stamp
 	$(call run_stage,clock tree,$(CTS_DIR)/cts.log,\
 	  INPUT_DB=$(PLACED_DB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC),flow/clock_tree.tcl,$@)
 
-$(CTS_DIR)/report.stamp: flow/settings.tcl flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(CTS_DB)
+$(CTS_DIR)/report.stamp: $(SETTINGS) flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(CTS_DB)
 $(CTS_REPORT): $(CTS_DIR)/report.stamp
 	$(call run_stage,clock tree report,$(CTS_DIR)/report.log,\
 	  INPUT_DB=$(CTS_DB) SDC_FILE=$(FUNC_SDC) STAGE=clock-tree PARASITICS=placement CLOCKS=propagated,flow/report.tcl,$@)
@@ -160,7 +168,7 @@ $(CTS_REPORT): $(CTS_DIR)/report.stamp
 	@sed -n '/^== Summary/,$$p' $@
 
 # Route globally, repair timing and antennas
-$(ROUTE_DIR)/global_route.stamp: flow/settings.tcl flow/global_route.tcl $(FLOW_SDC) $(CTS_DB)
+$(ROUTE_DIR)/global_route.stamp: $(SETTINGS) flow/global_route.tcl $(FLOW_SDC) $(CTS_DB)
 $(GROUTED_DB): $(ROUTE_DIR)/global_route.stamp
 	$(call run_stage,global route,$(ROUTE_DIR)/global_route.log,\
 	  INPUT_DB=$(CTS_DB) OUTPUT_DB=$(GROUTED_DB) CONGESTION_REPORT=$(CONGESTION) SDC_FILE=$(FLOW_SDC),\
@@ -168,7 +176,7 @@ $(GROUTED_DB): $(ROUTE_DIR)/global_route.stamp
 	@grep -E -A9 "GRT-0096" $(ROUTE_DIR)/global_route.log | grep -E "^Total"
 	@grep -E "GRT-9011|GRT-0018|GRT-0015" $(ROUTE_DIR)/global_route.log
 
-$(ROUTE_DIR)/report.stamp: flow/settings.tcl flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(GROUTED_DB)
+$(ROUTE_DIR)/report.stamp: $(SETTINGS) flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(GROUTED_DB)
 $(GROUTED_REPORT): $(ROUTE_DIR)/report.stamp
 	$(call run_stage,global route report,$(ROUTE_DIR)/report.log,\
 	  INPUT_DB=$(GROUTED_DB) SDC_FILE=$(FUNC_SDC) STAGE=global-route PARASITICS=global_routing CLOCKS=propagated,\
@@ -177,14 +185,14 @@ $(GROUTED_REPORT): $(ROUTE_DIR)/report.stamp
 	@sed -n '/^== Summary/,$$p' $@
 
 # Fill the rows and route in detail
-$(ROUTE_DIR)/detail_route.stamp: flow/settings.tcl flow/detail_route.tcl $(FLOW_SDC) $(GROUTED_DB)
+$(ROUTE_DIR)/detail_route.stamp: $(SETTINGS) flow/detail_route.tcl $(FLOW_SDC) $(GROUTED_DB)
 $(ROUTED_DB) $(ROUTER_MARKERS) &: $(ROUTE_DIR)/detail_route.stamp
 	$(call run_stage,detailed route,$(ROUTE_DIR)/detail_route.log,\
 	  INPUT_DB=$(GROUTED_DB) OUTPUT_DB=$(ROUTED_DB) DRC_REPORT=$(ROUTER_MARKERS) SDC_FILE=$(FLOW_SDC),\
 	  flow/detail_route.tcl,$(ROUTED_DB) $(ROUTER_MARKERS),$(ROUTER))
 
 # Write the hand-off views
-$(FINAL_DIR)/final.stamp: flow/settings.tcl flow/final.tcl $(ROUTED_DB)
+$(FINAL_DIR)/final.stamp: $(SETTINGS) flow/final.tcl $(ROUTED_DB)
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_WRITTEN_LEF) &: $(FINAL_DIR)/final.stamp
 	$(call run_stage,final views,$(FINAL_DIR)/final.log,\
 	  INPUT_DB=$(ROUTED_DB) OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) OUTPUT_NETLIST=$(FINAL_NETLIST) \
@@ -198,7 +206,7 @@ $(FINAL_LEF): $(FINAL_DIR)/abstract.stamp
 	  scripts/abstract_lef.py $(FINAL_WRITTEN_LEF) $(FINAL_DEF) -o $@,$@,python3)
 	@tail -n 1 $(FINAL_DIR)/abstract.log
 
-$(FINAL_DIR)/report.stamp: flow/settings.tcl flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB) $(ROUTER_MARKERS)
+$(FINAL_DIR)/report.stamp: $(SETTINGS) flow/report.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB) $(ROUTER_MARKERS)
 $(FINAL_REPORT): $(FINAL_DIR)/report.stamp
 	$(call run_stage,final report,$(FINAL_DIR)/report.log,\
 	  INPUT_DB=$(FINAL_DB) SDC_FILE=$(FUNC_SDC) STAGE=final PARASITICS=extracted CLOCKS=propagated DRC_REPORT=$(ROUTER_MARKERS),\
@@ -207,12 +215,12 @@ $(FINAL_REPORT): $(FINAL_DIR)/report.stamp
 	@sed -n '/^== Summary/,$$p' $@
 
 # Stream the layout with the kit's cell and memory layouts
-$(FINAL_DIR)/gds.stamp: flow/settings.tcl flow/gds.py $(FINAL_DEF)
+$(FINAL_DIR)/gds.stamp: $(SETTINGS) flow/gds.py $(FINAL_DEF)
 $(FINAL_GDS): $(FINAL_DIR)/gds.stamp
 	$(call run_stage,layout stream,$(FINAL_DIR)/gds.log,,flow/gds.py -rd def_file=$(FINAL_DEF) -rd out=$@,$@,$(STREAM))
 	@tail -n 1 $(FINAL_DIR)/gds.log
 
-$(FINAL_DIR)/picture.stamp: flow/settings.tcl flow/read_layout.tcl flow/picture.tcl $(FINAL_DEF)
+$(FINAL_DIR)/picture.stamp: $(SETTINGS) flow/read_layout.tcl flow/picture.tcl $(FINAL_DEF)
 $(FINAL_PICTURE): $(FINAL_DIR)/picture.stamp
 	@echo "layout: final picture"
 	@INPUT_DEF=$(FINAL_DEF) OUTPUT_PICTURE=$@ STAGE=final $(PICTURE) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
@@ -239,16 +247,16 @@ $(VIEWS_DIR)/xpic_cru_%.spef: $(VIEW_EXTRACTION)/parasitics/%.spef
 # Write the timing model of each corner
 # Each corner is written in a session of its own, so that no model can take
 # its delays from another corner's libraries.
-$(VIEWS_DIR)/views.stamp: flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB)
+$(VIEWS_DIR)/views.stamp: $(SETTINGS) flow/views.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DB)
 $(VIEWS_DIR)/xpic_cru_%.lib: $(VIEWS_DIR)/views.stamp $(VIEWS_DIR)/xpic_cru_%.spef
 	$(call run_stage,timing view $*,$(VIEWS_DIR)/views_$*.log,\
 	  INPUT_DB=$(FINAL_DB) CORNERS=$* SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(VIEWS_DIR)/xpic_cru_$*.spef OUTPUT_LIB=$@,\
 	  flow/views.tcl,$@)
 
 # Flatten the constraints of each mode with every corner loaded
-$(VIEWS_DIR)/sdc_func.stamp: flow/settings.tcl flow/views.tcl constraints/func.sdc $(FLOW_SDC) $(FINAL_DB) \
+$(VIEWS_DIR)/sdc_func.stamp: $(SETTINGS) flow/views.tcl constraints/func.sdc $(FLOW_SDC) $(FINAL_DB) \
   $(firstword $(VIEW_SPEFS))
-$(VIEWS_DIR)/sdc_shift.stamp: flow/settings.tcl flow/views.tcl constraints/shift.sdc $(FLOW_SDC) $(FINAL_DB) \
+$(VIEWS_DIR)/sdc_shift.stamp: $(SETTINGS) flow/views.tcl constraints/shift.sdc $(FLOW_SDC) $(FINAL_DB) \
   $(firstword $(VIEW_SPEFS))
 $(VIEWS_DIR)/xpic_cru_%.sdc: $(VIEWS_DIR)/sdc_%.stamp
 	$(call run_stage,flat constraints $*,$(VIEWS_DIR)/sdc_$*.log,\
@@ -256,7 +264,7 @@ $(VIEWS_DIR)/xpic_cru_%.sdc: $(VIEWS_DIR)/sdc_%.stamp
 	  OUTPUT_SDC=$@,flow/views.tcl,$@)
 
 # Time the loop stages and the input-to-output sections at the slow and fast corners
-$(VIEWS_DIR)/stages.stamp: flow/settings.tcl flow/stage_report.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DEF) $(VIEW_SPEFS)
+$(VIEWS_DIR)/stages.stamp: $(SETTINGS) flow/stage_report.tcl $(FUNC_SDC) $(FLOW_SDC) $(FINAL_DEF) $(VIEW_SPEFS)
 $(VIEW_STAGES): $(VIEWS_DIR)/stages.stamp
 	$(call run_stage,stage report,$(VIEWS_DIR)/stages.log,\
 	  INPUT_DEF=$(FINAL_DEF) CLOCKS=propagated SDC_FILE=$(FUNC_SDC) OUTPUT_REPORT=$@ \
@@ -271,7 +279,7 @@ $(VIEW_PINS): $(VIEWS_DIR)/pins.stamp
 	@tail -n 1 $(VIEWS_DIR)/pins.log
 
 # Trace the scan chains in the final database
-$(VIEWS_DIR)/chains.stamp: flow/settings.tcl flow/chain_view.tcl $(FINAL_DB)
+$(VIEWS_DIR)/chains.stamp: $(SETTINGS) flow/chain_view.tcl $(FINAL_DB)
 $(VIEW_CHAINS): $(VIEWS_DIR)/chains.stamp
 	$(call run_stage,chain view,$(VIEWS_DIR)/chains.log,INPUT_DB=$(FINAL_DB) OUTPUT_CHAINS=$@,flow/chain_view.tcl,$@)
 	@grep "^chains:" $(VIEWS_DIR)/chains.log
