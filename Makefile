@@ -66,12 +66,18 @@ ci:
 	@echo "ci: 9 passed, 0 failed"
 
 # Feed points of the IR drop analysis, from the final layout's supply straps
+# The file is rewritten only when its content changes, because the grade's
+# sign-off reads it while the revisions are built.
 power-sources: $(FINAL_DEF)
-	python3 scripts/power_sources.py $(FINAL_DEF) -o signoff/xpic_cru.power.toml
+	@mkdir -p build/power
+	python3 scripts/power_sources.py $(FINAL_DEF) -o build/power/xpic_cru.power.toml
+	@cmp -s build/power/xpic_cru.power.toml signoff/xpic_cru.power.toml \
+	  || cp build/power/xpic_cru.power.toml signoff/xpic_cru.power.toml
 
-# Rebuild the block to GDS, run the whole sign-off and the project's own checks
-# on the routed layout, then the same for the revision 1.1 ECO on that layout
-# and for the revision 1.2 metal-only ECO on the 1.1 layout.
+# Rebuild every layout to GDS, run the whole sign-off and the project's own
+# checks on each: the block, the revision 1.1 ECO on its layout and the
+# revision 1.2 metal-only ECO on the 1.1 layout, one after the other, and
+# beside them the 150 MHz grade, which is built on its own.
 # Only SIGNOFF PASS is signed off; every step runs even if one before it
 # fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
@@ -79,8 +85,21 @@ power-sources: $(FINAL_DEF)
 SIGNOFF_OUT ?= build/signoff/xpic_cru
 ECO_SIGNOFF_OUT ?= build/signoff/xpic_cru-eco
 METAL_SIGNOFF_OUT ?= build/signoff/xpic_cru-metal
+GRADE_SIGNOFF_OUT ?= build/signoff/xpic_cru_150
+GRADE_SIGNOFF_LOG ?= build/signoff/xpic_cru_150.log
 SIGNOFF_FLAGS ?=
-signoff: final power-sources views eco-views metal-views
+.PHONY: revisions-signoff grade-signoff
+signoff:
+	@mkdir -p $(dir $(GRADE_SIGNOFF_LOG))
+	@echo "signoff: the 150 MHz grade is built and signed off beside the revisions, log in $(GRADE_SIGNOFF_LOG)"
+	@status=0; \
+	$(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory revisions-signoff || status=1; \
+	wait $$grade || { status=1; echo "signoff: the 150 MHz grade failed, see $(GRADE_SIGNOFF_LOG)"; }; \
+	grep -E "^SIGNOFF |^grade-checks: |^signoff: " $(GRADE_SIGNOFF_LOG); \
+	exit $$status
+
+revisions-signoff: final power-sources views eco-views metal-views
 	@status=0; \
 	signoff run signoff/xpic_cru.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) \
@@ -89,6 +108,12 @@ signoff: final power-sources views eco-views metal-views
 	$(MAKE) eco-checks || status=1; \
 	signoff run signoff/xpic_cru_metal.toml -j 8 $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
 	$(MAKE) metal-checks || status=1; \
+	exit $$status
+
+grade-signoff: grade-views
+	@status=0; \
+	signoff run $(GRADE_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 # Revisions 1.1 and 1.2 are patches on a copy of the RTL, model and bench
@@ -129,11 +154,75 @@ grade-src:
 # Regenerate the test cases of each revision with its patched model and generator
 ECO_CASES ?= tests/cases/eco
 METAL_CASES ?= tests/cases/metal
-.PHONY: eco-cases metal-cases
+GRADE_CASES ?= tests/cases/grade
+.PHONY: eco-cases metal-cases grade-cases check-cases check-cases-bad
 eco-cases: eco-src
 	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)
 metal-cases: metal-src
 	python3 $(METAL_SRC)/model/gen_cases.py --out $(METAL_CASES)
+
+# The 150 MHz grade runs the 1.2 model and generator at its own clk period
+GRADE_CLK_PS := 6667
+grade-cases: grade-src
+	python3 $(GRADE_SRC)/model/gen_cases.py --clk-ps $(GRADE_CLK_PS) --out $(GRADE_CASES)
+
+# Compare a regenerated case set with the committed one, file by file
+# A run folder is one that holds info.hex, so the 1.0 set leaves out the
+# folders of the other sets. A file on one side only fails, as does a file
+# whose bytes differ.
+# $(1): set, $(2): committed folder, $(3): regenerated folder
+compare_case_set = runs=$$( { ls $(3); for folder in $(2)/*/; do \
+    test -f $$folder/info.hex && basename $$folder; done; } | sort -u ); \
+  files=0; bytes=0; failed=0; \
+  for run in $$runs; do \
+    for file in $$( { ls $(2)/$$run $(3)/$$run 2>/dev/null | grep -v ':$$'; } | grep . | sort -u ); do \
+      committed_file=$(2)/$$run/$$file; made_file=$(3)/$$run/$$file; \
+      if [ ! -f $$committed_file ]; then echo "$(1): FAIL $$committed_file is missing"; failed=1; \
+      elif [ ! -f $$made_file ]; then echo "$(1): FAIL $$made_file was not generated"; failed=1; \
+      elif ! cmp -s $$committed_file $$made_file; then \
+        echo "$(1): FAIL $$committed_file differs ($$(cmp $$committed_file $$made_file | cut -d' ' -f4-))"; failed=1; \
+      else files=$$((files + 1)); bytes=$$((bytes + $$(wc -c < $$committed_file))); fi; \
+    done; \
+  done; \
+  echo "$(1): $$(echo $$runs | wc -w) runs in $(2); $$files files and $$bytes bytes equal"; test $$failed -eq 0
+
+# Regenerate every set under build/cases_check and compare it with the
+# committed set; every set is checked before the target fails
+CASES_CHECK_DIR ?= build/cases_check
+check-cases: eco-src metal-src grade-src
+	@status=0; \
+	for set in 1.0:model:tests/cases: 1.1:$(ECO_SRC)/model:$(ECO_CASES): \
+	  1.2:$(METAL_SRC)/model:$(METAL_CASES): grade:$(GRADE_SRC)/model:$(GRADE_CASES):$(GRADE_CLK_PS); do \
+	  IFS=: read name generator committed period <<< "$$set"; \
+	  out=$(CASES_CHECK_DIR)/$$name; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  echo "check-cases: $$name, $$generator/gen_cases.py$${period:+ --clk-ps $$period} into $$out"; \
+	  python3 $$generator/gen_cases.py --out $$out $${period:+--clk-ps $$period} 2>&1 | tee $$out.log; \
+	  if [ $${PIPESTATUS[0]} -ne 0 ]; then echo "check-cases: FAIL the generator of $$name stopped, see $$out.log"; status=1; fi; \
+	  $(call compare_case_set,check-cases $$name,$$committed,$$out) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-cases: PASS"; else echo "check-cases: FAIL"; fi; exit $$status
+
+# See the comparison fail on a copy of the 1.0 cordic run with one byte
+# changed, and with a file removed, after it passed on the unchanged copy
+CASES_BAD_DIR = $(CASES_CHECK_DIR)/bad
+check-cases-bad:
+	@rm -rf $(CASES_BAD_DIR)
+	@mkdir -p $(CASES_BAD_DIR)/committed $(CASES_BAD_DIR)/made
+	python3 model/gen_cases.py --out $(CASES_BAD_DIR)/made cordic
+	@cp -r tests/cases/cordic $(CASES_BAD_DIR)/committed/
+	@$(call compare_case_set,check-cases-bad,$(CASES_BAD_DIR)/committed,$(CASES_BAD_DIR)/made) \
+	  || { echo "check-cases-bad: FAIL the unchanged copy did not pass"; exit 1; }
+	@sed -i '1000s/^1/0/' $(CASES_BAD_DIR)/committed/cordic/clk.hex
+	@echo "check-cases-bad: rst_n on line 1000 of the copy of cordic/clk.hex set to 0 must fail the comparison"
+	@$(call expect_failure,check-cases-bad,$(call compare_case_set,check-cases-bad,$(CASES_BAD_DIR)/committed,$(CASES_BAD_DIR)/made),\
+	  $(CASES_BAD_DIR)/changed.log,committed/cordic/clk.hex differs)
+	@cp tests/cases/cordic/clk.hex $(CASES_BAD_DIR)/committed/cordic/
+	@rm $(CASES_BAD_DIR)/committed/cordic/reg.hex
+	@echo "check-cases-bad: the copy without cordic/reg.hex must fail the comparison"
+	@$(call expect_failure,check-cases-bad,$(call compare_case_set,check-cases-bad,$(CASES_BAD_DIR)/committed,$(CASES_BAD_DIR)/made),\
+	  $(CASES_BAD_DIR)/missing.log,committed/cordic/reg.hex is missing)
+	@echo "check-cases-bad: PASS the changed byte and the missing file failed the comparison"
 
 -include tools/eco.mk
 -include tools/metal.mk

@@ -19,9 +19,8 @@ from xpic_model import (REG_APPLY, REG_CTRL, REG_FREQ, REG_ID, REG_LOCK_AVG, REG
                         REG_STATUS, REG_TABLE_ADDR, REG_TABLE_DATA, REG_TAP, Settings,
                         XpicModel, stage_loop_word, table_word)
 
-CLK_PS = 7500
+DEFAULT_CLK_PS = 7500
 REG_PS = 20000
-CLK_RISE0 = CLK_PS // 2
 REG_RISE0 = 5000
 CLK_LINES_MAX = 32768
 REG_LINES_MAX = 16384
@@ -30,8 +29,27 @@ RESET_MASK_REG = 2
 GENERATOR = "model/gen_cases.py"
 
 
+# Set the clk period that the cases are made for
+# The testbench toggles clk every half period rounded to whole ps, and both
+# simulators round 3,333.5 ps up. At 6,667 ps its clk therefore runs at
+# 6,668 ps, so the edges are timed from the rounded half period, while each
+# case stores the period that the run asks for.
+def set_clock_period(period_ps):
+    global CLK_PS, CLK_HALF_PS, BENCH_CLK_PS
+    CLK_PS = period_ps
+    CLK_HALF_PS = (period_ps + 1) // 2
+    BENCH_CLK_PS = 2 * CLK_HALF_PS
+
+
+set_clock_period(DEFAULT_CLK_PS)
+
+
+def clk_fall_time(e):
+    return BENCH_CLK_PS * e
+
+
 def clk_rise_time(e):
-    return CLK_RISE0 + CLK_PS * e
+    return CLK_HALF_PS + BENCH_CLK_PS * e
 
 
 def reg_rise_time(m):
@@ -39,7 +57,7 @@ def reg_rise_time(m):
 
 
 def first_clk_edge_after(time_ps):
-    return (time_ps - CLK_RISE0) // CLK_PS + 1
+    return (time_ps - CLK_HALF_PS) // BENCH_CLK_PS + 1
 
 
 def access_edge_for(m):
@@ -243,13 +261,13 @@ def simulate(stim, driver, model=None):
     driver.model = model
     rows = stim.inputs()
     n_clk = stim.length
-    end_ps = CLK_PS * n_clk
+    end_ps = clk_fall_time(n_clk)
     n_reg = 0
     while REG_RISE0 + REG_PS * n_reg + REG_PS // 2 < end_ps:
         n_reg += 1
     events = []
     for e in range(n_clk):
-        events.append((CLK_PS * e, 1, e))
+        events.append((clk_fall_time(e), 1, e))
         events.append((clk_rise_time(e), 3, e))
     for m in range(n_reg):
         events.append((max(0, reg_rise_time(m) - REG_PS // 2), 2, m))
@@ -260,12 +278,18 @@ def simulate(stim, driver, model=None):
     reg_out = [None] * n_reg
     last_reg = (0, 0)
     reg_rise_times = set(reg_rise_time(m) for m in range(n_reg))
+    reg_edge_times = reg_rise_times | set(reg_rise_time(m) - REG_PS // 2 for m in range(n_reg))
     for time_ps, kind, index in events:
         if kind == 1:
             if index and rows[index][0] != rows[index - 1][0] and time_ps in reg_rise_times:
                 raise RuntimeError("rst_n changes at clk edge %d, together with a reg_clk edge" % index)
             model.clk_fall(rows[index][0])
         elif kind == 3:
+            # The model takes a reg_clk edge ahead of a clk edge at the same
+            # time, where the synchronizers of the RTL would take the old
+            # level, so no such pair is allowed.
+            if time_ps in reg_edge_times:
+                raise RuntimeError("clk edge %d rises together with a reg_clk edge" % index)
             clk_out[index] = model.clk_rise(rows[index])
         elif kind == 2:
             line = driver.step(index, last_reg[0], last_reg[1])
@@ -381,17 +405,14 @@ MAIN_RESET = (8500, 8506)
 
 
 def clear_of_reg_edges(edge):
-    return (clk_rise_time(edge) - CLK_RISE0 - REG_RISE0) % REG_PS != 0
+    return (clk_fall_time(edge) - REG_RISE0) % REG_PS != 0
 
 
-def in_flight_edge(start):
+def in_flight_edge(start=12000):
     edge = start
     while not (reachable(edge) and clear_of_reg_edges(edge - 1) and clear_of_reg_edges(edge + 5)):
         edge += 1
     return edge
-
-
-IN_FLIGHT = in_flight_edge(12000)
 
 
 def build_resets(feedback):
@@ -416,8 +437,9 @@ def build_resets(feedback):
     ops += monitor_ops(11000, 11800, 400)
 
     # main reset while a write is in flight; the write is performed after the reset
-    stim.reset(IN_FLIGHT - 1, IN_FLIGHT + 5)
-    ops += [("wait", 11900), ("aim", IN_FLIGHT, ("w", REG_CTRL, 3)), ("r", REG_CTRL, 3), ("r", REG_OFFSET, 3)]
+    in_flight = in_flight_edge()
+    stim.reset(in_flight - 1, in_flight + 5)
+    ops += [("wait", 11900), ("aim", in_flight, ("w", REG_CTRL, 3)), ("r", REG_CTRL, 3), ("r", REG_OFFSET, 3)]
     ops += [("w", REG_OFFSET, 3 + 4), ("w", REG_FREQ, freq_word(freq))]
     ops += monitor_ops(12400, 14400, 500)
     return stim, ops
@@ -549,16 +571,22 @@ def build_offset_stop(feedback):
 
 # BIST entry in traffic, every memory port, exit and table reload
 # bist_en is high on the lines of the window, so BIST is active at edges
-# BIST_WINDOW[0] + 1 to BIST_WINDOW[1] + 2. The end is placed so that a
-# register access can be made at the last active edge.
-BIST_WINDOW = (8600, 8998)
-BIST_FIRST = BIST_WINDOW[0] + 1
-BIST_LAST = BIST_WINDOW[1] + 2
+# window[0] + 1 to window[1] + 2. Both ends are placed where a register access
+# can be made, at the edge before BIST and at the last active edge. At 7,500
+# ps that is lines 8600 to 8997, and at other periods the window moves by a
+# few lines.
+def bist_window(start=8600, length=398):
+    while not reachable(start):
+        start += 1
+    stop = start + length
+    while not reachable(stop + 2):
+        stop += 1
+    return start, stop
 
 
-def bist_program():
+def bist_program(window):
     lines = {}
-    e = BIST_WINDOW[0] + 10
+    e = window[0] + 10
 
     def access(sel, write, addr, data=0, men=1):
         nonlocal e
@@ -624,31 +652,33 @@ def build_bist(feedback):
     place(stim, channel, full_pattern(resume, length - 40), early=3)
 
     # port activity outside BIST must not reach a memory
-    for e in range(BIST_WINDOW[0] - 12, BIST_WINDOW[0]):
+    window = bist_window()
+    first, last = window[0] + 1, window[1] + 2
+    for e in range(window[0] - 12, window[0]):
         stim.bist[e] = (0, 2, 1, 1, 0, 5, 0x0BAD0BAD)
-    for e in range(BIST_WINDOW[0], BIST_WINDOW[1]):
-        stim.bist[e] = (1, 2, int(e < BIST_WINDOW[0] + 2), 1, 0, 6, 0x0BAD0BAD)
-    for e, line in bist_program().items():
+    for e in range(window[0], window[1]):
+        stim.bist[e] = (1, 2, int(e < window[0] + 2), 1, 0, 6, 0x0BAD0BAD)
+    for e, line in bist_program(window).items():
         stim.bist[e] = line
-    for e in range(BIST_WINDOW[1], BIST_WINDOW[1] + 6):
+    for e in range(window[1], window[1] + 6):
         stim.bist[e] = (0, 2, 1, 1, 0, 7, 0x0BAD0BAD)
     ops += monitor_ops(7000, 8500, 500)
 
     # read a table word before BIST, then one whose access edge comes just
     # before BIST while the table is taken at the first active edge
     ops += [("wait", 8400), ("w", REG_TABLE_ADDR, 30), ("r", REG_TABLE_DATA, table_word(30)),
-            ("aim", BIST_FIRST - 1, ("r", REG_TABLE_DATA, 0)), ("r", REG_TABLE_ADDR, 32)]
+            ("aim", first - 1, ("r", REG_TABLE_DATA, 0)), ("r", REG_TABLE_ADDR, 32)]
 
     # table reads and writes during BIST, the first of them a read
-    ops += [("wait", BIST_WINDOW[0] + 40), ("r", REG_STATUS), ("w", REG_TABLE_ADDR, 20),
+    ops += [("wait", window[0] + 40), ("r", REG_STATUS), ("w", REG_TABLE_ADDR, 20),
             ("r", REG_TABLE_DATA, 0), ("w", REG_TABLE_DATA, 0x12345678), ("r", REG_TABLE_DATA, 0),
             ("w", REG_TABLE_DATA, 0x0BADF00D), ("r", REG_TABLE_ADDR, 24), ("r", REG_STATUS)]
 
     # read whose access edge is the last active one, so the table is taken after BIST
-    ops += [("aim", BIST_LAST, ("r", REG_TABLE_DATA, table_word(24)))]
+    ops += [("aim", last, ("r", REG_TABLE_DATA, table_word(24)))]
 
     # read back after BIST, before the reload, the words written during it
-    ops += [("wait", BIST_WINDOW[1] + 10), ("r", REG_STATUS), ("w", REG_TABLE_ADDR, 20)]
+    ops += [("wait", window[1] + 10), ("r", REG_STATUS), ("w", REG_TABLE_ADDR, 20)]
     ops += [("r", REG_TABLE_DATA, table_word(i)) for i in range(20, 25)] + table_load_ops()
     ops += [("r", REG_STATUS), ("mark", "reloaded")] + monitor_ops(resume + 200, length - 200, 500)
     return stim, ops
@@ -851,10 +881,11 @@ def check_resets(stim, driver, result):
     quiet = [a[0] for a in model.accesses if edge - 60 <= a[0] <= edge]
     check(not quiet, "register access near the register reset at %r" % quiet)
     flight = access_edges(model, 1, REG_CTRL, 3)
-    check(IN_FLIGHT + 9 in flight and IN_FLIGHT not in [a[0] for a in model.accesses],
-          "write in flight not performed at %d" % (IN_FLIGHT + 9))
+    in_flight = in_flight_edge()
+    check(in_flight + 9 in flight and in_flight not in [a[0] for a in model.accesses],
+          "write in flight not performed at %d" % (in_flight + 9))
     return "access %d after main reset released at %d; write in flight performed at %d" % (
-        after[0], MAIN_RESET[1], IN_FLIGHT + 9)
+        after[0], MAIN_RESET[1], in_flight + 9)
 
 
 def check_bubbles(stim, driver, result):
@@ -903,11 +934,13 @@ def check_bist(stim, driver, result):
     ports = set((sel, bool(wen)) for _, sel, wen, ren, _ in model.bist_log if sel < 7)
     check(ports == set((sel, write) for sel in range(7) for write in (False, True)), "ports %r" % sorted(ports))
     masked = sum(1 for o in clk_out if not o[5])
-    status = [r for r, e in reads(driver, REG_STATUS) if BIST_WINDOW[0] < e < BIST_WINDOW[1]]
+    window = bist_window()
+    first, last = window[0] + 1, window[1] + 2
+    status = [r for r, e in reads(driver, REG_STATUS) if window[0] < e < window[1]]
     check(status and all(r & 8 for r in status), "BIST not seen in STATUS")
     edges = access_edges(model, 0, REG_TABLE_DATA)
-    check(BIST_FIRST - 1 in edges and BIST_LAST in edges, "table reads at the BIST edges missing")
-    during = [e for e in edges if BIST_FIRST <= e + 1 <= BIST_LAST]
+    check(first - 1 in edges and last in edges, "table reads at the BIST edges missing")
+    during = [e for e in edges if first <= e + 1 <= last]
     return "%d accesses on all seven ports, %d cycles of bist_dout masked; %d table reads taken during BIST (edges %s)" % (
         len(model.bist_log), masked, len(during), ", ".join(str(e + 1) for e in during))
 
@@ -922,7 +955,10 @@ def check_fullscale(stim, driver, result):
             seen.add((quadrant, stim.main[n][1], stim.main[n][2]))
     corners = [(q, -2048, -2048) in seen for q in range(4)]
     check(all(corners), "corner -2-2j seen in quadrants %r" % corners)
-    saturated = [r for r, _ in reads(driver, REG_TAP)[-3:] if (r & 0xFFFF) in (0x7FFF, 0x8000)]
+    # Count a saturated half of any tap in its last three reads. Which read
+    # meets a saturated value moves with the clk period.
+    saturated = [r for k in range(TAPS) for r, _ in reads(driver, REG_TAP + k)[-3:]
+                 if {r & 0xFFFF, r >> 16} & {0x7FFF, 0x8000}]
     check(saturated, "tap accumulators did not saturate")
     return "-2-2j rotated in all four quadrants, taps saturated"
 
@@ -1022,6 +1058,7 @@ def hexline(fields):
 def write_case(folder, name, summary, stim, driver, result):
     model, rows, clk_out, reg_in, reg_out = result
     n_clk, n_reg = len(rows), len(reg_in)
+    period = "" if CLK_PS == DEFAULT_CLK_PS else "// Period of clk %d ps (--clk-ps %d)\n" % (CLK_PS, CLK_PS)
     if n_clk > CLK_LINES_MAX or n_reg > REG_LINES_MAX:
         raise RuntimeError("%s: too many lines" % name)
     os.makedirs(folder, exist_ok=True)
@@ -1029,6 +1066,7 @@ def write_case(folder, name, summary, stim, driver, result):
     header += "// Run %s: %s\n" % (name, summary)
     with open(os.path.join(folder, "clk.hex"), "w") as f:
         f.write(header)
+        f.write(period)
         f.write("// rst_n main_valid main_i main_q cross_valid cross_frame cross_i cross_q bist_en bist_sel"
                 " men.wen.ren bist_addr bist_din | out_valid out_lock out_i out_q bist_dout mask\n")
         for e in range(n_clk):
@@ -1045,6 +1083,7 @@ def write_case(folder, name, summary, stim, driver, result):
                              (8, o[4]), (1, mask)]) + "\n")
     with open(os.path.join(folder, "reg.hex"), "w") as f:
         f.write(header)
+        f.write(period)
         f.write("// reg_rst_n reg_req reg_write reg_addr reg_wdata | reg_ack reg_rdata mask\n")
         for m in range(n_reg):
             r = reg_in[m]
@@ -1054,6 +1093,7 @@ def write_case(folder, name, summary, stim, driver, result):
                              (1, mask)]) + "\n")
     with open(os.path.join(folder, "info.hex"), "w") as f:
         f.write(header)
+        f.write(period)
         f.write("// clk lines, reg lines, clk period ps, tagged edge, throughput window start, length\n")
         for value in (n_clk, n_reg, CLK_PS, stim.tag, stim.window[0], stim.window[1]):
             f.write("%08x\n" % value)
@@ -1083,8 +1123,10 @@ def describe(name, stim, driver, result):
 def main():
     parser = argparse.ArgumentParser(description="Generate the xpic_cru testbench vectors.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--clk-ps", type=int, default=DEFAULT_CLK_PS, help="clk period of the runs in ps")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    set_clock_period(args.clk_ps)
     for name, build, verify, summary in CASES:
         if args.names and name not in args.names:
             continue

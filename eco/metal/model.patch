@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 472fc6c..f6cbeac 100644
+index 1920bfb..7718765 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -9,6 +9,7 @@ import os
@@ -10,7 +10,7 @@ index 472fc6c..f6cbeac 100644
  
  sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
  
-@@ -57,6 +58,7 @@ class Stimulus:
+@@ -75,6 +76,7 @@ class Stimulus:
          self.tag = 0
          self.window = (0, 0)
          self.steal = None
@@ -18,7 +18,7 @@ index 472fc6c..f6cbeac 100644
  
      def reset(self, start, stop):
          for e in range(start, stop):
-@@ -830,9 +832,8 @@ def build_cordic(feedback):
+@@ -860,9 +862,8 @@ def build_cordic(feedback):
  
  # lock-loss flag: falls by the detector and by an applied set, clearing writes,
  # both resets and BIST
@@ -29,7 +29,7 @@ index 472fc6c..f6cbeac 100644
  LOCK_RESET = (9800, 9805)
  
  # bist_en is high on the lines of a window, so BIST is active at edges
-@@ -841,6 +842,11 @@ LOCK_RESET = (9800, 9805)
+@@ -871,6 +872,11 @@ LOCK_RESET = (9800, 9805)
  LOCK_BIST = (11600, 12000)
  LOCK_BIST_FALL = (12667, 12967)
  
@@ -41,16 +41,48 @@ index 472fc6c..f6cbeac 100644
  
  def bist_active_edges(window):
      return window[0] + 1, window[1] + 2
-@@ -870,12 +876,28 @@ def fade(stim, start, stop, gain=0.5):
+@@ -885,13 +891,26 @@ SET_FALL = xm.PIPE_DEPTH - 5
+ READ_ONES = ("r", REG_STATUS, None, 0xFFFFFFFF)
+ 
+ 
++# With three clk periods to one reg_clk period an access reaches one edge in
++# three, so an APPLY edge and its fall 155 edges later are both reached only
++# in the 155 edges before the rising edges of the two clocks meet. Where no
++# such pair lies within 12 edges of the start, the slot that the set marks is
++# left empty, and the fall comes with the next valid slot, one edge later,
++# which is reached with the APPLY edge.
+ def set_fall_edge(start):
++    for edge in range(start, start + 12):
++        if reachable(edge) and reachable(edge + SET_FALL):
++            return edge
+     edge = start
+-    while not (reachable(edge) and reachable(edge + SET_FALL)):
++    while not (reachable(edge) and reachable(edge + SET_FALL + 1)):
+         edge += 1
+     return edge
+ 
+ 
++def set_fall_delay(edge):
++    return SET_FALL if reachable(edge + SET_FALL) else SET_FALL + 1
++
++
+ def fade(stim, start, stop, gain=0.5):
+     for n in range(start, stop):
+         if stim.main[n]:
+@@ -900,12 +919,43 @@ def fade(stim, start, stop, gain=0.5):
  
  
  # apply the low thresholds with an access aimed at the edge of the fall, then restore them
 -def set_fall_ops(start, at_fall):
-+def set_fall_ops(start, at_fall, low=LOCK_LOW, restore=BASE):
++def set_fall_ops(start, at_fall, low=LOCK_LOW, restore=BASE, stim=None):
      edge = set_fall_edge(start + 200)
 -    ops = [("wait", start)] + settings_ops(LOCK_LOW, apply=False)
+-    ops += [("wait", edge - 60), ("aim", edge, ("w", REG_APPLY, 1)), ("aim", edge + SET_FALL, at_fall),
++    delay = set_fall_delay(edge)
++    if delay != SET_FALL:
++        stim.main[edge - 5] = None
 +    ops = [("wait", start)] + settings_ops(low, apply=False)
-     ops += [("wait", edge - 60), ("aim", edge, ("w", REG_APPLY, 1)), ("aim", edge + SET_FALL, at_fall),
++    ops += [("wait", edge - 60), ("aim", edge, ("w", REG_APPLY, 1)), ("aim", edge + delay, at_fall),
              ("r", REG_STATUS), ("poll", REG_APPLY, 1, 0)]
 -    return ops + settings_ops(BASE)
 +    return ops + settings_ops(restore)
@@ -68,12 +100,24 @@ index 472fc6c..f6cbeac 100644
 +    return edge
 +
 +
++# A fade drops the lock about 168 edges after it begins. Move it by up to two
++# slots, so that the fall comes at an edge that an access reaches.
++FADE_FALL = 168
++
++
++def reached_fade(start, stop):
++    shift = 0
++    while not reachable(start + FADE_FALL + shift):
++        shift += 1
++    return start + shift, stop + shift
++
++
 +def aimed_at_fall(edge, op):
 +    return [] if edge is None else [("aim", edge, op)]
  
  
  def lock_bist(stim, window):
-@@ -884,25 +906,30 @@ def lock_bist(stim, window):
+@@ -914,25 +964,31 @@ def lock_bist(stim, window):
  
  
  def build_lock_lost(feedback):
@@ -82,12 +126,14 @@ index 472fc6c..f6cbeac 100644
 +    stim, ops = prologue(MASK_START + MASK_LENGTH, offset=3 + 2, ctrl=0)
      channel = Channel(21, qam=0, phase=0.1, phase_noise=0.0002, noise=0.006)
 -    place(stim, channel, full_pattern(TRAFFIC, length - 40), early=2)
+-    for start, stop in LOCK_FADES:
 +    place(stim, channel, full_pattern(TRAFFIC, MASK_START - 40), early=2)
-     for start, stop in LOCK_FADES:
++    fades = [reached_fade(*slots) for slots in LOCK_FADES[:2]] + LOCK_FADES[2:]
++    for start, stop in fades:
          fade(stim, start, stop)
 -    ops += [("wait", 7000), ("r", REG_ID, ID_1_1 << 8 | TAPS), READ_ONES]
-+    read_fall = fade_fall(feedback, LOCK_FADES[0])
-+    clear_fall = fade_fall(feedback, LOCK_FADES[1])
++    read_fall = fade_fall(feedback, fades[0])
++    clear_fall = fade_fall(feedback, fades[1])
 +    ops += [("wait", 7000), ("r", REG_ID, xm.ID_CODE << 8 | TAPS), READ_ONES]
  
 -    # take the lock down by a fade, then read and write without clearing
@@ -99,9 +145,11 @@ index 472fc6c..f6cbeac 100644
      ops += [("wait", 7600), ("w", REG_STATUS, xm.LOCK_LOST), READ_ONES, READ_ONES]
  
 -    # apply a lower lock_off, with a read and then a clearing write at the edge of the fall
+-    ops += set_fall_ops(7700, READ_ONES)
+-    ops += set_fall_ops(8500, ("w", REG_STATUS, xm.LOCK_LOST))
 +    # apply a lower lock_off, with a read and then a clearing write at the edge of its masked fall
-     ops += set_fall_ops(7700, READ_ONES)
-     ops += set_fall_ops(8500, ("w", REG_STATUS, xm.LOCK_LOST))
++    ops += set_fall_ops(7700, READ_ONES, stim=stim)
++    ops += set_fall_ops(8500, ("w", REG_STATUS, xm.LOCK_LOST), stim=stim)
      ops += [READ_ONES, ("w", REG_STATUS, xm.LOCK_LOST), READ_ONES]
  
 +    # clear the flag at the edge where a fade takes the lock down
@@ -110,7 +158,7 @@ index 472fc6c..f6cbeac 100644
      # reset the main domain in traffic with the flag set, and read right after
      stim.reset(*LOCK_RESET)
      ops += [("wait", 9700), READ_ONES, ("wait", LOCK_RESET[1] + 2), READ_ONES, ("w", REG_OFFSET, 3 + 2),
-@@ -925,8 +952,136 @@ def build_lock_lost(feedback):
+@@ -955,8 +1011,136 @@ def build_lock_lost(feedback):
      # start BIST at the edge where the lock would fall
      lock_bist(stim, LOCK_BIST_FALL)
      ops += [("wait", LOCK_BIST_FALL[0] + 40), READ_ONES, ("wait", bist_active_edges(LOCK_BIST_FALL)[1] + 4),
@@ -186,7 +234,7 @@ index 472fc6c..f6cbeac 100644
 +    # a fade sets the flag, and a clearing write at the edge of a masked fall clears it
 +    fade(stim, start + 1700, start + 1800)
 +    ops += [("wait", start + 1950), READ_ONES, ("w", REG_CTRL, 0)]
-+    ops += set_fall_ops(start + 2000, ("w", REG_STATUS, xm.LOCK_LOST), MASK_LOW, MASK_BASE) + [READ_ONES]
++    ops += set_fall_ops(start + 2000, ("w", REG_STATUS, xm.LOCK_LOST), MASK_LOW, MASK_BASE, stim) + [READ_ONES]
 +
 +    # canceller off: the set attaches to the first of three bubbles, and the mark waits for the valid slot after them
 +    bubble_apply = aim_edge(start + 2950)
@@ -249,7 +297,7 @@ index 472fc6c..f6cbeac 100644
  
  
  def check(condition, text):
-@@ -1093,16 +1248,55 @@ def check_cordic(stim, driver, result):
+@@ -1129,16 +1313,55 @@ def check_cordic(stim, driver, result):
          ", ".join("%d%+dj at slot %d" % (v[0], v[1], c) for c, v, _ in stim.cordic), len(differ))
  
  
@@ -310,7 +358,13 @@ index 472fc6c..f6cbeac 100644
      for window in (LOCK_BIST, LOCK_BIST_FALL):
          first, last = bist_active_edges(window)
          check(not [t for t in falls if first <= t <= last], "lock fall during BIST")
-@@ -1116,6 +1310,8 @@ def check_lock_lost(stim, driver, result):
+@@ -1148,10 +1371,13 @@ def check_lock_lost(stim, driver, result):
+     previous = BASE
+     for slot, _, settings in model.marks:
+         if settings.lock_off < previous.lock_off:
+-            lowered[slot + xm.PIPE_DEPTH] = previous.lock_off
++            first = next((n for n in range(slot, slot + 8) if stim.main[n]), slot)
++            lowered[first + xm.PIPE_DEPTH] = previous.lock_off
          previous = settings
      by_set = [t for t, avg in falls.items() if t in lowered and avg <= lowered[t]]
      by_detector = [t for t in falls if t not in by_set]
@@ -319,7 +373,7 @@ index 472fc6c..f6cbeac 100644
  
      # find the fall that the second BIST window keeps out
      bare, ops = build_lock_lost(None)
-@@ -1125,9 +1321,6 @@ def check_lock_lost(stim, driver, result):
+@@ -1161,9 +1387,6 @@ def check_lock_lost(stim, driver, result):
      blocked = bist_active_edges(LOCK_BIST_FALL)[0]
      check(blocked in dict(unblocked.falls) and not flag[blocked - 1], "no fall at the first edge of BIST")
  
@@ -329,7 +383,7 @@ index 472fc6c..f6cbeac 100644
      def first_read_after(edge):
          t, _, value = next(read for read in status if read[0] > edge)
          quiet = not [fall for fall in falls if edge < fall <= t]
-@@ -1136,10 +1329,10 @@ def check_lock_lost(stim, driver, result):
+@@ -1172,10 +1395,10 @@ def check_lock_lost(stim, driver, result):
      kept = [t1 for (t0, data, v0), (t1, _, v1) in zip(status, status[1:])
              if clearing(data) and v0 & v1 & xm.LOCK_LOST and not [t for t, _ in writes if t0 < t < t1]]
      others = [a[0] for a in model.accesses
@@ -342,7 +396,7 @@ index 472fc6c..f6cbeac 100644
          taken = [t for t, data in writes if edge <= t <= edge + 20 and data == op[2]]
          if clearing(op[2]) and flag[edge]:
              (performed if taken else dropped).append(edge)
-@@ -1150,14 +1343,21 @@ def check_lock_lost(stim, driver, result):
+@@ -1186,14 +1409,21 @@ def check_lock_lost(stim, driver, result):
      during_blocked = first_read_after(blocked)
      cases = [
          ("fall by the detector", len(by_detector)),
@@ -368,7 +422,7 @@ index 472fc6c..f6cbeac 100644
          ("read with bit 4 on the data bus that does not clear", len(kept)),
          ("main reset with the flag set, read after it", int(flag[LOCK_RESET[0] - 1] and after_reset is not None
                                                              and not after_reset & xm.LOCK_LOST)),
-@@ -1167,16 +1367,105 @@ def check_lock_lost(stim, driver, result):
+@@ -1203,16 +1433,105 @@ def check_lock_lost(stim, driver, result):
                                                                            and not after_bist & (xm.LOCK_LOST | 8))),
          ("fall kept out at the first edge of BIST", int(during_blocked is not None and during_blocked & 8
                                                          and not during_blocked & xm.LOCK_LOST)),
@@ -480,7 +534,7 @@ index 472fc6c..f6cbeac 100644
  CASES = [
      ("workload", build_workload, check_workload, "sustained traffic, every unit active; throughput and latency figures"),
      ("qam_window", build_qam_window, check_qam_window, "QAM orders 4 to 1024 and windows 16, 100, 256 switched at frame markers"),
-@@ -1189,7 +1478,7 @@ CASES = [
+@@ -1225,7 +1544,7 @@ CASES = [
      ("fullscale", build_fullscale, check_fullscale, "full-scale inputs in every quadrant, saturating taps (DR-9)"),
      ("staged", build_staged, check_staged, "staged change over several writes, APPLY while a set travels (DR-7)"),
      ("cordic", build_cordic, check_cordic, "window sums at the edge of the CORDIC's late direction decisions"),
@@ -489,7 +543,7 @@ index 472fc6c..f6cbeac 100644
  ]
  
  
-@@ -1199,6 +1488,8 @@ class Feedback:
+@@ -1235,6 +1554,8 @@ class Feedback:
          self.nco = model.nco_trace
          self.main_valid = [bool(m and m[0]) for m in stim.main]
          self.driver_marks = dict(driver.marks)
@@ -498,7 +552,7 @@ index 472fc6c..f6cbeac 100644
  
  
  def seed_of(name):
-@@ -1217,7 +1508,8 @@ def generate(name, build):
+@@ -1253,7 +1574,8 @@ def generate(name, build):
          if driver.pos < len(driver.ops) or driver.state != "idle":
              raise RuntimeError("%s: register script stopped at %r" % (name, driver.ops[min(driver.pos, len(driver.ops) - 1)]))
          new = Feedback(model, stim, driver)
@@ -508,7 +562,7 @@ index 472fc6c..f6cbeac 100644
              return stim, driver, result
          previous = stim
          feedback = new
-@@ -1234,8 +1526,8 @@ def write_case(folder, name, summary, stim, driver, result):
+@@ -1271,8 +1593,8 @@ def write_case(folder, name, summary, stim, driver, result):
      if n_clk > CLK_LINES_MAX or n_reg > REG_LINES_MAX:
          raise RuntimeError("%s: too many lines" % name)
      os.makedirs(folder, exist_ok=True)
