@@ -19,6 +19,8 @@ report_cts
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+raise_memory_hold
+hold_port_nets 1
 
 # Repair setup and hold at both corners, then legalize
 repair_timing -setup

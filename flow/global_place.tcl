@@ -12,6 +12,11 @@ source $wire_rc
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 
+# Hold the read registers at their memories' pins where a variant asks for it
+if {[llength $read_register_ports]} {
+  place_read_registers
+}
+
 # Spread the cells with timing weights
 global_placement -timing_driven -density $place_density
 

@@ -7,6 +7,8 @@ read_corners $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $wire_rc
+raise_memory_hold
+hold_port_nets 1
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 
@@ -26,6 +28,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 
 # Repair antennas with diodes and jumpers
+hold_port_nets 0
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect

@@ -118,12 +118,53 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Spare groups placed before detailed placement, off by default
 set place_spares 0
 
+# Memory read pins whose registers are held in front of them before global
+# placement, none by default, and how far along the edge each may stand
+set read_register_ports {}
+set read_register_reach 40.0
+
 # Clock tree
 # The kit's cells allow a fanout of 8, clock nets included, so the leaf
 # clusters hold 8 sinks at most. Hold into the memories needs margin.
 set clock_cluster_size 8
 set clock_max_skew 0.15
 set hold_margin 0.1
+
+# Hold uncertainty at the memories' clock pins during repair, where a variant
+# sets one above the constraints' 0.05 ns (none by default)
+set memory_hold_uncertainty {}
+# Keep the timing repairs off the port nets, so that each port keeps the
+# buffer that placement gave it, where a variant asks for it (off by
+# default). Antenna repair needs the nets free again.
+set keep_port_nets 0
+proc hold_port_nets {hold} {
+  if {!$::keep_port_nets} {
+    return
+  }
+  set nets {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name ni {clk reg_clk}} {
+      lappend nets $name
+    }
+  }
+  if {$hold} {
+    set_dont_touch [get_nets $nets]
+    puts "port nets held: [llength $nets]"
+  } else {
+    unset_dont_touch [get_nets $nets]
+    puts "port nets released: [llength $nets]"
+  }
+}
+
+proc raise_memory_hold {} {
+  if {$::memory_hold_uncertainty eq ""} {
+    return
+  }
+  set pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name =~ *_CLK"]
+  set_clock_uncertainty -hold $::memory_hold_uncertainty $pins
+  puts "hold uncertainty $::memory_hold_uncertainty ns at [llength $pins] memory clock pins"
+}
 
 # Global route
 # Capacity is cut most on Metal2, which the cells' pins need, and least on the
