@@ -2,7 +2,7 @@
 
 GRADE_PERIOD := 6.667
 GRADE_CONFIG := signoff/xpic_cru_150.toml
-GRADE_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/grade_settings.tcl
+GRADE_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flow/grade_settings.tcl
 GRADE_SYNTH_NETLIST := $(GRADE_DIR)/synth/xpic_cru.v
 GRADE_FINAL_DIR := $(GRADE_DIR)/final
 GRADE_VIEWS_DIR := $(GRADE_DIR)/views
@@ -31,6 +31,48 @@ grade-global-route: grade-src
 grade: grade-src
 	@$(GRADE_MAKE) final
 
-# The hand-off views of the grade
+# The hand-off views of the grade, with the abstract's geometry for the drop-in
+GRADE_GEOMETRY := $(GRADE_VIEWS_DIR)/xpic_cru_geometry.lef
+$(GRADE_GEOMETRY): $(GRADE_VIEWS_DIR)/xpic_cru.lef scripts/abstract_geometry.py
+	python3 scripts/abstract_geometry.py $< -o $@
+
 grade-views: grade
-	@$(GRADE_MAKE) views
+	@$(GRADE_MAKE) views $(GRADE_GEOMETRY)
+
+# The project's own checks on the grade's RTL, netlist, layout and views
+GRADE_CHAINS := $(GRADE_DIR)/place/xpic_cru_chains.txt
+GRADE_CHECKS := $(GRADE_DIR)/checks
+.PHONY: grade-checks check-grade-geometry check-grade-geometry-bad
+grade-checks:
+	@$(call run_checks,grade-checks,grade-checks-layout check-grade-geometry check-grade-geometry-bad \
+	  prove-grade prove-grade-bad)
+
+.PHONY: grade-checks-layout
+grade-checks-layout:
+	@$(MAKE) --no-print-directory CLK_PERIOD=$(GRADE_PERIOD) CHECKS_DIR=$(GRADE_CHECKS) CHECK_DESIGN=grade/design.json \
+	  CHECK_DEF=$(GRADE_FINAL_DIR)/xpic_cru.def CHECK_NETLIST=$(GRADE_FINAL_DIR)/xpic_cru.v CHECK_CHAINS=$(GRADE_CHAINS) \
+	  CHECK_SPEF=$(GRADE_VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef FANOUT_DEF=$(GRADE_DIR)/place/xpic_cru_placed.def \
+	  VIEWS_DIR=$(GRADE_VIEWS_DIR) FINAL_DIR=$(GRADE_FINAL_DIR) CHAINS=$(GRADE_CHAINS) checks check-latency-netlist
+	@$(GRADE_MAKE) check-final
+
+# The committed geometry is the one that the script writes from the 1.0 abstract
+check-grade-geometry:
+	@mkdir -p $(GRADE_CHECKS)
+	python3 scripts/abstract_geometry.py eco/baseline/xpic_cru.lef -o $(GRADE_CHECKS)/geometry_1_0.lef
+	@cmp grade/baseline/xpic_cru_geometry.lef $(GRADE_CHECKS)/geometry_1_0.lef \
+	  || { echo "check-grade-geometry: FAIL grade/baseline/xpic_cru_geometry.lef is not the 1.0 abstract's"; exit 1; }
+	@echo "check-grade-geometry: PASS the committed geometry is the 1.0 abstract's"
+
+# A 1.0 abstract with the first pin shape moved by one grid step must give another geometry
+check-grade-geometry-bad:
+	@mkdir -p $(GRADE_CHECKS)/geometry_bad
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"RECT +([-0-9.]+) ", lambda m: "RECT %.3f " % (float(m.group(1)) + 0.005), text, count=1); \
+	  open(sys.argv[2], "w").write(moved)' eco/baseline/xpic_cru.lef $(GRADE_CHECKS)/geometry_bad/xpic_cru.lef
+	@$(call expect_failure,check-grade-geometry-bad,\
+	  python3 scripts/abstract_geometry.py $(GRADE_CHECKS)/geometry_bad/xpic_cru.lef \
+	    -o $(GRADE_CHECKS)/geometry_bad/geometry.lef && cmp grade/baseline/xpic_cru_geometry.lef $(GRADE_CHECKS)/geometry_bad/geometry.lef,\
+	  $(GRADE_CHECKS)/geometry_bad/check.log,differ)
+	@echo "check-grade-geometry-bad: PASS the moved pin gave another geometry"
+
+-include tools/grade_proof.mk
