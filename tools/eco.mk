@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_ROUTED_DB) -o $(ECO_MARKERS) -o
 # Synthesize the patched RTL with the 1.0 synthesis script
 ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_NETLIST): eco-src
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=eco/design.json
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=eco/design.json CLK_PERIOD=
 endif
 eco-synth: $(ECO_SYNTH_NETLIST)
 

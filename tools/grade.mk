@@ -8,27 +8,31 @@ GRADE_FINAL_DIR := $(GRADE_DIR)/final
 GRADE_VIEWS_DIR := $(GRADE_DIR)/views
 
 # The 1.0 flow on the grade's folders, period and settings
-GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=grade/design.json CLK_PERIOD=$(GRADE_PERIOD) \
-  LAYOUT_SETTINGS='$(GRADE_SETTINGS)' SYNTH_DIR=$(GRADE_DIR)/synth FLOORPLAN_DIR=$(GRADE_DIR)/floorplan \
-  PLACE_DIR=$(GRADE_DIR)/place CTS_DIR=$(GRADE_DIR)/cts ROUTE_DIR=$(GRADE_DIR)/route FINAL_DIR=$(GRADE_FINAL_DIR) \
-  VIEWS_DIR=$(GRADE_VIEWS_DIR) SIGNOFF_CONFIG=$(GRADE_CONFIG)
+# The synthesized netlist is made once, by grade-synth, and taken as it is.
+GRADE_MAKE = $(MAKE) --no-print-directory -o $(GRADE_SYNTH_NETLIST) DESIGN_JSON=grade/design.json \
+  CLK_PERIOD=$(GRADE_PERIOD) LAYOUT_SETTINGS='$(GRADE_SETTINGS)' SYNTH_DIR=$(GRADE_DIR)/synth \
+  FLOORPLAN_DIR=$(GRADE_DIR)/floorplan PLACE_DIR=$(GRADE_DIR)/place CTS_DIR=$(GRADE_DIR)/cts \
+  ROUTE_DIR=$(GRADE_DIR)/route FINAL_DIR=$(GRADE_FINAL_DIR) VIEWS_DIR=$(GRADE_VIEWS_DIR) SIGNOFF_CONFIG=$(GRADE_CONFIG)
 
 .PHONY: grade grade-synth grade-layout grade-global-route grade-views
 
-# Synthesize the grade's source with the 1.0 script at the grade's period
+# Synthesize the grade's source with the 1.0 script at the 1.2 period
+# At 6.667 ns synthesis built the back rotation's products in radix 4, whose
+# phasor copies then read 27 to 30 loads, over the fanout limit of 20. With
+# the 1.2 netlist the layout meets 6.667 ns with at most 20 loads.
 grade-synth: grade-src
-	@$(GRADE_MAKE) synth
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=grade/design.json SYNTH_DIR=$(GRADE_DIR)/synth CLK_PERIOD=
 
 # Floorplan to detailed placement, with its report, picture and checks
-grade-layout: grade-src
+grade-layout: grade-synth
 	@$(GRADE_MAKE) layout
 
 # Up to global routing, where layouts are judged before detailed routing
-grade-global-route: grade-src
+grade-global-route: grade-synth
 	@$(GRADE_MAKE) cts global-route
 
 # The routed grade, its stream, abstract, report and picture
-grade: grade-src
+grade: grade-synth
 	@$(GRADE_MAKE) final
 
 # The hand-off views of the grade, with the abstract's geometry for the drop-in

@@ -28,7 +28,7 @@ METAL_MAKE = $(MAKE) --no-print-directory -o $(METAL_ROUTED_DB) -o $(METAL_MARKE
 # Synthesize the patched RTL with the 1.0 synthesis script
 ifneq ($(SYNTH_DIR),$(METAL_SYNTH_DIR))
 $(METAL_SYNTH_NETLIST): metal-src
-	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_SYNTH_DIR) DESIGN_JSON=eco/metal/design.json
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_SYNTH_DIR) DESIGN_JSON=eco/metal/design.json CLK_PERIOD=
 endif
 metal-synth: $(METAL_SYNTH_NETLIST)
 
