@@ -49,7 +49,7 @@ GRADE_CHECKS := $(GRADE_DIR)/checks
 .PHONY: grade-checks check-grade-geometry check-grade-geometry-bad
 grade-checks:
 	@$(call run_checks,grade-checks,grade-checks-layout check-grade-geometry check-grade-geometry-bad \
-	  prove-grade prove-grade-bad)
+	  check-grade-straps check-grade-straps-bad prove-grade prove-grade-bad check-cases check-cases-bad)
 
 .PHONY: grade-checks-layout
 grade-checks-layout:
@@ -80,3 +80,26 @@ check-grade-geometry-bad:
 	@echo "check-grade-geometry-bad: PASS the moved pin gave another geometry"
 
 -include tools/grade_proof.mk
+
+# The grade's supply straps give the feed points of 1.0, which its sign-off reads
+.PHONY: check-grade-straps check-grade-straps-bad
+check-grade-straps:
+	@mkdir -p $(GRADE_CHECKS)
+	python3 scripts/power_sources.py $(GRADE_FINAL_DIR)/xpic_cru.def -o $(GRADE_CHECKS)/power.toml
+	@cmp signoff/xpic_cru.power.toml $(GRADE_CHECKS)/power.toml \
+	  || { echo "check-grade-straps: FAIL the grade's straps differ from 1.0's"; exit 1; }
+	@echo "check-grade-straps: PASS the grade's straps give the feed points of 1.0"
+
+# The first feed point moved by 1 nm must fail the comparison
+check-grade-straps-bad:
+	@mkdir -p $(GRADE_CHECKS)/straps_bad
+	@sed '0,/\["TopMetal1", \([0-9]*\)\.\([0-9]*\)0,/s//["TopMetal1", \1.\21,/' signoff/xpic_cru.power.toml \
+	  > $(GRADE_CHECKS)/straps_bad/power.toml
+	@$(call expect_failure,check-grade-straps-bad,\
+	  cmp $(GRADE_CHECKS)/straps_bad/power.toml $(GRADE_CHECKS)/power.toml,$(GRADE_CHECKS)/straps_bad/check.log,differ)
+	@echo "check-grade-straps-bad: PASS the moved feed point failed the comparison"
+
+# The grade's abstract, committed as the baseline of its later changes
+.PHONY: grade-baseline
+grade-baseline: grade-views
+	cp $(GRADE_VIEWS_DIR)/xpic_cru.lef grade/baseline/xpic_cru.lef
