@@ -63,7 +63,14 @@ ci:
 	$(MAKE) prove-placed
 	@echo "ci: constraints on the placed layout"
 	signoff run signoff/xpic_cru.toml --early build/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/early
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 150 MHz grade bench on its own vectors"
+	$(MAKE) grade-src
+	signoff run signoff/xpic_cru_150.toml --only lock,design,bench -j 6 --out $(CI_OUT)/grade_function
+	@echo "ci: 150 MHz grade synthesis to placement, and its constraints on the placed layout"
+	$(MAKE) grade-layout
+	$(MAKE) check-fanout FANOUT_DEF=$(GRADE_DIR)/place/xpic_cru_placed.def CHECKS_DIR=$(GRADE_DIR)/checks
+	signoff run signoff/xpic_cru_150.toml --early $(GRADE_DIR)/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/grade_early
+	@echo "ci: 11 passed, 0 failed"
 
 # Feed points of the IR drop analysis, from the final layout's supply straps
 # The file is rewritten only when its content changes, because the grade's
@@ -77,7 +84,9 @@ power-sources: $(FINAL_DEF)
 # Rebuild every layout to GDS, run the whole sign-off and the project's own
 # checks on each: the block, the revision 1.1 ECO on its layout and the
 # revision 1.2 metal-only ECO on the 1.1 layout, one after the other, and
-# beside them the 150 MHz grade, which is built on its own.
+# beside them the 150 MHz grade, which is built on its own. The 1.2
+# synthesis, which both read, is made first, and the grade's proof takes it
+# as it is.
 # Only SIGNOFF PASS is signed off; every step runs even if one before it
 # fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
@@ -92,8 +101,9 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(dir $(GRADE_SIGNOFF_LOG))
 	@echo "signoff: the 150 MHz grade is built and signed off beside the revisions, log in $(GRADE_SIGNOFF_LOG)"
+	$(MAKE) --no-print-directory metal-synth
 	@status=0; \
-	$(MAKE) --no-print-directory grade-signoff > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory grade-signoff GRADE_PROOF_DEPS= > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory revisions-signoff || status=1; \
 	wait $$grade || { status=1; echo "signoff: the 150 MHz grade failed, see $(GRADE_SIGNOFF_LOG)"; }; \
 	grep -E "^SIGNOFF |^grade-checks: |^signoff: " $(GRADE_SIGNOFF_LOG); \
@@ -120,17 +130,18 @@ grade-signoff: grade-views
 # The copy is rewritten file by file only where its content changes, so that
 # the stages behind it rerun only then. Revision 1.2 applies its own patches
 # after those of 1.1.
+# Each run patches a folder of its own, so that two builds side by side can
+# write the same copy.
 define patched_copy
-	@rm -rf $(1).new
-	@mkdir -p $(1).new
-	@cp -r rtl model tb design.json $(1).new/
-	@for patch in $(2); do \
+	@mkdir -p $(1); \
+	new=$$(mktemp -d $(1).new.XXXXXX); \
+	cp -r rtl model tb design.json $$new/; \
+	for patch in $(2); do \
 	  echo "eco: applying $$patch"; \
-	  patch -s -p1 -d $(1).new < $$patch || exit 1; \
-	done
-	@mkdir -p $(1)
-	@rsync -rc --delete $(1).new/ $(1)/
-	@rm -rf $(1).new
+	  patch -s -p1 -d $$new < $$patch || { rm -rf $$new; exit 1; }; \
+	done; \
+	rsync -rc --delete $$new/ $(1)/; \
+	rm -rf $$new
 endef
 
 ECO_DIR ?= build/eco

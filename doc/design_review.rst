@@ -307,3 +307,68 @@ lower ``lock_off``.
        none has room.
      - the 1.2 configuration's ``electrical``, and ``make check-fanout`` on
        the 1.2 layout
+
+Speed grade 150 MHz review
+--------------------------
+
+The plan of the 150 MHz grade, revision 1.2 laid out anew in the 1.0 outline
+with ``clk`` at 6.667 ns, was reviewed in the same way, against the 1.0
+limits, the constraints, the release records of 1.0 and 1.2, the
+read-register run, the floorplan document, the memories' Liberty, the case
+generator and the testbench. The review also noted, without counting it as a
+finding, the time left at 6.667 ns in each part of the design before the
+plan's fixes (about 0.5 ns for a memory read with its register at the pin,
+0.05 ns short for the phase products). Run r22 gives what the layouts
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The abstract copies each signal pin with the antenna areas of the
+       routed wiring behind it (2,047 antenna lines in the 1.0 abstract), and
+       reads the supply straps from the final DEF. A new layout routes every
+       net anew, so the grade's abstract cannot equal 1.0's byte for byte.
+     - high
+     - The drop-in is held on the abstract's geometry without its antenna
+       lines, written by ``scripts/abstract_geometry.py`` from both
+       abstracts, and on the pin order. The grid script is unchanged, so the
+       straps are those of 1.0. The grade's full abstract is committed as the
+       baseline of its later changes, and the integration notes ask the chip
+       to repeat its antenna check with it.
+     - the grade configuration's ``rebuilt`` on the geometry view and the
+       pin order, and ``make check-grade-geometry`` with its bad input
+   * - SG-2
+     - Every 1.2 case stores its 7,500 ps period, and the bench stops a run
+       at any other period, while sign-off runs the bench and the power
+       workload at the configuration's period. At 6.667 ns a register access
+       lands on other ``clk`` edges, so the 1.2 vectors cannot be reused.
+     - high
+     - The generator takes the period as an option whose default rebuilds
+       every 1.x set byte for byte. At 6,667 ps it times the edges from the
+       bench's half period rounded to 1 ps, stops on a ``clk`` edge that
+       falls on a ``reg_clk`` edge, and the 1.2 generator finds edges that a
+       register access reaches at the 3:1 ratio. ``make grade-cases`` writes
+       the twelve runs into ``tests/cases/grade``, and the grade's bench
+       patch changes only the folder that the bench reads.
+     - the grade configuration's ``bench``, ``gatesim``, ``power`` and
+       ``ir`` at 6.667 ns, and ``make check-cases`` with
+       ``check-cases-bad``
+   * - SG-3
+     - ``equiv`` and ``rtl`` compare the grade's netlist only with the
+       grade's own source, so a patch of the grade that moves a settings
+       register by one edge would pass them, and the bench may not reach it.
+     - high
+     - ``make prove-grade`` compares the grade's source with 1.2's and
+       proves the grade's synthesized netlist equal to the 1.2 synthesis,
+       registers paired by name. A register that a later patch moves is
+       listed in ``grade/moved_registers.txt`` with its reason and proved
+       from reset with the registers free.
+     - ``make prove-grade`` in the grade's checks and in ``make signoff``,
+       and ``make prove-grade-bad``

@@ -859,3 +859,59 @@ flip-flops in 0.53 to 0.62 ns. Global routing repaired no setup path and
 added hold buffers, and antenna repair added 4 diodes; the detailed router
 added 77 jumpers and 2 more diodes. The placed run time covers floorplan,
 scan swap, grid, global placement, stitching, detailed placement and report.
+
+Speed grade 150 MHz
+-------------------
+
+The 150 MHz grade (``make grade``) keeps this floorplan as it is: the core,
+the memories, the pins and the power grid, so that its abstract has the
+geometry of 1.0 and its straps give the same feed points (``make
+check-grade-straps``). Its layout runs the same stage scripts with ``clk`` at
+6.667 ns, and reads ``flow/eco_settings.tcl``, ``flow/spares.tcl``,
+``flow/read_registers.tcl`` and ``flow/grade_settings.tcl`` after
+``flow/settings.tcl`` (make passes them in ``LAYOUT_SETTINGS``). Each setting
+that the grade turns on is off for 1.0 to 1.2, which still build to their
+recorded sums.
+
+At 6.667 ns a memory read leaves little room. At the slow corner the access
+takes 5.58 ns with the 5% derate, the read register's setup 0.32 ns and the
+uncertainty 0.2 ns, so a register at the pin keeps about 0.5 ns, less the
+skew between the memory's clock pin and the register's. In 1.0 the reads
+reached their registers through up to 560 um of wire and a repair buffer
+(Read registers above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Grade
+     - Why
+   * - ``read_register_ports``
+     - ``A_DOUT B_DOUT``
+     - Every flip-flop that a read pin drives (320) is put at the free site
+       nearest its pin in the rows in front of the memory, past the keep-out,
+       and held there before global placement.
+   * - ``place_spares``
+     - 1
+     - The 1.1 grid of 54 spare groups is placed before detailed placement,
+       after the chains are stitched, so the spares stay off the chains and
+       the clock trees and leave room for metal-only changes.
+   * - ``memory_hold_uncertainty``
+     - 0.1 ns
+     - Hold repair at the memories' clock pins counts 0.1 ns of uncertainty
+       instead of 0.05 ns, because sign-off's extraction gave the memory
+       input pins 0.04 to 0.05 ns less than the flow.
+   * - ``keep_port_nets``
+     - 1
+     - Timing repair leaves the port nets alone, so that each port keeps its
+       buffer. Antenna repair may still add diodes on them.
+
+The logic that takes the read words stays where global placement puts it.
+A region for the rotator's cones in front of the table pulled the carrier's
+phase products apart and cost 0.1 ns at global route (run r22), and the
+stages after the reads keep more slack than the reads themselves.
+
+The grade's synthesis is that of 1.2, at 7.5 ns. Synthesized at 6.667 ns,
+the back rotation's products came out in radix 4, and its phasor copies
+read 27 to 30 loads each, over the fanout limit of 20. Timing repair after
+the clock tree closes 6.667 ns with the 1.2 netlist.

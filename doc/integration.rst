@@ -119,6 +119,29 @@ report and the chain view with those of 1.2. What else changes for the chip:
   Lock-loss flag).
 * Five spare cells are in use and 589 remain (Spare cells below).
 
+Speed grade 150 MHz
+~~~~~~~~~~~~~~~~~~~
+
+``make grade-views`` writes the views of the 150 MHz grade into
+``build/grade/views``, from its own database, with the timing views and flat
+constraints at ``clk`` 6.667 ns. The grade has the function of revision 1.2
+and drops into the place of 1.0 to 1.2: the outline, the pins and their
+order, the TopMetal1 supply straps and the obstructions are those of 1.0,
+and sign-off holds its abstract without antenna lines, and its pin order, to
+1.0's. Everything inside the outline is new, so replace every view,
+abstract included. What changes for the chip:
+
+* The antenna figures of every signal pin in the abstract are the grade's
+  own (``grade/baseline/xpic_cru.lef``). Repeat the chip's antenna check with
+  the grade's abstract.
+* Time the chip with the grade's models at 6.667 ns. The port budgets are
+  those of 1.0 in ns, and the block's clock insertion delay is its own
+  (Insertion delay and skew below gives the 1.0 figures).
+* The chains hold 690 or 691 flip-flops on ``clk`` and 81 on ``reg_clk``, in
+  a new order (``xpic_cru_chains.txt`` of the grade). The 54 spare groups
+  stand on the 1.1 grid, all unused.
+* ``ID[15:8]`` reads 0x03, as in revision 1.2.
+
 Each model carries the insertion delay of each clock as clock tree path arcs,
 and every setup, hold and output arc counts from the block's clock pin. An
 input's setup time can therefore be negative and its hold time positive. Note

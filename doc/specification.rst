@@ -679,6 +679,24 @@ registers, chosen with the spare so that the clock wire stays under 250 um.
 The new wiring lies in Metal1 to Metal4 and their vias, so the masks of
 Metal5, TopVia1 and TopMetal1 and every base layer stay those of 1.1.
 
+Speed grade 150 MHz
+-------------------
+
+``xpic_cru_150`` is revision 1.2 with ``clk`` at 6.667 ns (150 MHz), for
+modems whose symbol clock runs at that rate. Its function is that of
+revision 1.2 bit for bit, ``ID`` included, at the same latencies in cycles.
+``reg_clk`` stays at 20 ns and asynchronous, scan shift at 25 MHz, and every
+port budget stays as it is in ns, because the budgets stand for the
+neighbours' own delays and the wire across the die. The bounds on the
+crossings and on the reset pins are one functional ``clk`` period, so they
+follow the grade's period. The grade drops into the chip in place of 1.0 to
+1.2, with the same outline, pins, pin order, supply straps and obstructions;
+only the antenna figures of its abstract are its own.
+
+The grade is laid out anew from the 1.2 source, with no patch of its own.
+Its testbench is that of 1.2 on vectors that the 1.2 model generates at
+6,667 ps (``tests/cases/grade``).
+
 RTL freeze
 ----------
 

@@ -50,3 +50,20 @@ xpic_cru-metal,setup_slack_ns,0.823269
 xpic_cru-metal,synth_cells,46981
 xpic_cru-metal,timed_endpoints,23477
 xpic_cru-metal,wire_length_um,2.08067e+06
+xpic_cru_150,bench_cycles,15800
+xpic_cru_150,bench_latency_cycles,160
+xpic_cru_150,bench_symbols_per_cycle,1
+xpic_cru_150,cell_area_um2,784115
+xpic_cru_150,core_area_um2,1.62062e+06
+xpic_cru_150,die_area_um2,1.67739e+06
+xpic_cru_150,excepted_endpoints,5130
+xpic_cru_150,exceptions,19
+xpic_cru_150,hold_slack_ns,0.105484
+xpic_cru_150,max_delays_ns,23.334
+xpic_cru_150,multicycles,3
+xpic_cru_150,period_ns,6.667
+xpic_cru_150,power_mw,78.358
+xpic_cru_150,setup_slack_ns,0.411021
+xpic_cru_150,synth_cells,46981
+xpic_cru_150,timed_endpoints,23477
+xpic_cru_150,wire_length_um,2.1047e+06

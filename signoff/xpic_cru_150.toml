@@ -37,6 +37,12 @@ built = "build/grade/views/xpic_cru_geometry.lef"
 committed = "eco/baseline/xpic_cru.pins"
 built = "build/grade/views/xpic_cru.pins"
 
+# The grade's own abstract, antenna figures included, as its later changes
+# will start from it
+[[rebuilt]]
+committed = "grade/baseline/xpic_cru.lef"
+built = "build/grade/views/xpic_cru.lef"
+
 # Faults of the flag and of the mark, planted in the grade's copy as in 1.2
 # The drawn mutants miss the lines that the 1.1 and 1.2 patches add, so
 # these stand for them. Each must make the bench fail at 6.667 ns.
