@@ -279,3 +279,33 @@ this file give cause, fix and figures.
      - 0
      - 52,890
      - 774,050
+   * - r22 grade A0, the 1.0 flow at 6.667 ns
+     - ``731751a`` with the period set
+     - sign-off timing
+     - +0.365
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 53,084
+     - 772,085
+   * - r22 grade A3, read registers held, memory hold raised
+     - ``cd21c18`` before the port nets
+     - sign-off timing
+     - +0.482
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 53,821
+     - 780,535
+   * - r22 grade A7, the 1.2 netlist at 6.667 ns (adopted)
+     - ``d12f2c3``
+     - sign-off
+     - +0.411
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 54,023
+     - 784,115

@@ -103,7 +103,7 @@ mode ``func`` at the slow corner, hold at the fast corner in both modes).
      - +0.193
      - +0.093
      - +0.411
-     - +0.106
+     - +0.105
      - 69.3%
 
 A0 met 6.667 ns at once. Its worst sign-off path was a memory read,
@@ -180,6 +180,25 @@ canceller's first tap (``u_step.p_im[14]`` to ``coef_im_c[3][8]``,
 +0.411 ns) and the back rotation's product to the error copies
 (``u_back.prod_ri[0]`` to ``ec_q15_c[0][3]``, +0.433 ns).
 
+The adopted layout
+------------------
+
+The adopted flow (A7) is that of commit ``d12f2c3``. ``signoff run
+signoff/xpic_cru_150.toml --record`` on its layout gave SIGNOFF PASS
+(31 checks; ``frozen``, ``levels`` and ``record`` not applicable) and wrote
+the grade's 17 figures into ``runs/signoff.csv``, and ``make grade-checks``
+passed::
+
+    SIGNOFF PASS xpic_cru_150: 31 passed; not applicable: frozen, levels, record
+    figures: ... power_mw=78.358 period_ns=6.667 setup_slack_ns=0.41102 hold_slack_ns=0.10548 ...
+    check-stages: PASS 17 stages use at least 45% of the period, the least 61.7% (slicer and error, n+13)
+    check-fanout: PASS 4520 registers, the most loaded drives 20 (u_est.slot[0]$_DFF_PN0_)
+    prove-grade: 4932 registers paired, 15973 points compared, 1078 macro pins, 1 s
+    grade-checks: PASS
+
+Every memory input pin keeps +0.113 ns of hold or more. The final DEF of a
+rebuild of the same flow in another folder had the same SHA-256 sum.
+
 Not done
 --------
 
@@ -188,5 +207,6 @@ Not done
   loads, so no load was moved by place.
 - No useful skew was used. The memory reads keep +0.46 ns and more.
 - No RTL patch of the grade was needed, so the grade's source equals 1.2's.
-- Sign-off of A1, A4 and A6 was not run to the end, and the sign-off timing
-  of A0, A2, A3 and A7 was run without the function, decks and power checks.
+- Sign-off of A1, A4, A5 and A6 was not run to the end (A4's was stopped
+  when the synthesis changed), and that of A0, A2 and A3 covered timing
+  only.

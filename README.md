@@ -20,7 +20,10 @@ Revision 1.1 adds a sticky lock-loss flag, `STATUS[4]`, as an ECO on the
 signed-off 1.0 layout (see [Revision 1.1](#revision-11)). Revision 1.2 leaves
 out of that flag the fall that a newly applied set causes, and is made on the
 1.1 layout in metal only, from its spare cells (see
-[Revision 1.2](#revision-12)).
+[Revision 1.2](#revision-12)). The speed grade `xpic_cru_150` is revision 1.2
+laid out anew in the same outline with `clk` at 6.667 ns (150 MHz), and drops
+into the chip in place of 1.0 to 1.2 (see
+[Speed grade 150 MHz](#speed-grade-150-mhz)).
 
 ## Status
 
@@ -162,6 +165,66 @@ and `make metal-checks` at commit `d2d1b27` (run record r20), and the
 release run from a clean clone of commit `413fdcd` gave every one of them
 again (run record r21).
 
+## Speed grade 150 MHz
+
+The grade `xpic_cru_150` has the function of revision 1.2 bit for bit,
+`ID` included, at the same latencies in cycles, with `clk` at 6.667 ns. It
+keeps the 1.0 outline, pins, pin order, TopMetal1 supply straps and
+obstructions, so the chip can take it in place of 1.0 to 1.2, and lays out
+everything inside anew: placement, clock tree, routing and every mask. Only
+the antenna figures of its abstract are its own, so the chip must repeat its
+antenna check with `grade/baseline/xpic_cru.lef`. `make grade-views` builds
+it in `build/grade`, `make grade-checks` runs the project's checks on it,
+and `signoff/xpic_cru_150.toml` signs it off against the locked limits of
+the grade (`signoff/xpic_cru_150.limits.toml`).
+
+The source is that of 1.2 with no patch of the grade's own, and its
+synthesis runs at the 1.2 period, which gives the 1.2 netlist byte for
+byte: synthesized at 6.667 ns, the back rotation's phasor copies read 27 to
+30 loads, over the fanout limit of 20. The layout holds each memory read
+register in front of its pin, places the 1.1 grid of 54 spare groups before
+detailed placement, repairs hold at the memory clock pins against 0.1 ns of
+uncertainty, and keeps timing repair off the port nets (the floorplan
+document, Speed grade 150 MHz). The testbench is that of 1.2 on twelve runs
+that the 1.2 model generates at 6,667 ps (`tests/cases/grade`); the
+generator's default rebuilds every 1.x set byte for byte (`make
+check-cases`). Run r22 records the eight layouts that led here.
+
+![Grade layout](doc/xpic_cru_150_routed.png)
+
+The picture is the routed grade (`make grade`), with the memories where 1.0
+has them and their read registers in the rows along the pin edges.
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Setup, slow corner | slack >= 0 at 6.667 ns | +0.411 ns (func), +0.915 ns (shift) | sign-off `slack` |
+| Setup, typical and fast corners | slack >= 0 | +1.609 / +1.893 ns (func), +3.088 / +4.284 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0; 0.1 ns aimed at the memory input pins | +0.105 ns (func and shift), memory input pins +0.113 ns or more | sign-off `slack` |
+| Drop-in | abstract geometry without antenna lines and pin order equal to 1.0's | equal | sign-off `rebuilt` |
+| Die area | at most 1,677,400 um2 | 1,677,395 um2 | sign-off `goals` |
+| Function | the 1.2 bench at 6.667 ns; source proved equal to 1.2's | 12 of 12 runs, on RTL and netlists; sources and netlists equal, 4,932 registers paired | sign-off `bench`, `gatesim`; `make prove-grade` |
+| Spares | the 1.1 grid, before detailed placement, off chains and trees | 54 groups (594 cells), none on a chain or tree | `make grade-checks` |
+| Scan | eight chains | 7 of 690 or 691 on clk, 1 of 81 on reg_clk; all shift | `make grade-checks` |
+| Latencies | 8, 12, 160 | 8, 12, 160 | `make grade-checks` |
+| Stage balance | at least 45% of 6.667 ns | least 61.7% (slicer and error, n+13) | `make grade-checks` |
+| Register fanout | at most 20 after placement | most 20 (`u_est.slot[0]`) | `make grade-checks` |
+| Cells, utilization | | 54,023 placed, 784,115 um2, 69.3% | sign-off `placement` |
+| Clock skew, insertion, slew (clk, slow) | | 0.085 ns, 1.269 ns, 61.0 ps | sign-off `clocks` |
+| Power at the workload | | 78.4 mW at 150 MHz (69.2 mW for 1.2 at 133 MHz) | sign-off `power` |
+| Static IR drop | 3% per rail | 0.08% (0.98 mV) | sign-off `ir` |
+| Router markers, DRC, LVS | none | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.3% lines, 97.0% branches | sign-off `coverage` |
+| Planted faults of 1.1 and 1.2 | each caught | 10 of 10 | sign-off `faults` |
+
+The figures come from `signoff run signoff/xpic_cru_150.toml --record`
+(SIGNOFF PASS, 31 checks) and `make grade-checks` on the layout of commit
+`d12f2c3` (run record r22). The worst path of mode func is the coefficient
+update of the canceller's first tap, from the LMS step register
+`u_step.p_im[14]` to `coef_im_c[3][8]`, whose last gate drives the four
+coefficient copies; that of mode shift is `rst_n` into the reset pins with
+its 10 ns budget.
+
 ## Open items
 
 * Three mutants survive within the bars. `x < 0` against `x < 1` in the
@@ -219,6 +282,33 @@ again (run record r21).
   the interface description end it at n+161; none of their runs reaches the
   difference. The 1.2 model and the specification follow the RTL.
 
+* The testbench, which the grade may not change, toggles `clk` every
+  `period_ns / 2`, and both simulators round 3.3335 ns up to 3.334 ns, so at
+  `+period_ns=6.667` the bench runs `clk` at 6.668 ns (the sign-off's bench
+  check reports the same). The generator times the grade's vectors from
+  these edges while the cases state 6,667 ps, so every run passes, but the
+  bench's power workload runs 0.015% slow, and its comment that the rising
+  edges of the two clocks stay 1.25 ns apart does not hold at this period
+  (they come within 2 ps every 5,001 cycles).
+* To generate the grade's vectors, the generator's own check of the
+  `fullscale` run was widened from the real half of tap 0 to either half of
+  any tap in the last three reads, because the reads fall at other times at
+  6.667 ns. It is a check of the stimulus, not of the design, and the 1.x
+  sets are unchanged.
+* The grade is synthesized at the 1.2 period, so its netlist is 1.2's and
+  timing repair in layout closes 6.667 ns. A synthesis at 6.667 ns, with or
+  without the 1.2 operator forms, broke the fanout limit (run r22). The most
+  loaded register drives exactly 20 loads, and placed utilization is 69.3%,
+  against the 70% that the floorplan check allows.
+* The phasor and error copies keep their loads by RTL index, no useful skew
+  is used, and the logic after the memory reads has no region, since none of
+  these paths limits the grade; a region for the rotator lost 0.1 ns (run
+  r22).
+* The branch of `make prove-grade` for registers that a patch of the grade
+  moves, a proof from reset with the registers free, has run only on equal
+  netlists, and in it an unlisted register that keeps its name is matched by
+  name alone. The grade has no such patch.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -227,8 +317,9 @@ again (run record r21).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, its self-test, the case generator and the rounding check |
 | `tb/` | self-checking top-level testbench and the check benches |
-| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`) and of revision 1.2 in `tests/cases/metal` (by `make metal-cases`), and bad inputs of the checks |
+| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), of revision 1.2 in `tests/cases/metal` (by `make metal-cases`) and of the 150 MHz grade in `tests/cases/grade` (by `make grade-cases`), and bad inputs of the checks |
 | `eco/` | the patches, design files and baselines of revision 1.1, and of revision 1.2 in `eco/metal` |
+| `grade/` | the bench patch, design file, moved-register list and baselines of the 150 MHz grade |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to GDS, the views and the timing reports |
 | `scripts/` | the project's own checks, the abstract and the pin order |
@@ -247,7 +338,9 @@ reference model's self-test, the self-tests and the benches of revisions 1.1
 and 1.2 on their patched copies (`make eco-src`, `make metal-src`), the
 four-state reset bench and its bad copies on 1.0 and 1.1, synthesis to placement (`make layout`), the
 floorplan and scan check, the equivalence proof of the placed netlist against
-the RTL, and the early constraint check on the placed layout.
+the RTL, and the early constraint check on the placed layout, then the 150 MHz
+grade's bench on its own vectors, its synthesis to placement with the fanout
+check, and its early constraint check.
 
 `make final` builds the routed database, DEF, GDS, abstract and netlist in
 `build/final` in about two minutes. `make views` writes the hand-off views
@@ -260,15 +353,20 @@ the whole sign-off and the project's own checks (`make checks`), then builds
 the revision 1.1 ECO on that layout with its views (`make eco-views`, in
 `build/eco`) and runs its sign-off and checks (`make eco-checks`), and then
 the same for revision 1.2 on the 1.1 layout (`make metal-views`, in
-`build/metal`; `make metal-checks`). The cases are regenerated with `python3
-model/gen_cases.py`, and those of revisions 1.1 and 1.2 with `make
-eco-cases` and `make metal-cases`. The build stops at once if `PDK_ROOT` or
-`FLOW_HOME` is unset.
+`build/metal`; `make metal-checks`). Beside these it builds the 150 MHz
+grade with its views (`make grade-views`, in `build/grade`) and runs its
+sign-off and checks (`make grade-checks`). The cases are regenerated with
+`python3 model/gen_cases.py`, and those of revisions 1.1 and 1.2 and of the
+grade with `make eco-cases`, `make metal-cases` and `make grade-cases`;
+`make check-cases` regenerates every set and compares it with the committed
+one byte for byte. The build stops at once if `PDK_ROOT` or `FLOW_HOME` is
+unset.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/xpic_cru.toml`, and for revisions 1.1
-and 1.2 from `signoff run signoff/xpic_cru_eco.toml` and `signoff run
-signoff/xpic_cru_metal.toml`, is signed off. It also
+and 1.2 and the 150 MHz grade from `signoff run signoff/xpic_cru_eco.toml`,
+`signoff run signoff/xpic_cru_metal.toml` and `signoff run
+signoff/xpic_cru_150.toml`, is signed off. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
 `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.11, and the tools
 listed in `tools/README.rst`.
