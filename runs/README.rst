@@ -309,3 +309,13 @@ this file give cause, fix and figures.
      - 0
      - 54,023
      - 784,115
+   * - r23 release 1.3, clean clone, four sign-offs and the grade's release bars
+     - ``a88cc94``
+     - sign-off, 1.0, 1.1, 1.2 and the grade
+     - +0.411
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 54,023
+     - 784,115

@@ -27,7 +27,8 @@ into the chip in place of 1.0 to 1.2 (see
 
 ## Status
 
-Version 1.0 is signed off, and so are revisions 1.1 and 1.2. `make signoff
+Version 1.0 is signed off, and so are revisions 1.1 and 1.2 and the 150 MHz
+grade. `make signoff
 SIGNOFF_FLAGS=--record` at commit `3f642e1` gave SIGNOFF PASS (29 checks)
 from `signoff run signoff/xpic_cru.toml`, and the project's own checks
 (`make checks`) passed on the same layout (run record r13). The release run
@@ -43,7 +44,11 @@ of version 1.2, from a clean clone of commit
 `413fdcd`, rebuilt 1.0 and 1.1 with every recorded figure unchanged, gave
 SIGNOFF PASS for all three configurations with the project's checks passing
 on each layout, and passed the release bars of 1.2 (run record r21, and
-[Release 1.2](#release-12)).
+[Release 1.2](#release-12)). The release run of version 1.3, the 150 MHz
+grade, from a clean clone of commit `a88cc94`, rebuilt 1.0, 1.1 and 1.2 to
+their recorded sums, gave SIGNOFF PASS for all four configurations with the
+project's checks passing on each layout, and passed the release bars of the
+grade (run record r23, and [Release 1.3](#release-13)).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -210,7 +215,7 @@ has them and their read registers in the rows along the pin edges.
 | Register fanout | at most 20 after placement | most 20 (`u_est.slot[0]`) | `make grade-checks` |
 | Cells, utilization | | 54,023 placed, 784,115 um2, 69.3% | sign-off `placement` |
 | Clock skew, insertion, slew (clk, slow) | | 0.085 ns, 1.269 ns, 61.0 ps | sign-off `clocks` |
-| Power at the workload | | 78.4 mW at 150 MHz (69.2 mW for 1.2 at 133 MHz) | sign-off `power` |
+| Power at the workload | | 78.4 mW at 150 MHz, 69.7 mW at 133 MHz (1.2: 69.2 mW) | sign-off `power` |
 | Static IR drop | 3% per rail | 0.08% (0.98 mV) | sign-off `ir` |
 | Router markers, DRC, LVS | none | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
@@ -219,11 +224,14 @@ has them and their read registers in the rows along the pin edges.
 
 The figures come from `signoff run signoff/xpic_cru_150.toml --record`
 (SIGNOFF PASS, 31 checks) and `make grade-checks` on the layout of commit
-`d12f2c3` (run record r22). The worst path of mode func is the coefficient
+`d12f2c3` (run record r22), and the release run from a clean clone of
+`a88cc94` gave the same figures and the same final DEF (run record r23). The
+power at 133 MHz is the 1.2 workload at 7.5 ns on the grade's layout
+(`signoff run signoff/xpic_cru_metal.toml --only power`, run record r23). The worst path of mode func is the coefficient
 update of the canceller's first tap, from the LMS step register
 `u_step.p_im[14]` to `coef_im_c[3][8]`, whose last gate drives the four
-coefficient copies; that of mode shift is `rst_n` into the reset pins with
-its 10 ns budget.
+coefficient copies; that of mode shift is the bound on `rst_n` into the
+reset pins in test mode, one functional period plus the pin's 10 ns budget.
 
 ## Open items
 
@@ -448,3 +456,41 @@ empty folder, set `PDK_ROOT` and `FLOW_HOME`, and run `make signoff`;
 layout to the release bars. The final 1.2 DEF then has the SHA-256 sum
 `5dc0374aecb3a37700bcd5248f7e502632de38211f008f3da0105c764b6856bc` (run
 record r21).
+
+## Release 1.3
+
+Version 1.3 delivers the 150 MHz grade: the GDS, netlist, Liberty and SPEF
+at the three corners, flat constraints, the pin order, the stage report and
+the chain view, built by `make grade-views` into `build/grade/views` at
+6.667 ns, with an abstract whose geometry and pin order are those of 1.0 and
+whose antenna figures are the grade's own (`grade/baseline/xpic_cru.lef`).
+Everything in the table of [Speed grade 150 MHz](#speed-grade-150-mhz) is
+signed off: `make signoff` from a clean clone of commit `a88cc94` rebuilt
+1.0, 1.1 and 1.2 to their committed sums and gave SIGNOFF PASS for
+`xpic_cru`, `xpic_cru-eco`, `xpic_cru-metal` and `xpic_cru_150`, with `make
+checks`, `make eco-checks`, `make metal-checks` and `make grade-checks`
+passing, in 72 minutes; `signoff run signoff/xpic_cru_150.toml --release`
+on the same build gave SIGNOFF PASS (run record r23, which also tables 1.2
+and the grade side by side and gives the worst path of each mode with its
+cause). The grade's figures in this README come from that run and equal
+those of run r22 at commit `d12f2c3`. Commit `a88cc94` built it; the commits
+after it change no file that the build reads. What stays open is listed
+under [Open items](#open-items).
+
+To rebuild a release, clone the repository, check out its commit, make
+`build` a link to an empty folder, set `PDK_ROOT` and `FLOW_HOME`, and run
+`make signoff`, then the release bars with `signoff run` on the release's
+configuration:
+
+| Release | Commit | Configuration | Final DEF (SHA-256) |
+| --- | --- | --- | --- |
+| 1.0 | `2720484` | `signoff/xpic_cru.toml` | `fa3a29b9...` |
+| 1.1 | `4e4f719` | `signoff/xpic_cru_eco.toml` | `07642ca8...` |
+| 1.2 | `413fdcd` | `signoff/xpic_cru_metal.toml` | `5dc0374a...` |
+| 1.3 (150 MHz grade) | `a88cc94` | `signoff/xpic_cru_150.toml` | `a64b633a...` |
+
+Commit `a88cc94` and later rebuild all four, each to the sum above. The
+grade's final DEF has the SHA-256 sum
+`a64b633ab5f642663d2bbbe52d9a73a33cd6b5891cdb33c2f43995c7428462cc` (run
+record r23).
+
