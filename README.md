@@ -266,7 +266,8 @@ reset pins in test mode, one functional period plus the pin's 10 ns budget.
   bound setup (+0.821 ns in 1.0, +0.823 ns in 1.1). Pinning them beside the
   pins alone moved the long wire into the next stage (run r17); the fix for
   the next layout is in the floorplan document, Read registers. Placement
-  is frozen for revision 1.1.
+  is frozen for revisions 1.1 and 1.2; the 150 MHz grade holds its read
+  registers at the pins (run r22).
 * In revision 1.1 the flag's clock leaf stands 506 um from its cone, the
   nearest leaf with room whose sinks are all flip-flops. The flag sits
   halfway, so its clock wire runs 253 um and the worst clock slew rose from
@@ -312,6 +313,9 @@ reset pins in test mode, one functional period plus the pin's 10 ns budget.
   is used, and the logic after the memory reads has no region, since none of
   these paths limits the grade; a region for the rotator lost 0.1 ns (run
   r22).
+* The release run of 1.3 (run r23) rebuilt and signed off 1.0, 1.1 and 1.2
+  but did not run their release bars again; those stand from runs r15, r19
+  and r21.
 * The branch of `make prove-grade` for registers that a patch of the grade
   moves, a proof from reset with the registers free, has run only on equal
   netlists, and in it an unlisted register that keeps its name is matched by
