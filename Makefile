@@ -86,7 +86,7 @@ power-sources: $(FINAL_DEF)
 # revision 1.2 metal-only ECO on the 1.1 layout, one after the other, and
 # beside them the 150 MHz grade, which is built on its own. The 1.2
 # synthesis, which both read, is made first, and the grade's proof takes it
-# as it is.
+# as it is. Every layout is then held to the sums of its release.
 # Only SIGNOFF PASS is signed off; every step runs even if one before it
 # fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
@@ -107,6 +107,7 @@ signoff:
 	$(MAKE) --no-print-directory revisions-signoff || status=1; \
 	wait $$grade || { status=1; echo "signoff: the 150 MHz grade failed, see $(GRADE_SIGNOFF_LOG)"; }; \
 	grep -E "^SIGNOFF |^grade-checks: |^signoff: " $(GRADE_SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory check-sums check-sums-bad || status=1; \
 	exit $$status
 
 revisions-signoff: final power-sources views eco-views metal-views
@@ -125,6 +126,39 @@ grade-signoff: grade-views
 	signoff run $(GRADE_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
+
+# Every release's final DEF and netlist against the sums of its release build
+# The ECOs check 1.0 and 1.1 again before they start from them. Each
+# layout is checked before the target fails.
+RELEASE_SUMS = 1.0:$(FINAL_DIR):eco/baseline 1.1:$(ECO_FINAL_DIR):eco/metal/baseline \
+  1.2:$(METAL_FINAL_DIR):eco/metal/release grade:$(GRADE_FINAL_DIR):grade/release
+SUMS_BAD_DIR = build/sums_bad
+.PHONY: check-sums check-sums-bad
+
+# $(1): tag, $(2): folder of the DEF and netlist, $(3): folder of the sums
+check_sums = (cd $(2) && sha256sum --check --strict $(CURDIR)/$(3)/xpic_cru.sha256) \
+  || { echo "$(1): FAIL the layout in $(2) differs from the sums in $(3)"; exit 1; }
+
+check-sums:
+	@status=0; \
+	for entry in $(RELEASE_SUMS); do \
+	  IFS=: read name folder sums <<< "$$entry"; \
+	  echo "check-sums: $$name, $$folder against $$sums"; \
+	  $(call check_sums,check-sums $$name,$$folder,$$sums) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-sums: PASS"; else echo "check-sums: FAIL"; fi; exit $$status
+
+# A copy of the grade's final netlist with one byte changed must fail
+check-sums-bad:
+	@rm -rf $(SUMS_BAD_DIR); mkdir -p $(SUMS_BAD_DIR)
+	@cp $(GRADE_FINAL_DIR)/xpic_cru.def $(GRADE_FINAL_DIR)/xpic_cru.v $(SUMS_BAD_DIR)/
+	@$(call check_sums,check-sums-bad,$(SUMS_BAD_DIR),grade/release) \
+	  || { echo "check-sums-bad: FAIL the unchanged copy did not pass"; exit 1; }
+	@sed -i '2s/^/ /' $(SUMS_BAD_DIR)/xpic_cru.v
+	@echo "check-sums-bad: a blank put ahead of line 2 of the copied netlist must fail the sums"
+	@$(call expect_failure,check-sums-bad,$(call check_sums,check-sums-bad,$(SUMS_BAD_DIR),grade/release),\
+	  $(SUMS_BAD_DIR)/check.log,xpic_cru.v: FAILED)
+	@echo "check-sums-bad: PASS the changed netlist failed its sum"
 
 # Revisions 1.1 and 1.2 are patches on a copy of the RTL, model and bench
 # The copy is rewritten file by file only where its content changes, so that
