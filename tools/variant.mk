@@ -1,0 +1,102 @@
+# Builds of revision 1.2 laid out anew in the 1.0 outline, with gatesyn and laypnr
+# Each build sets NAME_DIR, NAME_DESIGN, NAME_PERIOD, NAME_CONFIG and
+# NAME_SETTINGS, then calls the rules below with its target prefix, its
+# variable prefix and its name in messages.
+
+# $(1): target prefix, $(2): variable prefix, $(3): name in messages
+define layout_variant
+$(2)_SYNTH_NETLIST := $$($(2)_DIR)/synth/xpic_cru.v
+$(2)_FINAL_DIR := $$($(2)_DIR)/final
+$(2)_VIEWS_DIR := $$($(2)_DIR)/views
+$(2)_CHECKS := $$($(2)_DIR)/checks
+$(2)_CHAINS := $$($(2)_DIR)/place/xpic_cru_chains.txt
+$(2)_GEOMETRY := $$($(2)_VIEWS_DIR)/xpic_cru_geometry.lef
+
+# The 1.0 flow on the build's folders, period and settings
+# The synthesized netlist is made once, by $(1)-synth, and taken as it is.
+$(2)_MAKE = $$(MAKE) --no-print-directory -o $$($(2)_SYNTH_NETLIST) DESIGN_JSON=$$($(2)_DESIGN) \
+  CLK_PERIOD=$$($(2)_PERIOD) LAYOUT_SETTINGS='$$($(2)_SETTINGS)' SYNTH_DIR=$$($(2)_DIR)/synth \
+  FLOORPLAN_DIR=$$($(2)_DIR)/floorplan PLACE_DIR=$$($(2)_DIR)/place CTS_DIR=$$($(2)_DIR)/cts \
+  ROUTE_DIR=$$($(2)_DIR)/route FINAL_DIR=$$($(2)_FINAL_DIR) VIEWS_DIR=$$($(2)_VIEWS_DIR) \
+  SIGNOFF_CONFIG=$$($(2)_CONFIG)
+
+.PHONY: $(1) $(1)-synth $(1)-layout $(1)-global-route $(1)-views $(1)-checks $(1)-checks-layout $(1)-baseline
+.PHONY: check-$(1)-geometry check-$(1)-geometry-bad check-$(1)-straps check-$(1)-straps-bad
+
+# Synthesize the build's source with the 1.0 script at the 1.2 period
+$(1)-synth: $(1)-src
+	@$$(MAKE) --no-print-directory synth DESIGN_JSON=$$($(2)_DESIGN) SYNTH_DIR=$$($(2)_DIR)/synth CLK_PERIOD=
+
+# Floorplan to detailed placement, with its report, picture and checks
+$(1)-layout: $(1)-synth
+	@$$($(2)_MAKE) layout
+
+# Up to global routing, where layouts are judged before detailed routing
+$(1)-global-route: $(1)-synth
+	@$$($(2)_MAKE) cts global-route
+
+# The routed build, its stream, abstract, report and picture
+$(1): $(1)-synth
+	@$$($(2)_MAKE) final
+
+# The hand-off views, with the abstract's geometry for the drop-in
+$$($(2)_GEOMETRY): $$($(2)_VIEWS_DIR)/xpic_cru.lef scripts/abstract_geometry.py
+	python3 scripts/abstract_geometry.py $$< -o $$@
+
+$(1)-views: $(1)
+	@$$($(2)_MAKE) views $$($(2)_GEOMETRY)
+
+# The project's own checks on the build's RTL, netlist, layout and views
+$(1)-checks:
+	@$$(call run_checks,$(1)-checks,$(1)-checks-layout check-$(1)-geometry check-$(1)-geometry-bad \
+	  check-$(1)-straps check-$(1)-straps-bad $$($(2)_MORE_CHECKS))
+
+$(1)-checks-layout:
+	@$$(MAKE) --no-print-directory CLK_PERIOD=$$($(2)_PERIOD) CHECKS_DIR=$$($(2)_CHECKS) \
+	  CHECK_DESIGN=$$($(2)_DESIGN) CHECK_DEF=$$($(2)_FINAL_DIR)/xpic_cru.def \
+	  CHECK_NETLIST=$$($(2)_FINAL_DIR)/xpic_cru.v CHECK_CHAINS=$$($(2)_CHAINS) \
+	  CHECK_SPEF=$$($(2)_VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef FANOUT_DEF=$$($(2)_DIR)/place/xpic_cru_placed.def \
+	  VIEWS_DIR=$$($(2)_VIEWS_DIR) FINAL_DIR=$$($(2)_FINAL_DIR) CHAINS=$$($(2)_CHAINS) checks check-latency-netlist
+	@$$($(2)_MAKE) check-final
+
+# The committed geometry is the one that the script writes from the 1.0 abstract
+check-$(1)-geometry:
+	@mkdir -p $$($(2)_CHECKS)
+	python3 scripts/abstract_geometry.py eco/baseline/xpic_cru.lef -o $$($(2)_CHECKS)/geometry_1_0.lef
+	@cmp grade/baseline/xpic_cru_geometry.lef $$($(2)_CHECKS)/geometry_1_0.lef \
+	  || { echo "check-$(1)-geometry: FAIL grade/baseline/xpic_cru_geometry.lef is not the 1.0 abstract's"; exit 1; }
+	@echo "check-$(1)-geometry: PASS the committed geometry is the 1.0 abstract's"
+
+# A 1.0 abstract with the first pin shape moved by one grid step must give another geometry
+check-$(1)-geometry-bad:
+	@mkdir -p $$($(2)_CHECKS)/geometry_bad
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"RECT +([-0-9.]+) ", lambda m: "RECT %.3f " % (float(m.group(1)) + 0.005), text, count=1); \
+	  open(sys.argv[2], "w").write(moved)' eco/baseline/xpic_cru.lef $$($(2)_CHECKS)/geometry_bad/xpic_cru.lef
+	@$$(call expect_failure,check-$(1)-geometry-bad,\
+	  python3 scripts/abstract_geometry.py $$($(2)_CHECKS)/geometry_bad/xpic_cru.lef \
+	    -o $$($(2)_CHECKS)/geometry_bad/geometry.lef && cmp grade/baseline/xpic_cru_geometry.lef $$($(2)_CHECKS)/geometry_bad/geometry.lef,\
+	  $$($(2)_CHECKS)/geometry_bad/check.log,differ)
+	@echo "check-$(1)-geometry-bad: PASS the moved pin gave another geometry"
+
+# The build's supply straps give the feed points of 1.0, which its sign-off reads
+check-$(1)-straps:
+	@mkdir -p $$($(2)_CHECKS)
+	python3 scripts/power_sources.py $$($(2)_FINAL_DIR)/xpic_cru.def -o $$($(2)_CHECKS)/power.toml
+	@cmp signoff/xpic_cru.power.toml $$($(2)_CHECKS)/power.toml \
+	  || { echo "check-$(1)-straps: FAIL the straps of $(3) differ from 1.0's"; exit 1; }
+	@echo "check-$(1)-straps: PASS the straps of $(3) give the feed points of 1.0"
+
+# The first feed point moved by 1 nm must fail the comparison
+check-$(1)-straps-bad:
+	@mkdir -p $$($(2)_CHECKS)/straps_bad
+	@sed '0,/\["TopMetal1", \([0-9]*\)\.\([0-9]*\)0,/s//["TopMetal1", \1.\21,/' signoff/xpic_cru.power.toml \
+	  > $$($(2)_CHECKS)/straps_bad/power.toml
+	@$$(call expect_failure,check-$(1)-straps-bad,\
+	  cmp $$($(2)_CHECKS)/straps_bad/power.toml $$($(2)_CHECKS)/power.toml,$$($(2)_CHECKS)/straps_bad/check.log,differ)
+	@echo "check-$(1)-straps-bad: PASS the moved feed point failed the comparison"
+
+# The build's abstract, committed as the baseline of its later changes
+$(1)-baseline: $(1)-views
+	cp $$($(2)_VIEWS_DIR)/xpic_cru.lef $$($(2)_BASELINE)
+endef
