@@ -188,13 +188,19 @@ METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
 GRADE_DIR ?= build/grade
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_PATCHES := $(METAL_PATCHES) $(sort $(wildcard grade/*.patch))
-.PHONY: eco-src metal-src grade-src
+# The low-power build is revision 1.2 with its power patch applied last
+LP_DIR ?= build/lp
+LP_SRC := $(LP_DIR)/src
+LP_PATCHES := $(METAL_PATCHES) $(sort $(wildcard lowpower/*.patch))
+.PHONY: eco-src metal-src grade-src lp-src
 eco-src:
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 metal-src:
 	$(call patched_copy,$(METAL_SRC),$(METAL_PATCHES))
 grade-src:
 	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
+lp-src:
+	$(call patched_copy,$(LP_SRC),$(LP_PATCHES))
 
 # Regenerate the test cases of each revision with its patched model and generator
 ECO_CASES ?= tests/cases/eco
@@ -271,4 +277,6 @@ check-cases-bad:
 
 -include tools/eco.mk
 -include tools/metal.mk
+-include tools/variant.mk
 -include tools/grade.mk
+-include tools/lp.mk

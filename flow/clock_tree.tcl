@@ -10,7 +10,14 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -]
 
 # Build the trees of clk and reg_clk from their ports
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+set tree_options [list -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew]
+if {$clock_buffers ne ""} {
+  lappend tree_options -buf_list $clock_buffers
+}
+if {$clock_leaf_buffer ne ""} {
+  lappend tree_options -sink_clustering_buffer $clock_leaf_buffer
+}
+clock_tree_synthesis {*}$tree_options
 report_cts
 
 # Time the built trees
@@ -25,6 +32,7 @@ hold_port_nets 1
 # Repair setup and hold at both corners, then legalize
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+recover_power cts
 detailed_placement
 check_placement -verbose
 global_connect

@@ -24,6 +24,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+recover_power global_route
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 

@@ -130,6 +130,26 @@ set clock_cluster_size 8
 set clock_max_skew 0.15
 set hold_margin 0.1
 
+# Cells of the clock trees and of their leaves where a variant names them,
+# the tree builder's own choice by default
+set clock_buffers {}
+set clock_leaf_buffer {}
+
+# Power recovery after the timing repairs of the clock tree and the global
+# route, where a variant asks for it (off by default): the share of the paths
+# with slack that give it up, and the setup slack that each stage keeps
+set power_recovery {}
+set power_setup_floor {cts 0.0 global_route 0.0}
+proc recover_power {stage} {
+  if {$::power_recovery eq ""} {
+    return
+  }
+  set floor [dict get $::power_setup_floor $stage]
+  repair_timing -recover_power $::power_recovery -setup_margin $floor
+  repair_timing -hold -hold_margin $::hold_margin
+  puts "power recovery: $::power_recovery% of paths with slack, setup kept above $floor ns"
+}
+
 # Hold uncertainty at the memories' clock pins during repair, where a variant
 # sets one above the constraints' 0.05 ns (none by default)
 set memory_hold_uncertainty {}
