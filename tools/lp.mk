@@ -6,6 +6,8 @@ LP_CONFIG := signoff/xpic_cru_lp.toml
 LP_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flow/grade_settings.tcl \
   flow/lp_settings.tcl
 LP_BASELINE := lowpower/baseline/xpic_cru.lef
-LP_MORE_CHECKS :=
+LP_MORE_CHECKS := prove-lp prove-lp-bad
 
 $(eval $(call layout_variant,lp,LP,the low-power build))
+
+-include tools/lp_proof.mk
