@@ -11,3 +11,12 @@ LP_MORE_CHECKS := prove-lp prove-lp-bad
 $(eval $(call layout_variant,lp,LP,the low-power build))
 
 -include tools/lp_proof.mk
+
+# Power of a stage of the build over the workload window, before routing
+# LP_STAGE names the stage's folder and database: place/xpic_cru_placed,
+# cts/xpic_cru_cts or route/xpic_cru_grouted.
+LP_STAGE ?= cts/xpic_cru_cts
+.PHONY: lp-estimate
+lp-estimate: lp-src
+	@$(MAKE) --no-print-directory power-estimate ESTIMATE_DB=$(LP_DIR)/$(LP_STAGE).odb \
+	  ESTIMATE_OUT=$(LP_DIR)/estimate/$(notdir $(LP_STAGE)) ESTIMATE_BENCH=$(LP_SRC)/tb/xpic_cru_tb.sv
