@@ -70,7 +70,13 @@ ci:
 	$(MAKE) grade-layout
 	$(MAKE) check-fanout FANOUT_DEF=$(GRADE_DIR)/place/xpic_cru_placed.def CHECKS_DIR=$(GRADE_DIR)/checks
 	signoff run signoff/xpic_cru_150.toml --early $(GRADE_DIR)/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/grade_early
-	@echo "ci: 11 passed, 0 failed"
+	@echo "ci: low-power build bench on the 1.2 vectors"
+	$(MAKE) lp-src
+	signoff run signoff/xpic_cru_lp.toml --only lock,design,bench -j 6 --out $(CI_OUT)/lp_function
+	@echo "ci: low-power build synthesis to placement, and its fanout"
+	$(MAKE) lp-layout
+	$(MAKE) check-fanout FANOUT_DEF=$(LP_DIR)/place/xpic_cru_placed.def CHECKS_DIR=$(LP_DIR)/checks
+	@echo "ci: 13 passed, 0 failed"
 
 # Feed points of the IR drop analysis, from the final layout's supply straps
 # The file is rewritten only when its content changes, because the grade's
@@ -84,9 +90,10 @@ power-sources: $(FINAL_DEF)
 # Rebuild every layout to GDS, run the whole sign-off and the project's own
 # checks on each: the block, the revision 1.1 ECO on its layout and the
 # revision 1.2 metal-only ECO on the 1.1 layout, one after the other, and
-# beside them the 150 MHz grade, which is built on its own. The 1.2
-# synthesis, which both read, is made first, and the grade's proof takes it
-# as it is. Every layout is then held to the sums of its release.
+# beside them the 150 MHz grade and the low-power build, each built on its
+# own. The 1.2 synthesis, which all read, is made first, and the proofs take
+# it as it is. Revision 1.2 is then measured over the low-power build's
+# window, and every layout is held to the sums of its release.
 # Only SIGNOFF PASS is signed off; every step runs even if one before it
 # fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
@@ -94,19 +101,28 @@ power-sources: $(FINAL_DEF)
 SIGNOFF_OUT ?= build/signoff/xpic_cru
 ECO_SIGNOFF_OUT ?= build/signoff/xpic_cru-eco
 METAL_SIGNOFF_OUT ?= build/signoff/xpic_cru-metal
+METAL_WINDOW_OUT ?= build/signoff/xpic_cru-metal-window
 GRADE_SIGNOFF_OUT ?= build/signoff/xpic_cru_150
 GRADE_SIGNOFF_LOG ?= build/signoff/xpic_cru_150.log
+LP_SIGNOFF_OUT ?= build/signoff/xpic_cru_lp
+LP_RUN_OUT ?= build/signoff/xpic_cru_lp-run
+LP_SIGNOFF_LOG ?= build/signoff/xpic_cru_lp.log
 SIGNOFF_FLAGS ?=
-.PHONY: revisions-signoff grade-signoff
+.PHONY: revisions-signoff grade-signoff lp-signoff
 signoff:
-	@mkdir -p $(dir $(GRADE_SIGNOFF_LOG))
-	@echo "signoff: the 150 MHz grade is built and signed off beside the revisions, log in $(GRADE_SIGNOFF_LOG)"
+	@mkdir -p $(dir $(GRADE_SIGNOFF_LOG)) $(dir $(LP_SIGNOFF_LOG))
+	@echo "signoff: the 150 MHz grade and the low-power build are built and signed off beside the revisions"
+	@echo "signoff: logs in $(GRADE_SIGNOFF_LOG) and $(LP_SIGNOFF_LOG)"
 	$(MAKE) --no-print-directory metal-synth
 	@status=0; \
 	$(MAKE) --no-print-directory grade-signoff GRADE_PROOF_DEPS= > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory lp-signoff LP_PROOF_DEPS=lp-synth > $(LP_SIGNOFF_LOG) 2>&1 & lp=$$!; \
 	$(MAKE) --no-print-directory revisions-signoff || status=1; \
 	wait $$grade || { status=1; echo "signoff: the 150 MHz grade failed, see $(GRADE_SIGNOFF_LOG)"; }; \
+	wait $$lp || { status=1; echo "signoff: the low-power build failed, see $(LP_SIGNOFF_LOG)"; }; \
 	grep -E "^SIGNOFF |^grade-checks: |^signoff: " $(GRADE_SIGNOFF_LOG); \
+	grep -E "^SIGNOFF |^lp-checks: |^signoff: |^figures: " $(LP_SIGNOFF_LOG); \
+	signoff run signoff/measure/metal_window.toml --only power -j 8 --out $(METAL_WINDOW_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-sums check-sums-bad || status=1; \
 	exit $$status
 
@@ -125,6 +141,14 @@ grade-signoff: grade-views
 	@status=0; \
 	signoff run $(GRADE_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+# The low-power build, then its power over the whole workload run
+lp-signoff: lp-views
+	@status=0; \
+	signoff run $(LP_CONFIG) -j 6 $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
+	signoff run signoff/measure/lp_run.toml --only power -j 6 --out $(LP_RUN_OUT) || status=1; \
 	exit $$status
 
 # Every release's final DEF and netlist against the sums of its release build
@@ -278,5 +302,6 @@ check-cases-bad:
 -include tools/eco.mk
 -include tools/metal.mk
 -include tools/variant.mk
+-include tools/power_estimate.mk
 -include tools/grade.mk
 -include tools/lp.mk

@@ -372,3 +372,71 @@ measured.
        from reset with the registers free.
      - ``make prove-grade`` in the grade's checks and in ``make signoff``,
        and ``make prove-grade-bad``
+
+Low-power build review
+----------------------
+
+The plan of the low-power build, revision 1.2 laid out anew in the 1.0
+outline for power with ``clk`` at 7.5 ns, was reviewed against the draft
+limits, the release records of 1.2 and 1.3, the grade's layout record, the
+case generator, the memories' Liberty and the grade's proof. The review also
+noted, without counting them as findings, that the kit's fanout of eight
+bounds the clock tree's leaves, that the grade's hold repair at the memory
+pins costs power, and that activity without cell delays leaves glitches out,
+so the multipliers' partial products count less than they cost. Runs r24 and
+r25 give what the layouts measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - The workload run carries traffic only from edge 6,600 on, with a gap
+       at 11,000 to 11,200. Before that come the reset, the table load and
+       the settings, so a figure over the whole run mixes idle and busy
+       slots, and gating idle slots would meet a cut that saves nothing at
+       133 Msym/s. The memories alone take about 25 mW at full traffic.
+     - high
+     - The figure is taken over the run's throughput window, edges 11,560
+       to 15,656 (86,700 to 117,420 ns). Revision 1.2 is measured first over
+       the same window on its layout rebuilt to its sums, and the goal is
+       92% of that figure. The whole-run figure is recorded beside it.
+     - the build's ``power`` and ``goals`` with the locked window,
+       ``signoff/measure/metal_window.toml`` on 1.2 in ``make signoff``, and
+       ``signoff/measure/lp_run.toml`` for the whole run
+   * - LP-2
+     - The draft limits fixed only the power mode and corner, so the
+       build's own configuration could move the figure onto the table load.
+     - medium
+     - The locked limits fix the run, the window, the mode and the corner,
+       and no included file can set them to other values.
+     - ``signoff validate`` and the ``lock`` check of ``xpic_cru_lp``
+   * - LP-3
+     - The grade's proof pairs registers and reads the memories as boxes,
+       so a memory enable or a held operand that changes a register's
+       content cannot be proved equal to 1.2.
+     - high
+     - The power patch only adds clock gates whose enable is the group's own
+       load condition in 1.2, or a wider one, so every next-state function
+       stays 1.2's. ``make prove-lp`` compares the sources and proves the
+       build's netlist equal to the 1.2 synthesis with registers paired by
+       name and clock gates read as enables, with ``scan_en`` held low. No
+       memory enable and no operand that changes a register is touched.
+     - ``make prove-lp`` in the build's checks and in ``make signoff``, and
+       ``make prove-lp-bad``
+   * - LP-4
+     - Only the 1.0 and 1.1 sums were committed, so a changed default in a
+       script that the build shares with the grade could move the grade's or
+       1.2's layout and still pass sign-off.
+     - medium
+     - The final DEF and netlist sums of 1.2 and of the grade from the
+       release 1.3 build are committed and checked with 1.0's and 1.1's.
+       Every layout script that the build changes takes the change as a
+       setting whose default is the earlier behaviour, and the build has
+       folders of its own.
+     - ``make check-sums`` and ``make check-sums-bad`` in ``make signoff``

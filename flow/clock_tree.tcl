@@ -17,6 +17,9 @@ if {$clock_buffers ne ""} {
 if {$clock_leaf_buffer ne ""} {
   lappend tree_options -sink_clustering_buffer $clock_leaf_buffer
 }
+if {$clock_max_slew ne ""} {
+  lappend tree_options -max_slew $clock_max_slew
+}
 clock_tree_synthesis {*}$tree_options
 report_cts
 
@@ -26,6 +29,7 @@ report_cts
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_optimization_hook
 raise_memory_hold
 hold_port_nets 1
 

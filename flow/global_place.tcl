@@ -10,6 +10,7 @@ foreach lib $slow_libs {
 read_sdc $::env(SDC_FILE)
 source $wire_rc
 set_dont_use $dont_use
+read_optimization_hook
 set_routing_layers -signal [join $signal_layers -]
 
 # Hold the read registers at their memories' pins where a variant asks for it
@@ -17,8 +18,12 @@ if {[llength $read_register_ports]} {
   place_read_registers
 }
 
-# Spread the cells with timing weights
-global_placement -timing_driven -density $place_density
+# Spread the cells, with timing weights unless a variant leaves them out
+if {$place_timing_driven} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -density $place_density
+}
 
 # Save the global placement
 write_db $::env(OUTPUT_DB)

@@ -112,6 +112,7 @@ set memory_grid_halo 2.0
 # Repairs keep a tenth of each slew and capacitance limit in hand for the
 # routed wires, which come out longer than the estimates near the memories.
 set place_density 0.55
+set place_timing_driven 1
 set repair_margin 10
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
@@ -134,6 +135,17 @@ set hold_margin 0.1
 # the tree builder's own choice by default
 set clock_buffers {}
 set clock_leaf_buffer {}
+# Slew that the tree aims at on register clock pins, the libraries' pace by default
+set clock_max_slew {}
+
+# A script of a variant's own that placement and the repairs read after the
+# constraints, none by default
+set optimization_hook {}
+proc read_optimization_hook {} {
+  if {$::optimization_hook ne ""} {
+    uplevel #0 [list source $::optimization_hook]
+  }
+}
 
 # Power recovery after the timing repairs of the clock tree and the global
 # route, where a variant asks for it (off by default): the share of the paths

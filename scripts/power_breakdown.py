@@ -97,10 +97,33 @@ def group_of(name, cell):
     return "logic"
 
 
-def unit_of(name):
+OUTPUTS = ("Y", "X", "Q", "Q_N", "GCLK", "L_HI", "L_LO")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[\w\[\]]+)\s*\)")
+
+
+def read_units(netlist):
+    """Unit of each flat cell, from the first hierarchical net on its outputs, then on its inputs."""
+    units = {}
+    text = Path(netlist).read_text()
+    for match in INSTANCE.finditer(text):
+        name = match.group(2).lstrip("\\")
+        pins = CONNECTION.findall(match.group(3))
+        ordered = [net for pin, net in pins if pin in OUTPUTS] + [net for pin, net in pins if pin not in OUTPUTS]
+        for net in ordered:
+            net = net.lstrip("\\")
+            if "." in net:
+                units[name] = net.split(".")[0]
+                break
+    if not units:
+        sys.exit(f"power breakdown: FAIL no cell of {netlist} reaches a hierarchical net")
+    return units
+
+
+def unit_of(name, units):
     if "." in name:
         return name.split(".")[0]
-    return "top"
+    return units.get(name, "top")
 
 
 def kind_of(cell):
@@ -122,12 +145,17 @@ def main():
     parser.add_argument("instances", help="power/instances.tsv of a power run")
     parser.add_argument("--activity", help="per-pin activity of the same run, to split the register clock pins")
     parser.add_argument("--liberty", help="typical Liberty for the clock-pin energy")
+    parser.add_argument("--netlist", help="final netlist, to give flat cells the unit of the nets they drive")
     parser.add_argument("--kinds", type=int, default=20, help="cell kinds listed")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     say(f"reading {args.instances}")
     rows = read_instances(args.instances)
+    units = {}
+    if args.netlist:
+        say(f"reading {args.netlist}")
+        units = read_units(args.netlist)
     grand = sum(row[5] for row in rows)
 
     # Sum by group, unit and cell kind
@@ -135,7 +163,7 @@ def main():
     counts = {what: defaultdict(int) for what in sums}
     registers = []
     for name, cell, internal, switching, leakage, total in rows:
-        for what, key in (("group", group_of(name, cell)), ("unit", unit_of(name)), ("kind", kind_of(cell))):
+        for what, key in (("group", group_of(name, cell)), ("unit", unit_of(name, units)), ("kind", kind_of(cell))):
             entry = sums[what][key]
             for index, value in enumerate((internal, switching, leakage, total)):
                 entry[index] += value
