@@ -29,7 +29,7 @@ report_cts
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-read_optimization_hook
+read_optimization_hook cts
 raise_memory_hold
 hold_port_nets 1
 

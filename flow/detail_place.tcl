@@ -9,7 +9,7 @@ read_corners $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 source $wire_rc
 set_dont_use $dont_use
-read_optimization_hook
+read_optimization_hook detail_place
 set_routing_layers -signal [join $signal_layers -]
 
 # Place the spare groups where a variant asks for them

@@ -10,7 +10,7 @@ foreach lib $slow_libs {
 read_sdc $::env(SDC_FILE)
 source $wire_rc
 set_dont_use $dont_use
-read_optimization_hook
+read_optimization_hook global_place
 set_routing_layers -signal [join $signal_layers -]
 
 # Hold the read registers at their memories' pins where a variant asks for it

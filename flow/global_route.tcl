@@ -10,7 +10,7 @@ source $wire_rc
 raise_memory_hold
 hold_port_nets 1
 set_dont_use $dont_use
-read_optimization_hook
+read_optimization_hook global_route
 set_routing_layers -signal [join $signal_layers -]
 
 # Route on the gcell grid

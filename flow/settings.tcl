@@ -138,12 +138,12 @@ set clock_leaf_buffer {}
 # Slew that the tree aims at on register clock pins, the libraries' pace by default
 set clock_max_slew {}
 
-# A script of a variant's own that placement and the repairs read after the
-# constraints, none by default
+# Scripts of a variant's own that a stage reads after its constraints, by
+# stage (global_place, detail_place, cts, global_route), none by default
 set optimization_hook {}
-proc read_optimization_hook {} {
-  if {$::optimization_hook ne ""} {
-    uplevel #0 [list source $::optimization_hook]
+proc read_optimization_hook {stage} {
+  if {[dict exists $::optimization_hook $stage]} {
+    uplevel #0 [list source [dict get $::optimization_hook $stage]]
   }
 }
 
