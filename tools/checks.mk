@@ -48,9 +48,13 @@ check-reset-x:
 	python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/reset_x
 
 # The reset bench on copies of the RTL with a reset taken out
+# A build whose source differs where a bad copy cuts gives its own copy of
+# that patch in RESET_X_OWN_PATCHES.
 # $(1): bad copy, $(2): expected fault
+RESET_X_OWN_PATCHES ?=
+reset_x_patch = $(or $(wildcard $(RESET_X_OWN_PATCHES)/$(1).patch),tests/cases/checks/reset_x/$(1).patch)
 reset_x_bad = $(call expect_failure,check-reset-x-bad,python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' \
-  --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/reset_x_$(1) --patch tests/cases/checks/reset_x/$(1).patch,\
+  --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/reset_x_$(1) --patch $(call reset_x_patch,$(1)),\
   $(CHECKS_DIR)/reset_x_$(1)/check.log,$(2))
 
 check-reset-x-bad:

@@ -7,6 +7,9 @@ LP_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flo
   flow/lp_settings.tcl
 LP_BASELINE := lowpower/baseline/xpic_cru.lef
 LP_MORE_CHECKS := prove-lp prove-lp-bad
+# The window count moved behind a clock gate, so the bad copy that takes
+# its reset out is the build's own
+LP_RESET_X_PATCHES := lowpower/checks
 
 $(eval $(call layout_variant,lp,LP,the low-power build))
 
