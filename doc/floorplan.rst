@@ -915,3 +915,41 @@ The grade's synthesis is that of 1.2, at 7.5 ns. Synthesized at 6.667 ns,
 the back rotation's products came out in radix 4, and its phasor copies
 read 27 to 30 loads each, over the fanout limit of 20. Timing repair after
 the clock tree closes 6.667 ns with the 1.2 netlist.
+
+Low-power build
+---------------
+
+The low-power build (``make lp``) keeps the grade's floorplan, memory
+places, spare groups, read registers and hold repair at the memories, and
+reads ``flow/lp_settings.tcl`` last. Each of its settings is off for the
+earlier builds, which still build to their recorded sums (``make
+check-sums``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Low-power build
+     - Why
+   * - ``place_timing_driven``
+     - 0
+     - Without timing weights every net is kept short and fewer repair
+       buffers go in; at 7.5 ns the paths that the weights served have slack.
+   * - ``place_density``
+     - 0.7
+     - A denser placement shortens the nets, whose switching is most of the
+       logic's power.
+   * - ``clock_leaf_buffer``, ``clock_buffers``
+     - drive 1 at the leaves, drive 2 to 8 above
+     - The leaves' buffers are the tree's largest cost; at most eight
+       register pins hang on a leaf.
+   * - ``clock_max_slew``
+     - 0.24 ns
+     - The slew that the tree aims at on register pins at the slow corner,
+       which keeps the typical corner within 0.15 ns. A register's clock pin
+       costs about the same energy up to 0.3 ns of slew.
+   * - ``power_recovery``, ``power_setup_floor``
+     - 100%, 0.2 ns after the tree and 0.05 ns after global route
+     - Cells that the repairs made larger than their paths need are sized
+       down until setup slack reaches the floor of the stage.
+

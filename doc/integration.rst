@@ -142,6 +142,27 @@ abstract included. What changes for the chip:
   stand on the 1.1 grid, all unused.
 * ``ID[15:8]`` reads 0x03, as in revision 1.2.
 
+Low-power build
+~~~~~~~~~~~~~~~
+
+``make lp-views`` writes the views of the low-power build into
+``build/lp/views``, from its own database, at ``clk`` 7.5 ns. It has the
+function of revision 1.2 and drops into the place of 1.0 to 1.2 in the same
+way as the grade, with its own abstract (``lowpower/baseline/xpic_cru.lef``).
+What changes for the chip:
+
+* Repeat the chip's antenna check with the build's abstract.
+* Time the chip with the build's models. Its clock tree is built from small
+  buffers, so the insertion delay of ``clk`` is its own and larger than
+  1.0's, and the clock slew at its registers is up to 0.15 ns at the
+  typical corner.
+* Thirteen more clock gates stand in the tree, each with ``scan_en`` as its
+  test enable, so every register shifts in scan mode as before. The chains
+  hold 690 or 691 flip-flops on ``clk`` and 81 on ``reg_clk``, in a new
+  order (``xpic_cru_chains.txt`` of the build). The 54 spare groups stand on
+  the 1.1 grid, all unused.
+* ``ID[15:8]`` reads 0x03, as in revision 1.2.
+
 Each model carries the insertion delay of each clock as clock tree path arcs,
 and every setup, hold and output arc counts from the block's clock pin. An
 input's setup time can therefore be negative and its hold time positive. Note

@@ -697,6 +697,24 @@ The grade is laid out anew from the 1.2 source, with no patch of its own.
 Its testbench is that of 1.2 on vectors that the 1.2 model generates at
 6,667 ps (``tests/cases/grade``).
 
+Low-power build
+---------------
+
+``xpic_cru_lp`` is revision 1.2 laid out anew for power, with ``clk`` at
+7.5 ns, for modems at 133 MHz whose thermal budget is set by the two
+instances' power at full traffic. Its function is that of revision 1.2 bit
+for bit, ``ID`` included, at the same latencies in cycles, and it drops into
+the chip in place of 1.0 to 1.2 as the grade does. Its power is taken over
+the ``workload`` run's throughput window, 86,700 to 117,420 ns (edges 11,560
+to 15,656), in mode ``func`` at the typical corner, and its goal is 92% of
+revision 1.2's figure over the same window.
+
+The source is that of 1.2 with clock gates added ahead of register groups
+that would reload their own value, each opened by the group's own load
+condition or by a change of its input (``lowpower/``), so that every
+register keeps 1.2's next-state function. No memory enable, stage or latency
+changes. Its testbench is that of 1.2 on the 1.2 vectors.
+
 RTL freeze
 ----------
 
