@@ -319,3 +319,33 @@ this file give cause, fix and figures.
      - 0
      - 54,023
      - 784,115
+   * - r24 revision 1.2 over the low-power window
+     - ``d008454``
+     - sign-off power
+     - +0.823
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 52,890
+     - 774,050
+   * - r24 low-power A18, drive-1 clock leaves, no timing weights
+     - ``d0a09b9`` with the first power patch
+     - sign-off power, timing
+     - +0.069
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 53,054
+     - 769,369
+   * - r24 low-power A26, the final power patches (adopted)
+     - ``5eb21a7``
+     - sign-off
+     - +0.071
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 53,027
+     - 769,649

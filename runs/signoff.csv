@@ -67,3 +67,20 @@ xpic_cru_150,setup_slack_ns,0.411021
 xpic_cru_150,synth_cells,46981
 xpic_cru_150,timed_endpoints,23477
 xpic_cru_150,wire_length_um,2.1047e+06
+xpic_cru_lp,bench_cycles,15800
+xpic_cru_lp,bench_latency_cycles,160
+xpic_cru_lp,bench_symbols_per_cycle,1
+xpic_cru_lp,cell_area_um2,769649
+xpic_cru_lp,core_area_um2,1.62062e+06
+xpic_cru_lp,die_area_um2,1.67739e+06
+xpic_cru_lp,excepted_endpoints,5134
+xpic_cru_lp,exceptions,19
+xpic_cru_lp,hold_slack_ns,0.085697
+xpic_cru_lp,max_delays_ns,25
+xpic_cru_lp,multicycles,3
+xpic_cru_lp,period_ns,7.5
+xpic_cru_lp,power_mw,87.5282
+xpic_cru_lp,setup_slack_ns,0.071055
+xpic_cru_lp,synth_cells,47019
+xpic_cru_lp,timed_endpoints,23503
+xpic_cru_lp,wire_length_um,1.99613e+06

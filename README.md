@@ -23,7 +23,10 @@ out of that flag the fall that a newly applied set causes, and is made on the
 [Revision 1.2](#revision-12)). The speed grade `xpic_cru_150` is revision 1.2
 laid out anew in the same outline with `clk` at 6.667 ns (150 MHz), and drops
 into the chip in place of 1.0 to 1.2 (see
-[Speed grade 150 MHz](#speed-grade-150-mhz)).
+[Speed grade 150 MHz](#speed-grade-150-mhz)). The low-power build
+`xpic_cru_lp` is revision 1.2 laid out anew for power at 133 MHz, with
+clock gates added where registers would reload their own value, and drops
+in the same way (see [Low-power build](#low-power-build)).
 
 ## Status
 
@@ -233,6 +236,75 @@ update of the canceller's first tap, from the LMS step register
 coefficient copies; that of mode shift is the bound on `rst_n` into the
 reset pins in test mode, one functional period plus the pin's 10 ns budget.
 
+## Low-power build
+
+The low-power build `xpic_cru_lp` has the function of revision 1.2 bit for
+bit, `ID` included, at the same latencies, with `clk` at 7.5 ns, and drops
+into the chip in place of 1.0 to 1.2 as the grade does, with its own
+abstract (`lowpower/baseline/xpic_cru.lef`). Its power is measured over the
+`workload` run's throughput window, 86,700 to 117,420 ns (edges 11,560 to
+15,656), in mode `func` at the typical corner, where the pipeline is full
+and every unit active; the whole run averages the reset, the table load and
+idle slots in. Its goal is 92% of revision 1.2's figure over the same
+window, 87.0 mW. `make lp-views` builds it in `build/lp`, `make lp-checks`
+runs the project's checks on it, and `signoff/xpic_cru_lp.toml` signs it off
+against its locked limits (`signoff/xpic_cru_lp.limits.toml`).
+
+The source is 1.2's with two power patches (`lowpower/`): nine clock gates
+ahead of register groups whose enable stays low at full traffic, each opened
+by the group's own load condition, and four ahead of words that only BIST
+reads or writes, opened when the word's input changes. Every register keeps
+1.2's next-state function and name, and `make prove-lp` proves the build's
+synthesis equal to 1.2's with registers paired by name and the gates read
+as enables. The layout keeps the grade's floorplan, memory places, spare
+groups, read registers at the pins and hold repair at the memories, places
+without timing weights at a density of 0.7, builds the clock tree's leaves
+from drive-1 buffers, and recovers power after the repairs down to a setup
+floor (the floorplan document, Low-power build). Run r24 records the 1.2
+measurement and the 27 layouts that led here.
+
+![Low-power layout](doc/xpic_cru_lp_routed.png)
+
+The picture is the routed build (`make lp`), with the grade's floorplan.
+
+| Target | Specification | 1.2 | Build | Run |
+| --- | --- | --- | --- | --- |
+| Power over the window | at most 87.0 mW (92% of 1.2's) | 94.58 mW | 87.53 mW, missed by 0.53 mW (pending) | sign-off `power`, `goals` |
+| Registers, clock network, logic, memories | | 37.78, 10.94, 18.47, 25.40 mW | 34.60, 7.52, 18.28, 25.39 mW | `scripts/power_breakdown.py` |
+| Internal, switching, leakage | | 72.13, 22.44, 0.010 mW | 66.86, 20.66, 0.010 mW | sign-off `power` |
+| Power over the whole run | | 69.16 mW | 62.80 mW | `signoff/measure/lp_run.toml` |
+| Setup, slow corner | slack >= 0 at 7.5 ns | +0.823 ns (func), +1.307 ns (shift) | +0.071 ns (func), +1.016 ns (shift) | sign-off `slack` |
+| Setup, typical and fast | slack >= 0 | +2.455 / +2.739 ns (func) | +2.333 / +2.665 ns (func), +3.505 / +4.938 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0; 0.1 ns aimed at the memory input pins | +0.056 ns | +0.086 ns (func and shift), memory input pins +0.098 ns or more | sign-off `slack` |
+| Clock skew, insertion, slew (clk) | slew at most 150 ps at typical | 0.117 ns, 1.42 ns, 81.5 ps | 0.272 ns, 1.46 ns, 136.9 ps | sign-off `clocks` |
+| Port registers off their mean | 3% of the period | | 0.172 ns | sign-off `clocks` |
+| Drop-in | abstract geometry without antenna lines and pin order equal to 1.0's | equal | equal | sign-off `rebuilt` |
+| Function | the 1.2 bench at 7.5 ns; source proved equal to 1.2's | 12 of 12 | 12 of 12 runs on RTL and netlists; 4,915 registers paired, 13 gates read as enables | sign-off `bench`, `gatesim`; `make prove-lp` |
+| Spares, scan | 54 groups off chains and trees; eight chains | | 54 groups, 8 chains of 690, 691 and 81 | `make lp-checks` |
+| Latencies, stage balance | 8, 12, 160; at least 45% | 8, 12, 160; 47.7% | 8, 12, 160; least 55.0% | `make lp-checks` |
+| Register fanout | at most 20 after placement | most 19 | most 19 (`u_carrier.qam_active[2]`) | `make lp-checks` |
+| Cells, cell area, utilization | | 52,890, 774,050 um2, 68.6% | 53,027, 769,649 um2, 68.4% | sign-off `placement` |
+| Static IR drop | 3% per rail | 0.07% | 0.10% (1.24 mV) | sign-off `ir` |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.3%, 97.0% | 99.2%, 94.1% | sign-off `coverage` |
+| Planted faults of 1.1 and 1.2 | each caught | 10 of 10 | 10 of 10 | sign-off `faults` |
+
+The build's figures come from `signoff run signoff/xpic_cru_lp.toml
+--record` (SIGNOFF OPEN: 30 checks passed and the power goal open) and
+`make lp-checks` on the layout of commit `5eb21a7` (run record r24); 1.2's
+from run r23 and, over the window, from `signoff run
+signoff/measure/metal_window.toml --only power` (run r24). The power goal is
+missed after three kinds of attempt, sizing and the clock tree, clock gates
+in the RTL and placement, and stands on the pending list (`tb/pending`) with
+its figure: the memories take 25.39 mW for one access per port per slot,
+the registers 34.60 mW, most of them loading at every edge of full traffic,
+and the logic 18.28 mW of data switching. The worst setup path of mode func
+is the clock gate of the symbol memory's port A word, whose enable compares
+the memory's output with its register (+0.071 ns, `u_est.u_sym.u_macro` to
+`u_est.u_sym_a_gate`); that of mode shift is the bound on `rst_n` into the
+reset pins in test mode (+1.016 ns).
+
 ## Open items
 
 * Three mutants survive within the bars. `x < 0` against `x < 1` in the
@@ -321,6 +393,31 @@ reset pins in test mode, one functional period plus the pin's 10 ns budget.
   netlists, and in it an unlisted register that keeps its name is matched by
   name alone. The grade has no such patch.
 
+* The low-power build misses its power goal: 87.53 mW over the window
+  against 87.0 mW, 92.5% of 1.2's 94.58 mW, after three kinds of attempt
+  (run r24). It stands on the pending list, so the build's sign-off is
+  SIGNOFF OPEN, not PASS. The lowest figure of any layout, 87.26 mW, missed
+  setup.
+* The clock gates of the low-power build's port A words compare a memory's
+  output with the register, so their enable comes 5.6 ns after the memory's
+  clock at the slow corner. These gating checks are the worst paths of the
+  build (+0.071 ns at sign-off, where the flow read +0.051 ns), the flow's
+  repair after the clock tree does not mend them when they miss, and six of
+  the eleven layouts with these gates missed by 0.01 to 0.39 ns (run r24).
+* The low-power build's setup floor for power recovery rests on the flow's
+  routed slack reading 0.28 to 0.30 ns below sign-off's on ordinary paths;
+  on the capture gates' checks the two agree within 0.02 ns.
+* The proof of the low-power build holds `scan_en` low, so shift mode is
+  left to the scan checks; every new gate takes `scan_en` as its test
+  enable.
+* The power estimate before routing reads 3.3 to 3.6% above sign-off on
+  the build's layouts and ran on six of them (run r24).
+* The low-power build's branch coverage is 94.1% (1.2: 97.0%), since the
+  patches add branches that the 1.2 runs do not all take.
+* The constellation in use stays on the free clock in the low-power build,
+  because behind its gate synthesis gave one bit 21 loads; which register
+  comes nearest the fanout limit follows synthesis, with three at 19.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -332,6 +429,7 @@ reset pins in test mode, one functional period plus the pin's 10 ns budget.
 | `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), of revision 1.2 in `tests/cases/metal` (by `make metal-cases`) and of the 150 MHz grade in `tests/cases/grade` (by `make grade-cases`), and bad inputs of the checks |
 | `eco/` | the patches, design files and baselines of revision 1.1, and of revision 1.2 in `eco/metal` |
 | `grade/` | the bench patch, design file, moved-register list and baselines of the 150 MHz grade |
+| `lowpower/` | the power patches, design file, reset bench patch and abstract baseline of the low-power build |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to GDS, the views and the timing reports |
 | `scripts/` | the project's own checks, the abstract and the pin order |
@@ -352,7 +450,8 @@ four-state reset bench and its bad copies on 1.0 and 1.1, synthesis to placement
 floorplan and scan check, the equivalence proof of the placed netlist against
 the RTL, and the early constraint check on the placed layout, then the 150 MHz
 grade's bench on its own vectors, its synthesis to placement with the fanout
-check, and its early constraint check.
+check, and its early constraint check, and the low-power build's bench on
+the 1.2 vectors and its synthesis to placement with the fanout check.
 
 `make final` builds the routed database, DEF, GDS, abstract and netlist in
 `build/final` in about two minutes. `make views` writes the hand-off views
@@ -367,7 +466,12 @@ the revision 1.1 ECO on that layout with its views (`make eco-views`, in
 the same for revision 1.2 on the 1.1 layout (`make metal-views`, in
 `build/metal`; `make metal-checks`). Beside these it builds the 150 MHz
 grade with its views (`make grade-views`, in `build/grade`) and runs its
-sign-off and checks (`make grade-checks`). The cases are regenerated with
+sign-off and checks (`make grade-checks`), and the low-power build with its
+views (`make lp-views`, in `build/lp`), its sign-off, checks (`make
+lp-checks`) and whole-run power. Then it measures 1.2 over the low-power
+build's window and holds every release's layout to its sums (`make
+check-sums`). `make lp-estimate LP_STAGE=cts/xpic_cru_cts` estimates a
+stage's power over the window before routing. The cases are regenerated with
 `python3 model/gen_cases.py`, and those of revisions 1.1 and 1.2 and of the
 grade with `make eco-cases`, `make metal-cases` and `make grade-cases`;
 `make check-cases` regenerates every set and compares it with the committed
@@ -378,7 +482,9 @@ The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/xpic_cru.toml`, and for revisions 1.1
 and 1.2 and the 150 MHz grade from `signoff run signoff/xpic_cru_eco.toml`,
 `signoff run signoff/xpic_cru_metal.toml` and `signoff run
-signoff/xpic_cru_150.toml`, is signed off. It also
+signoff/xpic_cru_150.toml`, is signed off; the low-power build's
+`signoff run signoff/xpic_cru_lp.toml` gives SIGNOFF OPEN with its power
+goal on the pending list. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
 `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.11, and the tools
 listed in `tools/README.rst`.
