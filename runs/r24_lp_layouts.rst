@@ -434,6 +434,45 @@ sign-off's are ``slack`` where it ran.
      - 767,910
      - 68.3%
 
+   * - B1
+     - A18 with hold repaired against 0.05 ns of margin everywhere
+     -
+     - 87.36
+     - 34.52
+     - 7.31
+     - 18.29
+     - 1.85
+     - +0.069 / +0.054
+     - not run
+     - 53,191
+     - 769,890
+     - 68.4%
+   * - B3
+     - B1 with clock skew limit 0.25 ns
+     -
+     - 87.73
+     - 34.60
+     - 7.32
+     - 18.60
+     - 1.82
+     - +0.038 / +0.055
+     - not run
+     - 53,119
+     - 773,818
+     - 68.6%
+   * - B4
+     - A18 with placement density 0.75
+     -
+     - not run
+     -
+     -
+     -
+     -
+     - -0.061 / +0.080
+     - not run
+     - 53,248
+     - 773,045
+     - 68.6%
    * - A26
      - A18 with the constellation in use on the free clock (adopted)
      - 90.50
@@ -479,7 +518,8 @@ Hold repair at the memories
 Repairing hold at the memory clock pins against 0.05 ns instead of 0.1 ns
 (A11 against A8) changed the window power by 0.03 mW, within the spread of
 the layouts, and left the least hold at +0.061 ns in the flow. The build
-keeps 0.1 ns.
+keeps 0.1 ns. A hold margin of 0.05 ns everywhere (B1 against A18) changed
+it by 0.01 mW. B1 to B4 ran on the first power patch, like A16 to A25.
 
 Placement
 ~~~~~~~~~

@@ -261,7 +261,7 @@ groups, read registers at the pins and hold repair at the memories, places
 without timing weights at a density of 0.7, builds the clock tree's leaves
 from drive-1 buffers, and recovers power after the repairs down to a setup
 floor (the floorplan document, Low-power build). Run r24 records the 1.2
-measurement and the 27 layouts that led here.
+measurement and the 30 layouts that led here.
 
 ![Low-power layout](doc/xpic_cru_lp_routed.png)
 
