@@ -349,3 +349,13 @@ this file give cause, fix and figures.
      - 0
      - 53,027
      - 769,649
+   * - r25 release 1.4, clean clone, five sign-offs and the build's release bars
+     - ``8153f53``
+     - sign-off, 1.0 to 1.3 and the low-power build
+     - +0.071
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 53,027
+     - 769,649

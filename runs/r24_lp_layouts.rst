@@ -489,7 +489,11 @@ sign-off's are ``slack`` where it ran.
 Memories take 25.39 mW in every layout.
 
 The estimate after the clock tree read 3.3 to 3.6% above sign-off in each
-of the five layouts where both ran, and ranked them alike. On the routed
+of the six layouts where both ran, and ranked them alike. ``make
+power-estimate-bad`` saw the estimate stop on a wrong scope in the bench, on
+a window past the run's end, on a bench that fails (vectors for 7.5 ns run
+at 8 ns) and on the activity of another netlist (24.3% of the pins
+annotated, under 95%). On the routed
 1.2 layout it read 97.77 mW against 94.58 mW, nearly all of the difference
 in wire switching on estimated wires.
 

@@ -31,7 +31,8 @@ in the same way (see [Low-power build](#low-power-build)).
 ## Status
 
 Version 1.0 is signed off, and so are revisions 1.1 and 1.2 and the 150 MHz
-grade. `make signoff
+grade. The low-power build is closed but for its power goal, which it
+misses by 0.53 mW. `make signoff
 SIGNOFF_FLAGS=--record` at commit `3f642e1` gave SIGNOFF PASS (29 checks)
 from `signoff run signoff/xpic_cru.toml`, and the project's own checks
 (`make checks`) passed on the same layout (run record r13). The release run
@@ -51,7 +52,12 @@ on each layout, and passed the release bars of 1.2 (run record r21, and
 grade, from a clean clone of commit `a88cc94`, rebuilt 1.0, 1.1 and 1.2 to
 their recorded sums, gave SIGNOFF PASS for all four configurations with the
 project's checks passing on each layout, and passed the release bars of the
-grade (run record r23, and [Release 1.3](#release-13)).
+grade (run record r23, and [Release 1.3](#release-13)). The release run of version 1.4, the low-power build, from a clean
+clone of commit `8153f53`, rebuilt 1.0 to 1.3 to their recorded sums with
+SIGNOFF PASS and their checks passing, and gave the low-power build SIGNOFF
+OPEN with only its power goal open (87.53 mW against 87.0 mW) and its checks
+passing; its release bars fail on that goal alone (run record r25, and
+[Release 1.4](#release-14)).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -385,9 +391,9 @@ reset pins in test mode (+1.016 ns).
   is used, and the logic after the memory reads has no region, since none of
   these paths limits the grade; a region for the rotator lost 0.1 ns (run
   r22).
-* The release run of 1.3 (run r23) rebuilt and signed off 1.0, 1.1 and 1.2
-  but did not run their release bars again; those stand from runs r15, r19
-  and r21.
+* The release runs of 1.3 and 1.4 (runs r23 and r25) rebuilt and signed off
+  the earlier releases but did not run their release bars again; those
+  stand from runs r15, r19, r21 and r23.
 * The branch of `make prove-grade` for registers that a patch of the grade
   moves, a proof from reset with the registers free, has run only on equal
   netlists, and in it an unlisted register that keeps its name is matched by
@@ -414,6 +420,11 @@ reset pins in test mode (+1.016 ns).
   the build's layouts and ran on six of them (run r24).
 * The low-power build's branch coverage is 94.1% (1.2: 97.0%), since the
   patches add branches that the 1.2 runs do not all take.
+* Sign-off's `rtl` check proves the final netlist against the RTL except for
+  701 to 707 of 16,520 compare points in the multipliers' products, which
+  rest on 20,000 random cycles, in 1.2, the grade and the low-power build
+  alike (runs r23 and r24). The project's own proofs of the grade and the
+  build against the 1.2 synthesis cover every point, with registers paired.
 * The constellation in use stays on the free clock in the low-power build,
   because behind its gate synthesis gave one bit 21 loads; which register
   comes nearest the fanout limit follows synthesis, with three at 19.
@@ -603,4 +614,41 @@ Commit `a88cc94` and later rebuild all four, each to the sum above. The
 grade's final DEF has the SHA-256 sum
 `a64b633ab5f642663d2bbbe52d9a73a33cd6b5891cdb33c2f43995c7428462cc` (run
 record r23).
+
+## Release 1.4
+
+Version 1.4 delivers the low-power build: the GDS, netlist, Liberty and
+SPEF at the three corners, flat constraints, the pin order, the stage report
+and the chain view, built by `make lp-views` into `build/lp/views` at
+7.5 ns, with an abstract whose geometry and pin order are those of 1.0 and
+whose antenna figures are the build's own (`lowpower/baseline/xpic_cru.lef`).
+`make signoff` from a clean clone of commit `8153f53` rebuilt 1.0, 1.1, 1.2
+and the grade to their committed sums (`make check-sums`) and gave SIGNOFF
+PASS for `xpic_cru`, `xpic_cru-eco`, `xpic_cru-metal` and `xpic_cru_150`,
+with `make checks`, `make eco-checks`, `make metal-checks` and `make
+grade-checks` passing, and SIGNOFF OPEN for `xpic_cru_lp`, with 30 checks
+passed, the power goal open on the pending list and `make lp-checks`
+passing, in 90 minutes. `signoff run signoff/xpic_cru_lp.toml --release`
+on the same build failed on the power goal alone, since the release bars
+allow nothing open (run record r25, which tables 1.2 and the build side by
+side, gives the worst path of each mode and where the power went). The
+build's figures in this README come from that run and equal those of run
+r24 at commit `5eb21a7`; commit `8153f53` built it, and the commits after it
+change no file that the build reads. What stays open is listed under
+[Open items](#open-items).
+
+| Release | Commit | Configuration | Final DEF (SHA-256) |
+| --- | --- | --- | --- |
+| 1.0 | `2720484` | `signoff/xpic_cru.toml` | `fa3a29b9...` |
+| 1.1 | `4e4f719` | `signoff/xpic_cru_eco.toml` | `07642ca8...` |
+| 1.2 | `413fdcd` | `signoff/xpic_cru_metal.toml` | `5dc0374a...` |
+| 1.3 (150 MHz grade) | `a88cc94` | `signoff/xpic_cru_150.toml` | `a64b633a...` |
+| 1.4 (low-power build) | `8153f53` | `signoff/xpic_cru_lp.toml` | `dc4e866e...` |
+
+Commit `8153f53` and later rebuild all five, each to the sum above, and
+`make check-sums` compares the first four with the sums committed under
+`eco/baseline`, `eco/metal/baseline`, `eco/metal/release` and
+`grade/release`. The build's final DEF has the SHA-256 sum
+`dc4e866ec113dc511c05a887b2861325be1118785809c45c9b795aea8810553d` (run
+record r25).
 
