@@ -109,6 +109,18 @@ def simulator_command(option):
     return template
 
 
+def stream_output(process, log, progress=None):
+    """Copy a process's output to its log, echo the lines that match progress, and return them."""
+    lines = []
+    for line in process.stdout:
+        log.write(line)
+        line = line.rstrip("\n")
+        lines.append(line)
+        if progress and re.search(progress, line):
+            print(f"  {line}", flush=True)
+    return lines
+
+
 def run_simulation(template, file_list, top, log_path, tag, timeout, progress=None):
     """Run the simulator, keep its log, and echo the bench's own lines."""
     command = template.format(files=shlex.quote(str(file_list)), top=top, work=shlex.quote(str(log_path.parent)))
@@ -127,12 +139,7 @@ def run_simulation(template, file_list, top, log_path, tag, timeout, progress=No
         timer = threading.Timer(timeout, os.killpg, (process.pid, signal.SIGKILL))
         timer.start()
         try:
-            for line in process.stdout:
-                log.write(line)
-                line = line.rstrip("\n")
-                lines.append(line)
-                if progress and re.search(progress, line):
-                    print(f"  {line}", flush=True)
+            lines = stream_output(process, log, progress)
             code = process.wait()
         finally:
             timer.cancel()

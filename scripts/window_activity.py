@@ -307,12 +307,7 @@ def run(arguments):
         timer = threading.Timer(arguments.timeout, process.kill)
         timer.start()
         try:
-            for line in process.stdout:
-                log.write(line)
-                line = line.rstrip("\n")
-                lines.append(line)
-                if re.match(r"(progress|window|BENCH|MISMATCH|FIGURE|%Error|run )", line):
-                    print(f"  {line}", flush=True)
+            lines = simulation.stream_output(process, log, r"^(progress|window|BENCH|MISMATCH|FIGURE|%Error|run )")
             code = process.wait()
         finally:
             timer.cancel()
