@@ -633,8 +633,10 @@ on the same build failed on the power goal alone, since the release bars
 allow nothing open (run record r25, which tables 1.2 and the build side by
 side, gives the worst path of each mode and where the power went). The
 build's figures in this README come from that run and equal those of run
-r24 at commit `5eb21a7`; commit `8153f53` built it, and the commits after it
-change no file that the build reads. What stays open is listed under
+r24 at commit `5eb21a7`; commit `8153f53` built it. The commits after it
+change no file that the layouts read; `f4d0625` moves the check scripts'
+streaming of simulator output into one function, and `make check-latency`
+and the power estimate give the same results with it. What stays open is listed under
 [Open items](#open-items).
 
 | Release | Commit | Configuration | Final DEF (SHA-256) |
