@@ -595,7 +595,8 @@ on the same build gave SIGNOFF PASS (run record r23, which also tables 1.2
 and the grade side by side and gives the worst path of each mode with its
 cause). The grade's figures in this README come from that run and equal
 those of run r22 at commit `d12f2c3`. Commit `a88cc94` built it; the commits
-after it change no file that the build reads. What stays open is listed
+after it up to `037561a` change no file that the build reads, and release
+1.4 rebuilt the grade to the same final DEF. What stays open is listed
 under [Open items](#open-items).
 
 To rebuild a release, clone the repository, check out its commit, make
