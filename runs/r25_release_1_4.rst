@@ -215,3 +215,12 @@ build takes 6.36 mW (9.2%) less.
 
 The picture is the routed build, with the memories where 1.0 has them and
 the grade's read registers along their pin edges.
+
+CI
+--
+
+``.ci/run`` (``make ci``) now also runs the low-power build's lock, design
+and bench checks on the 1.2 vectors and its synthesis to placement with the
+fanout check. It passed, 13 of 13, on a clean clone of ``d62a310`` with an
+empty ``HOME`` in 521 s, and on one of ``1df5f32`` in 587 s (470 s for the
+11 steps of release 1.3).
