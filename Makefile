@@ -155,7 +155,8 @@ lp-signoff: lp-views
 # The ECOs check 1.0 and 1.1 again before they start from them. Each
 # layout is checked before the target fails.
 RELEASE_SUMS = 1.0:$(FINAL_DIR):eco/baseline 1.1:$(ECO_FINAL_DIR):eco/metal/baseline \
-  1.2:$(METAL_FINAL_DIR):eco/metal/release grade:$(GRADE_FINAL_DIR):grade/release
+  1.2:$(METAL_FINAL_DIR):eco/metal/release grade:$(GRADE_FINAL_DIR):grade/release \
+  lp:$(LP_FINAL_DIR):lowpower/release
 SUMS_BAD_DIR = build/sums_bad
 .PHONY: check-sums check-sums-bad
 
@@ -172,17 +173,23 @@ check-sums:
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-sums: PASS"; else echo "check-sums: FAIL"; fi; exit $$status
 
-# A copy of the grade's final netlist with one byte changed must fail
+# A copy of the grade's and of the low-power build's final netlist, each with
+# one byte changed, must fail
+SUMS_BAD = grade:$(GRADE_FINAL_DIR):grade/release lp:$(LP_FINAL_DIR):lowpower/release
 check-sums-bad:
-	@rm -rf $(SUMS_BAD_DIR); mkdir -p $(SUMS_BAD_DIR)
-	@cp $(GRADE_FINAL_DIR)/xpic_cru.def $(GRADE_FINAL_DIR)/xpic_cru.v $(SUMS_BAD_DIR)/
-	@$(call check_sums,check-sums-bad,$(SUMS_BAD_DIR),grade/release) \
-	  || { echo "check-sums-bad: FAIL the unchanged copy did not pass"; exit 1; }
-	@sed -i '2s/^/ /' $(SUMS_BAD_DIR)/xpic_cru.v
-	@echo "check-sums-bad: a blank put ahead of line 2 of the copied netlist must fail the sums"
-	@$(call expect_failure,check-sums-bad,$(call check_sums,check-sums-bad,$(SUMS_BAD_DIR),grade/release),\
-	  $(SUMS_BAD_DIR)/check.log,xpic_cru.v: FAILED)
-	@echo "check-sums-bad: PASS the changed netlist failed its sum"
+	@for entry in $(SUMS_BAD); do \
+	  IFS=: read name folder sums <<< "$$entry"; \
+	  bad=$(SUMS_BAD_DIR)/$$name; \
+	  rm -rf $$bad; mkdir -p $$bad; \
+	  cp $$folder/xpic_cru.def $$folder/xpic_cru.v $$bad/; \
+	  $(call check_sums,check-sums-bad $$name,$$bad,$$sums) \
+	    || { echo "check-sums-bad: FAIL the unchanged copy of $$name did not pass"; exit 1; }; \
+	  sed -i '2s/^/ /' $$bad/xpic_cru.v; \
+	  echo "check-sums-bad: a blank put ahead of line 2 of the copied netlist of $$name must fail the sums"; \
+	  $(call expect_failure,check-sums-bad $$name,$(call check_sums,check-sums-bad $$name,$$bad,$$sums),\
+	    $$bad/check.log,xpic_cru.v: FAILED) || exit 1; \
+	done
+	@echo "check-sums-bad: PASS the changed netlists failed their sums"
 
 # Revisions 1.1 and 1.2 are patches on a copy of the RTL, model and bench
 # The copy is rewritten file by file only where its content changes, so that

@@ -39,7 +39,7 @@ built = "build/lp/views/xpic_cru.pins"
 committed = "lowpower/baseline/xpic_cru.lef"
 built = "build/lp/views/xpic_cru.lef"
 
-# Faults of the flag and of the mark, planted in the grade's copy as in 1.2
+# Faults of the flag and of the mark, planted in the build's copy as in 1.2
 # The drawn mutants miss the lines that the 1.1 and 1.2 patches add, so
 # these stand for them. Each must make the bench fail at 7.5 ns.
 [[fault]]

@@ -65,7 +65,7 @@ passing; its release bars fail on that goal alone (run record r25, and
 | Input to output latency | exactly 160 cycles | 160 at W 16, 64, 256 | bench `workload`, `make check-latency` |
 | Phase loop latency | at most 13 cycles | 8 | `make check-latency` |
 | Tap update latency | at most 15 cycles | 12 | `make check-latency` |
-| Cells | about 33,000 (limit 66,000) | 46,810 at synthesis with two taps | sign-off `size` |
+| Cells | about 33,000; the limits set 66,000, and the size check allows 1.5 times that (99,000) | 46,810 at synthesis with two taps | sign-off `size` |
 | Die area | at most 1,677,400 um2 | 1,677,395 um2 (1,579.20 x 1,062.18 um) | sign-off `goals` |
 | Core, 3:2 | 53% at the first synthesis | 1,559.04 x 1,039.50 um | `make floorplan` |
 | Utilization, routed | | 68.1% | sign-off `placement` |
