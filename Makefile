@@ -223,7 +223,11 @@ GRADE_PATCHES := $(METAL_PATCHES) $(sort $(wildcard grade/*.patch))
 LP_DIR ?= build/lp
 LP_SRC := $(LP_DIR)/src
 LP_PATCHES := $(METAL_PATCHES) $(sort $(wildcard lowpower/*.patch))
-.PHONY: eco-src metal-src grade-src lp-src
+# The three-tap derivative is revision 1.2 with TAPS at 3, and patches of its own applied last
+T3_DIR ?= build/t3
+T3_SRC := $(T3_DIR)/src
+T3_PATCHES := $(METAL_PATCHES) $(sort $(wildcard t3/*.patch))
+.PHONY: eco-src metal-src grade-src lp-src t3-src
 eco-src:
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 metal-src:
@@ -232,6 +236,8 @@ grade-src:
 	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
 lp-src:
 	$(call patched_copy,$(LP_SRC),$(LP_PATCHES))
+t3-src:
+	$(call patched_copy,$(T3_SRC),$(T3_PATCHES))
 
 # Regenerate the test cases of each revision with its patched model and generator
 ECO_CASES ?= tests/cases/eco
@@ -312,3 +318,4 @@ check-cases-bad:
 -include tools/power_estimate.mk
 -include tools/grade.mk
 -include tools/lp.mk
+-include tools/t3.mk

@@ -440,3 +440,65 @@ r25 give what the layouts measured.
        setting whose default is the earlier behaviour, and the build has
        folders of its own.
      - ``make check-sums`` and ``make check-sums-bad`` in ``make signoff``
+
+Three-tap derivative review
+---------------------------
+
+The plan of the three-tap derivative ``xpic_cru_t3``, revision 1.2 with
+``TAPS`` = 3 in an outline of its own, was reviewed against the draft
+limits, the first synthesis record, the floorplan and interface documents,
+the RTL's tap-count parameter, the model and case generator, the benches,
+the project's checks and the make rules of the grade and the low-power
+build. No fault was found in the function, the ``ID`` and ``TAP2`` registers,
+the latencies, scan, BIST or the resets. The review also noted, without
+counting them as findings, that the canceller grows by half and not by a
+third, that the shift and valid copies' loads double at three taps while the
+token copies' grow by half, that the register file's step-size copies reach
+30 loads outside the fanout check's register list, that the grade's read
+registers stood at the pins with the logic behind them left to placement,
+that the IR drop analysis needs feed points of the new straps, that renaming
+the top touches the synthesis script and the latency check, that generated
+via cells would clash between the two macros' streams, and that the
+products are 13 x 16 and 12 x 13 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - The draft set ``cells`` to 114,000, twice the estimate of 57,000, but
+       the size check allows 1.5 times the setting, so a synthesis of
+       171,000 cells would have passed, and with it a runaway of the
+       register copies.
+     - high
+     - The locked limits keep ``cells`` at 114,000 with a size ratio of
+       1.0, so the check fails above twice the estimate.
+     - sign-off ``size`` of ``xpic_cru_t3``
+   * - TR-2
+     - The draft put the derivative's die area into its configuration,
+       which can be edited, so after a utilization or timing miss the core
+       could grow and still sign off.
+     - medium
+     - The floorplan document states the die area from the first synthesis
+       by 1.0's rule. The configuration carries no die-area goal, and the
+       goal joins the locked limits when the derivative's RTL is frozen
+       after its first full pass.
+     - sign-off ``goals`` with the locked die-area goal, from the
+       derivative's closure on
+   * - TR-3
+     - ``make signoff`` held 1.0, 1.1, 1.2 and the grade to their sums but
+       not the low-power build, so a default changed for the derivative in a
+       layout script that both read could move the low-power layout and
+       still pass its sign-off.
+     - medium
+     - The final DEF and netlist sums of the low-power build from the
+       release 1.4 build are committed before any shared script changed and
+       checked with the other four. Every layout script that the derivative
+       changes takes the change as a setting whose default is the earlier
+       behaviour, and the derivative has folders of its own.
+     - ``make check-sums`` and ``make check-sums-bad`` in ``make signoff``
