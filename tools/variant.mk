@@ -1,4 +1,4 @@
-# Builds of revision 1.2 laid out anew in the 1.0 outline, with gatesyn and laypnr
+# Builds of revision 1.2 laid out anew, with gatesyn and laypnr
 # Each build sets NAME_DIR, NAME_DESIGN, NAME_PERIOD, NAME_CONFIG and
 # NAME_SETTINGS, then calls the rules below with its target prefix, its
 # variable prefix and its name in messages.
@@ -47,9 +47,10 @@ $(1)-views: $(1)
 	@$$($(2)_MAKE) views $$($(2)_GEOMETRY)
 
 # The project's own checks on the build's RTL, netlist, layout and views
+# A build in an outline of its own leaves out the comparisons with 1.0's
 $(1)-checks:
-	@$$(call run_checks,$(1)-checks,$(1)-checks-layout check-$(1)-geometry check-$(1)-geometry-bad \
-	  check-$(1)-straps check-$(1)-straps-bad $$($(2)_MORE_CHECKS))
+	@$$(call run_checks,$(1)-checks,$(1)-checks-layout $$(if $$($(2)_OWN_OUTLINE),,check-$(1)-geometry \
+	  check-$(1)-geometry-bad check-$(1)-straps check-$(1)-straps-bad) $$($(2)_MORE_CHECKS))
 
 $(1)-checks-layout:
 	@$$(MAKE) --no-print-directory CLK_PERIOD=$$($(2)_PERIOD) CHECKS_DIR=$$($(2)_CHECKS) \
