@@ -21,6 +21,11 @@ LOAD_LIMIT = 20
 PATH_REGISTERS = ["m_vld_pin*", "m_i0*", "m_q0*", "x_vld_pin*", "x_frm0*", "x_i0*", "x_q0*",
                   "u_align.*", "u_canc.*", "u_carrier.*", "u_est.*"]
 
+# Registers that a build adds to the list, by the design name of its DEF
+# The three-tap derivative's step-size copies in the register file drive 30
+# loads without their copies, so they are held to the limit there.
+BUILD_REGISTERS = {"xpic_cru_t3": ["u_regs.applied_mu*"]}
+
 # The clones that the specification names, which must each be found
 CLONES = ["u_carrier.table_cos_c*", "u_carrier.table_sin_c*", "u_carrier.ec_i15_c*", "u_carrier.ec_q15_c*"]
 
@@ -66,6 +71,9 @@ def unescape(name):
 
 def read_def(path):
     text = path.read_text()
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    if not design:
+        raise ValueError(f"{path} names no design")
     components = {}
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
@@ -84,7 +92,7 @@ def read_def(path):
         # Connections come before the first option, and routed points after it
         connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
         nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
-    return components, nets
+    return design.group(1), components, nets
 
 
 def main():
@@ -101,8 +109,11 @@ def main():
         print(f"{TAG}: FAIL {def_path} is missing (make layout writes it)", flush=True)
         sys.exit(1)
     directions = pin_directions(kit_lefs())
-    components, nets = read_def(def_path)
+    design, components, nets = read_def(def_path)
     print(f"{TAG}: {len(components)} instances, {len(nets)} nets", flush=True)
+    patterns = PATH_REGISTERS + BUILD_REGISTERS.get(design, [])
+    if design in BUILD_REGISTERS:
+        print(f"{TAG}: {design} adds {', '.join(BUILD_REGISTERS[design])} to the registers", flush=True)
 
     # Index each instance's pins to its nets
     net_of = {}
@@ -142,7 +153,7 @@ def main():
     # Count the loads of each register on the paths
     rows = []
     for inst, master in components.items():
-        if not FLOP.match(master) or not any(fnmatchcase(inst, pattern) for pattern in PATH_REGISTERS):
+        if not FLOP.match(master) or not any(fnmatchcase(inst, pattern) for pattern in patterns):
             continue
         net = net_of.get((inst, "Q"))
         if net is None:
