@@ -3,13 +3,15 @@
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/xpic_cru.v
+# The top module comes from the design file; a derivative's netlist keeps the file name
+SYNTH_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 PLACED_NETLIST ?= build/place/xpic_cru_placed.v
 
 # eqcheck refuses paths through the build link, so its runs use the real folder
 EQCHECK_DIR = $(shell readlink -f build)/eqcheck
 
 # Reference options, with TAPS only where make is given one
-REF_OPTIONS = --top xpic_cru $(if $(TAPS),-G TAPS=$(TAPS)) \
+REF_OPTIONS = --top $(SYNTH_TOP) $(if $(TAPS),-G TAPS=$(TAPS)) \
   --lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
   --lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -23,10 +25,10 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/synth.stamp: tools/synth.tcl constraints/xpic_cru.sdc $(DESIGN_JSON) $(RTL_FILES)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synthesis: xpic_cru into $(SYNTH_DIR)"
+	@echo "synthesis: $(SYNTH_TOP) into $(SYNTH_DIR)"
 	@rm -rf $(SYNTH_DIR)/stages
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl out=$(SYNTH_DIR) \
-	  sdc=constraints/xpic_cru.sdc taps=$(TAPS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  sdc=constraints/xpic_cru.sdc taps=$(TAPS) top=$(SYNTH_TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
@@ -40,7 +42,7 @@ eqcheck: $(SYNTH_NETLIST)
 	  --findings $(EQCHECK_DIR)/synth/reference.findings $(RTL_FILES)
 	cp $(SYNTH_NETLIST) $(EQCHECK_DIR)/synth/in/xpic_cru.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/synth/in/stages
-	sed -e 's|@KIT@|$(KIT)|g' -e 's|@NETLIST@|xpic_cru.v|' tools/eqcheck.yaml > $(EQCHECK_DIR)/synth/job.yaml
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@NETLIST@|xpic_cru.v|' -e "s|'xpic_cru'|'$(SYNTH_TOP)'|" tools/eqcheck.yaml > $(EQCHECK_DIR)/synth/job.yaml
 	cd $(EQCHECK_DIR)/synth && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -n 20 eqcheck.out; echo "equivalence failed: $(EQCHECK_DIR)/synth"; exit 1; }
 	@grep "Verdict" $(EQCHECK_DIR)/synth/eqcheck.out
@@ -56,7 +58,7 @@ eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	  --findings $(EQCHECK_DIR)/placed/reference.findings $(RTL_FILES)
 	python3 tools/drop_ports.py scan_out $(PLACED_NETLIST) $(EQCHECK_DIR)/placed/in/xpic_cru_placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/placed/in/stages
-	sed -e 's|@KIT@|$(KIT)|g' -e 's|@NETLIST@|xpic_cru_placed.v|' tools/eqcheck.yaml > $(EQCHECK_DIR)/placed/job.yaml
+	sed -e 's|@KIT@|$(KIT)|g' -e 's|@NETLIST@|xpic_cru_placed.v|' -e "s|'xpic_cru'|'$(SYNTH_TOP)'|" tools/eqcheck.yaml > $(EQCHECK_DIR)/placed/job.yaml
 	echo "constants: {scan_en: 0}" >> $(EQCHECK_DIR)/placed/job.yaml
 	cd $(EQCHECK_DIR)/placed && eqcheck --config job.yaml > eqcheck.out 2>&1 \
 	  || { tail -n 20 eqcheck.out; echo "equivalence failed: $(EQCHECK_DIR)/placed"; exit 1; }

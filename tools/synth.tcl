@@ -1,10 +1,10 @@
 # xpic_cru synthesis
 
 # Take the settings and RTL files from make
-set settings [dict create out build/synth sdc constraints/xpic_cru.sdc taps {}]
+set settings [dict create out build/synth sdc constraints/xpic_cru.sdc taps {} top xpic_cru]
 set rtl_files {}
 foreach word $argv {
-  if {[regexp {^(out|sdc|taps)=(.*)$} $word -> key value]} {
+  if {[regexp {^(out|sdc|taps|top)=(.*)$} $word -> key value]} {
     dict set settings $key $value
   } else {
     lappend rtl_files $word
@@ -34,7 +34,8 @@ set parameters {}
 if {[dict get $settings taps] ne ""} {
   set parameters [list -parameter TAPS=[dict get $settings taps]]
 }
-read_rtl -top xpic_cru {*}$parameters {*}$rtl_files
+set top [dict get $settings top]
+read_rtl -top $top {*}$parameters {*}$rtl_files
 
 # Keep every register of the source
 # Cloned table and error registers must survive with their names, and each
@@ -45,7 +46,11 @@ set_keep_registers
 set_reset_inputs {rst_n reg_rst_n}
 
 # Keep the units apart, so that every cell is named by its unit
-set_keep_hierarchy {cru_regif cru_regs cru_align cru_canceller cru_carrier cru_phase_est cru_bist}
+# A derivative's modules carry the suffix of its top (xpic_cru_t3 names
+# cru_regs_t3), so that one chip can hold both macros.
+set suffix [string range $top [string length xpic_cru] end]
+set units {cru_regif cru_regs cru_align cru_canceller cru_carrier cru_phase_est cru_bist}
+set_keep_hierarchy [lmap unit $units {string cat $unit $suffix}]
 
 # Read the flow constraints
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
@@ -56,7 +61,7 @@ puts "keeping [llength $clock_gates] clock gates"
 set_dont_touch $clock_gates
 
 # Synthesize
-puts "synthesizing xpic_cru into $out_dir"
+puts "synthesizing $top into $out_dir"
 synthesize -stages $out_dir/stages
 
 # Write the netlist and reports
