@@ -243,7 +243,8 @@ t3-src:
 ECO_CASES ?= tests/cases/eco
 METAL_CASES ?= tests/cases/metal
 GRADE_CASES ?= tests/cases/grade
-.PHONY: eco-cases metal-cases grade-cases check-cases check-cases-bad
+T3_CASES ?= tests/cases/t3
+.PHONY: eco-cases metal-cases grade-cases t3-cases check-cases check-cases-bad
 eco-cases: eco-src
 	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)
 metal-cases: metal-src
@@ -253,6 +254,11 @@ metal-cases: metal-src
 GRADE_CLK_PS := 6667
 grade-cases: grade-src
 	python3 $(GRADE_SRC)/model/gen_cases.py --clk-ps $(GRADE_CLK_PS) --out $(GRADE_CASES)
+
+# The three-tap derivative runs the 1.2 model and generator with three taps
+T3_CASE_TAPS := 3
+t3-cases: metal-src
+	python3 $(METAL_SRC)/model/gen_cases.py --taps $(T3_CASE_TAPS) --out $(T3_CASES)
 
 # Compare a regenerated case set with the committed one, file by file
 # A run folder is one that holds info.hex, so the 1.0 set leaves out the
@@ -279,13 +285,15 @@ compare_case_set = runs=$$( { ls $(3); for folder in $(2)/*/; do \
 CASES_CHECK_DIR ?= build/cases_check
 check-cases: eco-src metal-src grade-src
 	@status=0; \
-	for set in 1.0:model:tests/cases: 1.1:$(ECO_SRC)/model:$(ECO_CASES): \
-	  1.2:$(METAL_SRC)/model:$(METAL_CASES): grade:$(GRADE_SRC)/model:$(GRADE_CASES):$(GRADE_CLK_PS); do \
-	  IFS=: read name generator committed period <<< "$$set"; \
+	for set in 1.0:model:tests/cases:: 1.1:$(ECO_SRC)/model:$(ECO_CASES):: \
+	  1.2:$(METAL_SRC)/model:$(METAL_CASES):: grade:$(GRADE_SRC)/model:$(GRADE_CASES):$(GRADE_CLK_PS): \
+	  t3:$(METAL_SRC)/model:$(T3_CASES)::$(T3_CASE_TAPS); do \
+	  IFS=: read name generator committed period taps <<< "$$set"; \
 	  out=$(CASES_CHECK_DIR)/$$name; \
 	  rm -rf $$out; mkdir -p $$out; \
-	  echo "check-cases: $$name, $$generator/gen_cases.py$${period:+ --clk-ps $$period} into $$out"; \
-	  python3 $$generator/gen_cases.py --out $$out $${period:+--clk-ps $$period} 2>&1 | tee $$out.log; \
+	  options=$$(echo $${period:+--clk-ps $$period} $${taps:+--taps $$taps}); \
+	  echo "check-cases: $$name, $$generator/gen_cases.py$${options:+ $$options} into $$out"; \
+	  python3 $$generator/gen_cases.py --out $$out $$options 2>&1 | tee $$out.log; \
 	  if [ $${PIPESTATUS[0]} -ne 0 ]; then echo "check-cases: FAIL the generator of $$name stopped, see $$out.log"; status=1; fi; \
 	  $(call compare_case_set,check-cases $$name,$$committed,$$out) || status=1; \
 	done; \

@@ -13,7 +13,6 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import xpic_model as xm
-from xpic_model import TAPS
 from xpic_model import (REG_APPLY, REG_CTRL, REG_FREQ, REG_ID, REG_LOCK_AVG, REG_OFFSET,
                         REG_PHASE, REG_STAGE_LOCK, REG_STAGE_LOOP, REG_STAGE_WIN,
                         REG_STATUS, REG_TABLE_ADDR, REG_TABLE_DATA, REG_TAP, Settings,
@@ -42,6 +41,18 @@ def set_clock_period(period_ps):
 
 
 set_clock_period(DEFAULT_CLK_PS)
+
+
+# Set the tap count of the model that the cases are made for
+# Every model of a set is built through this name, so the cases and their
+# checks need no tap count of their own.
+def set_taps(count):
+    global TAPS, XpicModel
+    TAPS = count
+    XpicModel = functools.partial(xm.XpicModel, taps=count)
+
+
+set_taps(xm.TAPS)
 
 
 def clk_fall_time(e):
@@ -453,6 +464,41 @@ def build_bubbles(feedback):
     channel = Channel(14, qam=0, freq=freq, phase=-0.15, phase_noise=0.0002, noise=0.006, leak=LEAK2)
     place(stim, channel, vvvb_pattern(TRAFFIC, length - 40), early=8)
     ops += monitor_ops(7000, 12400, 600)
+    return stim, ops
+
+
+# Go on after a main reset with full QPSK traffic and a leakage over three
+# symbols, whose last term only a third tap cancels. This is a second part of
+# the bubbles run, because the sign-off takes at most twelve runs. The table
+# keeps its words through the reset, so it is not loaded again.
+LEAK3 = (0.07 + 0.04j, -0.04 + 0.03j, 0.05 - 0.03j)
+LEAK3_RESET = (12600, 12605)
+LEAK3_TRAFFIC = 12800
+LEAK3_TOLERANCE = 0.02
+LEAK3_TAIL = 3000
+LEAK3_SUMMARY = "; after a main reset, leakage over three symbols with every tap settled on its term"
+
+
+def extend(stim, length):
+    extra = length - stim.length
+    stim.rst_n += [1] * extra
+    stim.main += [None] * extra
+    stim.cross += [None] * extra
+    stim.bist += [None] * extra
+    stim.length = length
+
+
+def build_bubbles_leak3(feedback):
+    length = 17400
+    freq = 1e-4
+    stim, ops = build_bubbles(feedback)
+    extend(stim, length)
+    stim.reset(*LEAK3_RESET)
+    channel = Channel(41, qam=0, freq=freq, phase=0.15, phase_noise=0.0002, noise=0.006, leak=LEAK3)
+    place(stim, channel, full_pattern(LEAK3_TRAFFIC, length - 40), early=5)
+    ops += [("wait", LEAK3_RESET[1] + 10), ("w", REG_OFFSET, 3 + 5), ("w", REG_FREQ, freq_word(freq)),
+            ("w", REG_CTRL, 3)]
+    ops += monitor_ops(LEAK3_TRAFFIC + 400, length - 200, 400)
     return stim, ops
 
 
@@ -888,11 +934,54 @@ def check_resets(stim, driver, result):
         after[0], MAIN_RESET[1], in_flight + 9)
 
 
-def check_bubbles(stim, driver, result):
-    taps = [xm.sext(r, 16) / 16384.0 + 1j * xm.sext(r >> 16, 16) / 16384.0 for r, _ in reads(driver, REG_TAP)[-1:]]
-    taps += [xm.sext(r, 16) / 16384.0 + 1j * xm.sext(r >> 16, 16) / 16384.0 for r, _ in reads(driver, REG_TAP + 1)[-1:]]
+def tap_value(word):
+    return xm.sext(word, 16) / 16384.0 + 1j * xm.sext(word >> 16, 16) / 16384.0
+
+
+def last_tap(driver, k, start=0, stop=None):
+    words = [r for r, e in reads(driver, REG_TAP + k) if e >= start and (stop is None or e < stop)]
+    return tap_value(words[-1])
+
+
+def check_bubbles(stim, driver, result, stop=None):
+    taps = [last_tap(driver, k, stop=stop) for k in range(2)]
     check(abs(taps[0] + LEAK2[0]) < 0.02 and abs(taps[1] + LEAK2[1]) < 0.02, "taps %r" % taps)
     return "taps %.3f%+.3fj %.3f%+.3fj" % (taps[0].real, taps[0].imag, taps[1].real, taps[1].imag)
+
+
+# decision error power of the last QPSK outputs, in dB against the symbol power (2.0)
+def error_power(outputs):
+    total = 0
+    for o in outputs:
+        yr, yi = xm.sext(o[2], 12), xm.sext(o[3], 12)
+        total += (yr - xm.decide(yr, 0)) ** 2 + (yi - xm.decide(yi, 0)) ** 2
+    return 10 * math.log10(total / len(outputs) / 1024.0 ** 2 / 2.0)
+
+
+# Each tap that the model has must settle within the tolerance of its leakage
+# term. The third term stands well clear of the tolerance, so a third tap left
+# near zero fails, and with three taps the error must lie 10 dB below it.
+def check_leak3(driver, clk_out):
+    taps = [last_tap(driver, k, start=LEAK3_TRAFFIC) for k in range(min(TAPS, len(LEAK3)))]
+    text = " ".join("%.3f%+.3fj" % (tap.real, tap.imag) for tap in taps)
+    off = [k for k, tap in enumerate(taps) if abs(tap + LEAK3[k]) >= LEAK3_TOLERANCE]
+    check(not off, "taps %s miss the leakage %r at %r" % (text, LEAK3, off))
+    check(abs(LEAK3[-1]) > 2 * LEAK3_TOLERANCE, "third leakage term within twice the tolerance of zero")
+    edges = [e for e in range(LEAK3_TRAFFIC, len(clk_out)) if clk_out[e][0]][-LEAK3_TAIL:]
+    check(len(edges) == LEAK3_TAIL and edges[0] > LEAK3_TRAFFIC + 1000, "too few outputs after convergence")
+    power = error_power([clk_out[e] for e in edges])
+    third = 10 * math.log10(abs(LEAK3[2]) ** 2)
+    check(TAPS < len(LEAK3) or power < third - 10, "error power %.1f dB, third term %.1f dB" % (power, third))
+    text += "; error power %.1f dB over edges %d to %d" % (power, edges[0], edges[-1])
+    uncancelled = sum(abs(h) ** 2 for h in LEAK3[TAPS:])
+    if uncancelled:
+        text += ", leakage without a tap %.1f dB" % (10 * math.log10(uncancelled))
+    return "taps " + text
+
+
+def check_bubbles_leak3(stim, driver, result):
+    first = check_bubbles(stim, driver, result, stop=LEAK3_RESET[0])
+    return first + "; after the reset " + check_leak3(driver, result[2])
 
 
 def check_registers(stim, driver, result):
@@ -1020,6 +1109,10 @@ CASES = [
 ]
 
 
+# Runs that take a second part at three taps and more
+EXTENDED = {"bubbles": (build_bubbles_leak3, check_bubbles_leak3, LEAK3_SUMMARY)}
+
+
 class Feedback:
     def __init__(self, model, stim, driver):
         self.marks = list(model.marks)
@@ -1059,6 +1152,8 @@ def write_case(folder, name, summary, stim, driver, result):
     model, rows, clk_out, reg_in, reg_out = result
     n_clk, n_reg = len(rows), len(reg_in)
     period = "" if CLK_PS == DEFAULT_CLK_PS else "// Period of clk %d ps (--clk-ps %d)\n" % (CLK_PS, CLK_PS)
+    if TAPS != xm.TAPS:
+        period += "// Model with %d taps (--taps %d)\n" % (TAPS, TAPS)
     if n_clk > CLK_LINES_MAX or n_reg > REG_LINES_MAX:
         raise RuntimeError("%s: too many lines" % name)
     os.makedirs(folder, exist_ok=True)
@@ -1124,12 +1219,19 @@ def main():
     parser = argparse.ArgumentParser(description="Generate the xpic_cru testbench vectors.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--clk-ps", type=int, default=DEFAULT_CLK_PS, help="clk period of the runs in ps")
+    parser.add_argument("--taps", type=int, default=xm.TAPS, help="canceller taps of the model")
+    parser.add_argument("--three-symbol-leakage", action="store_true",
+                        help="extend the bubbles run at fewer than three taps too")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     set_clock_period(args.clk_ps)
+    set_taps(args.taps)
     for name, build, verify, summary in CASES:
         if args.names and name not in args.names:
             continue
+        if name in EXTENDED and (TAPS >= 3 or args.three_symbol_leakage):
+            build, verify, part = EXTENDED[name]
+            summary += part
         start = time.time()
         stim, driver, result = generate(name, build)
         detail = verify(stim, driver, result)
