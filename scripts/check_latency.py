@@ -95,7 +95,7 @@ def main():
         work = Path(args.work).resolve()
         work.mkdir(parents=True, exist_ok=True)
         primitives, cells = simulation.cell_models()
-        bench = simulation.need_file(ROOT / "tb" / "latency_tb.sv", "bench")
+        bench = simulation.design_bench(args.design, "latency_tb.sv")
 
         # Gather the design and write its probes
         if args.netlist:

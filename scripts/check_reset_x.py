@@ -31,7 +31,7 @@ def main():
         _, files = simulation.design_sources(args.design)
         sources = simulation.copy_and_patch(files, work, args.patch, TAG)
         primitives, cells = simulation.cell_models()
-        bench = simulation.need_file(ROOT / "tb" / "reset_x_tb.sv", "bench")
+        bench = simulation.design_bench(args.design, "reset_x_tb.sv")
         say(TAG, f"{len(sources)} design files, {len(simulation.MEMORIES)} memory models, bench {bench.name}")
         file_list = simulation.write_file_list(
             work / "files.f",

@@ -56,6 +56,13 @@ def design_sources(design_path):
     return design, files
 
 
+# A build's bench patch may rename the design's top in its copy of every
+# bench, so a check takes its bench from the folder of the design's own.
+def design_bench(design_path, name):
+    design = json.loads(need_file(design_path, "design description").read_text())
+    return need_file(ROOT / Path(design["bench"]["files"][0]).parent / name, "bench")
+
+
 def copy_and_patch(files, work, patches, tag):
     """Copy the sources under work/src and apply each patch there."""
     source_dir = work / "src"
