@@ -12,13 +12,14 @@ import pya
 
 def read_settings(names):
     script = "source flow/settings.tcl\n" + "".join(f"puts [join ${name} \\x1f]\n" for name in names)
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    # Run the script as a file, because tclsh on a bare pipe goes on after an error
+    result = subprocess.run(["tclsh", "/dev/stdin"], input=script, capture_output=True, text=True, check=True)
     return dict(zip(names, (line.split("\x1f") for line in result.stdout.splitlines())))
 
 
 def main():
     settings = read_settings(["design", "tech_lef", "cell_lef", "macro_lefs", "stream_tech", "stream_map",
-                              "stream_gds", "stream_empty"])
+                              "stream_gds", "stream_empty", "stream_cell_prefix"])
     top = settings["design"][0]
     print(f"gds: reading {def_file}")
     technology = pya.Technology()
@@ -54,6 +55,26 @@ def main():
         if cell.name != top and cell.parent_cells() == 0:
             print(f"gds: cell {cell.name} is placed nowhere")
             faults += 1
+
+    # Prefix the generated cells
+    # Every cell that is neither the top nor in the kit's layouts came from the
+    # DEF (its vias), and another macro in the chip may use the same names.
+    prefix = settings["stream_cell_prefix"][0]
+    if prefix:
+        kit_cells = set()
+        for path in settings["stream_gds"]:
+            kit_layout = pya.Layout()
+            kit_layout.read(path)
+            kit_cells.update(cell.name for cell in kit_layout.each_cell())
+        generated = [cell for cell in result.each_cell() if cell.name != top and cell.name not in kit_cells]
+        for cell in generated:
+            name = prefix + cell.name
+            if result.has_cell(name):
+                print(f"gds: cannot rename {cell.name}, cell {name} exists")
+                faults += 1
+            else:
+                result.rename_cell(cell.cell_index(), name)
+        print(f"gds: {len(generated)} generated cells renamed with prefix {prefix}")
 
     result.write(out)
     print(f"gds: wrote {out}, {sum(1 for _ in result.each_cell())} cells, {faults} faults")

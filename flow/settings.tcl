@@ -218,6 +218,9 @@ foreach cell $memory_cells {
   lappend stream_gds $kit/sg13g2_sram/gds/$cell.gds
 }
 set stream_empty {RM_IHPSG13_[12]P_BITKIT_16x2_[A-Za-z_]+}
+# Prefix of the cells that the stream generates (the vias of the DEF), none
+# by default. A macro that a chip carries beside another takes one of its own.
+set stream_cell_prefix {}
 
 # Pictures
 set picture_hidden_layers {placement {Metal1 Metal5} final {Metal1 Metal3 Metal5}}
