@@ -190,6 +190,46 @@ what the models leave out:
 * Memory corner. The kit characterizes the fast memories at -55 C, so the
   fast model joins -40 C cells with -55 C memories.
 
+Merging with the three-tap derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three-tap derivative ``xpic_cru_t3`` is a macro of its own, and a chip
+can carry it beside ``xpic_cru``. Its netlist, abstract, timing views and
+GDS must define the top ``xpic_cru_t3`` and no other module, cell or library
+name that the two-tap macro defines, apart from the kit's. The names that both
+streams share are those of the kit's cells (``sg13g2_*``) and of the memories
+(``RM_IHPSG13_*``) with the sub-cells of their layouts. Both streams take
+these from the same kit files, so each shared cell is equal in both.
+
+The stream writer also makes a cell for every via of the routed DEF, with
+names such as ``VIA_Via1_s`` that every build of the two-tap macro uses as
+well. The derivative's stream gives each of these cells the prefix
+``xpic_cru_t3_``, which the layout setting ``stream_cell_prefix`` sets, so
+no via cell of one macro can take the place of the other's in the merged
+stream. The setting is empty by default, and the 1.2 stream written with it
+empty equals the released one record for record, apart from the dates in
+its headers.
+
+Keep one copy of each shared cell when you merge the two streams. KLayout,
+for example, adds the shapes of a second cell of the same name to the first
+by default, which doubles every shape of the kit's cells. Read the second
+stream with the cell conflict resolution ``SkipNewCell`` instead, so that
+its instances of the shared cells refer to the copy already read.
+
+``make check-t3-names`` lists the names that each file defines (Verilog
+modules, LEF macros, Liberty libraries and cells, the SPEF design and the
+GDS cells) and fails on every name that both macros define outside the kit,
+and on a file that it cannot read or that defines nothing. It reads the
+derivative's final netlist and GDS and its views against the 1.2 netlist,
+GDS and abstract, with the 1.2 Liberty and SPEF files where ``make
+metal-views`` has written them. The kit's names are those of the cell and
+memory layouts that the stream merges. ``make check-t3-names-bad`` sees the
+check fail with the 1.2 GDS in place of the derivative's, with the
+derivative's DEF streamed without the prefix, and with an empty Liberty
+file. Both were run on copies of the 1.2 files renamed to ``xpic_cru_t3``
+and streamed with the prefix, where the check passed, and not yet on the
+derivative's own layout.
+
 Clocks
 ------
 
