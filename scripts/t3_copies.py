@@ -3,25 +3,15 @@
 
 import argparse
 import re
-import sys
 from pathlib import Path
 
 import grade_proof
-from grade_proof import KIND, read_liberty, read_netlist
+from grade_proof import KIND, fail, read_liberty, read_netlist, say
 
-TAG = "t3 copies"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?")
 CONNECTION = re.compile(r"^(\s*\.(\w+)\()(.*)(\)\s*,?\s*)$")
 MODULE = re.compile(r"^module\s+([A-Za-z_][\w$]*)\s*\(", re.M)
-
-
-def say(text):
-    print(f"{TAG}: {text}", flush=True)
-
-
-def fail(text):
-    print(f"{TAG}: FAIL {text}", flush=True)
-    sys.exit(1)
+grade_proof.TITLE = "t3 copies"
 
 
 def written(net):
@@ -123,13 +113,13 @@ def fold(arguments):
                 copies[name] = target
             break
     for text, count in matched.items():
-        say(f"rule {text}: {count} copies")
+        say(f"rule {text} matches {count} registers")
         if count == 0:
             errors.append(f"rule {text} matches no register of the derivative")
     if errors:
         for line in errors:
             print(f"  {line}")
-        fail(f"{len(errors)} copies cannot be paired with an original")
+        fail(f"{len(errors)} faults stop the pairing of copies with their originals")
     others = len(candidate_registers - golden_registers) - len(copies)
     say(f"{len(copies)} copies paired with their originals; {others} other registers only in the derivative "
         f"are left to the register sets")
