@@ -76,26 +76,28 @@ prove-t3-taps2-paired:
 T3_BAD_COPY := u_canc.token15_c[15]$$_DFF_PN0_
 T3_BAD_SOURCE := u_canc.token[13]$$_DFF_PN0_
 T3_BAD_INVERTED := u_canc.main_vld6_c[20]$$_DFF_PN0_
+
+# Run the proof on one bad copy and find the difference at its register
+# $(1): name of the bad copy, $(2): register, $(3): what is wrong with it
+define copy_fault
+	@$(call expect_failure,prove-t3-bad,\
+	  $(MAKE) --no-print-directory prove-t3-netlist T3_CANDIDATE=$(T3_BAD_DIR)/$(1).v T3_PROOF_DIR=$(T3_PROOF_DIR)_bad_$(1),\
+	  $(T3_BAD_DIR)/$(1).log,Verdict: NOT-EQUIVALENT \(exit 1\))
+	@jq -e --arg point '$(2):data' '$(GATE_FAULT)' $(T3_PROOF_DIR)_bad_$(1)/report.json > /dev/null \
+	  || { echo 'prove-t3-bad: FAIL the checker did not find the difference at $(2)'; exit 1; }
+	@echo 'prove-t3-bad: $(3) failed the proof at $(2)'
+endef
+
 prove-t3-bad: t3-synth t3-reference-synth
 	@test -f tools/checks.mk || { echo "prove-t3-bad: FAIL tools/checks.mk is missing"; exit 1; }
 	@mkdir -p $(T3_BAD_DIR)
 	@$(T3_COPY_SCRIPT) bad-copy $(addprefix --lib ,$(PROOF_LIBS)) --register '$(T3_BAD_COPY)' \
 	  --source '$(T3_BAD_SOURCE)' -o $(T3_BAD_DIR)/other_bit.v $(T3_CANDIDATE)
-	@$(call expect_failure,prove-t3-bad,\
-	  $(MAKE) --no-print-directory prove-t3-netlist T3_CANDIDATE=$(T3_BAD_DIR)/other_bit.v T3_PROOF_DIR=$(T3_PROOF_DIR)_bad_bit,\
-	  $(T3_BAD_DIR)/other_bit.log,Verdict: NOT-EQUIVALENT \(exit 1\))
-	@jq -e --arg point '$(T3_BAD_COPY):data' '$(GATE_FAULT)' $(T3_PROOF_DIR)_bad_bit/report.json > /dev/null \
-	  || { echo 'prove-t3-bad: FAIL the checker did not find the difference at $(T3_BAD_COPY)'; exit 1; }
-	@echo 'prove-t3-bad: the copy that loads another bit failed the proof at $(T3_BAD_COPY)'
+	$(call copy_fault,other_bit,$(T3_BAD_COPY),the copy that loads another bit)
 
 	@$(T3_COPY_SCRIPT) bad-inverted $(addprefix --lib ,$(PROOF_LIBS)) --register '$(T3_BAD_INVERTED)' \
 	  -o $(T3_BAD_DIR)/inverted.v $(T3_CANDIDATE)
-	@$(call expect_failure,prove-t3-bad,\
-	  $(MAKE) --no-print-directory prove-t3-netlist T3_CANDIDATE=$(T3_BAD_DIR)/inverted.v T3_PROOF_DIR=$(T3_PROOF_DIR)_bad_inverted,\
-	  $(T3_BAD_DIR)/inverted.log,Verdict: NOT-EQUIVALENT \(exit 1\))
-	@jq -e --arg point '$(T3_BAD_INVERTED):data' '$(GATE_FAULT)' $(T3_PROOF_DIR)_bad_inverted/report.json > /dev/null \
-	  || { echo 'prove-t3-bad: FAIL the checker did not find the difference at $(T3_BAD_INVERTED)'; exit 1; }
-	@echo 'prove-t3-bad: the copy with its data inverted failed the proof at $(T3_BAD_INVERTED)'
+	$(call copy_fault,inverted,$(T3_BAD_INVERTED),the copy with its data inverted)
 
 	@$(call expect_failure,prove-t3-bad,\
 	  $(MAKE) --no-print-directory prove-t3-netlist T3_COPIES='$(T3_COPIES) u_canc.no_such_copy/4' \
