@@ -5,8 +5,8 @@ set design xpic_cru_t3
 # Floorplan: core and die
 # 3:2 core sized for 53% utilization from the derivative's first synthesis,
 # on 1.0's site and row grid with 1.0's margins
-set core_width 1782.72
-set core_height 1186.92
+set core_width 1783.68
+set core_height 1190.70
 set utilization_range {50.0 70.0}
 
 # Layout stream
