@@ -471,7 +471,13 @@ def build_bubbles(feedback):
 # symbols, whose last term only a third tap cancels. This is a second part of
 # the bubbles run, because the sign-off takes at most twelve runs. The table
 # keeps its words through the reset, so it is not loaded again.
+# The third tap starts from a preset of 0.5 + 0.5j, far from its term, with a
+# step size other than the reset value. Its first steps then reach the top
+# bits of the step's shifter, where a copy of the step size that kept its
+# reset value shows, as no smaller error does.
 LEAK3 = (0.07 + 0.04j, -0.04 + 0.03j, 0.05 - 0.03j)
+LEAK3_SETTINGS = Settings(0, 6, 14, 7, 64, 0x0800, 0x1000)
+LEAK3_PRESET = 0x20002000
 LEAK3_RESET = (12600, 12605)
 LEAK3_TRAFFIC = 12800
 LEAK3_TOLERANCE = 0.02
@@ -496,7 +502,8 @@ def build_bubbles_leak3(feedback):
     stim.reset(*LEAK3_RESET)
     channel = Channel(41, qam=0, freq=freq, phase=0.15, phase_noise=0.0002, noise=0.006, leak=LEAK3)
     place(stim, channel, full_pattern(LEAK3_TRAFFIC, length - 40), early=5)
-    ops += [("wait", LEAK3_RESET[1] + 10), ("w", REG_OFFSET, 3 + 5), ("w", REG_FREQ, freq_word(freq)),
+    ops += [("wait", LEAK3_RESET[1] + 10)] + settings_ops(LEAK3_SETTINGS)
+    ops += [("w", REG_OFFSET, 3 + 5), ("w", REG_FREQ, freq_word(freq)), ("w", REG_TAP + 2, LEAK3_PRESET),
             ("w", REG_CTRL, 3)]
     ops += monitor_ops(LEAK3_TRAFFIC + 400, length - 200, 400)
     return stim, ops
