@@ -359,3 +359,13 @@ this file give cause, fix and figures.
      - 0
      - 53,027
      - 769,649
+   * - r26 three-tap derivative function, RTL
+     - ``7f5bed0``
+     - RTL simulation, mutants, coverage, faults
+     -
+     -
+     -
+     -
+     -
+     -
+     -
