@@ -38,7 +38,8 @@ already holds twelve, so the case is a second part of ``bubbles``, as the
 mask's cases of 1.2 are of ``lock_lost``. After edge 12599 a main reset
 returns every register to its reset value, and the part sends QPSK with
 leakage terms of 0.07 + 0.04j, -0.04 + 0.03j and 0.05 - 0.03j at delays of
-0, 1 and 2 symbols. ``tests/cases/t3/README.rst`` gives the part in full.
+0, 1 and 2 symbols. The set's description (Test cases of the three-tap
+derivative, Leakage over three symbols) gives the part in full.
 Sets made with fewer than three taps leave it out, unless
 ``--three-symbol-leakage`` is given. The generator stops unless each tap
 settles within 0.02 of its term, and, with three taps, unless the error lies
@@ -196,7 +197,7 @@ Not run
   limit above.
 * The first line of each generated file names the 1.2 generator and ``make
   metal-cases``, as the generator writes it. The third line gives ``--taps
-  3``, and the set's README names ``make t3-cases``.
+  3``, and the set's description names ``make t3-cases``.
 * The two-tap comparison on the RTL was built and run by hand, outside the
   sign-off, and its vectors are not committed.
 * Mutants 5, 25 and 97 stay survivors, within the sign-off's bars.
