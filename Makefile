@@ -76,7 +76,13 @@ ci:
 	@echo "ci: low-power build synthesis to placement, and its fanout"
 	$(MAKE) lp-layout
 	$(MAKE) check-fanout FANOUT_DEF=$(LP_DIR)/place/xpic_cru_placed.def CHECKS_DIR=$(LP_DIR)/checks
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: three-tap derivative bench on its own vectors"
+	$(MAKE) t3-src
+	signoff run signoff/xpic_cru_t3.toml --only lock,design,bench -j 6 --out $(CI_OUT)/t3_function
+	@echo "ci: three-tap derivative synthesis to placement, and its fanout"
+	$(MAKE) t3-layout
+	$(MAKE) check-fanout FANOUT_DEF=$(T3_DIR)/place/xpic_cru_placed.def CHECKS_DIR=$(T3_DIR)/checks
+	@echo "ci: 15 passed, 0 failed"
 
 # Feed points of the IR drop analysis, from the final layout's supply straps
 # The file is rewritten only when its content changes, because the grade's
@@ -93,7 +99,8 @@ power-sources: $(FINAL_DEF)
 # beside them the 150 MHz grade and the low-power build, each built on its
 # own. The 1.2 synthesis, which all read, is made first, and the proofs take
 # it as it is. Revision 1.2 is then measured over the low-power build's
-# window, and every layout is held to the sums of its release.
+# window, the three-tap derivative is built, signed off and measured over the
+# same window, and every earlier layout is held to the sums of its release.
 # Only SIGNOFF PASS is signed off; every step runs even if one before it
 # fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
@@ -107,12 +114,15 @@ GRADE_SIGNOFF_LOG ?= build/signoff/xpic_cru_150.log
 LP_SIGNOFF_OUT ?= build/signoff/xpic_cru_lp
 LP_RUN_OUT ?= build/signoff/xpic_cru_lp-run
 LP_SIGNOFF_LOG ?= build/signoff/xpic_cru_lp.log
+T3_SIGNOFF_LOG ?= build/signoff/xpic_cru_t3.log
+T3_WINDOW_OUT ?= build/signoff/xpic_cru_t3-window
 SIGNOFF_FLAGS ?=
 .PHONY: revisions-signoff grade-signoff lp-signoff
 signoff:
 	@mkdir -p $(dir $(GRADE_SIGNOFF_LOG)) $(dir $(LP_SIGNOFF_LOG))
-	@echo "signoff: the 150 MHz grade and the low-power build are built and signed off beside the revisions"
-	@echo "signoff: logs in $(GRADE_SIGNOFF_LOG) and $(LP_SIGNOFF_LOG)"
+	@echo "signoff: the 150 MHz grade and the low-power build are built and signed off beside the revisions,"
+	@echo "signoff: and the three-tap derivative after them"
+	@echo "signoff: logs in $(GRADE_SIGNOFF_LOG), $(LP_SIGNOFF_LOG) and $(T3_SIGNOFF_LOG)"
 	$(MAKE) --no-print-directory metal-synth
 	@status=0; \
 	$(MAKE) --no-print-directory grade-signoff GRADE_PROOF_DEPS= > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
@@ -123,6 +133,10 @@ signoff:
 	grep -E "^SIGNOFF |^grade-checks: |^signoff: " $(GRADE_SIGNOFF_LOG); \
 	grep -E "^SIGNOFF |^lp-checks: |^signoff: |^figures: " $(LP_SIGNOFF_LOG); \
 	signoff run signoff/measure/metal_window.toml --only power -j 8 --out $(METAL_WINDOW_OUT) || status=1; \
+	$(MAKE) --no-print-directory t3-signoff > $(T3_SIGNOFF_LOG) 2>&1 \
+	  || { status=1; echo "signoff: the three-tap derivative failed, see $(T3_SIGNOFF_LOG)"; }; \
+	grep -E "^SIGNOFF |^t3-checks: |^signoff: " $(T3_SIGNOFF_LOG); \
+	signoff run signoff/measure/t3_window.toml --only power -j 8 --out $(T3_WINDOW_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-sums check-sums-bad || status=1; \
 	exit $$status
 

@@ -953,3 +953,58 @@ check-sums``).
      - Cells that the repairs made larger than their paths need are sized
        down until setup slack reaches the floor of the stage.
 
+
+Three-tap derivative
+--------------------
+
+The derivative ``xpic_cru_t3`` (``make t3``) is laid out with the grade's
+flow and settings in an outline of its own, sized by the rule of 1.0 from
+its own first synthesis (``make t3-synth``: 58,329 cells, 5,780 of them
+registers). ``flow/t3_settings.tcl`` is read last and sets only the design's
+name, the core and the stream's cell prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells and memories, first synthesis
+     - 1,123,918 um2 (785,630 um2 of cells and the same four memories)
+   * - Core area for 53%
+     - 1,123,918 / 0.53 = 2,120,600 um2
+   * - Width, sqrt(1.5 x area)
+     - 1,783.5 um, taken as 3,716 sites of 0.48 um = 1,783.68 um
+   * - Height, width / 1.5
+     - 1,189.0 um, taken as 315 rows of 3.78 um = 1,190.70 um
+   * - Core
+     - 1,783.68 x 1,190.70 um = 2,123,829 um2, 52.9% at synthesis
+   * - Margins
+     - 10.08 um west and east, 11.34 um south and north, as in 1.0
+   * - Die
+     - 1,803.84 x 1,213.38 um = 2,188,742 um2
+
+The die area joins the derivative's locked limits as a goal when its RTL is
+frozen; its configuration carries none.
+
+The memories take 1.0's places relative to the corners and the north edge:
+the alignment buffer at (10.08, 11.34) in the south-west corner, the symbol
+delay at (1,090.93, 11.34) in the south-east corner, the phasor history at
+(1,090.93, 1,065.07) in the north-east corner, and the NCO table at
+(634.29, 1,083.26), 40 um west of the history. The pins keep 1.2's sides,
+order and pitch. The streams are centred on the west edge and the output on
+the east edge, and the north pins run from x = 20 um to 352 um, west of the
+table's keep-out at 624 um. Clock and reset stand at the centre of the south
+edge. The supply straps follow the pitch rules of 1.0 over the larger core,
+and ``make t3-power-sources`` writes the feed points of the IR drop analysis
+from the derivative's own TopMetal1 straps at the 100 um rule into
+``signoff/xpic_cru_t3.power.toml`` (433 points, against 311 for 1.0).
+The spare groups stand on 1.1's 150 um grid over the new core, 78 groups
+against 54, placed before detailed placement and off the chains and trees.
+
+The canceller takes the west half of the core between the input pins and
+the carrier loop. Global placement sets each tap's registers where their
+nets are shortest, and the three taps share the delay line and the error
+copies, so the taps' registers come out interleaved rather than in bands
+(``scripts/unit_places.py`` tables where each tap stands). Fences for the
+taps were tried at placement and left out, because the placer's regions bar
+every other cell from them and the remaining core could not hold the rest.

@@ -157,6 +157,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Shift a pattern through every scan chain of a netlist and check that it leaves "
                     "after the chain's length.")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description, for its bench folder")
     parser.add_argument("--netlist", default=str(ROOT / "build" / "place" / "xpic_cru_placed.v"))
     parser.add_argument("--chains", default=str(ROOT / "build" / "place" / "xpic_cru_chains.txt"),
                         help="chain list: a header, then 'CHAIN ORDER INSTANCE CLOCK' for each flip-flop")
@@ -210,7 +211,7 @@ def main():
         file_list = simulation.write_file_list(
             work / "files.f",
             [copy] + simulation.memory_models()
-            + [primitives, ROOT / "tb" / "scan_cells.v", simulation.need_file(ROOT / "tb" / "scan_shift_tb.sv", "bench")],
+            + [primitives, ROOT / "tb" / "scan_cells.v", simulation.design_bench(args.design, "scan_shift_tb.sv")],
             include_dirs=[work], defines=["FUNCTIONAL"], libraries=[cells])
         code, lines = simulation.run_simulation(template, file_list, "scan_shift_tb", work / "simulation.log", TAG,
                                                 args.timeout, progress=r"^(shift|MEASURE|SCAN)")
