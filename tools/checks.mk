@@ -71,7 +71,7 @@ check-latency-netlist:
 	  --netlist $(CHECK_NETLIST) --work $(CHECKS_DIR)/latency_netlist
 
 check-scan:
-	python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --netlist $(CHECK_NETLIST) \
+	python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) \
 	  --chains $(CHECK_CHAINS) --work $(CHECKS_DIR)/scan
 
 # See the chain checks fail on a flip-flop off the chains
@@ -96,14 +96,14 @@ check-chains-bad:
 	@head -n -1 $(CHECK_CHAINS) > $(CHAINS_BAD_DIR)/chains_short.txt
 	@echo "check-chains-bad: $(CHECK_CHAINS) without $$(tail -n 1 $(CHECK_CHAINS) | cut -f 3) must fail the shift check"
 	@$(call expect_failure,check-chains-bad,\
-	  python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --netlist $(CHECK_NETLIST) \
+	  python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) \
 	    --chains $(CHAINS_BAD_DIR)/chains_short.txt --work $(CHAINS_BAD_DIR)/scan,\
 	  $(CHAINS_BAD_DIR)/scan.log,1 scan flip-flops outside .* are on no chain)
 	@echo "check-chains-bad: PASS the three bad inputs failed"
 
 # Try the shift bench on chains stitched by the script itself
 check-scan-test:
-	python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --netlist $(CHECK_NETLIST) \
+	python3 scripts/check_scan.py --simulate '$(SIMULATE_NETLIST)' --design $(CHECK_DESIGN) --netlist $(CHECK_NETLIST) \
 	  --stitch-test --work $(CHECKS_DIR)/scan_test
 
 # Time the loop stages and judge the table

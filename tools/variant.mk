@@ -53,7 +53,7 @@ $(1)-checks:
 	  check-$(1)-geometry-bad check-$(1)-straps check-$(1)-straps-bad) $$($(2)_MORE_CHECKS))
 
 $(1)-checks-layout:
-	@$$(MAKE) --no-print-directory CLK_PERIOD=$$($(2)_PERIOD) CHECKS_DIR=$$($(2)_CHECKS) \
+	@$$(MAKE) --no-print-directory CLK_PERIOD=$$($(2)_PERIOD) LAYOUT_SETTINGS='$$($(2)_SETTINGS)' CHECKS_DIR=$$($(2)_CHECKS) \
 	  CHECK_DESIGN=$$($(2)_DESIGN) CHECK_DEF=$$($(2)_FINAL_DIR)/xpic_cru.def \
 	  CHECK_NETLIST=$$($(2)_FINAL_DIR)/xpic_cru.v CHECK_CHAINS=$$($(2)_CHAINS) \
 	  CHECK_SPEF=$$($(2)_VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef FANOUT_DEF=$$($(2)_DIR)/place/xpic_cru_placed.def \
