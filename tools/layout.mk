@@ -87,7 +87,8 @@ layout-stamps:
 %.stamp: layout-stamps
 	@mkdir -p $(@D)
 	@{ laypnr -version; klayout -v; echo "threads $(LAYOUT_THREADS) $(ROUTE_THREADS)"; \
-	  $(if $(CLK_PERIOD),echo "clk period $(CLK_PERIOD)";) sha256sum $(filter-out layout-stamps,$^); } | sha256sum > $@.new
+	  $(if $(CLK_PERIOD),echo "clk period $(CLK_PERIOD)";) $(if $(SYNTH_KEEP),echo "synthesis keeps $(SYNTH_KEEP)";) \
+	  sha256sum $(filter-out layout-stamps,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(basename $(@F)) changed"; fi
 
 # Run one stage, keep its log, and drop its outputs if it fails

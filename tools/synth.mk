@@ -6,6 +6,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/xpic_cru.v
 # The top module comes from the design file; a derivative's netlist keeps the file name
 SYNTH_TOP = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 PLACED_NETLIST ?= build/place/xpic_cru_placed.v
+# Modules kept whole besides the units, where a build names them
+SYNTH_KEEP ?=
 
 # eqcheck refuses paths through the build link, so its runs use the real folder
 EQCHECK_DIR = $(shell readlink -f build)/eqcheck
@@ -28,7 +30,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@echo "synthesis: $(SYNTH_TOP) into $(SYNTH_DIR)"
 	@rm -rf $(SYNTH_DIR)/stages
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl out=$(SYNTH_DIR) \
-	  sdc=constraints/xpic_cru.sdc taps=$(TAPS) top=$(SYNTH_TOP) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  sdc=constraints/xpic_cru.sdc taps=$(TAPS) top=$(SYNTH_TOP) $(if $(SYNTH_KEEP),"keep=$(SYNTH_KEEP)") \
+	  $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt

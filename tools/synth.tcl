@@ -1,10 +1,10 @@
 # xpic_cru synthesis
 
 # Take the settings and RTL files from make
-set settings [dict create out build/synth sdc constraints/xpic_cru.sdc taps {} top xpic_cru]
+set settings [dict create out build/synth sdc constraints/xpic_cru.sdc taps {} top xpic_cru keep {}]
 set rtl_files {}
 foreach word $argv {
-  if {[regexp {^(out|sdc|taps|top)=(.*)$} $word -> key value]} {
+  if {[regexp {^(out|sdc|taps|top|keep)=(.*)$} $word -> key value]} {
     dict set settings $key $value
   } else {
     lappend rtl_files $word
@@ -50,7 +50,8 @@ set_reset_inputs {rst_n reg_rst_n}
 # cru_regs_t3), so that one chip can hold both macros.
 set suffix [string range $top [string length xpic_cru] end]
 set units {cru_regif cru_regs cru_align cru_canceller cru_carrier cru_phase_est cru_bist}
-set_keep_hierarchy [lmap unit $units {string cat $unit $suffix}]
+# A build may keep more modules, so that their cells carry their instance's name
+set_keep_hierarchy [concat [lmap unit $units {string cat $unit $suffix}] [dict get $settings keep]]
 
 # Read the flow constraints
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]

@@ -7,6 +7,8 @@ T3_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flo
   flow/t3_settings.tcl
 T3_BASELINE := t3/baseline/xpic_cru.lef
 T3_OWN_OUTLINE := 1
+# Each tap's update keeps its name, so that placement can set the taps apart
+T3_SYNTH_KEEP := cru_tap_t3
 T3_MORE_CHECKS := check-t3-feed-points check-t3-feed-points-bad check-t3-names check-t3-names-bad \
   prove-t3 prove-t3-bad prove-t3-taps2
 

@@ -25,7 +25,8 @@ $(2)_MAKE = $$(MAKE) --no-print-directory -o $$($(2)_SYNTH_NETLIST) DESIGN_JSON=
 
 # Synthesize the build's source with the 1.0 script at the 1.2 period
 $(1)-synth: $(1)-src
-	@$$(MAKE) --no-print-directory synth DESIGN_JSON=$$($(2)_DESIGN) SYNTH_DIR=$$($(2)_DIR)/synth CLK_PERIOD=
+	@$$(MAKE) --no-print-directory synth DESIGN_JSON=$$($(2)_DESIGN) SYNTH_DIR=$$($(2)_DIR)/synth CLK_PERIOD= \
+	  SYNTH_KEEP='$$($(2)_SYNTH_KEEP)'
 
 # Floorplan to detailed placement, with its report, picture and checks
 $(1)-layout: $(1)-synth
