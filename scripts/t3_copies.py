@@ -76,6 +76,11 @@ def rewire(text, instances, nets):
     return "".join(lines)
 
 
+def drive_free(cell):
+    # Cells that differ only in drive strength have the same function and pins
+    return re.sub(r"_\d+$", "", cell)
+
+
 def fold(arguments):
     library = read_liberty(arguments.lib)
     rules = read_rules(arguments.copy)
@@ -107,7 +112,7 @@ def fold(arguments):
                 errors.append(f"copy {name} has no original {original} in both netlists")
             elif split_kind(target)[1] != kind:
                 errors.append(f"copy {name} is of another kind than its original {target}")
-            elif candidate[name][0] != candidate[target][0]:
+            elif drive_free(candidate[name][0]) != drive_free(candidate[target][0]):
                 errors.append(f"copy {name} is a {candidate[name][0]} and its original {target} a {candidate[target][0]}")
             else:
                 copies[name] = target
