@@ -11,6 +11,8 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 # Settings of the layout scripts: the block's, and the files of a variant's
 # own read after them (LAYOUT_SETTINGS, empty for the block and its revisions)
 LAYOUT_SETTINGS ?=
+# The limits whose routing layers the floorplan check holds
+FLOORPLAN_LIMITS ?= signoff/xpic_cru.limits.toml
 SETTINGS := flow/settings.tcl $(LAYOUT_SETTINGS)
 ifneq ($(LAYOUT_SETTINGS),)
 export LAYOUT_SETTINGS
@@ -153,7 +155,7 @@ $(PLACED_PICTURE): $(PLACE_DIR)/picture.stamp
 	  || { tail -n 20 $(PLACE_DIR)/picture.log; rm -f $@; exit 1; }
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --limits $(FLOORPLAN_LIMITS)
 
 # Build the clock trees and repair timing at both corners
 $(CTS_DIR)/cts.stamp: $(SETTINGS) flow/clock_tree.tcl $(FLOW_SDC) $(PLACED_DB)
@@ -228,7 +230,7 @@ $(FINAL_PICTURE): $(FINAL_DIR)/picture.stamp
 	  || { tail -n 20 $(FINAL_DIR)/picture.log; rm -f $@; exit 1; }
 
 check-final: $(FINAL_DEF) $(CHAINS)
-	python3 scripts/check_floorplan.py $(FINAL_DEF) --chains $(CHAINS)
+	python3 scripts/check_floorplan.py $(FINAL_DEF) --chains $(CHAINS) --limits $(FLOORPLAN_LIMITS)
 
 # Extract the final layout with the sign-off's rules, one SPEF for each corner
 # The views carry the parasitics that sign-off times, with its resistance and

@@ -3,6 +3,7 @@
 T3_DESIGN := t3/design.json
 T3_PERIOD := 7.5
 T3_CONFIG := signoff/xpic_cru_t3.toml
+T3_LIMITS := signoff/xpic_cru_t3.limits.toml
 T3_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flow/grade_settings.tcl \
   flow/t3_settings.tcl
 T3_BASELINE := t3/baseline/xpic_cru.lef

@@ -88,7 +88,8 @@ define copy_fault
 	@echo 'prove-t3-bad: $(3) failed the proof at $(2)'
 endef
 
-prove-t3-bad: t3-synth t3-reference-synth
+# The renamed register is drawn from those of the 1.2 synthesis (metal-synth).
+prove-t3-bad: t3-synth t3-reference-synth metal-synth
 	@test -f tools/checks.mk || { echo "prove-t3-bad: FAIL tools/checks.mk is missing"; exit 1; }
 	@mkdir -p $(T3_BAD_DIR)
 	@$(T3_COPY_SCRIPT) bad-copy $(addprefix --lib ,$(PROOF_LIBS)) --register '$(T3_BAD_COPY)' \
