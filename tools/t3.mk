@@ -10,7 +10,8 @@ T3_BASELINE := t3/baseline/xpic_cru.lef
 T3_OWN_OUTLINE := 1
 # Each tap's update keeps its name, so that placement can set the taps apart
 T3_SYNTH_KEEP := cru_tap_t3
-T3_MORE_CHECKS := check-t3-feed-points check-t3-feed-points-bad check-t3-names check-t3-names-bad \
+T3_MORE_CHECKS := check-t3-pins check-t3-pins-bad check-t3-feed-points check-t3-feed-points-bad \
+  check-t3-names check-t3-names-bad \
   prove-t3 prove-t3-bad prove-t3-taps2
 
 $(eval $(call layout_variant,t3,T3,the derivative))
@@ -40,6 +41,22 @@ check-t3-feed-points-bad:
 	@$(call expect_failure,check-t3-feed-points-bad,\
 	  cmp $(T3_CHECKS)/straps_bad/power.toml $(T3_CHECKS)/power.toml,$(T3_CHECKS)/straps_bad/check.log,differ)
 	@echo "check-t3-feed-points-bad: PASS the moved feed point failed the comparison"
+
+# The pin order: 1.2's pins, sides, layers, order and pitch at the new
+# outline's positions
+T3_PINS_REFERENCE := eco/baseline/xpic_cru.pins
+.PHONY: check-t3-pins check-t3-pins-bad
+check-t3-pins: t3-views
+	python3 scripts/check_pin_order.py $(T3_VIEWS_DIR)/xpic_cru.pins $(T3_PINS_REFERENCE)
+
+# Two neighbouring west pins exchanged must fail
+check-t3-pins-bad: t3-views
+	@mkdir -p $(T3_CHECKS)/pins_bad
+	@python3 scripts/check_pin_order.py swap $(T3_VIEWS_DIR)/xpic_cru.pins -o $(T3_CHECKS)/pins_bad/xpic_cru.pins
+	@$(call expect_failure,check-t3-pins-bad,\
+	  python3 scripts/check_pin_order.py $(T3_CHECKS)/pins_bad/xpic_cru.pins $(T3_PINS_REFERENCE),\
+	  $(T3_CHECKS)/pins_bad/check.log,FAIL west: order differs)
+	@echo "check-t3-pins-bad: PASS the exchanged pins failed"
 
 # The hand-off views under the derivative's name
 T3_HANDOFF := $(T3_DIR)/handoff
