@@ -63,26 +63,24 @@ ci:
 	$(MAKE) prove-placed
 	@echo "ci: constraints on the placed layout"
 	signoff run signoff/xpic_cru.toml --early build/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/early
-	@echo "ci: 150 MHz grade bench on its own vectors"
-	$(MAKE) grade-src
-	signoff run signoff/xpic_cru_150.toml --only lock,design,bench -j 6 --out $(CI_OUT)/grade_function
-	@echo "ci: 150 MHz grade synthesis to placement, and its constraints on the placed layout"
-	$(MAKE) grade-layout
-	$(MAKE) check-fanout FANOUT_DEF=$(GRADE_DIR)/place/xpic_cru_placed.def CHECKS_DIR=$(GRADE_DIR)/checks
+	$(call ci_build,grade,signoff/xpic_cru_150.toml,$(GRADE_DIR),150 MHz grade,its own vectors)
+	@echo "ci: 150 MHz grade constraints on the placed layout"
 	signoff run signoff/xpic_cru_150.toml --early $(GRADE_DIR)/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/grade_early
-	@echo "ci: low-power build bench on the 1.2 vectors"
-	$(MAKE) lp-src
-	signoff run signoff/xpic_cru_lp.toml --only lock,design,bench -j 6 --out $(CI_OUT)/lp_function
-	@echo "ci: low-power build synthesis to placement, and its fanout"
-	$(MAKE) lp-layout
-	$(MAKE) check-fanout FANOUT_DEF=$(LP_DIR)/place/xpic_cru_placed.def CHECKS_DIR=$(LP_DIR)/checks
-	@echo "ci: three-tap derivative bench on its own vectors"
-	$(MAKE) t3-src
-	signoff run signoff/xpic_cru_t3.toml --only lock,design,bench -j 6 --out $(CI_OUT)/t3_function
-	@echo "ci: three-tap derivative synthesis to placement, and its fanout"
-	$(MAKE) t3-layout
-	$(MAKE) check-fanout FANOUT_DEF=$(T3_DIR)/place/xpic_cru_placed.def CHECKS_DIR=$(T3_DIR)/checks
+	$(call ci_build,lp,signoff/xpic_cru_lp.toml,$(LP_DIR),low-power build,the 1.2 vectors)
+	$(call ci_build,t3,signoff/xpic_cru_t3.toml,$(T3_DIR),three-tap derivative,its own vectors)
 	@echo "ci: 15 passed, 0 failed"
+
+# A build's bench, then its synthesis to placement and its fanout
+# $(1): target prefix, $(2): configuration, $(3): build folder, $(4): name,
+# $(5): vectors
+define ci_build
+	@echo "ci: $(4) bench on $(5)"
+	$(MAKE) $(1)-src
+	signoff run $(2) --only lock,design,bench -j 6 --out $(CI_OUT)/$(1)_function
+	@echo "ci: $(4) synthesis to placement, and its fanout"
+	$(MAKE) $(1)-layout
+	$(MAKE) check-fanout FANOUT_DEF=$(3)/place/xpic_cru_placed.def CHECKS_DIR=$(3)/checks
+endef
 
 # Feed points of the IR drop analysis, from the final layout's supply straps
 # The file is rewritten only when its content changes, because the grade's
