@@ -959,9 +959,11 @@ Three-tap derivative
 
 The derivative ``xpic_cru_t3`` (``make t3``) is laid out with the grade's
 flow and settings in an outline of its own, sized by the rule of 1.0 from
-its own first synthesis (``make t3-synth``: 58,329 cells, 5,780 of them
-registers). ``flow/t3_settings.tcl`` is read last and sets only the design's
-name, the core and the stream's cell prefix.
+its own first synthesis (``make t3-synth``: 59,061 cells, 5,780 of them
+registers, with each tap's update ``cru_tap_t3`` kept whole so that
+placement can find it). ``flow/t3_settings.tcl`` is read last and sets only
+the design's name, the core, the tap bands below and the stream's cell
+prefix.
 
 .. list-table::
    :header-rows: 1
@@ -969,42 +971,105 @@ name, the core and the stream's cell prefix.
    * - Item
      - Value
    * - Cells and memories, first synthesis
-     - 1,123,918 um2 (785,630 um2 of cells and the same four memories)
+     - 1,129,626 um2 (791,338 um2 of cells and the same four memories,
+       338,288 um2)
    * - Core area for 53%
-     - 1,123,918 / 0.53 = 2,120,600 um2
+     - 1,129,626 / 0.53 = 2,131,369 um2
    * - Width, sqrt(1.5 x area)
-     - 1,783.5 um, taken as 3,716 sites of 0.48 um = 1,783.68 um
+     - 1,788.0 um, taken as 3,725 sites of 0.48 um = 1,788.00 um
    * - Height, width / 1.5
-     - 1,189.0 um, taken as 315 rows of 3.78 um = 1,190.70 um
+     - 1,192.0 um, taken as 315 rows of 3.78 um = 1,190.70 um
    * - Core
-     - 1,783.68 x 1,190.70 um = 2,123,829 um2, 52.9% at synthesis
+     - 1,788.00 x 1,190.70 um = 2,128,972 um2, 53.1% at synthesis
    * - Margins
      - 10.08 um west and east, 11.34 um south and north, as in 1.0
    * - Die
-     - 1,803.84 x 1,213.38 um = 2,188,742 um2
+     - 1,808.16 x 1,213.38 um = 2,193,985 um2
 
 The die area joins the derivative's locked limits as a goal when its RTL is
-frozen; its configuration carries none.
+frozen; its configuration carries none. Synthesis with the taps flattened
+gave 58,329 cells and 1,123,918 um2, which would have sized the core 9 sites
+narrower; the outline follows the synthesis that the layout reads.
 
 The memories take 1.0's places relative to the corners and the north edge:
 the alignment buffer at (10.08, 11.34) in the south-west corner, the symbol
-delay at (1,090.93, 11.34) in the south-east corner, the phasor history at
-(1,090.93, 1,065.07) in the north-east corner, and the NCO table at
-(634.29, 1,083.26), 40 um west of the history. The pins keep 1.2's sides,
-order and pitch. The streams are centred on the west edge and the output on
-the east edge, and the north pins run from x = 20 um to 352 um, west of the
-table's keep-out at 624 um. Clock and reset stand at the centre of the south
-edge. The supply straps follow the pitch rules of 1.0 over the larger core,
-and ``make t3-power-sources`` writes the feed points of the IR drop analysis
-from the derivative's own TopMetal1 straps at the 100 um rule into
+delay at (1,095.25, 11.34) in the south-east corner, the phasor history at
+(1,095.25, 1,065.07) in the north-east corner, and the NCO table at
+(638.61, 1,083.26), 40 um west of the history. The read registers of each
+memory stand at its pins, as in 1.1. The pins keep 1.2's sides, order and
+pitch. The streams are centred on the west edge and the output on the east
+edge, and the north pins run from x = 20 um to 352 um, west of the table.
+Clock and reset stand at the centre of the south edge. The supply straps
+follow the pitch rules of 1.0 over the larger core, and ``make
+t3-power-sources`` writes the feed points of the IR drop analysis from the
+derivative's own TopMetal1 straps at the 100 um rule into
 ``signoff/xpic_cru_t3.power.toml`` (433 points, against 311 for 1.0).
 The spare groups stand on 1.1's 150 um grid over the new core, 78 groups
 against 54, placed before detailed placement and off the chains and trees.
 
-The canceller takes the west half of the core between the input pins and
-the carrier loop. Global placement sets each tap's registers where their
-nets are shortest, and the three taps share the delay line and the error
-copies, so the taps' registers come out interleaved rather than in bands
-(``scripts/unit_places.py`` tables where each tap stands). Fences for the
-taps were tried at placement and left out, because the placer's regions bar
-every other cell from them and the remaining core could not hold the rest.
+Tap bands
+~~~~~~~~~
+
+The canceller takes the west half of the core, between the input pins and
+the carrier loop. For global placement only, ``flow/tap_regions.tcl`` holds
+each tap's update (``u_canc.g_tap[k]``, about 5,600 cells) and the four
+error copies that feed it (``u_carrier.ec_i15_c`` and ``ec_q15_c``, entries
+4k to 4k + 3) in a band of the west third, x = 10 to 600 um, tap 0 in the
+south band above the alignment buffer, whose read word feeds its product.
+The bands are dropped again before detailed placement
+(``flow/tap_regions_clear.tcl``), because a region bars every other cell,
+the clock tree's buffers included. Each tap's products follow their nets
+east of its update, in the same order from the south. ``scripts/unit_places.py``
+tables where each group stands; on the placed layout of the first full pass
+(run r27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - x mean, 10-90% (um)
+     - y mean, 10-90% (um)
+   * - Tap 0 update
+     - 5,563
+     - 339, 151-534
+     - 350, 215-461
+   * - Tap 0 error copies
+     - 96
+     - 382, 196-565
+     - 489, 472-503
+   * - Tap 0 products
+     - 144
+     - 911, 816-1,008
+     - 167, 23-291
+   * - Tap 1 update
+     - 5,675
+     - 339, 147-528
+     - 688, 556-820
+   * - Tap 1 error copies
+     - 96
+     - 342, 186-577
+     - 767, 714-843
+   * - Tap 1 products
+     - 144
+     - 935, 815-1,019
+     - 488, 378-639
+   * - Tap 2 update
+     - 5,655
+     - 321, 122-498
+     - 1,015, 892-1,142
+   * - Tap 2 error copies
+     - 96
+     - 337, 188-512
+     - 937, 858-1,028
+   * - Tap 2 products
+     - 144
+     - 947, 817-1,051
+     - 830, 696-934
+
+The arrangements tried before this one, each judged at placement or global
+route, are in the run record of the first full pass (run r27). Without
+bands the taps' registers came out interleaved, since the three taps share
+the delay line and the error copies. Bands kept through the clock tree
+spread the clock's arrivals by 0.78 ns. A band for each tap's products drew
+their registers to the band's edge and cost 0.3 ns of setup.

@@ -226,9 +226,11 @@ metal-views`` has written them. The kit's names are those of the cell and
 memory layouts that the stream merges. ``make check-t3-names-bad`` sees the
 check fail with the 1.2 GDS in place of the derivative's, with the
 derivative's DEF streamed without the prefix, and with an empty Liberty
-file. Both were run on copies of the 1.2 files renamed to ``xpic_cru_t3``
-and streamed with the prefix, where the check passed, and not yet on the
-derivative's own layout.
+file. On the derivative's own layout and views of run r27, against the
+1.2 layout of a clean build, it found 362 names of the derivative, 367 of
+the two-tap macro and 326 kit names shared by both, and no clash. The check
+reads the 1.2 layout that ``make metal`` builds, and fails while it is
+missing.
 
 Clocks
 ------

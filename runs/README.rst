@@ -369,3 +369,33 @@ this file give cause, fix and figures.
      -
      -
      -
+   * - r27 three-tap derivative, first synthesis, each tap's update kept whole
+     - ``6691d2d``
+     - synthesis
+     - estimate met
+     -
+     -
+     -
+     -
+     - 59,061
+     - 791,338
+   * - r27 three-tap derivative, tap bands for global placement (adopted)
+     - ``6691d2d``
+     - detailed placement
+     - +0.385
+     - 0
+     - -0.248
+     -
+     -
+     - 65,199
+     - 929,818
+   * - r27 three-tap derivative, first full pass
+     - ``6691d2d``
+     - sign-off
+     - +0.739
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 66,387
+     - 946,453

@@ -26,7 +26,10 @@ into the chip in place of 1.0 to 1.2 (see
 [Speed grade 150 MHz](#speed-grade-150-mhz)). The low-power build
 `xpic_cru_lp` is revision 1.2 laid out anew for power at 133 MHz, with
 clock gates added where registers would reload their own value, and drops
-in the same way (see [Low-power build](#low-power-build)).
+in the same way (see [Low-power build](#low-power-build)). The three-tap
+derivative `xpic_cru_t3` is revision 1.2 with a third tap in an outline of
+its own, a macro beside the two-tap one, taken through its first full pass
+with its RTL frozen (see [Three-tap derivative](#three-tap-derivative)).
 
 ## Status
 
@@ -57,7 +60,11 @@ clone of commit `8153f53`, rebuilt 1.0 to 1.3 to their recorded sums with
 SIGNOFF PASS and their checks passing, and gave the low-power build SIGNOFF
 OPEN with only its power goal open (87.53 mW against 87.0 mW) and its checks
 passing; its release bars fail on that goal alone (run record r25, and
-[Release 1.4](#release-14)).
+[Release 1.4](#release-14)). The three-tap derivative's first full pass, on the
+layout of commit `6691d2d`, gave SIGNOFF PASS (30 checks) from `signoff run
+signoff/xpic_cru_t3.toml`, with the project's checks passing on it (run
+record r27); it is not a release, and its outline's die-area goal is not
+yet in its locked limits.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -311,6 +318,69 @@ the memory's output with its register (+0.071 ns, `u_est.u_sym.u_macro` to
 `u_est.u_sym_a_gate`); that of mode shift is the bound on `rst_n` into the
 reset pins in test mode (+1.016 ns).
 
+## Three-tap derivative
+
+The derivative `xpic_cru_t3` is revision 1.2 with three cross-polar taps
+(`TAPS` = 3) in an outline of its own, for a chip that needs the third tap
+and can carry both macros. `ID` reads 0x58430303, `TAP2` presets and reads
+back the third tap, and the latencies stay 8, 12 and 160 cycles. Its source
+is the 1.2 source with one more patch (`t3/rtl.patch`): the top's name, the
+tap count, a suffix `_t3` on every module so that no module name clashes
+with the two-tap macro's, and the register copies whose loads grow with the
+tap count sized by `TAPS` (`t3/README.rst`). `make t3-src` writes it to
+`build/t3/src`, `make t3` lays it out in `build/t3`, `make t3-handoff`
+writes its views under the name `xpic_cru_t3`, `make t3-checks` runs the
+project's checks on it, and `make t3-signoff` signs it off against its
+locked limits (`signoff/xpic_cru_t3.limits.toml`). The outline comes from
+its own first synthesis by 1.0's rule, with the memories at 1.0's places and
+each tap's update held in a band of the west third for global placement
+(the floorplan document, Three-tap derivative). Run r26 records its function
+and run r27 its first synthesis, outline and first full pass.
+
+![Three-tap derivative layout](doc/xpic_cru_t3_routed.png)
+
+The picture is the routed derivative (`make t3`), 1,808.16 x 1,213.38 um.
+
+**RTL freeze.** The derivative's RTL is frozen at `t3/rtl.patch` of commit
+`5b5451b`, which the first full pass (run r27) left unchanged, since no
+path called for a change. A later change needs a reason from a report, a
+review or a failing test. The die area of this outline, 2,193,985 um2, is
+the figure for the die-area goal that the derivative's locked limits take
+at the freeze; its configuration carries none.
+
+| Target | Specification | 1.2 | Derivative | Run |
+| --- | --- | --- | --- | --- |
+| Function | 1.2 at three taps; twelve runs and a leakage spread over three symbols | 12 of 12 | 12 of 12 runs on RTL and netlists; the three-symbol case in `bubbles`, where the third tap removes 19.0 dB more than two | sign-off `bench`, `gatesim`; run r26 |
+| Proof | synthesis equal to 1.2's source at three taps, copies paired | | 5,799 registers and 47 copies paired, 18,574 points; at two taps equal to 1.2 | `make prove-t3`, `make prove-t3-taps2` |
+| Cells at synthesis | at most 114,000 (twice the plan's 57,000) | 46,985 | 59,061, 3.6% over the plan (sign-off `size`: 58,573 without buffers and ties) | `make t3-synth`; run r27 |
+| Outline | 53% at the first synthesis, 3:2, 1.0's grid and margins | 1,579.20 x 1,062.18 um | core 1,788.00 x 1,190.70 um, die 1,808.16 x 1,213.38 um = 2,193,985 um2 | floorplan document |
+| Placed setup, slow corner | within 5% of 7.5 ns before routing | | +0.385 ns | `make t3-layout` |
+| Setup, slow corner | slack >= 0 | +0.823 ns (func), +1.307 ns (shift) | +0.739 ns (func), +1.212 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0 | +0.056 ns | +0.087 ns (func and shift) | sign-off `slack` |
+| Clock skew, insertion, slew (clk) | slew at most 150 ps at typical | 0.117 ns, 1.42 ns, 81.5 ps | 0.128 ns, 1.57 ns, 62.5 ps | sign-off `clocks` |
+| Power, whole run | | 69.16 mW | 79.49 mW | sign-off `power` |
+| Power, throughput window | | 94.58 mW | 110.68 mW, the canceller 40.02 mW of it | `signoff/measure/t3_window.toml` |
+| Cells, cell area, utilization, placed | | | 65,199, 929,818 um2, 59.6% | `make t3-layout` |
+| Cells, cell area, utilization, routed | | 52,890, 774,050 um2, 68.6% | 66,387, 946,453 um2, 60.3% | sign-off `placement` |
+| Latencies, stage balance | 8, 12, 160; at least 45% of 7.5 ns | 8, 12, 160; 47.7% | 8, 12, 160; least 50.3% | `make t3-checks` |
+| Register fanout | at most 20 after placement, the third tap's included | most 19 | most 20 (`u_canc.token[14]`) | `make t3-checks` |
+| Scan | eight chains | | 7 of 814 or 815 on clk, 1 of 81 on reg_clk | `make t3-checks` |
+| Names | none shared with the two-tap macro outside the kit | | 0 clashes | `make check-t3-names` |
+| Pin order | 1.2's sides, order and pitch | | equal | `make check-t3-pins` |
+| Static IR drop | 3% per rail | 0.07% | 0.065% (0.78 mV) | sign-off `ir` |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
+| Mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.3%, 97.0% | 28 of 30, 19 of 20; 99.3%, 97.0% | sign-off `mutants`, `coverage` |
+| Planted faults of 1.1 and 1.2 | each caught | 10 of 10 | 10 of 10 | sign-off `faults` |
+
+The derivative's figures come from `make t3-signoff SIGNOFF_FLAGS=--record`
+on the layout of commit `6691d2d` (SIGNOFF PASS, 30 checks; the rows of
+`xpic_cru_t3` in `runs/signoff.csv`, commit `649adae`), the window run and
+`make t3-checks` on the same layout (run r27); 1.2's from runs r23 and r24.
+This is a first pass, not a release: its worst path of mode func is tap 1's
+coefficient into its complex product, from the tap's band to the product
+registers east of it, and that of mode shift the bounded crossing from the
+register interface into the read registers (run r27).
+
 ## Open items
 
 * Three mutants survive within the bars. `x < 0` against `x < 1` in the
@@ -429,6 +499,25 @@ reset pins in test mode (+1.016 ns).
   because behind its gate synthesis gave one bit 21 loads; which register
   comes nearest the fanout limit follows synthesis, with three at 19.
 
+* The three-tap derivative has had one full pass (run r27); its closure,
+  its locked die-area goal and a release follow. Its products are not
+  banded, and the worst path of mode func (+0.739 ns) runs from tap 1's
+  band to its product registers, about 600 um east.
+* Keeping each tap's update whole in the derivative's synthesis costs 732
+  cells over a flat synthesis of the same source (59,061 against 58,329).
+* The derivative's three-symbol leakage case runs as the second part of
+  `bubbles`, since the bench takes twelve runs, and its two-tap comparison
+  on the RTL was built and run by hand, with vectors that are not committed
+  (run r26).
+* The arrangements of the taps tried before the adopted one were judged in
+  trial folders that were not kept, with settings that are not committed;
+  their figures in run r27 cannot be rebuilt.
+* The derivative's name check reads the 1.2 layout that `make metal`
+  builds, so `make t3-checks` passes it only after 1.2 is built, as `make
+  signoff` does; alone it fails on the missing files.
+* The derivative's files keep their 1.2 names while their modules carry the
+  suffix `_t3`, so the simulator's lint warns on each of them.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -437,10 +526,11 @@ reset pins in test mode (+1.016 ns).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, its self-test, the case generator and the rounding check |
 | `tb/` | self-checking top-level testbench and the check benches |
-| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), of revision 1.2 in `tests/cases/metal` (by `make metal-cases`) and of the 150 MHz grade in `tests/cases/grade` (by `make grade-cases`), and bad inputs of the checks |
+| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), of revision 1.2 in `tests/cases/metal` (by `make metal-cases`), of the 150 MHz grade in `tests/cases/grade` (by `make grade-cases`) and of the three-tap derivative in `tests/cases/t3` (by `make t3-cases`), and bad inputs of the checks |
 | `eco/` | the patches, design files and baselines of revision 1.1, and of revision 1.2 in `eco/metal` |
 | `grade/` | the bench patch, design file, moved-register list and baselines of the 150 MHz grade |
 | `lowpower/` | the power patches, design file, reset bench patch and abstract baseline of the low-power build |
+| `t3/` | the RTL and bench patches and design file of the three-tap derivative |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to GDS, the views and the timing reports |
 | `scripts/` | the project's own checks, the abstract and the pin order |
@@ -461,8 +551,10 @@ four-state reset bench and its bad copies on 1.0 and 1.1, synthesis to placement
 floorplan and scan check, the equivalence proof of the placed netlist against
 the RTL, and the early constraint check on the placed layout, then the 150 MHz
 grade's bench on its own vectors, its synthesis to placement with the fanout
-check, and its early constraint check, and the low-power build's bench on
-the 1.2 vectors and its synthesis to placement with the fanout check.
+check, and its early constraint check, the low-power build's bench on
+the 1.2 vectors and its synthesis to placement with the fanout check, and
+the three-tap derivative's lock, design and bench checks on its own vectors
+and its synthesis to placement with the fanout check.
 
 `make final` builds the routed database, DEF, GDS, abstract and netlist in
 `build/final` in about two minutes. `make views` writes the hand-off views
@@ -480,11 +572,15 @@ grade with its views (`make grade-views`, in `build/grade`) and runs its
 sign-off and checks (`make grade-checks`), and the low-power build with its
 views (`make lp-views`, in `build/lp`), its sign-off, checks (`make
 lp-checks`) and whole-run power. Then it measures 1.2 over the low-power
-build's window and holds every release's layout to its sums (`make
+build's window, builds the three-tap derivative with its views (`make
+t3-handoff`, in `build/t3`) and runs its sign-off and checks (`make
+t3-signoff`, log in `build/signoff/xpic_cru_t3.log`), measures it over the
+same window, and holds every release's layout to its sums (`make
 check-sums`). `make lp-estimate LP_STAGE=cts/xpic_cru_cts` estimates a
 stage's power over the window before routing. The cases are regenerated with
-`python3 model/gen_cases.py`, and those of revisions 1.1 and 1.2 and of the
-grade with `make eco-cases`, `make metal-cases` and `make grade-cases`;
+`python3 model/gen_cases.py`, and those of revisions 1.1 and 1.2, of the
+grade and of the derivative with `make eco-cases`, `make metal-cases`, `make
+grade-cases` and `make t3-cases`;
 `make check-cases` regenerates every set and compares it with the committed
 one byte for byte. The build stops at once if `PDK_ROOT` or `FLOW_HOME` is
 unset.
@@ -495,7 +591,8 @@ and 1.2 and the 150 MHz grade from `signoff run signoff/xpic_cru_eco.toml`,
 `signoff run signoff/xpic_cru_metal.toml` and `signoff run
 signoff/xpic_cru_150.toml`, is signed off; the low-power build's
 `signoff run signoff/xpic_cru_lp.toml` gives SIGNOFF OPEN with its power
-goal on the pending list. It also
+goal on the pending list; the three-tap derivative's `signoff run
+signoff/xpic_cru_t3.toml` gave SIGNOFF PASS on its first full pass. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
 `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.11, and the tools
 listed in `tools/README.rst`.
