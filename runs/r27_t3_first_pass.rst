@@ -304,6 +304,47 @@ and failed as it must with two west pins exchanged::
     check_pin_order: PASS same pins, sides, layers, order and pitch
     check-t3-pins-bad: PASS the exchanged pins failed
 
+Clean build
+-----------
+
+A clean clone of commit ``6691d2d``, with ``build`` a link to an empty
+folder, an empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``,
+``PYTHON_EXE`` and ``TMPDIR`` set, ran ``make signoff`` in 7,543 s beside
+the run above. It rebuilt 1.0, 1.1 and 1.2, the grade and the low-power
+build to their recorded sums after the shared scripts had taken the
+derivative's settings, and the derivative to the same final DEF, netlist
+and synthesis as the checkout, byte for byte::
+
+    eco: the rebuilt 1.0 DEF and netlist match the release's
+    SIGNOFF PASS xpic_cru: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    metal: the rebuilt 1.1 DEF and netlist match the release's
+    SIGNOFF PASS xpic_cru-eco: 32 passed; not applicable: lock, levels
+    SIGNOFF PASS xpic_cru-metal: 32 passed; not applicable: lock, levels
+    SIGNOFF PASS xpic_cru_150: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF OPEN xpic_cru_lp (not signed off): 30 passed; open: goals; not applicable: lock, frozen, levels
+    figures: power_mw=94.58
+    SIGNOFF FAIL xpic_cru_t3 (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, levels
+    t3-checks: PASS
+    figures: power_mw=110.68
+    check-sums: PASS
+    check-sums-bad: PASS the changed netlists failed their sums
+
+Every project check of the five earlier builds passed. The derivative's
+``record`` check failed there because that commit has no row of
+``xpic_cru_t3`` in ``runs/signoff.csv``, which the run above wrote and
+commit ``649adae`` holds; its checks passed in full, the name check and the
+proof's bad inputs among them. ``make check-cases`` regenerated all five
+case sets equal byte for byte.
+
+The same clone, brought to commit ``ebfaea3``, which holds the row, ran
+``make t3-signoff`` on its unchanged layout (2,185 s)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xpic_cru_t3: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    t3-checks: PASS
+
+with the pin order check and its bad case among the checks.
+
 Misses and open items
 ---------------------
 

@@ -64,7 +64,11 @@ passing; its release bars fail on that goal alone (run record r25, and
 layout of commit `6691d2d`, gave SIGNOFF PASS (30 checks) from `signoff run
 signoff/xpic_cru_t3.toml`, with the project's checks passing on it (run
 record r27); it is not a release, and its outline's die-area goal is not
-yet in its locked limits.
+yet in its locked limits. In the same run a clean clone of that commit
+rebuilt 1.0 to 1.4 to their recorded sums with their sign-offs and checks
+as before, and the derivative byte for byte; the clone brought to commit
+`ebfaea3`, which holds the derivative's record row, gave it SIGNOFF PASS
+(30 checks) and its checks passing.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
