@@ -96,3 +96,10 @@ min = 1.0
 figure = "bench_latency_cycles"
 min = 160
 max = 160
+
+# Outline at RTL freeze: the 3:2 die whose core holds the first synthesis of
+# the derivative (59,061 cells, 1,129,626 um2 with the memories) at 53%,
+# 1,808.16 x 1,213.38 um with 1.0's margins.
+[[goal]]
+figure = "die_area_um2"
+max = 2194000
