@@ -236,8 +236,11 @@ LP_DIR ?= build/lp
 LP_SRC := $(LP_DIR)/src
 LP_PATCHES := $(METAL_PATCHES) $(sort $(wildcard lowpower/*.patch))
 # The three-tap derivative is revision 1.2 with TAPS at 3, and patches of its own applied last
-T3_DIR ?= build/t3
-T3_SRC := $(T3_DIR)/src
+# An arrangement of the taps other than the adopted one is laid out in a
+# folder of its own, from the same source
+T3_ARRANGEMENT ?= bands
+T3_DIR ?= build/t3$(if $(filter-out bands,$(T3_ARRANGEMENT)),_$(T3_ARRANGEMENT))
+T3_SRC := build/t3/src
 T3_PATCHES := $(METAL_PATCHES) $(sort $(wildcard t3/*.patch))
 .PHONY: eco-src metal-src grade-src lp-src t3-src
 eco-src:

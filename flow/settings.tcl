@@ -143,7 +143,9 @@ set clock_max_slew {}
 set optimization_hook {}
 proc read_optimization_hook {stage} {
   if {[dict exists $::optimization_hook $stage]} {
-    uplevel #0 [list source [dict get $::optimization_hook $stage]]
+    foreach script [dict get $::optimization_hook $stage] {
+      uplevel #0 [list source $script]
+    }
   }
 }
 

@@ -9,14 +9,6 @@ set core_width 1788.00
 set core_height 1190.70
 set utilization_range {50.0 70.0}
 
-# Placement
-# Each tap's update and error copies are held in a band of the
-# west third for global placement only, tap 0 above the alignment buffer,
-# whose read word feeds its product.
-set optimization_hook {global_place flow/tap_regions.tcl detail_place flow/tap_regions_clear.tcl}
-set tap_region_count 3
-set tap_region_span {10.08 600.0 165.0 1202.04}
-
 # Layout stream
 # Generated cells carry the derivative's name, so that its stream merges
 # with the two-tap macro's
