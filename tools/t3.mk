@@ -5,11 +5,12 @@ T3_PERIOD := 7.5
 T3_CONFIG := signoff/xpic_cru_t3.toml
 T3_LIMITS := signoff/xpic_cru_t3.limits.toml
 T3_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flow/grade_settings.tcl \
-  flow/t3_settings.tcl
+  flow/t3_settings.tcl flow/t3_arrangement_$(T3_ARRANGEMENT).tcl
 T3_BASELINE := t3/baseline/xpic_cru.lef
 T3_OWN_OUTLINE := 1
-# Each tap's update keeps its name, so that placement can set the taps apart
-T3_SYNTH_KEEP := cru_tap_t3
+# Modules that synthesis keeps whole for each arrangement of the taps: by
+# default each tap's update, so that placement can set the taps apart
+T3_SYNTH_KEEP := $(if $(filter undefined,$(origin T3_KEEP_$(T3_ARRANGEMENT))),cru_tap_t3,$(T3_KEEP_$(T3_ARRANGEMENT)))
 T3_MORE_CHECKS := check-t3-pins check-t3-pins-bad check-t3-feed-points check-t3-feed-points-bad \
   check-t3-names check-t3-names-bad \
   prove-t3 prove-t3-bad prove-t3-taps2
