@@ -13,7 +13,7 @@ T3_OWN_OUTLINE := 1
 T3_SYNTH_KEEP := $(if $(filter undefined,$(origin T3_KEEP_$(T3_ARRANGEMENT))),cru_tap_t3,$(T3_KEEP_$(T3_ARRANGEMENT)))
 T3_MORE_CHECKS := check-t3-pins check-t3-pins-bad check-t3-feed-points check-t3-feed-points-bad \
   check-t3-names check-t3-names-bad \
-  prove-t3 prove-t3-bad prove-t3-taps2
+  prove-t3 prove-t3-bad prove-t3-taps2 t3-leakage t3-leakage-bad
 
 $(eval $(call layout_variant,t3,T3,the derivative))
 
@@ -82,3 +82,4 @@ t3-signoff: t3-power-sources t3-handoff
 
 -include tools/t3_proof.mk
 -include tools/t3_names.mk
+-include tools/t3_leakage.mk
