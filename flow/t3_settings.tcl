@@ -9,6 +9,14 @@ set core_width 1788.00
 set core_height 1190.70
 set utilization_range {50.0 70.0}
 
+# Repairs
+# Repairs aim at a tenth of the period on data nets, where the cells allow
+# 2.5 ns. The clock tree stays far below it.
+set data_max_slew 0.75
+foreach stage {detail_place cts global_route} {
+  dict lappend optimization_hook $stage flow/data_slew.tcl
+}
+
 # Layout stream
 # Generated cells carry the derivative's name, so that its stream merges
 # with the two-tap macro's
