@@ -292,3 +292,14 @@ $(VIEWS_DIR)/copies.stamp: $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST)
 $(VIEW_COPIES) &: $(VIEWS_DIR)/copies.stamp
 	@echo "layout: copying $(notdir $(VIEW_COPIES)) to $(VIEWS_DIR)"
 	@cp $(FINAL_GDS) $(FINAL_LEF) $(FINAL_NETLIST) $(VIEWS_DIR)/
+
+# Data slews at the slow corner in both modes
+.PHONY: slew-report
+slew-report: $(FINAL_DB) $(VIEW_SPEFS)
+	@for mode in $(VIEW_MODES); do \
+	  INPUT_DB=$(FINAL_DB) MODE=$$mode SDC_FILE=constraints/$$mode.sdc \
+	    SPEF_FILE=$(VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef OUTPUT_REPORT=$(VIEWS_DIR)/xpic_cru_slew_$$mode.rpt \
+	    $(PNR) flow/slew_report.tcl > $(VIEWS_DIR)/slew_$$mode.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/slew_$$mode.log; exit 1; }; \
+	  grep "^slew report:" $(VIEWS_DIR)/slew_$$mode.log; \
+	done

@@ -20,7 +20,7 @@ $(2)_MAKE = $$(MAKE) --no-print-directory -o $$($(2)_SYNTH_NETLIST) DESIGN_JSON=
   ROUTE_DIR=$$($(2)_DIR)/route FINAL_DIR=$$($(2)_FINAL_DIR) VIEWS_DIR=$$($(2)_VIEWS_DIR) \
   SIGNOFF_CONFIG=$$($(2)_CONFIG) FLOORPLAN_LIMITS=$$(or $$($(2)_LIMITS),signoff/xpic_cru.limits.toml)
 
-.PHONY: $(1) $(1)-synth $(1)-layout $(1)-global-route $(1)-views $(1)-checks $(1)-checks-layout $(1)-baseline
+.PHONY: $(1) $(1)-synth $(1)-layout $(1)-global-route $(1)-views $(1)-slew-report $(1)-checks $(1)-checks-layout $(1)-baseline
 .PHONY: check-$(1)-geometry check-$(1)-geometry-bad check-$(1)-straps check-$(1)-straps-bad
 
 # Synthesize the build's source with the 1.0 script at the 1.2 period
@@ -46,6 +46,10 @@ $$($(2)_GEOMETRY): $$($(2)_VIEWS_DIR)/xpic_cru.lef scripts/abstract_geometry.py
 
 $(1)-views: $(1)
 	@$$($(2)_MAKE) views $$($(2)_GEOMETRY)
+
+# Data slews on the final layout with the views' parasitics
+$(1)-slew-report: $(1)-views
+	@$$($(2)_MAKE) slew-report
 
 # The project's own checks on the build's RTL, netlist, layout and views
 # A build in an outline of its own leaves out the comparisons with 1.0's
