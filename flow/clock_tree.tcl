@@ -20,6 +20,9 @@ if {$clock_leaf_buffer ne ""} {
 if {$clock_max_slew ne ""} {
   lappend tree_options -max_slew $clock_max_slew
 }
+if {$clock_useful_skew ne ""} {
+  lappend tree_options -useful_skew $clock_useful_skew
+}
 clock_tree_synthesis {*}$tree_options
 report_cts
 

@@ -137,6 +137,8 @@ set clock_buffers {}
 set clock_leaf_buffer {}
 # Slew that the tree aims at on register clock pins, the libraries' pace by default
 set clock_max_slew {}
+# Skew that the tree may spend on data paths where it pays, none by default
+set clock_useful_skew {}
 
 # Scripts of a variant's own that a stage reads after its constraints, by
 # stage (global_place, detail_place, cts, global_route), none by default
