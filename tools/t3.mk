@@ -4,8 +4,10 @@ T3_DESIGN := t3/design.json
 T3_PERIOD := 7.5
 T3_CONFIG := signoff/xpic_cru_t3.toml
 T3_LIMITS := signoff/xpic_cru_t3.limits.toml
+# Settings of a trial read last, none by default; give a trial its own T3_DIR
+T3_EXTRA_SETTINGS ?=
 T3_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flow/grade_settings.tcl \
-  flow/t3_settings.tcl flow/t3_arrangement_$(T3_ARRANGEMENT).tcl
+  flow/t3_settings.tcl flow/t3_arrangement_$(T3_ARRANGEMENT).tcl $(T3_EXTRA_SETTINGS)
 T3_BASELINE := t3/baseline/xpic_cru.lef
 T3_OWN_OUTLINE := 1
 # Modules that synthesis keeps whole for each arrangement of the taps: by
