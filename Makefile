@@ -168,7 +168,7 @@ lp-signoff: lp-views
 # layout is checked before the target fails.
 RELEASE_SUMS = 1.0:$(FINAL_DIR):eco/baseline 1.1:$(ECO_FINAL_DIR):eco/metal/baseline \
   1.2:$(METAL_FINAL_DIR):eco/metal/release grade:$(GRADE_FINAL_DIR):grade/release \
-  lp:$(LP_FINAL_DIR):lowpower/release
+  lp:$(LP_FINAL_DIR):lowpower/release t3:$(T3_FINAL_DIR):t3/release
 SUMS_BAD_DIR = build/sums_bad
 .PHONY: check-sums check-sums-bad
 
@@ -185,23 +185,34 @@ check-sums:
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-sums: PASS"; else echo "check-sums: FAIL"; fi; exit $$status
 
-# A copy of the grade's and of the low-power build's final netlist, each with
-# one byte changed, must fail
-SUMS_BAD = grade:$(GRADE_FINAL_DIR):grade/release lp:$(LP_FINAL_DIR):lowpower/release
+# A copy of the files of the grade, the low-power build and the derivative,
+# each with one byte of its final netlist changed, must fail
+SUMS_BAD = grade:$(GRADE_FINAL_DIR):grade/release lp:$(LP_FINAL_DIR):lowpower/release \
+  t3:$(T3_FINAL_DIR):t3/release
 check-sums-bad:
 	@for entry in $(SUMS_BAD); do \
 	  IFS=: read name folder sums <<< "$$entry"; \
 	  bad=$(SUMS_BAD_DIR)/$$name; \
-	  rm -rf $$bad; mkdir -p $$bad; \
-	  cp $$folder/xpic_cru.def $$folder/xpic_cru.v $$bad/; \
-	  $(call check_sums,check-sums-bad $$name,$$bad,$$sums) \
+	  rm -rf $$bad; mkdir -p $$bad/final; \
+	  for file in $$(awk '{print $$2}' $$sums/xpic_cru.sha256); do \
+	    mkdir -p $$(dirname $$bad/final/$$file); cp $$folder/$$file $$bad/final/$$file; \
+	  done; \
+	  $(call check_sums,check-sums-bad $$name,$$bad/final,$$sums) \
 	    || { echo "check-sums-bad: FAIL the unchanged copy of $$name did not pass"; exit 1; }; \
-	  sed -i '2s/^/ /' $$bad/xpic_cru.v; \
+	  sed -i '2s/^/ /' $$bad/final/xpic_cru.v; \
 	  echo "check-sums-bad: a blank put ahead of line 2 of the copied netlist of $$name must fail the sums"; \
-	  $(call expect_failure,check-sums-bad $$name,$(call check_sums,check-sums-bad $$name,$$bad,$$sums),\
+	  $(call expect_failure,check-sums-bad $$name,$(call check_sums,check-sums-bad $$name,$$bad/final,$$sums),\
 	    $$bad/check.log,xpic_cru.v: FAILED) || exit 1; \
 	done
 	@echo "check-sums-bad: PASS the changed netlists failed their sums"
+
+# The sums of the derivative's release: its final DEF and netlist, and its
+# synthesis, named from the final folder
+.PHONY: t3-release-sums
+t3-release-sums:
+	@mkdir -p t3/release
+	cd $(T3_FINAL_DIR) && sha256sum xpic_cru.def xpic_cru.v ../synth/xpic_cru.v > $(CURDIR)/t3/release/xpic_cru.sha256
+	@cat t3/release/xpic_cru.sha256
 
 # Revisions 1.1 and 1.2 are patches on a copy of the RTL, model and bench
 # The copy is rewritten file by file only where its content changes, so that
