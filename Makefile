@@ -208,7 +208,9 @@ check-sums-bad:
 # the stages behind it rerun only then. Revision 1.2 applies its own patches
 # after those of 1.1.
 # Each run patches a folder of its own, so that two builds side by side can
-# write the same copy.
+# write the same copy. A build whose patches rename its modules names the
+# folders whose files then take the names of their modules.
+# $(1): copy, $(2): patches, $(3): folders of the copy to rename
 define patched_copy
 	@mkdir -p $(1); \
 	new=$$(mktemp -d $(1).new.XXXXXX); \
@@ -217,9 +219,26 @@ define patched_copy
 	  echo "eco: applying $$patch"; \
 	  patch -s -p1 -d $$new < $$patch || { rm -rf $$new; exit 1; }; \
 	done; \
+	$(foreach folder,$(3),$(call name_after_modules,$$new/$(folder)) || { rm -rf $$new; exit 1; };) \
 	rsync -rc --delete $$new/ $(1)/; \
 	rm -rf $$new
 endef
+
+# Name each source file of a folder after the one module that it declares
+# A file that declares no module or more than one stops the copy, as does a
+# name that another file already holds.
+# $(1): folder
+name_after_modules = ( renamed=0; \
+  for file in $(1)/*.sv; do \
+    modules=$$(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' $$file); \
+    if [ $$(echo $$modules | wc -w) -ne 1 ]; then \
+      echo "eco: $$(basename $$file) declares $$(echo $$modules | wc -w) modules, not one"; exit 1; \
+    fi; \
+    test "$$(basename $$file)" = "$$modules.sv" && continue; \
+    if [ -e $(1)/$$modules.sv ]; then echo "eco: $$modules.sv is already taken"; exit 1; fi; \
+    mv $$file $(1)/$$modules.sv; renamed=$$((renamed + 1)); \
+  done; \
+  echo "eco: $$renamed files of $(notdir $(1)) named after their modules" )
 
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -252,7 +271,7 @@ grade-src:
 lp-src:
 	$(call patched_copy,$(LP_SRC),$(LP_PATCHES))
 t3-src:
-	$(call patched_copy,$(T3_SRC),$(T3_PATCHES))
+	$(call patched_copy,$(T3_SRC),$(T3_PATCHES),rtl)
 
 # Regenerate the test cases of each revision with its patched model and generator
 ECO_CASES ?= tests/cases/eco

@@ -110,11 +110,12 @@ def main():
             design_files = [primitives, cells]
             say(TAG, f"netlist {netlist}, {taps} taps")
         else:
-            _, files = simulation.design_sources(args.design)
+            design, files = simulation.design_sources(args.design)
             sources = simulation.copy_and_patch(files, work, args.patch, TAG)
-            tops = [path for path in sources if path.name == "xpic_cru.sv"]
+            top_file = f"{design['top']}.sv"
+            tops = [path for path in sources if path.name == top_file]
             if not tops:
-                raise CheckError("no top-level source xpic_cru.sv among the design files")
+                raise CheckError(f"no top-level source {top_file} among the design files")
             taps = rtl_taps(tops[0])
             write_probes(work / "latency_probes.svh", taps)
             libraries = [cells]

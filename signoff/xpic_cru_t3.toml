@@ -20,50 +20,50 @@ gds = "$layout.gds"
 # the derivative's copy. Each must make the bench fail.
 [[fault]]
 name = "clear_wins"
-build = "sed -i -e 's/end else if (lock_fall) begin/end else if (lock_fall \\&\\& !clear_lost) begin/' build/t3/src/rtl/cru_regs.sv"
+build = "sed -i -e 's/end else if (lock_fall) begin/end else if (lock_fall \\&\\& !clear_lost) begin/' build/t3/src/rtl/cru_regs_t3.sv"
 fails = "bench"
 
 [[fault]]
 name = "any_write_clears"
-build = "sed -i -e 's/ \\& hold_wdata\\[4\\];/;/' build/t3/src/rtl/cru_regs.sv"
+build = "sed -i -e 's/ \\& hold_wdata\\[4\\];/;/' build/t3/src/rtl/cru_regs_t3.sv"
 fails = "bench"
 
 [[fault]]
 name = "clear_lost_in_bist"
-build = "sed -i -e 's/assign clear_lost = write/assign clear_lost = write \\& ~bist_active/' build/t3/src/rtl/cru_regs.sv"
+build = "sed -i -e 's/assign clear_lost = write/assign clear_lost = write \\& ~bist_active/' build/t3/src/rtl/cru_regs_t3.sv"
 fails = "bench"
 
 [[fault]]
 name = "old_id"
-build = "sed -i -e \"s/24'h584303/24'h584302/\" build/t3/src/rtl/cru_regs.sv"
+build = "sed -i -e \"s/24'h584303/24'h584302/\" build/t3/src/rtl/cru_regs_t3.sv"
 fails = "bench"
 
 [[fault]]
 name = "reads_clear"
-build = "sed -i -e 's/assign clear_lost = write \\& (hold_addr == ADDR_STATUS) \\& hold_wdata\\[4\\];/assign clear_lost = access \\& (hold_addr == ADDR_STATUS) \\& (hold_wdata[4] | ~hold_write);/' build/t3/src/rtl/cru_regs.sv"
+build = "sed -i -e 's/assign clear_lost = write \\& (hold_addr == ADDR_STATUS) \\& hold_wdata\\[4\\];/assign clear_lost = access \\& (hold_addr == ADDR_STATUS) \\& (hold_wdata[4] | ~hold_write);/' build/t3/src/rtl/cru_regs_t3.sv"
 fails = "bench"
 
 [[fault]]
 name = "mask_token_slot_only"
-build = "sed -i -e 's/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else begin/' build/t3/src/rtl/cru_phase_est.sv"
+build = "sed -i -e 's/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else begin/' build/t3/src/rtl/cru_phase_est_t3.sv"
 fails = "bench"
 
 [[fault]]
 name = "mark_never_cleared"
-build = "sed -i -e \"s/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else if (1'b0) begin/\" build/t3/src/rtl/cru_phase_est.sv"
+build = "sed -i -e \"s/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else if (1'b0) begin/\" build/t3/src/rtl/cru_phase_est_t3.sv"
 fails = "bench"
 
 [[fault]]
 name = "mark_cleared_by_bubble"
-build = "sed -i -e 's/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else if (!bist_active) begin/' build/t3/src/rtl/cru_phase_est.sv"
+build = "sed -i -e 's/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else if (!bist_active) begin/' build/t3/src/rtl/cru_phase_est_t3.sv"
 fails = "bench"
 
 [[fault]]
 name = "mark_clear_wins"
-build = "sed -i -e 's/end else if (tok_run \\&\\& tok_age == LOCK_LOAD) begin/end else if (tok_run \\&\\& tok_age == LOCK_LOAD \\&\\& !(stage_valid[9] \\&\\& !bist_active)) begin/' build/t3/src/rtl/cru_phase_est.sv"
+build = "sed -i -e 's/end else if (tok_run \\&\\& tok_age == LOCK_LOAD) begin/end else if (tok_run \\&\\& tok_age == LOCK_LOAD \\&\\& !(stage_valid[9] \\&\\& !bist_active)) begin/' build/t3/src/rtl/cru_phase_est_t3.sv"
 fails = "bench"
 
 [[fault]]
 name = "mark_gated_clock"
-build = "sed -i -e '/slot was processed with the old set/{n;s/posedge clk or/posedge gclk or/;}' build/t3/src/rtl/cru_phase_est.sv"
+build = "sed -i -e '/slot was processed with the old set/{n;s/posedge clk or/posedge gclk or/;}' build/t3/src/rtl/cru_phase_est_t3.sv"
 fails = "bench"

@@ -1,23 +1,23 @@
 {
   "top": "xpic_cru_t3",
   "files": [
-    "build/t3/src/rtl/cru_cmul.sv",
-    "build/t3/src/rtl/cru_slicer.sv",
-    "build/t3/src/rtl/cru_sync.sv",
-    "build/t3/src/rtl/cru_reset_sync.sv",
-    "build/t3/src/rtl/cru_clock_gate.sv",
-    "build/t3/src/rtl/cru_sram_2p.sv",
-    "build/t3/src/rtl/cru_sram_1p.sv",
-    "build/t3/src/rtl/cru_regif.sv",
-    "build/t3/src/rtl/cru_regs.sv",
-    "build/t3/src/rtl/cru_bist.sv",
-    "build/t3/src/rtl/cru_align.sv",
-    "build/t3/src/rtl/cru_tap.sv",
-    "build/t3/src/rtl/cru_canceller.sv",
-    "build/t3/src/rtl/cru_carrier.sv",
-    "build/t3/src/rtl/cru_cordic_stage.sv",
-    "build/t3/src/rtl/cru_phase_est.sv",
-    "build/t3/src/rtl/xpic_cru.sv"
+    "build/t3/src/rtl/cru_cmul_t3.sv",
+    "build/t3/src/rtl/cru_slicer_t3.sv",
+    "build/t3/src/rtl/cru_sync_t3.sv",
+    "build/t3/src/rtl/cru_reset_sync_t3.sv",
+    "build/t3/src/rtl/cru_clock_gate_t3.sv",
+    "build/t3/src/rtl/cru_sram_2p_t3.sv",
+    "build/t3/src/rtl/cru_sram_1p_t3.sv",
+    "build/t3/src/rtl/cru_regif_t3.sv",
+    "build/t3/src/rtl/cru_regs_t3.sv",
+    "build/t3/src/rtl/cru_bist_t3.sv",
+    "build/t3/src/rtl/cru_align_t3.sv",
+    "build/t3/src/rtl/cru_tap_t3.sv",
+    "build/t3/src/rtl/cru_canceller_t3.sv",
+    "build/t3/src/rtl/cru_carrier_t3.sv",
+    "build/t3/src/rtl/cru_cordic_stage_t3.sv",
+    "build/t3/src/rtl/cru_phase_est_t3.sv",
+    "build/t3/src/rtl/xpic_cru_t3.sv"
   ],
   "inc": [],
   "clocks": [

@@ -519,8 +519,6 @@ register interface into the read registers (run r27).
 * The derivative's name check reads the 1.2 layout that `make metal`
   builds, so `make t3-checks` passes it only after 1.2 is built, as `make
   signoff` does; alone it fails on the missing files.
-* The derivative's files keep their 1.2 names while their modules carry the
-  suffix `_t3`, so the simulator's lint warns on each of them.
 
 ## Layout of the repository
 
