@@ -17,6 +17,19 @@ T3_MORE_CHECKS := check-t3-pins check-t3-pins-bad check-t3-feed-points check-t3-
 
 $(eval $(call layout_variant,t3,T3,the derivative))
 
+# The bad copies of the reset check name the files of 1.0, which the
+# derivative's copy holds under its modules' names, so its checks take
+# copies of them with the suffix added to each file name
+T3_RESET_X_PATCHES := $(T3_CHECKS)/reset_x_patches
+.PHONY: t3-reset-x-patches
+t3-checks-layout: t3-reset-x-patches
+t3-reset-x-patches:
+	@mkdir -p $(T3_RESET_X_PATCHES)
+	@for patch in tests/cases/checks/reset_x/*.patch; do \
+	  sed -E 's#^(---|\+\+\+) ([ab]/rtl/[A-Za-z0-9_]+)\.sv#\1 \2_t3.sv#' $$patch > $(T3_RESET_X_PATCHES)/$$(basename $$patch); \
+	  echo "t3-reset-x-patches: $$(basename $$patch) patches $$(sed -n 's#^+++ b/##p' $(T3_RESET_X_PATCHES)/$$(basename $$patch))"; \
+	done
+
 # Feed points of the IR drop analysis, from the derivative's own straps
 # The committed file is rewritten only when its content changes.
 T3_POWER := signoff/xpic_cru_t3.power.toml
