@@ -9,16 +9,28 @@ T3_NAMES_DERIVATIVE = $(T3_DIR)/final/xpic_cru.v $(T3_DIR)/final/xpic_cru.gds \
   $(foreach corner,$(VIEW_CORNERS),xpic_cru_$(corner).lib xpic_cru_$(corner).spef))
 T3_NAMES_DEF = $(T3_DIR)/final/xpic_cru.def
 
-# The 1.2 release layout, with its Liberty and SPEF where make metal-views wrote them
-T3_NAMES_TWO_TAP_VIEWS = $(wildcard $(foreach corner,$(VIEW_CORNERS),\
-  $(METAL_DIR)/views/xpic_cru_$(corner).lib $(METAL_DIR)/views/xpic_cru_$(corner).spef))
-T3_NAMES_TWO_TAP = $(addprefix $(METAL_DIR)/final/,xpic_cru.v xpic_cru.gds xpic_cru.lef) $(T3_NAMES_TWO_TAP_VIEWS)
+# The 1.2 release layout, with its Liberty and SPEF
+T3_NAMES_TWO_TAP_LAYOUT = $(addprefix $(METAL_FINAL_DIR)/,xpic_cru.v xpic_cru.gds xpic_cru.lef)
+T3_NAMES_TWO_TAP_VIEWS = $(foreach corner,$(VIEW_CORNERS),\
+  $(METAL_VIEWS_DIR)/xpic_cru_$(corner).lib $(METAL_VIEWS_DIR)/xpic_cru_$(corner).spef)
+T3_NAMES_TWO_TAP = $(T3_NAMES_TWO_TAP_LAYOUT) $(T3_NAMES_TWO_TAP_VIEWS)
+
+# Stop on a missing 1.2 file and name the target that builds it
+# make metal and make metal-views write these files in a make of their own,
+# after rebuilding 1.0 and 1.1, so this make has no rule that could.
+ifneq ($(FINAL_DIR),$(METAL_FINAL_DIR))
+$(T3_NAMES_TWO_TAP_LAYOUT):
+	@echo "names: FAIL $@ is missing, make metal builds the 1.2 layout"; exit 1
+endif
+ifneq ($(VIEWS_DIR),$(METAL_VIEWS_DIR))
+$(T3_NAMES_TWO_TAP_VIEWS):
+	@echo "names: FAIL $@ is missing, make metal-views builds the 1.2 views"; exit 1
+endif
 
 .PHONY: check-t3-names check-t3-names-bad
 
-check-t3-names:
+check-t3-names: $(T3_NAMES_TWO_TAP) t3-views
 	@mkdir -p $(T3_NAMES_CHECKS)
-	@$(if $(T3_NAMES_TWO_TAP_VIEWS),,echo "check-t3-names: the 1.2 views are not built, so its Liberty and SPEF are not read")
 	$(CHECK_NAMES) --derivative $(T3_NAMES_DERIVATIVE) --two-tap $(T3_NAMES_TWO_TAP) \
 	  | tee $(T3_NAMES_CHECKS)/names.txt; test $${PIPESTATUS[0]} -eq 0
 
@@ -26,12 +38,12 @@ check-t3-names:
 # its prefix, and on an empty Liberty file, each in place of the derivative's
 T3_NAMES_BAD = $(T3_NAMES_CHECKS)/bad
 T3_NAMES_KEPT = $(filter-out %.gds,$(T3_NAMES_DERIVATIVE))
-check-t3-names-bad:
+check-t3-names-bad: $(T3_NAMES_TWO_TAP) t3-views
 	@mkdir -p $(T3_NAMES_BAD)
 	@echo "check-t3-names-bad: the 1.2 stream as the derivative's must clash on the top"
 	@$(call expect_failure,check-t3-names-bad,\
-	  $(CHECK_NAMES) --derivative $(T3_NAMES_KEPT) $(METAL_DIR)/final/xpic_cru.gds --two-tap $(T3_NAMES_TWO_TAP),\
-	  $(T3_NAMES_BAD)/release.log,names: clash xpic_cru: derivative $(METAL_DIR)/final/xpic_cru.gds)
+	  $(CHECK_NAMES) --derivative $(T3_NAMES_KEPT) $(METAL_FINAL_DIR)/xpic_cru.gds --two-tap $(T3_NAMES_TWO_TAP),\
+	  $(T3_NAMES_BAD)/release.log,names: clash xpic_cru: derivative $(METAL_FINAL_DIR)/xpic_cru.gds)
 
 	@echo "check-t3-names-bad: the derivative's stream without its prefix must clash on the vias"
 	@printf 'set stream_cell_prefix {}\n' > $(T3_NAMES_BAD)/no_prefix.tcl
