@@ -221,16 +221,18 @@ modules, LEF macros, Liberty libraries and cells, the SPEF design and the
 GDS cells) and fails on every name that both macros define outside the kit,
 and on a file that it cannot read or that defines nothing. It reads the
 derivative's final netlist and GDS and its views against the 1.2 netlist,
-GDS and abstract, with the 1.2 Liberty and SPEF files where ``make
-metal-views`` has written them. The kit's names are those of the cell and
-memory layouts that the stream merges. ``make check-t3-names-bad`` sees the
-check fail with the 1.2 GDS in place of the derivative's, with the
+GDS, abstract, Liberty and SPEF files. The kit's names are those of the
+cell and memory layouts that the stream merges. ``make check-t3-names-bad``
+sees the check fail with the 1.2 GDS in place of the derivative's, with the
 derivative's DEF streamed without the prefix, and with an empty Liberty
 file. On the derivative's own layout and views of run r27, against the
 1.2 layout of a clean build, it found 362 names of the derivative, 367 of
-the two-tap macro and 326 kit names shared by both, and no clash. The check
-reads the 1.2 layout that ``make metal`` builds, and fails while it is
-missing.
+the two-tap macro and 326 kit names shared by both, and no clash. The
+check brings the derivative's own layout and views up to date first, as
+``make t3-views`` does. The 1.2 layout and views come from ``make metal``
+and ``make metal-views``, which rebuild 1.0 and 1.1 first, so the check
+never starts them. While one of their files is missing it stops and names
+that file and the target that builds it.
 
 Clocks
 ------

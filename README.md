@@ -516,9 +516,10 @@ register interface into the read registers (run r27).
 * The arrangements of the taps tried before the adopted one were judged in
   trial folders that were not kept, with settings that are not committed;
   their figures in run r27 cannot be rebuilt.
-* The derivative's name check reads the 1.2 layout that `make metal`
-  builds, so `make t3-checks` passes it only after 1.2 is built, as `make
-  signoff` does; alone it fails on the missing files.
+* The derivative's name check reads the 1.2 layout and views that `make
+  metal` and `make metal-views` build, so `make t3-checks` passes it only
+  after 1.2 is built, as `make signoff` does. Alone it stops at the first
+  missing 1.2 file and names the target that builds it.
 
 ## Layout of the repository
 
