@@ -11,6 +11,35 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $tap_region_span west east south north
 set band [expr {($north - $south) / double($tap_region_count)}]
+
+# Kinds of cell that each band holds, where an arrangement names them: the
+# tap's update and its four error copies by default. The products' cells keep
+# their names only where synthesis keeps the multiplier whole, and their first
+# registers (prod_*) always.
+if {![info exists tap_region_members]} {
+  set tap_region_members {update error_copies}
+}
+proc tap_member_pattern {kind tap} {
+  switch -- $kind {
+    update {
+      return "^u_canc\\.g_tap\\\[$tap\\\]\\."
+    }
+    error_copies {
+      set copies [join [lmap part {0 1 2 3} {expr {4 * $tap + $part}}] |]
+      return "^u_carrier\\.ec_\[iq\]15_c\\\[($copies)\\\]"
+    }
+    products {
+      return "^u_canc\\.g_prod\\\[$tap\\\]\\.u_cmul\\."
+    }
+    product_registers {
+      return "^u_canc\\.g_prod\\\[$tap\\\]\\.u_cmul\\.prod_"
+    }
+    default {
+      error "tap regions: unknown member kind $kind"
+    }
+  }
+}
+
 for {set tap 0} {$tap < $tap_region_count} {incr tap} {
   set y1 [expr {$south + $tap * $band}]
   set y2 [expr {$y1 + $band}]
@@ -20,9 +49,8 @@ for {set tap 0} {$tap < $tap_region_count} {incr tap} {
     [expr {round($east * $dbu)}] [expr {round($y2 * $dbu)}]
   set group [odb::dbGroup_create $region "tap_$tap"]
 
-  # Gather the tap's update and the four error copies that feed it
-  set copies [join [lmap part {0 1 2 3} {expr {4 * $tap + $part}}] |]
-  set pattern "^u_canc\\.g_tap\\\[$tap\\\]\\.|^u_carrier\\.ec_\[iq\]15_c\\\[($copies)\\\]"
+  # Gather the tap's members
+  set pattern [join [lmap kind $tap_region_members {tap_member_pattern $kind $tap}] |]
   set members 0
   set area 0.0
   foreach inst [$block getInsts] {
