@@ -9,7 +9,11 @@ T3_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flo
 T3_BASELINE := t3/baseline/xpic_cru.lef
 T3_OWN_OUTLINE := 1
 # Modules that synthesis keeps whole for each arrangement of the taps: by
-# default each tap's update, so that placement can set the taps apart
+# default each tap's update, so that placement can set the taps apart. The
+# earlier arrangements flatten the taps, or keep the complex multipliers
+# whole beside them.
+T3_KEEP_flat :=
+T3_KEEP_bands_products := cru_tap_t3 cru_cmul_t3
 T3_SYNTH_KEEP := $(if $(filter undefined,$(origin T3_KEEP_$(T3_ARRANGEMENT))),cru_tap_t3,$(T3_KEEP_$(T3_ARRANGEMENT)))
 T3_MORE_CHECKS := check-t3-pins check-t3-pins-bad check-t3-feed-points check-t3-feed-points-bad \
   check-t3-names check-t3-names-bad \
