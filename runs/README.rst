@@ -399,3 +399,43 @@ this file give cause, fix and figures.
      - 0
      - 66,387
      - 946,453
+   * - r28 three-tap derivative, no tap bands, synthesis flat (rerun)
+     - ``e835c71``
+     - detailed route
+     - +0.716
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 66,360
+     - 948,494
+   * - r28 three-tap derivative, tap bands kept through the clock tree (rerun)
+     - ``e835c71``
+     - global route, report failed
+     - +0.193
+     - 0
+     - +0.092
+     - 370
+     -
+     - 67,198
+     - 951,537
+   * - r28 three-tap derivative, taps and products kept whole, in bands (rerun)
+     - ``e835c71``
+     - detailed route
+     - +0.629
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 67,078
+     - 953,204
+   * - r28 three-tap derivative, product registers in the tap bands (rerun)
+     - ``e835c71``
+     - detailed route
+     - +0.250
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 66,806
+     - 953,728
