@@ -66,9 +66,10 @@ def signed(value):
 
 
 def rtl_taps(design):
-    tops = [ROOT / name for name in design["files"] if Path(name).name == "xpic_cru.sv"]
+    top_file = f"{design['top']}.sv"
+    tops = [ROOT / name for name in design["files"] if Path(name).name == top_file]
     if not tops:
-        raise CheckError("no top-level source xpic_cru.sv among the design files")
+        raise CheckError(f"no top-level source {top_file} among the design files")
     match = re.search(r"parameter\s+int\s+TAPS\s*=\s*(\d+)", simulation.need_file(tops[0], "top source").read_text())
     if not match:
         raise CheckError(f"no TAPS parameter in {tops[0]}")
