@@ -87,17 +87,17 @@ xpic_cru_lp,wire_length_um,1.99613e+06
 xpic_cru_t3,bench_cycles,15800
 xpic_cru_t3,bench_latency_cycles,160
 xpic_cru_t3,bench_symbols_per_cycle,1
-xpic_cru_t3,cell_area_um2,946453
+xpic_cru_t3,cell_area_um2,961514
 xpic_cru_t3,core_area_um2,2.12897e+06
 xpic_cru_t3,die_area_um2,2.19399e+06
 xpic_cru_t3,excepted_endpoints,6780
 xpic_cru_t3,exceptions,19
-xpic_cru_t3,hold_slack_ns,0.087383
+xpic_cru_t3,hold_slack_ns,0.087894
 xpic_cru_t3,max_delays_ns,25
 xpic_cru_t3,multicycles,3
 xpic_cru_t3,period_ns,7.5
-xpic_cru_t3,power_mw,79.4926
-xpic_cru_t3,setup_slack_ns,0.739025
+xpic_cru_t3,power_mw,79.7978
+xpic_cru_t3,setup_slack_ns,0.816829
 xpic_cru_t3,synth_cells,59057
 xpic_cru_t3,timed_endpoints,27883
-xpic_cru_t3,wire_length_um,3.03405e+06
+xpic_cru_t3,wire_length_um,3.0489e+06
