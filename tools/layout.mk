@@ -13,7 +13,9 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SETTINGS ?=
 # The limits whose routing layers the floorplan check holds
 FLOORPLAN_LIMITS ?= signoff/xpic_cru.limits.toml
-SETTINGS := flow/settings.tcl $(LAYOUT_SETTINGS)
+# Scripts that the settings hook into stages, which their stamps read as well
+LAYOUT_HOOKS ?=
+SETTINGS := flow/settings.tcl $(LAYOUT_SETTINGS) $(LAYOUT_HOOKS)
 ifneq ($(LAYOUT_SETTINGS),)
 export LAYOUT_SETTINGS
 endif

@@ -8,6 +8,7 @@ T3_LIMITS := signoff/xpic_cru_t3.limits.toml
 T3_EXTRA_SETTINGS ?=
 T3_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flow/grade_settings.tcl \
   flow/t3_settings.tcl flow/t3_arrangement_$(T3_ARRANGEMENT).tcl $(T3_EXTRA_SETTINGS)
+T3_HOOKS := flow/tap_regions.tcl flow/tap_regions_clear.tcl flow/data_slew.tcl flow/clock_delays.tcl
 T3_BASELINE := t3/baseline/xpic_cru.lef
 T3_OWN_OUTLINE := 1
 # Modules that synthesis keeps whole for each arrangement of the taps: by

@@ -15,7 +15,7 @@ $(2)_GEOMETRY := $$($(2)_VIEWS_DIR)/xpic_cru_geometry.lef
 # The 1.0 flow on the build's folders, period and settings
 # The synthesized netlist is made once, by $(1)-synth, and taken as it is.
 $(2)_MAKE = $$(MAKE) --no-print-directory -o $$($(2)_SYNTH_NETLIST) DESIGN_JSON=$$($(2)_DESIGN) \
-  CLK_PERIOD=$$($(2)_PERIOD) LAYOUT_SETTINGS='$$($(2)_SETTINGS)' SYNTH_DIR=$$($(2)_DIR)/synth \
+  CLK_PERIOD=$$($(2)_PERIOD) LAYOUT_SETTINGS='$$($(2)_SETTINGS)' LAYOUT_HOOKS='$$($(2)_HOOKS)' SYNTH_DIR=$$($(2)_DIR)/synth \
   FLOORPLAN_DIR=$$($(2)_DIR)/floorplan PLACE_DIR=$$($(2)_DIR)/place CTS_DIR=$$($(2)_DIR)/cts \
   ROUTE_DIR=$$($(2)_DIR)/route FINAL_DIR=$$($(2)_FINAL_DIR) VIEWS_DIR=$$($(2)_VIEWS_DIR) \
   SIGNOFF_CONFIG=$$($(2)_CONFIG) FLOORPLAN_LIMITS=$$(or $$($(2)_LIMITS),signoff/xpic_cru.limits.toml)
@@ -58,7 +58,8 @@ $(1)-checks:
 	  check-$(1)-geometry-bad check-$(1)-straps check-$(1)-straps-bad) $$($(2)_MORE_CHECKS))
 
 $(1)-checks-layout:
-	@$$(MAKE) --no-print-directory CLK_PERIOD=$$($(2)_PERIOD) LAYOUT_SETTINGS='$$($(2)_SETTINGS)' CHECKS_DIR=$$($(2)_CHECKS) \
+	@$$(MAKE) --no-print-directory CLK_PERIOD=$$($(2)_PERIOD) LAYOUT_SETTINGS='$$($(2)_SETTINGS)' \
+	  LAYOUT_HOOKS='$$($(2)_HOOKS)' CHECKS_DIR=$$($(2)_CHECKS) \
 	  CHECK_DESIGN=$$($(2)_DESIGN) CHECK_DEF=$$($(2)_FINAL_DIR)/xpic_cru.def \
 	  CHECK_NETLIST=$$($(2)_FINAL_DIR)/xpic_cru.v CHECK_CHAINS=$$($(2)_CHAINS) \
 	  CHECK_SPEF=$$($(2)_VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef FANOUT_DEF=$$($(2)_DIR)/place/xpic_cru_placed.def \
