@@ -961,9 +961,9 @@ The derivative ``xpic_cru_t3`` (``make t3``) is laid out with the grade's
 flow and settings in an outline of its own, sized by the rule of 1.0 from
 its own first synthesis (``make t3-synth``: 59,061 cells, 5,780 of them
 registers, with each tap's update ``cru_tap_t3`` kept whole so that
-placement can find it). ``flow/t3_settings.tcl`` is read last and sets only
-the design's name, the core, the tap bands below and the stream's cell
-prefix.
+placement can find it). ``flow/t3_settings.tcl`` sets the design's name, the
+core, the repairs' data slew limit and the stream's cell prefix, and the
+arrangement's own settings, the tap bands below by default, are read last.
 
 .. list-table::
    :header-rows: 1
@@ -986,8 +986,8 @@ prefix.
    * - Die
      - 1,808.16 x 1,213.38 um = 2,193,985 um2
 
-The die area joins the derivative's locked limits as a goal when its RTL is
-frozen; its configuration carries none. Synthesis with the taps flattened
+The die area is a goal of the derivative's locked limits, at most
+2,194,000 um2. Synthesis with the taps flattened
 gave 58,329 cells and 1,123,918 um2, which would have sized the core 9 sites
 narrower; the outline follows the synthesis that the layout reads.
 
@@ -1067,9 +1067,21 @@ tables where each group stands; on the placed layout of the first full pass
      - 947, 817-1,051
      - 830, 696-934
 
-The arrangements tried before this one, each judged at placement or global
-route, are in the run record of the first full pass (run r27). Without
-bands the taps' registers came out interleaved, since the three taps share
-the delay line and the error copies. Bands kept through the clock tree
-spread the clock's arrivals by 0.78 ns. A band for each tap's products drew
-their registers to the band's edge and cost 0.3 ns of setup.
+The arrangement is a setting of the derivative's flow, ``T3_ARRANGEMENT``,
+with these bands (``flow/t3_arrangement_bands.tcl``) as the default. The
+four arrangements tried before it are settings as well, and run r28 rebuilt
+each from them. Without bands the taps' registers come out interleaved, since
+the three taps share the delay line and the error copies. Bands kept through
+the clock tree bar the tree's buffers, spread the clock's arrivals by
+0.6 ns and break slew limits at the memories. Keeping each tap's products
+whole in its band took the carrier's back-rotation copies over 20 loads, and
+a band for the product registers alone drew them to the band's edge and cost
+0.26 ns of setup.
+
+Repairs of the derivative aim at 0.75 ns of data slew, a tenth of the
+period, where the cells allow 2.5 ns (``data_max_slew`` in
+``flow/t3_settings.tcl``). Without that limit the register file's read
+multiplexer and other long nets kept slews of up to 1.6 ns (run r29). With
+this layout the flat arrangement, which lets each tap's products stand with
+their tap, gave 0.17 ns more setup but took the alignment buffer's BIST
+inputs below 0.1 ns of hold, so the bands stay (run r29).

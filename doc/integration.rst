@@ -163,6 +163,86 @@ What changes for the chip:
   the 1.1 grid, all unused.
 * ``ID[15:8]`` reads 0x03, as in revision 1.2.
 
+Three-tap derivative
+~~~~~~~~~~~~~~~~~~~~
+
+``make t3-handoff`` writes the views of the derivative ``xpic_cru_t3`` into
+``build/t3/handoff``, every file named after it, from the layout that
+``make t3`` builds: the GDS, the abstract with its supply pins, the netlist,
+Liberty and SPEF at the three corners, the flat ``func`` and ``shift``
+constraints, the pin order, the stage report (whose tap stages cover all
+three taps) and the chain view. The derivative is a macro of its own with
+the function of revision 1.2 and three taps. It does not drop into the place
+of the two-tap macro. What differs for the chip:
+
+.. list-table:: Derivative against the two-tap macro (release 1.5 layout, runs r29 and r30)
+   :header-rows: 1
+
+   * - Item
+     - Two-tap macro (1.2)
+     - Derivative
+   * - Outline
+     - 1,579.20 x 1,062.18 um
+     - 1,808.16 x 1,213.38 um (2,193,985 um2)
+   * - West pins, ``main_valid`` to ``cross_q[0]``
+     - y = 635.88 to 425.88 um
+     - y = 711.90 to 501.90 um
+   * - East pins, ``out_valid`` to ``out_q[0]``
+     - y = 585.48 to 480.48 um
+     - y = 661.50 to 556.50 um
+   * - North pins, ``reg_clk`` to ``bist_dout[0]``
+     - x = 20.16 to 352.32 um
+     - x = 20.16 to 352.32 um
+   * - South pins ``rst_n`` and ``clk``
+     - x = 780.00 and 789.60 um
+     - x = 894.72 and 904.32 um
+   * - ``ID``
+     - 0x58430302
+     - 0x58430303
+   * - Tap registers
+     - ``TAP0`` and ``TAP1`` (0x10, 0x11)
+     - ``TAP0`` to ``TAP2`` (0x10 to 0x12)
+   * - TopMetal1 straps
+     - 15 ``VDD`` and 16 ``VSS``
+     - 18 of each, x = 85.08 to 1,785.08 um (``VDD``) and 35.08 to
+       1,735.08 um (``VSS``)
+   * - Feed points of the drop analysis
+     - 150 ``VDD``, 160 ``VSS``
+     - 216 of each (``signoff/xpic_cru_t3.power.toml``)
+   * - Power at 133 MHz, whole workload run
+     - 69.16 mW
+     - 79.80 mW (sign-off, typical corner)
+   * - Power at 133 MHz, throughput window
+     - 94.58 mW
+     - 111.24 mW, of which the canceller 40.13 mW
+   * - Scan chains on ``clk``
+     - 690 or 691 flip-flops
+     - six of 814 and one of 815
+   * - Spare groups
+     - 54
+     - 78, all unused
+
+The pins keep 1.2's sides, layers, order and pitch (``make check-t3-pins``
+compares them), so only their positions move with the larger outline. The
+streams stay centred on the west edge and the outputs on the east edge, the
+north pins keep their place from the die's west corner, and clock and reset
+stay at the centre of the south edge. Straps and feed points follow 1.0's
+rules, a strap every 50 um with nets alternating, and a TopMetal2 crossing
+assumed every 100 um along each strap. The static drop at those points is
+0.062% (0.75 mV) on ``VDD`` and 0.068% (0.82 mV) on ``VSS``.
+
+The register, scan and BIST ports are those of 1.2, with the same names,
+widths and timing rules, so a register program written for 1.2 runs
+unchanged, and ``TAP2`` presets and reads back the third tap as ``TAP0`` and
+``TAP1`` do theirs. A scan program must take the derivative's chain view,
+since every chain is longer and in a new order. The BIST selects the same
+four memories. Time the derivative with its own models: its clock tree, its
+insertion delay and its port budgets are its own.
+
+To carry both macros on one chip, merge their streams as Merging with the
+three-tap derivative below describes, and run ``make check-t3-names`` on the
+two builds you merge.
+
 Each model carries the insertion delay of each clock as clock tree path arcs,
 and every setup, hold and output arc counts from the block's clock pin. An
 input's setup time can therefore be negative and its hold time positive. Note
@@ -225,9 +305,9 @@ GDS, abstract, Liberty and SPEF files. The kit's names are those of the
 cell and memory layouts that the stream merges. ``make check-t3-names-bad``
 sees the check fail with the 1.2 GDS in place of the derivative's, with the
 derivative's DEF streamed without the prefix, and with an empty Liberty
-file. On the derivative's own layout and views of run r27, against the
-1.2 layout of a clean build, it found 362 names of the derivative, 367 of
-the two-tap macro and 326 kit names shared by both, and no clash. The
+file. On the layout and views of release 1.5 (run r29), against the 1.2
+layout of a clean build, it found 362 names of the derivative, 367 of the
+two-tap macro and 327 kit names shared by both, and no clash. The
 check brings the derivative's own layout and views up to date first, as
 ``make t3-views`` does. The 1.2 layout and views come from ``make metal``
 and ``make metal-views``, which rebuild 1.0 and 1.1 first, so the check

@@ -439,3 +439,63 @@ this file give cause, fix and figures.
      - 0
      - 66,806
      - 953,728
+   * - r29 three-tap derivative, data slew limit of 0.6 ns (rejected)
+     - ``487d088`` with 0.6
+     - routed, flow
+     - +0.496
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 68,417
+     - 971,397
+   * - r29 three-tap derivative, useful skew in the tree (trial)
+     - ``00251ac``
+     - routed, flow
+     - +0.499
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 67,459
+     - 959,457
+   * - r29 three-tap derivative, delay cell at the products' gate (trial)
+     - ``00251ac``
+     - routed, flow
+     - +0.486
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 67,759
+     - 963,328
+   * - r29 three-tap derivative, no tap bands with the slew limit (trial)
+     - ``00251ac``
+     - sign-off slack
+     - +0.983
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 67,411
+     - 957,698
+   * - r29 three-tap derivative, no tap bands, more hold margin at the memories (trial)
+     - ``00251ac``
+     - sign-off slack
+     - +0.721
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 66,894
+     - 955,773
+   * - r29 three-tap derivative, data slew limit of 0.75 ns (adopted, release 1.5)
+     - ``00251ac``
+     - sign-off
+     - +0.817
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 67,697
+     - 961,514

@@ -89,6 +89,17 @@ from three. The figures are taken from the outputs in ``clk.hex`` over the last
 The third tap removes 19.0 dB of error. What two taps leave is the third term
 itself, within 0.1 dB.
 
+``make t3-leakage`` (commits ``25e3a07`` and ``cfa0d3e``) now makes both
+columns from committed files: it generates the two-tap vectors, runs 1.2's
+bench on them and the derivative's bench on its own ``bubbles`` in the
+simulator, records the outputs that each bench compares, and computes the
+figures from the simulated outputs. It gave the table above to the last
+digit (``t3-leakage: PASS three taps leave -43.6 dB, 19.1 dB below two
+taps' -24.6 dB``, the difference taken before rounding) and fails unless the
+third tap takes 10 dB off. ``make t3-leakage-bad`` sees it fail with 1.2's
+outputs judged as the three-tap side and with the derivative run on the
+two-tap vectors (13,303 mismatches, as above).
+
 Sign-off
 --------
 
