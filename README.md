@@ -28,14 +28,15 @@ into the chip in place of 1.0 to 1.2 (see
 clock gates added where registers would reload their own value, and drops
 in the same way (see [Low-power build](#low-power-build)). The three-tap
 derivative `xpic_cru_t3` is revision 1.2 with a third tap in an outline of
-its own, a macro beside the two-tap one, taken through its first full pass
-with its RTL frozen (see [Three-tap derivative](#three-tap-derivative)).
+its own, a macro beside the two-tap one, closed in its locked outline and
+released as version 1.5 (see [Three-tap derivative](#three-tap-derivative)
+and [Release 1.5](#release-15)).
 
 ## Status
 
-Version 1.0 is signed off, and so are revisions 1.1 and 1.2 and the 150 MHz
-grade. The low-power build is closed but for its power goal, which it
-misses by 0.53 mW. `make signoff
+Version 1.0 is signed off, and so are revisions 1.1 and 1.2, the 150 MHz
+grade and the three-tap derivative (version 1.5). The low-power build is
+closed but for its power goal, which it misses by 0.53 mW. `make signoff
 SIGNOFF_FLAGS=--record` at commit `3f642e1` gave SIGNOFF PASS (29 checks)
 from `signoff run signoff/xpic_cru.toml`, and the project's own checks
 (`make checks`) passed on the same layout (run record r13). The release run
@@ -62,13 +63,12 @@ OPEN with only its power goal open (87.53 mW against 87.0 mW) and its checks
 passing; its release bars fail on that goal alone (run record r25, and
 [Release 1.4](#release-14)). The three-tap derivative's first full pass, on the
 layout of commit `6691d2d`, gave SIGNOFF PASS (30 checks) from `signoff run
-signoff/xpic_cru_t3.toml`, with the project's checks passing on it (run
-record r27); it is not a release, and its outline's die-area goal is not
-yet in its locked limits. In the same run a clean clone of that commit
-rebuilt 1.0 to 1.4 to their recorded sums with their sign-offs and checks
-as before, and the derivative byte for byte; the clone brought to commit
-`ebfaea3`, which holds the derivative's record row, gave it SIGNOFF PASS
-(30 checks) and its checks passing.
+signoff/xpic_cru_t3.toml` (run record r27). Its closed layout, with the
+die-area goal in its locked limits, gave SIGNOFF PASS (30 checks, lock and
+goals among them) at commit `00251ac` (run record r29), and the release run
+of version 1.5 is run record r30 ([Release 1.5](#release-15)). The release
+bars of 1.0, 1.1, 1.2 and the grade passed again on a clean build of those
+layouts at their release sums (run record r30).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -338,52 +338,59 @@ project's checks on it, and `make t3-signoff` signs it off against its
 locked limits (`signoff/xpic_cru_t3.limits.toml`). The outline comes from
 its own first synthesis by 1.0's rule, with the memories at 1.0's places and
 each tap's update held in a band of the west third for global placement
-(the floorplan document, Three-tap derivative). Run r26 records its function
-and run r27 its first synthesis, outline and first full pass.
+(the floorplan document, Three-tap derivative), and its repairs aim at
+0.75 ns of data slew. Run r26 records its function, run r27 its first
+synthesis, outline and first full pass, run r28 the earlier arrangements of
+the taps rebuilt from their settings (`T3_ARRANGEMENT`), run r29 its closure
+and run r30 its release.
 
 ![Three-tap derivative layout](doc/xpic_cru_t3_routed.png)
 
-The picture is the routed derivative (`make t3`), 1,808.16 x 1,213.38 um.
+The picture is the routed derivative of release 1.5 (`make t3`),
+1,808.16 x 1,213.38 um.
 
 **RTL freeze.** The derivative's RTL is frozen at `t3/rtl.patch` of commit
-`5b5451b`, which the first full pass (run r27) left unchanged, since no
-path called for a change. A later change needs a reason from a report, a
-review or a failing test. The die area of this outline, 2,193,985 um2, is
-the figure for the die-area goal that the derivative's locked limits take
-at the freeze; its configuration carries none.
+`5b5451b`, which the first full pass (run r27) and the closure (run r29)
+left unchanged, since no path called for a change. A later change needs a
+reason from a report, a review or a failing test. The die area of this
+outline, 2,193,985 um2, is held by the die-area goal of the derivative's
+locked limits, at most 2,194,000 um2. The source copy names each RTL file
+after its module (`cru_tap_t3.sv`), with the text of the patch unchanged.
 
 | Target | Specification | 1.2 | Derivative | Run |
 | --- | --- | --- | --- | --- |
-| Function | 1.2 at three taps; twelve runs and a leakage spread over three symbols | 12 of 12 | 12 of 12 runs on RTL and netlists; the three-symbol case in `bubbles`, where the third tap removes 19.0 dB more than two | sign-off `bench`, `gatesim`; run r26 |
+| Function | 1.2 at three taps; twelve runs and a leakage spread over three symbols | 12 of 12 | 12 of 12 runs on RTL and netlists; the three-symbol case in `bubbles`, where three taps leave -43.6 dB and two -24.6 dB | sign-off `bench`, `gatesim`; `make t3-leakage` |
 | Proof | synthesis equal to 1.2's source at three taps, copies paired | | 5,799 registers and 47 copies paired, 18,574 points; at two taps equal to 1.2 | `make prove-t3`, `make prove-t3-taps2` |
 | Cells at synthesis | at most 114,000 (twice the plan's 57,000) | 46,985 | 59,061, 3.6% over the plan (sign-off `size`: 58,573 without buffers and ties) | `make t3-synth`; run r27 |
-| Outline | 53% at the first synthesis, 3:2, 1.0's grid and margins | 1,579.20 x 1,062.18 um | core 1,788.00 x 1,190.70 um, die 1,808.16 x 1,213.38 um = 2,193,985 um2 | floorplan document |
-| Placed setup, slow corner | within 5% of 7.5 ns before routing | | +0.385 ns | `make t3-layout` |
-| Setup, slow corner | slack >= 0 | +0.823 ns (func), +1.307 ns (shift) | +0.739 ns (func), +1.212 ns (shift) | sign-off `slack` |
-| Hold, fast corner | slack >= 0 | +0.056 ns | +0.087 ns (func and shift) | sign-off `slack` |
-| Clock skew, insertion, slew (clk) | slew at most 150 ps at typical | 0.117 ns, 1.42 ns, 81.5 ps | 0.128 ns, 1.57 ns, 62.5 ps | sign-off `clocks` |
-| Power, whole run | | 69.16 mW | 79.49 mW | sign-off `power` |
-| Power, throughput window | | 94.58 mW | 110.68 mW, the canceller 40.02 mW of it | `signoff/measure/t3_window.toml` |
-| Cells, cell area, utilization, placed | | | 65,199, 929,818 um2, 59.6% | `make t3-layout` |
-| Cells, cell area, utilization, routed | | 52,890, 774,050 um2, 68.6% | 66,387, 946,453 um2, 60.3% | sign-off `placement` |
-| Latencies, stage balance | 8, 12, 160; at least 45% of 7.5 ns | 8, 12, 160; 47.7% | 8, 12, 160; least 50.3% | `make t3-checks` |
+| Outline | die area at most 2,194,000 um2 (53% at the first synthesis, 3:2) | 1,579.20 x 1,062.18 um | core 1,788.00 x 1,190.70 um, die 1,808.16 x 1,213.38 um = 2,193,985 um2 | sign-off `goals` |
+| Placed setup, slow corner | within 5% of 7.5 ns before routing | | +0.333 ns | `make t3-layout` |
+| Setup, slow corner | slack >= 0 | +0.823 ns (func), +1.307 ns (shift) | +0.817 ns (func), +1.668 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0; memory inputs +0.1 ns, ports no less than at r27 (+0.087 ns) | +0.056 ns | +0.088 ns (func and shift); memory inputs +0.109 ns or more | sign-off `slack` |
+| Worst data slew, slow corner | | | 0.845 ns in both modes (r27: 1.617 ns) | `make t3-slew-report` |
+| Clock skew, insertion, slew (clk) | slew at most 150 ps at typical | 0.117 ns, 1.42 ns, 81.5 ps | 0.133 ns, 1.41 ns, 62.1 ps | sign-off `clocks` |
+| Power, whole run | | 69.16 mW | 79.80 mW | sign-off `power` |
+| Power, throughput window | | 94.58 mW | 111.24 mW, the canceller 40.13 mW of it | `signoff/measure/t3_window.toml` |
+| Cells, cell area, utilization, placed | | | 65,871, 936,225 um2, 59.9% | `make t3-layout` |
+| Cells, cell area, utilization, routed | | 52,890, 774,050 um2, 68.6% | 67,697, 961,514 um2, 61.1% | sign-off `placement` |
+| Latencies, stage balance | 8, 12, 160; at least 45% of 7.5 ns | 8, 12, 160; 47.7% | 8, 12, 160; least 48.1% | `make t3-checks` |
 | Register fanout | at most 20 after placement, the third tap's included | most 19 | most 20 (`u_canc.token[14]`) | `make t3-checks` |
-| Scan | eight chains | | 7 of 814 or 815 on clk, 1 of 81 on reg_clk | `make t3-checks` |
+| Scan | eight chains | | 6 of 814 and 1 of 815 on clk, 1 of 81 on reg_clk | `make t3-checks` |
 | Names | none shared with the two-tap macro outside the kit | | 0 clashes | `make check-t3-names` |
 | Pin order | 1.2's sides, order and pitch | | equal | `make check-t3-pins` |
-| Static IR drop | 3% per rail | 0.07% | 0.065% (0.78 mV) | sign-off `ir` |
+| Static IR drop | 3% per rail | 0.07% | 0.068% (0.82 mV) | sign-off `ir` |
 | Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
 | Mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.3%, 97.0% | 28 of 30, 19 of 20; 99.3%, 97.0% | sign-off `mutants`, `coverage` |
 | Planted faults of 1.1 and 1.2 | each caught | 10 of 10 | 10 of 10 | sign-off `faults` |
 
 The derivative's figures come from `make t3-signoff SIGNOFF_FLAGS=--record`
-on the layout of commit `6691d2d` (SIGNOFF PASS, 30 checks; the rows of
-`xpic_cru_t3` in `runs/signoff.csv`, commit `649adae`), the window run and
-`make t3-checks` on the same layout (run r27); 1.2's from runs r23 and r24.
-This is a first pass, not a release: its worst path of mode func is tap 1's
-coefficient into its complex product, from the tap's band to the product
-registers east of it, and that of mode shift the bounded crossing from the
-register interface into the read registers (run r27).
+on the layout built at commit `00251ac` (SIGNOFF PASS, 30 checks; the rows
+of `xpic_cru_t3` in `runs/signoff.csv`, commit `6f4b113`), the window run,
+`make t3-slew-report` and `make t3-checks` on the same layout (run r29), and
+the release run from a clean clone rebuilt that layout to the same sums
+(run r30); 1.2's come from runs r23 and r24. The worst path of mode func
+runs from the canceller's delay line copy into tap 1's complex product, and
+that of mode shift is the write of a tap's coefficient from the register
+interface, under its 7.5 ns bound (run r29).
 
 ## Open items
 
@@ -465,9 +472,6 @@ register interface into the read registers (run r27).
   is used, and the logic after the memory reads has no region, since none of
   these paths limits the grade; a region for the rotator lost 0.1 ns (run
   r22).
-* The release runs of 1.3 and 1.4 (runs r23 and r25) rebuilt and signed off
-  the earlier releases but did not run their release bars again; those
-  stand from runs r15, r19, r21 and r23.
 * The branch of `make prove-grade` for registers that a patch of the grade
   moves, a proof from reset with the registers free, has run only on equal
   netlists, and in it an unlisted register that keeps its name is matched by
@@ -503,23 +507,30 @@ register interface into the read registers (run r27).
   because behind its gate synthesis gave one bit 21 loads; which register
   comes nearest the fanout limit follows synthesis, with three at 19.
 
-* The three-tap derivative has had one full pass (run r27); its closure,
-  its locked die-area goal and a release follow. Its products are not
-  banded, and the worst path of mode func (+0.739 ns) runs from tap 1's
-  band to its product registers, about 600 um east.
+* The derivative's products are not banded, and the worst path of mode
+  func (+0.817 ns) still runs from the west third to the product registers
+  east of it. Placing the products with their taps (no bands) gave
+  +0.983 ns but took the alignment buffer's BIST inputs to +0.089 ns of
+  hold, and the margin that mended that cost more setup than it gained
+  (run r29). The tree builder declined useful skew (`CTS-0925`).
+* The derivative's ports hold +0.0879 ns at the fast corner, 0.5 ps above
+  the first pass's figure, with no margin added (run r29).
 * Keeping each tap's update whole in the derivative's synthesis costs 732
   cells over a flat synthesis of the same source (59,061 against 58,329).
 * The derivative's three-symbol leakage case runs as the second part of
-  `bubbles`, since the bench takes twelve runs, and its two-tap comparison
-  on the RTL was built and run by hand, with vectors that are not committed
-  (run r26).
-* The arrangements of the taps tried before the adopted one were judged in
-  trial folders that were not kept, with settings that are not committed;
-  their figures in run r27 cannot be rebuilt.
+  `bubbles`, since the bench takes twelve runs; `make t3-leakage` makes its
+  figures at two and three taps from committed files (run r26).
+* Two of the earlier arrangements' figures in run r27 were not reproduced
+  by their rebuilt settings: the flat arrangement's +0.515 ns came from a
+  core 4.32 um narrower, and the 0.78 ns clock spread of the bands kept
+  through the tree came out 0.61 ns (run r28). Layouts that differ little
+  scatter by 0.1 to 0.2 ns of routed setup.
 * The derivative's name check reads the 1.2 layout and views that `make
   metal` and `make metal-views` build, so `make t3-checks` passes it only
   after 1.2 is built, as `make signoff` does. Alone it stops at the first
   missing 1.2 file and names the target that builds it.
+* The floorplan check traces a clock through buffers, inverters and clock
+  gates only, so a delay cell in a clock path fails it (run r29).
 
 ## Layout of the repository
 
@@ -579,7 +590,14 @@ build's window, builds the three-tap derivative with its views (`make
 t3-handoff`, in `build/t3`) and runs its sign-off and checks (`make
 t3-signoff`, log in `build/signoff/xpic_cru_t3.log`), measures it over the
 same window, and holds every release's layout to its sums (`make
-check-sums`). `make lp-estimate LP_STAGE=cts/xpic_cru_cts` estimates a
+check-sums`, the derivative's final DEF, netlist and synthesis included).
+`make t3-leakage` simulates the three-symbol leakage part at two and three
+taps and prints the error that each leaves, `make t3-slew-report` writes
+the derivative's data slews at the slow corner in both modes, and `make t3
+T3_ARRANGEMENT=flat` (or another setting in `flow/t3_arrangement_*.tcl`)
+lays out an earlier arrangement of its taps in a folder of its own; a trial
+of `flow/t3_trial_*.tcl` takes `T3_EXTRA_SETTINGS` and a `T3_DIR` of its
+own. `make lp-estimate LP_STAGE=cts/xpic_cru_cts` estimates a
 stage's power over the window before routing. The cases are regenerated with
 `python3 model/gen_cases.py`, and those of revisions 1.1 and 1.2, of the
 grade and of the derivative with `make eco-cases`, `make metal-cases`, `make
@@ -590,12 +608,12 @@ unset.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/xpic_cru.toml`, and for revisions 1.1
-and 1.2 and the 150 MHz grade from `signoff run signoff/xpic_cru_eco.toml`,
-`signoff run signoff/xpic_cru_metal.toml` and `signoff run
-signoff/xpic_cru_150.toml`, is signed off; the low-power build's
-`signoff run signoff/xpic_cru_lp.toml` gives SIGNOFF OPEN with its power
-goal on the pending list; the three-tap derivative's `signoff run
-signoff/xpic_cru_t3.toml` gave SIGNOFF PASS on its first full pass. It also
+and 1.2, the 150 MHz grade and the three-tap derivative from `signoff run
+signoff/xpic_cru_eco.toml`, `signoff run signoff/xpic_cru_metal.toml`,
+`signoff run signoff/xpic_cru_150.toml` and `signoff run
+signoff/xpic_cru_t3.toml`, is signed off; the low-power build's `signoff
+run signoff/xpic_cru_lp.toml` gives SIGNOFF OPEN with its power goal on the
+pending list. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
 `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.11, and the tools
 listed in `tools/README.rst`.
