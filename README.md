@@ -544,7 +544,7 @@ interface, under its 7.5 ns bound (run r29).
 | `eco/` | the patches, design files and baselines of revision 1.1, and of revision 1.2 in `eco/metal` |
 | `grade/` | the bench patch, design file, moved-register list and baselines of the 150 MHz grade |
 | `lowpower/` | the power patches, design file, reset bench patch and abstract baseline of the low-power build |
-| `t3/` | the RTL and bench patches and design file of the three-tap derivative |
+| `t3/` | the RTL and bench patches, design file and release sums of the three-tap derivative |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to GDS, the views and the timing reports |
 | `scripts/` | the project's own checks, the abstract and the pin order |
