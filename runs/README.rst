@@ -499,3 +499,13 @@ this file give cause, fix and figures.
      - 0
      - 67,697
      - 961,514
+   * - r30 release 1.5, clean clone, all six builds and the derivative's release bars
+     - ``00251ac``
+     - sign-off
+     - +0.817
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 67,697
+     - 961,514

@@ -773,3 +773,42 @@ Commit `8153f53` and later rebuild all five, each to the sum above, and
 `dc4e866ec113dc511c05a887b2861325be1118785809c45c9b795aea8810553d` (run
 record r25).
 
+
+## Release 1.5
+
+Version 1.5 delivers the three-tap derivative `xpic_cru_t3`: the GDS, the
+abstract with its supply pins, the netlist, Liberty and SPEF at the three
+corners, flat func and shift constraints, the pin order, the stage report
+with all three taps and the chain view, built by `make t3-handoff` into
+`build/t3/handoff` at 7.5 ns, each file named after the derivative. It is a
+macro of its own, with its own outline, beside the two-tap macro (the
+integration notes, Views, Three-tap derivative). `make signoff` from a clean
+clone of commit `00251ac` rebuilt 1.0, 1.1, 1.2, the grade and the
+low-power build to their committed sums and the derivative to its new sums
+(`make check-sums`, with `make check-sums-bad` failing a changed derivative
+netlist too), and gave SIGNOFF PASS for `xpic_cru`, `xpic_cru-eco`,
+`xpic_cru-metal`, `xpic_cru_150` and `xpic_cru_t3` with their checks
+passing, and SIGNOFF OPEN for `xpic_cru_lp` with only its power goal open,
+in 7,075 s. `signoff run signoff/xpic_cru_t3.toml --release` on the same
+build gave SIGNOFF PASS, and so did the release bars of 1.0 to 1.3 (run
+record r30). The derivative's figures in this README come from
+that run and equal those of run r29. What stays open is listed under
+[Open items](#open-items).
+
+| Release | Commit | Configuration | Final DEF (SHA-256) |
+| --- | --- | --- | --- |
+| 1.0 | `2720484` | `signoff/xpic_cru.toml` | `fa3a29b9...` |
+| 1.1 | `4e4f719` | `signoff/xpic_cru_eco.toml` | `07642ca8...` |
+| 1.2 | `413fdcd` | `signoff/xpic_cru_metal.toml` | `5dc0374a...` |
+| 1.3 (150 MHz grade) | `a88cc94` | `signoff/xpic_cru_150.toml` | `a64b633a...` |
+| 1.4 (low-power build) | `8153f53` | `signoff/xpic_cru_lp.toml` | `dc4e866e...` |
+| 1.5 (three-tap derivative) | `00251ac` | `signoff/xpic_cru_t3.toml` | `a3e76724...` |
+
+Commit `00251ac` and later rebuild all six, each to the sum above, and
+`make check-sums` compares each with the sums committed under
+`eco/baseline`, `eco/metal/baseline`, `eco/metal/release`, `grade/release`,
+`lowpower/release` and `t3/release`. The derivative's final DEF has the
+SHA-256 sum
+`a3e76724e85576210aa6b81447255a781d2024170db65a669d7af51e7e94476c`, and
+its sums file holds those of its final netlist and synthesis as well (run
+record r30).
