@@ -47,7 +47,9 @@ at the slow corner, is unaffected. ``make t3-slew-report`` writes the slews
 of every data pin of the final layout at the slow corner with the sign-off
 extraction, in each mode (``flow/slew_report.tcl``; clock nets and the 624
 pins of the spare cells that lie on no net are left out). The figures before
-come from the same report on r27's layout, rebuilt from commit ``9c8aa0f``:
+come from the same report on r27's layout, rebuilt from commit ``9c8aa0f``
+with the report's script and make target of commits ``9635731`` and
+``1d11392`` copied in:
 
 .. list-table::
    :header-rows: 1
