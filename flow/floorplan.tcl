@@ -100,6 +100,42 @@ foreach {memory pattern orient across along} $memories {
   }
 }
 
+# Close a narrow gap between two memories on one edge, where a variant asks
+# for it: no supply strap need cross it, so its rows would be cut off from
+# the grid
+if {$memory_gap_closed > 0} {
+  foreach {memory pattern orient across along} $memories {
+    foreach {other other_pattern other_orient other_across other_along} $memories {
+      if {$other_along ne $along} {
+        continue
+      }
+      lassign $box($memory) x1 y1 x2 y2
+      lassign $box($other) nx1 ny1 nx2 ny2
+      set gap [expr {$nx1 - $x2}]
+      if {$gap <= 0 || $gap >= $memory_gap_closed} {
+        continue
+      }
+      if {$along eq "north"} {
+        set region [list $x2 [expr {min($y1, $ny1) - $memory_keepout}] $nx1 $core_y2]
+      } else {
+        set region [list $x2 $core_y1 $nx1 [expr {max($y2, $ny2) + $memory_keepout}]]
+      }
+      create_blockage -region $region
+      lassign [lmap value $region {expr {round($value * $dbu)}}] cx1 cy1 cx2 cy2
+      set removed 0
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] >= $cx1 && [$row_box xMax] <= $cx2 &&
+            [$row_box yMax] > $cy1 && [$row_box yMin] < $cy2} {
+          odb::dbRow_destroy $row
+          incr removed
+        }
+      }
+      puts [format "floorplan: gap of %.2f um between %s and %s closed, %d rows removed" $gap $memory $other $removed]
+    }
+  }
+}
+
 # Expand a pin list into single bits, most significant first
 proc pin_bits {names} {
   set bits {}

@@ -18,12 +18,16 @@ if {[llength $read_register_ports]} {
   place_read_registers
 }
 
-# Spread the cells, with timing weights unless a variant leaves them out
+# Spread the cells, with timing weights unless a variant leaves them out,
+# and with routing weights where a variant asks for them
+set placement_options {}
 if {$place_timing_driven} {
-  global_placement -timing_driven -density $place_density
-} else {
-  global_placement -density $place_density
+  lappend placement_options -timing_driven
 }
+if {$place_routability_driven} {
+  lappend placement_options -routability_driven
+}
+global_placement {*}$placement_options -density $place_density
 
 # Save the global placement
 write_db $::env(OUTPUT_DB)

@@ -67,8 +67,19 @@ foreach net {VDD VSS} {
       }
     }
   }
+  # A strap at a height where no row lies, over the memories alone, has no
+  # rail to cover
   set astray [lmap centre [dict keys $straps] {
     if {[dict exists $rails $centre]} continue
+    set in_rows 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {$centre >= [$row_box yMin] && $centre <= [$row_box yMax]} {
+        set in_rows 1
+        break
+      }
+    }
+    if {!$in_rows} continue
     format %.2f [expr {$centre / double($dbu)}]
   }]
   if {[llength $astray]} {

@@ -51,6 +51,9 @@ set memories {
 }
 set memory_channel 40.0
 set memory_keepout 10.0
+# Two memories on one edge whose facing sides stand closer than this are
+# closed off between them like a channel, none by default
+set memory_gap_closed 0.0
 
 # Floorplan: pins
 # Pins on each edge, in order from north to south or from west to east.
@@ -113,6 +116,7 @@ set memory_grid_halo 2.0
 # routed wires, which come out longer than the estimates near the memories.
 set place_density 0.55
 set place_timing_driven 1
+set place_routability_driven 0
 set repair_margin 10
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
