@@ -68,7 +68,8 @@ ci:
 	signoff run signoff/xpic_cru_150.toml --early $(GRADE_DIR)/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/grade_early
 	$(call ci_build,lp,signoff/xpic_cru_lp.toml,$(LP_DIR),low-power build,the 1.2 vectors)
 	$(call ci_build,t3,signoff/xpic_cru_t3.toml,$(T3_DIR),three-tap derivative,its own vectors)
-	@echo "ci: 15 passed, 0 failed"
+	$(call ci_build,compact,signoff/xpic_cru_compact.toml,$(COMPACT_DIR),compact build,the 1.2 vectors)
+	@echo "ci: 18 passed, 0 failed"
 
 # A build's bench, then its synthesis to placement and its fanout
 # $(1): target prefix, $(2): configuration, $(3): build folder, $(4): name,
@@ -272,7 +273,12 @@ T3_ARRANGEMENT ?= bands
 T3_DIR ?= build/t3$(if $(filter-out bands,$(T3_ARRANGEMENT)),_$(T3_ARRANGEMENT))
 T3_SRC := build/t3/src
 T3_PATCHES := $(METAL_PATCHES) $(sort $(wildcard t3/*.patch))
-.PHONY: eco-src metal-src grade-src lp-src t3-src
+# The compact build is revision 1.2 with its top module renamed, and the
+# benches' instances with it
+COMPACT_DIR ?= build/compact
+COMPACT_SRC := $(COMPACT_DIR)/src
+COMPACT_PATCHES := $(METAL_PATCHES) $(sort $(wildcard compact/*.patch))
+.PHONY: eco-src metal-src grade-src lp-src t3-src compact-src
 eco-src:
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 metal-src:
@@ -283,6 +289,8 @@ lp-src:
 	$(call patched_copy,$(LP_SRC),$(LP_PATCHES))
 t3-src:
 	$(call patched_copy,$(T3_SRC),$(T3_PATCHES),rtl)
+compact-src:
+	$(call patched_copy,$(COMPACT_SRC),$(COMPACT_PATCHES),rtl)
 
 # Regenerate the test cases of each revision with its patched model and generator
 ECO_CASES ?= tests/cases/eco
@@ -372,3 +380,4 @@ check-cases-bad:
 -include tools/grade.mk
 -include tools/lp.mk
 -include tools/t3.mk
+-include tools/compact.mk

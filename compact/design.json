@@ -80,7 +80,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/compact_func.sdc"
     ]
   },
   "goal": {

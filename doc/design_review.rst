@@ -502,3 +502,101 @@ products are 13 x 16 and 12 x 13 bits.
        changes takes the change as a setting whose default is the earlier
        behaviour, and the derivative has folders of its own.
      - ``make check-sums`` and ``make check-sums-bad`` in ``make signoff``
+
+Compact build review
+--------------------
+
+The plan of the compact build ``xpic_cru_compact``, revision 1.2's function
+in an outline 12% smaller, was reviewed in the same way, against the draft
+limits, the floorplan document, the records of the register copies, the
+release of 1.2, the grade's layout and the derivative's closure, and the
+flow, synthesis and check scripts. The outline arithmetic, the window of the
+power figure and the sums of the six earlier builds were found right. The
+review also noted, without counting them as findings, that the die goal
+leaves 364 um2 over the derived outline (less than one column of sites),
+that the 66.1% placed figure quoted for 1.2 is 1.0's, that the 174 north
+pins fit in 249 um at three Metal2 tracks, that no layout of the project has
+routed above 69.3%, and that the flow's placement density and the feed
+points of the IR drop analysis were 1.0's and needed the build's own. The
+table says what covers each finding, and the build's run record gives the
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The cos and sin copies of the NCO table (``u_carrier.table_cos_c*``
+       and ``table_sin_c*``) take the table's read word at their D inputs,
+       so they are read registers. Placed at their loads in the rotator,
+       about 650 um away, they would put that wire back into the 5.48 ns
+       table read, 1.2's worst path at +0.823 ns, and every added clone
+       would load a read bit against the memory's 64 fF limit.
+     - high
+     - A register whose D input is a memory output stays at the memory's
+       pins. Its clones stand in the rows at the pin edge and take their
+       loads by place, so that the long wire falls in the next stage, and
+       the load on each read bit stays within the memory's limit.
+     - the register-copies stage's rule for read registers, the build's
+       worst table-read paths in its run record, and sign-off
+       ``electrical`` and ``slack`` of ``xpic_cru_compact``
+   * - CR-2
+     - The first synthesis with the memories (979,504 um2) takes 68.7% of
+       the compact core and placement about 75%, but the floorplan check
+       held every build to 50% to 70%, so it would fail the build's first
+       placement.
+     - high
+     - The 53% start holds for the block and its drop-in builds. The
+       compact build's start follows from its locked die, so its settings
+       give a utilization range of its own (65% to 80%) with the reason,
+       and the earlier builds keep 50% to 70%. The check prints the range
+       and the settings file that set it.
+     - the floorplan check on the build (``make compact-layout`` and
+       ``make compact-checks``), and ``make check-compact-floorplan-bad``
+   * - CR-3
+     - Sign-off holds the constraints' transition limit with its own
+       extraction. The derivative's repairs aimed at 0.75 ns and still left
+       eight data pins above it at sign-off (worst 0.845 ns, two behind
+       hold buffers added after the slew repair), while a 0.6 ns target
+       took the slicer stage to 44.6%, under the 45% rule. A limit in the
+       constraints at the repairs' target fails sign-off.
+     - medium
+     - Two values. The repairs aim at 0.75 ns, a tenth of the period, in
+       the build's layout settings, and the build's own constraints
+       (``compact_func.sdc`` and ``compact_shift.sdc``) hold 1.0 ns, the
+       memories' Liberty limit, above what the flow leaves after the last
+       hold repair. The constraints that the earlier builds read carry no
+       such limit.
+     - sign-off ``electrical`` of ``xpic_cru_compact``, and the earlier
+       builds rebuilt to their sums by ``make signoff``
+   * - CR-4
+     - The synthesis script built the names of the units that it keeps
+       whole from the top module's name, so a top of ``xpic_cru_compact``
+       would ask for ``cru_regs_compact`` and its siblings. These do not
+       exist, because the build keeps 1.2's module names, and the units
+       would lose the prefixes that the project's scripts select by.
+     - medium
+     - The suffix is a synthesis setting, empty for this build, whose
+       default rebuilds 1.0 to 1.5 byte for byte.
+     - the build's synthesis keeping its units under 1.2's names
+       (``make compact-synth``), and ``make signoff`` holding the earlier
+       builds to their sums
+   * - CR-5
+     - The plan let the flow start from a synthesis that merges the
+       register copies. The project's synthesis keeps every register on
+       purpose, sign-off's ``rtl`` check cannot follow registers that
+       synthesis joins and would rest them on random runs, the setting
+       reaches every register, and the fanout check's named copy groups
+       would vanish.
+     - medium
+     - The flow starts from 1.2's synthesis with its kept copies and makes
+       every clone and merge in the layout, where ``equiv`` pairs clones
+       with their originals. Each clone is named after its original.
+     - sign-off ``equiv`` and ``rtl`` of ``xpic_cru_compact``,
+       ``make prove-compact`` pairing each clone with its original, and
+       the fanout check

@@ -2,6 +2,7 @@
 """Floorplan check of a placed xpic_cru."""
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -12,19 +13,30 @@ METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 ORIENTATIONS = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
 
-def read_settings(path):
+def read_settings(path, sources=None):
+    """Read the settings; for each name in sources, note the file that set it last."""
+    traces = "".join(
+        f"trace add variable ::{name} write {{apply {{{{args}} {{set ::setting_source({name}) [info script]}}}}}}\n"
+        for name in sources or {})
     script = (
-        f"source {{{path}}}\n"
+        traces
+        + f"source {{{path}}}\n"
         "foreach name [lsort [info vars]] {\n"
         "  if {[array exists $name] || [string match tcl_* $name]} continue\n"
         "  if {$name in {argc argv argv0 auto_path errorCode errorInfo name}} continue\n"
         "  puts \"$name\\t[join [set $name] \\x1f]\"\n"
+        "}\n"
+        "foreach name [array names setting_source] {\n"
+        "  puts \"source $name\\t$setting_source($name)\"\n"
         "}\n"
     )
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = {}
     for line in result.stdout.splitlines():
         name, _, value = line.partition("\t")
+        if name.startswith("source ") and sources is not None:
+            sources[name.split()[1]] = value
+            continue
         settings[name] = value.split("\x1f") if value else []
     return settings
 
@@ -261,6 +273,75 @@ def pin_side(macro, orient):
     return sides
 
 
+def memory_places(settings, design, masters):
+    """Box, west-east anchor and edge of each memory whose pattern matches one placed macro."""
+    macros = [c for c in design["components"] if c[1] in settings["memory_cells"] and c[2] is not None]
+    entries = settings["memories"]
+    places = {}
+    for index in range(0, len(entries), 5):
+        memory, pattern, _, across, along = entries[index:index + 5]
+        regex = re.compile("^" + re.escape(pattern).replace(r"\*", ".*") + "$")
+        found = [c for c in macros if regex.match(c[0])]
+        if len(found) == 1 and found[0][1] in masters:
+            _, master, x, y, _ = found[0]
+            width, height = masters[master]["size"]
+            places[memory] = ([x, y, x + width, y + height], across, along)
+    return places
+
+
+def rowless_zones(settings, places, core):
+    """Parts of the core that the floorplan leaves without rows.
+
+    These are the memories with their keep-outs, the closed channel between
+    two memories on one edge, and a gap narrower than memory_gap_closed,
+    each drawn as flow/floorplan.tcl draws it.
+    """
+    keepout = number(settings, "memory_keepout")
+    closed_gap = number(settings, "memory_gap_closed")
+    zones = [[box[0] - keepout, box[1] - keepout, box[2] + keepout, box[3] + keepout]
+             for box, _, _ in places.values()]
+    for box, across, along in places.values():
+        if across in places:
+            east = places[across][0]
+            if along == "north":
+                zones.append([box[2], min(box[1], east[1]), east[0], core[3]])
+            else:
+                zones.append([box[2], core[1], east[0], max(box[3], east[3])])
+        for other, _, other_along in places.values():
+            gap = other[0] - box[2]
+            if other_along != along or gap <= 0 or gap >= closed_gap:
+                continue
+            if along == "north":
+                zones.append([box[2], min(box[1], other[1]) - keepout, other[0], core[3]])
+            else:
+                zones.append([box[2], core[1], other[0], max(box[3], other[3]) + keepout])
+    return zones
+
+
+def row_span(core, zones, site):
+    """Box of the core's row slots that keep at least one site clear of every zone."""
+    width, height = site
+    epsilon = 1e-6
+    span = None
+    for band in range(round((core[3] - core[1]) / height)):
+        low, high = core[1] + band * height, core[1] + (band + 1) * height
+        free = [(core[0], core[2])]
+        for zone in zones:
+            if zone[1] < high - epsilon and zone[3] > low + epsilon:
+                free = [piece for start, end in free
+                        for piece in ((start, min(end, zone[0])), (max(start, zone[2]), end))
+                        if piece[1] - piece[0] > epsilon]
+        for start, end in free:
+            start = core[0] + math.ceil((start - core[0]) / width - epsilon) * width
+            end = core[0] + math.floor((end - core[0]) / width + epsilon) * width
+            if end - start < width - epsilon:
+                continue
+            if span is None:
+                span = [start, low, end, high]
+            span = [min(span[0], start), min(span[1], low), max(span[2], end), max(span[3], high)]
+    return span
+
+
 class Check:
     def __init__(self):
         self.failures = 0
@@ -282,8 +363,11 @@ def main():
     args = parser.parse_args()
     chains_file = args.chains or os.path.join(os.path.dirname(args.def_file), "xpic_cru_chains.txt")
 
-    print(f"check_floorplan: reading {args.settings}, {args.eco_settings}, {args.limits} and {args.def_file}")
-    settings = read_settings(args.settings)
+    layout_settings = os.environ.get("LAYOUT_SETTINGS", "").split()
+    reading = args.settings + (f" with {' '.join(layout_settings)}" if layout_settings else "")
+    print(f"check_floorplan: reading {reading}, {args.eco_settings}, {args.limits} and {args.def_file}")
+    sources = {"utilization_range": None}
+    settings = read_settings(args.settings, sources)
     spare_prefix = one(read_settings(args.eco_settings), "spare_prefix")
     limits = tomllib.load(open(args.limits, "rb"))
     masters = {}
@@ -302,11 +386,25 @@ def main():
     die = [0.0, 0.0, core[2] + margin_x, core[3] + margin_y]
     check.item(all(abs(a - b) < tolerance for a, b in zip(design["die"], die)),
                f"die {design['die'][2]:.2f} x {design['die'][3]:.2f} um, settings {die[2]:.2f} x {die[3]:.2f} um")
+    # Rows against the core
+    # An edge band that memories, keep-outs and closed gaps cover from end to
+    # end holds no rows, as under the compact build's south memories.
     rows = design["rows"]
+    site = sites[one(settings, "site")]
     row_box = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows),
-               max(r[1] for r in rows) + sites[one(settings, "site")][1]]
-    check.item(all(abs(a - b) < tolerance for a, b in zip(row_box, core)),
-               f"rows span ({row_box[0]:.2f}, {row_box[1]:.2f}) to ({row_box[2]:.2f}, {row_box[3]:.2f}), the core")
+               max(r[1] for r in rows) + site[1]]
+    span = row_span(core, rowless_zones(settings, memory_places(settings, design, masters), core), site) or core
+    rows_at = f"rows span ({row_box[0]:.2f}, {row_box[1]:.2f}) to ({row_box[2]:.2f}, {row_box[3]:.2f}), the core"
+    bands = {"south": round((span[1] - core[1]) / site[1]), "north": round((core[3] - span[3]) / site[1])}
+    closed = [f"{count} rows in the {edge}" for edge, count in bands.items() if count > 0]
+    closed += [f"{width:.2f} um in the {edge}" for edge, width in
+               (("west", span[0] - core[0]), ("east", core[2] - span[2])) if width > tolerance]
+    spanned = all(abs(a - b) < tolerance for a, b in zip(row_box, span))
+    if closed:
+        rows_at += f" less {' and '.join(closed)} that memories, keep-outs and closed gaps cover end to end"
+        if not spanned:
+            rows_at += f", wanted ({span[0]:.2f}, {span[1]:.2f}) to ({span[2]:.2f}, {span[3]:.2f})"
+    check.item(spanned, rows_at)
     ratio = (core[2] - core[0]) / (core[3] - core[1])
     check.item(abs(ratio - 1.5) < 0.01, f"core aspect {ratio:.3f} (3:2, long side west to east)")
 
@@ -335,7 +433,8 @@ def main():
     low, high = number(settings, "utilization_range", 0), number(settings, "utilization_range", 1)
     check.item(low <= utilization <= high,
                f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-               f"core {core_area:.0f} um2, fill cells aside), allowed {low:.0f} to {high:.0f}%")
+               f"core {core_area:.0f} um2, fill cells aside), allowed {low:g} to {high:g}% "
+               f"by {sources['utilization_range']}")
 
     # Memories: place, orientation and pin edge
     print("memories")

@@ -1,0 +1,77 @@
+include = [
+  "signoff/xpic_cru_compact.limits.toml",
+  "signoff/xpic_cru_compact.power.toml",
+  "signoff/xpic_cru.common.toml",
+  "signoff/xpic_cru_compact.modes.toml",
+]
+name = "xpic_cru_compact"
+design = "compact/design.json"
+patience = 2
+
+[vars]
+layout = "build/compact/final/xpic_cru"
+
+[files]
+synth = "build/compact/synth/xpic_cru.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# The build's own abstract, antenna figures included, as the baseline of its
+# later changes. It is a new macro in an outline of its own, so none of 1.0's
+# views is compared.
+[[rebuilt]]
+committed = "compact/baseline/xpic_cru.lef"
+built = "build/compact/views/xpic_cru.lef"
+
+# Faults of the flag and of the mark, planted in the build's copy as in 1.2
+# The drawn mutants miss the lines that the 1.1 and 1.2 patches add, so
+# these stand for them. Each must make the bench fail.
+[[fault]]
+name = "clear_wins"
+build = "sed -i -e 's/end else if (lock_fall) begin/end else if (lock_fall \\&\\& !clear_lost) begin/' build/compact/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "any_write_clears"
+build = "sed -i -e 's/ \\& hold_wdata\\[4\\];/;/' build/compact/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "clear_lost_in_bist"
+build = "sed -i -e 's/assign clear_lost = write/assign clear_lost = write \\& ~bist_active/' build/compact/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "old_id"
+build = "sed -i -e \"s/24'h584303/24'h584302/\" build/compact/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "reads_clear"
+build = "sed -i -e 's/assign clear_lost = write \\& (hold_addr == ADDR_STATUS) \\& hold_wdata\\[4\\];/assign clear_lost = access \\& (hold_addr == ADDR_STATUS) \\& (hold_wdata[4] | ~hold_write);/' build/compact/src/rtl/cru_regs.sv"
+fails = "bench"
+
+[[fault]]
+name = "mask_token_slot_only"
+build = "sed -i -e 's/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else begin/' build/compact/src/rtl/cru_phase_est.sv"
+fails = "bench"
+
+[[fault]]
+name = "mark_never_cleared"
+build = "sed -i -e \"s/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else if (1'b0) begin/\" build/compact/src/rtl/cru_phase_est.sv"
+fails = "bench"
+
+[[fault]]
+name = "mark_cleared_by_bubble"
+build = "sed -i -e 's/end else if (stage_valid\\[9\\] \\&\\& !bist_active) begin/end else if (!bist_active) begin/' build/compact/src/rtl/cru_phase_est.sv"
+fails = "bench"
+
+[[fault]]
+name = "mark_clear_wins"
+build = "sed -i -e 's/end else if (tok_run \\&\\& tok_age == LOCK_LOAD) begin/end else if (tok_run \\&\\& tok_age == LOCK_LOAD \\&\\& !(stage_valid[9] \\&\\& !bist_active)) begin/' build/compact/src/rtl/cru_phase_est.sv"
+fails = "bench"
+
+[[fault]]
+name = "mark_gated_clock"
+build = "sed -i -e '/slot was processed with the old set/{n;s/posedge clk or/posedge gclk or/;}' build/compact/src/rtl/cru_phase_est.sv"
+fails = "bench"
