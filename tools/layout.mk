@@ -20,7 +20,10 @@ ifneq ($(LAYOUT_SETTINGS),)
 export LAYOUT_SETTINGS
 endif
 FLOW_SDC ?= constraints/xpic_cru.sdc
-FUNC_SDC ?= constraints/func.sdc
+# Constraints of each mode: the block's, or a build's own where it names
+# their prefix
+MODE_SDC_PREFIX ?=
+FUNC_SDC ?= constraints/$(MODE_SDC_PREFIX)func.sdc
 FLOORPLAN_DIR ?= build/floorplan
 PLACE_DIR ?= build/place
 
@@ -28,6 +31,12 @@ FLOORPLAN_DB := $(FLOORPLAN_DIR)/xpic_cru_floorplan.odb
 SCAN_DB := $(FLOORPLAN_DIR)/xpic_cru_scan.odb
 PDN_DB := $(FLOORPLAN_DIR)/xpic_cru_pdn.odb
 GLOBAL_DB := $(PLACE_DIR)/xpic_cru_global.odb
+# Register copies made from the global placement, where a build asks for them
+REGISTER_COPIES ?=
+COPIES_DB := $(PLACE_DIR)/xpic_cru_copies.odb
+COPIES_TABLE := $(PLACE_DIR)/xpic_cru_copies.tsv
+COPIES_NETLIST := $(PLACE_DIR)/xpic_cru_copies.v
+STITCH_INPUT := $(if $(REGISTER_COPIES),$(COPIES_DB),$(GLOBAL_DB))
 STITCHED_DB := $(PLACE_DIR)/xpic_cru_stitched.odb
 CHAINS := $(PLACE_DIR)/xpic_cru_chains.txt
 PLACED_DB := $(PLACE_DIR)/xpic_cru_placed.odb
@@ -92,6 +101,7 @@ layout-stamps:
 	@mkdir -p $(@D)
 	@{ laypnr -version; klayout -v; echo "threads $(LAYOUT_THREADS) $(ROUTE_THREADS)"; \
 	  $(if $(CLK_PERIOD),echo "clk period $(CLK_PERIOD)";) $(if $(SYNTH_KEEP),echo "synthesis keeps $(SYNTH_KEEP)";) \
+	  $(if $(SYNTH_UNIT_SUFFIX_SETTING),echo "synthesis unit $(SYNTH_UNIT_SUFFIX_SETTING)";) \
 	  sha256sum $(filter-out layout-stamps,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(basename $(@F)) changed"; fi
 
@@ -128,11 +138,19 @@ $(GLOBAL_DB): $(PLACE_DIR)/global_place.stamp
 	$(call run_stage,global placement,$(PLACE_DIR)/global_place.log,\
 	  INPUT_DB=$(PDN_DB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC),flow/global_place.tcl,$@)
 
+# Size the groups of equal registers to their placed loads
+$(PLACE_DIR)/register_copies.stamp: $(SETTINGS) flow/register_copies.tcl $(FLOW_SDC) $(GLOBAL_DB)
+$(COPIES_DB) $(COPIES_TABLE) $(COPIES_NETLIST) &: $(PLACE_DIR)/register_copies.stamp
+	$(call run_stage,register copies,$(PLACE_DIR)/register_copies.log,\
+	  INPUT_DB=$(GLOBAL_DB) OUTPUT_DB=$(COPIES_DB) OUTPUT_TABLE=$(COPIES_TABLE) OUTPUT_NETLIST=$(COPIES_NETLIST) \
+	  SDC_FILE=$(FLOW_SDC),flow/register_copies.tcl,$(COPIES_DB) $(COPIES_TABLE) $(COPIES_NETLIST))
+	@grep "^copies:" $(PLACE_DIR)/register_copies.log
+
 # Scan chains are stitched by location between global and detailed placement.
-$(PLACE_DIR)/scan_stitch.stamp: $(SETTINGS) flow/scan_stitch.tcl $(FLOW_SDC) $(GLOBAL_DB)
+$(PLACE_DIR)/scan_stitch.stamp: $(SETTINGS) flow/scan_stitch.tcl $(FLOW_SDC) $(STITCH_INPUT)
 $(STITCHED_DB) $(CHAINS) &: $(PLACE_DIR)/scan_stitch.stamp
 	$(call run_stage,scan stitching,$(PLACE_DIR)/scan_stitch.log,\
-	  INPUT_DB=$(GLOBAL_DB) OUTPUT_DB=$(STITCHED_DB) CHAINS_FILE=$(CHAINS) SDC_FILE=$(FLOW_SDC),\
+	  INPUT_DB=$(STITCH_INPUT) OUTPUT_DB=$(STITCHED_DB) CHAINS_FILE=$(CHAINS) SDC_FILE=$(FLOW_SDC),\
 	  flow/scan_stitch.tcl,$(STITCHED_DB) $(CHAINS))
 	@grep "^scan:" $(PLACE_DIR)/scan_stitch.log
 
@@ -259,13 +277,13 @@ $(VIEWS_DIR)/xpic_cru_%.lib: $(VIEWS_DIR)/views.stamp $(VIEWS_DIR)/xpic_cru_%.sp
 	  flow/views.tcl,$@)
 
 # Flatten the constraints of each mode with every corner loaded
-$(VIEWS_DIR)/sdc_func.stamp: $(SETTINGS) flow/views.tcl constraints/func.sdc $(FLOW_SDC) $(FINAL_DB) \
+$(VIEWS_DIR)/sdc_func.stamp: $(SETTINGS) flow/views.tcl constraints/$(MODE_SDC_PREFIX)func.sdc $(FLOW_SDC) $(FINAL_DB) \
   $(firstword $(VIEW_SPEFS))
-$(VIEWS_DIR)/sdc_shift.stamp: $(SETTINGS) flow/views.tcl constraints/shift.sdc $(FLOW_SDC) $(FINAL_DB) \
+$(VIEWS_DIR)/sdc_shift.stamp: $(SETTINGS) flow/views.tcl constraints/$(MODE_SDC_PREFIX)shift.sdc $(FLOW_SDC) $(FINAL_DB) \
   $(firstword $(VIEW_SPEFS))
 $(VIEWS_DIR)/xpic_cru_%.sdc: $(VIEWS_DIR)/sdc_%.stamp
 	$(call run_stage,flat constraints $*,$(VIEWS_DIR)/sdc_$*.log,\
-	  INPUT_DB=$(FINAL_DB) CORNERS="$(VIEW_CORNERS)" SPEF_FILE=$(firstword $(VIEW_SPEFS)) SDC_FILE=constraints/$*.sdc \
+	  INPUT_DB=$(FINAL_DB) CORNERS="$(VIEW_CORNERS)" SPEF_FILE=$(firstword $(VIEW_SPEFS)) SDC_FILE=constraints/$(MODE_SDC_PREFIX)$*.sdc \
 	  OUTPUT_SDC=$@,flow/views.tcl,$@)
 
 # Time the loop stages and the input-to-output sections at the slow and fast corners
@@ -299,7 +317,7 @@ $(VIEW_COPIES) &: $(VIEWS_DIR)/copies.stamp
 .PHONY: slew-report
 slew-report: $(FINAL_DB) $(VIEW_SPEFS)
 	@for mode in $(VIEW_MODES); do \
-	  INPUT_DB=$(FINAL_DB) MODE=$$mode SDC_FILE=constraints/$$mode.sdc \
+	  INPUT_DB=$(FINAL_DB) MODE=$$mode SDC_FILE=constraints/$(MODE_SDC_PREFIX)$$mode.sdc \
 	    SPEF_FILE=$(VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef OUTPUT_REPORT=$(VIEWS_DIR)/xpic_cru_slew_$$mode.rpt \
 	    $(PNR) flow/slew_report.tcl > $(VIEWS_DIR)/slew_$$mode.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/slew_$$mode.log; exit 1; }; \

@@ -4,7 +4,7 @@
 set settings [dict create out build/synth sdc constraints/xpic_cru.sdc taps {} top xpic_cru keep {}]
 set rtl_files {}
 foreach word $argv {
-  if {[regexp {^(out|sdc|taps|top|keep)=(.*)$} $word -> key value]} {
+  if {[regexp {^(out|sdc|taps|top|keep|suffix)=(.*)$} $word -> key value]} {
     dict set settings $key $value
   } else {
     lappend rtl_files $word
@@ -46,9 +46,14 @@ set_keep_registers
 set_reset_inputs {rst_n reg_rst_n}
 
 # Keep the units apart, so that every cell is named by its unit
-# A derivative's modules carry the suffix of its top (xpic_cru_t3 names
-# cru_regs_t3), so that one chip can hold both macros.
-set suffix [string range $top [string length xpic_cru] end]
+# A derivative's modules carry the suffix of its top by default (xpic_cru_t3
+# names cru_regs_t3), so that one chip can hold both macros. A build whose
+# modules keep 1.2's names gives the suffix itself (suffix= for none).
+if {[dict exists $settings suffix]} {
+  set suffix [dict get $settings suffix]
+} else {
+  set suffix [string range $top [string length xpic_cru] end]
+}
 set units {cru_regif cru_regs cru_align cru_canceller cru_carrier cru_phase_est cru_bist}
 # A build may keep more modules, so that their cells carry their instance's name
 set_keep_hierarchy [concat [lmap unit $units {string cat $unit $suffix}] [dict get $settings keep]]

@@ -18,7 +18,8 @@ $(2)_MAKE = $$(MAKE) --no-print-directory -o $$($(2)_SYNTH_NETLIST) DESIGN_JSON=
   CLK_PERIOD=$$($(2)_PERIOD) LAYOUT_SETTINGS='$$($(2)_SETTINGS)' LAYOUT_HOOKS='$$($(2)_HOOKS)' SYNTH_DIR=$$($(2)_DIR)/synth \
   FLOORPLAN_DIR=$$($(2)_DIR)/floorplan PLACE_DIR=$$($(2)_DIR)/place CTS_DIR=$$($(2)_DIR)/cts \
   ROUTE_DIR=$$($(2)_DIR)/route FINAL_DIR=$$($(2)_FINAL_DIR) VIEWS_DIR=$$($(2)_VIEWS_DIR) \
-  SIGNOFF_CONFIG=$$($(2)_CONFIG) FLOORPLAN_LIMITS=$$(or $$($(2)_LIMITS),signoff/xpic_cru.limits.toml)
+  SIGNOFF_CONFIG=$$($(2)_CONFIG) FLOORPLAN_LIMITS=$$(or $$($(2)_LIMITS),signoff/xpic_cru.limits.toml) \
+  $$(if $$($(2)_COPIES),REGISTER_COPIES=1) $$(if $$($(2)_MODE_SDC_PREFIX),MODE_SDC_PREFIX=$$($(2)_MODE_SDC_PREFIX))
 
 .PHONY: $(1) $(1)-synth $(1)-layout $(1)-global-route $(1)-views $(1)-slew-report $(1)-checks $(1)-checks-layout $(1)-baseline
 .PHONY: check-$(1)-geometry check-$(1)-geometry-bad check-$(1)-straps check-$(1)-straps-bad
@@ -26,7 +27,7 @@ $(2)_MAKE = $$(MAKE) --no-print-directory -o $$($(2)_SYNTH_NETLIST) DESIGN_JSON=
 # Synthesize the build's source with the 1.0 script at the 1.2 period
 $(1)-synth: $(1)-src
 	@$$(MAKE) --no-print-directory synth DESIGN_JSON=$$($(2)_DESIGN) SYNTH_DIR=$$($(2)_DIR)/synth CLK_PERIOD= \
-	  SYNTH_KEEP='$$($(2)_SYNTH_KEEP)'
+	  SYNTH_KEEP='$$($(2)_SYNTH_KEEP)' $$(if $$(filter undefined,$$(origin $(2)_UNIT_SUFFIX)),,SYNTH_UNIT_SUFFIX='$$($(2)_UNIT_SUFFIX)')
 
 # Floorplan to detailed placement, with its report, picture and checks
 $(1)-layout: $(1)-synth
