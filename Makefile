@@ -207,14 +207,6 @@ check-sums-bad:
 	done
 	@echo "check-sums-bad: PASS the changed netlists failed their sums"
 
-# The sums of the derivative's release: its final DEF and netlist, and its
-# synthesis, named from the final folder
-.PHONY: t3-release-sums
-t3-release-sums:
-	@mkdir -p t3/release
-	cd $(T3_FINAL_DIR) && sha256sum xpic_cru.def xpic_cru.v ../synth/xpic_cru.v > $(CURDIR)/t3/release/xpic_cru.sha256
-	@cat t3/release/xpic_cru.sha256
-
 # Revisions 1.1 and 1.2 are patches on a copy of the RTL, model and bench
 # The copy is rewritten file by file only where its content changes, so that
 # the stages behind it rerun only then. Revision 1.2 applies its own patches

@@ -9,6 +9,8 @@ import sys
 from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\($")
+# The layout tool writes the first connection, or the whole instance, on the line of its name
+HEADER = re.compile(r"^(\s*)(?!module\b)([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((\s*(?:\..*|\);)?\s*)$")
 CONNECTION = re.compile(r"\.(\w+)\((.*)\)")
 ESCAPE = "\\"
 KIND = re.compile(r"^(?P<name>.+)\$_(?P<kind>[A-Z]+)_(?P<controls>[A-Z0-9]+)_$")
@@ -79,12 +81,50 @@ def read_liberty(paths):
 
 # Netlist instances
 
+def standard_layout(text):
+    """Write each connection on a line of its own and each instance's close apart, as synthesis does."""
+    lines = []
+    inside = False
+    pending = ""
+    for line in text.splitlines(keepends=True):
+        if not inside:
+            match = HEADER.match(line)
+            if not match:
+                lines.append(line)
+                continue
+            inside = True
+            if not match.group(4).strip():
+                lines.append(line)
+                continue
+            lines.append(f"{match.group(1)}{match.group(2)} {match.group(3)} (\n")
+            line = "    " + match.group(4).strip() + "\n"
+
+        # Join a connection that runs over several lines, such as a bus
+        if pending:
+            line = pending.rstrip("\n") + " " + line.strip() + "\n"
+        depth = line.count("(") - line.count(")")
+        if depth > 0:
+            pending = line
+            continue
+        pending = ""
+        if line.strip() == ");":
+            inside = False
+            lines.append(line)
+        elif depth < 0 and line.rstrip().endswith(");"):
+            inside = False
+            lines.append(line.rstrip()[:-2].rstrip() + "\n")
+            lines.append("  );\n")
+        else:
+            lines.append(line)
+    return "".join(lines)
+
+
 def read_netlist(path, library):
     """Return the instances of a flat netlist as {name: (cell, {pin: net})}, names without the escape."""
     instances = {}
     unknown = set()
     current = None
-    for line in Path(path).read_text().splitlines():
+    for line in standard_layout(Path(path).read_text()).splitlines():
         if current is None:
             match = INSTANCE.match(line)
             if match and match.group(1) not in library:
