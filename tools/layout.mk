@@ -139,7 +139,7 @@ $(GLOBAL_DB): $(PLACE_DIR)/global_place.stamp
 	  INPUT_DB=$(PDN_DB) OUTPUT_DB=$@ SDC_FILE=$(FLOW_SDC),flow/global_place.tcl,$@)
 
 # Size the groups of equal registers to their placed loads
-$(PLACE_DIR)/register_copies.stamp: $(SETTINGS) flow/register_copies.tcl $(FLOW_SDC) $(GLOBAL_DB)
+$(PLACE_DIR)/register_copies.stamp: $(SETTINGS) flow/register_copies.tcl flow/register_groups.tcl $(FLOW_SDC) $(GLOBAL_DB)
 $(COPIES_DB) $(COPIES_TABLE) $(COPIES_NETLIST) &: $(PLACE_DIR)/register_copies.stamp
 	$(call run_stage,register copies,$(PLACE_DIR)/register_copies.log,\
 	  INPUT_DB=$(GLOBAL_DB) OUTPUT_DB=$(COPIES_DB) OUTPUT_TABLE=$(COPIES_TABLE) OUTPUT_NETLIST=$(COPIES_NETLIST) \

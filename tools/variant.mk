@@ -109,3 +109,75 @@ check-$(1)-straps-bad:
 $(1)-baseline: $(1)-views
 	cp $$($(2)_VIEWS_DIR)/xpic_cru.lef $$($(2)_BASELINE)
 endef
+
+# Targets of a build in an outline of its own: the feed points of its own
+# straps, 1.2's pin order at its positions, the hand-off views under its
+# name, its sign-off with the project's checks, and the sums of its release
+# $(1): target prefix, $(2): variable prefix, $(3): name in messages,
+# $(4): macro name, $(5): folder of the release sums
+define own_outline
+$(2)_POWER := signoff/$(4).power.toml
+$(2)_PINS_REFERENCE := eco/baseline/xpic_cru.pins
+$(2)_HANDOFF := $$($(2)_DIR)/handoff
+$(2)_SIGNOFF_OUT ?= build/signoff/$(4)
+.PHONY: $(1)-power-sources check-$(1)-feed-points check-$(1)-feed-points-bad check-$(1)-pins check-$(1)-pins-bad
+.PHONY: $(1)-handoff $(1)-signoff $(1)-release-sums
+
+# The committed file is rewritten only when its content changes.
+$(1)-power-sources: $(1)
+	@mkdir -p $$($(2)_DIR)/power
+	python3 scripts/power_sources.py $$($(2)_FINAL_DIR)/xpic_cru.def -o $$($(2)_DIR)/power/$(4).power.toml
+	@cmp -s $$($(2)_DIR)/power/$(4).power.toml $$($(2)_POWER) || cp $$($(2)_DIR)/power/$(4).power.toml $$($(2)_POWER)
+
+# The committed feed points are those of the build's final straps
+check-$(1)-feed-points:
+	@mkdir -p $$($(2)_CHECKS)
+	python3 scripts/power_sources.py $$($(2)_FINAL_DIR)/xpic_cru.def -o $$($(2)_CHECKS)/power.toml
+	@cmp $$($(2)_POWER) $$($(2)_CHECKS)/power.toml \
+	  || { echo "check-$(1)-feed-points: FAIL $$($(2)_POWER) is not the straps of $(3)"; exit 1; }
+	@echo "check-$(1)-feed-points: PASS $$($(2)_POWER) holds the feed points of the straps of $(3)"
+
+# The first feed point moved by 1 nm must fail the comparison
+check-$(1)-feed-points-bad:
+	@mkdir -p $$($(2)_CHECKS)/straps_bad
+	@sed '0,/\["TopMetal1", \([0-9]*\)\.\([0-9]*\)0,/s//["TopMetal1", \1.\21,/' $$($(2)_POWER) \
+	  > $$($(2)_CHECKS)/straps_bad/power.toml
+	@$$(call expect_failure,check-$(1)-feed-points-bad,\
+	  cmp $$($(2)_CHECKS)/straps_bad/power.toml $$($(2)_CHECKS)/power.toml,$$($(2)_CHECKS)/straps_bad/check.log,differ)
+	@echo "check-$(1)-feed-points-bad: PASS the moved feed point failed the comparison"
+
+# The pin order: 1.2's pins, sides, layers and order at the outline's positions
+check-$(1)-pins: $(1)-views
+	python3 scripts/check_pin_order.py $$($(2)_VIEWS_DIR)/xpic_cru.pins $$($(2)_PINS_REFERENCE)
+
+# Two neighbouring west pins exchanged must fail
+check-$(1)-pins-bad: $(1)-views
+	@mkdir -p $$($(2)_CHECKS)/pins_bad
+	@python3 scripts/check_pin_order.py swap $$($(2)_VIEWS_DIR)/xpic_cru.pins -o $$($(2)_CHECKS)/pins_bad/xpic_cru.pins
+	@$$(call expect_failure,check-$(1)-pins-bad,\
+	  python3 scripts/check_pin_order.py $$($(2)_CHECKS)/pins_bad/xpic_cru.pins $$($(2)_PINS_REFERENCE),\
+	  $$($(2)_CHECKS)/pins_bad/check.log,FAIL west: order differs)
+	@echo "check-$(1)-pins-bad: PASS the exchanged pins failed"
+
+# The hand-off views under the build's name
+$(1)-handoff: $(1)-views
+	@rm -rf $$($(2)_HANDOFF); mkdir -p $$($(2)_HANDOFF)
+	@for file in $$($(2)_VIEWS_DIR)/xpic_cru.* $$($(2)_VIEWS_DIR)/xpic_cru_*; do \
+	  case $$$$file in *.stamp|*.log|*_geometry.lef) continue;; esac; \
+	  test -f $$$$file || continue; \
+	  name=$$$$(basename $$$$file); cp $$$$file $$($(2)_HANDOFF)/$(4)$$$${name#xpic_cru}; \
+	done
+	@ls $$($(2)_HANDOFF)
+
+$(1)-signoff: $(1)-power-sources $(1)-handoff
+	@status=0; \
+	signoff run $$($(2)_CONFIG) -j 6 $$(SIGNOFF_FLAGS) --out $$($(2)_SIGNOFF_OUT) || status=1; \
+	$$(MAKE) --no-print-directory $(1)-checks || status=1; \
+	exit $$$$status
+
+# The final DEF and netlist and the synthesis, named from the final folder
+$(1)-release-sums:
+	@mkdir -p $(5)
+	cd $$($(2)_FINAL_DIR) && sha256sum xpic_cru.def xpic_cru.v ../synth/xpic_cru.v > $$(CURDIR)/$(5)/xpic_cru.sha256
+	@cat $(5)/xpic_cru.sha256
+endef
