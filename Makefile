@@ -99,7 +99,8 @@ power-sources: $(FINAL_DEF)
 # own. The 1.2 synthesis, which all read, is made first, and the proofs take
 # it as it is. Revision 1.2 is then measured over the low-power build's
 # window, the three-tap derivative is built, signed off and measured over the
-# same window, and every earlier layout is held to the sums of its release.
+# same window, beside it the compact build is built, signed off and measured
+# over the whole run, and every layout is held to the sums of its release.
 # Only SIGNOFF PASS is signed off; every step runs even if one before it
 # fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
@@ -115,13 +116,15 @@ LP_RUN_OUT ?= build/signoff/xpic_cru_lp-run
 LP_SIGNOFF_LOG ?= build/signoff/xpic_cru_lp.log
 T3_SIGNOFF_LOG ?= build/signoff/xpic_cru_t3.log
 T3_WINDOW_OUT ?= build/signoff/xpic_cru_t3-window
+COMPACT_SIGNOFF_LOG ?= build/signoff/xpic_cru_compact.log
+COMPACT_RUN_OUT ?= build/signoff/xpic_cru_compact-run
 SIGNOFF_FLAGS ?=
 .PHONY: revisions-signoff grade-signoff lp-signoff
 signoff:
 	@mkdir -p $(dir $(GRADE_SIGNOFF_LOG)) $(dir $(LP_SIGNOFF_LOG))
 	@echo "signoff: the 150 MHz grade and the low-power build are built and signed off beside the revisions,"
-	@echo "signoff: and the three-tap derivative after them"
-	@echo "signoff: logs in $(GRADE_SIGNOFF_LOG), $(LP_SIGNOFF_LOG) and $(T3_SIGNOFF_LOG)"
+	@echo "signoff: and the three-tap derivative and the compact build after them, side by side"
+	@echo "signoff: logs in $(GRADE_SIGNOFF_LOG), $(LP_SIGNOFF_LOG), $(T3_SIGNOFF_LOG) and $(COMPACT_SIGNOFF_LOG)"
 	$(MAKE) --no-print-directory metal-synth
 	@status=0; \
 	$(MAKE) --no-print-directory grade-signoff GRADE_PROOF_DEPS= > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
@@ -132,10 +135,14 @@ signoff:
 	grep -E "^SIGNOFF |^grade-checks: |^signoff: " $(GRADE_SIGNOFF_LOG); \
 	grep -E "^SIGNOFF |^lp-checks: |^signoff: |^figures: " $(LP_SIGNOFF_LOG); \
 	signoff run signoff/measure/metal_window.toml --only power -j 8 --out $(METAL_WINDOW_OUT) || status=1; \
+	$(MAKE) --no-print-directory compact-signoff COMPACT_PROOF_DEPS= > $(COMPACT_SIGNOFF_LOG) 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory t3-signoff > $(T3_SIGNOFF_LOG) 2>&1 \
 	  || { status=1; echo "signoff: the three-tap derivative failed, see $(T3_SIGNOFF_LOG)"; }; \
 	grep -E "^SIGNOFF |^t3-checks: |^signoff: " $(T3_SIGNOFF_LOG); \
 	signoff run signoff/measure/t3_window.toml --only power -j 8 --out $(T3_WINDOW_OUT) || status=1; \
+	wait $$compact || { status=1; echo "signoff: the compact build failed, see $(COMPACT_SIGNOFF_LOG)"; }; \
+	grep -E "^SIGNOFF |^compact-checks: |^signoff: " $(COMPACT_SIGNOFF_LOG); \
+	signoff run signoff/measure/compact_run.toml --only power -j 8 --out $(COMPACT_RUN_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-sums check-sums-bad || status=1; \
 	exit $$status
 
@@ -169,7 +176,7 @@ lp-signoff: lp-views
 # layout is checked before the target fails.
 RELEASE_SUMS = 1.0:$(FINAL_DIR):eco/baseline 1.1:$(ECO_FINAL_DIR):eco/metal/baseline \
   1.2:$(METAL_FINAL_DIR):eco/metal/release grade:$(GRADE_FINAL_DIR):grade/release \
-  lp:$(LP_FINAL_DIR):lowpower/release t3:$(T3_FINAL_DIR):t3/release
+  lp:$(LP_FINAL_DIR):lowpower/release t3:$(T3_FINAL_DIR):t3/release compact:$(COMPACT_FINAL_DIR):compact/release
 SUMS_BAD_DIR = build/sums_bad
 .PHONY: check-sums check-sums-bad
 
@@ -186,10 +193,10 @@ check-sums:
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-sums: PASS"; else echo "check-sums: FAIL"; fi; exit $$status
 
-# A copy of the files of the grade, the low-power build and the derivative,
-# each with one byte of its final netlist changed, must fail
+# A copy of the files of the grade, the low-power build, the derivative and
+# the compact build, each with one byte of its final netlist changed, must fail
 SUMS_BAD = grade:$(GRADE_FINAL_DIR):grade/release lp:$(LP_FINAL_DIR):lowpower/release \
-  t3:$(T3_FINAL_DIR):t3/release
+  t3:$(T3_FINAL_DIR):t3/release compact:$(COMPACT_FINAL_DIR):compact/release
 check-sums-bad:
 	@for entry in $(SUMS_BAD); do \
 	  IFS=: read name folder sums <<< "$$entry"; \

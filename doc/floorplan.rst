@@ -1085,3 +1085,215 @@ multiplexer and other long nets kept slews of up to 1.6 ns (run r29). With
 this layout the flat arrangement, which lets each tap's products stand with
 their tap, gave 0.17 ns more setup but took the alignment buffer's BIST
 inputs below 0.1 ns of hold, so the bands stay (run r29).
+
+Compact build
+-------------
+
+The compact build ``xpic_cru_compact`` (``make compact``) is revision 1.2's
+function bit for bit, with the top module renamed, in an outline 12% smaller
+than 1.0's. It is laid out with the grade's flow and settings, the spares and
+the read registers, and reads ``flow/compact_settings.tcl`` last, which no
+earlier build reads.
+
+The outline is sized from what 1.2's layout actually used, not from a first
+synthesis. The die-area goal in the build's locked limits is the 3:2 die with
+1.0's margins whose core holds 1.2's routed cells and the memories at 78%.
+
+.. list-table:: Outline of the compact build (1.2's routed layout, run r21)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells, 1.2 routed
+     - 774,050 um2
+   * - Memories, three 2P and one 1P
+     - 338,288 um2
+   * - Core area for 78%
+     - 1,112,338 / 0.78 = 1,426,074 um2
+   * - Width, sqrt(1.5 x area)
+     - 1,462.6 um, taken as 3,047 sites of 0.48 um = 1,462.56 um
+   * - Height, width / 1.5
+     - 975.0 um, taken as 258 rows of 3.78 um = 975.24 um
+   * - Core
+     - 1,462.56 x 975.24 um = 1,426,347 um2
+   * - Margins
+     - 10.08 um west and east, 11.34 um south and north, as in 1.0
+   * - Die
+     - 1,482.72 x 997.92 um = 1,479,636 um2, under the goal of
+       1,480,000 um2, 88% of 1.0's die (1,579.20 x 1,062.18 um)
+
+The block's 53% start does not hold for this build. Its first synthesis
+with the memories (``make compact-synth``: 46,985 cells, 4,915 of them
+registers, 980,972 um2 with the memories) already takes 68.8% of the core.
+The floorplan check therefore takes the build's own range, 65% to 80%
+(``utilization_range`` in ``flow/compact_settings.tcl``), while the earlier
+builds keep 50% to 70%. ``make check-compact-floorplan-bad`` sees the check
+fail on the placed build in a core 13% wider and taller.
+
+.. list-table:: Utilization, cells and memories over the core
+   :header-rows: 1
+
+   * - Layout
+     - Cell area
+     - Utilization
+   * - Compact build, first synthesis (run r31)
+     - 642,684 um2
+     - 68.8%
+   * - Compact build, placed (run r31)
+     - 732,878 um2
+     - 75.1%
+   * - Compact build, routed, 53,356 cells (run r31)
+     - 754,631 um2
+     - 76.6%
+   * - Revision 1.2, routed in 1.0's core (run r21)
+     - 774,050 um2
+     - 68.6%
+
+The memories keep 1.0's corners and orientations, each with its pins facing
+the logic, so the two south memories are mirrored to face north. Three 2P
+memories cannot share one edge (3 x 702.83 um is more than the core's
+1,462.56 um), so two stand on the south edge and the phasor history shares
+the north edge with the NCO table, as in 1.0. The places below are those of
+run r31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instance
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - Alignment buffer
+     - ``u_align.u_mem.u_macro``
+     - 10.08, 11.34 (south-west corner)
+     - MX
+     - north
+   * - Symbol delay
+     - ``u_est.u_sym.u_macro``
+     - 769.81, 11.34 (south-east corner)
+     - MX
+     - north
+   * - Phasor history
+     - ``u_est.u_hist.u_macro``
+     - 769.81, 849.61 (north-east corner)
+     - R0
+     - south
+   * - NCO table
+     - ``u_carrier.u_mem.u_macro``
+     - 333.17, 867.80 (north edge)
+     - R0
+     - south
+
+The two south memories leave 56.90 um between them, against 153.38 um in
+1.0. Between their keep-outs that is a strip of rows 36.9 um wide (x = 722.91
+to 759.81 um). The TopMetal1 straps of the two nets alternate every 50 um,
+so such a strip is crossed by one strap at most. Here a VSS strap crosses it
+at x = 735.08 um, and the nearest VDD straps stand at 685.08 and 785.08 um.
+With the gap open, the power grid generator could not tie those rows into
+the grid and stopped on the gap (run r31). The gap is therefore closed like
+the channel. ``memory_gap_closed`` (60.0 um) puts a placement blockage over
+any narrower gap between two memories on one edge, from the core's edge to
+10 um past the memories, and removes its rows, 39 in this floorplan (run
+r31). ``clk`` and ``rst_n`` enter there at the centre of the south edge, at
+x = 741.12 and 731.52 um, and only route through the gap.
+``make check-compact-rows-bad`` sees the floorplan check fail with the gap
+open.
+
+The NCO table stands 20 um west of the phasor history instead of 40 um
+(``memory_channel``). The channel is closed to cells in 1.0 as well, so it
+needs only the two memories' 10 um keep-outs. With the core's east edge at
+x = 1,472.64 um, the table's west edge is at 1,472.64 - 702.83 - 20 -
+416.64 = 333.17 um, and its keep-out begins at 323.17 um.
+
+The pins keep 1.2's sides, order and layers. The 174 register, scan and BIST
+pins would reach x = 352.32 um at 1.92 um from x = 20 um, past the table's
+keep-out, so they stand at 1.44 um (three Metal2 tracks, ``pin_pitch_north``)
+from x = 20.16 to 269.28 um. The west and east pins keep 4.2 um and stay
+centred, at y = 603.96 to 393.96 um on the west edge and 553.56 to
+448.56 um on the east edge (run r31). ``make check-compact-pins`` holds the
+pin file to 1.2's with the north pitch named as the build's own
+(``--pitch north=1.44``): every edge has 1.2's pins, order and layers, the
+west, east and south edges 1.2's steps, and every north step is 1.44 um.
+``make check-compact-pitch-bad`` sees it fail with one north pin moved by a
+track.
+
+The supply straps follow 1.0's rules over the smaller core. The TopMetal1
+straps are 4 um wide at 100 um for each net, and the Metal5 straps are as in
+1.0. That gives 14 VDD straps (x = 85.08 to 1,385.08 um) and 15 VSS straps
+(x = 35.08 to 1,435.08 um). ``make compact-power-sources`` writes the feed
+points of the IR drop analysis from the build's own straps into
+``signoff/xpic_cru_compact.power.toml``, every 100 um along each strap from
+y = 61.12 um, 140 on VDD and 150 on VSS (run r31).
+
+The spare groups stand on 1.1's 150 um grid over the new core, 47 groups
+against 54 in 1.0, which is about 33 groups per mm2 of core in both. They
+are placed before detailed placement, off the chains and trees (run r31). As
+in the grade, the read registers of each memory stand at its pins, 320 in
+all (run r31).
+
+Placement aims at a density of 0.75, where the earlier builds take 0.55 or
+0.7. The cells take about 72% of the free rows once repaired (738,339 um2
+after the repairs at global routing, in 1,027,392 um2 of free rows, run r31),
+so the target stands just above that. With timing weights alone, global
+routing left two gcell edges in the canceller one track over their adjusted
+capacity (run r31). Placement therefore weighs the routes as well
+(``place_routability_driven``, off for the earlier builds), and global routing
+keeps 60% of Metal2 back instead of 65% (``route_adjustments``). With both,
+global routing ended its iterations with no overflow and the detailed router
+with no marker (run r31).
+
+Repairs aim at 0.75 ns of data slew (``data_max_slew``), as in the
+derivative. The build's own constraints (``constraints/compact_func.sdc``
+and ``constraints/compact_shift.sdc``) set a 1.0 ns transition limit, the
+memories' Liberty default, and sign-off holds it. The derivative's flow left
+up to 0.845 ns at sign-off with the same target (run r29), so a limit at the
+target would fail.
+
+Register copies
+~~~~~~~~~~~~~~~
+
+In 1.0 to 1.2 every register copy is written in the RTL and its loads are
+assigned by index. The compact build sizes the copies from the global
+placement instead, in a stage of its own (``flow/register_copies.tcl``)
+between global placement and scan stitching, so that every register it keeps
+or clones is stitched. ``COMPACT_COPIES`` empty leaves 1.2's copies as
+synthesis wrote them. The stage lists every register that it keeps, clones or
+merges in ``xpic_cru_copies.tsv`` beside the placement.
+
+The stage groups equal latency-fixed registers. Two registers are equal when
+they have the same cell function and the same nets drive their data, clock
+and reset, traced back past the buffers and inverters that placement added.
+Loads are counted through buffers, delay cells and inverters, without scan
+data inputs. A group that holds an RTL copy (a name ending in ``_c``,
+``_cN`` or ``_copy``) is sized to ceil(loads / 16) registers. Registers are
+cloned only where those present cannot hold 20 loads each, surplus copies are
+merged, and a register that is not a copy always stays. The loads are then
+clustered by place with at most 20 for each register, and each register is
+put at its cluster. A read register, whose data input is a memory output,
+stays at its memory's pins, and its clones stand beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Compact build
+     - Use
+   * - ``copy_registers``
+     - the stream input registers and ``u_align``, ``u_canc``,
+       ``u_carrier`` and ``u_est``
+     - the registers that may be grouped
+   * - ``copy_repeaters``
+     - ``sg13g2_buf``, ``sg13g2_dlygate`` and ``sg13g2_inv`` cells
+     - cells whose loads count as the register's
+   * - ``copy_load_limit``
+     - 20
+     - the fanout limit of the latency-fixed paths
+   * - ``copy_load_target``
+     - 16
+     - loads for each register when a group is sized, so that uneven
+       clusters still hold the limit
+
+On run r31 the stage sized 274 groups, 32 of them on memory reads. It cloned
+no register and merged 430 copies, and the most loaded register,
+``u_carrier.dec_q13_c[1][4]``, drives 20 loads.

@@ -314,6 +314,93 @@ and ``make metal-views``, which rebuild 1.0 and 1.1 first, so the check
 never starts them. While one of their files is missing it stops and names
 that file and the target that builds it.
 
+Compact build
+~~~~~~~~~~~~~
+
+``make compact-handoff`` writes the views of the compact build
+``xpic_cru_compact`` into ``build/compact/handoff``, every file named after
+it, from the layout that ``make compact`` builds: the GDS, the abstract with
+its supply pins, the netlist, Liberty and SPEF at the three corners (each
+corner's model written in a session of its own), the flat ``func`` and
+``shift`` constraints, the pin order, the stage report and the chain view.
+The build is revision 1.2's function bit for bit in an outline 12% smaller,
+as the *xpic_cru floorplan*, section Compact build, derives. It is a macro of
+its own and does not drop into the place of the two-tap macro. Its macro, top
+module and GDS top cell are ``xpic_cru_compact``, and the cells that the
+stream writer generates carry the prefix ``xpic_cru_compact_``. What differs
+for the chip:
+
+.. list-table:: Compact build against the two-tap macro (1.2 from run r21, the compact build from run r31)
+   :header-rows: 1
+
+   * - Item
+     - Two-tap macro (1.2)
+     - Compact build
+   * - Outline
+     - 1,579.20 x 1,062.18 um
+     - 1,482.72 x 997.92 um (1,479,636 um2)
+   * - West pins, ``main_valid`` to ``cross_q[0]``
+     - y = 635.88 to 425.88 um
+     - y = 603.96 to 393.96 um
+   * - East pins, ``out_valid`` to ``out_q[0]``
+     - y = 585.48 to 480.48 um
+     - y = 553.56 to 448.56 um
+   * - North pins, ``reg_clk`` to ``bist_dout[0]``
+     - x = 20.16 to 352.32 um, 1.92 um apart
+     - x = 20.16 to 269.28 um, 1.44 um apart
+   * - South pins ``rst_n`` and ``clk``
+     - x = 780.00 and 789.60 um
+     - x = 731.52 and 741.12 um
+   * - TopMetal1 straps
+     - 15 ``VDD`` and 16 ``VSS``
+     - 14 ``VDD`` (x = 85.08 to 1,385.08 um) and 15 ``VSS`` (x = 35.08 to
+       1,435.08 um)
+   * - Feed points of the drop analysis
+     - 150 ``VDD``, 160 ``VSS``
+     - 140 ``VDD``, 150 ``VSS`` (``signoff/xpic_cru_compact.power.toml``)
+   * - Transition limit in the flat constraints
+     - none
+     - 1.0 ns
+   * - Scan chains on ``clk``
+     - 690 or 691 flip-flops
+     - six of 629 and one of 630
+   * - Spare groups
+     - 54, five cells used
+     - 47, all unused
+   * - ``ID``
+     - 0x58430302
+     - 0x58430302
+
+Every pin keeps its side, its layer and its place in 1.2's order, so only the
+positions move with the smaller outline. The streams stay centred on the west
+edge and the outputs on the east edge, and clock and reset stay at the centre
+of the south edge. The north pins start at the die's west corner as before but
+stand at three Metal2 tracks instead of four, because at 1.92 um they would
+run into the NCO table's keep-out. The pin order check (``make
+check-compact-pins``) holds every edge to 1.2's order and layers, the west,
+east and south edges to 1.2's steps and the north edge to its own 1.44 um.
+Straps and feed points follow 1.0's rules, a strap
+every 50 um with the nets alternating, and a TopMetal2 crossing assumed every
+100 um along each strap. Your TopMetal2 straps must land on the compact
+build's straps at those points.
+
+A chip carries either this macro or the two-tap macro of 1.0 to 1.4, not
+both. Only the top module is renamed, and the modules below it keep 1.2's
+names, which would clash with the two-tap macro's in the chip's RTL and its
+simulation.
+
+The register, scan and BIST ports are those of 1.2, with the same names,
+widths and timing rules. ``ID`` reads 0x58430302, as in 1.2, so a register
+program written for 1.2 runs unchanged. The chains are eight, seven on ``clk``
+and one of 81 flip-flops on ``reg_clk``. The chains on ``clk`` are shorter,
+because the layout merged register copies, and in a new order, so a scan
+program must take the build's chain view. A full load takes 630 cycles (run
+r31). The BIST selects the same four memories on the same port numbers. Time
+the build with its own models and flat constraints. The port budgets are those
+of 1.0 in ns, but the clock tree and its insertion delay are the build's own,
+and the flat constraints carry the 1.0 ns transition limit that its sign-off
+holds. Repeat the chip's antenna check with the build's abstract.
+
 Clocks
 ------
 

@@ -7,7 +7,7 @@ set design xpic_cru_compact
 # 78%, on 1.0's site and row grid with 1.0's margins: 3,047 sites by 258 rows.
 set core_width 1462.56
 set core_height 975.24
-# The first synthesis with the memories takes 68.7% of this core, so the
+# The first synthesis with the memories takes 68.8% of this core, so the
 # build's start follows from its locked die; placement adds the clock tree's
 # room and repair on top, and routing must still close below 80%.
 set utilization_range {65.0 80.0}
@@ -22,9 +22,9 @@ set utilization_range {65.0 80.0}
 # keep-outs, 20 um.
 set memory_channel 20.0
 # The 56.9 um gap between the south memories keeps 36.9 um of rows between
-# their keep-outs, which no TopMetal1 strap of either net crosses at the
-# block's pitch, so the grid could not reach them: the gap is closed, and
-# clk only routes through it.
+# their keep-outs, which no VDD strap on TopMetal1 crosses at the block's
+# pitch (the nearest stand at 685.08 and 785.08 um), so the grid could not
+# reach their VDD rails: the gap is closed, and clk only routes through it.
 set memory_gap_closed 60.0
 
 # Floorplan: pins

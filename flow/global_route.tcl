@@ -17,6 +17,9 @@ set_routing_layers -signal [join $signal_layers -]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Drop an older report first, because the router writes one only where
+# congestion remains
+file delete -force $::env(CONGESTION_REPORT)
 global_route -congestion_report_file $::env(CONGESTION_REPORT) -allow_congestion -verbose
 
 # Repair limits and timing on the routed wires, then route the changes

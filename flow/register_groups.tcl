@@ -52,7 +52,7 @@ proc root_net {iterm} {
 
 # Count the logic loads behind a net
 # Buffers, delay cells and inverters are followed, as the fanout check
-# counts, and scan data inputs are left out.
+# counts, and scan data inputs and the router's antenna diodes are left out.
 proc net_leaves {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -61,7 +61,7 @@ proc net_leaves {net} {
     }
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SCD"} {
+    if {$pin eq "SCD" || [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
       continue
     }
     if {[regexp $::copy_repeaters [[$inst getMaster] getName]]} {

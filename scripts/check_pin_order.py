@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Hold a build's pin order to a reference's: the same pins, sides, layers and
 order along each side, at the same pitch. The positions themselves may differ,
-as they do in an outline of another size.
+as they do in an outline of another size, and a build may set a pitch of its
+own on an edge, which every step there must then keep.
 
-    check_pin_order.py BUILD.pins REFERENCE.pins
+    check_pin_order.py BUILD.pins REFERENCE.pins [--pitch EDGE=UM ...]
     check_pin_order.py swap BUILD.pins -o BAD.pins   (two neighbours exchanged)
 """
 
@@ -41,7 +42,7 @@ def sides(pins):
     return found, steps
 
 
-def check(build_path, reference_path):
+def check(build_path, reference_path, pitches):
     build, reference = read_pins(build_path), read_pins(reference_path)
     print(f"check_pin_order: {build_path} against {reference_path}")
     faults = 0
@@ -60,12 +61,19 @@ def check(build_path, reference_path):
                   f"{theirs[first][0] if first < len(theirs) else 'none'}")
             faults += 1
             continue
-        if build_steps[edge] != reference_steps[edge]:
+        if edge in pitches:
+            if any(step != pitches[edge] for step in build_steps[edge]):
+                print(f"  FAIL {edge}: steps {sorted(set(build_steps[edge]))} um, not the build's own "
+                      f"{pitches[edge]} um throughout")
+                faults += 1
+                continue
+        elif build_steps[edge] != reference_steps[edge]:
             print(f"  FAIL {edge}: steps between neighbours differ from the reference's")
             faults += 1
             continue
         pitch = sorted(set(build_steps[edge]))
-        print(f"  pass {edge}: {len(ours)} pins in the reference's order and layers, steps {pitch} um")
+        own = " (the build's own pitch)" if edge in pitches else ""
+        print(f"  pass {edge}: {len(ours)} pins in the reference's order and layers, steps {pitch} um{own}")
     if faults:
         print(f"check_pin_order: FAIL {faults} faults")
         return 1
@@ -99,8 +107,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("pins")
     parser.add_argument("reference")
+    parser.add_argument("--pitch", action="append", default=[], metavar="EDGE=UM",
+                        help="the build's own pitch on an edge, in place of the reference's steps")
     args = parser.parse_args()
-    return check(args.pins, args.reference)
+    pitches = {}
+    for entry in args.pitch:
+        edge, _, value = entry.partition("=")
+        try:
+            pitches[edge] = round(float(value), 3)
+        except ValueError:
+            raise SystemExit(f"check_pin_order: FAIL cannot read --pitch {entry}")
+    return check(args.pins, args.reference, pitches)
 
 
 if __name__ == "__main__":
