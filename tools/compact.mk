@@ -22,10 +22,25 @@ COMPACT_MORE_CHECKS :=
 
 $(eval $(call layout_variant,compact,COMPACT,the compact build))
 
+# The north pins stand three Metal2 tracks apart, west of the table
+COMPACT_PIN_PITCHES := --pitch north=1.44
+
 # Feed points, pin order, hand-off views, sign-off and release sums of the
 # build in its own outline
 $(eval $(call own_outline,compact,COMPACT,the compact build,xpic_cru_compact,compact/release))
 COMPACT_MORE_CHECKS += check-compact-feed-points check-compact-feed-points-bad check-compact-pins check-compact-pins-bad
+
+# A north pin moved by one Metal2 track must fail the build's own pitch
+COMPACT_MORE_CHECKS += check-compact-pitch-bad
+.PHONY: check-compact-pitch-bad
+check-compact-pitch-bad: compact-views
+	@mkdir -p $(COMPACT_CHECKS)/pitch_bad
+	@awk '!done && $$3 == "north" {$$5 = sprintf("%.3f", $$5 + 0.48); done = 1} {print}' \
+	  $(COMPACT_VIEWS_DIR)/xpic_cru.pins > $(COMPACT_CHECKS)/pitch_bad/xpic_cru.pins
+	@$(call expect_failure,check-compact-pitch-bad,\
+	  python3 scripts/check_pin_order.py $(COMPACT_CHECKS)/pitch_bad/xpic_cru.pins $(COMPACT_PINS_REFERENCE) $(COMPACT_PIN_PITCHES),\
+	  $(COMPACT_CHECKS)/pitch_bad/check.log,FAIL north: steps .* 1.44 um throughout)
+	@echo "check-compact-pitch-bad: PASS the moved north pin failed the build's pitch"
 
 -include tools/compact_proof.mk
 COMPACT_MORE_CHECKS += prove-compact prove-compact-bad

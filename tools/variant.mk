@@ -146,16 +146,17 @@ check-$(1)-feed-points-bad:
 	  cmp $$($(2)_CHECKS)/straps_bad/power.toml $$($(2)_CHECKS)/power.toml,$$($(2)_CHECKS)/straps_bad/check.log,differ)
 	@echo "check-$(1)-feed-points-bad: PASS the moved feed point failed the comparison"
 
-# The pin order: 1.2's pins, sides, layers and order at the outline's positions
+# The pin order: 1.2's pins, sides, layers and order at the outline's
+# positions, and 1.2's pitch unless the build names its own for an edge
 check-$(1)-pins: $(1)-views
-	python3 scripts/check_pin_order.py $$($(2)_VIEWS_DIR)/xpic_cru.pins $$($(2)_PINS_REFERENCE)
+	python3 scripts/check_pin_order.py $$($(2)_VIEWS_DIR)/xpic_cru.pins $$($(2)_PINS_REFERENCE) $$($(2)_PIN_PITCHES)
 
 # Two neighbouring west pins exchanged must fail
 check-$(1)-pins-bad: $(1)-views
 	@mkdir -p $$($(2)_CHECKS)/pins_bad
 	@python3 scripts/check_pin_order.py swap $$($(2)_VIEWS_DIR)/xpic_cru.pins -o $$($(2)_CHECKS)/pins_bad/xpic_cru.pins
 	@$$(call expect_failure,check-$(1)-pins-bad,\
-	  python3 scripts/check_pin_order.py $$($(2)_CHECKS)/pins_bad/xpic_cru.pins $$($(2)_PINS_REFERENCE),\
+	  python3 scripts/check_pin_order.py $$($(2)_CHECKS)/pins_bad/xpic_cru.pins $$($(2)_PINS_REFERENCE) $$($(2)_PIN_PITCHES),\
 	  $$($(2)_CHECKS)/pins_bad/check.log,FAIL west: order differs)
 	@echo "check-$(1)-pins-bad: PASS the exchanged pins failed"
 
