@@ -45,6 +45,16 @@ set stream_cell_prefix xpic_cru_compact_
 set place_density 0.75
 set place_routability_driven 1
 
+# Every overflow that global route left stood under a TopMetal1 strap, where
+# the via stacks to the rails take Metal2 tracks, in the canceller. Global
+# placement holds a column of 8 um under each strap, the strap and 2 um each
+# side, to a quarter of the density, and the columns go again before
+# detailed placement. Half the density still left one edge over.
+set strap_column_width 8.0
+set strap_column_density 25
+dict lappend optimization_hook global_place flow/strap_columns.tcl
+dict lappend optimization_hook detail_place flow/strap_columns_clear.tcl
+
 # Repairs
 # Repairs aim at a tenth of the period on data nets, where the cells allow
 # 2.5 ns, below the 1.0 ns that the build's own constraints hold.
@@ -52,6 +62,7 @@ set data_max_slew 0.75
 foreach stage {detail_place cts global_route} {
   dict lappend optimization_hook $stage flow/data_slew.tcl
 }
+dict lappend optimization_hook cts flow/tree_slew_repair.tcl
 
 # Register copies
 # After global placement every latency-fixed register whose group of equal
@@ -62,6 +73,12 @@ set copy_registers {m_vld_pin* m_i0* m_q0* x_vld_pin* x_frm0* x_i0* x_q0* u_alig
 set copy_repeaters {^sg13g2_(buf|dlygate|inv)_}
 set copy_load_limit 20
 set copy_load_target 16
+# Loads are assigned by place to every register of a group (place), only
+# the loads of merged registers move (merged), or every copy is merged into
+# the group's first register and the clones that the loads need are made
+# from it (clones); registers without a reset may be merged (1) or not (0)
+set copy_assignment clones
+set copy_merge_unreset 1
 
 # Global route
 # At 0.65 on Metal2 two gcell edges in the canceller stayed one track over

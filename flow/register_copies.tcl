@@ -202,6 +202,13 @@ set heaviest {0 {}}
 set net_index 0
 foreach key [lsort [dict keys $groups]] {
   set insts [dict get $groups $key]
+
+  # Where every copy is merged and the clones rebuilt, originals after the
+  # first keep their own loads and stay out of the group
+  if {$copy_assignment eq "clones"} {
+    set first [lsearch -inline -not [lmap inst $insts {expr {[is_copy $inst] ? "" : $inst}}] {}]
+    set insts [lmap inst $insts {expr {[is_copy $inst] || $first eq "" || $inst eq $first ? $inst : [continue]}}]
+  }
   set units {}
   set total 0
   set single_max 0
@@ -210,7 +217,7 @@ foreach key [lsort [dict keys $groups]] {
     if {$net eq "NULL"} {
       continue
     }
-    set mine [load_units $net]
+    set mine [lmap unit [load_units $net] {concat $unit [list $inst]}]
     set loads 0
     foreach unit $mine {
       incr loads [lindex $unit 0]
@@ -245,6 +252,9 @@ foreach key [lsort [dict keys $groups]] {
     set count $present
   }
   set count [expr {max($count, [llength $originals])}]
+  if {!$copy_merge_unreset && [lindex $key 3 0] eq "tie"} {
+    set count [expr {max($count, $present)}]
+  }
   if {$count == $present && $single_max <= $copy_load_limit && $present == 1} {
     continue
   }
@@ -282,6 +292,9 @@ foreach key [lsort [dict keys $groups]] {
   foreach pair [lsort -integer -index 0 [lsort -real -index 1 $pairs]] {
     lassign $pair kind cost inst cluster
     if {[dict exists $owner $cluster] || [dict exists $taken $inst]} {
+      continue
+    }
+    if {$copy_assignment eq "clones" && $inst ne [lindex [concat $originals $copies] 0]} {
       continue
     }
     dict set owner $cluster $inst
@@ -329,6 +342,60 @@ foreach key [lsort [dict keys $groups]] {
     puts $table [join [list clone [plain_name [$clone getName]] [plain_name [$source getName]] 0 0 0] "\t"]
   }
 
+  # Leave each staying register its own loads where the loads of merged
+  # registers alone are to move, and give those to the nearest register with
+  # room
+  if {$copy_assignment eq "merged"} {
+    # A clone keeps the loads of its cluster
+    set clustered $members
+    set members [lrepeat $count {}]
+    set room [dict create]
+    set placed [dict create]
+    for {set cluster 0} {$cluster < $count} {incr cluster} {
+      set register [dict get $owner $cluster]
+      dict set room $register $copy_load_limit
+      if {![dict exists $taken $register]} {
+        foreach index [lindex $clustered $cluster] {
+          dict set placed $index 1
+          dict set room $register [expr {[dict get $room $register] - [lindex $units $index 0]}]
+        }
+        lset members $cluster [lindex $clustered $cluster]
+      }
+    }
+    set moving {}
+    set index 0
+    foreach unit $units {
+      set register [lindex $unit 4]
+      if {[dict exists $taken $register] && ![dict exists $placed $index]} {
+        set cluster [dict get $taken $register]
+        dict set room $register [expr {[dict get $room $register] - [lindex $unit 0]}]
+        lset members $cluster [concat [lindex $members $cluster] $index]
+      } elseif {![dict exists $placed $index]} {
+        lappend moving $index
+      }
+      incr index
+    }
+    foreach index $moving {
+      lassign [lindex $units $index] weight x y
+      set choice -1
+      set cost Inf
+      for {set cluster 0} {$cluster < $count} {incr cluster} {
+        set register [dict get $owner $cluster]
+        set here [distance $x $y {*}[centre $register]]
+        if {[dict get $room $register] >= $weight && $here < $cost} {
+          set choice $cluster
+          set cost $here
+        }
+      }
+      if {$choice < 0} {
+        set choice 0
+      }
+      set register [dict get $owner $choice]
+      dict set room $register [expr {[dict get $room $register] - $weight}]
+      lset members $choice [concat [lindex $members $choice] $index]
+    }
+  }
+
   # Move each load to its cluster's register
   for {set cluster 0} {$cluster < $count} {incr cluster} {
     set inst [dict get $owner $cluster]
@@ -353,7 +420,7 @@ foreach key [lsort [dict keys $groups]] {
   }
 
   # Merge the registers left without a cluster into the group's first register
-  set survivor [dict get $owner 0]
+  set survivor [expr {$copy_assignment eq "clones" ? $source : [dict get $owner 0]}]
   foreach inst $insts {
     if {[dict exists $taken $inst]} {
       continue
@@ -377,7 +444,7 @@ foreach key [lsort [dict keys $groups]] {
   # Place each register at its loads, or at the memory's pins for a read register
   for {set cluster 0} {$cluster < $count} {incr cluster} {
     set inst [dict get $owner $cluster]
-    if {!$reader} {
+    if {!$reader && $copy_assignment eq "place"} {
       $inst setLocation {*}[lmap value [lindex $centres $cluster] {expr {int($value)}}]
       $inst setPlacementStatus PLACED
     }

@@ -1,0 +1,3 @@
+# Compact build trial: no columns under the supply straps
+
+set strap_column_density 100
