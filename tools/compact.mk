@@ -8,7 +8,7 @@ COMPACT_LIMITS := signoff/xpic_cru_compact.limits.toml
 COMPACT_EXTRA_SETTINGS ?=
 COMPACT_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flow/grade_settings.tcl \
   flow/compact_settings.tcl $(COMPACT_EXTRA_SETTINGS)
-COMPACT_HOOKS := flow/data_slew.tcl
+COMPACT_HOOKS := flow/data_slew.tcl flow/tree_slew_repair.tcl flow/strap_columns.tcl flow/strap_columns_clear.tcl
 # The build's own constraints, with their transition limit
 COMPACT_MODE_SDC_PREFIX := compact_
 COMPACT_BASELINE := compact/baseline/xpic_cru.lef
