@@ -1140,11 +1140,11 @@ fail on the placed build in a core 13% wider and taller.
      - 642,684 um2
      - 68.8%
    * - Compact build, placed (run r31)
-     - 732,878 um2
+     - 732,477 um2
      - 75.1%
-   * - Compact build, routed, 53,356 cells (run r31)
-     - 754,631 um2
-     - 76.6%
+   * - Compact build, routed, 53,341 cells (run r31)
+     - 753,168 um2
+     - 76.5%
    * - Revision 1.2, routed in 1.0's core (run r21)
      - 774,050 um2
      - 68.6%
@@ -1233,15 +1233,28 @@ in the grade, the read registers of each memory stand at its pins, 320 in
 all (run r31).
 
 Placement aims at a density of 0.75, where the earlier builds take 0.55 or
-0.7. The cells take about 72% of the free rows once repaired (738,339 um2
-after the repairs at global routing, in 1,027,392 um2 of free rows, run r31),
-so the target stands just above that. With timing weights alone, global
-routing left two gcell edges in the canceller one track over their adjusted
-capacity (run r31). Placement therefore weighs the routes as well
-(``place_routability_driven``, off for the earlier builds), and global routing
-keeps 60% of Metal2 back instead of 65% (``route_adjustments``). With both,
-global routing ended its iterations with no overflow and the detailed router
-with no marker (run r31).
+0.7. The cells take about 72% of the free rows once repaired (run r31), so
+the target stands just above that. Every overflow that global routing left
+in the trials of run r31 stood on Metal2 under a TopMetal1 strap in the
+canceller (x = 485.08, 535.08 and 635.08 um), where the strap's via stacks
+to the rails take Metal2 tracks. Three settings answer that, each off for
+the earlier builds:
+
+- placement weighs the routes as well as timing (``place_routability_driven``);
+- for global placement only, a column of 8 um under each TopMetal1 strap,
+  the strap and 2 um on each side, is held to a quarter of the placement
+  density (``strap_column_width``, ``strap_column_density``,
+  ``flow/strap_columns.tcl``), and the columns are dropped again before
+  detailed placement;
+- global routing keeps 60% of Metal2 back instead of 65%
+  (``route_adjustments``).
+
+With all three, global routing ends with no overflow, its tightest area at
+99% of what the detailed router can fill, and the detailed router with no
+marker. The single edge comes and goes with small changes: in the trials of
+run r31 it stayed one track over with timing weights alone and with the
+columns at half density, and not without the columns, whose tightest area
+was 104%.
 
 Repairs aim at 0.75 ns of data slew (``data_max_slew``), as in the
 derivative. The build's own constraints (``constraints/compact_func.sdc``
@@ -1266,12 +1279,25 @@ they have the same cell function and the same nets drive their data, clock
 and reset, traced back past the buffers and inverters that placement added.
 Loads are counted through buffers, delay cells and inverters, without scan
 data inputs. A group that holds an RTL copy (a name ending in ``_c``,
-``_cN`` or ``_copy``) is sized to ceil(loads / 16) registers. Registers are
-cloned only where those present cannot hold 20 loads each, surplus copies are
-merged, and a register that is not a copy always stays. The loads are then
-clustered by place with at most 20 for each register, and each register is
-put at its cluster. A read register, whose data input is a memory output,
-stays at its memory's pins, and its clones stand beside it.
+``_cN`` or ``_copy``) is sized to ceil(loads / 16) registers, or kept at the
+count it has where that count already holds 20 loads each. Every copy of the
+group is then merged into the group's first register (its original where it
+has one), the loads are clustered by place with at most 20 for each
+cluster, and the first register takes the cluster nearest it while a clone
+of it, named after it (``u_canc.main_vld[6]$_DFF_PN0__clone3``), takes each
+other cluster and stands at its centre. Each load thus goes to the nearest
+register of its group. A further original of the group keeps its own loads.
+A read register, whose data input is a memory output, stays at its memory's
+pins, and its clones stand beside it in the rows at the pin edge, where
+detailed placement finds them a site.
+
+Moving loads between two registers that both stay, which the stage can also
+do (``copy_assignment place``), gave the shorter wires, and sign-off's
+``equiv`` check and the project's proof passed it, but sign-off's ``rtl``
+check pairs registers by name and does not prove two named copies equal, so
+it failed 232 registers of the carrier loop (run r31). Merging every copy and
+rebuilding the clones gives each load the same nearest register, and the
+``rtl`` check follows merges and clones.
 
 .. list-table::
    :header-rows: 1
@@ -1293,7 +1319,11 @@ stays at its memory's pins, and its clones stand beside it.
      - 16
      - loads for each register when a group is sized, so that uneven
        clusters still hold the limit
+   * - ``copy_assignment``
+     - ``clones``
+     - every copy merged and the clones made from the group's first
+       register (``place`` and ``merged`` are trials)
 
-On run r31 the stage sized 274 groups, 32 of them on memory reads. It cloned
-no register and merged 430 copies, and the most loaded register,
-``u_carrier.dec_q13_c[1][4]``, drives 20 loads.
+On run r31 the stage sized 274 groups, 32 of them on memory reads. It merged
+956 registers and made 525 clones, 431 registers fewer than 1.2's RTL
+copies, and the most loaded register drives 20 loads.

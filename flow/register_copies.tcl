@@ -339,7 +339,6 @@ foreach key [lsort [dict keys $groups]] {
     $clone setPlacementStatus PLACED
     dict set owner $cluster $clone
     incr cloned
-    puts $table [join [list clone [plain_name [$clone getName]] [plain_name [$source getName]] 0 0 0] "\t"]
   }
 
   # Leave each staying register its own loads where the loads of merged
@@ -453,8 +452,13 @@ foreach key [lsort [dict keys $groups]] {
       set heaviest [list $loads [plain_name [$inst getName]]]
     }
     lassign [centre $inst] x y
-    puts $table [join [list keep [plain_name [$inst getName]] [plain_name [$inst getName]] $loads \
-      [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]]] "\t"]
+    if {$inst in $insts} {
+      set row [list keep [plain_name [$inst getName]] [plain_name [$inst getName]]]
+    } else {
+      set row [list clone [plain_name [$inst getName]] [plain_name [$source getName]]]
+    }
+    puts $table [join [concat $row $loads [format %.2f [expr {double($x) / $dbu}]] \
+      [format %.2f [expr {double($y) / $dbu}]]] "\t"]
   }
 }
 close $table

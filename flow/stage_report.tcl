@@ -106,7 +106,8 @@ set stages {
 
 # Sections of the input-to-output path, by the edges that capture them
 # Each entry: section, first and last capture edge, launching instances, capturing instances.
-# A pattern that names no instance names ports. The symbol branch leaves the
+# A pattern that names no instance names ports. Patterns joined by | stand
+# for one another, where a build merges a group of copies into its original. The symbol branch leaves the
 # carrier at n+12, before the phasor branch at n+15, so two sections share
 # edges there.
 set sections {
@@ -121,7 +122,7 @@ set sections {
      u_canc.main_i?1?* u_canc.main_i?2?* u_canc.main_i?3?* u_canc.main_i?4?* u_canc.main_i?5?* u_canc.main_i?6?*
      u_canc.main_q?1?* u_canc.main_q?2?* u_canc.main_q?3?* u_canc.main_q?4?* u_canc.main_q?5?* u_canc.main_q?6?*
      u_canc.main_vld?1?* u_canc.main_vld?2?* u_canc.main_vld?3?* u_canc.main_vld?4?* u_canc.main_vld?5?*
-     u_canc.main_vld?6?* u_canc.main_vld6* u_canc.mark_ok6*}
+     u_canc.main_vld?6?*|u_canc.main_vld6* u_canc.mark_ok6*}
   {canceller} n+7 n+9
     {u_align.* u_canc.*}
     {u_canc.line_* u_canc.g_prod* u_canc.enable*
@@ -155,14 +156,17 @@ set sections {
 proc capture_pins {patterns} {
   set pins {}
   foreach pattern $patterns {
-    if {[string match */* $pattern]} {
-      set found [get_pins -quiet $pattern -filter "direction == input"]
-    } else {
-      set cells [get_cells -quiet $pattern]
-      if {[llength $cells]} {
-        set found [get_pins -quiet -of_objects $cells -filter "name == D"]
+    set found {}
+    foreach alternative [split $pattern |] {
+      if {[string match */* $alternative]} {
+        lappend found {*}[get_pins -quiet $alternative -filter "direction == input"]
       } else {
-        set found [get_ports -quiet $pattern -filter "direction == output"]
+        set cells [get_cells -quiet $alternative]
+        if {[llength $cells]} {
+          lappend found {*}[get_pins -quiet -of_objects $cells -filter "name == D"]
+        } else {
+          lappend found {*}[get_ports -quiet $alternative -filter "direction == output"]
+        }
       }
     }
     if {[llength $found] == 0} {
@@ -177,9 +181,13 @@ proc capture_pins {patterns} {
 proc launch_points {patterns} {
   set points {}
   foreach pattern $patterns {
-    set found [get_cells -quiet $pattern]
-    if {[llength $found] == 0} {
-      set found [get_ports -quiet $pattern -filter "direction == input"]
+    set found {}
+    foreach alternative [split $pattern |] {
+      set cells [get_cells -quiet $alternative]
+      if {[llength $cells] == 0} {
+        set cells [get_ports -quiet $alternative -filter "direction == input"]
+      }
+      lappend found {*}$cells
     }
     if {[llength $found] == 0} {
       return [list {} $pattern]

@@ -67,6 +67,23 @@ xpic_cru_150,setup_slack_ns,0.411021
 xpic_cru_150,synth_cells,46981
 xpic_cru_150,timed_endpoints,23477
 xpic_cru_150,wire_length_um,2.1047e+06
+xpic_cru_compact,bench_cycles,15800
+xpic_cru_compact,bench_latency_cycles,160
+xpic_cru_compact,bench_symbols_per_cycle,1
+xpic_cru_compact,cell_area_um2,753168
+xpic_cru_compact,core_area_um2,1.21074e+06
+xpic_cru_compact,die_area_um2,1.47964e+06
+xpic_cru_compact,excepted_endpoints,4714
+xpic_cru_compact,exceptions,19
+xpic_cru_compact,hold_slack_ns,0.098886
+xpic_cru_compact,max_delays_ns,25
+xpic_cru_compact,multicycles,3
+xpic_cru_compact,period_ns,7.5
+xpic_cru_compact,power_mw,90.3671
+xpic_cru_compact,setup_slack_ns,0.686548
+xpic_cru_compact,synth_cells,46981
+xpic_cru_compact,timed_endpoints,21659
+xpic_cru_compact,wire_length_um,2.06963e+06
 xpic_cru_lp,bench_cycles,15800
 xpic_cru_lp,bench_latency_cycles,160
 xpic_cru_lp,bench_symbols_per_cycle,1
