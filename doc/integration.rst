@@ -363,13 +363,19 @@ for the chip:
      - 1.0 ns
    * - Scan chains on ``clk``
      - 690 or 691 flip-flops
-     - six of 629 and one of 630
+     - seven of 629
    * - Spare groups
      - 54, five cells used
      - 47, all unused
    * - ``ID``
      - 0x58430302
      - 0x58430302
+   * - Power, whole workload run, typical corner
+     - 69.16 mW (run r24)
+     - 65.62 mW (run r31)
+   * - Power, throughput window of the workload run
+     - 94.58 mW (run r24)
+     - 90.37 mW (run r31)
 
 Every pin keeps its side, its layer and its place in 1.2's order, so only the
 positions move with the smaller outline. The streams stay centred on the west
@@ -394,7 +400,7 @@ widths and timing rules. ``ID`` reads 0x58430302, as in 1.2, so a register
 program written for 1.2 runs unchanged. The chains are eight, seven on ``clk``
 and one of 81 flip-flops on ``reg_clk``. The chains on ``clk`` are shorter,
 because the layout merged register copies, and in a new order, so a scan
-program must take the build's chain view. A full load takes 630 cycles (run
+program must take the build's chain view. A full load takes 629 cycles (run
 r31). The BIST selects the same four memories on the same port numbers. Time
 the build with its own models and flat constraints. The port budgets are those
 of 1.0 in ns, but the clock tree and its insertion delay are the build's own,

@@ -509,3 +509,33 @@ this file give cause, fix and figures.
      - 0
      - 67,697
      - 961,514
+   * - r31 compact build, 1.2's RTL copies kept (no register-copies stage, trial)
+     - ``a62339d``
+     - detailed route
+     - +0.593
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 53,349
+     - 778,777
+   * - r31 compact build, loads moved between staying copies (trial, sign-off ``rtl`` fails)
+     - ``a62339d``
+     - global route
+     - +0.533
+     - 0
+     - +0.098
+     - 0
+     -
+     - 53,007
+     - 751,706
+   * - r31 compact build, copies merged and clones rebuilt from placed loads (adopted)
+     - ``a62339d``
+     - sign-off
+     - +0.687
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 53,341
+     - 753,168

@@ -35,7 +35,7 @@ and [Release 1.5](#release-15)).
 ## Status
 
 Version 1.0 is signed off, and so are revisions 1.1 and 1.2, the 150 MHz
-grade and the three-tap derivative (version 1.5). The low-power build is
+grade, the three-tap derivative (version 1.5) and the compact build. The low-power build is
 closed but for its power goal, which it misses by 0.53 mW. `make signoff
 SIGNOFF_FLAGS=--record` at commit `3f642e1` gave SIGNOFF PASS (29 checks)
 from `signoff run signoff/xpic_cru.toml`, and the project's own checks
@@ -68,7 +68,11 @@ die-area goal in its locked limits, gave SIGNOFF PASS (30 checks, lock and
 goals among them) at commit `00251ac` (run record r29), and the release run
 of version 1.5 is run record r30 ([Release 1.5](#release-15)). The release
 bars of 1.0, 1.1, 1.2 and the grade passed again on a clean build of those
-layouts at their release sums (run record r30).
+layouts at their release sums (run record r30). The compact build, in its
+locked outline of 1,479,636 um2 with its register copies made from placed
+loads, gave SIGNOFF PASS (31 checks) on the layout of commit `a62339d`, with
+the project's checks passing (run record r31, and [Compact
+build](#compact-build)).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -392,6 +396,74 @@ runs from the canceller's delay line copy into tap 1's complex product, and
 that of mode shift is the write of a tap's coefficient from the register
 interface, under its 7.5 ns bound (run r29).
 
+## Compact build
+
+The compact build `xpic_cru_compact` is revision 1.2's function bit for bit
+in an outline 12% smaller, for a chip whose floorplan is short of room. It
+is a macro of its own: its macro, top module and GDS top cell are
+`xpic_cru_compact`, every other module keeps 1.2's name, so a chip carries
+either this macro or the two-tap one, not both, and `ID` reads 0x58430302 as
+in 1.2. Its source is the 1.2 source with the top renamed
+(`compact/rtl.patch`, the benches' instances in `compact/bench.patch`).
+`make compact-src` writes it to `build/compact/src`, `make compact-synth`
+synthesizes it with the units kept under 1.2's names (the netlist is 1.2's
+with the top renamed), `make compact` lays it out in `build/compact`, `make
+compact-handoff` writes its views under its name, `make compact-checks` runs
+the project's checks on it, and `make compact-signoff` signs it off against
+its locked limits (`signoff/xpic_cru_compact.limits.toml`, with the die-area
+goal of at most 1,480,000 um2 and the power figure over the workload run's
+throughput window). Its own constraints (`constraints/compact_func.sdc`,
+`compact_shift.sdc`) add a 1.0 ns data transition limit that the earlier
+builds never read.
+
+The outline is the 3:2 die with 1.0's margins whose core holds 1.2's routed
+cells and the memories at 78%: core 1,462.56 x 975.24 um, die 1,482.72 x
+997.92 um = 1,479,636 um2. The memories keep 1.0's corners, the 56.9 um gap
+between the south memories is closed, the table stands 20 um from the
+history, and the north pins stand 1.44 um apart (the floorplan document,
+Compact build). The register copies are made in the layout, from placed
+loads: a stage after global placement (`flow/register_copies.tcl`) merges
+every RTL copy of a group of equal latency-fixed registers into its first
+register and makes the clones that the loads need from it, named after it,
+with each load on the nearest register and at most 20 a register. On this
+build it merged 956 registers and made 525 clones, 431 registers and
+29,400 um2 fewer than 1.2's copies, with the copies' output wire down from
+140,918 to 79,252 um. Run r31 records the outline, the copies, the
+congestion under the supply straps, the trials and the closure.
+
+![Compact build layout](doc/xpic_cru_compact_routed.png)
+
+The picture is the routed compact build (`make compact`), 1,482.72 x
+997.92 um: the alignment buffer and the symbol delay on the south edge, the
+NCO table and the phasor history on the north edge, and the closed gap
+between the south memories where `clk` enters.
+
+| Target | Specification | 1.2 | Compact build | Run |
+| --- | --- | --- | --- | --- |
+| Function | 1.2's bit for bit | 12 of 12 | 12 of 12 runs on RTL and netlists; 10 of 10 planted faults | sign-off `bench`, `gatesim`, `faults` |
+| Proof | the layout's netlists equal to 1.2's synthesis, each clone and merge paired | | 525 clones and 956 merges paired; sign-off `equiv` and `rtl` pass | `make prove-compact`; sign-off `equiv`, `rtl` |
+| Outline | die area at most 1,480,000 um2, 3:2 | 1,579.20 x 1,062.18 um | 1,482.72 x 997.92 um = 1,479,636 um2 | sign-off `goals` |
+| Utilization | recorded against 1.2's 68.6% routed | 68.6% | 68.8% at synthesis, 75.1% placed, 76.5% routed | flow reports, run r31 |
+| Placed setup, slow corner | within about 5% of 7.5 ns | | +0.389 ns (ideal clocks) | `make compact-layout` |
+| Global route | no overflow | 0 | 0, tightest area 99% | `make compact` |
+| Setup, slow corner | slack >= 0 | +0.823 ns (func), +1.307 ns (shift) | +0.687 ns (func), +0.792 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0; memory inputs +0.1 ns | +0.056 ns | +0.099 ns (func and shift); memory inputs +0.1187 ns or more | sign-off `slack` |
+| Data slew | 1.0 ns in the build's constraints, repairs at 0.75 ns | | worst 0.92 ns | sign-off `electrical` |
+| Latencies, stage balance | 8, 12, 160; at least 45% of 7.5 ns | 8, 12, 160; 47.7% | 8, 12, 160; least 53.7% | `make compact-checks` |
+| Register fanout | at most 20 after placement | most 19 | most 20 | `make compact-checks` |
+| Scan | eight chains, clones on them | | 7 of 629 on clk, 1 of 81 on reg_clk | `make compact-checks` |
+| Pin order | 1.2's sides and order | | equal; north at its own 1.44 um | `make check-compact-pins` |
+| Power, whole run and window | recorded against 1.2 | 69.16, 94.58 mW | 65.62, 90.37 mW | `signoff/measure/compact_run.toml`, sign-off `power` |
+| Static IR drop | 3% per rail | 0.07% | 0.106% | sign-off `ir` |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
+| Mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.3%, 97.0% | 28 of 30, 19 of 20; 99.3%, 97.0% | sign-off `mutants`, `coverage` |
+
+The figures come from `make compact-signoff SIGNOFF_FLAGS=--record` on the
+layout built at commit `a62339d` (SIGNOFF PASS, 31 checks; the rows of
+`xpic_cru_compact` in `runs/signoff.csv`, commit `54f0551`), `make
+compact-checks`, `make compact-copies-report` and the whole-run measurement
+on the same layout (run r31); 1.2's come from runs r21 and r24.
+
 ## Open items
 
 * Three mutants survive within the bars. `x < 0` against `x < 1` in the
@@ -531,6 +603,19 @@ interface, under its 7.5 ns bound (run r29).
   missing 1.2 file and names the target that builds it.
 * The floorplan check traces a clock through buffers, inverters and clock
   gates only, so a delay cell in a clock path fails it (run r29).
+* The compact build's register-copies stage can also move loads between
+  two copies that both stay, which gave shorter wires, but sign-off's `rtl`
+  check pairs registers by name and failed that layout, so every copy is
+  merged and the clones are rebuilt from each group's first register (run
+  r31).
+* On the compact build one global-route edge under a supply strap comes and
+  goes one track over its adjusted capacity with small changes; the
+  adopted layout has none (run r31). After routing, one register reads 23
+  loads behind inverters, from gate cloning in timing repair; the limit of
+  20 holds after placement.
+* The compact build's copies stage made no clone for a register over 20
+  loads, since 1.2's synthesis has none; its clones rebuild the merged
+  groups.
 
 ## Layout of the repository
 
@@ -545,6 +630,7 @@ interface, under its 7.5 ns bound (run r29).
 | `grade/` | the bench patch, design file, moved-register list and baselines of the 150 MHz grade |
 | `lowpower/` | the power patches, design file, reset bench patch and abstract baseline of the low-power build |
 | `t3/` | the RTL and bench patches, design file and release sums of the three-tap derivative |
+| `compact/` | the RTL and bench patches, design file, abstract baseline and release sums of the compact build |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to GDS, the views and the timing reports |
 | `scripts/` | the project's own checks, the abstract and the pin order |
@@ -568,7 +654,9 @@ grade's bench on its own vectors, its synthesis to placement with the fanout
 check, and its early constraint check, the low-power build's bench on
 the 1.2 vectors and its synthesis to placement with the fanout check, and
 the three-tap derivative's lock, design and bench checks on its own vectors
-and its synthesis to placement with the fanout check.
+and its synthesis to placement with the fanout check, and the compact
+build's lock, design and bench checks on the 1.2 vectors and its synthesis
+to placement, register copies included, with the fanout check.
 
 `make final` builds the routed database, DEF, GDS, abstract and netlist in
 `build/final` in about two minutes. `make views` writes the hand-off views
@@ -589,8 +677,15 @@ lp-checks`) and whole-run power. Then it measures 1.2 over the low-power
 build's window, builds the three-tap derivative with its views (`make
 t3-handoff`, in `build/t3`) and runs its sign-off and checks (`make
 t3-signoff`, log in `build/signoff/xpic_cru_t3.log`), measures it over the
-same window, and holds every release's layout to its sums (`make
-check-sums`, the derivative's final DEF, netlist and synthesis included).
+same window, beside it builds the compact build with its views (`make
+compact-handoff`, in `build/compact`), runs its sign-off and checks (`make
+compact-signoff`, log in `build/signoff/xpic_cru_compact.log`) and measures
+its power over the whole run, and holds every release's layout to its sums
+(`make check-sums`, the final DEF, netlist and synthesis of the derivative
+and of the compact build included). `make compact-copies-report` writes
+the copy groups' figures and the table read paths of the routed compact
+build, and a trial of `flow/compact_trial_*.tcl` takes
+`COMPACT_EXTRA_SETTINGS` and a `COMPACT_DIR` of its own.
 `make t3-leakage` simulates the three-symbol leakage part at two and three
 taps and prints the error that each leaves, `make t3-slew-report` writes
 the derivative's data slews at the slow corner in both modes, and `make t3
@@ -608,10 +703,11 @@ unset.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 SIGNOFF PASS from `signoff run signoff/xpic_cru.toml`, and for revisions 1.1
-and 1.2, the 150 MHz grade and the three-tap derivative from `signoff run
-signoff/xpic_cru_eco.toml`, `signoff run signoff/xpic_cru_metal.toml`,
-`signoff run signoff/xpic_cru_150.toml` and `signoff run
-signoff/xpic_cru_t3.toml`, is signed off; the low-power build's `signoff
+and 1.2, the 150 MHz grade, the three-tap derivative and the compact build
+from `signoff run signoff/xpic_cru_eco.toml`, `signoff run
+signoff/xpic_cru_metal.toml`, `signoff run signoff/xpic_cru_150.toml`,
+`signoff run signoff/xpic_cru_t3.toml` and `signoff run
+signoff/xpic_cru_compact.toml`, is signed off; the low-power build's `signoff
 run signoff/xpic_cru_lp.toml` gives SIGNOFF OPEN with its power goal on the
 pending list. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
