@@ -14,8 +14,8 @@ COMPACT_MODE_SDC_PREFIX := compact_
 COMPACT_BASELINE := compact/baseline/xpic_cru.lef
 COMPACT_OWN_OUTLINE := 1
 # Register copies are sized from the global placement; a trial without
-# them (COMPACT_COPIES empty) keeps 1.2's copies as synthesis wrote them
-COMPACT_COPIES ?= 1
+# them (COMPACT_REGISTER_COPIES empty) keeps 1.2's copies as synthesis wrote them
+COMPACT_REGISTER_COPIES ?= 1
 # The modules keep 1.2's names, so synthesis keeps its units under them
 COMPACT_UNIT_SUFFIX :=
 COMPACT_MORE_CHECKS :=
