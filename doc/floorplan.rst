@@ -1270,7 +1270,7 @@ In 1.0 to 1.2 every register copy is written in the RTL and its loads are
 assigned by index. The compact build sizes the copies from the global
 placement instead, in a stage of its own (``flow/register_copies.tcl``)
 between global placement and scan stitching, so that every register it keeps
-or clones is stitched. ``COMPACT_COPIES`` empty leaves 1.2's copies as
+or clones is stitched. ``COMPACT_REGISTER_COPIES`` empty leaves 1.2's copies as
 synthesis wrote them. The stage lists every register that it keeps, clones or
 merges in ``xpic_cru_copies.tsv`` beside the placement.
 

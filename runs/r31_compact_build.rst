@@ -65,7 +65,7 @@ RTL copy, ``flow/register_groups.tcl``):
    :header-rows: 1
 
    * - Routed layout
-     - 1.2's RTL copies (``COMPACT_COPIES=``)
+     - 1.2's RTL copies (``COMPACT_REGISTER_COPIES=``)
      - Copies from placed loads (adopted)
    * - Registers of the copy groups
      - 1,533
@@ -112,7 +112,7 @@ clock-tree report of the ``clones`` trial.
 
 Each trial is a settings file, run with ``make compact-global-route
 COMPACT_EXTRA_SETTINGS=flow/compact_trial_NAME.tcl
-COMPACT_DIR=build/compact_NAME`` (``make compact COMPACT_COPIES=
+COMPACT_DIR=build/compact_NAME`` (``make compact COMPACT_REGISTER_COPIES=
 COMPACT_DIR=build/compact_rtl_copies`` for the layout without the stage),
 all at commit ``a62339d``:
 
