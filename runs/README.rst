@@ -539,3 +539,13 @@ this file give cause, fix and figures.
      - 0
      - 53,341
      - 753,168
+   * - r32 release 1.6, clean clone, all seven builds and the compact build's release bars
+     - ``bd83822``
+     - sign-off
+     - +0.687
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 53,341
+     - 753,168

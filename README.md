@@ -30,12 +30,16 @@ in the same way (see [Low-power build](#low-power-build)). The three-tap
 derivative `xpic_cru_t3` is revision 1.2 with a third tap in an outline of
 its own, a macro beside the two-tap one, closed in its locked outline and
 released as version 1.5 (see [Three-tap derivative](#three-tap-derivative)
-and [Release 1.5](#release-15)).
+and [Release 1.5](#release-15)). The compact build `xpic_cru_compact` is
+revision 1.2 in an outline 12% smaller, with its register copies made from
+placed loads, a macro of its own released as version 1.6 (see
+[Compact build](#compact-build) and [Release 1.6](#release-16)).
 
 ## Status
 
 Version 1.0 is signed off, and so are revisions 1.1 and 1.2, the 150 MHz
-grade, the three-tap derivative (version 1.5) and the compact build. The low-power build is
+grade, the three-tap derivative (version 1.5) and the compact build
+(version 1.6). The low-power build is
 closed but for its power goal, which it misses by 0.53 mW. `make signoff
 SIGNOFF_FLAGS=--record` at commit `3f642e1` gave SIGNOFF PASS (29 checks)
 from `signoff run signoff/xpic_cru.toml`, and the project's own checks
@@ -72,7 +76,12 @@ layouts at their release sums (run record r30). The compact build, in its
 locked outline of 1,479,636 um2 with its register copies made from placed
 loads, gave SIGNOFF PASS (31 checks) on the layout of commit `a62339d`, with
 the project's checks passing (run record r31, and [Compact
-build](#compact-build)).
+build](#compact-build)). The release run of version 1.6, from a clean clone
+of commit `bd83822`, rebuilt the six earlier builds to their recorded sums
+and the compact build to its new sums, gave SIGNOFF PASS for 1.0 to 1.3, the
+derivative and the compact build with their checks passing and SIGNOFF OPEN
+for the low-power build on its power goal alone, and passed the compact
+build's release bars (run record r32, and [Release 1.6](#release-16)).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -462,7 +471,9 @@ The figures come from `make compact-signoff SIGNOFF_FLAGS=--record` on the
 layout built at commit `a62339d` (SIGNOFF PASS, 31 checks; the rows of
 `xpic_cru_compact` in `runs/signoff.csv`, commit `54f0551`), `make
 compact-checks`, `make compact-copies-report` and the whole-run measurement
-on the same layout (run r31); 1.2's come from runs r21 and r24.
+on the same layout (run r31); 1.2's come from runs r21 and r24. The release
+run of version 1.6 rebuilt this layout to the same sums and gave the same
+figures (run r32).
 
 ## Open items
 
@@ -908,3 +919,44 @@ SHA-256 sum
 `a3e76724e85576210aa6b81447255a781d2024170db65a669d7af51e7e94476c`, and
 its sums file holds those of its final netlist and synthesis as well (run
 record r30).
+
+## Release 1.6
+
+Version 1.6 delivers the compact build `xpic_cru_compact`: the GDS, the
+abstract with its supply pins, the netlist, Liberty and SPEF at the three
+corners, flat func and shift constraints, the pin order, the stage report
+and the chain view, built by `make compact-handoff` into
+`build/compact/handoff` at 7.5 ns, each file named after the build. It is a
+macro of its own, in an outline of 1,482.72 x 997.92 um, and a chip carries
+either it or the two-tap macro, not both (the integration notes, Views,
+Compact build). `make signoff` from a clean clone of commit `bd83822`
+rebuilt 1.0, 1.1, 1.2, the grade, the low-power build and the derivative to
+their committed sums and the compact build to its new sums (`make
+check-sums`, with `make check-sums-bad` failing a changed compact netlist
+too), and gave SIGNOFF PASS for `xpic_cru`, `xpic_cru-eco`,
+`xpic_cru-metal`, `xpic_cru_150`, `xpic_cru_t3` and `xpic_cru_compact` with
+their checks passing, and SIGNOFF OPEN for `xpic_cru_lp` with only its power
+goal open, in 7,795 s. `signoff run signoff/xpic_cru_compact.toml
+--release` on the same build gave SIGNOFF PASS (31 checks), and the lock
+check passed in the project's checkout (run record r32). The compact build's
+figures in this README come from run r31 and equal those of run r32. What
+stays open is listed under [Open items](#open-items).
+
+| Release | Commit | Configuration | Final DEF (SHA-256) |
+| --- | --- | --- | --- |
+| 1.0 | `2720484` | `signoff/xpic_cru.toml` | `fa3a29b9...` |
+| 1.1 | `4e4f719` | `signoff/xpic_cru_eco.toml` | `07642ca8...` |
+| 1.2 | `413fdcd` | `signoff/xpic_cru_metal.toml` | `5dc0374a...` |
+| 1.3 (150 MHz grade) | `a88cc94` | `signoff/xpic_cru_150.toml` | `a64b633a...` |
+| 1.4 (low-power build) | `8153f53` | `signoff/xpic_cru_lp.toml` | `dc4e866e...` |
+| 1.5 (three-tap derivative) | `00251ac` | `signoff/xpic_cru_t3.toml` | `a3e76724...` |
+| 1.6 (compact build) | `bd83822` | `signoff/xpic_cru_compact.toml` | `3879eb3e...` |
+
+Commit `bd83822` and later rebuild all seven, each to the sum above, and
+`make check-sums` compares each with the sums committed under
+`eco/baseline`, `eco/metal/baseline`, `eco/metal/release`, `grade/release`,
+`lowpower/release`, `t3/release` and `compact/release`. The compact build's
+final DEF has the SHA-256 sum
+`3879eb3e53f2e672939dc72adde1cf74464d3ddd9fc57f8b461d77c1c0a8780a`, and
+its sums file holds those of its final netlist and synthesis as well (run
+record r32).
