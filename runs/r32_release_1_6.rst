@@ -46,9 +46,19 @@ The lock check does not apply in a clone outside the project's own folder,
 since it compares the project with the locked files beside it. In the
 project's checkout at ``bd83822``, ``signoff run
 signoff/xpic_cru_compact.toml --only lock`` gave ``PASS lock 3 of 3 items
-passed``, and the whole configuration with ``--release`` gave SIGNOFF PASS
-there with the lock among its 32 checks on the layout of run r31. The
-commits after ``bd83822`` change documents only, which no build reads.
+passed``. Then, in the same checkout, holding the document changes of
+``d441a5d`` as well, with its ``build`` link pointed at the clean clone's
+build folder, ``signoff run signoff/xpic_cru_compact.toml --release -j 8``
+gave, with ``"release": true`` in its report::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rtl          7 of 7 items passed, 1094 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 137 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xpic_cru_compact: 32 passed; not applicable: frozen, levels
+
+The commits after ``bd83822`` change documents only, which no build reads.
 
 Sums
 ----
@@ -128,5 +138,6 @@ Open
 
 The low-power build stays SIGNOFF OPEN on its power goal (87.53 mW against
 87.0 mW), as in release 1.4, and its release bars fail on that goal alone.
-The pending list holds no row of the compact build. The open items of run
-r31 and of the earlier releases stand in the README.
+The pending list holds no row of the compact build. The compact build left
+no violation after detailed routing (run r31), so no ECO stage ran on it.
+The open items of run r31 and of the earlier releases stand in the README.

@@ -937,8 +937,9 @@ too), and gave SIGNOFF PASS for `xpic_cru`, `xpic_cru-eco`,
 `xpic_cru-metal`, `xpic_cru_150`, `xpic_cru_t3` and `xpic_cru_compact` with
 their checks passing, and SIGNOFF OPEN for `xpic_cru_lp` with only its power
 goal open, in 7,795 s. `signoff run signoff/xpic_cru_compact.toml
---release` on the same build gave SIGNOFF PASS (31 checks), and the lock
-check passed in the project's checkout (run record r32). The compact build's
+--release` on the same build gave SIGNOFF PASS (31 checks), and in the
+project's checkout, reading that build, it gave SIGNOFF PASS with the lock
+check as well (32 checks, run record r32). The compact build's
 figures in this README come from run r31 and equal those of run r32. What
 stays open is listed under [Open items](#open-items).
 
