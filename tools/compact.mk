@@ -51,19 +51,9 @@ COMPACT_MORE_CHECKS += prove-compact prove-compact-bad
 # factor of 1.28 into the block's 50 to 70% but under the build's own range,
 # so the check must fail on the build's range from its own settings file.
 COMPACT_PLACED_DEF := $(COMPACT_DIR)/place/xpic_cru_placed.def
-COMPACT_FLOORPLAN_BAD := $(COMPACT_CHECKS)/floorplan_bad
 COMPACT_MORE_CHECKS += check-compact-floorplan-bad check-compact-rows-bad
-.PHONY: check-compact-floorplan-bad check-compact-rows-bad
-check-compact-floorplan-bad: $(COMPACT_PLACED_DEF)
-	@mkdir -p $(COMPACT_FLOORPLAN_BAD)
-	@printf 'set core_width [expr {$$core_width * 1.13}]\nset core_height [expr {$$core_height * 1.13}]\n' \
-	  > $(COMPACT_FLOORPLAN_BAD)/core_enlarged.tcl
-	@echo "check-compact-floorplan-bad: the placed build in a core 13% wider and taller must fail its utilization range"
-	@$(call expect_failure,check-compact-floorplan-bad,\
-	  LAYOUT_SETTINGS='$(COMPACT_SETTINGS) $(COMPACT_FLOORPLAN_BAD)/core_enlarged.tcl' \
-	    python3 scripts/check_floorplan.py $< --limits $(COMPACT_LIMITS),\
-	  $(COMPACT_FLOORPLAN_BAD)/check.log,FAIL  utilization [0-9.]+% .* by flow/compact_settings.tcl$$)
-	@echo "check-compact-floorplan-bad: PASS the enlarged core failed the build's utilization range"
+.PHONY: check-compact-rows-bad
+$(eval $(call floorplan_bad,compact,COMPACT,1.13,flow/compact_settings.tcl))
 
 # Open the gap between the south memories: the rows under them no longer
 # count as closed, so the rows must reach the core's south edge again

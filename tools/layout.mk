@@ -102,6 +102,7 @@ layout-stamps:
 	@{ laypnr -version; klayout -v; echo "threads $(LAYOUT_THREADS) $(ROUTE_THREADS)"; \
 	  $(if $(CLK_PERIOD),echo "clk period $(CLK_PERIOD)";) $(if $(SYNTH_KEEP),echo "synthesis keeps $(SYNTH_KEEP)";) \
 	  $(if $(SYNTH_UNIT_SUFFIX_SETTING),echo "synthesis unit $(SYNTH_UNIT_SUFFIX_SETTING)";) \
+	  $(if $(SYNTH_MEMORIES),echo "synthesis memories $(SYNTH_MEMORIES)";) \
 	  sha256sum $(filter-out layout-stamps,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "layout: inputs of $(basename $(@F)) changed"; fi
 

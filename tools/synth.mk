@@ -11,6 +11,8 @@ SYNTH_KEEP ?=
 # Suffix of the units' module names, taken from the top's name unless a build
 # defines it (empty where the modules keep 1.2's names)
 SYNTH_UNIT_SUFFIX_SETTING = $(if $(filter undefined,$(origin SYNTH_UNIT_SUFFIX)),,suffix=$(SYNTH_UNIT_SUFFIX))
+# Memories whose timing synthesis reads, where a build names them
+SYNTH_MEMORIES ?=
 
 # eqcheck refuses paths through the build link, so its runs use the real folder
 EQCHECK_DIR = $(shell readlink -f build)/eqcheck
@@ -34,7 +36,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@rm -rf $(SYNTH_DIR)/stages
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl out=$(SYNTH_DIR) \
 	  sdc=constraints/xpic_cru.sdc taps=$(TAPS) top=$(SYNTH_TOP) $(if $(SYNTH_KEEP),"keep=$(SYNTH_KEEP)") $(SYNTH_UNIT_SUFFIX_SETTING) \
-	  $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  $(if $(SYNTH_MEMORIES),"memories=$(SYNTH_MEMORIES)") $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells_by_unit.txt

@@ -1,10 +1,11 @@
 # xpic_cru synthesis
 
 # Take the settings and RTL files from make
-set settings [dict create out build/synth sdc constraints/xpic_cru.sdc taps {} top xpic_cru keep {}]
+set settings [dict create out build/synth sdc constraints/xpic_cru.sdc taps {} top xpic_cru keep {} \
+  memories {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}]
 set rtl_files {}
 foreach word $argv {
-  if {[regexp {^(out|sdc|taps|top|keep|suffix)=(.*)$} $word -> key value]} {
+  if {[regexp {^(out|sdc|taps|top|keep|suffix|memories)=(.*)$} $word -> key value]} {
     dict set settings $key $value
   } else {
     lappend rtl_files $word
@@ -17,8 +18,9 @@ set_thread_count 4
 # Read the slow corner, SRAM macros last
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach memory [dict get $settings memories] {
+  read_liberty $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+}
 
 # Read the technology, so that wires come from the layers
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef

@@ -27,7 +27,8 @@ $(2)_MAKE = $$(MAKE) --no-print-directory -o $$($(2)_SYNTH_NETLIST) DESIGN_JSON=
 # Synthesize the build's source with the 1.0 script at the 1.2 period
 $(1)-synth: $(1)-src
 	@$$(MAKE) --no-print-directory synth DESIGN_JSON=$$($(2)_DESIGN) SYNTH_DIR=$$($(2)_DIR)/synth CLK_PERIOD= \
-	  SYNTH_KEEP='$$($(2)_SYNTH_KEEP)' $$(if $$(filter undefined,$$(origin $(2)_UNIT_SUFFIX)),,SYNTH_UNIT_SUFFIX='$$($(2)_UNIT_SUFFIX)')
+	  SYNTH_KEEP='$$($(2)_SYNTH_KEEP)' $$(if $$(filter undefined,$$(origin $(2)_UNIT_SUFFIX)),,SYNTH_UNIT_SUFFIX='$$($(2)_UNIT_SUFFIX)') \
+	  $$(if $$($(2)_SYNTH_MEMORIES),SYNTH_MEMORIES='$$($(2)_SYNTH_MEMORIES)')
 
 # Floorplan to detailed placement, with its report, picture and checks
 $(1)-layout: $(1)-synth
@@ -181,4 +182,23 @@ $(1)-release-sums:
 	@mkdir -p $(5)
 	cd $$($(2)_FINAL_DIR) && sha256sum xpic_cru.def xpic_cru.v ../synth/xpic_cru.v > $$(CURDIR)/$(5)/xpic_cru.sha256
 	@cat $(5)/xpic_cru.sha256
+endef
+
+# The placed build in a core scaled up on each side must fail the build's
+# own utilization range, which its settings file names
+# $(1): target prefix, $(2): variable prefix, $(3): scale of each side,
+# $(4): settings file that sets the range
+define floorplan_bad
+$(2)_FLOORPLAN_BAD := $$($(2)_CHECKS)/floorplan_bad
+.PHONY: check-$(1)-floorplan-bad
+check-$(1)-floorplan-bad: $$($(2)_PLACED_DEF)
+	@mkdir -p $$($(2)_FLOORPLAN_BAD)
+	@printf 'set core_width [expr {$$$$core_width * $(3)}]\nset core_height [expr {$$$$core_height * $(3)}]\n' \
+	  > $$($(2)_FLOORPLAN_BAD)/core_enlarged.tcl
+	@echo "check-$(1)-floorplan-bad: the placed build in a core $$$$(python3 -c 'print(round(($(3) - 1) * 100))')% wider and taller must fail its utilization range"
+	@$$(call expect_failure,check-$(1)-floorplan-bad,\
+	  LAYOUT_SETTINGS='$$($(2)_SETTINGS) $$($(2)_FLOORPLAN_BAD)/core_enlarged.tcl' \
+	    python3 scripts/check_floorplan.py $$< --limits $$($(2)_LIMITS),\
+	  $$($(2)_FLOORPLAN_BAD)/check.log,FAIL  utilization [0-9.]+% .* by $(4)$$$$)
+	@echo "check-$(1)-floorplan-bad: PASS the enlarged core failed the build's utilization range"
 endef
