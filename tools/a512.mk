@@ -19,6 +19,11 @@ A512_MORE_CHECKS :=
 
 $(eval $(call layout_variant,a512,A512,the long-reach derivative))
 
+-include tools/a512_bench.mk
+-include tools/a512_proof.mk
+-include tools/a512_names.mk
+A512_MORE_CHECKS += prove-a512 prove-a512-bad check-a512-names check-a512-names-bad
+
 # Feed points, pin order, hand-off views, sign-off and release sums of the
 # derivative. Its straps are 1.0's, and bist_addr[8] follows bist_dout[0].
 A512_PIN_PITCHES := --added 'bist_addr[8]'
