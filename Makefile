@@ -69,7 +69,8 @@ ci:
 	$(call ci_build,lp,signoff/xpic_cru_lp.toml,$(LP_DIR),low-power build,the 1.2 vectors)
 	$(call ci_build,t3,signoff/xpic_cru_t3.toml,$(T3_DIR),three-tap derivative,its own vectors)
 	$(call ci_build,compact,signoff/xpic_cru_compact.toml,$(COMPACT_DIR),compact build,the 1.2 vectors)
-	@echo "ci: 18 passed, 0 failed"
+	$(call ci_build,a512,signoff/xpic_cru_a512.toml,$(A512_DIR),long-reach derivative,its own vectors)
+	@echo "ci: 20 passed, 0 failed"
 
 # A build's bench, then its synthesis to placement and its fanout
 # $(1): target prefix, $(2): configuration, $(3): build folder, $(4): name,
@@ -99,8 +100,9 @@ power-sources: $(FINAL_DEF)
 # own. The 1.2 synthesis, which all read, is made first, and the proofs take
 # it as it is. Revision 1.2 is then measured over the low-power build's
 # window, the three-tap derivative is built, signed off and measured over the
-# same window, beside it the compact build is built, signed off and measured
-# over the whole run, and every layout is held to the sums of its release.
+# same window, beside it the compact build and the long-reach derivative are
+# built, signed off and measured over the whole run, and every layout is held
+# to the sums of its release.
 # Only SIGNOFF PASS is signed off; every step runs even if one before it
 # fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
@@ -118,13 +120,15 @@ T3_SIGNOFF_LOG ?= build/signoff/xpic_cru_t3.log
 T3_WINDOW_OUT ?= build/signoff/xpic_cru_t3-window
 COMPACT_SIGNOFF_LOG ?= build/signoff/xpic_cru_compact.log
 COMPACT_RUN_OUT ?= build/signoff/xpic_cru_compact-run
+A512_SIGNOFF_LOG ?= build/signoff/xpic_cru_a512.log
+A512_RUN_OUT ?= build/signoff/xpic_cru_a512-run
 SIGNOFF_FLAGS ?=
 .PHONY: revisions-signoff grade-signoff lp-signoff
 signoff:
 	@mkdir -p $(dir $(GRADE_SIGNOFF_LOG)) $(dir $(LP_SIGNOFF_LOG))
 	@echo "signoff: the 150 MHz grade and the low-power build are built and signed off beside the revisions,"
-	@echo "signoff: and the three-tap derivative and the compact build after them, side by side"
-	@echo "signoff: logs in $(GRADE_SIGNOFF_LOG), $(LP_SIGNOFF_LOG), $(T3_SIGNOFF_LOG) and $(COMPACT_SIGNOFF_LOG)"
+	@echo "signoff: and the three-tap derivative, the compact build and the long-reach derivative after them, side by side"
+	@echo "signoff: logs in $(GRADE_SIGNOFF_LOG), $(LP_SIGNOFF_LOG), $(T3_SIGNOFF_LOG), $(COMPACT_SIGNOFF_LOG) and $(A512_SIGNOFF_LOG)"
 	$(MAKE) --no-print-directory metal-synth
 	@status=0; \
 	$(MAKE) --no-print-directory grade-signoff GRADE_PROOF_DEPS= > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
@@ -136,6 +140,7 @@ signoff:
 	grep -E "^SIGNOFF |^lp-checks: |^signoff: |^figures: " $(LP_SIGNOFF_LOG); \
 	signoff run signoff/measure/metal_window.toml --only power -j 8 --out $(METAL_WINDOW_OUT) || status=1; \
 	$(MAKE) --no-print-directory compact-signoff COMPACT_PROOF_DEPS= > $(COMPACT_SIGNOFF_LOG) 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory a512-signoff A512_PROOF_DEPS= > $(A512_SIGNOFF_LOG) 2>&1 & a512=$$!; \
 	$(MAKE) --no-print-directory t3-signoff > $(T3_SIGNOFF_LOG) 2>&1 \
 	  || { status=1; echo "signoff: the three-tap derivative failed, see $(T3_SIGNOFF_LOG)"; }; \
 	grep -E "^SIGNOFF |^t3-checks: |^signoff: " $(T3_SIGNOFF_LOG); \
@@ -143,6 +148,9 @@ signoff:
 	wait $$compact || { status=1; echo "signoff: the compact build failed, see $(COMPACT_SIGNOFF_LOG)"; }; \
 	grep -E "^SIGNOFF |^compact-checks: |^signoff: " $(COMPACT_SIGNOFF_LOG); \
 	signoff run signoff/measure/compact_run.toml --only power -j 8 --out $(COMPACT_RUN_OUT) || status=1; \
+	wait $$a512 || { status=1; echo "signoff: the long-reach derivative failed, see $(A512_SIGNOFF_LOG)"; }; \
+	grep -E "^SIGNOFF |^a512-checks: |^signoff: " $(A512_SIGNOFF_LOG); \
+	signoff run signoff/measure/a512_run.toml --only power -j 8 --out $(A512_RUN_OUT) || status=1; \
 	$(MAKE) --no-print-directory check-sums check-sums-bad || status=1; \
 	exit $$status
 
@@ -176,7 +184,8 @@ lp-signoff: lp-views
 # layout is checked before the target fails.
 RELEASE_SUMS = 1.0:$(FINAL_DIR):eco/baseline 1.1:$(ECO_FINAL_DIR):eco/metal/baseline \
   1.2:$(METAL_FINAL_DIR):eco/metal/release grade:$(GRADE_FINAL_DIR):grade/release \
-  lp:$(LP_FINAL_DIR):lowpower/release t3:$(T3_FINAL_DIR):t3/release compact:$(COMPACT_FINAL_DIR):compact/release
+  lp:$(LP_FINAL_DIR):lowpower/release t3:$(T3_FINAL_DIR):t3/release compact:$(COMPACT_FINAL_DIR):compact/release \
+  a512:$(A512_FINAL_DIR):a512/release
 SUMS_BAD_DIR = build/sums_bad
 .PHONY: check-sums check-sums-bad
 
@@ -193,10 +202,10 @@ check-sums:
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-sums: PASS"; else echo "check-sums: FAIL"; fi; exit $$status
 
-# A copy of the files of the grade, the low-power build, the derivative and
+# A copy of the files of the grade, the low-power build, the derivatives and
 # the compact build, each with one byte of its final netlist changed, must fail
 SUMS_BAD = grade:$(GRADE_FINAL_DIR):grade/release lp:$(LP_FINAL_DIR):lowpower/release \
-  t3:$(T3_FINAL_DIR):t3/release compact:$(COMPACT_FINAL_DIR):compact/release
+  t3:$(T3_FINAL_DIR):t3/release compact:$(COMPACT_FINAL_DIR):compact/release a512:$(A512_FINAL_DIR):a512/release
 check-sums-bad:
 	@for entry in $(SUMS_BAD); do \
 	  IFS=: read name folder sums <<< "$$entry"; \
@@ -277,7 +286,12 @@ T3_PATCHES := $(METAL_PATCHES) $(sort $(wildcard t3/*.patch))
 COMPACT_DIR ?= build/compact
 COMPACT_SRC := $(COMPACT_DIR)/src
 COMPACT_PATCHES := $(METAL_PATCHES) $(sort $(wildcard compact/*.patch))
-.PHONY: eco-src metal-src grade-src lp-src t3-src compact-src
+# The long-reach derivative is revision 1.2 with the 512-entry alignment
+# buffer, every module renamed
+A512_DIR ?= build/a512
+A512_SRC := $(A512_DIR)/src
+A512_PATCHES := $(METAL_PATCHES) $(sort $(wildcard a512/*.patch))
+.PHONY: eco-src metal-src grade-src lp-src t3-src compact-src a512-src
 eco-src:
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 metal-src:
@@ -290,6 +304,8 @@ t3-src:
 	$(call patched_copy,$(T3_SRC),$(T3_PATCHES),rtl)
 compact-src:
 	$(call patched_copy,$(COMPACT_SRC),$(COMPACT_PATCHES),rtl)
+a512-src:
+	$(call patched_copy,$(A512_SRC),$(A512_PATCHES),rtl)
 
 # Regenerate the test cases of each revision with its patched model and generator
 ECO_CASES ?= tests/cases/eco
@@ -311,6 +327,14 @@ grade-cases: grade-src
 T3_CASE_TAPS := 3
 t3-cases: metal-src
 	python3 $(METAL_SRC)/model/gen_cases.py --taps $(T3_CASE_TAPS) --out $(T3_CASES)
+
+# The long-reach derivative runs its own copy of the 1.2 model and generator
+# with an alignment buffer of 512 words
+A512_CASES ?= tests/cases/a512
+A512_CASE_DEPTH := 512
+.PHONY: a512-cases
+a512-cases: a512-src
+	python3 $(A512_SRC)/model/gen_cases.py --depth $(A512_CASE_DEPTH) --out $(A512_CASES)
 
 # Compare a regenerated case set with the committed one, file by file
 # A run folder is one that holds info.hex, so the 1.0 set leaves out the
@@ -335,15 +359,17 @@ compare_case_set = runs=$$( { ls $(3); for folder in $(2)/*/; do \
 # Regenerate every set under build/cases_check and compare it with the
 # committed set; every set is checked before the target fails
 CASES_CHECK_DIR ?= build/cases_check
-check-cases: eco-src metal-src grade-src
+check-cases: eco-src metal-src grade-src a512-src
 	@status=0; \
 	for set in 1.0:model:tests/cases:: 1.1:$(ECO_SRC)/model:$(ECO_CASES):: \
 	  1.2:$(METAL_SRC)/model:$(METAL_CASES):: grade:$(GRADE_SRC)/model:$(GRADE_CASES):$(GRADE_CLK_PS): \
-	  t3:$(METAL_SRC)/model:$(T3_CASES)::$(T3_CASE_TAPS); do \
-	  IFS=: read name generator committed period taps <<< "$$set"; \
+	  t3:$(METAL_SRC)/model:$(T3_CASES)::$(T3_CASE_TAPS) a512:$(A512_SRC)/model:$(A512_CASES):::$(A512_CASE_DEPTH) \
+	  a512-default-1.2:$(A512_SRC)/model:$(METAL_CASES):: a512-default-grade:$(A512_SRC)/model:$(GRADE_CASES):$(GRADE_CLK_PS): \
+	  a512-default-t3:$(A512_SRC)/model:$(T3_CASES)::$(T3_CASE_TAPS); do \
+	  IFS=: read name generator committed period taps depth <<< "$$set"; \
 	  out=$(CASES_CHECK_DIR)/$$name; \
 	  rm -rf $$out; mkdir -p $$out; \
-	  options=$$(echo $${period:+--clk-ps $$period} $${taps:+--taps $$taps}); \
+	  options=$$(echo $${period:+--clk-ps $$period} $${taps:+--taps $$taps} $${depth:+--depth $$depth}); \
 	  echo "check-cases: $$name, $$generator/gen_cases.py$${options:+ $$options} into $$out"; \
 	  python3 $$generator/gen_cases.py --out $$out $$options 2>&1 | tee $$out.log; \
 	  if [ $${PIPESTATUS[0]} -ne 0 ]; then echo "check-cases: FAIL the generator of $$name stopped, see $$out.log"; status=1; fi; \
@@ -380,3 +406,4 @@ check-cases-bad:
 -include tools/lp.mk
 -include tools/t3.mk
 -include tools/compact.mk
+-include tools/a512.mk

@@ -600,3 +600,103 @@ results.
      - sign-off ``equiv`` and ``rtl`` of ``xpic_cru_compact``,
        ``make prove-compact`` pairing each clone with its original, and
        the fanout check
+
+Long-reach derivative review
+----------------------------
+
+The plan of the long-reach derivative ``xpic_cru_a512``, revision 1.2 with a
+512-word alignment buffer in 1.0's outline, was reviewed against the
+requirements, the specification's alignment rule, the interface, floorplan
+and constraints, the alignment, BIST and register RTL, and the kit's views of
+the 512-word and 256-word two-port memories and of the scan flip-flop. The
+macro areas, the utilization figures and the clock-to-output ranges of the
+two memories were found right. The review also noted, without counting them
+as findings, that the buffer's ``MEN``, ``WEN`` and ``REN`` need up to
++0.97 ns of setup at the slow corner and arrive from the BIST collar in the
+north, so the early clock costs that path too, that the case set's offsets
+255 to 510 stand for a cross stream 252 to 507 symbols early, and that the
+memories' input pins hold a Liberty transition limit of 0.5952 ns, below the
+compact build's repair target of 0.75 ns. All three were taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - The read path's budget took 7.5 ns less 0.2 ns uncertainty and the
+       derated clock-to-output time, and left 0.1 to 0.3 ns. The read
+       register is a scan flip-flop with a D setup of about 0.29 ns at the
+       slow corner, so at a clock slew of 0.19 ns and 5 fF (6.62 ns, 6.95 ns
+       derated) the slack is +0.06 ns before the clock paths' derate and the
+       wire, and -0.20 ns at the worst point of the Liberty table. A branch
+       of its own for the memory's clock adds unshared clock path, which the
+       derate charges.
+     - high
+     - The budget counts the flip-flop's setup and the derate. The buffer's
+       clock runs at least 0.4 ns ahead of its read registers at the slow
+       corner after the derate of the branches that diverge, and the offset
+       is stated at every corner.
+     - sign-off ``slack`` of ``xpic_cru_a512`` on the read path at every
+       corner, and the clock offset in the run record (run r33)
+   * - LR-2
+     - The memory wrapper ties ``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and
+       ``B_BIST_CLK`` to ``clk``. The Liberty times ``A_DOUT`` and ``B_DOUT``
+       from ``A_CLK`` and ``B_CLK`` alone, while the macro launches a BIST
+       read from its BIST clock. With only the functional pins 0.4 ns early,
+       sign-off credits a BIST read of port B with an offset that its real
+       launch lacks, and at-speed BIST fails good parts with no check showing
+       it.
+     - high
+     - The four clock pins share one leaf. A project check holds their
+       arrivals within 10 ps of one another at every corner.
+     - ``make check-a512-memory-clocks`` on the routed layout, and
+       ``make check-a512-memory-clocks-bad`` on a layout where the arrivals
+       differ
+   * - LR-3
+     - Since ``b = (w(n+4) - w(n)) + O - 3``, offset 511 gives b = 512 at full
+       rate and nothing pairs, but with one bubble among cross slots n to n+3
+       b is 511, inside both bounds, and the main symbol pairs with the cross
+       symbol 508 valid symbols earlier. 1.2 does the same at offset 255. A
+       driver that writes 511 to turn cancellation off feeds misaligned
+       symbols into the taps.
+     - medium
+     - The plan and the specification state the rule, and the case set runs
+       offset 511 at full rate and with a bubble in the four slots.
+     - the ``skew`` run of the derivative's case set on RTL and netlists,
+       whose parts at offset 511 pair none of 300 main symbols at full rate
+       and 128 of 300 with one slot in eight a bubble
+   * - LR-4
+     - The interface tells software to read ``ID[15:8]`` first and defines
+       0x01 to 0x03. An ``ID`` of 0x58430402 in 1.2's slot would read 0x04,
+       so a 1.2 driver could not tell whether ``STATUS[4]`` exists or is
+       masked, and 0x04 is the code that a later revision of 1.2's function
+       would take.
+     - medium
+     - ``ID`` stays 0x58430302. Software finds the depth from the width of
+       ``OFFSET`` (0x1FF written reads back 0x1FF, against 0x0FF on 1.2),
+       which the interface document states.
+     - the ``registers`` run of the derivative's case set, which reads
+       ``ID`` and writes and reads back 0x1FF in ``OFFSET``
+   * - LR-5
+     - The fallback of two 256-word banks chosen by address bit 8 needs
+       2,108.5 um of a south edge 1,559.04 um wide with the symbol delay,
+       and the north edge west of the history holds the pins. The banks then
+       stack in the south-west to y = 315 um, 157 um more of the west third,
+       the lower bank's 372 signal pins face the upper bank across a slot
+       703 um long, utilization reaches about 74.6% routed, and the bank
+       select lands in the stage of the 730 um wire to tap 0 that lost 0.19
+       to 0.23 ns in run r17. The plan had priced it at 41,883 um2 and a
+       select.
+     - medium
+     - The plan states these costs. If the read path misses after three
+       attempts, its best figure goes on the pending list and the release
+       goes on. The banked build is then a later job with a plan and review
+       of its own, with the bank chosen by ``bist_addr[8]`` so that the BIST
+       map stays.
+     - the pending list and the README if the read path misses, and no run
+       otherwise

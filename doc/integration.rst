@@ -407,6 +407,69 @@ of 1.0 in ns, but the clock tree and its insertion delay are the build's own,
 and the flat constraints carry the 1.0 ns transition limit that its sign-off
 holds. Repeat the chip's antenna check with the build's abstract.
 
+Long-reach derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+The long-reach derivative ``xpic_cru_a512`` is revision 1.2 with a 512-word
+alignment buffer, for a chip whose cross stream can arrive up to 507
+symbols ahead of the main one. It drops into 1.2's slot. The outline is
+1.0's, 1,579.20 x 1,062.18 um, with 1.0's rows, margins and TopMetal1
+straps, and every pin of 1.2 keeps its side, position and layer. The one new
+pin is ``bist_addr[8]``, on a free Metal2 track of the north edge between
+the BIST group and the NCO table, and the pin-order view lists it where it
+stands. A chip routed for 1.2 therefore takes the derivative with one more
+BIST wire, which your BIST controller must drive. Do not leave it open,
+because the alignment buffer takes it on both ports.
+
+Every module of the netlist carries the suffix ``_a512``, the top included,
+and the cells that the stream writer generates carry the prefix
+``xpic_cru_a512_``, so a chip can carry the derivative beside a two-tap
+macro. Merge the streams as Merging with the three-tap derivative above
+describes. ``make check-a512-names`` compares the derivative's final netlist,
+GDS and views with the 1.2 layout and views in the same way as the
+three-tap derivative's check. It has not been run on the derivative yet.
+
+What differs for the chip:
+
+.. list-table:: Derivative against revision 1.2
+   :header-rows: 1
+
+   * - Item
+     - Revision 1.2
+     - Long-reach derivative
+   * - Alignment buffer
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97 um
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``, 685.49 x 219.77 um
+   * - Cross stream accepted
+     - 3 slots late to 251 symbols early
+     - 3 slots late to 507 symbols early
+   * - ``OFFSET``
+     - 8 bits, 0 to 255
+     - 9 bits, 0 to 511
+   * - ``bist_addr``
+     - [7:0]
+     - [8:0]
+   * - ``ID``
+     - 0x58430302
+     - 0x58430302
+
+Software finds the depth from the width of ``OFFSET``, as the *xpic_cru
+interface*, section Long-reach derivative, describes, since ``ID`` is 1.2's
+and a driver written for 1.2 runs the derivative unchanged. Set the offset
+from the cables' skew in the range 0 to 511. At offset 511 nothing pairs at
+full rate, but a main symbol pairs with the cross symbol 508 valid symbols
+earlier whenever a bubble falls among the four cross slots that the
+*xpic_cru specification* names, so clear ``canc_en`` rather than writing 511
+when you want cancellation off.
+
+The BIST port selects the same memories on the same port numbers as 1.2.
+The three 256-word memories (NCO table, phasor history and symbol delay)
+ignore ``bist_addr[8]``, so addresses A and A + 256 reach the same word. A
+BIST program that walks 512 addresses over every memory overwrites the
+lower half of each 256-word memory with the words meant for the upper half.
+Run the 512-word walk on selects 0 and 1 only, or expect the aliased word on
+the other memories.
+
 Clocks
 ------
 

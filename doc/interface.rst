@@ -506,3 +506,39 @@ cycle before or after its ``BIST_EN`` pin changes.
 The first edge at which BIST is no longer active restarts the alignment and
 the window. The table keeps the words that BIST did not write; load it again
 before you rely on the carrier loop.
+
+Long-reach derivative
+---------------------
+
+``xpic_cru_a512`` has the ports and registers of revision 1.2, with the
+differences below. Everything else in this document holds for it, the
+handshake, BIST timing and the outcomes where requests meet included. The
+alignment rule at 512 words is in the *xpic_cru specification*, section
+Long-reach derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port or register
+     - Revision 1.2
+     - Long-reach derivative
+   * - ``bist_addr``
+     - 8 bits, [7:0]
+     - 9 bits, [8:0]. Both alignment buffer ports take all nine bits. The
+       NCO table, phasor history and symbol delay take bits [7:0] and
+       ignore bit 8.
+   * - ``OFFSET`` (0x02)
+     - [7:0] alignment offset, reset 3
+     - [8:0] alignment offset (0 to 511), reset 3, read back as
+       ``{23'b0, offset}``
+   * - ``ID`` (0x00)
+     - 0x58430302
+     - 0x58430302
+
+To tell the two builds apart, write 0x1FF to ``OFFSET`` and read it back.
+The derivative returns 0x1FF and 1.2 returns 0x0FF. The write restarts the
+alignment, as every ``OFFSET`` write does, so write your offset afterwards.
+
+At offset 511 a main symbol still pairs whenever a bubble falls among the
+four cross slots that the specification names, so clear ``canc_en`` in
+``CTRL``, not the offset, to turn cancellation off.

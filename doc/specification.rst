@@ -715,6 +715,57 @@ condition or by a change of its input (``lowpower/``), so that every
 register keeps 1.2's next-state function. No memory enable, stage or latency
 changes. Its testbench is that of 1.2 on the 1.2 vectors.
 
+Long-reach derivative
+---------------------
+
+``xpic_cru_a512`` is revision 1.2 with an alignment buffer of 512 words, for
+modems whose cross stream arrives earlier than the main one by more than the
+251 symbols that 256 words cover, as when the two polarizations are paired
+across two indoor units or over a board link. The buffer is the two-port
+memory ``RM_IHPSG13_2P_512x32_c2_bm_bist``. The canceller, the carrier
+loop, the estimator, the register port and the scan ports are those of 1.2,
+and so are the latencies of 8, 12 and 160 cycles and the rate of one symbol
+per cycle. Every module carries the suffix ``_a512``, so that a
+chip can hold the derivative beside a two-tap macro.
+
+Alignment at 512 words. The rule of section Alignment buffer holds with the
+depth D = 512 in place of 256:
+
+* the write count ``w`` has 10 bits, and the word goes to address
+  ``w[8:0]``;
+* the target is ``T = (w(n) + 3 - O(n)) mod 1024``, with
+  ``b = (w(n+4) - T) mod 1024``;
+* the aligned symbol needs ``1 <= b <= min(511, k)``;
+* the live count counts writes up to 512, and is 512 after a restart.
+
+The repeat rule and the restarts are those of 1.2. Offset 3 pairs a main
+symbol with the cross symbol captured at the same edge, as before, so the
+derivative accepts a cross stream from 3 slots late (offset 0) to 507
+symbols early (offset 510).
+
+``OFFSET`` has 9 bits, [8:0], with reset value 3, and reads back as
+``{23'b0, offset}``. Bits above bit 8 of a write are dropped.
+
+Offset 511. Since ``b = (w(n+4) - w(n)) + O - 3``, and ``w(n+4) - w(n)`` is
+the number of valid cross symbols captured at slots n to n+3, offset 511
+gives b = 512 at full rate and nothing pairs. When one of cross slots n to
+n+3 is a bubble, b is 511 and the main symbol pairs with the cross symbol
+508 valid symbols earlier. Offset 255 does the same in 1.2. Offset 511 is
+therefore not a way to turn cancellation off, and you clear ``canc_en`` in
+``CTRL`` for that.
+
+``ID`` reads 0x58430302, as in 1.2, because its revision byte names the
+function revision that software tests, and a driver written for 1.2 runs
+the derivative unchanged. Software finds the depth from the implemented
+width of ``OFFSET``. A write of 0x1FF reads back 0x1FF on the derivative and
+0x0FF on 1.2. Note that the write restarts the alignment, so write the
+offset that you need afterwards.
+
+The BIST address widens to ``bist_addr[8:0]``. Both ports of the alignment
+buffer take all nine bits. The three 256-word memories (NCO table, phasor
+history and symbol delay) take bits [7:0] and ignore bit 8, so addresses A
+and A + 256 reach the same word of these memories.
+
 RTL freeze
 ----------
 

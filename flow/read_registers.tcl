@@ -3,9 +3,11 @@
 # Put each register that a memory read pin drives into the rows in front of
 # the memory's pin edge, past the keep-out, as near its pin as the free sites
 # allow, and hold it there. Global placement then brings the read word's
-# loads towards it, and the wire from the pin stays short.
+# loads towards it, and the wire from the pin stays short. Where a variant
+# names write ports of one memory, the registers that drive them stand there
+# too.
 proc place_read_registers {} {
-  global read_register_ports read_register_reach memory_keepout
+  global read_register_ports read_register_reach memory_keepout write_register_ports write_register_memory
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($read_register_reach * $dbu)}]
@@ -42,9 +44,13 @@ proc place_read_registers {} {
     # Gather the registers on the read pins, ordered along the edge
     set registers {}
     set pin_y 0
+    set ports $read_register_ports
+    if {[llength $write_register_ports] && [string match $write_register_memory [$memory getName]]} {
+      set ports [concat $read_register_ports $write_register_ports]
+    }
     foreach iterm [$memory getITerms] {
       set pin [[$iterm getMTerm] getName]
-      if {![regexp {^([A-Z]+_[A-Z]+)\[} $pin -> port] || $port ni $read_register_ports} {
+      if {![regexp {^([A-Z]+_[A-Z]+)\[} $pin -> port] || $port ni $ports} {
         continue
       }
       set net [$iterm getNet]
@@ -56,7 +62,10 @@ proc place_read_registers {} {
       set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
       foreach sink [$net getITerms] {
         set inst [$sink getInst]
-        if {[[$inst getMaster] isSequential] && [[$sink getMTerm] getName] eq "D"} {
+        if {$port in $read_register_ports && [[$inst getMaster] isSequential] && [[$sink getMTerm] getName] eq "D"} {
+          lappend registers [list $pin_x $inst]
+        } elseif {$port ni $read_register_ports && [[$inst getMaster] isSequential] && [$sink isOutputSignal]
+                  && [lsearch -index 1 $registers $inst] < 0} {
           lappend registers [list $pin_x $inst]
         }
       }

@@ -127,6 +127,10 @@ set place_spares 0
 # placement, none by default, and how far along the edge each may stand
 set read_register_ports {}
 set read_register_reach 40.0
+# Write ports of one memory whose driving registers are held there too, none
+# by default
+set write_register_ports {}
+set write_register_memory {}
 
 # Clock tree
 # The kit's cells allow a fanout of 8, clock nets included, so the leaf

@@ -41,7 +41,8 @@ def kit_lefs():
     flow = Path(os.environ["FLOW_HOME"])
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef"
     return [flow / "platforms" / "ihp-sg13g2" / "lef" / "sg13g2_stdcell.lef",
-            kit / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef", kit / "RM_IHPSG13_1P_256x32_c2_bm_bist.lef"]
+            kit / "RM_IHPSG13_2P_256x32_c2_bm_bist.lef", kit / "RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
+            kit / "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"]
 
 
 def pin_directions(lef_paths):

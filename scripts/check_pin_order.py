@@ -4,7 +4,7 @@ order along each side, at the same pitch. The positions themselves may differ,
 as they do in an outline of another size, and a build may set a pitch of its
 own on an edge, which every step there must then keep.
 
-    check_pin_order.py BUILD.pins REFERENCE.pins [--pitch EDGE=UM ...]
+    check_pin_order.py BUILD.pins REFERENCE.pins [--pitch EDGE=UM ...] [--added PIN ...]
     check_pin_order.py swap BUILD.pins -o BAD.pins   (two neighbours exchanged)
 """
 
@@ -42,10 +42,35 @@ def sides(pins):
     return found, steps
 
 
-def check(build_path, reference_path, pitches):
+def check(build_path, reference_path, pitches, added=()):
     build, reference = read_pins(build_path), read_pins(reference_path)
     print(f"check_pin_order: {build_path} against {reference_path}")
     faults = 0
+
+    # Set aside the pins that the build adds, each last on its edge
+    for name in added:
+        found = [pin for pin in build if pin[0] == name]
+        if len(found) != 1:
+            print(f"  FAIL added pin {name} appears {len(found)} times")
+            faults += 1
+            continue
+        pin = found[0]
+        last = [other for other in build if other[2] == pin[2]][-1]
+        if last is not pin:
+            print(f"  FAIL added pin {name} is not the last on the {pin[2]} edge")
+            faults += 1
+        edge_pins = [other for other in build if other[2] == pin[2]]
+        build = [other for other in build if other is not pin]
+        along = 5 if pin[2] in ("west", "east") else 4
+        step = round(abs(pin[along] - edge_pins[-2][along]), 3) if len(edge_pins) > 1 else None
+        reference_steps = set(sides(reference)[1].get(pin[2], []))
+        pitch = pitches.get(pin[2], next(iter(reference_steps)) if len(reference_steps) == 1 else None)
+        if step is None or step != pitch:
+            print(f"  FAIL added pin {name} stands {step} um from its neighbour, not at the edge's pitch {pitch} um")
+            faults += 1
+            continue
+        print(f"  pass added pin {name} last on the {pin[2]} edge, {step} um from {edge_pins[-2][0]}, "
+              f"{pin[3]} at ({pin[4]:.3f}, {pin[5]:.3f}) um")
     if len(build) != len(reference):
         print(f"  FAIL {len(build)} pins, {len(reference)} in the reference")
         faults += 1
@@ -109,6 +134,8 @@ def main():
     parser.add_argument("reference")
     parser.add_argument("--pitch", action="append", default=[], metavar="EDGE=UM",
                         help="the build's own pitch on an edge, in place of the reference's steps")
+    parser.add_argument("--added", action="append", default=[], metavar="PIN",
+                        help="a pin that the build adds at the end of its edge, at the edge's pitch")
     args = parser.parse_args()
     pitches = {}
     for entry in args.pitch:
@@ -117,7 +144,7 @@ def main():
             pitches[edge] = round(float(value), 3)
         except ValueError:
             raise SystemExit(f"check_pin_order: FAIL cannot read --pitch {entry}")
-    return check(args.pins, args.reference, pitches)
+    return check(args.pins, args.reference, pitches, args.added)
 
 
 if __name__ == "__main__":
