@@ -14,6 +14,8 @@ A512_MODE_SDC_PREFIX := a512_
 A512_BASELINE := a512/baseline/xpic_cru.lef
 A512_OWN_OUTLINE := 1
 A512_REGISTER_COPIES ?= 1
+# Hold is repaired again with the fast corner alone before detailed route
+A512_FAST_HOLD_REPAIR ?= 1
 A512_SYNTH_MEMORIES := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 A512_MORE_CHECKS :=
 

@@ -33,6 +33,9 @@ PDN_DB := $(FLOORPLAN_DIR)/xpic_cru_pdn.odb
 GLOBAL_DB := $(PLACE_DIR)/xpic_cru_global.odb
 # Register copies made from the global placement, where a build asks for them
 REGISTER_COPIES ?=
+# Hold repaired again with the fast corner alone after global route, where a
+# build asks for it
+FAST_HOLD_REPAIR ?=
 COPIES_DB := $(PLACE_DIR)/xpic_cru_copies.odb
 COPIES_TABLE := $(PLACE_DIR)/xpic_cru_copies.tsv
 COPIES_NETLIST := $(PLACE_DIR)/xpic_cru_copies.v
@@ -209,10 +212,20 @@ $(GROUTED_REPORT): $(ROUTE_DIR)/report.stamp
 	@sed -n '/^== Summary/,$$p' $@
 
 # Fill the rows and route in detail
-$(ROUTE_DIR)/detail_route.stamp: $(SETTINGS) flow/detail_route.tcl $(FLOW_SDC) $(GROUTED_DB)
+# Repair hold at the fast corner alone, where a build asks for it
+HELD_DB := $(ROUTE_DIR)/xpic_cru_held.odb
+ROUTE_INPUT_DB := $(if $(FAST_HOLD_REPAIR),$(HELD_DB),$(GROUTED_DB))
+$(ROUTE_DIR)/fast_hold.stamp: $(SETTINGS) flow/fast_hold.tcl $(FLOW_SDC) $(GROUTED_DB)
+$(HELD_DB): $(ROUTE_DIR)/fast_hold.stamp
+	$(call run_stage,hold repair at the fast corner,$(ROUTE_DIR)/fast_hold.log,\
+	  INPUT_DB=$(GROUTED_DB) OUTPUT_DB=$(HELD_DB) CONGESTION_REPORT=$(ROUTE_DIR)/fast_hold_congestion.rpt SDC_FILE=$(FLOW_SDC),\
+	  flow/fast_hold.tcl,$(HELD_DB))
+	@grep "^fast hold:" $(ROUTE_DIR)/fast_hold.log
+
+$(ROUTE_DIR)/detail_route.stamp: $(SETTINGS) flow/detail_route.tcl $(FLOW_SDC) $(ROUTE_INPUT_DB)
 $(ROUTED_DB) $(ROUTER_MARKERS) &: $(ROUTE_DIR)/detail_route.stamp
 	$(call run_stage,detailed route,$(ROUTE_DIR)/detail_route.log,\
-	  INPUT_DB=$(GROUTED_DB) OUTPUT_DB=$(ROUTED_DB) DRC_REPORT=$(ROUTER_MARKERS) SDC_FILE=$(FLOW_SDC),\
+	  INPUT_DB=$(ROUTE_INPUT_DB) OUTPUT_DB=$(ROUTED_DB) DRC_REPORT=$(ROUTER_MARKERS) SDC_FILE=$(FLOW_SDC),\
 	  flow/detail_route.tcl,$(ROUTED_DB) $(ROUTER_MARKERS),$(ROUTER))
 
 # Write the hand-off views

@@ -19,7 +19,8 @@ $(2)_MAKE = $$(MAKE) --no-print-directory -o $$($(2)_SYNTH_NETLIST) DESIGN_JSON=
   FLOORPLAN_DIR=$$($(2)_DIR)/floorplan PLACE_DIR=$$($(2)_DIR)/place CTS_DIR=$$($(2)_DIR)/cts \
   ROUTE_DIR=$$($(2)_DIR)/route FINAL_DIR=$$($(2)_FINAL_DIR) VIEWS_DIR=$$($(2)_VIEWS_DIR) \
   SIGNOFF_CONFIG=$$($(2)_CONFIG) FLOORPLAN_LIMITS=$$(or $$($(2)_LIMITS),signoff/xpic_cru.limits.toml) \
-  $$(if $$($(2)_REGISTER_COPIES),REGISTER_COPIES=1) $$(if $$($(2)_MODE_SDC_PREFIX),MODE_SDC_PREFIX=$$($(2)_MODE_SDC_PREFIX))
+  $$(if $$($(2)_REGISTER_COPIES),REGISTER_COPIES=1) $$(if $$($(2)_MODE_SDC_PREFIX),MODE_SDC_PREFIX=$$($(2)_MODE_SDC_PREFIX)) \
+  $$(if $$($(2)_FAST_HOLD_REPAIR),FAST_HOLD_REPAIR=1)
 
 .PHONY: $(1) $(1)-synth $(1)-layout $(1)-global-route $(1)-views $(1)-slew-report $(1)-checks $(1)-checks-layout $(1)-baseline
 .PHONY: check-$(1)-geometry check-$(1)-geometry-bad check-$(1)-straps check-$(1)-straps-bad
