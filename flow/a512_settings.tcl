@@ -39,6 +39,11 @@ set pins_north {
 # Layout stream
 set stream_cell_prefix xpic_cru_a512_
 
+# Repairs
+# The compact build's 0.75 ns target holds on data nets. At the memories'
+# input pins their Liberty limit of 0.5952 ns binds under it, and the
+# repairs keep their 10% margin there, so they aim at 0.536 ns.
+
 # Placement
 set place_density 0.65
 
