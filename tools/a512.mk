@@ -21,7 +21,8 @@ A512_MORE_CHECKS :=
 
 $(eval $(call layout_variant,a512,A512,the long-reach derivative))
 
--include tools/a512_bench.mk
+# The reset check's bad copies with the derivative's file names
+$(eval $(call reset_x_patches,a512,A512,_a512))
 -include tools/a512_proof.mk
 -include tools/a512_names.mk
 A512_MORE_CHECKS += prove-a512 prove-a512-bad check-a512-names check-a512-names-bad
@@ -85,13 +86,7 @@ check-a512-memory-clocks-bad: a512-views
 	@echo "check-a512-memory-clocks-bad: PASS the delayed BIST clock failed the spread"
 
 # The registers of the copy groups on the routed layout
-A512_COPIES_REPORT := $(A512_FINAL_DIR)/xpic_cru_copies.rpt
-.PHONY: a512-copies-report
-a512-copies-report: a512
-	@INPUT_DB=$(A512_FINAL_DIR)/xpic_cru.odb SDC_FILE=constraints/$(A512_MODE_SDC_PREFIX)func.sdc \
-	  LAYOUT_SETTINGS='$(A512_SETTINGS)' $(PNR) flow/copies_report.tcl > $(A512_COPIES_REPORT) 2>&1 \
-	  || { tail -n 20 $(A512_COPIES_REPORT); exit 1; }
-	@grep "^copies" $(A512_COPIES_REPORT)
+$(eval $(call copies_report,a512,A512))
 
 # The placed build in a core 13% wider and taller falls to 54%, under the
 # build's own range of 60 to 78%

@@ -67,12 +67,5 @@ check-compact-rows-bad: $(COMPACT_PLACED_DEF)
 	  $(COMPACT_CHECKS)/floorplan_rows_bad/check.log,FAIL  rows span .* the core$$)
 	@echo "check-compact-rows-bad: PASS the rows failed the check with the gap open"
 
-# The registers of the copy groups on the routed layout: count, area, wire
-# of their outputs, the most loaded, and the table read paths
-COMPACT_COPIES_REPORT := $(COMPACT_FINAL_DIR)/xpic_cru_copies.rpt
-.PHONY: compact-copies-report
-compact-copies-report: compact
-	@INPUT_DB=$(COMPACT_FINAL_DIR)/xpic_cru.odb SDC_FILE=constraints/$(COMPACT_MODE_SDC_PREFIX)func.sdc \
-	  LAYOUT_SETTINGS='$(COMPACT_SETTINGS)' $(PNR) flow/copies_report.tcl > $(COMPACT_COPIES_REPORT) 2>&1 \
-	  || { tail -n 20 $(COMPACT_COPIES_REPORT); exit 1; }
-	@grep "^copies" $(COMPACT_COPIES_REPORT)
+# The registers of the copy groups on the routed layout
+$(eval $(call copies_report,compact,COMPACT))

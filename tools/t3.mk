@@ -24,18 +24,8 @@ T3_MORE_CHECKS := check-t3-pins check-t3-pins-bad check-t3-feed-points check-t3-
 
 $(eval $(call layout_variant,t3,T3,the derivative))
 
-# The bad copies of the reset check name the files of 1.0, which the
-# derivative's copy holds under its modules' names, so its checks take
-# copies of them with the suffix added to each file name
-T3_RESET_X_PATCHES := $(T3_CHECKS)/reset_x_patches
-.PHONY: t3-reset-x-patches
-t3-checks-layout: t3-reset-x-patches
-t3-reset-x-patches:
-	@mkdir -p $(T3_RESET_X_PATCHES)
-	@for patch in tests/cases/checks/reset_x/*.patch; do \
-	  sed -E 's#^(---|\+\+\+) ([ab]/rtl/[A-Za-z0-9_]+)\.sv#\1 \2_t3.sv#' $$patch > $(T3_RESET_X_PATCHES)/$$(basename $$patch); \
-	  echo "t3-reset-x-patches: $$(basename $$patch) patches $$(sed -n 's#^+++ b/##p' $(T3_RESET_X_PATCHES)/$$(basename $$patch))"; \
-	done
+# The reset check's bad copies with the derivative's file names
+$(eval $(call reset_x_patches,t3,T3,_t3))
 
 # Feed points, pin order, hand-off views, sign-off and release sums of the
 # derivative in its own outline

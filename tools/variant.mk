@@ -203,3 +203,32 @@ check-$(1)-floorplan-bad: $$($(2)_PLACED_DEF)
 	  $$($(2)_FLOORPLAN_BAD)/check.log,FAIL  utilization [0-9.]+% .* by $(4)$$$$)
 	@echo "check-$(1)-floorplan-bad: PASS the enlarged core failed the build's utilization range"
 endef
+
+# The bad copies of the reset check name the files of 1.0, which a build
+# whose modules take a suffix holds under their names, so its checks take
+# copies of them with the suffix added to each file name
+# $(1): target prefix, $(2): variable prefix, $(3): suffix
+define reset_x_patches
+$(2)_RESET_X_PATCHES := $$($(2)_CHECKS)/reset_x_patches
+.PHONY: $(1)-reset-x-patches
+$(1)-checks-layout: $(1)-reset-x-patches
+$(1)-reset-x-patches:
+	@mkdir -p $$($(2)_RESET_X_PATCHES)
+	@for patch in tests/cases/checks/reset_x/*.patch; do \
+	  sed -E 's#^(---|\+\+\+) ([ab]/rtl/[A-Za-z0-9_]+)\.sv#\1 \2$(3).sv#' $$$$patch > $$($(2)_RESET_X_PATCHES)/$$$$(basename $$$$patch); \
+	  echo "$(1)-reset-x-patches: $$$$(basename $$$$patch) patches $$$$(sed -n 's#^+++ b/##p' $$($(2)_RESET_X_PATCHES)/$$$$(basename $$$$patch))"; \
+	done
+endef
+
+# The registers of the copy groups on the routed layout: count, area, wire
+# of their outputs, the most loaded, and the table read paths
+# $(1): target prefix, $(2): variable prefix
+define copies_report
+$(2)_COPIES_REPORT := $$($(2)_FINAL_DIR)/xpic_cru_copies.rpt
+.PHONY: $(1)-copies-report
+$(1)-copies-report: $(1)
+	@INPUT_DB=$$($(2)_FINAL_DIR)/xpic_cru.odb SDC_FILE=constraints/$$($(2)_MODE_SDC_PREFIX)func.sdc \
+	  LAYOUT_SETTINGS='$$($(2)_SETTINGS)' $$(PNR) flow/copies_report.tcl > $$($(2)_COPIES_REPORT) 2>&1 \
+	  || { tail -n 20 $$($(2)_COPIES_REPORT); exit 1; }
+	@grep "^copies" $$($(2)_COPIES_REPORT)
+endef
