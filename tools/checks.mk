@@ -232,7 +232,7 @@ check-chain-view-bad:
 
 # Prove the functional scan inputs on the netlist, then see the proof fail on each bad case
 CELL_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach memory,2P 1P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(memory)_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+  $(foreach memory,2P_256x32 1P_256x32 2P_512x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(memory)_c2_bm_bist_typ_1p20V_25C.lib)
 SCAN_INPUT_CASES := tests/cases/checks/scan_inputs
 check-scan-inputs:
 	python3 scripts/check_scan_inputs.py $(CHECK_NETLIST) --liberty $(CELL_LIBS)
