@@ -1327,3 +1327,261 @@ rebuilding the clones gives each load the same nearest register, and the
 On run r31 the stage sized 274 groups, 32 of them on memory reads. It merged
 956 registers and made 525 clones, 431 registers fewer than 1.2's RTL
 copies, and the most loaded register drives 20 loads.
+
+Long-reach derivative
+---------------------
+
+The long-reach derivative ``xpic_cru_a512`` (``make a512``) is revision
+1.2's function with the alignment buffer in ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+(685.49 x 219.77 um) in 1.0's outline, rows, margins and TopMetal1 straps.
+It is laid out with the grade's flow, the spares and the read registers, the
+compact build's repairs and register copies, and reads
+``flow/a512_settings.tcl`` last, which sets 1.0's core, channel and pitch
+back and adds what the larger buffer needs.
+
+Utilization
+~~~~~~~~~~~
+
+The buffer adds 54,384 um2 of macro area to 1.2's. The derivative's first
+synthesis with the memories takes 63.9% of 1.0's core, against 60.4% for
+1.2, so the block's 50% to 70% would leave the clock tree and repair little
+room. The floorplan check takes the build's own range, 60% to 78%
+(``utilization_range``), and ``make check-a512-floorplan-bad`` sees it fail
+on the placed build in a core 13% wider and taller (54%).
+
+.. list-table:: Utilization, cells and memories over the core (1,620,622 um2)
+   :header-rows: 1
+
+   * - Layout
+     - Cell and memory area
+     - Utilization
+   * - Derivative, first synthesis (``make a512-synth``, 46,973 cells)
+     - 1,035,905 um2
+     - 63.9%
+   * - Derivative, placed, 52,230 cells (run r33)
+     - 1,125,009 um2
+     - 69.4%
+   * - Derivative, routed, 53,514 cells (run r33)
+     - 1,151,314 um2
+     - 71.0%
+   * - Revision 1.2, routed (run r21)
+     - 1,112,338 um2
+     - 68.6%
+
+Memories and pins
+~~~~~~~~~~~~~~~~~
+
+The memories keep 1.0's corners and orientations. The buffer stands in the
+south-west corner at (10.08, 11.34) um, mirrored so that its pins face north,
+and its north edge is at y = 231.11 um, 83 um above 1.0's. The symbol delay
+stays at (866.29, 11.34) um, the phasor history at (866.29, 913.87) um and
+the NCO table at (409.65, 932.06) um. The buffer is 17.34 um narrower than
+1.2's, so the south gap widens from 153.38 um to 170.72 um. It keeps 150.7
+um of rows between the keep-outs, which the VDD straps at 785.08 um and the
+VSS strap at 735.08 um cross, so the gap stays open to cells
+(``memory_gap_closed`` 0) and ``clk`` enters through it as in 1.0.
+
+Every pin of 1.2 keeps its side, place and layer. ``bist_addr[8]`` takes the
+next Metal2 track east of ``bist_dout[0]``, at x = 354.24 um on the north
+edge, 45 um short of the table's keep-out at 399.65 um, and the pin-order
+view lists it last on the north edge. ``make check-a512-pin-places`` holds
+every pin of 1.2's abstract to its layer and shapes with ``bist_addr[8]``
+added, and ``make check-a512-pin-places-bad`` sees it fail with
+``bist_addr[0]`` moved one Metal2 track. ``make check-a512-pins`` holds the
+pin order to 1.2's, with the added pin last on its edge at the edge's pitch.
+
+Rows, density and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The taller buffer takes rows from the west third, where the canceller's taps
+stand. The canceller keeps free placement, as in 1.0, and the rows above the
+buffer are filled by the density target. The placed cells take 61.6% of the
+free rows (732,337 of 1,189,553 um2), so ``place_density`` is 0.65, just
+above that share, as the compact build's 0.75 stands above its 72%. The
+compact build's columns under the TopMetal1 straps and its global-route
+adjustments stay. On run r33 global route closed with no overflow, 31% of
+the capacity in use, and its tightest area, 99% of what the detailed router
+can fill, at x = 705.6 to 734.4 um and y = 273.6 to 302.4 um, just north-east
+of the buffer where its address and data registers stand. The detailed
+router left no marker.
+
+Registers at the buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing but its read register loads a read bit of the buffer. The 64 read
+registers and the 43 registers that drive its address and data pins
+(``write_count``, ``target4`` and the cross stream's input registers) are
+placed in the rows in front of its pins before global placement and held
+there (``write_register_ports``), 107 registers in all. Its enables come
+through gates from the BIST collar and the cross stream, whose registers
+serve every memory and the canceller, so they stay free.
+
+Read path and early clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read of the 512-word buffer is the path that this build has to close.
+The budget below is taken from the Liberty views at the slow corner.
+
+.. list-table:: Read path budget at the slow corner
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Period less setup uncertainty
+     - 7.5 - 0.2 = 7.3 ns
+   * - Clock to ``A_DOUT`` or ``B_DOUT``, clock slew 0.19 ns, 5 fF
+     - 6.62 ns (6.56 to 6.86 ns over the table)
+   * - The same with the constraints' 5% late derate
+     - 6.95 ns
+   * - Setup of the read register (``sg13g2_sdfrbpq_1``, D)
+     - 0.29 to 0.34 ns
+   * - Left with the clocks balanced
+     - +0.01 to +0.06 ns, before the clock paths' derate and the wire
+   * - Clock offset needed, after the derate
+     - at least 0.4 ns
+
+The buffer's four clock pins (``A_CLK``, ``B_CLK``, ``A_BIST_CLK`` and
+``B_BIST_CLK``) take a leaf of their own. After the tree is built,
+``flow/early_memory_clock.tcl`` moves them onto one buffer
+(``early_clock_buffer``, ``sg13g2_buf_8``) in front of the pins and taps its
+input from the latest net of the tree whose arrival leaves them at least
+``early_clock_offset`` (0.6 ns) ahead of the read registers' mean. The leaf
+that the pins leave empty goes with its buffer. All four pins share the leaf
+because the Liberty times both read ports from ``A_CLK`` and ``B_CLK`` alone
+while the macro launches a BIST read from its BIST clock. On run r33 the tap
+is ``clknet_leaf_0_clk``, a trunk net at 0.42 ns.
+
+``make check-a512-memory-clocks`` times the routed layout one corner at a
+time with sign-off's extraction, holds the four pins within 10 ps of one
+another at every corner, and holds the offset from the earliest read
+register's early arrival to the pins' late one, which credits no common
+clock path, at 0.4 ns or more at the slow corner.
+``make check-a512-memory-clocks-bad`` sees it fail with a delay cell ahead of
+``B_BIST_CLK``, by 598 ps at the slow corner.
+
+.. list-table:: Early clock and the buffer's paths on run r33
+   :header-rows: 1
+
+   * - Corner
+     - Slow
+     - Typical
+     - Fast
+   * - Four clock pins, late arrival
+     - 0.670 ns
+     - 0.444 ns
+     - 0.315 ns
+   * - Spread of the four pins
+     - 0.1 ps
+     - 0.2 ps
+     - 0.1 ps
+   * - Offset to the read registers' mean
+     - 0.750 ns
+     - 0.479 ns
+     - 0.327 ns
+   * - Offset after the derate, earliest register
+     - 0.568 ns
+     - 0.346 ns
+     - 0.225 ns
+   * - Read setup, port A (BIST) and port B (functional and BIST)
+     - +0.660, +0.664 ns
+     - +3.358, +3.361 ns
+     - +4.890, +4.890 ns
+   * - Setup into the enables, address and data pins
+     - +3.556, +5.610, +5.490 ns
+     - +5.034, +6.247, +6.164 ns
+     - +5.835, +6.593, +6.457 ns
+   * - Hold into the enables, address and data pins
+     - +0.816, +0.422, +0.407 ns
+     - +0.489, +0.250, +0.237 ns
+     - +0.305, +0.152, +0.141 ns
+
+Without the leaf of its own (``flow/a512_trial_no_early_clock.tcl``), the
+tree put the buffer's clock pins 0.085 ns after its read registers, and the
+read missed by 0.005 ns at the slow corner in global route (run r33), so the
+offset gains the read about 0.67 ns. The enables (``MEN``, ``WEN`` and
+``REN``) need up to +0.97 ns of setup and come from the BIST collar in the
+north and the cross stream's valid, and they keep +3.556 ns with the
+offset. The early clock eases hold into the buffer, and the inputs keep
++0.141 ns or more at the fast corner.
+
+Hold repair at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold at both corners loaded together, and with the slow
+libraries beside them the fast view takes slow delays for some cells. On a
+hold path from the BIST collar's ``mem_din`` into the buffer's
+``B_BIST_DIN`` the two corners together read +0.319 ns where the fast corner
+alone reads +0.146 ns (run r33). The derivative therefore repairs hold once
+more after global route with the fast libraries alone
+(``flow/fast_hold.tcl``, ``A512_FAST_HOLD_REPAIR``), against the grade's
+0.1 ns of hold uncertainty at the memories' clock pins. On run r33 it found
+the worst hold at +0.080 ns and left it at +0.102 ns.
+
+Repairs and transition limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repairs aim at 0.75 ns of data slew, as in the compact build, and the
+build's constraints (``constraints/a512_func.sdc`` and
+``constraints/a512_shift.sdc``) hold 1.0 ns, which is the 512-word buffer's
+default Liberty limit as of the other memories. Its outputs drive about
+0.08 ns into their read registers. The memories' input pins have a Liberty
+limit of their own, 0.5952 ns, which binds under both. The repairs keep
+their 10% margin under each limit, so they aim at 0.536 ns at those pins.
+
+Copies, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register copies are made from placed loads by the compact build's stage
+in its clones mode, from the derivative's own synthesis. It sized 274
+groups, 32 of them on memory reads, made 526 clones and merged 956
+registers, and the most loaded register drives 20 loads (run r33).
+
+.. list-table:: Copy groups on the routed layout (``make a512-copies-report``)
+   :header-rows: 1
+
+   * - Layout
+     - Registers
+     - Area
+     - Wire on their outputs
+   * - Without the copies stage (``A512_REGISTER_COPIES`` empty)
+     - 1,533
+     - 97,620 um2
+     - 139,780 um
+   * - With it
+     - 1,069
+     - 67,987 um2
+     - 79,748 um
+
+The spare groups stand on 1.1's 150 um grid, 49 groups of 539 cells with
+their ties, off the chains and trees. The chains are eight: seven of 630 or
+631 flip-flops on ``clk`` and one of 81 on ``reg_clk``.
+
+Trials
+~~~~~~
+
+Each trial is a settings file read last (``A512_EXTRA_SETTINGS``) in a
+folder of its own (``A512_DIR``), judged at global route.
+
+.. list-table:: Trials of run r33, timing of the flow
+   :header-rows: 1
+
+   * - Trial
+     - Global route setup, hold
+     - Tightest area
+     - Outcome
+   * - Read registers alone at the buffer
+       (``flow/a512_trial_no_write_registers.tcl``)
+     - +0.480, +0.096 ns
+     - 90%
+     - routed with +0.505 ns setup, and sign-off passed 30 checks on it
+       (record and baseline then missing)
+   * - The buffer's clock on the balanced tree
+       (``flow/a512_trial_no_early_clock.tcl``)
+     - -0.005, +0.100 ns
+     - 98%
+     - the read misses by 0.005 ns, not routed
+   * - Adopted: address and data registers held as well, hold repaired
+       at the fast corner alone
+     - +0.498, +0.101 ns
+     - 99%
+     - routed with +0.508 ns setup and no marker

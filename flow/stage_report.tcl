@@ -118,7 +118,7 @@ set sections {
     {m_vld_pin* m_i0* m_q0* x_vld_pin* x_frm0* x_i0* x_q0* in_blocked* u_align.* u_canc.main_*}
     {u_align.write_count* u_align.fill* u_align.target* u_align.pending* u_align.found* u_align.aligned*
      u_align.last_* u_align.live* u_align.align_b_rq*
-     u_align.u_mem.u_macro/?_ADDR* u_align.u_mem.u_macro/?_DIN* u_align.u_mem.u_macro/?_MEN
+     u_align.u_mem*u_macro/?_ADDR* u_align.u_mem*u_macro/?_DIN* u_align.u_mem*u_macro/?_MEN
      u_canc.main_i?1?* u_canc.main_i?2?* u_canc.main_i?3?* u_canc.main_i?4?* u_canc.main_i?5?* u_canc.main_i?6?*
      u_canc.main_q?1?* u_canc.main_q?2?* u_canc.main_q?3?* u_canc.main_q?4?* u_canc.main_q?5?* u_canc.main_q?6?*
      u_canc.main_vld?1?* u_canc.main_vld?2?* u_canc.main_vld?3?* u_canc.main_vld?4?* u_canc.main_vld?5?*
@@ -137,8 +137,8 @@ set sections {
     {u_est.sym_word* u_est.sym_a_addr* u_est.sym_b_addr* u_est.sym_b_rq* u_est.hist_lo* u_est.hist_hi*
      u_est.hist_a_addr* u_est.hist_a_men* u_est.hist_b_addr* u_est.hist_b_rq* u_est.access_on*
      u_est.enter_* u_est.leave_* u_est.sum_* u_est.count* u_est.held_*
-     u_est.u_sym.u_macro/?_ADDR* u_est.u_sym.u_macro/?_DIN* u_est.u_sym.u_macro/?_MEN
-     u_est.u_hist.u_macro/?_ADDR* u_est.u_hist.u_macro/?_DIN* u_est.u_hist.u_macro/?_MEN}
+     u_est.u_sym*u_macro/?_ADDR* u_est.u_sym*u_macro/?_DIN* u_est.u_sym*u_macro/?_MEN
+     u_est.u_hist*u_macro/?_ADDR* u_est.u_hist*u_macro/?_DIN* u_est.u_hist*u_macro/?_MEN}
   {derotation} n+150 n+158
     {u_est.*}
     {u_est.start_* u_est.g_cordic* u_est.gain_* u_est.y_* u_est.stage_*}

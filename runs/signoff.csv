@@ -67,6 +67,23 @@ xpic_cru_150,setup_slack_ns,0.411021
 xpic_cru_150,synth_cells,46981
 xpic_cru_150,timed_endpoints,23477
 xpic_cru_150,wire_length_um,2.1047e+06
+xpic_cru_a512,bench_cycles,15800
+xpic_cru_a512,bench_latency_cycles,160
+xpic_cru_a512,bench_symbols_per_cycle,1
+xpic_cru_a512,cell_area_um2,758642
+xpic_cru_a512,core_area_um2,1.62062e+06
+xpic_cru_a512,die_area_um2,1.67739e+06
+xpic_cru_a512,excepted_endpoints,4746
+xpic_cru_a512,exceptions,19
+xpic_cru_a512,hold_slack_ns,0.111276
+xpic_cru_a512,max_delays_ns,25
+xpic_cru_a512,multicycles,3
+xpic_cru_a512,period_ns,7.5
+xpic_cru_a512,power_mw,93.8505
+xpic_cru_a512,setup_slack_ns,0.676034
+xpic_cru_a512,synth_cells,46969
+xpic_cru_a512,timed_endpoints,21723
+xpic_cru_a512,wire_length_um,2.17072e+06
 xpic_cru_compact,bench_cycles,15800
 xpic_cru_compact,bench_latency_cycles,160
 xpic_cru_compact,bench_symbols_per_cycle,1
