@@ -1550,7 +1550,7 @@ registers, and the most loaded register drives 20 loads (run r33).
    * - With it
      - 1,069
      - 67,987 um2
-     - 79,748 um
+     - 79,740 um
 
 The spare groups stand on 1.1's 150 um grid, 49 groups of 539 cells with
 their ties, off the chains and trees. The chains are eight: seven of 630 or

@@ -427,7 +427,8 @@ and the cells that the stream writer generates carry the prefix
 macro. Merge the streams as Merging with the three-tap derivative above
 describes. ``make check-a512-names`` compares the derivative's final netlist,
 GDS and views with the 1.2 layout and views in the same way as the
-three-tap derivative's check. It has not been run on the derivative yet.
+three-tap derivative's check, and found no name outside the kit that both
+macros define (run r33).
 
 What differs for the chip:
 
@@ -469,6 +470,18 @@ BIST program that walks 512 addresses over every memory overwrites the
 lower half of each 256-word memory with the words meant for the upper half.
 Run the 512-word walk on selects 0 and 1 only, or expect the aliased word on
 the other memories.
+
+The alignment buffer's four clock pins take a leaf of their own that the
+clock tree feeds early: at the slow corner they stand 0.750 ns ahead of the
+buffer's read registers on average (0.479 ns typical, 0.327 ns fast), and
+the BIST clocks with the functional ones, so an at-speed BIST read has the
+same margin as a functional one. The offset lives inside the macro, and the
+chip's clock sees the same single ``clk`` pin and insertion as for 1.2
+(1.32 ns at the slow corner, skew 0.162 ns). Power over the workload run's
+throughput window at the typical corner is 93.85 mW against 1.2's 94.58 mW,
+and 67.07 mW against 69.16 mW over the whole run (run r33). The 512-word
+buffer draws 2.51 mW more than 1.2's buffer, and the register copies made
+from placed loads save more than that.
 
 Clocks
 ------

@@ -549,3 +549,33 @@ this file give cause, fix and figures.
      - 0
      - 53,341
      - 753,168
+   * - r33 long-reach derivative, buffer clock on the balanced tree (trial)
+     - ``0023536``
+     - global route
+     - -0.005
+     - -0.018
+     - +0.100
+     - 0
+     -
+     -
+     -
+   * - r33 long-reach derivative, read registers alone held, early buffer clock (first layout)
+     - ``0023536``
+     - sign-off
+     - +0.571
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 53,619
+     - 759,265
+   * - r33 long-reach derivative, address and data registers held, hold repaired at the fast corner alone (adopted)
+     - ``ea0af21``
+     - sign-off
+     - +0.676
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 53,514
+     - 758,642

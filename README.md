@@ -33,7 +33,11 @@ released as version 1.5 (see [Three-tap derivative](#three-tap-derivative)
 and [Release 1.5](#release-15)). The compact build `xpic_cru_compact` is
 revision 1.2 in an outline 12% smaller, with its register copies made from
 placed loads, a macro of its own released as version 1.6 (see
-[Compact build](#compact-build) and [Release 1.6](#release-16)).
+[Compact build](#compact-build) and [Release 1.6](#release-16)). The
+long-reach derivative `xpic_cru_a512` is revision 1.2 with a 512-word
+alignment buffer in 1.2's slot, with one more BIST address pin, for a cross
+stream up to 507 symbols early (see
+[Long-reach derivative](#long-reach-derivative)).
 
 ## Status
 
@@ -475,6 +479,80 @@ on the same layout (run r31); 1.2's come from runs r21 and r24. The release
 run of version 1.6 rebuilt this layout to the same sums and gave the same
 figures (run r32).
 
+## Long-reach derivative
+
+The long-reach derivative `xpic_cru_a512` is revision 1.2's function with a
+512-word alignment buffer, `RM_IHPSG13_2P_512x32_c2_bm_bist`, for a chip
+whose cross stream can arrive up to 507 symbols ahead of the main one
+(3 slots late to 507 symbols early, against 251 for 1.2). It drops into
+1.2's slot: 1.0's outline, rows, margins and TopMetal1 straps, every pin of
+1.2 at its side, place and layer, and one more pin, `bist_addr[8]`, on the
+next Metal2 track east of `bist_dout[0]`. `OFFSET` has nine bits, `ID`
+reads 0x58430302 as in 1.2, and software finds the depth from `OFFSET`'s
+width (0x1FF written reads back 0x1FF). Every module carries the suffix
+`_a512`, the top included, and the cells that the stream writer generates
+carry the build's name, so a chip can carry it beside a two-tap macro. Its
+source is the 1.2 source with `a512/rtl.patch`, which changes the alignment
+buffer, the register file, the BIST collar, the two-port memory wrapper and
+the top and only renames the other modules; its model, case set
+(`tests/cases/a512`) and benches take `a512/model.patch` and
+`a512/bench.patch`. `make a512-src`, `make a512-synth`, `make a512`, `make
+a512-handoff`, `make a512-checks` and `make a512-signoff` build, lay out,
+hand off, check and sign it off against its locked limits
+(`signoff/xpic_cru_a512.limits.toml`, with the die-area goal of 1.0's
+outline and the power figure over the workload run's throughput window).
+
+The new memory's read is what this build had to close: its clock-to-output
+time at the slow corner is 6.62 ns at 0.19 ns of clock slew and 5 fF, 6.95
+ns with the constraints' 5% derate, which leaves 0.01 to 0.06 ns with the
+clocks balanced. The buffer's four clock pins (`A_CLK`, `B_CLK`,
+`A_BIST_CLK`, `B_BIST_CLK`) take a leaf of their own, tapped early from the
+clock tree (`flow/early_memory_clock.tcl`), 0.750 ns ahead of the read
+registers' mean at the slow corner and 0.568 ns after the derate from the
+earliest one, and within 0.2 ps of one another at every corner, which
+`make check-a512-memory-clocks` holds to 10 ps and 0.4 ns. The read
+registers and the registers on the buffer's address and data pins stand at
+its pins. Without the early leaf the read missed by 0.005 ns in global
+route. The flow's hold repair reads both corners at once, where laypnr's fast
+view takes slow delays for some cells, so this build repairs hold once more
+with the fast libraries alone before detailed routing (the floorplan
+document, Long-reach derivative). The register copies are made from placed
+loads by the compact build's stage in its clones mode.
+
+![Long-reach derivative layout](doc/xpic_cru_a512_routed.png)
+
+The picture is the routed derivative (`make a512`), in 1.0's outline: the
+512-word alignment buffer in the south-west corner, taller than 1.2's by 83
+um, the symbol delay in the south-east, the phasor history in the north-east
+and the NCO table on the north edge.
+
+| Target | Specification | 1.2 | Long-reach derivative | Run |
+| --- | --- | --- | --- | --- |
+| Function | 1.2's with a 512-word buffer | 12 of 12 | 12 of 12 runs of its own case set on RTL and netlists; 18 of 18 planted faults (8 of the depth, 10 of 1.1 and 1.2) | sign-off `bench`, `gatesim`, `faults` |
+| Unchanged units | each proved equal to 1.2's | | `u_regif`, `u_canc`, `u_carrier`, `u_est` equal, registers paired by name; a changed gate fails | `make prove-a512`, `prove-a512-bad` |
+| Outline | 1.0's die, at most 1,677,400 um2 | 1,579.20 x 1,062.18 um | 1,579.20 x 1,062.18 um = 1,677,395 um2 | sign-off `goals` |
+| Pins | 1.2's at their places, `bist_addr[8]` added | | 253 of 253 at their places, one added | `make check-a512-pin-places`, `check-a512-pins` |
+| Utilization | recorded against 1.2's 68.6% routed | 60.4% at synthesis, 68.6% routed | 63.9% at synthesis, 69.4% placed, 71.0% routed | flow reports, run r33 |
+| Placed setup, slow corner | within about 5% of 7.5 ns | | +0.047 ns with ideal clocks, the read at balanced clocks | `make a512-layout` |
+| Global route | no overflow | 0 | 0, tightest area 99% | `make a512` |
+| Setup, slow corner | slack >= 0 | +0.823 ns (func), +1.307 ns (shift) | +0.676 ns (func), +0.908 ns (shift) | sign-off `slack` |
+| Hold, fast corner | slack >= 0; memory inputs +0.1 ns | +0.056 ns | +0.111 ns (func and shift), so memory inputs +0.111 ns or more | sign-off `slack` |
+| Buffer read, slow corner | slack >= 0 | | +0.660 ns (port A), +0.664 ns (port B) | `make check-a512-memory-clocks` |
+| Buffer clock offset | at least 0.4 ns at the slow corner, four pins within 10 ps | | 0.750 ns mean, 0.568 ns after the derate; spread 0.2 ps or less | `make check-a512-memory-clocks` |
+| Latencies, stage balance | 8, 12, 160; at least 45% of 7.5 ns | 8, 12, 160; 47.7% | 8, 12, 160; least 49.6% | `make a512-checks` |
+| Register fanout | at most 20 after placement | most 19 | most 20 | `make a512-checks` |
+| Scan | eight chains, clones on them | | 7 of 630 or 631 on clk, 1 of 81 on reg_clk | `make a512-checks` |
+| Power, whole run and window | recorded against 1.2 | 69.16, 94.58 mW | 67.07, 93.85 mW | `signoff/measure/a512_run.toml`, sign-off `power` |
+| Static IR drop | 3% per rail | 0.07% | 0.12% | sign-off `ir` |
+| Router markers, DRC, LVS | none | 0, 0, clean | 0, 0, clean | sign-off `routing`, `drc`, `lvs` |
+| Mutants, coverage | 85% and 70%; 90% | 28 of 30, 19 of 20; 99.3%, 97.0% | 28 of 30, 19 of 20; 99.5%, 97.5% | sign-off `mutants`, `coverage` |
+
+The figures come from `signoff run signoff/xpic_cru_a512.toml --record` on
+the layout built at commit `ea0af21` (SIGNOFF PASS, 31 checks; the rows of
+`xpic_cru_a512` in `runs/signoff.csv`, commit `107dfa1`), `make
+a512-checks`, `make a512-copies-report` and the whole-run measurement on
+the same layout (run r33); 1.2's come from runs r21 and r24.
+
 ## Open items
 
 * Three mutants survive within the bars. `x < 0` against `x < 1` in the
@@ -627,6 +705,29 @@ figures (run r32).
 * The compact build's copies stage made no clone for a register over 20
   loads, since 1.2's synthesis has none; its clones rebuild the merged
   groups.
+* The long-reach derivative's case set samples the deep offsets (255, 256,
+  383 and 510 at full rate, 255, 384 and 510 with bubbles) rather than every
+  offset from 255 to 510. A live count that stops at 511 behaves as one at
+  512, and a restart that failed to set the live count to 512 cannot be
+  seen, so neither fault can be planted to fail. No traffic follows the
+  512-word BIST session, and no reset comes with traffic at a deep offset
+  (run r33).
+* The flow repairs hold with both corners loaded, where laypnr's fast view
+  takes slow delays for some cells (+0.319 ns read as +0.146 ns on one
+  path of the long-reach derivative). Only the derivative repairs hold again
+  with the fast corner alone; the earlier builds keep their 0.1 ns of hold
+  uncertainty at the memories' clock pins and their released layouts
+  (run r33).
+* The long-reach derivative's trials are judged by the flow's timing; the
+  project's early-clock check reads the views' extraction, which the
+  sign-off configuration takes from `build/a512/final`, so it is valid only
+  on the main folder's layout, not in a trial's folder (run r33).
+* The unit proof of the long-reach derivative takes each unit as connected
+  in its own top, with inputs on one net merged, and leaves the five
+  changed units and the top to the bench (run r33).
+* On the long-reach derivative the most loaded register after routing
+  drives 21 loads behind inverters; the limit of 20 holds after placement
+  (run r33).
 
 ## Layout of the repository
 
