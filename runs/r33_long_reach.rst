@@ -74,7 +74,7 @@ layout::
     check_memory_clocks: all passed
 
 ``make check-a512-memory-clocks-bad`` put a delay cell ahead of
-``B_BIST_CLK`` and saw the check fail at every corner (598 ps of spread at
+``B_BIST_CLK`` and saw the check fail at every corner (601 ps of spread at
 the slow corner). The path did not need a second or third attempt, so the
 banked alternative was not costed further than the plan does.
 

@@ -737,12 +737,13 @@ the same layout (run r33); 1.2's come from runs r21 and r24.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, its self-test, the case generator and the rounding check |
 | `tb/` | self-checking top-level testbench and the check benches |
-| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), of revision 1.2 in `tests/cases/metal` (by `make metal-cases`), of the 150 MHz grade in `tests/cases/grade` (by `make grade-cases`) and of the three-tap derivative in `tests/cases/t3` (by `make t3-cases`), and bad inputs of the checks |
+| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), of revision 1.2 in `tests/cases/metal` (by `make metal-cases`), of the 150 MHz grade in `tests/cases/grade` (by `make grade-cases`), of the three-tap derivative in `tests/cases/t3` (by `make t3-cases`) and of the long-reach derivative in `tests/cases/a512` (by `make a512-cases`), and bad inputs of the checks |
 | `eco/` | the patches, design files and baselines of revision 1.1, and of revision 1.2 in `eco/metal` |
 | `grade/` | the bench patch, design file, moved-register list and baselines of the 150 MHz grade |
 | `lowpower/` | the power patches, design file, reset bench patch and abstract baseline of the low-power build |
 | `t3/` | the RTL and bench patches, design file and release sums of the three-tap derivative |
 | `compact/` | the RTL and bench patches, design file, abstract baseline and release sums of the compact build |
+| `a512/` | the RTL, model and bench patches, design file, abstract baseline and release sums of the long-reach derivative |
 | `constraints/` | timing constraints by mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to GDS, the views and the timing reports |
 | `scripts/` | the project's own checks, the abstract and the pin order |
@@ -768,7 +769,9 @@ the 1.2 vectors and its synthesis to placement with the fanout check, and
 the three-tap derivative's lock, design and bench checks on its own vectors
 and its synthesis to placement with the fanout check, and the compact
 build's lock, design and bench checks on the 1.2 vectors and its synthesis
-to placement, register copies included, with the fanout check.
+to placement, register copies included, with the fanout check, and the
+long-reach derivative's lock, design and bench checks on its own vectors and
+its synthesis to placement with the fanout check.
 
 `make final` builds the routed database, DEF, GDS, abstract and netlist in
 `build/final` in about two minutes. `make views` writes the hand-off views
@@ -792,9 +795,14 @@ t3-signoff`, log in `build/signoff/xpic_cru_t3.log`), measures it over the
 same window, beside it builds the compact build with its views (`make
 compact-handoff`, in `build/compact`), runs its sign-off and checks (`make
 compact-signoff`, log in `build/signoff/xpic_cru_compact.log`) and measures
-its power over the whole run, and holds every release's layout to its sums
-(`make check-sums`, the final DEF, netlist and synthesis of the derivative
-and of the compact build included). `make compact-copies-report` writes
+its power over the whole run, and beside them the long-reach derivative in
+the same way (`make a512-handoff`, in `build/a512`; `make a512-signoff`, log
+in `build/signoff/xpic_cru_a512.log`), and holds every release's layout to
+its sums (`make check-sums`, the final DEF, netlist and synthesis of the
+derivatives and of the compact build included). `make
+check-a512-memory-clocks` times the long-reach derivative's buffer clock and
+read path one corner at a time, and a trial of `flow/a512_trial_*.tcl` takes
+`A512_EXTRA_SETTINGS` and an `A512_DIR` of its own. `make compact-copies-report` writes
 the copy groups' figures and the table read paths of the routed compact
 build, and a trial of `flow/compact_trial_*.tcl` takes
 `COMPACT_EXTRA_SETTINGS` and a `COMPACT_DIR` of its own.
