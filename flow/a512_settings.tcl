@@ -66,3 +66,10 @@ set early_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set early_clock_offset 0.6
 set early_clock_buffer sg13g2_buf_8
 dict set optimization_hook cts [linsert [dict get $optimization_hook cts] 0 flow/early_memory_clock.tcl]
+
+# Views
+# The stage report times the buffer's read of each port as well
+set stage_memory_reads {
+  {alignment buffer read, port A} {u_align.u_mem*u_macro} {u_align.align_a_rq*}
+  {alignment buffer read, port B} {u_align.u_mem*u_macro} {u_align.align_b_rq*}
+}

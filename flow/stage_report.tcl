@@ -268,6 +268,14 @@ foreach {name first last launch capture} $sections {
   lappend section_rows [list $name $first $last {*}[measure_groups $launch $capture $period]]
 }
 
+# Time the memory reads that a build names, none by default
+set read_rows {}
+if {[info exists stage_memory_reads]} {
+  foreach {name launch capture} $stage_memory_reads {
+    lappend read_rows [list $name {} {} {*}[measure_groups $launch $capture $period]]
+  }
+}
+
 # Count each latency over the capture edges of its stages
 # A loop runs from the register that launches its first stage, one edge
 # before that stage's capture, to its last capture. The input capture is the
@@ -353,6 +361,16 @@ foreach row $section_rows {
 }
 lappend lines "sections [llength $section_rows]"
 lappend lines ""
+if {[llength $read_rows]} {
+  lappend lines "Memory reads"
+  lappend lines "      $corner_heads"
+  lappend lines [format "%-38s %s  %s" Read $columns "Worst setup path at slow"]
+  foreach row $read_rows {
+    lappend lines [format "%-38s %s" [lindex $row 0] [figure_columns $row]]
+  }
+  lappend lines "reads [llength $read_rows]"
+  lappend lines ""
+}
 lappend lines "Groups"
 foreach {loops edge name launch capture} $stages {
   lappend lines "  $loops $edge $name"
