@@ -1457,7 +1457,9 @@ another at every corner, and holds the offset from the earliest read
 register's early arrival to the pins' late one, which credits no common
 clock path, at 0.4 ns or more at the slow corner.
 ``make check-a512-memory-clocks-bad`` sees it fail with a delay cell ahead of
-``B_BIST_CLK``, by 601 ps at the slow corner.
+``B_BIST_CLK``, by 601 ps at the slow corner. The hand-off's stage report times the
+read of each port as well (``stage_memory_reads``), from the views'
+extraction.
 
 .. list-table:: Early clock and the buffer's paths on run r33
    :header-rows: 1

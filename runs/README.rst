@@ -579,3 +579,13 @@ this file give cause, fix and figures.
      - 0
      - 53,514
      - 758,642
+   * - r34 release 1.7, clean clone, all eight builds and the long-reach derivative's release bars
+     - ``107dfa1``
+     - sign-off
+     - +0.676
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 53,514
+     - 758,642

@@ -42,8 +42,8 @@ stream up to 507 symbols early (see
 ## Status
 
 Version 1.0 is signed off, and so are revisions 1.1 and 1.2, the 150 MHz
-grade, the three-tap derivative (version 1.5) and the compact build
-(version 1.6). The low-power build is
+grade, the three-tap derivative (version 1.5), the compact build
+(version 1.6) and the long-reach derivative (version 1.7). The low-power build is
 closed but for its power goal, which it misses by 0.53 mW. `make signoff
 SIGNOFF_FLAGS=--record` at commit `3f642e1` gave SIGNOFF PASS (29 checks)
 from `signoff run signoff/xpic_cru.toml`, and the project's own checks
@@ -86,6 +86,16 @@ and the compact build to its new sums, gave SIGNOFF PASS for 1.0 to 1.3, the
 derivative and the compact build with their checks passing and SIGNOFF OPEN
 for the low-power build on its power goal alone, and passed the compact
 build's release bars (run record r32, and [Release 1.6](#release-16)).
+The long-reach derivative, in 1.0's outline with a 512-word alignment
+buffer, gave SIGNOFF PASS (31 checks) on the layout of commit `ea0af21`,
+with the project's checks passing (run record r33, and [Long-reach
+derivative](#long-reach-derivative)). The release run of version 1.7, from a
+clean clone of commit `107dfa1`, rebuilt the seven earlier builds to their
+recorded sums and the derivative to its new sums, gave SIGNOFF PASS for 1.0
+to 1.3, both derivatives and the compact build with their checks passing
+and SIGNOFF OPEN for the low-power build on its power goal alone, and passed
+the derivative's release bars (run record r34, and
+[Release 1.7](#release-17)).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -551,7 +561,9 @@ The figures come from `signoff run signoff/xpic_cru_a512.toml --record` on
 the layout built at commit `ea0af21` (SIGNOFF PASS, 31 checks; the rows of
 `xpic_cru_a512` in `runs/signoff.csv`, commit `107dfa1`), `make
 a512-checks`, `make a512-copies-report` and the whole-run measurement on
-the same layout (run r33); 1.2's come from runs r21 and r24.
+the same layout (run r33); 1.2's come from runs r21 and r24. The release
+run of version 1.7 rebuilt this layout to the same sums and gave the same
+figures (run r34).
 
 ## Open items
 
@@ -1070,3 +1082,49 @@ final DEF has the SHA-256 sum
 `3879eb3e53f2e672939dc72adde1cf74464d3ddd9fc57f8b461d77c1c0a8780a`, and
 its sums file holds those of its final netlist and synthesis as well (run
 record r32).
+
+## Release 1.7
+
+Version 1.7 delivers the long-reach derivative `xpic_cru_a512`: the GDS,
+the abstract with its supply pins, the netlist, Liberty and SPEF at the
+three corners, flat func and shift constraints, the pin order, the stage
+report with the alignment buffer's reads of both ports, and the chain view,
+built by `make a512-handoff` into `build/a512/handoff` at 7.5 ns, each file
+named after the build. It drops into 1.2's slot with one more BIST address
+wire (the integration notes, Long-reach derivative). `make signoff` from a
+clean clone of commit `107dfa1`, with `build` linked to an empty folder and
+an empty `HOME`, rebuilt 1.0, 1.1, 1.2, the grade, the low-power build, the
+three-tap derivative and the compact build to their committed sums and the
+long-reach derivative to its new sums (`make check-sums`, with `make
+check-sums-bad` failing a changed netlist of the derivative too), and gave
+SIGNOFF PASS for `xpic_cru`, `xpic_cru-eco`, `xpic_cru-metal`,
+`xpic_cru_150`, `xpic_cru_t3`, `xpic_cru_compact` and `xpic_cru_a512` with
+their checks passing, and SIGNOFF OPEN for `xpic_cru_lp` with only its power
+goal open, in 8,542 s. In the project's checkout, reading that build,
+`signoff run signoff/xpic_cru_a512.toml --release` gave SIGNOFF PASS with
+the lock check (32 checks, run record r34). The hand-off's stage report
+gained its table of the buffer's reads at commit `519487c`, after the
+release run; the derivative was laid out again from that commit to the
+same sums. The derivative's figures in this README come from run r33 and
+equal those of run r34. What stays open is listed under
+[Open items](#open-items).
+
+| Release | Commit | Configuration | Final DEF (SHA-256) |
+| --- | --- | --- | --- |
+| 1.0 | `2720484` | `signoff/xpic_cru.toml` | `fa3a29b9...` |
+| 1.1 | `4e4f719` | `signoff/xpic_cru_eco.toml` | `07642ca8...` |
+| 1.2 | `413fdcd` | `signoff/xpic_cru_metal.toml` | `5dc0374a...` |
+| 1.3 (150 MHz grade) | `a88cc94` | `signoff/xpic_cru_150.toml` | `a64b633a...` |
+| 1.4 (low-power build) | `8153f53` | `signoff/xpic_cru_lp.toml` | `dc4e866e...` |
+| 1.5 (three-tap derivative) | `00251ac` | `signoff/xpic_cru_t3.toml` | `a3e76724...` |
+| 1.6 (compact build) | `bd83822` | `signoff/xpic_cru_compact.toml` | `3879eb3e...` |
+| 1.7 (long-reach derivative) | `107dfa1` | `signoff/xpic_cru_a512.toml` | `b75ad737...` |
+
+Commit `107dfa1` and later rebuild all eight, each to the sum above, and
+`make check-sums` compares each with the sums committed under
+`eco/baseline`, `eco/metal/baseline`, `eco/metal/release`, `grade/release`,
+`lowpower/release`, `t3/release`, `compact/release` and `a512/release`. The
+long-reach derivative's final DEF has the SHA-256 sum
+`b75ad7370f4eccb13d48b8acd9c602bf57204122da6211da0a1a87912509dc44`, and
+its sums file holds those of its final netlist and synthesis as well (run
+record r34).
