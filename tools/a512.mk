@@ -25,7 +25,7 @@ $(eval $(call layout_variant,a512,A512,the long-reach derivative))
 $(eval $(call reset_x_patches,a512,A512,_a512))
 -include tools/a512_proof.mk
 -include tools/a512_names.mk
-A512_MORE_CHECKS += prove-a512 prove-a512-bad check-a512-names check-a512-names-bad
+A512_MORE_CHECKS += prove-a512 prove-a512-bad prove-a512-copies prove-a512-copies-bad check-a512-names check-a512-names-bad
 
 # Feed points, pin order, hand-off views, sign-off and release sums of the
 # derivative. Its straps are 1.0's, and bist_addr[8] follows bist_dout[0].

@@ -168,3 +168,20 @@ prove-a512-bad: a512-synth $(A512_PROOF_DEPS)
 	  $(A512_BAD_DIR)/stale.log,pair u_est.u_hist.u_macro=u_est.u_hist.u_macro: no instance)
 	@echo "prove-a512-bad: the pairing that names no instance stopped the cut"
 	@echo "prove-a512-bad: PASS the three bad inputs failed"
+
+# Each clone and merge of the copies stage paired with its original, by the
+# compact build's proof, against the derivative's own synthesis
+A512_COPIES_PROOF = $(MAKE) --no-print-directory PROOF_TOP=xpic_cru_a512 COMPACT_DIR=$(A512_DIR) \
+  METAL_SYNTH_NETLIST=$(A512_SYNTH_NETLIST) PROOF_LIBS='$(A512_PROOF_LIBS)' \
+  COMPACT_PAIRS_DIR=$(A512_DIR)/copies_proof COMPACT_BAD_DIR=$(A512_DIR)/copies_proof_bad \
+  COMPACT_PROOF_DIR=$(EQCHECK_DIR)/a512_copies COMPACT_PROOF_DEPS= COMPACT_REFERENCE="the derivative's synthesis" \
+  COMPACT_PROOF_NAMING="--title 'a512 copies proof' --side 'the derivative'" \
+  COMPACT_COPY_SCRIPT="python3 scripts/t3_copies.py --title 'a512 copies'"
+.PHONY: prove-a512-copies prove-a512-copies-bad
+prove-a512-copies:
+	@$(A512_COPIES_PROOF) prove-compact
+	@echo "prove-a512-copies: PASS every clone and merge of $(A512_DIR)/place/xpic_cru_copies.tsv paired with its original"
+
+prove-a512-copies-bad:
+	@$(A512_COPIES_PROOF) prove-compact-bad
+	@echo "prove-a512-copies-bad: PASS"

@@ -11,6 +11,7 @@ COMPACT_PAIRS_DIR ?= $(COMPACT_DIR)/proof$(COMPACT_STITCHED:%=_%)
 COMPACT_PROOF_DIR ?= $(EQCHECK_DIR)/compact$(COMPACT_STITCHED:%=_%)
 COMPACT_BAD_DIR ?= $(COMPACT_DIR)/proof_bad
 COMPACT_PROOF_NAMING = --title 'compact proof' --side 'the build'
+COMPACT_REFERENCE ?= 1.2's synthesis
 COMPACT_COPY_SCRIPT = python3 scripts/t3_copies.py --title 'compact copies'
 
 # Stage options of the pairing
@@ -41,7 +42,7 @@ COMPACT_PAIRED_CLAIM = $(GRADE_PAIRED_CLAIM) and (.assumes | length) == 3 \
 COMPACT_PROOF_DEPS ?= metal-synth
 prove-compact: $(COMPACT_PROOF_DEPS)
 	@$(MAKE) --no-print-directory prove-compact-netlist
-	@echo "prove-compact: PASS the $(COMPACT_PROOF_STAGE) netlist equals 1.2's synthesis with $$(grep -c '^clone' \
+	@echo "prove-compact: PASS the $(COMPACT_PROOF_STAGE) netlist equals $(COMPACT_REFERENCE) with $$(grep -c '^clone' \
 	  $(COMPACT_PAIRS_DIR)/pairs.txt) clones and $$(grep -c '^merge' $(COMPACT_PAIRS_DIR)/pairs.txt) merged registers paired"
 
 # Pair every clone and merged register of the record, then prove register by register

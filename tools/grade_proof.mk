@@ -26,6 +26,8 @@ GATE_FAULT = .verdict == "NOT-EQUIVALENT" and .exit_code == 1 \
 # $(6): name of the claim of a paired proof
 # Only one verdict line may stand, and the report must hold the claim: every
 # register paired by name and no point left open.
+# Top module of both sides, which a build whose top is renamed on both names
+PROOF_TOP ?= xpic_cru
 define netlist_proof
 	@test -f $(METAL_SYNTH_NETLIST) || { echo "$(1): FAIL $(METAL_SYNTH_NETLIST) is missing"; exit 1; }
 	@test -f $(2) || { echo "$(1): FAIL $(2) is missing"; exit 1; }
@@ -43,8 +45,8 @@ define netlist_proof
 	libs=""; for lib in $(PROOF_LIBS); do libs="$$libs$${libs:+, }'$$lib'"; done; \
 	{ \
 	  echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
-	  echo "verilog_design1_top: 'xpic_cru'"; \
-	  echo "verilog_design2_top: 'xpic_cru'"; \
+	  echo "verilog_design1_top: '$(PROOF_TOP)'"; \
+	  echo "verilog_design2_top: '$(PROOF_TOP)'"; \
 	  echo "liberty_files: [$$libs]"; \
 	  echo "clock: ['clk', 'reg_clk']"; \
 	  echo "control_rule: off"; \
