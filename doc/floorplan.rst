@@ -1554,6 +1554,10 @@ registers, and the most loaded register drives 20 loads (run r33).
      - 67,987 um2
      - 79,740 um
 
+``make prove-a512-copies`` proves the stage's netlist equal to the
+derivative's synthesis with every clone and merge paired with its original,
+and ``make prove-a512-copies-bad`` sees bad pairings fail.
+
 The spare groups stand on 1.1's 150 um grid, 49 groups of 539 cells with
 their ties, off the chains and trees. The chains are eight: seven of 630 or
 631 flip-flops on ``clk`` and one of 81 on ``reg_clk``.

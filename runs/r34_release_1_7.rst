@@ -66,3 +66,13 @@ input of every layout stage, so the derivative was laid out again in the
 project's checkout from that commit, to the same sums, and its hand-off was
 written again there. The release run's own stage report carries the read of
 port B as the worst path of its alignment section and no row of port A.
+
+The project's proof that pairs each clone and merge of the copies stage with
+its original came after the release run as well (``make prove-a512-copies``
+and ``make prove-a512-copies-bad``, commit ``a5aab4f``). On the layout at
+the release sums it proved the copies netlist equal to the derivative's
+synthesis with 526 clones and 956 merged registers paired (5,468 registers,
+17,585 points), and saw an absent clone, a clone that loads another bit and
+a merged register with a bad partner fail. ``make a512-checks`` in the
+project's checkout at ``519487c`` passed on the relaid layout; the copies
+proof joined the checks at ``a5aab4f`` and was run there on its own.

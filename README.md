@@ -540,6 +540,7 @@ and the NCO table on the north edge.
 | --- | --- | --- | --- | --- |
 | Function | 1.2's with a 512-word buffer | 12 of 12 | 12 of 12 runs of its own case set on RTL and netlists; 18 of 18 planted faults (8 of the depth, 10 of 1.1 and 1.2) | sign-off `bench`, `gatesim`, `faults` |
 | Unchanged units | each proved equal to 1.2's | | `u_regif`, `u_canc`, `u_carrier`, `u_est` equal, registers paired by name; a changed gate fails | `make prove-a512`, `prove-a512-bad` |
+| Register copies | made from placed loads; sign-off `equiv` and `rtl`; each clone and merge paired | 1,533 registers, 97,620 um2, 139,780 um of wire (without the copies stage) | 1,069 registers, 67,987 um2, 79,740 um; 526 clones and 956 merges paired with their originals, bad pairings fail; `equiv` and `rtl` pass | `make a512-copies-report`, `prove-a512-copies`, `prove-a512-copies-bad`; sign-off `equiv`, `rtl` |
 | Outline | 1.0's die, at most 1,677,400 um2 | 1,579.20 x 1,062.18 um | 1,579.20 x 1,062.18 um = 1,677,395 um2 | sign-off `goals` |
 | Pins | 1.2's at their places, `bist_addr[8]` added | | 253 of 253 at their places, one added | `make check-a512-pin-places`, `check-a512-pins` |
 | Utilization | recorded against 1.2's 68.6% routed | 60.4% at synthesis, 68.6% routed | 63.9% at synthesis, 69.4% placed, 71.0% routed | flow reports, run r33 |
