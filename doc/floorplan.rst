@@ -1488,6 +1488,11 @@ extraction.
      - +0.660, +0.664 ns
      - +3.358, +3.361 ns
      - +4.890, +4.890 ns
+   * - The same with the pins at the registers' mean, derived by taking
+       the mean offset off
+     - -0.090, -0.086 ns
+     - +2.879, +2.882 ns
+     - +4.563, +4.563 ns
    * - Setup into the enables, address and data pins
      - +3.556, +5.610, +5.490 ns
      - +5.034, +6.247, +6.164 ns
