@@ -74,5 +74,5 @@ the release sums it proved the copies netlist equal to the derivative's
 synthesis with 526 clones and 956 merged registers paired (5,468 registers,
 17,585 points), and saw an absent clone, a clone that loads another bit and
 a merged register with a bad partner fail. ``make a512-checks`` in the
-project's checkout at ``519487c`` passed on the relaid layout; the copies
-proof joined the checks at ``a5aab4f`` and was run there on its own.
+project's checkout passed on the relaid layout at ``519487c``, and again at
+``a5de1b0`` with the copies proof among its checks.
