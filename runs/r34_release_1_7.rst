@@ -57,7 +57,8 @@ clone's build folder, ``signoff run signoff/xpic_cru_a512.toml --release -j
 ``xpic_cru_a512``, each byte for byte the view that the abstract and
 pin-order checks passed on. CI (``.ci/run``) on a clean clone of commit
 ``9364dd6`` with an empty ``HOME`` passed 20 of 20 steps in 850 s, with the
-release run beside it on the same machine.
+release run beside it on the same machine, and on one of ``a5de1b0`` in
+715 s.
 
 After the release run the stage report gained a table of the alignment
 buffer's reads (port A +0.660 ns, port B +0.664 ns of setup at the slow
