@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/metal"
+      "tests/cases/rev12"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
