@@ -266,36 +266,43 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 METAL_DIR ?= build/metal
 METAL_SRC := $(METAL_DIR)/src
 METAL_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/metal/*.patch))
+# Revision 1.2 laid out anew takes the patches of rev12/ after those of 1.2,
+# and every later build starts from it
+REV12_DIR ?= build/rev12
+REV12_SRC := $(REV12_DIR)/src
+REV12_PATCHES := $(METAL_PATCHES) $(sort $(wildcard rev12/*.patch))
 # The 150 MHz grade is revision 1.2 with patches of its own applied last
 GRADE_DIR ?= build/grade
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := $(METAL_PATCHES) $(sort $(wildcard grade/*.patch))
+GRADE_PATCHES := $(REV12_PATCHES) $(sort $(wildcard grade/*.patch))
 # The low-power build is revision 1.2 with its power patch applied last
 LP_DIR ?= build/lp
 LP_SRC := $(LP_DIR)/src
-LP_PATCHES := $(METAL_PATCHES) $(sort $(wildcard lowpower/*.patch))
+LP_PATCHES := $(REV12_PATCHES) $(sort $(wildcard lowpower/*.patch))
 # The three-tap derivative is revision 1.2 with TAPS at 3, and patches of its own applied last
 # An arrangement of the taps other than the adopted one is laid out in a
 # folder of its own, from the same source
 T3_ARRANGEMENT ?= bands
 T3_DIR ?= build/t3$(if $(filter-out bands,$(T3_ARRANGEMENT)),_$(T3_ARRANGEMENT))
 T3_SRC := build/t3/src
-T3_PATCHES := $(METAL_PATCHES) $(sort $(wildcard t3/*.patch))
+T3_PATCHES := $(REV12_PATCHES) $(sort $(wildcard t3/*.patch))
 # The compact build is revision 1.2 with its top module renamed, and the
 # benches' instances with it
 COMPACT_DIR ?= build/compact
 COMPACT_SRC := $(COMPACT_DIR)/src
-COMPACT_PATCHES := $(METAL_PATCHES) $(sort $(wildcard compact/*.patch))
+COMPACT_PATCHES := $(REV12_PATCHES) $(sort $(wildcard compact/*.patch))
 # The long-reach derivative is revision 1.2 with the 512-entry alignment
 # buffer, every module renamed
 A512_DIR ?= build/a512
 A512_SRC := $(A512_DIR)/src
-A512_PATCHES := $(METAL_PATCHES) $(sort $(wildcard a512/*.patch))
-.PHONY: eco-src metal-src grade-src lp-src t3-src compact-src a512-src
+A512_PATCHES := $(REV12_PATCHES) $(sort $(wildcard a512/*.patch))
+.PHONY: eco-src metal-src rev12-src grade-src lp-src t3-src compact-src a512-src
 eco-src:
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 metal-src:
 	$(call patched_copy,$(METAL_SRC),$(METAL_PATCHES))
+rev12-src:
+	$(call patched_copy,$(REV12_SRC),$(REV12_PATCHES))
 grade-src:
 	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
 lp-src:
@@ -407,3 +414,4 @@ check-cases-bad:
 -include tools/t3.mk
 -include tools/compact.mk
 -include tools/a512.mk
+-include tools/rev12.mk
