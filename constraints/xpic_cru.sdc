@@ -41,8 +41,6 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   # The reset synchronizers and scan outputs follow functional mode
   set_case_analysis 0 [get_ports test_mode]
-  # BIST is off, so the collar leaves every memory port to the data path
-  set_case_analysis 0 [get_ports bist_en]
 } elseif {$sdc_mode eq "shift"} {
   # Every flip-flop takes its scan input
   set_case_analysis 1 [get_ports scan_en]
