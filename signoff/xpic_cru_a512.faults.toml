@@ -90,3 +90,46 @@ fails = "bench"
 name = "mark_gated_clock"
 build = "sed -i -e '/slot was processed with the old set/{n;s/posedge clk or/posedge gclk or/;}' build/a512/src/rtl/cru_phase_est_a512.sv"
 fails = "bench"
+
+# Faults of the register port's reset domains, the slicer grid and the set
+# attach, planted in the build's copy. Each undoes one part of the change
+# that made revision 1.2's layout anew, and must make the bench fail.
+[[fault]]
+name = "handshake_in_main_reset"
+build = "sed -i -e 's/(port_rst_n),$/(core_rst_n),/' build/a512/src/rtl/xpic_cru_a512.sv"
+fails = "bench"
+
+[[fault]]
+name = "read_hold_in_main_reset"
+build = "sed -i -e '/posedge read_clk or negedge port_rst_n/{s/port_rst_n/rst_n/;n;s/port_rst_n/rst_n/;}' build/a512/src/rtl/cru_regs_a512.sv"
+fails = "bench"
+
+[[fault]]
+name = "access_during_main_reset"
+build = "sed -i -e 's/assign access = req_s2 \\& ~busy \\& run_d2;/assign access = req_s2 \\& ~busy;/' build/a512/src/rtl/cru_regs_a512.sv"
+fails = "bench"
+
+[[fault]]
+name = "attach_blocked_in_bist"
+build = "sed -i -e 's/assign mark_ok = armed \\& ~travelling;/assign mark_ok = armed \\& ~travelling \\& ~bist_active;/' build/a512/src/rtl/cru_regs_a512.sv"
+fails = "bench"
+
+[[fault]]
+name = "take_blocked_in_bist"
+build = "sed -i -e 's/assign mark_take = mark;/assign mark_take = mark \\& ~bist_active;/' build/a512/src/rtl/cru_regs_a512.sv"
+fails = "bench"
+
+[[fault]]
+name = "grid_without_headroom"
+build = "sed -e 's/^module cru_slicer /module cru_slicer_a512 /' rtl/cru_slicer.sv > build/a512/src/rtl/cru_slicer_a512.sv"
+fails = "bench"
+
+[[fault]]
+name = "phase_error_unscaled"
+build = "sed -i -e 's/    \\.SHIFT (6),/    .SHIFT (8),/' build/a512/src/rtl/cru_carrier_a512.sv"
+fails = "bench"
+
+[[fault]]
+name = "lms_step_unscaled"
+build = "sed -i -e 's/    \\.PRE       (4),/    .PRE       (2),/' build/a512/src/rtl/cru_tap_a512.sv"
+fails = "bench"
