@@ -94,23 +94,21 @@ power-sources: $(FINAL_DEF)
 	  || cp build/power/xpic_cru.power.toml signoff/xpic_cru.power.toml
 
 # Rebuild every layout to GDS, run the whole sign-off and the project's own
-# checks on each: the block, the revision 1.1 ECO on its layout and the
-# revision 1.2 metal-only ECO on the 1.1 layout, one after the other, and
-# beside them the 150 MHz grade and the low-power build, each built on its
-# own. The 1.2 synthesis, which all read, is made first, and the proofs take
-# it as it is. Revision 1.2 is then measured over the low-power build's
-# window, the three-tap derivative is built, signed off and measured over the
-# same window, beside it the compact build and the long-reach derivative are
-# built, signed off and measured over the whole run, and every layout is held
-# to the sums of its release.
+# checks on each: revision 1.2, and beside it the 150 MHz grade and the
+# low-power build, each built on its own. The 1.2 synthesis, which the proofs
+# of the later builds read, is made first and taken as it is. Revision 1.2 is
+# then measured over the low-power build's window, the three-tap derivative
+# is built, signed off and measured over the same window, beside it the
+# compact build and the long-reach derivative are built, signed off and
+# measured over the whole run, and every layout is held to its sums.
+# The 1.0 and 1.1 layouts and the 1.2 metal-only ECO are not rebuilt here;
+# the README names the commit that rebuilds them.
 # Only SIGNOFF PASS is signed off; every step runs even if one before it
 # fails, and the target fails if any does.
 # SIGNOFF_FLAGS takes --record after a change that moves the recorded
 # figures, or --release for the release bars.
-SIGNOFF_OUT ?= build/signoff/xpic_cru
-ECO_SIGNOFF_OUT ?= build/signoff/xpic_cru-eco
-METAL_SIGNOFF_OUT ?= build/signoff/xpic_cru-metal
-METAL_WINDOW_OUT ?= build/signoff/xpic_cru-metal-window
+REV12_SIGNOFF_OUT ?= build/signoff/xpic_cru-rev12
+REV12_WINDOW_OUT ?= build/signoff/xpic_cru-rev12-window
 GRADE_SIGNOFF_OUT ?= build/signoff/xpic_cru_150
 GRADE_SIGNOFF_LOG ?= build/signoff/xpic_cru_150.log
 LP_SIGNOFF_OUT ?= build/signoff/xpic_cru_lp
@@ -123,22 +121,22 @@ COMPACT_RUN_OUT ?= build/signoff/xpic_cru_compact-run
 A512_SIGNOFF_LOG ?= build/signoff/xpic_cru_a512.log
 A512_RUN_OUT ?= build/signoff/xpic_cru_a512-run
 SIGNOFF_FLAGS ?=
-.PHONY: revisions-signoff grade-signoff lp-signoff
+.PHONY: rev12-signoff grade-signoff lp-signoff
 signoff:
 	@mkdir -p $(dir $(GRADE_SIGNOFF_LOG)) $(dir $(LP_SIGNOFF_LOG))
-	@echo "signoff: the 150 MHz grade and the low-power build are built and signed off beside the revisions,"
+	@echo "signoff: the 150 MHz grade and the low-power build are built and signed off beside revision 1.2,"
 	@echo "signoff: and the three-tap derivative, the compact build and the long-reach derivative after them, side by side"
 	@echo "signoff: logs in $(GRADE_SIGNOFF_LOG), $(LP_SIGNOFF_LOG), $(T3_SIGNOFF_LOG), $(COMPACT_SIGNOFF_LOG) and $(A512_SIGNOFF_LOG)"
-	$(MAKE) --no-print-directory metal-synth
+	$(MAKE) --no-print-directory rev12-synth
 	@status=0; \
 	$(MAKE) --no-print-directory grade-signoff GRADE_PROOF_DEPS= > $(GRADE_SIGNOFF_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory lp-signoff LP_PROOF_DEPS=lp-synth > $(LP_SIGNOFF_LOG) 2>&1 & lp=$$!; \
-	$(MAKE) --no-print-directory revisions-signoff || status=1; \
+	$(MAKE) --no-print-directory rev12-signoff || status=1; \
 	wait $$grade || { status=1; echo "signoff: the 150 MHz grade failed, see $(GRADE_SIGNOFF_LOG)"; }; \
 	wait $$lp || { status=1; echo "signoff: the low-power build failed, see $(LP_SIGNOFF_LOG)"; }; \
 	grep -E "^SIGNOFF |^grade-checks: |^signoff: " $(GRADE_SIGNOFF_LOG); \
 	grep -E "^SIGNOFF |^lp-checks: |^signoff: |^figures: " $(LP_SIGNOFF_LOG); \
-	signoff run signoff/measure/metal_window.toml --only power -j 8 --out $(METAL_WINDOW_OUT) || status=1; \
+	signoff run signoff/measure/rev12_window.toml --only power -j 8 --out $(REV12_WINDOW_OUT) || status=1; \
 	$(MAKE) --no-print-directory compact-signoff COMPACT_PROOF_DEPS= > $(COMPACT_SIGNOFF_LOG) 2>&1 & compact=$$!; \
 	$(MAKE) --no-print-directory a512-signoff A512_PROOF_DEPS= > $(A512_SIGNOFF_LOG) 2>&1 & a512=$$!; \
 	$(MAKE) --no-print-directory t3-signoff > $(T3_SIGNOFF_LOG) 2>&1 \
@@ -154,15 +152,10 @@ signoff:
 	$(MAKE) --no-print-directory check-sums check-sums-bad || status=1; \
 	exit $$status
 
-revisions-signoff: final power-sources views eco-views metal-views
+rev12-signoff: rev12-views
 	@status=0; \
-	signoff run signoff/xpic_cru.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) checks CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) \
-	  CHECK_SPEF=$(VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef || status=1; \
-	signoff run signoff/xpic_cru_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	signoff run signoff/xpic_cru_metal.toml -j 8 $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT) || status=1; \
-	$(MAKE) metal-checks || status=1; \
+	signoff run $(REV12_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(REV12_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory rev12-checks || status=1; \
 	exit $$status
 
 grade-signoff: grade-views
@@ -179,11 +172,9 @@ lp-signoff: lp-views
 	signoff run signoff/measure/lp_run.toml --only power -j 6 --out $(LP_RUN_OUT) || status=1; \
 	exit $$status
 
-# Every release's final DEF and netlist against the sums of its release build
-# The ECOs check 1.0 and 1.1 again before they start from them. Each
-# layout is checked before the target fails.
-RELEASE_SUMS = 1.0:$(FINAL_DIR):eco/baseline 1.1:$(ECO_FINAL_DIR):eco/metal/baseline \
-  1.2:$(METAL_FINAL_DIR):eco/metal/release grade:$(GRADE_FINAL_DIR):grade/release \
+# Every build's final DEF and netlist against its committed sums
+# Each layout is checked before the target fails.
+RELEASE_SUMS = 1.2:$(REV12_FINAL_DIR):rev12/release grade:$(GRADE_FINAL_DIR):grade/release \
   lp:$(LP_FINAL_DIR):lowpower/release t3:$(T3_FINAL_DIR):t3/release compact:$(COMPACT_FINAL_DIR):compact/release \
   a512:$(A512_FINAL_DIR):a512/release
 SUMS_BAD_DIR = build/sums_bad
@@ -202,9 +193,9 @@ check-sums:
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-sums: PASS"; else echo "check-sums: FAIL"; fi; exit $$status
 
-# A copy of the files of the grade, the low-power build, the derivatives and
-# the compact build, each with one byte of its final netlist changed, must fail
-SUMS_BAD = grade:$(GRADE_FINAL_DIR):grade/release lp:$(LP_FINAL_DIR):lowpower/release \
+# A copy of the files of every build, each with one byte of its final
+# netlist changed, must fail
+SUMS_BAD = 1.2:$(REV12_FINAL_DIR):rev12/release grade:$(GRADE_FINAL_DIR):grade/release lp:$(LP_FINAL_DIR):lowpower/release \
   t3:$(T3_FINAL_DIR):t3/release compact:$(COMPACT_FINAL_DIR):compact/release a512:$(A512_FINAL_DIR):a512/release
 check-sums-bad:
 	@for entry in $(SUMS_BAD); do \
@@ -317,25 +308,29 @@ a512-src:
 # Regenerate the test cases of each revision with its patched model and generator
 ECO_CASES ?= tests/cases/eco
 METAL_CASES ?= tests/cases/metal
+REV12_CASES ?= tests/cases/rev12
 GRADE_CASES ?= tests/cases/grade
 T3_CASES ?= tests/cases/t3
-.PHONY: eco-cases metal-cases grade-cases t3-cases check-cases check-cases-bad
+.PHONY: eco-cases metal-cases rev12-cases grade-cases t3-cases check-cases check-cases-bad
 eco-cases: eco-src
 	python3 $(ECO_SRC)/model/gen_cases.py --out $(ECO_CASES)
 metal-cases: metal-src
 	python3 $(METAL_SRC)/model/gen_cases.py --out $(METAL_CASES)
+rev12-cases: rev12-src
+	python3 $(REV12_SRC)/model/gen_cases.py --out $(REV12_CASES)
 
-# The 150 MHz grade runs the 1.2 model and generator at its own clk period
+# The 150 MHz grade runs the model and generator of revision 1.2 laid out
+# anew at its own clk period
 GRADE_CLK_PS := 6667
-grade-cases: grade-src
-	python3 $(GRADE_SRC)/model/gen_cases.py --clk-ps $(GRADE_CLK_PS) --out $(GRADE_CASES)
+grade-cases: rev12-src
+	python3 $(REV12_SRC)/model/gen_cases.py --clk-ps $(GRADE_CLK_PS) --out $(GRADE_CASES)
 
-# The three-tap derivative runs the 1.2 model and generator with three taps
+# The three-tap derivative runs the same model and generator with three taps
 T3_CASE_TAPS := 3
-t3-cases: metal-src
-	python3 $(METAL_SRC)/model/gen_cases.py --taps $(T3_CASE_TAPS) --out $(T3_CASES)
+t3-cases: rev12-src
+	python3 $(REV12_SRC)/model/gen_cases.py --taps $(T3_CASE_TAPS) --out $(T3_CASES)
 
-# The long-reach derivative runs its own copy of the 1.2 model and generator
+# The long-reach derivative runs its own copy of that model and generator
 # with an alignment buffer of 512 words
 A512_CASES ?= tests/cases/a512
 A512_CASE_DEPTH := 512
@@ -366,12 +361,13 @@ compare_case_set = runs=$$( { ls $(3); for folder in $(2)/*/; do \
 # Regenerate every set under build/cases_check and compare it with the
 # committed set; every set is checked before the target fails
 CASES_CHECK_DIR ?= build/cases_check
-check-cases: eco-src metal-src grade-src a512-src
+check-cases: eco-src metal-src rev12-src a512-src
 	@status=0; \
 	for set in 1.0:model:tests/cases:: 1.1:$(ECO_SRC)/model:$(ECO_CASES):: \
-	  1.2:$(METAL_SRC)/model:$(METAL_CASES):: grade:$(GRADE_SRC)/model:$(GRADE_CASES):$(GRADE_CLK_PS): \
-	  t3:$(METAL_SRC)/model:$(T3_CASES)::$(T3_CASE_TAPS) a512:$(A512_SRC)/model:$(A512_CASES):::$(A512_CASE_DEPTH) \
-	  a512-default-1.2:$(A512_SRC)/model:$(METAL_CASES):: a512-default-grade:$(A512_SRC)/model:$(GRADE_CASES):$(GRADE_CLK_PS): \
+	  1.2:$(METAL_SRC)/model:$(METAL_CASES):: rev12:$(REV12_SRC)/model:$(REV12_CASES):: \
+	  grade:$(REV12_SRC)/model:$(GRADE_CASES):$(GRADE_CLK_PS): \
+	  t3:$(REV12_SRC)/model:$(T3_CASES)::$(T3_CASE_TAPS) a512:$(A512_SRC)/model:$(A512_CASES):::$(A512_CASE_DEPTH) \
+	  a512-default-rev12:$(A512_SRC)/model:$(REV12_CASES):: a512-default-grade:$(A512_SRC)/model:$(GRADE_CASES):$(GRADE_CLK_PS): \
 	  a512-default-t3:$(A512_SRC)/model:$(T3_CASES)::$(T3_CASE_TAPS); do \
 	  IFS=: read name generator committed period taps depth <<< "$$set"; \
 	  out=$(CASES_CHECK_DIR)/$$name; \
