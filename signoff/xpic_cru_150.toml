@@ -126,7 +126,7 @@ fails = "bench"
 
 [[fault]]
 name = "grid_without_headroom"
-build = "sed rtl/cru_slicer.sv > build/grade/src/rtl/cru_slicer.sv"
+build = "cp rtl/cru_slicer.sv build/grade/src/rtl/cru_slicer.sv"
 fails = "bench"
 
 [[fault]]

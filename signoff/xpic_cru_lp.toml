@@ -122,7 +122,7 @@ fails = "bench"
 
 [[fault]]
 name = "grid_without_headroom"
-build = "sed rtl/cru_slicer.sv > build/lp/src/rtl/cru_slicer.sv"
+build = "cp rtl/cru_slicer.sv build/lp/src/rtl/cru_slicer.sv"
 fails = "bench"
 
 [[fault]]

@@ -114,7 +114,7 @@ fails = "bench"
 
 [[fault]]
 name = "grid_without_headroom"
-build = "sed rtl/cru_slicer.sv > build/rev12/src/rtl/cru_slicer.sv"
+build = "cp rtl/cru_slicer.sv build/rev12/src/rtl/cru_slicer.sv"
 fails = "bench"
 
 [[fault]]
