@@ -10,14 +10,14 @@ A512_NAMES_DERIVATIVE = $(A512_FINAL_DIR)/xpic_cru.v $(A512_FINAL_DIR)/xpic_cru.
   $(foreach corner,$(VIEW_CORNERS),xpic_cru_$(corner).lib xpic_cru_$(corner).spef))
 A512_NAMES_DEF = $(A512_FINAL_DIR)/xpic_cru.def
 
-# The 1.2 release layout, with its Liberty and SPEF
-A512_NAMES_RELEASE = $(addprefix $(METAL_FINAL_DIR)/,xpic_cru.v xpic_cru.gds xpic_cru.lef) \
-  $(foreach corner,$(VIEW_CORNERS),$(METAL_VIEWS_DIR)/xpic_cru_$(corner).lib $(METAL_VIEWS_DIR)/xpic_cru_$(corner).spef)
+# The 1.2 layout, with its Liberty and SPEF
+A512_NAMES_RELEASE = $(addprefix $(REV12_FINAL_DIR)/,xpic_cru.v xpic_cru.gds xpic_cru.lef) \
+  $(foreach corner,$(VIEW_CORNERS),$(REV12_VIEWS_DIR)/xpic_cru_$(corner).lib $(REV12_VIEWS_DIR)/xpic_cru_$(corner).spef)
 
 # Stop on a missing file and name the target that builds it
 # The check runs on layouts that are already built, so it never starts a
 # layout of its own: the derivative's files come from make a512 and make
-# a512-views, the 1.2 files from make metal and make metal-views.
+# a512-views, the 1.2 files from make rev12-views.
 define names_inputs
 	@missing=0; \
 	for file in $(A512_NAMES_DERIVATIVE) $(A512_NAMES_DEF); do \
@@ -25,7 +25,7 @@ define names_inputs
 	    missing=1; }; \
 	done; \
 	for file in $(A512_NAMES_RELEASE); do \
-	  test -f $$file || { echo "$(1): FAIL $$file is missing, make metal and make metal-views build the 1.2 files"; \
+	  test -f $$file || { echo "$(1): FAIL $$file is missing, make rev12-views builds the 1.2 files"; \
 	    missing=1; }; \
 	done; \
 	test $$missing -eq 0
@@ -48,8 +48,8 @@ check-a512-names-bad:
 	@mkdir -p $(A512_NAMES_BAD)
 	@echo "check-a512-names-bad: the 1.2 stream as the derivative's must clash on the top"
 	@$(call expect_failure,check-a512-names-bad,\
-	  $(A512_CHECK_NAMES) --derivative $(A512_NAMES_KEPT) $(METAL_FINAL_DIR)/xpic_cru.gds --two-tap $(A512_NAMES_RELEASE),\
-	  $(A512_NAMES_BAD)/release.log,names: clash xpic_cru: derivative $(METAL_FINAL_DIR)/xpic_cru.gds)
+	  $(A512_CHECK_NAMES) --derivative $(A512_NAMES_KEPT) $(REV12_FINAL_DIR)/xpic_cru.gds --two-tap $(A512_NAMES_RELEASE),\
+	  $(A512_NAMES_BAD)/release.log,names: clash xpic_cru: derivative $(REV12_FINAL_DIR)/xpic_cru.gds)
 
 	@echo "check-a512-names-bad: the derivative's stream without its prefix must clash on the vias"
 	@printf 'set stream_cell_prefix {}\n' > $(A512_NAMES_BAD)/no_prefix.tcl

@@ -23,7 +23,7 @@ A512_BAD_DIR ?= $(A512_PROOF_DIR)_bad
 
 # Prove each unit that the patch only renames against its 1.2 synthesis
 # make signoff and parallel builds may empty A512_PROOF_DEPS, as for the grade.
-A512_PROOF_DEPS ?= metal-synth
+A512_PROOF_DEPS ?= rev12-synth
 prove-a512: a512-synth $(A512_PROOF_DEPS)
 	@$(MAKE) --no-print-directory a512-proof-units
 	@$(MAKE) --no-print-directory prove-a512-units
@@ -57,7 +57,7 @@ endef
 
 a512-proof-hierarchy:
 	$(call hierarchy_run,derivative,$(A512_SYNTH_NETLIST))
-	$(call hierarchy_run,reference,$(METAL_SYNTH_NETLIST))
+	$(call hierarchy_run,reference,$(REV12_SYNTH_NETLIST))
 
 # Cut each unit out of both hierarchies
 # A unit's ports are named after their sources, found through buffers and
@@ -172,7 +172,7 @@ prove-a512-bad: a512-synth $(A512_PROOF_DEPS)
 # Each clone and merge of the copies stage paired with its original, by the
 # compact build's proof, against the derivative's own synthesis
 A512_COPIES_PROOF = $(MAKE) --no-print-directory PROOF_TOP=xpic_cru_a512 COMPACT_DIR=$(A512_DIR) \
-  METAL_SYNTH_NETLIST=$(A512_SYNTH_NETLIST) PROOF_LIBS='$(A512_PROOF_LIBS)' \
+  REV12_SYNTH_NETLIST=$(A512_SYNTH_NETLIST) PROOF_LIBS='$(A512_PROOF_LIBS)' \
   COMPACT_PAIRS_DIR=$(A512_DIR)/copies_proof COMPACT_BAD_DIR=$(A512_DIR)/copies_proof_bad \
   COMPACT_PROOF_DIR=$(EQCHECK_DIR)/a512_copies COMPACT_PROOF_DEPS= COMPACT_REFERENCE="the derivative's synthesis" \
   COMPACT_PROOF_NAMING="--title 'a512 copies proof' --side 'the derivative'" \

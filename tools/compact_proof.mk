@@ -39,7 +39,7 @@ COMPACT_PAIRED_CLAIM = $(GRADE_PAIRED_CLAIM) and (.assumes | length) == 3 \
 # Prove the netlist of the copies stage against the 1.2 synthesis
 # The stage's record and netlist are taken as they are, never made here.
 # make signoff and parallel builds may empty COMPACT_PROOF_DEPS, as for the grade.
-COMPACT_PROOF_DEPS ?= metal-synth
+COMPACT_PROOF_DEPS ?= rev12-synth
 prove-compact: $(COMPACT_PROOF_DEPS)
 	@$(MAKE) --no-print-directory prove-compact-netlist
 	@echo "prove-compact: PASS the $(COMPACT_PROOF_STAGE) netlist equals $(COMPACT_REFERENCE) with $$(grep -c '^clone' \
@@ -62,20 +62,20 @@ prove-compact-netlist:
 	  || { echo "prove-compact: FAIL COMPACT_PROOF_STAGE is $(COMPACT_PROOF_STAGE), not copies, placed or final"; exit 1; }
 	@test -f $(COMPACT_RECORD) || { echo "prove-compact: FAIL $(COMPACT_RECORD) is missing, the copies stage has not run"; exit 1; }
 	@test -f $(COMPACT_CANDIDATE) || { echo "prove-compact: FAIL $(COMPACT_CANDIDATE) is missing"; exit 1; }
-	@test -f $(METAL_SYNTH_NETLIST) || { echo "prove-compact: FAIL $(METAL_SYNTH_NETLIST) is missing"; exit 1; }
-	@echo "prove-compact: $(COMPACT_CANDIDATE) ($(COMPACT_PROOF_STAGE)) against $(METAL_SYNTH_NETLIST), paired by $(COMPACT_RECORD)"
+	@test -f $(REV12_SYNTH_NETLIST) || { echo "prove-compact: FAIL $(REV12_SYNTH_NETLIST) is missing"; exit 1; }
+	@echo "prove-compact: $(COMPACT_CANDIDATE) ($(COMPACT_PROOF_STAGE)) against $(REV12_SYNTH_NETLIST), paired by $(COMPACT_RECORD)"
 	@rm -rf $(COMPACT_PAIRS_DIR)
 	@mkdir -p $(COMPACT_PAIRS_DIR)
 	@$(COMPACT_COPY_SCRIPT) record $(addprefix --lib ,$(PROOF_LIBS)) --record $(COMPACT_RECORD) \
 	  $(COMPACT_PAIRING_$(COMPACT_PROOF_STAGE)) --golden-out $(COMPACT_PAIRS_DIR)/reference.v \
 	  --candidate-out $(COMPACT_PAIRS_DIR)/compact.v --summary $(COMPACT_PAIRS_DIR)/pairs.txt \
-	  $(METAL_SYNTH_NETLIST) $(COMPACT_CANDIDATE)
+	  $(REV12_SYNTH_NETLIST) $(COMPACT_CANDIDATE)
 
 	$(if $(COMPACT_STITCHED),@for side in reference compact; do \
 	  python3 tools/drop_ports.py scan_out $(COMPACT_PAIRS_DIR)/$$side.v $(COMPACT_PAIRS_DIR)/$$side.ports.v \
 	    && mv $(COMPACT_PAIRS_DIR)/$$side.ports.v $(COMPACT_PAIRS_DIR)/$$side.v || exit 1; \
 	done)
-	@$(MAKE) --no-print-directory prove-compact-paired METAL_SYNTH_NETLIST=$(COMPACT_PAIRS_DIR)/reference.v
+	@$(MAKE) --no-print-directory prove-compact-paired REV12_SYNTH_NETLIST=$(COMPACT_PAIRS_DIR)/reference.v
 
 prove-compact-paired:
 	$(call netlist_proof,prove-compact,$(COMPACT_PAIRS_DIR)/compact.v,$(COMPACT_PROOF_DIR),$(COMPACT_PROOF_NAMING),$(COMPACT_PROOF_JOB),COMPACT_PAIRED_CLAIM)

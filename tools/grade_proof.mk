@@ -29,13 +29,13 @@ GATE_FAULT = .verdict == "NOT-EQUIVALENT" and .exit_code == 1 \
 # Top module of both sides, which a build whose top is renamed on both names
 PROOF_TOP ?= xpic_cru
 define netlist_proof
-	@test -f $(METAL_SYNTH_NETLIST) || { echo "$(1): FAIL $(METAL_SYNTH_NETLIST) is missing"; exit 1; }
+	@test -f $(REV12_SYNTH_NETLIST) || { echo "$(1): FAIL $(REV12_SYNTH_NETLIST) is missing"; exit 1; }
 	@test -f $(2) || { echo "$(1): FAIL $(2) is missing"; exit 1; }
 	@rm -rf $(3)
 	@mkdir -p $(3)/in
-	@cp $(METAL_SYNTH_NETLIST) $(3)/in/golden.v
+	@cp $(REV12_SYNTH_NETLIST) $(3)/in/golden.v
 	@cp $(2) $(3)/in/candidate.v
-	@echo "$(1): $(2) against $(METAL_SYNTH_NETLIST) in $(3)"
+	@echo "$(1): $(2) against $(REV12_SYNTH_NETLIST) in $(3)"
 
 	@$(PROOF_SCRIPT) registers $(addprefix --lib ,$(PROOF_LIBS)) $(4) \
 	  --summary $(3)/registers.txt --claims $(3)/claims.json $(3)/in/golden.v $(3)/in/candidate.v
@@ -104,7 +104,7 @@ endef
 # netlist, $(4): bad folder, $(5): proof folder
 define renamed_register_fault
 	@mkdir -p $(4)
-	@$(PROOF_SCRIPT) bad-register $($(2)_PROOF_NAMING) $(addprefix --lib ,$(PROOF_LIBS)) --golden $(METAL_SYNTH_NETLIST) \
+	@$(PROOF_SCRIPT) bad-register $($(2)_PROOF_NAMING) $(addprefix --lib ,$(PROOF_LIBS)) --golden $(REV12_SYNTH_NETLIST) \
 	  $(3) -o $(4)/renamed.v
 	@$(call expect_failure,$(1),\
 	  $(MAKE) --no-print-directory $(1:-bad=-netlist) $(2)_CANDIDATE=$(4)/renamed.v $(2)_PROOF_DIR=$(5),\
@@ -145,9 +145,9 @@ GRADE_PROOF_NAMING = --title 'grade proof' --side '$(GRADE_SIDE)'
 # make signoff builds the 1.2 synthesis before the grade and the revisions
 # start side by side, and empties GRADE_PROOF_DEPS, so that neither build
 # writes it while the other reads it.
-GRADE_PROOF_DEPS ?= metal-synth
+GRADE_PROOF_DEPS ?= rev12-synth
 prove-grade: grade-synth $(GRADE_PROOF_DEPS)
-	@$(PROOF_SCRIPT) sources $(GRADE_PROOF_NAMING) $(METAL_SRC)/rtl $(GRADE_SRC)/rtl
+	@$(PROOF_SCRIPT) sources $(GRADE_PROOF_NAMING) $(REV12_SRC)/rtl $(GRADE_SRC)/rtl
 	@$(MAKE) --no-print-directory prove-grade-netlist
 	@echo "prove-grade: PASS"
 
@@ -157,7 +157,7 @@ prove-grade-netlist:
 # See the proof fail on bad copies of the grade's netlist
 # A list naming a register that neither netlist holds must fail as well.
 GRADE_BAD_DIR = build/proof/grade_bad
-prove-grade-bad: grade-synth metal-synth
+prove-grade-bad: grade-synth rev12-synth
 	@test -f tools/checks.mk || { echo "prove-grade-bad: FAIL tools/checks.mk is missing"; exit 1; }
 	$(call renamed_register_fault,prove-grade-bad,GRADE,$(GRADE_SYNTH_NETLIST),$(GRADE_BAD_DIR),$(EQCHECK_DIR)/grade_bad_renamed)
 

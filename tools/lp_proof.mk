@@ -40,9 +40,9 @@ ENABLE_FAULT = .verdict == "NOT-EQUIVALENT" and .exit_code == 1 \
 # Compare the sources, then prove the build's synthesis against 1.2's
 # A run beside another build that writes the 1.2 synthesis empties
 # LP_PROOF_DEPS, as make signoff does for the grade.
-LP_PROOF_DEPS ?= lp-synth metal-synth
+LP_PROOF_DEPS ?= lp-synth rev12-synth
 prove-lp: $(LP_PROOF_DEPS)
-	@$(PROOF_SCRIPT) sources $(LP_PROOF_NAMING) $(METAL_SRC)/rtl $(LP_PROOF_SRC)/rtl
+	@$(PROOF_SCRIPT) sources $(LP_PROOF_NAMING) $(REV12_SRC)/rtl $(LP_PROOF_SRC)/rtl
 	@$(MAKE) --no-print-directory prove-lp-netlist
 	@echo "prove-lp: PASS"
 
@@ -59,7 +59,7 @@ prove-lp-bad: $(LP_PROOF_DEPS)
 
 	$(call or_gate_fault,prove-lp-bad,LP,$(LP_CANDIDATE),$(LP_BAD_DIR),$(LP_PROOF_DIR)_bad_gate)
 
-	@$(PROOF_SCRIPT) bad-enable $(LP_PROOF_NAMING) $(addprefix --lib ,$(PROOF_LIBS)) --golden $(METAL_SYNTH_NETLIST) \
+	@$(PROOF_SCRIPT) bad-enable $(LP_PROOF_NAMING) $(addprefix --lib ,$(PROOF_LIBS)) --golden $(REV12_SYNTH_NETLIST) \
 	  $(LP_CANDIDATE) -o $(LP_BAD_DIR)/enable.v
 	@$(call expect_failure,prove-lp-bad,\
 	  $(MAKE) --no-print-directory prove-lp-netlist LP_CANDIDATE=$(LP_BAD_DIR)/enable.v LP_PROOF_DIR=$(LP_PROOF_DIR)_bad_enable,\

@@ -14,15 +14,15 @@ T3_LEAKAGE_MARGIN := 10
 check_leakage = python3 scripts/check_leakage.py --simulate '$(T3_LEAKAGE_SIMULATE)' --work $(1) \
   --two-taps $(2) --three-taps $(3) --margin $(T3_LEAKAGE_MARGIN)
 
-T3_LEAKAGE_TWO = eco/metal/design.json $(T3_LEAKAGE_CASES)/bubbles
+T3_LEAKAGE_TWO = rev12/design.json $(T3_LEAKAGE_CASES)/bubbles
 T3_LEAKAGE_THREE = $(T3_DESIGN) $(T3_CASES)/bubbles
 
 .PHONY: t3-leakage-cases t3-leakage t3-leakage-bad
 
 # Generate bubbles with its three-symbol part by the 1.2 model at two taps
-t3-leakage-cases: metal-src
+t3-leakage-cases: rev12-src
 	@rm -rf $(T3_LEAKAGE_CASES); mkdir -p $(T3_LEAKAGE_CASES)
-	python3 $(METAL_SRC)/model/gen_cases.py --taps 2 --three-symbol-leakage --out $(T3_LEAKAGE_CASES) bubbles
+	python3 $(REV12_SRC)/model/gen_cases.py --taps 2 --three-symbol-leakage --out $(T3_LEAKAGE_CASES) bubbles
 
 # Run 1.2 on those vectors and the derivative on its own bubbles
 t3-leakage: t3-leakage-cases t3-src

@@ -9,22 +9,22 @@ T3_NAMES_DERIVATIVE = $(T3_DIR)/final/xpic_cru.v $(T3_DIR)/final/xpic_cru.gds \
   $(foreach corner,$(VIEW_CORNERS),xpic_cru_$(corner).lib xpic_cru_$(corner).spef))
 T3_NAMES_DEF = $(T3_DIR)/final/xpic_cru.def
 
-# The 1.2 release layout, with its Liberty and SPEF
-T3_NAMES_TWO_TAP_LAYOUT = $(addprefix $(METAL_FINAL_DIR)/,xpic_cru.v xpic_cru.gds xpic_cru.lef)
+# The 1.2 layout, with its Liberty and SPEF
+T3_NAMES_TWO_TAP_LAYOUT = $(addprefix $(REV12_FINAL_DIR)/,xpic_cru.v xpic_cru.gds xpic_cru.lef)
 T3_NAMES_TWO_TAP_VIEWS = $(foreach corner,$(VIEW_CORNERS),\
-  $(METAL_VIEWS_DIR)/xpic_cru_$(corner).lib $(METAL_VIEWS_DIR)/xpic_cru_$(corner).spef)
+  $(REV12_VIEWS_DIR)/xpic_cru_$(corner).lib $(REV12_VIEWS_DIR)/xpic_cru_$(corner).spef)
 T3_NAMES_TWO_TAP = $(T3_NAMES_TWO_TAP_LAYOUT) $(T3_NAMES_TWO_TAP_VIEWS)
 
 # Stop on a missing 1.2 file and name the target that builds it
-# make metal and make metal-views write these files in a make of their own,
-# after rebuilding 1.0 and 1.1, so this make has no rule that could.
-ifneq ($(FINAL_DIR),$(METAL_FINAL_DIR))
+# make rev12-views writes these files in a make of its own, so this make
+# has no rule that could.
+ifneq ($(FINAL_DIR),$(REV12_FINAL_DIR))
 $(T3_NAMES_TWO_TAP_LAYOUT):
-	@echo "names: FAIL $@ is missing, make metal builds the 1.2 layout"; exit 1
+	@echo "names: FAIL $@ is missing, make rev12-views builds the 1.2 layout"; exit 1
 endif
-ifneq ($(VIEWS_DIR),$(METAL_VIEWS_DIR))
+ifneq ($(VIEWS_DIR),$(REV12_VIEWS_DIR))
 $(T3_NAMES_TWO_TAP_VIEWS):
-	@echo "names: FAIL $@ is missing, make metal-views builds the 1.2 views"; exit 1
+	@echo "names: FAIL $@ is missing, make rev12-views builds the 1.2 views"; exit 1
 endif
 
 .PHONY: check-t3-names check-t3-names-bad
@@ -42,8 +42,8 @@ check-t3-names-bad: $(T3_NAMES_TWO_TAP) t3-views
 	@mkdir -p $(T3_NAMES_BAD)
 	@echo "check-t3-names-bad: the 1.2 stream as the derivative's must clash on the top"
 	@$(call expect_failure,check-t3-names-bad,\
-	  $(CHECK_NAMES) --derivative $(T3_NAMES_KEPT) $(METAL_FINAL_DIR)/xpic_cru.gds --two-tap $(T3_NAMES_TWO_TAP),\
-	  $(T3_NAMES_BAD)/release.log,names: clash xpic_cru: derivative $(METAL_FINAL_DIR)/xpic_cru.gds)
+	  $(CHECK_NAMES) --derivative $(T3_NAMES_KEPT) $(REV12_FINAL_DIR)/xpic_cru.gds --two-tap $(T3_NAMES_TWO_TAP),\
+	  $(T3_NAMES_BAD)/release.log,names: clash xpic_cru: derivative $(REV12_FINAL_DIR)/xpic_cru.gds)
 
 	@echo "check-t3-names-bad: the derivative's stream without its prefix must clash on the vias"
 	@printf 'set stream_cell_prefix {}\n' > $(T3_NAMES_BAD)/no_prefix.tcl

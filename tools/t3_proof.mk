@@ -20,8 +20,8 @@ T3_COPIES := u_canc.main_vld6_c/16 u_canc.shifted15_c/16 u_canc.token15_c/10 u_r
   prove-t3-taps2 t3-loads
 
 # Synthesize the 1.2 source at three taps, the reference of the proof
-t3-reference-synth: metal-src
-	@$(MAKE) --no-print-directory synth DESIGN_JSON=eco/metal/design.json SYNTH_DIR=$(T3_REFERENCE_DIR) TAPS=3 CLK_PERIOD=
+t3-reference-synth: rev12-src
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=rev12/design.json SYNTH_DIR=$(T3_REFERENCE_DIR) TAPS=3 CLK_PERIOD=
 
 # Synthesize the derivative's source at two taps
 t3-taps2-synth: t3-src
@@ -38,7 +38,7 @@ prove-t3: t3-synth t3-reference-synth
 # original. The paired proof then compares every copy's data with its
 # original's, and every other point with the copies read as their originals.
 # Both start from the same reset, so each copy holds its original's value.
-# The shared proof reads its reference from METAL_SYNTH_NETLIST.
+# The shared proof reads its reference from REV12_SYNTH_NETLIST.
 prove-t3-netlist:
 	@test -f $(T3_REFERENCE) || { echo "prove-t3: FAIL $(T3_REFERENCE) is missing"; exit 1; }
 	@test -f $(T3_CANDIDATE) || { echo "prove-t3: FAIL $(T3_CANDIDATE) is missing"; exit 1; }
@@ -48,7 +48,7 @@ prove-t3-netlist:
 	@$(T3_COPY_SCRIPT) fold $(addprefix --lib ,$(PROOF_LIBS)) $(foreach rule,$(T3_COPIES),--copy '$(rule)') \
 	  --golden-out $(T3_PROOF_DIR)_copies/reference.v --candidate-out $(T3_PROOF_DIR)_copies/derivative.v \
 	  --summary $(T3_PROOF_DIR)_copies/copies.txt $(T3_REFERENCE) $(T3_CANDIDATE)
-	@$(MAKE) --no-print-directory prove-t3-paired METAL_SYNTH_NETLIST=$(T3_PROOF_DIR)_copies/reference.v
+	@$(MAKE) --no-print-directory prove-t3-paired REV12_SYNTH_NETLIST=$(T3_PROOF_DIR)_copies/reference.v
 
 prove-t3-paired:
 	$(call netlist_proof,prove-t3,$(T3_PROOF_DIR)_copies/derivative.v,$(T3_PROOF_DIR),$(T3_PROOF_NAMING),,GRADE_PAIRED_CLAIM)
@@ -56,13 +56,13 @@ prove-t3-paired:
 # Prove the derivative's source at two taps equal to 1.2
 # The copy counts at two taps are 1.2's, so no copy is added and the top's
 # name is the only difference.
-prove-t3-taps2: t3-taps2-synth metal-synth
-	@echo "prove-t3-taps2: $(T3_TAPS2_DIR)/xpic_cru.v against $(METAL_SYNTH_NETLIST)"
+prove-t3-taps2: t3-taps2-synth rev12-synth
+	@echo "prove-t3-taps2: $(T3_TAPS2_DIR)/xpic_cru.v against $(REV12_SYNTH_NETLIST)"
 	@rm -rf $(T3_PROOF_DIR)_taps2_copies
 	@mkdir -p $(T3_PROOF_DIR)_taps2_copies
 	@$(T3_COPY_SCRIPT) fold $(addprefix --lib ,$(PROOF_LIBS)) \
 	  --golden-out $(T3_PROOF_DIR)_taps2_copies/reference.v --candidate-out $(T3_PROOF_DIR)_taps2_copies/derivative.v \
-	  $(METAL_SYNTH_NETLIST) $(T3_TAPS2_DIR)/xpic_cru.v
+	  $(REV12_SYNTH_NETLIST) $(T3_TAPS2_DIR)/xpic_cru.v
 	@$(MAKE) --no-print-directory prove-t3-taps2-paired
 	@echo "prove-t3-taps2: PASS"
 
@@ -88,8 +88,8 @@ define copy_fault
 	@echo 'prove-t3-bad: $(3) failed the proof at $(2)'
 endef
 
-# The renamed register is drawn from those of the 1.2 synthesis (metal-synth).
-prove-t3-bad: t3-synth t3-reference-synth metal-synth
+# The renamed register is drawn from those of the 1.2 synthesis (rev12-synth).
+prove-t3-bad: t3-synth t3-reference-synth rev12-synth
 	@test -f tools/checks.mk || { echo "prove-t3-bad: FAIL tools/checks.mk is missing"; exit 1; }
 	@mkdir -p $(T3_BAD_DIR)
 	@$(T3_COPY_SCRIPT) bad-copy $(addprefix --lib ,$(PROOF_LIBS)) --register '$(T3_BAD_COPY)' \
