@@ -700,3 +700,100 @@ compact build's repair target of 0.75 ns. All three were taken into the plan.
        map stays.
      - the pending list and the README if the read path misses, and no run
        otherwise
+
+Revision 1.2 laid out anew
+--------------------------
+
+The five cases below failed on revision 1.2 as made in metal on the 1.1
+layout, and on every build made from its source: the 150 MHz grade, the
+low-power build and the three-tap, compact and long-reach derivatives. They
+were found on the built design, not in a review of a plan. The first three are fixed in one change of the 1.2 source, which
+every build now starts from, and revision 1.2 is laid out anew in the 1.0
+outline. The last two are fixed in the constraints and in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - The ``clk`` side of the register handshake was in the main reset,
+       while the ``reg_clk`` side held its request until the acknowledge. A
+       write to ``TABLE_DATA`` or ``CTRL`` performed at A, with ``rst_n``
+       falling before ``reg_ack`` rose, was taken as a new request at edge
+       j+4 after the release, so it wrote table word 0 or left ``CTRL`` set
+       with no write after the reset. A read of ``ID`` with ``rst_n`` falling
+       between F and F+2 ended with ``reg_ack`` high and ``reg_rdata`` zero,
+       because the reset cleared the read hold under an acknowledge already
+       on its way.
+     - high
+     - The ``clk`` side of the handshake takes the register reset through a
+       ``clk`` synchronizer of its own, and the register file performs an
+       access only from edge j+4, so a request in flight is still held
+       through a main reset. An access performed before the reset is
+       acknowledged once and keeps its read data. A ``TABLE_DATA`` read
+       whose word has not reached the read hold returns 0, because the
+       table's read register is in the main reset.
+     - the planted faults ``handshake_in_main_reset``,
+       ``read_hold_in_main_reset`` and ``access_during_main_reset`` in every
+       build's configuration, each of which must make the bench fail
+   * - RS-2
+     - The slicer's grid spanned the whole input (``s = 11 - k``, outer
+       1024-QAM points at +-1984/1024), which left 3% of headroom. A 64-QAM
+       corner (1792, 1792) at a carrier phase of 45 degrees is (0, 2534),
+       beyond 2047, and a 1024-QAM corner clips from a phase of 1.9 degrees,
+       or at any phase once the leakage exceeds 3%. Saturated inputs then
+       give wrong decisions.
+     - high
+     - Spacing 2^s with ``s = 10 - k`` and the outer points at
+       +-(1024 - 2^(s-1))/1024, with the decision clamped to them. A 1024-QAM
+       corner reaches 1,403 (68.5% of full scale) at the worst phase, which
+       leaves room for leakage up to 46% of its magnitude. The phase error,
+       the phasor and the LMS step are scaled by four, so that kp, ki and mu
+       keep their gains, and the lock thresholds reset to half, as the
+       metric stays in input units.
+     - the planted faults ``grid_without_headroom``,
+       ``phase_error_unscaled`` and ``lms_step_unscaled`` in every build's
+       configuration, each of which must make the bench fail
+   * - RS-3
+     - With ``canc_en`` high, a framed slot at the canceller input at edge X
+       and BIST active from X+1, the canceller marked the slot but the
+       register file took the mark only outside BIST. The slot's token
+       travelled without the set, reloading the old set at each stage and
+       setting the lock mark, and the set stayed armed until the first
+       framed slot after BIST. With ``canc_en`` low, a set armed during BIST
+       attached only when BIST ended.
+     - medium
+     - Arming and taking the mark have no BIST term. With ``canc_en`` high
+       no slot can take a set during BIST, because BIST clears the aligned
+       cross symbol. With ``canc_en`` low the set attaches one edge after the
+       arming write, during BIST as well.
+     - the planted faults ``attach_blocked_in_bist`` and
+       ``take_blocked_in_bist`` in every build's configuration, each of
+       which must make the bench fail
+   * - RS-4
+     - Mode ``func`` held ``bist_en`` at 0 by case analysis, so its path to
+       the first BIST register (``u_bist.q1``) had no setup or hold check in
+       sign-off or in the timing models, although BIST starts at the ``clk``
+       rate amid traffic and the limits give the BIST inputs a 3.0 ns budget
+       in ``func``.
+     - medium
+     - ``func`` holds only ``scan_en`` and ``test_mode``. ``bist_en`` is
+       timed against ``clk`` with the 3.0 ns budget of the other BIST inputs.
+     - sign-off ``slack`` in mode ``func`` of every build, and the timing
+       models written from the same constraints
+   * - RS-5
+     - CI placed the low-power build and the three-tap, compact and
+       long-reach derivatives, but ran the early sign-off check only for 1.0
+       and the grade, and proved the placed netlist only for 1.0. The compact
+       and long-reach builds clone and merge registers after placement, which
+       only a proof holds to the RTL.
+     - medium
+     - CI runs the early check on the placed layout and proves the last
+       placed netlist against the RTL for every build that it places.
+     - ``make ci``, with one early check and one proof for each build that it
+       places

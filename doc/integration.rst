@@ -714,14 +714,25 @@ zero and do not train the taps). The stream pins follow the equalizer's bit
 order along the west edge, as the *xpic_cru interface*, section Ports, lists
 them.
 
+Scale each equalizer's output so that the constellation falls on the slicer
+grid of the QAM order in use, as the *xpic_cru specification*, section Carrier
+loop, defines it. The outer points of 1024-QAM then stand at +-992/1024, not
+at full scale. The rest of the 12-bit range carries the carrier phase and the
+cross-polar leakage ahead of the canceller, and the same section gives how much
+leakage fits at the worst phase.
+
 Reset and start-up
 ------------------
 
 Each domain has its own reset, asserted asynchronously and released inside
-the macro through a two-stage synchronizer. A reset of one domain leaves the
-other running, and no port accepts a transfer while the logic behind it is in
-reset. The exact edges are in the *xpic_cru specification*, section Clocks,
-resets and crossings.
+the macro through two-stage synchronizers. The register reset covers the
+register port on both of its clocks, and the main reset covers everything
+else. A main reset therefore neither drops nor repeats a register access. A
+request held during it is performed afterwards, and an access performed before
+it is acknowledged once. A reset of one domain leaves the other running, and
+no port accepts a transfer while the logic behind it is in reset. The exact
+edges are in the *xpic_cru specification*, section Clocks, resets and
+crossings.
 
 .. list-table::
    :header-rows: 1
@@ -731,16 +742,16 @@ resets and crossings.
      - What you must do
      - After release
    * - ``rst_n``
-     - ``clk`` (data path, loops, register file)
+     - ``clk`` (data path, loops, settings)
      - hold it low for at least four ``clk`` cycles with ``clk`` running,
        because the registers on the memory pins are reset synchronously
      - the block captures inputs from the third ``clk`` edge after the
        release, and performs a register request held during the reset from
        the fifth
    * - ``reg_rst_n``
-     - ``reg_clk`` (register interface)
-     - release it with ``reg_clk`` running, because the release passes a
-       synchronizer
+     - ``reg_clk`` and ``clk`` (register port)
+     - release it with ``reg_clk`` and ``clk`` running, because the release
+       passes a synchronizer on each clock
      - the port captures a request from the third ``reg_clk`` edge after the
        release
 
@@ -1004,6 +1015,10 @@ takes no symbols and no loop, tap or window state changes. After it, the
 alignment and the window restart by themselves, and the NCO table must be
 loaded again. The cycle rules and the port numbers are in the *xpic_cru
 interface*, section BIST.
+
+``bist_en`` is timed in mode ``func`` like the other BIST inputs, against
+``clk`` with their 3.0 ns input budget (Clocks above), because your controller
+raises and drops it at the ``clk`` rate while traffic runs.
 
 Spare cells
 -----------

@@ -237,7 +237,7 @@ reads zero and ignores writes. Reserved bits read zero.
      - ``STAGE_LOCK``
      - RW, staged
      - [15:0] ``lock_on``, [31:16] ``lock_off``
-     - 0x0800, 0x1000
+     - 0x0400, 0x0800
    * - 0x06
      - ``APPLY``
      - RW
@@ -379,15 +379,16 @@ Inside, the sequence is exact, so the access edge can be predicted:
    * - 2
      - ``clk``
      - two synchronizer stages; the first captures at the first ``clk`` edge
-       after step 1 (edge E); the access takes place at edge A = E+2
+       after step 1 (edge E); the access takes place at edge A = E+2, or
+       later after a main reset (below)
    * - 3
      - ``clk``
-     - the acknowledge level rises at edge A+2, with the read data held
+     - the acknowledge level rises at edge A+2
    * - 4
      - ``reg_clk``
      - two synchronizer stages; the first captures at the first ``reg_clk``
        edge after step 3 (edge F); at edge F+2 ``reg_ack`` rises,
-       ``reg_rdata`` takes the read data and the request level falls
+       ``reg_rdata`` takes the read hold and the request level falls
    * - 5
      - ``clk``
      - the falling request level crosses the same way; at the second edge
@@ -402,7 +403,21 @@ At the access edge A, a write takes effect (the register holds its new value
 after A), and a read of any register but ``TABLE_DATA`` samples the value that
 the register holds before A. An access to ``TABLE_DATA`` takes the table
 memory at edge A+1, and the rotator keeps its coefficient for the slot whose
-z is registered at A+1. Table read data are ready at A+2.
+z is registered at A+1. The table word is in the table's read register after
+A+2.
+
+The read hold is the register that ``reg_rdata`` takes at F+2. A read of any
+register but ``TABLE_DATA`` loads it at A, and a write loads it with zero at A.
+A ``TABLE_DATA`` read loads it with zero at A and with the table word at A+3.
+It keeps its value until the next access, which can come only after the
+request level has fallen. F+2 lies at least two ``reg_clk`` periods after the
+acknowledge level rises at A+2, so the read hold is settled when ``reg_clk``
+takes it, for a ``TABLE_DATA`` read as well.
+
+The handshake on both clocks takes the register reset, not the main reset.
+The register file performs no access from the fall of ``rst_n`` until edge
+j+4, where ``rst_n`` rises between edges j-1 and j, so the access edge is the
+later of E+2 and j+4.
 
 Where requests meet
 -------------------
@@ -421,13 +436,17 @@ Where requests meet
    * - ``FREQ`` write against the loop filter at the same edge
      - The write wins.
    * - Register access against a main reset
-     - A request in flight is held and performed after the reset ends. An
-       access that was performed before the reset is not undone, but its
-       effect is reset with everything else, and its acknowledge is sent
-       again after the reset.
+     - A request not yet performed when ``rst_n`` falls is held and performed
+       at edge j+4 at the earliest. An access performed before ``rst_n``
+       falls is not repeated. Its effect is reset with everything else, but a
+       table word that it wrote stays in the table. Its acknowledge is sent,
+       and may rise while ``rst_n`` is still low, and a register read returns
+       the value sampled at A. A ``TABLE_DATA`` read returns 0 if ``rst_n``
+       falls before its word reaches the read hold at A+3.
    * - Register access against a register reset
-     - The handshake is dropped. An outstanding request may or may not be
-       performed. Nothing else in the main domain changes.
+     - The handshake is dropped on both clocks and the read hold is cleared.
+       An outstanding request may or may not be performed. No setting, table
+       word or data path state changes.
    * - Staged writes against the frame marker
      - Nothing changes until ``APPLY`` is written. The whole set then takes
        effect on one marked slot.
@@ -436,6 +455,14 @@ Where requests meet
    * - ``APPLY`` while a set travels
      - The new set waits for the first marker after the old set has left the
        outputs.
+   * - ``APPLY`` against BIST
+     - No BIST condition holds back the attach. With ``canc_en`` high, a
+       framed slot at the canceller input at the last edge before BIST is
+       active takes the set. No slot takes it while BIST is active, because
+       BIST clears the aligned cross symbol, so an armed set waits for the
+       first framed slot after BIST. With ``canc_en`` low, the set attaches
+       one edge after the arming write, during BIST as well. A set that
+       travels when BIST starts reaches every stage.
    * - ``OFFSET`` write against the alignment fill
      - The write restarts the alignment at its access edge. Main symbols
        captured before that edge have no valid cross symbol.

@@ -29,7 +29,7 @@ Overview
    * - Register clock ``reg_clk``
      - 20 ns, asynchronous to ``clk``
    * - Resets
-     - ``rst_n`` (main domain), ``reg_rst_n`` (register domain), active low
+     - ``rst_n`` (main domain), ``reg_rst_n`` (register port), active low
    * - Modes
      - ``func``; ``shift`` (scan shift, both clocks at 40 ns)
    * - Taps
@@ -191,19 +191,19 @@ example ``RND(-3, 1) = -2``, ``RND(-1, 1) = -1``, ``RND(1, 1) = 1`` and
      - word bits [15:0] cos, [31:16] sin
    * - loop error ``e_p``
      - 16
-     - Q3.12
-     - ``SAT16(RND(Im, 8))``
+     - Q1.14
+     - ``SAT16(RND(Im, 6))``
    * - phasor
      - 8 + 8
-     - Q3.4
-     - ``SAT8(RND(., 16))`` of each part
+     - Q1.6
+     - ``SAT8(RND(., 14))`` of each part
    * - NCO phase, frequency
      - 24
      - full circle is 2^24; frequency signed
      -
    * - window sum
      - 16 + 16
-     - Q11.4
+     - Q9.6
      - exact, never saturates
    * - lock average
      - 16
@@ -375,7 +375,7 @@ valid, its aligned cross symbol is valid, its canceller enable is set and
 
 ``g = e_c * conj(x_k)``: ``gr = ecr*xr + eci*xi``, ``gi = eci*xr - ecr*xi``
 
-``acc_k = SAT24(acc_k - RND(4 * g, mu))`` for each part
+``acc_k = SAT24(acc_k - RND(16 * g, mu))`` for each part
 
 where x_k is the entry that tap k held when slot n was filtered, e_c is the
 slot's back-rotated error and mu is the step-size shift (0 to 15). The step
@@ -433,19 +433,76 @@ With the quadrant-swapped input (ur, ui) and the table entry (c, s),
 ``rr = SAT12(RND(ur*c + ui*s, 14))``, ``ri = SAT12(RND(ui*c - ur*s, 14))``.
 
 Slicer. For a QAM order code k (0 to 4 for 4, 16, 64, 256 and 1024 points),
-each part of x is decided as
+each part of x is decided on a grid of spacing 2^s, with ``s = 10 - k``:
 
-``d = clamp(floor(x / 2^s) * 2^s + 2^(s-1), -(2048 - 2^(s-1)), 2048 - 2^(s-1))``
+``d = clamp(floor(x / 2^s) * 2^s + 2^(s-1), -(1024 - 2^(s-1)), 1024 - 2^(s-1))``
 
-with ``s = 11 - k``, and the error is ``e = x - d``, which lies in
-[-2^(s-1), 2^(s-1) - 1]. The equalizer scales the constellation so that its
-points fall on this grid, so the outer points of 1024-QAM are at +-1984/1024.
+The error is ``e = x - d``. The points lie at odd multiples of 2^(s-1), and
+the outer points at +-(1024 - 2^(s-1)). Between the outer points the error
+lies in [-2^(s-1), 2^(s-1) - 1]. Beyond them the decision is clamped to the
+outer point and the error is the whole difference, from -1,536 to 1,535 at
+most.
+
+.. list-table:: Slicer grid (values in units of 1/1024)
+   :header-rows: 1
+
+   * - Order
+     - k
+     - s
+     - Spacing
+     - Outer points
+   * - 4-QAM
+     - 0
+     - 10
+     - 1024
+     - +-512
+   * - 16-QAM
+     - 1
+     - 9
+     - 512
+     - +-768
+   * - 64-QAM
+     - 2
+     - 8
+     - 256
+     - +-896
+   * - 256-QAM
+     - 3
+     - 7
+     - 128
+     - +-960
+   * - 1024-QAM
+     - 4
+     - 6
+     - 64
+     - +-992
+
+The equalizer scales the constellation so that its points fall on this grid.
+For 1024-QAM its levels are then +-32/1024 to +-992/1024, and the rest of the
+12-bit input range is left to the carrier phase and the cross-polar leakage.
+
+Headroom. A carrier phase turns the 1024-QAM corner (992, 992) onto components
+of up to 992 x sqrt(2) = 1,403, reached at 45 degrees, which is 68.5% of full
+scale (2,047). That leaves 644/1024 for cross-polar leakage at the worst
+phase, so the leakage component may reach 46% of the corner's magnitude
+before the input saturates. At zero phase the corner's components are 992 and
+leave 1,055. The outer points of the lower orders lie further in and leave
+more.
+
+The outer points stand at about half of full scale, so a product of two
+values on the grid, as in the phase error, the phasor and the LMS step, is
+about a quarter of what a grid with its outer points at full scale would give.
+Each of the three is scaled up by four to make up for it. The phase detector
+shifts its products by 6 and 14 bits (below), and the LMS step takes 16 g
+(section Canceller). kp, ki and mu therefore set the same loop gains and
+adaptation rate, and a constellation point gives the same phasor, as on a
+grid with its outer points at full scale.
 
 Phase detector and phasor. For a valid slot,
 
 ``pr = rr*dr + ri*di``, ``pi = ri*dr - rr*di``
 
-``e_p = SAT16(RND(pi, 8))``, ``p = (SAT8(RND(pr, 16)), SAT8(RND(pi, 16)))``.
+``e_p = SAT16(RND(pi, 6))``, ``p = (SAT8(RND(pr, 14)), SAT8(RND(pi, 14)))``.
 
 The phasor of a bubble is zero.
 
@@ -524,6 +581,13 @@ the slot is valid and available, else zero. The average resets to 32768 and
 the lock state to unlocked. Bubbles change neither, and every valid slot
 updates both, whether it is available or not.
 
+The metric and the average (``LOCK_AVG``) are in input units, as the errors
+are, and are not scaled with the loop terms. On this grid they are half of
+what a grid with its outer points at full scale would give, and the
+thresholds' reset values are set to match: ``lock_on`` 0x0400 and
+``lock_off`` 0x0800, in ``STAGE_LOCK``, in the applied set and in the lock
+detector alike.
+
 Settings and the frame marker
 -----------------------------
 
@@ -541,8 +605,13 @@ n+161, and an armed set waits for a marker while an earlier set is still
 travelling, so the next set can attach from slot n+156 at the earliest. The travelling set is a copy of the staging
 registers as they stand when it attaches, so they may be rewritten while a
 set travels. With the canceller disabled, the set attaches to the slot at the
-canceller input one edge after the arming write, even to a bubble. A set that
-travels when BIST starts still reaches every stage.
+canceller input one edge after the arming write, even to a bubble and even
+while BIST is active. No BIST condition holds back the attach. With the
+canceller enabled, a framed slot at the canceller input at edge n+6 takes the
+set even when BIST is active from edge n+7 on. A slot that reaches the
+canceller input while BIST is active cannot take it, because BIST clears its
+aligned cross symbol. A set that travels when BIST starts still reaches every
+stage.
 
 The offset, the enables, the frequency preset, the taps and the table take
 effect at once.
@@ -574,28 +643,43 @@ enable and data registers) are reset synchronously from a second synchronizer,
 so an assertion of ``rst_n`` near a clock edge cannot disturb a memory access
 in progress. Hold ``rst_n`` low for at least four ``clk`` cycles.
 
-A main reset returns every register to its reset value and every pipeline
-stage to a bubble. The table contents are kept, so software does not reload
-the table. A register request in flight is held and performed after the reset
-ends, at edge j+4 at the earliest. The stream inputs are ignored while the
-domain is in reset.
+A main reset returns every register of the main domain to its reset value and
+every pipeline stage to a bubble. The ``clk`` side of the register handshake
+is not part of the main domain and runs on through it (Register reset below).
+The table contents are kept, so software does not reload the table. The stream
+inputs are ignored while the domain is in reset.
 
-Register reset. ``reg_rst_n`` resets the register interface alone. It drops
-the handshake and changes nothing in the main domain. A request that is
-outstanding when it is asserted may or may not be performed. If
-``reg_rst_n`` rises between ``reg_clk`` edges k-1 and k, the port captures a
-request at edge k+2 at the earliest.
+The register file performs no access from the fall of ``rst_n`` until edge
+j+4. A request in flight is held and performed at edge j+4 at the earliest. An
+access performed before ``rst_n`` falls stays performed and is not repeated.
+Its effect is reset with everything else, apart from a table word that it
+wrote, which the table keeps. Its acknowledge is sent, and may rise while
+``rst_n`` is still low, and a register read returns the value that it sampled
+at its access edge. A ``TABLE_DATA`` read whose word has not reached the read
+hold when ``rst_n`` falls returns 0.
 
-In ``test_mode`` both reset synchronizers are bypassed, so the resets follow
+Register reset. ``reg_rst_n`` resets the register port on both clocks. The
+``reg_clk`` side takes it through its own synchronizer, and the ``clk`` side of
+the handshake (the request synchronizer, the acknowledge sequence, the read
+hold and the registers that follow a table read to its data) through a second
+synchronizer on ``clk``. It drops the handshake and changes no setting, table
+word or data path state. A request that is outstanding when it is asserted may
+or may not be performed. If ``reg_rst_n`` rises between ``reg_clk`` edges k-1
+and k, the port captures a request at edge k+2 at the earliest. The ``clk``
+side has left reset two ``clk`` edges after the release, before such a request
+reaches it.
+
+In ``test_mode`` every reset synchronizer is bypassed, so the resets follow
 their pins.
 
 Register handshake. The register interface captures a request, holds its
 address and data in registers that are not reset, and raises a request level.
 Two synchronizer stages carry it to ``clk``, and the register file performs
-the access at the edge where the synchronized level is first seen high. It
-raises an acknowledge level two edges later. Two stages carry that back, and
-``reg_clk`` then registers the read data and drives ``reg_ack``. The exact
-sequence is in the interface description.
+the access at the edge where the synchronized level is first seen high, once
+the main domain is out of reset. It raises an acknowledge level two edges
+later. Two stages carry that back, and ``reg_clk`` then takes the read data
+from the read hold and drives ``reg_ack``. The exact sequence, and when the
+read hold is loaded, are in the interface description.
 
 BIST
 ----
@@ -614,7 +698,10 @@ after global placement. Chains 0 to 6 are on ``clk`` and balanced, and chain 7
 holds the ``reg_clk`` domain. No chain ends on the first stage of a
 synchronizer. Scan outputs are held low while ``test_mode`` is low. The mode
 ``shift`` holds ``scan_en`` and ``test_mode`` high, and ``func`` holds them
-and ``bist_en`` low.
+low. ``bist_en`` is not held in ``func``. It is timed against ``clk`` with the
+other BIST inputs and their input budget (*xpic_cru integration notes*,
+section Clocks), because BIST starts and ends at the ``clk`` rate amid
+traffic.
 
 Revision 1.1
 ------------

@@ -27,7 +27,7 @@ reason = "held address, data and direction, stable from before the request level
 scheme = "qualified"
 from = ["u_regs.rd_hold"]
 to = ["u_regif.reg_rdata"]
-reason = "read data held from two edges before the acknowledge level rises until the request level falls"
+reason = "read data loaded at the access edge A, or at A+3 for a table read, and held until the next access, which comes only after the request level falls; reg_clk takes it two edges after it sees the acknowledge level, which rises at A+2, so at least 32.5 ns after the last load; only the register reset clears it, together with the reg_clk side"
 
 [[crossing]]
 scheme = "reset"
@@ -49,6 +49,13 @@ from = ["reg_rst_n"]
 to = ["u_reg_rst_sync.stage1", "u_reg_rst_sync.stage2"]
 modes = ["func"]
 reason = "register-domain reset, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_port_rst_sync.stage1", "u_port_rst_sync.stage2"]
+modes = ["func"]
+reason = "register reset into clk for the clk side of the register handshake, asserted asynchronously and released through two stages"
 
 # The extra rules run on one core for a long time at this size; a release
 # leaves them out above 10,000 cells as well
