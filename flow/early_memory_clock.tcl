@@ -95,6 +95,10 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
   }
+  # Skip the buffers of reg_clk and of the gated clocks, which share the prefix
+  if {![regexp {^clknet_.*_clk$} [[$output getNet] getName]] || [string match *_reg_clk [[$output getNet] getName]]} {
+    continue
+  }
   set arrival [get_property [get_pins [string map {\\ {}} "[$inst getName]/X"]] arrival_max_rise]
   if {$arrival < $target} {
     lappend taps [list $arrival [$output getNet]]
