@@ -57,20 +57,42 @@ eqcheck: $(SYNTH_NETLIST)
 
 # Prove the placed netlist equal to the RTL in functional mode
 # Scan outputs exist in the RTL only as a tied stub, so they are taken off both
-# designs, and scan_en is held low.
-eqcheck-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
-	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
-	@rm -rf $(EQCHECK_DIR)/placed
-	@mkdir -p $(EQCHECK_DIR)/placed/in
-	gatesyn ref $(REF_OPTIONS) --remove-port scan_out -o $(EQCHECK_DIR)/placed/in/reference.v \
-	  --findings $(EQCHECK_DIR)/placed/reference.findings $(RTL_FILES)
-	python3 tools/drop_ports.py scan_out $(PLACED_NETLIST) $(EQCHECK_DIR)/placed/in/xpic_cru_placed.v
-	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/placed/in/stages
-	sed -e 's|@KIT@|$(KIT)|g' -e 's|@NETLIST@|xpic_cru_placed.v|' -e "s|'xpic_cru'|'$(SYNTH_TOP)'|" tools/eqcheck.yaml > $(EQCHECK_DIR)/placed/job.yaml
-	echo "constants: {scan_en: 0}" >> $(EQCHECK_DIR)/placed/job.yaml
-	cd $(EQCHECK_DIR)/placed && eqcheck --config job.yaml > eqcheck.out 2>&1 \
-	  || { tail -n 20 eqcheck.out; echo "equivalence failed: $(EQCHECK_DIR)/placed"; exit 1; }
-	@grep "Verdict" $(EQCHECK_DIR)/placed/eqcheck.out
+# designs, and scan_en is held low. A build gives its own folder and
+# memories, and empties EQCHECK_PLACED_DEPS to take its netlists as they are.
+# The time-out lies beyond the job's own budget, so that the checker ends
+# first and writes its report.
+EQCHECK_PLACED_DIR ?= $(EQCHECK_DIR)/placed
+EQCHECK_PLACED_NETLIST ?= $(PLACED_NETLIST)
+EQCHECK_PLACED_DEPS ?= $(PLACED_NETLIST) $(SYNTH_NETLIST)
+EQCHECK_MEMORIES ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+EQCHECK_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach memory,$(EQCHECK_MEMORIES),$(KIT)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+eqcheck-placed: $(EQCHECK_PLACED_DEPS)
+	@test -f $(EQCHECK_PLACED_NETLIST) || { echo "equivalence: FAIL $(EQCHECK_PLACED_NETLIST) is missing"; exit 1; }
+	@test -d $(SYNTH_DIR)/stages || { echo "equivalence: FAIL $(SYNTH_DIR)/stages is missing"; exit 1; }
+	@echo "equivalence: $(EQCHECK_PLACED_NETLIST) against the RTL in $(EQCHECK_PLACED_DIR)"
+	@rm -rf $(EQCHECK_PLACED_DIR)
+	@mkdir -p $(EQCHECK_PLACED_DIR)/in
+	gatesyn ref --top $(SYNTH_TOP) $(if $(TAPS),-G TAPS=$(TAPS)) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	  --remove-port scan_out -o $(EQCHECK_PLACED_DIR)/in/reference.v \
+	  --findings $(EQCHECK_PLACED_DIR)/reference.findings $(RTL_FILES)
+	python3 tools/drop_ports.py scan_out $(EQCHECK_PLACED_NETLIST) $(EQCHECK_PLACED_DIR)/in/xpic_cru_placed.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_PLACED_DIR)/in/stages
+	@libs=""; for lib in $(EQCHECK_LIBS); do libs="$$libs$${libs:+, }'$$lib'"; done; \
+	sed -e "s|^liberty_files:.*|liberty_files: [$$libs]|" -e 's|@NETLIST@|xpic_cru_placed.v|' \
+	  -e "s|'xpic_cru'|'$(SYNTH_TOP)'|" tools/eqcheck.yaml > $(EQCHECK_PLACED_DIR)/job.yaml
+	echo "constants: {scan_en: 0}" >> $(EQCHECK_PLACED_DIR)/job.yaml
+	@start=$$(date +%s); \
+	cd $(EQCHECK_PLACED_DIR) && timeout 4200 eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; \
+	echo "equivalence: the checker took $$(( $$(date +%s) - start )) s and exited $$status"; \
+	if [ $$status -ne 0 ]; then \
+	  tail -n 20 eqcheck.out; echo "equivalence: FAIL no proof ($$status), see $(EQCHECK_PLACED_DIR)"; exit 1; \
+	fi
+	@cd $(EQCHECK_PLACED_DIR) && test "$$(grep -c 'Verdict:' eqcheck.out)" -eq 1 \
+	  && grep -q "Verdict: EQUIVALENT (exit 0)" eqcheck.out \
+	  || { echo "equivalence: FAIL eqcheck.out holds no single verdict of equivalence"; exit 1; }
+	@grep "Verdict" $(EQCHECK_PLACED_DIR)/eqcheck.out
 
 # Tool-neutral names for the equivalence proofs
 .PHONY: prove prove-placed
