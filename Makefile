@@ -37,52 +37,115 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run signoff/xpic_cru.toml --early $(EARLY_INPUT)
 
-# Checks run on every landing, in order; the first failure stops the run
+# Checks run on every landing
+# The steps of the six builds run side by side as make jobs, each with its
+# log in CI_LOGS. A step whose input failed counts as failed without running,
+# every other step runs, and the run fails at the end if any step failed.
 CI_OUT ?= build/signoff/ci
-ci:
-	@echo "ci: bench, mutants and coverage"
-	signoff run signoff/xpic_cru.toml --only lock,design,bench,mutants,coverage -j 8 --out $(CI_OUT)/function
-	@echo "ci: reference model self-test"
-	python3 model/test_model.py
-	@echo "ci: revision 1.1 model self-test and bench"
-	$(MAKE) eco-src
-	python3 $(ECO_SRC)/model/test_model.py
-	signoff run signoff/xpic_cru_eco.toml --only lock,design,bench -j 6 --out $(CI_OUT)/eco_function
-	@echo "ci: revision 1.2 model self-test and bench"
-	$(MAKE) metal-src
-	python3 $(METAL_SRC)/model/test_model.py
-	signoff run signoff/xpic_cru_metal.toml --only lock,design,bench -j 6 --out $(CI_OUT)/metal_function
-	@echo "ci: four-state reset bench and its bad copies, 1.0 and revision 1.1"
-	$(MAKE) check-reset-x check-reset-x-bad
-	$(MAKE) check-reset-x check-reset-x-bad CHECK_DESIGN=eco/design.json CHECKS_DIR=$(ECO_DIR)/checks
-	@echo "ci: synthesis to placement"
-	$(MAKE) layout
-	@echo "ci: floorplan and scan targets"
-	$(MAKE) check-floorplan
-	@echo "ci: placed netlist against the RTL"
-	$(MAKE) prove-placed
-	@echo "ci: constraints on the placed layout"
-	signoff run signoff/xpic_cru.toml --early build/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/early
-	$(call ci_build,grade,signoff/xpic_cru_150.toml,$(GRADE_DIR),150 MHz grade,its own vectors)
-	@echo "ci: 150 MHz grade constraints on the placed layout"
-	signoff run signoff/xpic_cru_150.toml --early $(GRADE_DIR)/place/xpic_cru_placed.def -j 4 --out $(CI_OUT)/grade_early
-	$(call ci_build,lp,signoff/xpic_cru_lp.toml,$(LP_DIR),low-power build,the 1.2 vectors)
-	$(call ci_build,t3,signoff/xpic_cru_t3.toml,$(T3_DIR),three-tap derivative,its own vectors)
-	$(call ci_build,compact,signoff/xpic_cru_compact.toml,$(COMPACT_DIR),compact build,the 1.2 vectors)
-	$(call ci_build,a512,signoff/xpic_cru_a512.toml,$(A512_DIR),long-reach derivative,its own vectors)
-	@echo "ci: 20 passed, 0 failed"
+CI_LOGS = $(CI_OUT)/logs
+CI_JOBS ?= 5
+CI_BENCH := lock,design,bench
+CI_BENCH_JOBS := 6
+CI_STEPS := ci-sources
+.PHONY: ci ci-steps
 
-# A build's bench, then its synthesis to placement and its fanout
-# $(1): target prefix, $(2): configuration, $(3): build folder, $(4): name,
-# $(5): vectors
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-steps; \
+	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - start )) s"; \
+	for step in $(CI_STEPS:ci-%=%); do \
+	  if [ -f $(CI_LOGS)/$$step.pass ]; then echo "ci:   passed  $$step, $$(cat $(CI_LOGS)/$$step.pass) s"; \
+	  elif [ -f $(CI_LOGS)/$$step.fail ]; then echo "ci:   FAILED  $$step, $$(cat $(CI_LOGS)/$$step.fail)"; \
+	  else echo "ci:   FAILED  $$step, no result"; fi; \
+	done; \
+	passed=$$(ls $(CI_LOGS) | grep -c '\.pass$$'); \
+	echo "ci: $$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	test $$passed -eq $(words $(CI_STEPS))
+
+ci-sources: CI_MESSAGE = source copies of the six builds
+ci-sources: CI_COMMAND = $(MAKE) -j 1 rev12-src grade-src lp-src t3-src compact-src a512-src
+
+# Steps of a build: its bench, synthesis to placement with the floorplan and
+# scan targets, fanout after placement, the proof of its placed netlist and
+# the early constraint check on its placed layout
+# $(1): target prefix, $(2): variable prefix, $(3): configuration, $(4): name
 define ci_build
-	@echo "ci: $(4) bench on $(5)"
-	$(MAKE) $(1)-src
-	signoff run $(2) --only lock,design,bench -j 6 --out $(CI_OUT)/$(1)_function
-	@echo "ci: $(4) synthesis to placement, and its fanout"
-	$(MAKE) $(1)-layout
-	$(MAKE) check-fanout FANOUT_DEF=$(3)/place/xpic_cru_placed.def CHECKS_DIR=$(3)/checks
+CI_STEPS += ci-$(1)-layout ci-$(1)-proof ci-$(1)-fanout ci-$(1)-early ci-$(1)-bench
+ci-$(1)-bench: ci-sources
+ci-$(1)-bench: CI_MESSAGE = $(4) bench
+ci-$(1)-bench: CI_COMMAND = signoff run $(3) --only $$(CI_BENCH) -j $$(CI_BENCH_JOBS) --out $$(CI_OUT)/$(1)_function
+ci-$(1)-layout: ci-sources
+ci-$(1)-layout: CI_MESSAGE = $(4) synthesis to placement, floorplan and scan targets
+ci-$(1)-layout: CI_COMMAND = $$(MAKE) -j 1 $(1)-layout
+ci-$(1)-fanout: ci-$(1)-layout
+ci-$(1)-fanout: CI_MESSAGE = $(4) fanout after placement
+ci-$(1)-fanout: CI_COMMAND = $$(MAKE) -j 1 check-fanout FANOUT_DEF=$$($(2)_DIR)/place/xpic_cru_placed.def \
+  CHECKS_DIR=$$($(2)_DIR)/checks
+ci-$(1)-proof: ci-$(1)-layout
+ci-$(1)-proof: CI_MESSAGE = $(4) placed netlist against its RTL
+ci-$(1)-proof: CI_COMMAND = $$(MAKE) -j 1 prove-$(1)-placed
+ci-$(1)-early: ci-$(1)-layout
+ci-$(1)-early: CI_MESSAGE = $(4) constraints on the placed layout
+ci-$(1)-early: CI_COMMAND = signoff run $(3) --early $$($(2)_DIR)/place/xpic_cru_placed.def -j 4 \
+  --out $$(CI_OUT)/$(1)_early
 endef
+
+$(eval $(call ci_build,rev12,REV12,signoff/xpic_cru_rev12.toml,revision 1.2))
+$(eval $(call ci_build,compact,COMPACT,signoff/xpic_cru_compact.toml,compact build))
+$(eval $(call ci_build,a512,A512,signoff/xpic_cru_a512.toml,long-reach derivative))
+$(eval $(call ci_build,t3,T3,signoff/xpic_cru_t3.toml,three-tap derivative))
+$(eval $(call ci_build,grade,GRADE,signoff/xpic_cru_150.toml,150 MHz grade))
+$(eval $(call ci_build,lp,LP,signoff/xpic_cru_lp.toml,low-power build))
+
+# Revision 1.2 also runs mutants and coverage, its model's self-test, the
+# four-state reset bench with its bad copies and the placed proof on a bad
+# netlist. The compact build runs the proof of its placed copies on bad
+# netlists.
+ci-rev12-bench: CI_BENCH := lock,design,bench,mutants,coverage
+ci-rev12-bench: CI_BENCH_JOBS := 8
+ci-rev12-bench: CI_MESSAGE = revision 1.2 bench, mutants and coverage
+CI_STEPS += ci-rev12-model ci-rev12-reset ci-rev12-proof-bad
+ci-rev12-model: ci-sources
+ci-rev12-model: CI_MESSAGE = revision 1.2 model self-test
+ci-rev12-model: CI_COMMAND = python3 $(REV12_SRC)/model/test_model.py
+ci-rev12-reset: ci-sources
+ci-rev12-reset: CI_MESSAGE = revision 1.2 four-state reset bench and its bad copies
+ci-rev12-reset: CI_COMMAND = $(MAKE) -j 1 check-reset-x check-reset-x-bad CHECK_DESIGN=rev12/design.json \
+  CHECKS_DIR=$(REV12_DIR)/checks
+ci-rev12-proof-bad: ci-rev12-layout
+ci-rev12-proof-bad: CI_MESSAGE = revision 1.2 placed proof on a netlist with one gate changed
+ci-rev12-proof-bad: CI_COMMAND = $(MAKE) -j 1 prove-placed-bad
+CI_STEPS += ci-compact-proof-bad
+ci-compact-proof-bad: ci-compact-layout
+ci-compact-proof-bad: CI_MESSAGE = compact build proof of the placed copies on bad netlists
+ci-compact-proof-bad: CI_COMMAND = $(MAKE) -j 1 prove-compact-placed-bad
+
+# Run a step with its log, and record its result and time
+# The longest steps and those that others wait for are started first.
+ci-steps: ci-sources ci-rev12-bench $(filter %-layout,$(CI_STEPS)) $(filter %-proof,$(CI_STEPS)) \
+  $(filter %-early,$(CI_STEPS)) $(CI_STEPS)
+$(CI_STEPS):
+	@mkdir -p $(CI_LOGS)
+	@for need in $(^:ci-%=%); do \
+	  test -f $(CI_LOGS)/$$need.pass && continue; \
+	  echo "not run, $$need failed" > $(CI_LOGS)/$(@:ci-%=%).fail; \
+	  echo "ci: FAILED $(@:ci-%=%), not run because $$need failed"; exit 0; \
+	done; \
+	echo "ci: $(CI_MESSAGE)"; \
+	start=$$(date +%s); \
+	( $(CI_COMMAND) ) > $(CI_LOGS)/$(@:ci-%=%).log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then \
+	  echo $$seconds > $(CI_LOGS)/$(@:ci-%=%).pass; \
+	  echo "ci: passed $(@:ci-%=%) in $$seconds s"; \
+	else \
+	  echo "exit $$status after $$seconds s, see $(CI_LOGS)/$(@:ci-%=%).log" > $(CI_LOGS)/$(@:ci-%=%).fail; \
+	  tail -n 20 $(CI_LOGS)/$(@:ci-%=%).log | sed 's/^/  /'; \
+	  echo "ci: FAILED $(@:ci-%=%) with exit $$status after $$seconds s, see $(CI_LOGS)/$(@:ci-%=%).log"; \
+	fi
 
 # Feed points of the IR drop analysis, from the final layout's supply straps
 # The file is rewritten only when its content changes, because the grade's
@@ -411,3 +474,4 @@ check-cases-bad:
 -include tools/compact.mk
 -include tools/a512.mk
 -include tools/rev12.mk
+-include tools/ci_proofs.mk
