@@ -3,7 +3,8 @@
 GRADE_DESIGN := grade/design.json
 GRADE_PERIOD := 6.667
 GRADE_CONFIG := signoff/xpic_cru_150.toml
-GRADE_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flow/grade_settings.tcl
+GRADE_SETTINGS := flow/eco_settings.tcl flow/spares.tcl flow/read_registers.tcl flow/grade_settings.tcl \
+  flow/grade_period_settings.tcl
 GRADE_BASELINE := grade/baseline/xpic_cru.lef
 GRADE_MORE_CHECKS := prove-grade prove-grade-bad check-cases check-cases-bad
 
