@@ -201,6 +201,12 @@ set_input_delay {*}$reg_clk_edge -min 0.0 [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports reg_rst_n] -to $reset_pins
 # Register reset pin: no hold or removal relation to reg_clk on the same paths
 set_false_path -hold -from [get_ports reg_rst_n] -to $reset_pins
+# Register reset pin into clk: in test mode it reaches the clk side of the
+# register handshake past its synchronizer, the read hold's clock gate
+# included. It is asynchronous to clk, so it is bounded like its reset pins and
+# has no hold relation to clk.
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports reg_rst_n] -to [get_clocks clk]
+set_false_path -hold -from [get_ports reg_rst_n] -to [get_clocks clk]
 
 if {$sdc_mode eq "flow"} {
   # The tester sets scan enable and test mode between shift and capture, never
