@@ -40,6 +40,12 @@ hold_port_nets 1
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 recover_power cts
+
+# Repair the limits that the timing repair broke
+# Setup repair takes buffers out of long reset nets, and in the three-tap
+# derivative's layout it left one with nine loads, over the fanout limit of 8.
+estimate_parasitics -placement
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 check_placement -verbose
 global_connect
