@@ -397,11 +397,14 @@ and source it, and sign-off times both modes.
    * - func
      - ``func.sdc``
      - 7.5 ns, 20 ns
-     - ``scan_en``, ``test_mode`` and ``bist_en`` low
+     - ``scan_en`` and ``test_mode`` low
    * - shift
      - ``shift.sdc``
      - 40 ns, 40 ns
      - ``scan_en`` and ``test_mode`` high
+
+No mode holds ``bist_en``. It is timed against ``clk`` with the other BIST
+inputs, because BIST starts and ends at the ``clk`` rate amid traffic.
 
 Every port budget counts from the mean clock arrival at the registers of its
 clock. The sign-off helper ``at_mean_arrival`` gives each input and output
@@ -478,11 +481,6 @@ For a case analysis they are the timing endpoints in the fanout of the port.
      - 1,644
      - the registers behind the reset bypasses, and the scan output gates
      - the reset synchronizers and scan outputs follow functional mode
-   * - func
-     - ``bist_en`` held at 0
-     - 1
-     - ``u_bist.q1``
-     - BIST is off, so every memory port belongs to the data path
    * - shift
      - ``scan_en`` held at 1
      - 4,930

@@ -1,10 +1,10 @@
 # Revision 1.2 laid out anew: settings read after the grade's
 
 # Reset chain depth
-# In this layout fanout repair strung the main reset into a chain 60 buffers
-# deep to the table read registers, which missed the shift-mode reset bound
-# by 0.43 ns at sign-off, where the grade's layout of the same netlist stops
-# at 29. The chain is cut back to the grade's depth after the tree is built.
+# Fanout repair can string the main reset into a chain of buffers. In one
+# layout of 1.2 it ran 60 deep to the table read registers and missed the
+# shift-mode reset bound by 0.43 ns at sign-off, where the grade's layout
+# stopped at 29 (run r35). Any chain is cut back to 30 stages after the tree.
 set reset_depth_limit 30
 set reset_chain_buffer sg13g2_buf_16
 dict lappend optimization_hook cts flow/reset_chain.tcl

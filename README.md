@@ -41,6 +41,26 @@ stream up to 507 symbols early (see
 
 ## Status
 
+Revision 1.2 is laid out anew from a source that mends the register port's
+reset domains, the slicer grid's headroom and the set attach before BIST,
+with `bist_en` timed in mode `func`, and every later build is laid out again
+from it (run r35, layouts of commit `46c4578`):
+
+| Build | Sign-off | Setup, slow | Hold, fast | Power, whole run |
+| --- | --- | --- | --- | --- |
+| Revision 1.2 (`rev12`) | PASS, 31 checks, `rev12-checks` PASS | +0.752 ns | +0.081 ns | 68.46 mW |
+| 150 MHz grade | PASS, 31 checks, `grade-checks` PASS | +0.398 ns | +0.101 ns | 76.61 mW |
+| Compact build | PASS, 31 checks, `compact-checks` PASS | +0.545 ns | +0.078 ns | 89.53 mW |
+| Long-reach derivative | PASS, 31 checks, `a512-checks` PASS | +0.660 ns | +0.106 ns | 93.48 mW |
+| Three-tap derivative | FAIL on `routing`; `t3-checks` FAIL | +0.865 ns | +0.080 ns | 79.55 mW |
+| Low-power build | not signed off on its last layout | | | |
+
+The three-tap derivative and the low-power build are open (Open items). The
+1.0 and 1.1 layouts and the 1.2 metal-only ECO are no longer rebuilt; `make
+signoff` at commit `f6cd92c` rebuilds them to their release sums. The
+paragraphs below record the earlier releases.
+
+
 Version 1.0 is signed off, and so are revisions 1.1 and 1.2, the 150 MHz
 grade, the three-tap derivative (version 1.5), the compact build
 (version 1.6) and the long-reach derivative (version 1.7). The low-power build is
@@ -175,47 +195,57 @@ Revision 1.2 masks the flag at a newly applied set: a fall of the lock at the
 first valid slot that the lock detector processes with a new set leaves
 `STATUS[4]` clear, so software can retune `lock_off` without clearing a flag
 that no fade set, and `ID[15:8]` reads 0x03 (the interface description,
-Lock-loss flag). It needs one bit of state, the mark, which is set when the
-thresholds load and cleared by the next valid slot at the lock detector. The
-change is made on the routed 1.1 database in metal and vias only: no cell is
-added, removed, moved or resized. The RTL, model and bench changes are
-patches in `eco/metal`, applied after those of 1.1 by `make metal-src`.
-`make metal` rebuilds 1.1, checks it against the sums of the 1.1 release,
-synthesizes the patched copy with the 1.0 script, maps the change onto five
-spare cells (the mark is a spare scan flip-flop on an ungated clock leaf with
-room, appended to chain 1), routes the new connections below Metal5 with
-every other net held, and splices them into the 1.1 wiring
-(`eco/metal/README.rst`). `signoff/xpic_cru_metal.toml` signs it off with the
-same limits, a frozen table that holds the base layers, Metal5, TopVia1 and
-TopMetal1, and goals of no cell changed.
+Lock-loss flag).
 
-![Metal-only ECO](doc/xpic_cru_metal.png)
+Revision 1.2 is laid out anew in the 1.0 outline, pins and straps, as the
+build `rev12`, and every later build starts from its source. That source is
+the 1.0 RTL with the patches of `eco/` and `eco/metal/` and then those of
+`rev12/`, which `make rev12-src` applies to a copy:
 
-The picture marks the spare groups in yellow and the five used spares and the
-new wires in red (`make metal`).
+* The `clk` side of the register handshake takes the register reset through
+  a synchronizer of its own and not the main reset, and the register file
+  performs no access from the fall of `rst_n` until edge j+4. An access
+  performed before a main reset is acknowledged once and keeps its read data
+  (the interface description, Where requests meet).
+* The slicer grid has spacing 2^(10-k), so the outer 1024-QAM points stand at
+  +-992/1024 and a point at any carrier phase fits the 12-bit input with room
+  for leakage. The phase error, phasor and LMS step are scaled so that kp, ki
+  and mu keep their meaning, and the lock thresholds' reset values halve
+  with the metric (the specification, Carrier loop).
+* The armed set attaches with no BIST condition, so a framed slot at the
+  canceller input at the edge before BIST starts takes it, and with the
+  canceller off a set attaches during BIST (the specification, Settings and
+  the frame marker).
+* Mode `func` times `bist_en` with the BIST input budget instead of holding
+  it at 0.
+
+The vectors of these cases are in `tests/cases/rev12` (`make rev12-cases`),
+and each build's sign-off plants eight faults, each of which undoes one part
+of this change and must fail the bench. The layout takes the grade's
+settings and `flow/rev12_settings.tcl`, whose hook cuts the main reset's
+buffer chain back to 30 stages after the clock tree (run r35).
+
+The figures below come from `make rev12-signoff SIGNOFF_FLAGS=--record` on
+the layout of commit `46c4578` (run r35).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Frozen | base layers, ports, pins, pin order, outline and clock tree of 1.1; Metal5, TopVia1 and TopMetal1 | unchanged, with the mark's spare flip-flop named as a new clock sink | sign-off `frozen` |
-| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | sign-off `goals` |
-| Spares used, nets rerouted | recorded | 5 of 594, 19 | `make metal`, sign-off `goals` |
-| Masks changed | Metal1 to Metal4 and their vias only | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | `make check-masks` |
-| Abstract and pin order | equal to 1.0 | equal | sign-off `rebuilt` |
-| Mark's clock | ungated leaf with room, wire at most 250 um, skew and slew no worse than 1.1 (0.117 ns, 82 ps) | `clknet_leaf_130_clk`, 101.5 um branch; skew 0.117 ns, slew 81.5 ps (0.04 ps and 0.01 ps above 1.1's) | `make metal`, sign-off `clocks` |
-| Setup, slow corner | slack >= 0 | +0.823 ns (func), +1.307 ns (shift) | sign-off `slack` |
-| Hold, fast corner | slack >= 0 | +0.056 ns (func and shift) | sign-off `slack` |
-| Bench runs | all pass | 12 of 12, on RTL and netlists, on the 1.2 vectors | sign-off `bench`, `gatesim` |
-| Faults of the flag and the mark | each caught | 10 of 10 | sign-off `faults` |
-| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off `mutants` |
-| Coverage | 90% lines and branches | 99.3% lines, 97.0% branches | sign-off `coverage` |
-| Equivalence | proved | 1.2 netlist against the 1.2 synthesis and RTL | sign-off `equiv`, `rtl` |
-| Latencies, stage balance, fanout | as 1.0 | 8, 12, 160; least 47.7%; most 19 | `make metal-checks` |
-| Scan | eight chains | chain 1 grows to 691; all shift; 53 spare flip-flops off the chains | `make metal-checks` |
+| Sign-off | SIGNOFF PASS | PASS, 31 checks | `signoff run signoff/xpic_cru_rev12.toml` |
+| Setup, slow corner | slack >= 0 | +0.752 ns | sign-off `slack` |
+| Hold, fast corner | slack >= 0 | +0.081 ns | sign-off `slack` |
+| Cells at synthesis | | 47,658 | sign-off `size` |
+| Power at the workload | | 68.46 mW | sign-off `power` |
+| Bench runs | all pass | 12 of 12, on RTL and netlists | sign-off `bench`, `gatesim` |
+| Faults of 1.1, 1.2 and this change | each caught | 18 of 18 | sign-off `faults` |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | pass | sign-off `mutants`, `coverage` |
+| Project checks | pass | pass | `make rev12-checks` |
 
-The figures come from `signoff run signoff/xpic_cru_metal.toml --record`
-and `make metal-checks` at commit `d2d1b27` (run record r20), and the
-release run from a clean clone of commit `413fdcd` gave every one of them
-again (run record r21).
+Revision 1.2 was first made on the routed 1.1 database in metal and vias
+only, from five spare cells (`eco/metal/README.rst`, run r20), and released
+from a clean clone of commit `413fdcd` (run r21). That layout, with 1.0 and
+the 1.1 ECO below it, is no longer rebuilt: `make signoff` at commit
+`f6cd92c` rebuilds all three to their release sums, and
+`signoff/xpic_cru_metal.toml` signs off the metal-only ECO there.
 
 ## Speed grade 150 MHz
 
@@ -568,13 +598,34 @@ figures (run r34).
 
 ## Open items
 
+* The three-tap derivative laid out from the rev12 source fails sign-off's
+  `routing` check, and its project checks fail: the four-state reset bench
+  and its bad copies, the latency bench (no difference reached the taps) and
+  the scan check (`u_regs.unstitched` off the chains). These checks plant
+  their bad copies through patches of the derivative's source, which were
+  not rebased on the rev12 source; the cause is not yet found (run r35).
+* The low-power build was laid out again from the rev12 source with the
+  constraints of commit `46c4578`, but not signed off; its last sign-off,
+  on the layout before the register reset's crossing was bounded, failed
+  `slack` (-0.155 ns at the capture gate of the symbol delay's port A) and
+  its power goal (87.65 mW against 87.0 mW).
+* A `TABLE_DATA` read whose word has not reached the read hold when `rst_n`
+  falls returns 0, because the table read register is in the main reset. No
+  vector covers that case, nor a register reset together with a main reset
+  or BIST on the handshake.
+* An assertion of `rst_n` within the setup window of an access edge can
+  leave the register file's access and the table access registers on
+  different sides of it; the reset is asynchronous, so this is not timed.
+* The release sums in `*/release` now hold the layouts of run r35; they are
+  not the sums of a release run from a clean clone.
+
 * Three mutants survive within the bars. `x < 0` against `x < 1` in the
   multiplier's rounding is equivalent while the shift copies are equal (run
   r07 checks every sum and shift). `u_canc.enable7` and `u_est.count` never
   reset are cleared at the first clock edge inside the reset and show at no
   port; the four-state reset bench (`make check-reset-x`) catches both, and
-  CI runs it with its bad copies (`make check-reset-x-bad`) on 1.0 and on
-  revision 1.1, though the sign-off's mutant check still lists them.
+  CI runs it with its bad copies (`make check-reset-x-bad`) on revision 1.2,
+  though the sign-off's mutant check still lists them.
 * The table read-zero flag of the carrier can be held at zero with no effect
   at the ports, because the register file also zeroes table reads during BIST
   (run r12). The logic is redundant, not wrong.
@@ -652,6 +703,7 @@ figures (run r34).
   name alone. The grade has no such patch.
 
 * The low-power build misses its power goal: 87.53 mW over the window
+  at release 1.4 (87.65 mW on its run r35 layout)
   against 87.0 mW, 92.5% of 1.2's 94.58 mW, after three kinds of attempt
   (run r24). It stands on the pending list, so the build's sign-off is
   SIGNOFF OPEN, not PASS. The lowest figure of any layout, 87.26 mW, missed
@@ -750,8 +802,9 @@ figures (run r34).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model, its self-test, the case generator and the rounding check |
 | `tb/` | self-checking top-level testbench and the check benches |
-| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), of revision 1.2 in `tests/cases/metal` (by `make metal-cases`), of the 150 MHz grade in `tests/cases/grade` (by `make grade-cases`), of the three-tap derivative in `tests/cases/t3` (by `make t3-cases`) and of the long-reach derivative in `tests/cases/a512` (by `make a512-cases`), and bad inputs of the checks |
+| `tests/cases/` | generated vectors of the eleven bench runs (by `model/gen_cases.py`), those of the twelve runs of revision 1.1 in `tests/cases/eco` (by `make eco-cases`), of revision 1.2 as first released in `tests/cases/metal` (by `make metal-cases`) and as laid out anew in `tests/cases/rev12` (by `make rev12-cases`), of the 150 MHz grade in `tests/cases/grade` (by `make grade-cases`), of the three-tap derivative in `tests/cases/t3` (by `make t3-cases`) and of the long-reach derivative in `tests/cases/a512` (by `make a512-cases`), and bad inputs of the checks |
 | `eco/` | the patches, design files and baselines of revision 1.1, and of revision 1.2 in `eco/metal` |
+| `rev12/` | the RTL, model and bench patches that revision 1.2 takes after those of `eco/metal`, its design file, abstract baseline and sums |
 | `grade/` | the bench patch, design file, moved-register list and baselines of the 150 MHz grade |
 | `lowpower/` | the power patches, design file, reset bench patch and abstract baseline of the low-power build |
 | `t3/` | the RTL and bench patches, design file and release sums of the three-tap derivative |
@@ -770,49 +823,40 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the bench, the mutants and coverage through the sign-off command, the
-reference model's self-test, the self-tests and the benches of revisions 1.1
-and 1.2 on their patched copies (`make eco-src`, `make metal-src`), the
-four-state reset bench and its bad copies on 1.0 and 1.1, synthesis to placement (`make layout`), the
-floorplan and scan check, the equivalence proof of the placed netlist against
-the RTL, and the early constraint check on the placed layout, then the 150 MHz
-grade's bench on its own vectors, its synthesis to placement with the fanout
-check, and its early constraint check, the low-power build's bench on
-the 1.2 vectors and its synthesis to placement with the fanout check, and
-the three-tap derivative's lock, design and bench checks on its own vectors
-and its synthesis to placement with the fanout check, and the compact
-build's lock, design and bench checks on the 1.2 vectors and its synthesis
-to placement, register copies included, with the fanout check, and the
-long-reach derivative's lock, design and bench checks on its own vectors and
-its synthesis to placement with the fanout check.
+It runs its steps as make jobs, five at a time, each with a log in
+`build/signoff/ci/logs`, and ends with a count of the steps that passed. For
+revision 1.2 (`rev12`) it runs the lock, design, bench, mutant and coverage
+checks through the sign-off command, the model's self-test, and the
+four-state reset bench with its bad copies. For each of the six builds
+(`rev12`, `grade`, `lp`, `t3`, `compact`, `a512`) it runs the bench on the
+build's vectors, synthesis to placement with the floorplan and scan targets,
+the fanout check after placement, the proof of the placed netlist against the
+build's RTL (`make prove-NAME-placed`; in two steps through the build's own
+synthesis for the compact build and the long-reach derivative, whose copies
+stage clones and merges registers), and the early constraint check on the
+placed layout (`signoff run CONFIG --early`). `make prove-placed-bad` and
+`make prove-compact-placed-bad` see the proofs fail on bad inputs.
 
-`make final` builds the routed database, DEF, GDS, abstract and netlist in
-`build/final` in about two minutes. `make views` writes the hand-off views
-into `build/views`: Liberty and the sign-off's SPEF for each corner, flat
+`make rev12-views` builds revision 1.2's routed database, DEF, GDS,
+abstract and netlist in `build/rev12/final`, and its hand-off views in
+`build/rev12/views`: Liberty and the sign-off's SPEF for each corner, flat
 constraints for the func and shift modes, the pin order, the stage report,
 and copies of the GDS, abstract and netlist (`doc/integration.rst` describes
-each). `make signoff` rebuilds the block from a clean checkout to GDS,
-refreshes the feed points of the IR drop analysis, builds the views, and runs
-the whole sign-off and the project's own checks (`make checks`), then builds
-the revision 1.1 ECO on that layout with its views (`make eco-views`, in
-`build/eco`) and runs its sign-off and checks (`make eco-checks`), and then
-the same for revision 1.2 on the 1.1 layout (`make metal-views`, in
-`build/metal`; `make metal-checks`). Beside these it builds the 150 MHz
-grade with its views (`make grade-views`, in `build/grade`) and runs its
-sign-off and checks (`make grade-checks`), and the low-power build with its
-views (`make lp-views`, in `build/lp`), its sign-off, checks (`make
-lp-checks`) and whole-run power. Then it measures 1.2 over the low-power
-build's window, builds the three-tap derivative with its views (`make
-t3-handoff`, in `build/t3`) and runs its sign-off and checks (`make
-t3-signoff`, log in `build/signoff/xpic_cru_t3.log`), measures it over the
-same window, beside it builds the compact build with its views (`make
-compact-handoff`, in `build/compact`), runs its sign-off and checks (`make
-compact-signoff`, log in `build/signoff/xpic_cru_compact.log`) and measures
-its power over the whole run, and beside them the long-reach derivative in
-the same way (`make a512-handoff`, in `build/a512`; `make a512-signoff`, log
-in `build/signoff/xpic_cru_a512.log`), and holds every release's layout to
-its sums (`make check-sums`, the final DEF, netlist and synthesis of the
-derivatives and of the compact build included). `make
+each). `make signoff` rebuilds from a clean checkout revision 1.2 with its
+views and runs its whole sign-off and the project's checks (`make
+rev12-signoff`, `make rev12-checks`). Beside it, it builds the 150 MHz grade
+(`make grade-signoff`, in `build/grade`) and the low-power build (`make
+lp-signoff`, in `build/lp`, with its whole-run power). Then it measures 1.2
+over the low-power build's window, builds the three-tap derivative with its
+views (`make t3-signoff`, in `build/t3`), measures it over the same window,
+beside it builds the compact build (`make compact-signoff`) and the
+long-reach derivative (`make a512-signoff`) and measures their power over
+the whole run, and holds every layout to its committed sums (`make
+check-sums`). The logs are in `build/signoff`. The 1.0 and 1.1 layouts and
+the 1.2 metal-only ECO, whose scripts and patches stay in the tree (`eco/`,
+`tools/eco.mk`, `tools/metal.mk`), are no longer rebuilt; `make signoff` at
+commit `f6cd92c` rebuilds them to their release sums.
+`make
 check-a512-memory-clocks` times the long-reach derivative's buffer clock and
 read path one corner at a time, and a trial of `flow/a512_trial_*.tcl` takes
 `A512_EXTRA_SETTINGS` and an `A512_DIR` of its own. `make compact-copies-report` writes
@@ -828,21 +872,22 @@ of `flow/t3_trial_*.tcl` takes `T3_EXTRA_SETTINGS` and a `T3_DIR` of its
 own. `make lp-estimate LP_STAGE=cts/xpic_cru_cts` estimates a
 stage's power over the window before routing. The cases are regenerated with
 `python3 model/gen_cases.py`, and those of revisions 1.1 and 1.2, of the
-grade and of the derivative with `make eco-cases`, `make metal-cases`, `make
-grade-cases` and `make t3-cases`;
+grade and of the derivatives with `make eco-cases`, `make rev12-cases`, `make
+grade-cases`, `make t3-cases` and `make a512-cases` (`make metal-cases` keeps
+the set of 1.2 as first released);
 `make check-cases` regenerates every set and compares it with the committed
 one byte for byte. The build stops at once if `PDK_ROOT` or `FLOW_HOME` is
 unset.
 
 The project needs the installed `signoff` command, which is its sign-off: only
-SIGNOFF PASS from `signoff run signoff/xpic_cru.toml`, and for revisions 1.1
-and 1.2, the 150 MHz grade, the three-tap derivative and the compact build
-from `signoff run signoff/xpic_cru_eco.toml`, `signoff run
-signoff/xpic_cru_metal.toml`, `signoff run signoff/xpic_cru_150.toml`,
-`signoff run signoff/xpic_cru_t3.toml` and `signoff run
-signoff/xpic_cru_compact.toml`, is signed off; the low-power build's `signoff
-run signoff/xpic_cru_lp.toml` gives SIGNOFF OPEN with its power goal on the
-pending list. It also
+SIGNOFF PASS from `signoff run signoff/xpic_cru_rev12.toml` for revision 1.2,
+and from `signoff/xpic_cru_150.toml`, `signoff/xpic_cru_t3.toml`,
+`signoff/xpic_cru_compact.toml` and `signoff/xpic_cru_a512.toml` for the
+grade and the derivatives, is signed off; the low-power build's `signoff run
+signoff/xpic_cru_lp.toml` gives SIGNOFF OPEN with its power goal on the
+pending list. `signoff/xpic_cru.toml`, `signoff/xpic_cru_eco.toml` and
+`signoff/xpic_cru_metal.toml` sign off 1.0, 1.1 and the 1.2 metal-only ECO
+at commit `f6cd92c`. It also
 needs the IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow platform files in
 `$FLOW_HOME`, OpenROAD, KLayout, Verilator and Python 3.11, and the tools
 listed in `tools/README.rst`.
