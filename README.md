@@ -604,6 +604,10 @@ figures (run r34).
   the scan check (`u_regs.unstitched` off the chains). These checks plant
   their bad copies through patches of the derivative's source, which were
   not rebased on the rev12 source; the cause is not yet found (run r35).
+* The three-tap derivative's placed layout has `u_est.sum_i[7]` at 21 loads
+  through inverters, over the fanout limit of 20. CI runs the check and
+  counts it as a listed miss (`CI_LISTED_MISSES` in the Makefile), so it
+  does not stop a landing; it fails `make t3-checks` as well.
 * The low-power build was laid out again from the rev12 source with the
   constraints of commit `46c4578`, but not signed off; its last sign-off,
   on the layout before the register reset's crossing was bounded, failed
