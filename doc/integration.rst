@@ -746,8 +746,9 @@ crossings.
      - hold it low for at least four ``clk`` cycles with ``clk`` running,
        because the registers on the memory pins are reset synchronously
      - the block captures inputs from the third ``clk`` edge after the
-       release, and performs a register request held during the reset from
-       the fifth
+       release, apart from the BIST port, which it captures at every edge,
+       and performs a register request held during the reset, and a BIST
+       request, from the fifth
    * - ``reg_rst_n``
      - ``reg_clk`` and ``clk`` (register port)
      - release it with ``reg_clk`` and ``clk`` running, because the release

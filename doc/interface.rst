@@ -191,7 +191,10 @@ at the rising edge. Main and cross symbols of the same slot are captured at
 the same edge. The result of the main symbol captured at edge n appears on the
 outputs after edge n+160, with ``out_valid`` high. ``out_i``, ``out_q`` and
 ``out_lock`` are zero while ``out_valid`` is low. Nothing is captured while
-the main domain is in reset or BIST is active.
+the main domain is in reset or BIST is active, except that the cross symbols
+presented for the two edges after ``rst_n`` falls are still written to the
+alignment buffer. No main symbol is paired with them (*xpic_cru
+specification*, section Clocks, resets and crossings).
 
 Registers
 ---------
@@ -455,6 +458,8 @@ Where requests meet
    * - ``APPLY`` while a set travels
      - The new set waits for the first marker after the old set has left the
        outputs.
+   * - ``APPLY`` or staging write at the edge where an armed set attaches
+     - The write belongs to that set. A second ``APPLY`` arms no further set.
    * - ``APPLY`` against BIST
      - No BIST condition holds back the attach. With ``canc_en`` high, a
        framed slot at the canceller input at the last edge before BIST is
@@ -529,6 +534,12 @@ enabled. A read's data reach that port's read register at edge t+1 and
 ``bist_dout`` holds its value between reads and resets to zero. Because the
 enables are gated by q1 to q3, no access of either kind reaches a macro in the
 cycle before or after its ``BIST_EN`` pin changes.
+
+The BIST port's capture registers, q1 included, take their pins at every edge,
+also during a main reset, so with ``bist_en`` high through the reset the first
+access is at edge j+4. Here ``rst_n`` rises between edges j-1 and j. The
+registers q2 and q3 leave their synchronous reset at edges j+2 and j+3, and a
+request that you present for edge j+3 is performed at edge j+4.
 
 The first edge at which BIST is no longer active restarts the alignment and
 the window. The table keeps the words that BIST did not write; load it again

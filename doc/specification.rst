@@ -325,8 +325,8 @@ is valid when all of these hold, with ``b = (w(n+4) - T) mod 512``:
   the last restart, up to and including edge n+4;
 * T differs from the target of the last main symbol whose cross symbol was
   valid since the restart (a repeat);
-* b is at most the live count, which counts writes up to 256 and is 256
-  after a restart.
+* b is at most the live count after edge n+4. The live count counts writes
+  up to 256 and is 256 after a restart.
 
 A repeat happens only while the cross stream stops, because each valid main
 symbol then gets the same target. At the read edge of a repeating main symbol
@@ -544,12 +544,15 @@ new W. At every edge t:
 
 A window restart clears the sum and the counter before that edge's entering
 phasor is added. If the sum was full before a window restart caused by a new
-W, it is kept as the held sum. Reset and BIST clear the held sum.
+W, it is kept as the held sum. Reset clears the held sum. While BIST is
+active the sum, its counter and the held sum keep their values, so
+``STATUS[1]`` and ``STATUS[2]`` hold. BIST clears the held sum at the window
+restart after it.
 
 The CORDIC input for slot n (at edge n+150) is the sum if it is full after
 edge n+149, else the held sum if there is one, else the vector (32767, 0),
 which rotates by less than 0.03 degrees. A slot whose sum is full or has a
-held sum is "available". The held sum stays until reset or BIST; a window
+held sum is "available". The held sum stays until it is cleared, and a window
 restart before the new sum is full keeps the older held sum.
 
 Symbol delay. r of slot n is delayed to edge n+150. Its valid is cleared when
@@ -592,26 +595,30 @@ Settings and the frame marker
 -----------------------------
 
 The QAM order, loop gains kp and ki, step size mu, window W and the two lock
-thresholds are staged. Software writes the staging registers, then writes 1
-to ``APPLY``. The armed set is attached to a slot at the canceller input (edge
+thresholds are staged. Software writes the staging registers, then writes 1 to
+``APPLY``. The armed set is attached to a slot at the canceller input (edge
 n+6) when that slot's aligned cross symbol is valid and carries the frame
 marker, or at the first slot after arming when ``CTRL.canc_en`` is low. The
-marked slot and every slot after it are processed with the new set at every
-stage: the first slicer and the back-rotated error, the loop filter, the LMS
-step, the window sum, the second slicer and the lock detector. Slots ahead of
-it keep the old set. ``APPLY`` reads 1 from the write until the marked slot
-leaves the output registers, which it enters at edge n+160 and leaves at edge
-n+161, and an armed set waits for a marker while an earlier set is still
-travelling, so the next set can attach from slot n+156 at the earliest. The travelling set is a copy of the staging
-registers as they stand when it attaches, so they may be rewritten while a
-set travels. With the canceller disabled, the set attaches to the slot at the
-canceller input one edge after the arming write, even to a bubble and even
-while BIST is active. No BIST condition holds back the attach. With the
-canceller enabled, a framed slot at the canceller input at edge n+6 takes the
-set even when BIST is active from edge n+7 on. A slot that reaches the
-canceller input while BIST is active cannot take it, because BIST clears its
-aligned cross symbol. A set that travels when BIST starts still reaches every
-stage.
+attach at edge n+6 is decided with ``CTRL.canc_en`` as it stood before that
+edge, and the copy takes the staging registers as they stand after it, so a
+staging write at n+6 is in the copy, and an ``APPLY`` write at n+6 arms only
+the set that attaches there. The marked slot and every slot after it are
+processed with the new set at every stage: the first slicer and the
+back-rotated error, the loop filter, the LMS step, the window sum, the second
+slicer and the lock detector. Slots ahead of it keep the old set. ``APPLY``
+reads 1 from the write until the marked slot leaves the output registers, which
+it enters at edge n+160 and leaves at edge n+161, and an armed set waits for a
+marker while an earlier set is still travelling, so the next set can attach
+from slot n+156 at the earliest. The travelling set is a copy, and the staging
+registers may be rewritten while it travels. After a main reset the set in use
+holds the staging registers' reset values. With the canceller disabled, the set
+attaches to the slot at the canceller input one edge after the arming write,
+even to a bubble and even while BIST is active. No BIST condition holds back
+the attach. With the canceller enabled, a framed slot at the canceller input at
+edge n+6 takes the set even when BIST is active from edge n+7 on. A slot that
+reaches the canceller input while BIST is active cannot take it, because BIST
+clears its aligned cross symbol. A set that travels when BIST starts still
+reaches every stage.
 
 The offset, the enables, the frequency preset, the taps and the table take
 effect at once.
@@ -637,17 +644,24 @@ while its domain is in reset.
 Main reset. ``rst_n`` is asserted asynchronously and released through a
 two-stage synchronizer, so the logic leaves reset at the second rising edge
 after ``rst_n`` rises: if ``rst_n`` rises between edges j-1 and j, edge j+2 is
-the first that captures inputs. Registers that drive a memory pin (the NCO and
-loop filter registers, the table access registers and every memory's address,
-enable and data registers) are reset synchronously from a second synchronizer,
-so an assertion of ``rst_n`` near a clock edge cannot disturb a memory access
-in progress. Hold ``rst_n`` low for at least four ``clk`` cycles.
+the first that captures inputs other than the BIST port, which is captured at
+every edge (*xpic_cru interface*, section BIST). Registers that drive a
+memory pin (the NCO and loop filter registers, the table access registers and
+every memory's address, enable and data registers) are reset synchronously
+from a second synchronizer, so an assertion of ``rst_n`` near a clock edge
+cannot disturb a memory access in progress. These registers take the reset two
+edges late. If ``rst_n`` falls between edges L and L+1, BIST requests
+presented for edges L+1 and L+2 are still performed, and their writes take
+effect while their reads return nothing. The cross symbols presented for those
+edges are still written to the alignment buffer, where the restart after the
+reset pairs none of them. Hold ``rst_n`` low for at least four ``clk`` cycles.
 
 A main reset returns every register of the main domain to its reset value and
 every pipeline stage to a bubble. The ``clk`` side of the register handshake
 is not part of the main domain and runs on through it (Register reset below).
-The table contents are kept, so software does not reload the table. The stream
-inputs are ignored while the domain is in reset.
+The table contents are kept, so software does not reload the table. Apart
+from the two cross symbols above, the stream inputs are ignored while the
+domain is in reset.
 
 The register file performs no access from the fall of ``rst_n`` until edge
 j+4. A request in flight is held and performed at edge j+4 at the earliest. An
@@ -667,7 +681,9 @@ word or data path state. A request that is outstanding when it is asserted may
 or may not be performed. If ``reg_rst_n`` rises between ``reg_clk`` edges k-1
 and k, the port captures a request at edge k+2 at the earliest. The ``clk``
 side has left reset two ``clk`` edges after the release, before such a request
-reaches it.
+reaches it. Hold ``reg_rst_n`` low for at least one ``reg_clk`` cycle.
+``reg_req`` may stay high through it, and a request still high after the
+release is taken as a new one.
 
 In ``test_mode`` every reset synchronizer is bypassed, so the resets follow
 their pins.
