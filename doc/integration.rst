@@ -140,7 +140,11 @@ abstract included. What changes for the chip:
 * The chains hold 690 or 691 flip-flops on ``clk`` and 81 on ``reg_clk``, in
   a new order (``xpic_cru_chains.txt`` of the grade). The 54 spare groups
   stand on the 1.1 grid, all unused.
-* ``ID[15:8]`` reads 0x03, as in revision 1.2.
+* The slicer grid has half the scale of 1.0's (the outer 1024-QAM points
+  at +-992/1024, not +-1984/1024, and 4-QAM at +-512/1024). Halve the
+  equalizer's output scale and the lock thresholds that software writes.
+  ``ID[15:8]`` reads 0x03 as in the metal-only 1.2, so it does not tell the
+  two grids apart.
 
 Low-power build
 ~~~~~~~~~~~~~~~
@@ -161,7 +165,11 @@ What changes for the chip:
   hold 690 or 691 flip-flops on ``clk`` and 81 on ``reg_clk``, in a new
   order (``xpic_cru_chains.txt`` of the build). The 54 spare groups stand on
   the 1.1 grid, all unused.
-* ``ID[15:8]`` reads 0x03, as in revision 1.2.
+* The slicer grid has half the scale of 1.0's (the outer 1024-QAM points
+  at +-992/1024, not +-1984/1024, and 4-QAM at +-512/1024). Halve the
+  equalizer's output scale and the lock thresholds that software writes.
+  ``ID[15:8]`` reads 0x03 as in the metal-only 1.2, so it does not tell the
+  two grids apart.
 
 Three-tap derivative
 ~~~~~~~~~~~~~~~~~~~~
@@ -453,6 +461,12 @@ What differs for the chip:
    * - ``ID``
      - 0x58430302
      - 0x58430302
+
+The slicer grid has half the scale of 1.0's (the outer 1024-QAM points
+at +-992/1024, not +-1984/1024, and 4-QAM at +-512/1024). Halve the
+equalizer's output scale and the lock thresholds that software writes.
+``ID[15:8]`` reads 0x03 as in the metal-only 1.2, so it does not tell the two
+grids apart.
 
 Software finds the depth from the width of ``OFFSET``, as the *xpic_cru
 interface*, section Long-reach derivative, describes, since ``ID`` is 1.2's

@@ -793,8 +793,9 @@ port budget stays as it is in ns, because the budgets stand for the
 neighbours' own delays and the wire across the die. The bounds on the
 crossings and on the reset pins are one functional ``clk`` period, so they
 follow the grade's period. The grade drops into the chip in place of 1.0 to
-1.2, with the same outline, pins, pin order, supply straps and obstructions;
-only the antenna figures of its abstract are its own.
+1.2 with the equalizer's output scale halved, and with the same outline, pins,
+pin order, supply straps and obstructions; only the antenna figures of its
+abstract are its own.
 
 The grade is laid out anew from the 1.2 source, with no patch of its own.
 Its testbench is that of 1.2 on vectors that the 1.2 model generates at
@@ -807,10 +808,11 @@ Low-power build
 7.5 ns, for modems at 133 MHz whose thermal budget is set by the two
 instances' power at full traffic. Its function is that of revision 1.2 bit
 for bit, ``ID`` included, at the same latencies in cycles, and it drops into
-the chip in place of 1.0 to 1.2 as the grade does. Its power is taken over
-the ``workload`` run's throughput window, 86,700 to 117,420 ns (edges 11,560
-to 15,656), in mode ``func`` at the typical corner, and its goal is 92% of
-revision 1.2's figure over the same window.
+the chip in place of 1.0 to 1.2 with the equalizer's output scale halved, as
+the grade does. Its power is taken over the ``workload`` run's throughput
+window, 86,700 to 117,420 ns (edges 11,560 to 15,656), in mode ``func`` at the
+typical corner, and its goal is 92% of revision 1.2's figure over the same
+window.
 
 The source is that of 1.2 with clock gates added ahead of register groups
 that would reload their own value, each opened by the group's own load

@@ -22,8 +22,8 @@ out of that flag the fall that a newly applied set causes, and is made on the
 1.1 layout in metal only, from its spare cells (see
 [Revision 1.2](#revision-12)). The speed grade `xpic_cru_150` is revision 1.2
 laid out anew in the same outline with `clk` at 6.667 ns (150 MHz), and drops
-into the chip in place of 1.0 to 1.2 (see
-[Speed grade 150 MHz](#speed-grade-150-mhz)). The low-power build
+into the chip in place of 1.0 to 1.2 with the equalizer's output scale halved
+(see [Speed grade 150 MHz](#speed-grade-150-mhz)). The low-power build
 `xpic_cru_lp` is revision 1.2 laid out anew for power at 133 MHz, with
 clock gates added where registers would reload their own value, and drops
 in the same way (see [Low-power build](#low-power-build)). The three-tap
@@ -35,8 +35,8 @@ revision 1.2 in an outline 12% smaller, with its register copies made from
 placed loads, a macro of its own released as version 1.6 (see
 [Compact build](#compact-build) and [Release 1.6](#release-16)). The
 long-reach derivative `xpic_cru_a512` is revision 1.2 with a 512-word
-alignment buffer in 1.2's slot, with one more BIST address pin, for a cross
-stream up to 507 symbols early (see
+alignment buffer in 1.2's slot with the equalizer's output scale halved and
+one more BIST address pin, for a cross stream up to 507 symbols early (see
 [Long-reach derivative](#long-reach-derivative)).
 
 ## Status
