@@ -735,9 +735,10 @@ outline. The last two are fixed in the constraints and in CI.
        ``clk`` synchronizer of its own, and the register file performs an
        access only from edge j+4, so a request in flight is still held
        through a main reset. An access performed before the reset is
-       acknowledged once and keeps its read data. A ``TABLE_DATA`` read
-       whose word has not reached the read hold returns 0, because the
-       table's read register is in the main reset.
+       acknowledged once and keeps its read data. The table's read register
+       has no reset and its load flags take the second, synchronous reset, so
+       a ``TABLE_DATA`` read performed before the reset returns the table
+       word with its acknowledge.
      - the planted faults ``handshake_in_main_reset``,
        ``read_hold_in_main_reset`` and ``access_during_main_reset`` in every
        build's configuration, each of which must make the bench fail

@@ -444,8 +444,8 @@ Where requests meet
        falls is not repeated. Its effect is reset with everything else, but a
        table word that it wrote stays in the table. Its acknowledge is sent,
        and may rise while ``rst_n`` is still low, and a register read returns
-       the value sampled at A. A ``TABLE_DATA`` read returns 0 if ``rst_n``
-       falls before its word reaches the read hold at A+3.
+       the value sampled at A. A ``TABLE_DATA`` read performed before
+       ``rst_n`` falls returns the table word with its acknowledge.
    * - Register access against a register reset
      - The handshake is dropped on both clocks and the read hold is cleared.
        An outstanding request may or may not be performed. No setting, table

@@ -669,8 +669,8 @@ access performed before ``rst_n`` falls stays performed and is not repeated.
 Its effect is reset with everything else, apart from a table word that it
 wrote, which the table keeps. Its acknowledge is sent, and may rise while
 ``rst_n`` is still low, and a register read returns the value that it sampled
-at its access edge. A ``TABLE_DATA`` read whose word has not reached the read
-hold when ``rst_n`` falls returns 0.
+at its access edge. A ``TABLE_DATA`` read performed before ``rst_n`` falls
+returns the table word with its acknowledge.
 
 Register reset. ``reg_rst_n`` resets the register port on both clocks. The
 ``reg_clk`` side takes it through its own synchronizer, and the ``clk`` side of

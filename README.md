@@ -613,10 +613,8 @@ figures (run r34).
   on the layout before the register reset's crossing was bounded, failed
   `slack` (-0.155 ns at the capture gate of the symbol delay's port A) and
   its power goal (87.65 mW against 87.0 mW).
-* A `TABLE_DATA` read whose word has not reached the read hold when `rst_n`
-  falls returns 0, because the table read register is in the main reset. No
-  vector covers that case, nor a register reset together with a main reset
-  or BIST on the handshake.
+* No vector covers a `TABLE_DATA` read cut by a main reset, nor a register
+  reset together with a main reset or BIST on the handshake.
 * An assertion of `rst_n` within the setup window of an access edge can
   leave the register file's access and the table access registers on
   different sides of it; the reset is asynchronous, so this is not timed.
