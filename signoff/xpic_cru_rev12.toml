@@ -98,6 +98,11 @@ build = "sed -i -e '/posedge read_clk or negedge port_rst_n/{s/port_rst_n/rst_n/
 fails = "bench"
 
 [[fault]]
+name = "table_read_in_main_reset"
+build = "sed -i -e \"/always_ff @(posedge read_clk) begin/{s/read_clk)/read_clk or negedge rst_n)/;n;s/table_rq <= mem_dout;/if (!rst_n) table_rq <= 32'd0; else table_rq <= mem_dout;/;}\" -e '/always_ff @(posedge clk) begin/{N;N;/read_load <= 1.b0;/{s/posedge clk)/posedge clk or negedge rst_n)/;s/!srst_n/!rst_n/;};}' build/rev12/src/rtl/cru_carrier.sv"
+fails = "bench"
+
+[[fault]]
 name = "access_during_main_reset"
 build = "sed -i -e 's/assign access = req_s2 \\& ~busy \\& run_d2;/assign access = req_s2 \\& ~busy;/' build/rev12/src/rtl/cru_regs.sv"
 fails = "bench"
