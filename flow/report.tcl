@@ -177,7 +177,11 @@ set routing_lines {}
 if {$parasitics ne "placement"} {
   set antennas [check_antennas]
   lappend routing_lines "antenna violations $antennas"
-  if {$antennas} {
+  # The detailed router repairs antennas again with jumpers and diodes, so
+  # only the routed design's count is a fault.
+  if {$antennas && $parasitics eq "global_routing"} {
+    lappend routing_lines "antenna violations left to the detailed router"
+  } elseif {$antennas} {
     lappend faults "$antennas antenna violations"
   }
 }
