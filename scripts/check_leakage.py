@@ -21,9 +21,10 @@ TAIL = 3000
 SETTLE = 1000
 PART_SUMMARY = "leakage over three symbols"
 
-# Outputs are 12-bit with 1.0 at 1024, and a QPSK symbol has a power of 2.0
-UNIT = 1024
-SYMBOL_POWER = 2.0
+# Outputs are 12-bit with 1.0 at 1024. The slicer grid puts the 4-QAM points
+# at +-512, so a symbol has a power of 2 * 512^2.
+POINT = 512
+SYMBOL_POWER = 2 * POINT ** 2
 
 # Record the outputs that the bench compares, one line per clk line. The
 # bench advances its line at the falling edge and may call $finish in the
@@ -127,10 +128,10 @@ def figures(outputs):
         if out_i is None or out_q is None:
             raise CheckError(f"unknown output at edge {edge}")
         for value in (signed(out_i), signed(out_q)):
-            errors.append(value - (UNIT if value >= 0 else -UNIT))
+            errors.append(value - (POINT if value >= 0 else -POINT))
     total = sum(error * error for error in errors)
     return {
-        "power": 10 * math.log10(total / len(edges) / UNIT ** 2 / SYMBOL_POWER),
+        "power": 10 * math.log10(total / len(edges) / SYMBOL_POWER),
         "rms": math.sqrt(total / len(errors)),
         "worst": max(abs(error) for error in errors),
         "first": edges[0],
