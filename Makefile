@@ -299,7 +299,7 @@ define patched_copy
 	cp -r rtl model tb design.json $$new/; \
 	for patch in $(2); do \
 	  echo "eco: applying $$patch"; \
-	  patch -s -p1 -d $$new < $$patch || { rm -rf $$new; exit 1; }; \
+	  patch -s --no-backup-if-mismatch -p1 -d $$new < $$patch || { rm -rf $$new; exit 1; }; \
 	done; \
 	$(foreach folder,$(3),$(call name_after_modules,$$new/$(folder)) || { rm -rf $$new; exit 1; };) \
 	rsync -rc --delete $$new/ $(1)/; \
@@ -475,11 +475,11 @@ check-cases-bad:
 -include tools/eco.mk
 -include tools/metal.mk
 -include tools/variant.mk
+-include tools/rev12.mk
 -include tools/power_estimate.mk
 -include tools/grade.mk
 -include tools/lp.mk
 -include tools/t3.mk
 -include tools/compact.mk
 -include tools/a512.mk
--include tools/rev12.mk
 -include tools/ci_proofs.mk
