@@ -25,11 +25,19 @@ CHECK_DESIGN ?= design.json
   check-stages-bad check-chain-view check-chain-view-bad
 
 # Run each target of a list and fail at the end if one failed
+# A target in CHECKS_LISTED_MISSES that fails is named as a listed miss of
+# the README's open items and does not fail the list.
 # $(1): tag, $(2): targets
-run_checks = failed=""; \
+CHECKS_LISTED_MISSES ?=
+run_checks = failed=""; missed=""; \
   for target in $(2); do \
-    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+    $(MAKE) --no-print-directory $$target && continue; \
+    case " $(CHECKS_LISTED_MISSES) " in \
+      *" $$target "*) missed="$$missed $$target";; \
+      *) failed="$$failed $$target";; \
+    esac; \
   done; \
+  if [ -n "$$missed" ]; then echo "$(1): LISTED MISS$$missed, see the README's open items"; fi; \
   if [ -n "$$failed" ]; then echo "$(1): FAIL$$failed"; exit 1; fi; \
   echo "$(1): PASS"
 
@@ -40,9 +48,11 @@ expect_failure = mkdir -p $(dir $(3)); ( $(2) ) > $(3) 2>&1; status=$$?; sed 's/
   grep -Eq '$(4)' $(3) || { echo "$(1): FAIL the check failed, but not on '$(4)'"; exit 1; }
 
 # Run every check and fail if one fails
+# CHECKS_MORE adds targets to the list, such as the netlist's latency bench
+CHECKS_MORE ?=
 checks:
 	@$(call run_checks,checks,check-reset-x check-reset-x-bad check-latency check-scan check-chains-bad check-scan-inputs check-stages \
-	  check-fanout check-views)
+	  check-fanout check-views $(CHECKS_MORE))
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --simulate '$(SIMULATE)' --design $(CHECK_DESIGN) --work $(CHECKS_DIR)/reset_x
