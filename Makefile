@@ -49,9 +49,8 @@ CI_BENCH_JOBS := 6
 CI_STEPS := ci-sources
 # Steps that fail on the committed layouts and stand as listed misses in the
 # README's open items: each still runs and prints its result, and the count
-# names it apart, but it does not stop the landing. The three-tap derivative's
-# placed layout of run r35 has u_est.sum_i[7] at 21 loads through inverters.
-CI_LISTED_MISSES := t3-fanout
+# names it apart, but it does not stop the landing. None at present.
+CI_LISTED_MISSES :=
 .PHONY: ci ci-steps
 
 ci:
