@@ -456,8 +456,8 @@ Exceptions
 ~~~~~~~~~~
 
 Each exception has its reason in the comment right above it. The table gives
-its reach on the routed layout of commit ``3f642e1``, from ``make
-report-exceptions`` with the sign-off's parasitics of run r13. The
+its reach on the routed revision 1.2 layout of commit ``e78a54e``, from
+``make report-exceptions`` with the sign-off's parasitics of run r36. The
 endpoints are the distinct pins at which a late or early path that the
 exception names ends, counted with the false and multicycle paths held back.
 For a case analysis they are the timing endpoints in the fanout of the port.
@@ -472,23 +472,23 @@ For a case analysis they are the timing endpoints in the fanout of the port.
      - Reason
    * - func
      - ``scan_en`` held at 0
-     - 4,930
+     - 4,931
      - the scan enable of every flip-flop and the test enable of every clock
        gate
      - scan shift is off
    * - func
      - ``test_mode`` held at 0
-     - 1,644
+     - 1,619
      - the registers behind the reset bypasses, and the scan output gates
      - the reset synchronizers and scan outputs follow functional mode
    * - shift
      - ``scan_en`` held at 1
-     - 4,930
+     - 4,931
      - as for func
      - every flip-flop takes its scan input
    * - shift
      - ``test_mode`` held at 1
-     - 1,644
+     - 1,619
      - as for func
      - the resets follow their pins and the scan outputs are open
    * - func
@@ -527,16 +527,16 @@ For a case analysis they are the timing endpoints in the fanout of the port.
    * - all
      - bound from the held request words (``hold_write``, ``hold_addr``,
        ``hold_wdata``) to ``clk``
-     - 557
+     - 558
      - tap accumulators and coefficient copies (352), settings in ``u_regs``
-       (78), ``u_regs.rd_hold`` and ``tbl_wdata`` (64), the alignment
+       (79), ``u_regs.rd_hold`` and ``tbl_wdata`` (64), the alignment
        restart in ``u_align`` (31), ``u_carrier.loop_freq`` (24), clock gate
        enables (8)
      - words held stable while the request is pending, read two edges after
        the synchronized request
    * - all
      - hold cut, same paths
-     - 557
+     - 558
      - as above
      - no hold relation to ``clk``
    * - all
@@ -552,35 +552,48 @@ For a case analysis they are the timing endpoints in the fanout of the port.
      - no hold relation to ``reg_clk``
    * - all
      - bound from ``rst_n`` to the reset pins and ``u_srst_sync.stage1``
-     - func 3, shift and flow 1,327
+     - func 3, shift and flow 1,257
      - ``u_rst_sync.stage1``, ``stage2``, ``u_srst_sync.stage1``; in test
        mode also the reset pin of every flip-flop on ``rst_n``
      - asserted asynchronously, released through synchronizers
    * - all
      - hold cut, same paths
-     - func 3, shift and flow 1,327
+     - func 3, shift and flow 1,257
      - as above
      - no hold or removal relation to ``clk``
    * - all
      - bound from ``reg_rst_n`` to the reset pins
-     - func 2, shift and flow 40
-     - ``u_reg_rst_sync.stage1``, ``stage2``; in test mode also the reset
-       pins of the ``reg_clk`` registers in ``u_regif``
+     - func 4, shift and flow 84
+     - ``u_reg_rst_sync`` and ``u_port_rst_sync``, both stages; in test
+       mode also the reset pins of the ``reg_clk`` registers in ``u_regif``
      - asserted asynchronously, released through a synchronizer
    * - all
      - hold cut, same paths
-     - func 2, shift and flow 40
+     - func 4, shift and flow 84
      - as above
      - no hold or removal relation to ``reg_clk``
+   * - all
+     - bound from ``reg_rst_n`` to ``clk``
+     - func 2, shift and flow 45
+     - ``u_port_rst_sync``; in test mode also the handshake registers of
+       ``u_regs`` and ``u_regif.u_req_sync`` past the synchronizer's bypass,
+       ``u_regs.rd_hold`` (32) and the read hold's clock gate
+     - asserted asynchronously to ``clk``, released through
+       ``u_port_rst_sync``
+   * - all
+     - hold cut, same paths
+     - func 2, shift and flow 45
+     - as above
+     - no hold or removal relation to ``clk``
    * - flow
      - bound from ``scan_en`` and ``test_mode``
-     - 6,574
+     - 6,550
      - every register and clock gate that the two ports feed
      - the tester sets them between shift and capture, never at functional
        speed
    * - flow
      - hold cut, same paths
-     - 6,574
+     - 6,550
      - as above
      - no hold relation to either clock
    * - flow
@@ -595,7 +608,9 @@ shift mode, where the reset pins have the 10 ns test budget, and the reset
 still has 7.5 ns from the pin.
 
 The reset bounds and hold cuts name their endpoints: the reset synchronizers
-and every ``RESET_B`` pin. In test mode the reset pins also reach, through the
+and every ``RESET_B`` pin. The bound from ``reg_rst_n`` to ``clk`` names the
+clock instead, because in test mode the pin reaches the handshake's data and
+clock gate pins as well as reset pins. In test mode the reset pins also reach, through the
 synchronizers' bypasses, the synchronous resets that otherwise follow
 ``u_srst_sync`` and the enables of the clock gates (273 endpoints from
 ``rst_n`` and one from ``reg_rst_n`` on the layout of commit ``1270288``, run
@@ -603,7 +618,7 @@ r08). These keep setup and hold against their clock and the pin's
 budget. The read data bound starts at ``u_regs.rd_hold`` rather than at every
 ``clk`` register. In the flow mode the clock also launched ``scan_en`` and
 ``test_mode``, so the old form reached 96 pins of ``u_regif.reg_rdata``
-instead of 32. The held request words reach 557 endpoints (429 before the
+instead of 32. The held request words reach 558 endpoints (429 before the
 coefficient copies of commit ``3f1fd3c``), each a ``clk`` register or clock
 gate that the words feed through logic alone, so every path that the
 exception names is a crossing path. On the layout of commit ``1270288``
