@@ -66,7 +66,7 @@ Sign-off, ``make signoff SIGNOFF_FLAGS=--record`` on the layouts of commit
 The first ``rev12-checks`` and ``grade-checks`` of the run failed on the bad
 copy of the reset check, which no longer applied; both passed once it was
 rebased, on the same layouts. ``make signoff`` was then run again whole at
-commit ``45e455c`` on the same layouts, without ``--record``, and exited 0:
+commit ``3a55225`` on the same layouts, without ``--record``, and exited 0:
 SIGNOFF PASS for 1.2, the grade, t3, compact and a512 (32 checks each, 31
 for t3, the ``record`` comparison with these figures among them), SIGNOFF
 OPEN for the low-power build on its power goal alone (31 checks passed),

@@ -48,7 +48,7 @@ every later build is laid out again from it. The figures come from `make
 signoff SIGNOFF_FLAGS=--record` on the layouts of commit `e78a54e` (run
 r36), with the window and whole-run figures from the measurement
 configurations in `signoff/measure`. `make signoff` run again whole on the
-same layouts at commit `45e455c` exited 0 with the same verdicts, every
+same layouts at commit `3a55225` exited 0 with the same verdicts, every
 build's checks and the release sums passing:
 
 | Build | Sign-off | Setup, slow | Hold, fast | Power, whole run | Power, window |
