@@ -164,6 +164,9 @@ module latency_tb;
   always @(posedge clk) edges++;
 
   // Drive both streams with the same valid pattern and a frame marker every 32 symbols
+  // The symbols are random at the slicer grid's scale, within +-1024 (the outer
+  // points stand at +-992), so that neither the taps nor the canceller output
+  // reach their rails and a flipped symbol reaches the taps.
   always @(negedge clk) begin
     flip_main = 1'b0;
     flip_cross = 1'b0;
@@ -171,10 +174,10 @@ module latency_tb;
       main_valid = ($urandom % 1000) < int'(valid_share * 1000.0);
       cross_valid = main_valid;
       cross_frame = main_valid && (slot_count % 32 == 0);
-      main_i = 12'($urandom);
-      main_q = 12'($urandom);
-      cross_i = 12'($urandom);
-      cross_q = 12'($urandom);
+      main_i = 12'($signed(11'($urandom)));
+      main_q = 12'($signed(11'($urandom)));
+      cross_i = 12'($signed(11'($urandom)));
+      cross_q = 12'($signed(11'($urandom)));
       if (main_valid)
         slot_count++;
     end else begin
