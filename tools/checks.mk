@@ -25,19 +25,11 @@ CHECK_DESIGN ?= design.json
   check-stages-bad check-chain-view check-chain-view-bad
 
 # Run each target of a list and fail at the end if one failed
-# A target in CHECKS_LISTED_MISSES that fails is named as a listed miss of
-# the README's open items and does not fail the list.
 # $(1): tag, $(2): targets
-CHECKS_LISTED_MISSES ?=
-run_checks = failed=""; missed=""; \
+run_checks = failed=""; \
   for target in $(2); do \
-    $(MAKE) --no-print-directory $$target && continue; \
-    case " $(CHECKS_LISTED_MISSES) " in \
-      *" $$target "*) missed="$$missed $$target";; \
-      *) failed="$$failed $$target";; \
-    esac; \
+    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
   done; \
-  if [ -n "$$missed" ]; then echo "$(1): LISTED MISS$$missed, see the README's open items"; fi; \
   if [ -n "$$failed" ]; then echo "$(1): FAIL$$failed"; exit 1; fi; \
   echo "$(1): PASS"
 

@@ -22,14 +22,6 @@ T3_MORE_CHECKS := check-t3-pins check-t3-pins-bad check-t3-feed-points check-t3-
   check-t3-names check-t3-names-bad \
   prove-t3 prove-t3-bad prove-t3-taps2 t3-leakage t3-leakage-bad
 
-# The latency bench drives full-scale random streams, which the mended slicer
-# grid reads at twice its scale. The three taps then sit at their rails, the
-# canceller output clips at the flipped main slot, and the tap update from the
-# main input is not measured. With the streams at half scale the bench gives
-# 8, 12, 12 and 160 cycles. The bench can't change in this work, so both
-# latency runs stand as listed misses.
-T3_LISTED_MISSES := check-latency check-latency-netlist
-
 $(eval $(call layout_variant,t3,T3,the derivative))
 
 # The reset check's bad copies with the derivative's file names

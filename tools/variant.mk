@@ -67,8 +67,7 @@ $(1)-checks-layout:
 	  CHECK_NETLIST=$$($(2)_FINAL_DIR)/xpic_cru.v CHECK_CHAINS=$$($(2)_CHAINS) \
 	  CHECK_SPEF=$$($(2)_VIEWS_DIR)/xpic_cru_slow_1p08V_125C.spef FANOUT_DEF=$$($(2)_DIR)/place/xpic_cru_placed.def \
 	  VIEWS_DIR=$$($(2)_VIEWS_DIR) FINAL_DIR=$$($(2)_FINAL_DIR) CHAINS=$$($(2)_CHAINS) \
-	  RESET_X_OWN_PATCHES=$$($(2)_RESET_X_PATCHES) CHECKS_MORE=check-latency-netlist \
-	  CHECKS_LISTED_MISSES='$$($(2)_LISTED_MISSES)' checks
+	  RESET_X_OWN_PATCHES=$$($(2)_RESET_X_PATCHES) CHECKS_MORE=check-latency-netlist checks
 	@$$($(2)_MAKE) check-final
 
 # The committed geometry is the one that the script writes from the 1.0 abstract
