@@ -47,10 +47,6 @@ CI_JOBS ?= 5
 CI_BENCH := lock,design,bench
 CI_BENCH_JOBS := 6
 CI_STEPS := ci-sources
-# Steps that fail on the committed layouts and stand as listed misses in the
-# README's open items: each still runs and prints its result, and the count
-# names it apart, but it does not stop the landing. None at present.
-CI_LISTED_MISSES :=
 .PHONY: ci ci-steps
 
 ci:
@@ -65,11 +61,8 @@ ci:
 	  else echo "ci:   FAILED  $$step, no result"; fi; \
 	done; \
 	passed=$$(ls $(CI_LOGS) | grep -c '\.pass$$'); \
-	missed=0; for step in $(CI_LISTED_MISSES); do \
-	  if [ -f $(CI_LOGS)/$$step.fail ]; then missed=$$((missed + 1)); echo "ci:   LISTED MISS $$step, see the README's open items"; fi; \
-	done; \
-	echo "ci: $$passed passed, $$missed listed misses, $$(( $(words $(CI_STEPS)) - passed - missed )) failed"; \
-	test $$(( passed + missed )) -eq $(words $(CI_STEPS))
+	echo "ci: $$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed"; \
+	test $$passed -eq $(words $(CI_STEPS))
 
 ci-sources: CI_MESSAGE = source copies of the six builds
 ci-sources: CI_COMMAND = $(MAKE) -j 1 rev12-src grade-src lp-src t3-src compact-src a512-src
