@@ -56,12 +56,16 @@ build's checks and the release sums passing:
 | Revision 1.2 (`rev12`) | PASS, 31 checks, `rev12-checks` PASS | +0.895 ns | +0.103 ns | 68.36 mW | 93.93 mW |
 | 150 MHz grade | PASS, 31 checks, `grade-checks` PASS | +0.408 ns | +0.097 ns | 77.27 mW | |
 | Low-power build | OPEN on its power goal alone, 30 checks passed, `lp-checks` PASS | +0.088 ns | +0.086 ns | 62.38 mW | 87.27 mW (goal 87.0) |
-| Three-tap derivative | PASS, 30 checks, `t3-checks` PASS with two listed misses | +0.614 ns | +0.100 ns | 79.15 mW | 110.65 mW |
+| Three-tap derivative | PASS, 30 checks, `t3-checks` PASS | +0.614 ns | +0.100 ns | 79.15 mW | 110.65 mW |
 | Compact build | PASS, 31 checks, `compact-checks` PASS | +0.786 ns | +0.109 ns | 66.15 mW | 91.15 mW |
 | Long-reach derivative | PASS, 31 checks, `a512-checks` PASS | +0.704 ns | +0.093 ns | 66.63 mW | 93.42 mW |
 
-The low-power build's power goal and the three-tap derivative's latency
-bench stand open (Open items). The sections below give each build's figures
+The low-power build's power goal stands open (Open items). The latency
+bench draws its symbols at the slicer grid's scale; on the r36 layouts the
+checks of every build, run again with it (run r37), pass, and the RTL and
+netlist latency runs of each build give 8 cycles for the phase loop, 12 for
+the tap update from the cross and from the main input, and 160 from input
+to output at windows 16, 64 and 256. The sections below give each build's figures
 from the run that closed it, before this layout. The 1.0 and 1.1 layouts and
 the 1.2 metal-only ECO are no longer rebuilt; `make signoff` at commit
 `f6cd92c` rebuilds them to their release sums. The paragraphs below record
@@ -614,15 +618,6 @@ figures (run r34).
 
 ## Open items
 
-* The three-tap derivative's latency bench (`check-latency` and
-  `check-latency-netlist`) does not measure the tap update from the main
-  input. The locked bench drives full-scale random streams, twice the scale
-  of the mended slicer grid, so the three taps reach their rails and the
-  canceller output clips at the flipped main slot in both copies. With the
-  streams at half scale, in a copy of the bench outside the project, it
-  measured 8, 12, 12 and 160 cycles (run r36). Both runs stand as listed
-  misses of `make t3-checks` (`T3_LISTED_MISSES` in `tools/t3.mk`); the
-  bench's stimulus is the change that would close them.
 * No vector covers a register reset together with a main reset or BIST on
   the handshake. The bench changes `rst_n` only at falling `clk` edges, so
   the table reads cut by a main reset fall 3.75, 11.25 or 18.75 ns after
@@ -636,6 +631,11 @@ figures (run r34).
   different sides of it; the reset is asynchronous, so this is not timed.
 * The release sums in `*/release` hold the layouts of run r36; they are not
   the sums of a release run from a clean clone.
+* `rev12-checks` and `grade-checks` both run `check-cases`, and both write
+  into the same folder, `build/cases_check`. Run side by side, as `make
+  signoff` runs them, one can delete the other's generated cases, and its
+  comparison then fails on files that were not generated; this happened once
+  in run r37, and `rev12-checks` run again alone passed.
 
 * Three mutants survive within the bars. `x < 0` against `x < 1` in the
   multiplier's rounding is equivalent while the shift copies are equal (run
@@ -869,9 +869,7 @@ views (`make t3-signoff`, in `build/t3`), measures it over the same window,
 beside it builds the compact build (`make compact-signoff`) and the
 long-reach derivative (`make a512-signoff`) and measures their power over
 the whole run, and holds every layout to its committed sums (`make
-check-sums`). The logs are in `build/signoff`. A build's checks print a
-target that its `LISTED_MISSES` names as a listed miss, which does not fail
-them; each stands in the Open items. The 1.0 and 1.1 layouts and
+check-sums`). The logs are in `build/signoff`. The 1.0 and 1.1 layouts and
 the 1.2 metal-only ECO, whose scripts and patches stay in the tree (`eco/`,
 `tools/eco.mk`, `tools/metal.mk`), are no longer rebuilt; `make signoff` at
 commit `f6cd92c` rebuilds them to their release sums.
