@@ -57,3 +57,6 @@ items, since ``make signoff`` runs the two lists side by side.
 Not run: the sign-off checks other than ``lock`` (the layouts, their views
 and the sign-off benches did not change, so the r36 verdicts stand), and
 ``make signoff`` whole.
+
+CI (``.ci/run``) on a clean clone of commit ``6edfe5c`` with an empty HOME
+passed 35 of 35 steps in 449 s, with no listed misses.
